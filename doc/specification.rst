@@ -1,0 +1,331 @@
+Sericite-BMA specification
+==========================
+
+Sericite-BMA estimates the axial displacement between a pre-compression and a
+post-compression ultrasound scan line. It takes beamformed I/Q from the receive
+beamformer, searches three resolution levels from coarse to fine, refines the
+fine result with the phase of a complex correlation, and hands 16
+displacements for each line pair to the strain and scan-conversion block. It is
+an ASAP7 hard macro closed at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
+
+The block has two levels of hierarchy. The top level ``bma`` holds the
+interfaces, the memories, the level sequencer and the fine correlation. The
+hardened tile ``bma_tile`` is instantiated 16 times as a systolic chain and
+runs the block matching. Ports, registers and reset behaviour are given in the
+interface description (doc/interface.rst). This document gives the function
+exactly enough to build the reference model (model/bma_model.py) and the RTL
+from it, then the schedule, the test structure, the floorplan and the clocking.
+
+Function
+--------
+
+Line pairs
+~~~~~~~~~~
+
+A line pair is a pre-compression line followed by a post-compression line, each
+of 1,024 complex samples with 8-bit signed I and Q. We write ``pre[n]`` and
+``post[n]`` for sample ``n`` of each line, ``0 <= n < 1024``.
+
+Envelope
+~~~~~~~~
+
+Every sample gets an 8-bit unsigned envelope::
+
+    e = max(|I|, |Q|) + ((3 * min(|I|, |Q|)) >> 3)
+
+The magnitude of -128 is 128, so ``e`` never exceeds 176. The envelopes of
+level 0 are ``E0pre[n]`` and ``E0post[n]``.
+
+Pyramid
+~~~~~~~
+
+Level 1 (512 samples) is built from the level 0 envelopes, and level 2 (256
+samples) from the level 1 samples, with the same filter::
+
+    y[j] = (x[2j-2] + 4 x[2j-1] + 6 x[2j] + 4 x[2j+1] + x[2j+2] + 8) >> 4
+
+An index outside the line takes the nearest edge sample, so ``x[-2]`` and
+``x[-1]`` read ``x[0]``, and ``x[N]`` reads ``x[N-1]``. The result always fits
+in 8 bits. At level ``L`` a line has ``N_L = 1024 / 2^L`` samples.
+
+Kernels and windows
+~~~~~~~~~~~~~~~~~~~
+
+Tile ``i`` (0 to 15, tile 1 to 16 along the chain) matches one kernel of 64
+pre samples at each level. The kernel starts at::
+
+    ks(i, L) = clamp((64 i + 32) / 2^L - 32, 0, N_L - 64)
+
+which gives the following starts.
+
+======= ================ =========================
+level   unclamped start  clamped values
+======= ================ =========================
+0       64 i             0, 64, ..., 960
+1       32 i - 16        0, 16, 48, ..., 432, 448
+2       16 i - 24        0, 0, 8, ..., 184, 192, 192
+======= ================ =========================
+
+The clamp keeps every kernel inside its line. Without it the first kernel of
+level 2 would hold 24 zero samples, which match the zeros of a window that
+runs off the line at lag 0 and pull the coarse search towards zero shift.
+
+With the seed ``s`` of tile ``i`` at level ``L`` (see below), the window starts
+at ``ws = ks + s - LANES/2`` and holds ``64 + LANES - 1`` post samples. Window
+samples outside the line read as zero. They only raise the cost of lags that
+point off the line, which no line can measure.
+
+Sum of absolute differences
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each lane ``l`` from 0 to ``LANES - 1``::
+
+    SAD(l) = sum over n = 0..63 of |Epre_L[ks + n] - Epost_L[ws + n + l]|
+
+The sum is at most 64 x 176 = 11,264 and is kept in 14 bits. The tile reports
+the smallest SAD and its lane, the lower lane winning a tie. The lane gives the
+lag ``lag = l - LANES/2``, from ``-LANES/2`` to ``LANES/2 - 1``.
+
+Seeds
+~~~~~
+
+Level 2 seeds are 0. Each result gives the next level's seed of the same
+tile::
+
+    s(i, L-1) = 2 (s(i, L) + lag(i, L))
+
+and the fine displacement of tile ``i`` is ``d(i) = s(i, 0) + lag(i, 0)``. With
+``LANES = 32`` the level 1 seeds lie in -32 to +30, the level 0 seeds in -96
+to +90, and ``d`` in -112 to +105. A positive ``d`` means that the post line is
+later than the pre line: ``post[n + d]`` matches ``pre[n]``.
+
+Fine correlation
+~~~~~~~~~~~~~~~~
+
+For each kernel the top forms the complex correlation at the fine
+displacement, from the stored I/Q::
+
+    C(i) = sum over n = 0..63 of pre[64 i + n] * conj(post[64 i + n + d(i)])
+
+A post sample outside the line is zero. In terms of the parts::
+
+    Re C = sum (Ipre Ipost + Qpre Qpost)
+    Im C = sum (Qpre Ipost - Ipre Qpost)
+
+Both sums are exact and lie in -2^21 to +2^21, so 23 bits a part hold them.
+
+Phase
+~~~~~
+
+A 12-iteration CORDIC in vectoring mode gives the phase of ``C`` as a signed
+16-bit fraction of pi (32,768 stands for pi). The arithmetic below is exact in
+25-bit two's complement, ``>>`` is an arithmetic shift, and ``z`` is kept in
+16 bits and wraps. The vector is first brought into the right half-plane::
+
+    if x >= 0:    x0, y0, z0 = x, y, 0
+    elif y >= 0:  x0, y0, z0 = y, -x, +16384
+    else:         x0, y0, z0 = -y, x, -16384
+
+with ``x = Re C`` and ``y = Im C``. Then for ``k`` from 0 to 11::
+
+    if y >= 0:  x, y, z = x + (y >> k), y - (x >> k), z + A[k]
+    else:       x, y, z = x - (y >> k), y + (x >> k), z - A[k]
+
+where ``A[k] = round(atan(2^-k) * 32768 / pi)``:
+
+=== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+k=0 1     2     3     4     5     6     7     8     9     10    11
+=== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+8192 4836 2555  1297  651   326   163   81    41    20    10    5
+=== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The phase ``phi`` is the final ``z`` as a signed 16-bit value. An angle of
+exactly pi can come out as -32,768, which is the same angle. A zero vector
+gives the sum of the table (18,177); its SAD result is still reported.
+
+Displacement
+~~~~~~~~~~~~
+
+The output displacement, in 1/256 sample, is::
+
+    disp = sat16(256 d + ((phi * SCALE + 16384) >> 15))
+
+``SCALE`` is the signed 16-bit register of that name, sampled when the pair
+starts, so software can match either sign convention of the beamformer's Q.
+The product is a 32-bit signed value, the shift rounds half up, and ``sat16``
+limits the sum to -32,768 to +32,767.
+
+Output words
+~~~~~~~~~~~~
+
+Each pair gives 16 words on ``m_axis``, tile 0 first.
+
+======= =============================================================
+bits    content
+======= =============================================================
+15:0    ``disp``, two's complement
+29:16   the minimum SAD of the fine level
+30      the pair's error flag: the OR of the error bits of all 48
+        results of the pair
+31      1 on the first word of the pair, 0 on the others
+======= =============================================================
+
+TLAST marks the 16th word. Bit 31 lets a receiver that was not reset with the
+block find the start of a packet after a core reset cut the previous one short.
+
+The chain
+---------
+
+Buses
+~~~~~
+
+Each level is streamed through the chain of 16 tiles. Three buses and the
+synchronous reset cross every boundary, and each is registered in every tile,
+so that every hop takes exactly one cycle and no logic sits between the
+launching register in one tile and the capturing register in the next beyond
+pin buffers and, on the seed and result buses, one gate or multiplexer before
+the capturing register.
+
+========== ======================= =============================================
+bus        direction               content
+========== ======================= =============================================
+stream     top, tile 1 .. tile 16  valid, start of line (sol), end of line
+                                   (eol), 4 pre and 4 post envelopes (67 bits)
+seed       top, tile 1 .. tile 16  valid, ``ks`` (11-bit signed), ``ws - ks``
+                                   (8-bit signed) (20 bits)
+result     tile 16 .. tile 1, top  valid, minimum SAD (14 bits), lane
+                                   (``ceil(log2 LANES)`` bits), error (21 bits)
+reset      top, tile 1 .. tile 16  synchronous reset (1 bit)
+========== ======================= =============================================
+
+Stream beat ``b`` of a level carries samples ``4b`` to ``4b+3`` of both lines,
+sample ``4b+q`` in bits ``[8q+7:8q]`` of each half. Sol is set on beat 0 and
+eol on beat ``N_L/4 - 1``. The top sends the beats of a level in consecutive
+cycles, but a tile counts only beats with valid set.
+
+Tile operation
+~~~~~~~~~~~~~~
+
+A tile knows nothing of its index or of the level.
+
+* Seed. A valid seed in the seed input register is taken if the tile holds
+  none, and is then removed from the bus. Otherwise it is passed on. The seed
+  is held until the tile issues its result.
+* Capture. At sol the tile forgets the previous line's samples. Every pre
+  sample ``4b+q`` with ``0 <= 4b+q-ks < 64`` goes to kernel position
+  ``4b+q-ks``, and every post sample with ``0 <= 4b+q-ws < 64+LANES-1`` goes
+  to window position ``4b+q-ws``. Positions that no sample reaches are zero.
+  A beat is captured with the seed held in the cycle in which the beat is in
+  the stream input register; a seed that arrives in the same cycle serves
+  from the next beat on.
+* Late seed. The first beat needed is ``bf = max(0, min(ks, ws)) >> 2``. If
+  the seed is taken after beat ``bf`` has passed, or no seed is held when eol
+  passes, the result carries the error bit.
+* Search. When eol is in the stream input register (cycle ``E``), the tile
+  computes the SAD of all lanes and puts its result into its result output
+  register in cycle ``E + TILE_LATENCY``, with ``TILE_LATENCY = 24``.
+* Return. In every other cycle the result output register takes the result
+  bus from the next tile. The schedule keeps the two from meeting, and an
+  assertion in the tile holds it.
+
+Schedule
+--------
+
+We count cycles at the top. ``T`` is the cycle in which the top's stream output
+register holds a level's eol beat, and ``S`` the cycle in which it holds the
+next level's sol beat. Tile ``k`` (1 to 16) holds beat ``b`` in its stream
+input register at ``S + b + k``. Its result reaches its result output register
+at ``T + k + 24`` and the top's result input register at ``T + 2k + 24``. The
+top puts the next seed of tile ``k`` into its seed output register one cycle
+later, and tile ``k`` holds it in its seed input register at ``T + 3k + 25``.
+The seed must come strictly before beat ``bf``, which gives the gap::
+
+    G_L = S - T = max over k of (2k + TILE_LATENCY + 2 - bf_min(k, L))
+
+where ``bf_min`` uses the earliest window start that the seed range of level
+``L`` allows, ``s_min = -LANES`` at level 1 and ``-3 LANES`` at level 0. The
+level sequencer computes the gap from ``LANES`` with this formula, and the
+reference model prints the table below (``model/bma_model.py --gaps``).
+
+====== ================= =================
+LANES  gap before L1     gap before L0
+====== ================= =================
+24     30                30
+26     30                30
+28     31                30
+30     32                30
+32     32                30
+34     32                30
+36     32                32
+====== ================= =================
+
+Level 2 needs no gap: the top sends the 16 zero seeds in consecutive cycles
+and starts the level 2 stream in the cycle after the last one, so seed ``k``
+reaches tile ``k`` long before that tile's first beat.
+
+A pair starts when its two lines are stored and the output buffer is empty. For
+``LANES = 32`` the pair then takes the following cycles.
+
+================================================= ======
+step                                              cycles
+================================================= ======
+level 2 seeds                                     16
+level 2 stream and gap                            64 + 32
+level 1 stream and gap                            128 + 30
+level 0 stream                                    256
+first fine result at the top                      26
+correlation, 16 kernels of 17 memory reads        272
+phase, scaling and output register                about 24
+one line pair                                     about 850
+================================================= ======
+
+The input of the next pair (512 beats) overlaps the processing, so at full
+input rate a pair takes about 850 cycles, against the limit of 900.
+
+Memories
+--------
+
+Six 256x64 single-port memories form two banks, which take whole line pairs in
+turn. Each bank has a fine pre memory and a fine post memory (one line of I/Q,
+four samples a word, as on ``s_axis``) and a coarse memory that holds levels 1
+and 2 of both lines, eight envelopes a word.
+
+========== ======================= ==============
+words      content                 samples a word
+========== ======================= ==============
+0 to 63    pre, level 1            8
+64 to 95   pre, level 2            8
+128 to 191 post, level 1           8
+192 to 223 post, level 2           8
+========== ======================= ==============
+
+Word ``w`` of a region holds samples ``8w`` to ``8w+7``, sample ``8w+j`` in
+bits ``[8j+7:8j]``. On the coarse stream the coarse memory gives one word a
+cycle, alternating pre and post. On the fine stream both fine memories are read
+in parallel and eight envelope units form the stream. The correlation reads
+16 pre words and 17 post words for each kernel, both memories in parallel.
+
+Clocks and resets
+-----------------
+
+``clk`` (941 ps) runs the datapath, and ``pclk`` (5 ns, asynchronous) runs the
+APB bridge. The register file is in the ``clk`` domain and is reached through a
+four-phase handshake with two-flop synchronizers. Every flip-flop takes a
+synchronous reset, because the kit's scan flip-flops have none. Both resets are
+synchronized by plain flip-flops, so that their assertion and release both
+reach the logic on a clock edge. The tiles take the core reset through the
+chain, one hop a cycle. The interface description gives each reset's effect
+and minimum length.
+
+Test
+----
+
+The block has full scan with the kit's SDFH flip-flops, swapped in after the
+floorplan and stitched by placement. Eight ``clk`` chains pass through all 16
+tiles, each tile holding one segment of each with a lockup latch at its
+output, and then through the top's own ``clk`` flip-flops. A ninth chain holds
+the ``pclk`` domain. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1,
+``test_mode`` bypasses the reset synchronizers and enables every clock gate,
+and both clocks run at 100 MHz. Clock gates (the kit's ICG with test enable)
+gate the tiles' kernel, window, lane and minimum registers and the top's
+correlator and CORDIC. Boundary registers are never gated.

@@ -1,0 +1,16 @@
+// Kit clock gate with test enable; the only file that names the cell
+module bma_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_mode),
+    .GCLK(gated_clk)
+  );
+
+endmodule

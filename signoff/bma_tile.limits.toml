@@ -1,0 +1,26 @@
+# Sericite-BMA tile: the specification's limits
+
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[limits]
+ir_drop_pct = 0.8
