@@ -139,9 +139,12 @@ k=0 1     2     3     4     5     6     7     8     9     10    11
 8192 4836 2555  1297  651   326   163   81    41    20    10    5
 === ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-The phase ``phi`` is the final ``z`` as a signed 16-bit value. An angle of
-exactly pi can come out as -32,768, which is the same angle. A zero vector
-gives the sum of the table (18,177); its SAD result is still reported.
+The phase ``phi`` is the final ``z`` as a signed 16-bit value. Because seven
+entries of the table are odd and the start is 0 or 16,384 in magnitude,
+``phi`` is always odd. A zero vector gives the sum of the table (18,177), and
+its SAD result is still reported. The CORDIC does not normalize ``C``, so a
+weak correlation gives a coarse phase: the error against atan2 stays within 7
+units for ``|C|`` of 2^16 or more, but reaches 67 at 2^10.
 
 Displacement
 ~~~~~~~~~~~~
@@ -154,6 +157,35 @@ The output displacement, in 1/256 sample, is::
 starts, so software can match either sign convention of the beamformer's Q.
 The product is a 32-bit signed value, the shift rounds half up, and ``sat16``
 limits the sum to -32,768 to +32,767.
+
+Sign convention
+~~~~~~~~~~~~~~~
+
+Take a speckle line at a carrier of fs/4, and a post line that is the same
+line delayed by 10.25 samples, so ``post[n] = pre[n - 10.25]``
+(``model/bma_model.py --example`` prints every tile). Every tile finds
+``d = 10``, because ``post[n + 10]`` matches ``pre[n]`` best. The quarter
+sample left over is a phase of 2 pi x 0.25 x 0.25 = pi/8 at the carrier, or
+4,096 in units of pi/32,768. Tile 7, for example, gets
+``C = 66,258 + j 27,467`` and ``phi = 4,101``.
+
+======= ===== ======= ======= ==========
+SCALE   d     phi     disp    samples
+======= ===== ======= ======= ==========
++512    10    4,101   2,624   10.250
+-512    10    4,101   2,496   9.750
+======= ===== ======= ======= ==========
+
+Over the 16 tiles, disp lies between 2,621 and 2,628 with SCALE = +512.
+SCALE = +512 is right for a beamformer whose samples turn as
+``I + jQ = A exp(+j 2 pi f0 t)``. A carrier at fs/4 then reads (A, 0),
+(0, A), (-A, 0), (0, -A) on successive samples. With Q of the other sign the
+same line gives ``phi = -4,101``, and SCALE = -512 is needed to read 2,624. In
+general ``|SCALE| = 128 fs / f0``.
+
+The I/Q must keep the carrier. If the beamformer demodulates to baseband, the
+phase at lag ``d`` also holds the carrier phase of the ``d`` whole samples,
+and the same line reads 2,112 with SCALE = +512.
 
 Output words
 ~~~~~~~~~~~~
@@ -219,8 +251,9 @@ A tile knows nothing of its index or of the level.
   the stream input register; a seed that arrives in the same cycle serves
   from the next beat on.
 * Late seed. The first beat needed is ``bf = max(0, min(ks, ws)) >> 2``. If
-  the seed is taken after beat ``bf`` has passed, or no seed is held when eol
-  passes, the result carries the error bit.
+  the seed is taken in the cycle in which beat ``bf`` is in the stream input
+  register or later, or no seed is held when eol passes, the result carries
+  the error bit. The SAD and lane of such a result are not defined.
 * Search. When eol is in the stream input register (cycle ``E``), the tile
   computes the SAD of all lanes and puts its result into its result output
   register in cycle ``E + TILE_LATENCY``, with ``TILE_LATENCY = 24``.

@@ -1,0 +1,136 @@
+Design review
+=============
+
+Before design work started, the plan was given, with the requirements and
+nothing else, to reviewers who had no part in it. They worked concrete cases
+through it (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards) and reported the faults that they could show. A second reading of the
+plan and the requirements later added the cases R-10 to R-13. Every fault below
+was fixed in the specification before the RTL was written, and none eases a
+requirement.
+
+The last column names the test or run that covers each row. A row whose
+covering run has not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - 22,000 cells of 0.13 um2 in a 44 x 105 um tile fill 62.8% of it, and
+       68% once the scan flip-flops are swapped in, against the 58% starting
+       target.
+     - high
+     - Each level is sized at 58% (tiles) and 53% (the top's logic) of the cell
+       area counted after the scan swap. The tile outline is derived from its
+       first synthesis.
+     - Floorplan check in CI (scripts/check_floorplan.py); the first tile
+       placement's run record.
+   * - R-2
+     - With 32 lanes and lag +15 at levels 2 and 1, the level 0 seed is 90 and
+       tile 16's window starts at 1034, which an 11-bit window start wraps to
+       -1014, so a legal pair is flagged as an error.
+     - medium
+     - The seed bus carries the kernel start (11 bits signed) and the window
+       offset from it (8 bits signed, -126 to +84 for 24 to 36 lanes).
+     - Bench run ``test=extreme``: every lag at both ends at each level, no
+       error bit, every word equal to the model.
+   * - R-3
+     - A wire-only clock tree along the rows gives 540 to 600 ps edges at SS and
+       a delay that does not scale with the corner, so at FF the top-to-tile-1
+       hop fails hold by about 3 ps.
+     - high
+     - Repeated trunks in the north and south margins, balanced, with short M7
+       drops to the tile clock pins. ``scan_en`` and ``test_mode`` use the
+       same margin rows. The top-to-tile-1 and tile-1-to-top hops are budgeted
+       at FF and padded in the top.
+     - Flat timing at SS and FF across every boundary, and clock slew,
+       insertion and skew measured on the final layout. Not run yet: the top
+       has no clock tree.
+   * - R-4
+     - Tile pins within 20 ps and port registers within 15 ps of their mean
+       allow 50 ps between a ``dn_`` register and the next ``up_`` register,
+       so the east turn fails hold without the launch clock-to-output.
+     - medium
+     - Port registers within 10 ps of their tile's mean, and every tile input
+       path at least 80 ps at FF (forced by the tile's input minimum delay).
+       The hold line becomes 115 ps of data against 97 ps required.
+     - The tile constraints (input minimum delay); flat FF hold at every
+       boundary and the measured spread of port-register arrival, not run yet.
+   * - R-5
+     - Framing by count alone: a core reset after the pre line makes the block
+       take post line n as pre and pre line n+1 as post, with TLAST still on
+       beat 256 and no error.
+     - high
+     - ``s_axis_tuser`` marks the first beat of a pair and TLAST the last beat
+       of each line. A mis-marked pair is dropped and counted, and the input
+       then hunts for the next mark.
+     - Bench runs ``test=framing`` and ``test=core_reset``.
+   * - R-6
+     - An unsigned SCALE fixes the sign of the phase term, so with the
+       beamformer's Q of the other sign no value gives the right result.
+     - medium
+     - SCALE is signed.
+     - Bench run ``test=negscale``.
+   * - R-7
+     - With 36 lanes and lag -18 at levels 2 and 1, tile 3's level 0 window
+       starts at beat 0, which reaches it before its seed with a fixed gap of
+       30 cycles.
+     - medium
+     - The level gaps follow from LANES and the tile latency by the formula in
+       the specification, computed in the sequencer.
+     - The tile's late-seed assertion in every bench run; ``test=extreme``;
+       the model's gap table (``model/bma_model.py --gaps``).
+   * - R-8
+     - If the next pair's coarse levels overlapped the correlation, its fine
+       results could find the output buffer full with the chain unable to
+       stall.
+     - low
+     - A pair starts only when the output buffer is empty. The overlap is not
+       built.
+     - Bench run ``test=backpressure``.
+   * - R-9
+     - Choosing LANES on the synthesized count ignores hold pads, trees and
+       repair, which add 5 to 10%, so the block would place 386,000 to 405,000
+       cells.
+     - medium
+     - LANES is set from the placed count of the first tile placement, and
+       checked again after the first clock tree.
+     - The sizing record in runs/.
+   * - R-10
+     - Zero fill beyond the line ends: with 24 zero samples in the first level
+       2 kernel, lag 0 costs at most 400 while the true lag costs at least 760,
+       so edge kernels report a displacement near zero.
+     - high
+     - Kernel starts are clamped into the line at every level. Window samples
+       off the line stay zero, which only penalizes lags that point off it.
+     - Model and bench cases with a uniform displacement (``test=random``,
+       ``test=extreme``), edge kernels included.
+   * - R-11
+     - A core reset during output cuts a packet short, and the receiver, not
+       being reset, joins it with the next pair's words.
+     - medium
+     - Bit 31 of the output word marks the first word of each pair.
+     - Bench run ``test=core_reset`` (first word after each reset has bit 31).
+   * - R-12
+     - A reset synchronizer with asynchronous assertion changes
+       ``s_axis_tready`` and ``m_axis_tvalid`` at any time, inside the
+       neighbours' setup and hold window.
+     - medium
+     - Both edges of each reset are synchronized by plain flip-flops, and only
+       the registered output resets logic and gates the ports.
+     - Bench run ``test=core_reset`` checks the ready and valid only change on
+       clock edges; the crossings check of sign-off.
+   * - R-13
+     - A ``tuser`` mark inside a pair can be read as starting a new pair or as
+       part of the dropped one, losing a good pair after every truncated one.
+     - medium
+     - A ``tuser`` beat inside a pair drops the unfinished pair, counts it once,
+       and is taken as beat 1 of the new pair.
+     - Bench run ``test=framing``.
