@@ -1,0 +1,158 @@
+// Input stream framing. Each beat is first caught in a plain input register,
+// and the framing works on that copy: it hunts for a beat with TUSER, counts
+// the 512 beats of the pair and checks TLAST on beats 256 and 512 only. A bad
+// mark drops the pair and flushes the pyramid, and a TUSER beat inside a pair
+// drops it and starts the next one in the same bank. Kept beats are written
+// raw to the fine memory and passed to the pyramid, which reports when the
+// pair's last coarse word is written.
+module bma_axis_in (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        enable,
+  input  logic        s_axis_tvalid,
+  output logic        s_axis_tready,
+  input  logic [63:0] s_axis_tdata,
+  input  logic        s_axis_tuser,
+  input  logic        s_axis_tlast,
+  input  logic        bank_free,
+  output logic        in_start,
+  output logic        in_drop,
+  output logic        in_done,
+  output logic        wr_fine_pre,
+  output logic        wr_fine_post,
+  output logic [7:0]  wr_fine_addr,
+  output logic [63:0] wr_fine_data,
+  output logic        wr_coarse,
+  output logic [7:0]  wr_coarse_addr,
+  output logic [63:0] wr_coarse_data,
+  output logic        in_pair
+);
+
+  logic        stream_taken;
+  logic [63:0] stream_data;
+  logic        stream_user;
+  logic        stream_last;
+
+  logic [8:0]  beat_count;
+  logic        last_expected;
+  logic        storing;
+
+  logic        pair_start;
+  logic        beat_inside;
+  logic        framing_fault;
+  logic        beat_kept;
+  logic        pair_end;
+  logic        in_pair_next;
+  logic        storing_next;
+
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic        beat_line;
+  logic [7:0]  beat_index;
+  logic        beat_sol;
+  logic        beat_eol;
+  logic        flush;
+
+  // Input register. The inputs arrive late in the cycle, so nothing but these
+  // flops may load from them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_taken <= 1'b0;
+    end else begin
+      stream_taken <= s_axis_tvalid & s_axis_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stream_data <= s_axis_tdata;
+    stream_user <= s_axis_tuser;
+    stream_last <= s_axis_tlast;
+  end
+
+  // Beat classification
+  assign pair_start = stream_taken & stream_user;
+  assign beat_inside = stream_taken & in_pair & ~stream_user;
+  assign framing_fault = beat_inside & (stream_last != last_expected);
+  assign beat_kept = beat_inside & (stream_last == last_expected);
+  assign pair_end = beat_kept & stream_last & beat_count[8];
+
+  // Ready follows the framing state as it will be after the beat in the input
+  // register, so that a beat is never taken at a boundary that is not free
+  assign in_pair_next = pair_start | (in_pair & ~framing_fault & ~pair_end);
+  assign storing_next = pair_end | (storing & ~in_done);
+  assign s_axis_tready = ~rst & (in_pair_next | (enable & bank_free & ~storing_next));
+
+  // Framing state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_pair <= 1'b0;
+      beat_count <= 9'd0;
+      last_expected <= 1'b0;
+      storing <= 1'b0;
+    end else begin
+      in_pair <= in_pair_next;
+      storing <= storing_next;
+
+      if (pair_start) begin
+        beat_count <= 9'd1;
+      end else if (beat_kept) begin
+        beat_count <= beat_count + 9'd1;
+      end
+
+      // Beats 256 and 512 carry TLAST, so the mark is due after counts 254 and 510
+      if (pair_start) begin
+        last_expected <= 1'b0;
+      end else if (beat_kept) begin
+        last_expected <= (beat_count[7:0] == 8'd254);
+      end
+    end
+  end
+
+  // Pulses to the banks
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_start <= 1'b0;
+      in_drop <= 1'b0;
+      flush <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      in_start <= pair_start;
+      in_drop <= framing_fault | (pair_start & in_pair);
+      flush <= framing_fault | (pair_start & in_pair);
+      beat_valid <= pair_start | beat_kept;
+    end
+  end
+
+  // Stored beat
+  always_ff @(posedge clk) begin
+    if (stream_taken) begin
+      beat_data <= stream_data;
+      beat_line <= ~pair_start & beat_count[8];
+      beat_index <= pair_start ? 8'd0 : beat_count[7:0];
+      beat_sol <= pair_start | (beat_count == 9'd256);
+      beat_eol <= ~pair_start & stream_last;
+    end
+  end
+
+  assign wr_fine_pre = beat_valid & ~beat_line;
+  assign wr_fine_post = beat_valid & beat_line;
+  assign wr_fine_addr = beat_index;
+  assign wr_fine_data = beat_data;
+
+  bma_pyramid u_pyramid (
+    .clk(clk),
+    .rst(rst),
+    .flush(flush),
+    .beat_valid(beat_valid),
+    .beat_data(beat_data),
+    .beat_line(beat_line),
+    .beat_index(beat_index),
+    .beat_sol(beat_sol),
+    .beat_eol(beat_eol),
+    .wr_coarse(wr_coarse),
+    .wr_coarse_addr(wr_coarse_addr),
+    .wr_coarse_data(wr_coarse_data),
+    .stored(in_done)
+  );
+
+endmodule
