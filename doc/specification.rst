@@ -343,8 +343,10 @@ Clocks and resets
 
 ``clk`` (941 ps) runs the datapath, and ``pclk`` (5 ns, asynchronous) runs the
 APB bridge. The register file is in the ``clk`` domain and is reached through a
-four-phase handshake with two-flop synchronizers. Every flip-flop takes a
-synchronous reset, because the kit's scan flip-flops have none. Both resets are
+four-phase handshake with two-flop synchronizers. Control state and every
+flag that reaches a port take a synchronous reset, because the kit's scan
+flip-flops have no asynchronous one. Data registers are not reset, since no
+output reads them before they are written. Both resets are
 synchronized by plain flip-flops, so that their assertion and release both
 reach the logic on a clock edge. The tiles take the core reset through the
 chain, one hop a cycle. The interface description gives each reset's effect
