@@ -77,28 +77,31 @@ module bma_collector
     end
   end
 
-  // Seed arithmetic
+  // Seed arithmetic. Every seed is twice the last level's displacement, so
+  // the table keeps the displacement and the seed is the entry shifted left.
   localparam logic signed [9:0] HALF_LANES = 10'(LANES / 2);
 
-  logic signed [9:0] seeds_q [TILES];
+  logic signed [7:0] halves_q [TILES];
+  logic signed [9:0] seed;
   logic signed [9:0] lag;
   logic signed [9:0] displacement;
   logic signed [9:0] doubled;
 
+  assign seed = 10'(halves_q[0]) <<< 1;
   assign lag = $signed(10'(res_lane_q)) - HALF_LANES;
-  assign displacement = seeds_q[0] + lag;
+  assign displacement = seed + lag;
   assign doubled = displacement <<< 1;
 
   always_ff @(posedge clk) begin
     if (rst || pair_start) begin
       for (int tile = 0; tile < TILES; tile++) begin
-        seeds_q[tile] <= '0;
+        halves_q[tile] <= '0;
       end
     end else if (taking) begin
       for (int tile = 0; tile < TILES - 1; tile++) begin
-        seeds_q[tile] <= seeds_q[tile+1];
+        halves_q[tile] <= halves_q[tile+1];
       end
-      seeds_q[TILES-1] <= doubled;
+      halves_q[TILES-1] <= displacement[7:0];
     end
   end
 
