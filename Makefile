@@ -1,0 +1,131 @@
+# Sericite-BMA: synthesis, layout and checks of both levels
+#
+# Every stage runs through scripts/stage.py, which redoes it only when the
+# content of its inputs or settings has changed. The tools behind each step
+# are named in tools/tools.mk.
+
+include tools/tools.mk
+
+.NOTPARALLEL:
+.PHONY: all ci-flow synth-tile floorplan-tile scan-swap-tile power-grid-tile \
+  scan-stitch-tile place-tile views-tile check-flow-tile check-floorplan-tile \
+  reference-tile equivalence-tile synth-bma floorplan-bma place-bma clean
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+STAGE := python3 scripts/stage.py
+
+# Slow corner libraries, RVT and LVT
+slow_libs = $(foreach vt,RVT LVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+COMMON_RTL := rtl/common/bma_pkg.sv
+TILE_RTL := $(COMMON_RTL) rtl/common/bma_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+TOP_RTL := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/top/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
+  $(sort $(wildcard rtl/tile/*.sv))
+
+all: ci-flow views-tile synth-bma
+
+# bma_tile
+
+TILE := build/bma_tile
+TILE_FLOW := flow/common.tcl flow/bma_tile/settings.tcl constraints/bma_tile.sdc
+tile_step = $(call layout,bma_tile,$(TILE),flow/bma_tile/$(1).tcl,$(2))
+
+synth-tile:
+	$(STAGE) --name synth-tile --stamp $(TILE)/synth.stamp --log $(TILE)/logs/synth.log \
+	  --input tools/synth.tcl --input constraints/bma_tile.sdc $(foreach f,$(TILE_RTL),--input $(f)) \
+	  --output $(TILE)/synth.v \
+	  -- $(call synthesize,bma_tile,$(TILE)/synth.v,constraints/bma_tile.sdc,$(TILE_RTL),$(slow_libs),)
+	@grep -h "^cells\|^registers\|^area\|^worst" $(TILE)/synth/results.txt
+
+floorplan-tile: synth-tile
+	$(STAGE) --name floorplan-tile --stamp $(TILE)/1_floorplan.stamp --log $(TILE)/logs/1_floorplan.log \
+	  $(foreach f,$(TILE_FLOW) flow/bma_tile/floorplan.tcl $(TILE)/synth.v,--input $(f)) \
+	  --output $(TILE)/1_floorplan.odb \
+	  -- $(call tile_step,floorplan,SS)
+	@cat $(TILE)/reports/floorplan.txt
+
+scan-swap-tile: floorplan-tile
+	$(STAGE) --name scan-swap-tile --stamp $(TILE)/2_scan_swap.stamp --log $(TILE)/logs/2_scan_swap.log \
+	  $(foreach f,$(TILE_FLOW) flow/bma_tile/scan_swap.tcl $(TILE)/1_floorplan.odb,--input $(f)) \
+	  --output $(TILE)/2_scan_swap.odb \
+	  -- $(call tile_step,scan_swap,SS)
+
+power-grid-tile: scan-swap-tile
+	$(STAGE) --name power-grid-tile --stamp $(TILE)/3_power_grid.stamp --log $(TILE)/logs/3_power_grid.log \
+	  $(foreach f,$(TILE_FLOW) flow/bma_tile/power_grid.tcl $(TILE)/2_scan_swap.odb,--input $(f)) \
+	  --output $(TILE)/3_power_grid.odb \
+	  -- $(call tile_step,power_grid,SS)
+
+scan-stitch-tile: power-grid-tile
+	$(STAGE) --name scan-stitch-tile --stamp $(TILE)/4_scan_stitch.stamp --log $(TILE)/logs/4_scan_stitch.log \
+	  $(foreach f,$(TILE_FLOW) flow/bma_tile/scan_stitch.tcl $(TILE)/3_power_grid.odb,--input $(f)) \
+	  --output $(TILE)/4_scan_stitch.odb --output $(TILE)/4_scan_stitch.def \
+	  -- $(call tile_step,scan_stitch,SS)
+
+place-tile: scan-stitch-tile
+	$(STAGE) --name place-tile --stamp $(TILE)/5_place.stamp --log $(TILE)/logs/5_place.log \
+	  $(foreach f,$(TILE_FLOW) flow/checks.tcl flow/bma_tile/place.tcl $(TILE)/4_scan_stitch.odb,--input $(f)) \
+	  --output $(TILE)/5_place.odb --output $(TILE)/5_place.def --output $(TILE)/5_place.v \
+	  -- $(call tile_step,place,SS)
+	@cat $(TILE)/reports/place_timing.txt
+
+view_SS := slow
+view_TT := typical
+view_FF := fast
+
+views-tile: place-tile
+	$(foreach corner,SS TT FF,\
+	  $(STAGE) --name views-tile-$(corner) --stamp $(TILE)/views_$(corner).stamp --log $(TILE)/logs/views_$(corner).log \
+	    $(foreach f,$(TILE_FLOW) flow/bma_tile/views.tcl $(TILE)/5_place.odb,--input $(f)) \
+	    --output $(TILE)/bma_tile_$(view_$(corner)).lib \
+	    -- $(call tile_step,views,$(corner)) &&) true
+
+check-flow-tile: place-tile
+	python3 scripts/check_flow_reports.py $(TILE)/reports
+
+check-floorplan-tile: place-tile
+	python3 scripts/check_floorplan.py --def $(TILE)/5_place.def --start-def $(TILE)/4_scan_stitch.def \
+	  --settings flow/bma_tile/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
+
+reference-tile:
+	$(STAGE) --name reference-tile --stamp $(TILE)/reference.stamp --log $(TILE)/logs/reference.log \
+	  $(foreach f,$(TILE_RTL),--input $(f)) --output $(TILE)/reference/reference.v \
+	  -- $(call reference,bma_tile,$(TILE)/reference/reference.v,$(TILE_RTL),$(slow_libs),scan_out,)
+
+# The proof runs on the last netlist of the flow, the placed one, with the
+# scan outputs taken off and scan_en held at 0.
+equivalence-tile: place-tile reference-tile
+	$(call equivalence_job,$(TILE)/equivalence,bma_tile,$(TILE)/reference/reference.v,$(TILE)/5_place.v,\
+	  $(TILE)/synth/stages,$(slow_libs),scan_out,scan_en=0,clk,TAPCELL_ASAP7_75t_R)
+	$(STAGE) --name equivalence-tile --stamp $(TILE)/equivalence.stamp --log $(TILE)/logs/equivalence.log \
+	  --cwd $(realpath $(dir $(TILE)))/bma_tile/equivalence --input $(TILE)/equivalence/job.yaml --input $(TILE)/equivalence/in \
+	  -- $(equivalence)
+	@$(call equivalence_verdict,$(TILE)/logs/equivalence.log)
+
+# CI: the tile through placement, its reports, its floorplan and the proof
+ci-flow: place-tile check-flow-tile check-floorplan-tile equivalence-tile
+
+# bma
+
+TOP := build/bma
+TOP_LIBS = $(slow_libs) $(LIB_DIR)/fakeram_256x64.lib $(TILE)/bma_tile_slow.lib
+
+synth-bma: views-tile
+	$(STAGE) --name synth-bma --stamp $(TOP)/synth.stamp --log $(TOP)/logs/synth.log \
+	  --input tools/synth.tcl --input constraints/bma.sdc --input $(TILE)/bma_tile_slow.lib \
+	  $(foreach f,$(TOP_RTL),--input $(f)) --output $(TOP)/synth.v \
+	  -- $(call synthesize,bma,$(TOP)/synth.v,constraints/bma.sdc,$(TOP_RTL),$(TOP_LIBS),bma_tile)
+	@grep -h "^cells\|^registers\|^area\|^worst" $(TOP)/synth/results.txt
+
+floorplan-bma place-bma:
+	@echo "$@: the top's floorplan and placement scripts are not written yet" && false
+
+clean:
+	rm -rf build/bma_tile build/bma

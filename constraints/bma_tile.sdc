@@ -1,0 +1,85 @@
+# bma_tile constraints (ps, fF)
+
+# Mode
+# Sign-off sets SIGNOFF_MODE for each of its runs; the flow and synthesis
+# read the functional mode unless they set it themselves.
+if {[info exists ::SIGNOFF_MODE]} {
+  set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+  set sdc_mode func
+}
+
+# Clock clk
+if {$sdc_mode eq "shift"} {
+  set clk_period 10000.0
+} else {
+  set clk_period 941.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 28.0 [get_clocks clk]
+set_clock_uncertainty -hold 8.0 [get_clocks clk]
+
+# Test control
+# Both pins are static within a mode, so they are held at the mode's value.
+if {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Port drive and load
+# Every chain pin faces a pin of the neighbouring tile, or of the top, across
+# a 6 um channel: one small buffer drives it and one pin plus the wire loads
+# it. scan_en and test_mode come from the top's margin repeaters alike, and
+# clk from a buffer at the end of the top's M7 drop. A timing model of the
+# tile is written without the drivers, because the model would count them
+# into every arc that starts at a port.
+set driven_inputs [get_ports {up_rst up_strm_* up_seed_* dn_res_* scan_in[*] scan_en test_mode}]
+set loaded_outputs [get_ports {dn_rst dn_strm_* dn_seed_* up_res_* scan_out[*]}]
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 2.0 $loaded_outputs
+
+# Chain budgets
+# One hop has 941 - 28 = 913 ps after the setup uncertainty. The launching
+# tile needs 90 (70 clock-to-output, 20 pin driver), the channel wire 20, the
+# capturing tile 230 (160 hold padding at SS, 40 for one gate or mux, 30
+# setup), and OCV on the 330 ps of clock that the two tiles do not share 33.
+# The remaining 540 ps is split evenly, so the output side gets 90 + 270 = 360
+# and the input side 230 + 270 = 500. Each side's port delay is the rest of
+# the hop: inputs 913 - 500 = 413, outputs 913 - 360 = 553.
+# For hold, each input path must be at least 80 ps at FF (minimum input
+# delay -80). The capturing register then needs 97 - 80 = 17 ps of the plan's
+# 97 ps hold requirement from the launching side, 8 of which the hold
+# uncertainty already checks, so the outputs take -9.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set chain_data_inputs [get_ports {up_rst up_strm_* up_seed_* dn_res_*}]
+set chain_data_outputs [get_ports {dn_rst dn_strm_* dn_seed_* up_res_*}]
+set_input_delay {*}$outside -max 413.0 $chain_data_inputs
+set_input_delay {*}$outside -min -80.0 $chain_data_inputs
+set_output_delay {*}$outside -max 553.0 $chain_data_outputs
+set_output_delay {*}$outside -min -9.0 $chain_data_outputs
+
+# Scan chain segments
+# A segment ends on a lockup latch that opens on the falling edge, so a scan
+# hop has half a period less 28 ps, 442 ps in func: 100 for the launching
+# latch (60 clock-to-output, 20 pin driver, 20 wire) and 342 for the
+# capturing tile. scan_in counts from the falling edge, and scan_out must
+# leave us 100 ps after it.
+set_input_delay {*}$outside -clock_fall -max 100.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 342.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -9.0 [get_ports {scan_out[*]}]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
