@@ -1,10 +1,10 @@
 # Synthesis of one level with gatesyn: gatesyn tools/synth.tcl KEY VALUE ..
-# Keys: top, out (folder), sdc, files (list), libs (list), blackbox (list),
-# slvt (list of SLVT libraries, optional), threads.
+# Keys: top, netlist, out (folder of reports and stages), sdc, files (list),
+# libs (list), blackbox (list), slvt (list of SLVT libraries), threads.
 
 array set arg {blackbox {} slvt {} threads 8}
 array set arg $argv
-foreach key {top out sdc files libs} {
+foreach key {top netlist out sdc files libs} {
   if {![info exists arg($key)]} { error "synth.tcl: no $key given" }
 }
 set out $arg(out)
@@ -52,7 +52,7 @@ if {[llength $arg(slvt)]} {
 synthesize -stages $out/stages
 
 # Results
-write_netlist $out/synth.v
+write_netlist $arg(netlist)
 write_register_record $out/registers.tsv
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt

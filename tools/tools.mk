@@ -9,8 +9,10 @@ LAYOUT_TOOL := laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
-# $(call synthesize,TOP,OUT_DIR,SDC,FILES,LIBS,BLACKBOXES)
-synthesize = $(SYNTH_TOOL) tools/synth.tcl top $(1) out $(2) sdc $(3) \
+# $(call synthesize,TOP,NETLIST,SDC,FILES,LIBS,BLACKBOXES)
+# Reports and the stages for the equivalence check go into NETLIST's folder,
+# under synth/.
+synthesize = $(SYNTH_TOOL) tools/synth.tcl top $(1) netlist $(2) out $(dir $(2))synth sdc $(3) \
   files "$(strip $(4))" libs "$(strip $(5))" blackbox "$(strip $(6))" threads $(THREADS)
 
 # $(call reference,TOP,OUT_FILE,FILES,LIBS,REMOVED_PORTS,BLACKBOXES)
