@@ -61,10 +61,13 @@ module bma_tile #(
   logic                     holding;
   logic                     capture;
   logic                     clear;
+  logic                     kept;
   logic [1:0]               kernel_lead;
   logic [1:0]               window_lead;
-  logic signed [10:0]       kernel_slot;
-  logic signed [10:0]       window_slot;
+  logic signed [10:0]       kernel_origin;
+  logic signed [10:0]       kernel_pointer;
+  logic signed [10:0]       window_origin;
+  logic signed [10:0]       window_pointer;
   logic                     search;
   logic                     lane_enable;
   logic                     lane_first;
@@ -138,10 +141,13 @@ module bma_tile #(
     .holding(holding),
     .capture(capture),
     .clear(clear),
+    .kept(kept),
     .kernel_lead(kernel_lead),
     .window_lead(window_lead),
-    .kernel_slot(kernel_slot),
-    .window_slot(window_slot),
+    .kernel_origin(kernel_origin),
+    .kernel_pointer(kernel_pointer),
+    .window_origin(window_origin),
+    .window_pointer(window_pointer),
     .search(search),
     .lane_enable(lane_enable),
     .lane_first(lane_first),
@@ -160,11 +166,14 @@ module bma_tile #(
     .beat(stream_pre),
     .advance(stream_valid),
     .clear(clear),
+    .kept(kept),
     .write(capture),
     .last(stream_eol),
     .shift(search),
+    .first(stream_sol),
     .lead(kernel_lead),
-    .slot(kernel_slot),
+    .origin(kernel_origin),
+    .pointer(kernel_pointer),
     .taps(kernel)
   );
 
@@ -177,11 +186,14 @@ module bma_tile #(
     .beat(stream_post),
     .advance(stream_valid),
     .clear(clear),
+    .kept(kept),
     .write(capture),
     .last(stream_eol),
     .shift(search),
+    .first(stream_sol),
     .lead(window_lead),
-    .slot(window_slot),
+    .origin(window_origin),
+    .pointer(window_pointer),
     .taps(window)
   );
 
@@ -238,11 +250,26 @@ module bma_tile #(
   assign scan_out = 8'h00;
 
   // The schedule keeps the own result clear of the return bus, and it brings
-  // every seed in time.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(issue && dn_res_valid))
+  // every seed in time. Both checks start with the first reset that reaches
+  // the tile, so that a simulation from a random state does not trip them.
+`ifndef SYNTHESIS
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !(issue && dn_res_valid))
     else $error("bma_tile: own result met a valid result from downstream");
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(issue && error))
+  assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !(issue && error))
     else $error("bma_tile: result issued with the error bit (late or missing seed)");
+`endif
 
 endmodule
