@@ -75,6 +75,7 @@ place-tile: scan-stitch-tile
 	  --output $(TILE)/5_place.odb --output $(TILE)/5_place.def --output $(TILE)/5_place.v \
 	  -- $(call tile_step,place,SS)
 	@cat $(TILE)/reports/place_timing.txt
+	@python3 scripts/path_summary.py $(TILE)/reports/place_register_paths.txt 5
 
 view_SS := slow
 view_TT := typical

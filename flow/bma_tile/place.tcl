@@ -36,6 +36,8 @@ report_to place_timing.txt {
 report_to place_paths.txt {
   report_checks -path_delay max -group_path_count 20 -format full -fields {fanout input_pin} -digits 1
 }
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count 10 -format full -fields {fanout} -digits 1 > $build_dir/reports/place_register_paths.txt
 report_to place_cells.txt { report_cell_usage }
 
 save_stage 5_place 1
