@@ -112,7 +112,7 @@ address name      access reset      content
                                     modulo 2^32
 ======= ========= ====== ========== ==========================================
 
-ID reads 0x424D0120 with ``LANES = 32``.
+ID reads 0x424D0124 with ``LANES = 36``, the size that the design is built at.
 
 An access ends with PSLVERR and has no effect if its address is not listed,
 if ``apb_paddr[1:0]`` is not 0, if it writes a read-only register, or if the
@@ -219,6 +219,6 @@ scan_in            in    8         one segment of each clk chain
 scan_out           out   8
 ================== ===== ========= ===========================================
 
-``LANE_BITS`` is ``ceil(log2 LANES)``, 5 for ``LANES = 32``. Tile 16's
+``LANE_BITS`` is ``ceil(log2 LANES)``, 6 for ``LANES = 36``. Tile 16's
 ``dn_res_*`` inputs are tied inactive at the top, and its ``dn_strm_*``,
 ``dn_seed_*`` and ``dn_rst`` outputs are left open.

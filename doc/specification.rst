@@ -94,9 +94,10 @@ tile::
 
     s(i, L-1) = 2 (s(i, L) + lag(i, L))
 
-and the fine displacement of tile ``i`` is ``d(i) = s(i, 0) + lag(i, 0)``. With
-``LANES = 32`` the level 1 seeds lie in -32 to +30, the level 0 seeds in -96
-to +90, and ``d`` in -112 to +105. A positive ``d`` means that the post line is
+and the fine displacement of tile ``i`` is ``d(i) = s(i, 0) + lag(i, 0)``. The
+design is built with ``LANES = 36`` (see the floorplan description for the
+choice). The level 1 seeds then lie in -36 to +34, the level 0 seeds in -108
+to +102, and ``d`` in -126 to +119. A positive ``d`` means that the post line is
 later than the pre line: ``post[n + d]`` matches ``pre[n]``.
 
 Fine correlation
@@ -297,14 +298,14 @@ and starts the level 2 stream in the cycle after the last one, so seed ``k``
 reaches tile ``k`` long before that tile's first beat.
 
 A pair starts when its two lines are stored and the output buffer is empty. For
-``LANES = 32`` the pair then takes the following cycles.
+``LANES = 36`` the pair then takes the following cycles.
 
 ================================================= ======
 step                                              cycles
 ================================================= ======
 level 2 seeds                                     16
 level 2 stream and gap                            64 + 32
-level 1 stream and gap                            128 + 30
+level 1 stream and gap                            128 + 32
 level 0 stream                                    256
 first fine result at the top                      26
 correlation, 16 kernels of 17 memory reads        272

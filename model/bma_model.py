@@ -13,7 +13,7 @@ os.environ.setdefault("OMP_NUM_THREADS", "1")
 
 import numpy as np
 
-LANES = 32
+LANES = 36
 LINE = 1024
 TILES = 16
 KERNEL = 64

@@ -1,7 +1,7 @@
 package bma_pkg;
 
   // Sizing
-  localparam int LANES = 32;
+  localparam int LANES = 36;
   localparam int LANE_BITS = $clog2(LANES);
   localparam int KERNEL = 64;
   localparam int WINDOW = KERNEL + LANES - 1;
