@@ -1,0 +1,251 @@
+# bma floorplan: die, tile rows, SRAM block, rows, taps, keep-outs, pins
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+read_verilog [flow_env TOP_NETLIST $build_dir/synth.v]
+link_design bma
+read_constraints floorplan_sdc.txt
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Macros
+set tile_master [$db findMaster bma_tile]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set sram_master [$db findMaster fakeram_256x64]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+set tiles [get_cells -filter "ref_name == bma_tile" *]
+set srams [get_cells -filter "ref_name == fakeram_256x64" *]
+set tiles_per_row [expr {[llength $tiles] / 2}]
+set srams_per_column [expr {[llength $srams] / 2}]
+
+# Cell area after the scan swap
+# Flip-flops are counted as the scan flip-flops that replace them after the
+# floorplan, so that the logic area is sized for the swapped netlist.
+set cell_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set master_name [$master getName]
+  foreach {flop twin} $scan_flops {
+    if {[string match ${flop}_* $master_name]} {
+      set master [$db findMaster [string map [list $flop $twin] $master_name]]
+      incr flop_count
+    }
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+# Heights
+# Each tile row keeps a margin of whole cell rows between it and the die
+# edge for the clock and test-signal repeaters.
+set south_y [expr {$core_margin + [snap_up [expr {$margin - $core_margin}] $row_height]}]
+set north_y [expr {$south_y + $tile_height + $channel}]
+set core_top [expr {$core_margin + [snap_up [expr {$north_y + $tile_height + $margin - 2 * $core_margin}] $row_height]}]
+set die_height [expr {$core_top + $core_margin}]
+
+# Top region width
+# The SRAM block is two columns of memories either side of their channel.
+# The region is at least that wide, and wider where the logic needs more
+# room than the rows above the south margin leave beside the memories.
+set block_width [expr {2 * $sram_width + $sram_channel}]
+set block_height [expr {$srams_per_column * $sram_height}]
+set sram_keepout [expr {[llength $srams] * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
+set logic_needed [expr {$cell_area / $logic_utilization}]
+set region_width [expr {$block_width + 2 * $sram_side}]
+set region_rows_height [expr {$core_top - $south_y}]
+if {$region_width * $region_rows_height - $sram_keepout < $logic_needed} {
+  set region_width [expr {($logic_needed + $sram_keepout) / $region_rows_height}]
+}
+set region_width [expr {$core_margin + [snap_up [expr {$region_width - $core_margin}] $site_width]}]
+
+# Die
+set tile_x0 [expr {$region_width + $channel}]
+set tile_pitch [expr {$tile_width + $channel}]
+set rows_end [expr {$tile_x0 + $tiles_per_row * $tile_pitch - $channel}]
+set core_right [expr {$core_margin + [snap_up [expr {$rows_end + $east_margin - 2 * $core_margin}] $site_width]}]
+set die_width [expr {$core_right + $core_margin}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Tiles
+# Tiles 1 to 8 run west to east in the north row. Tiles 9 to 16 come back
+# east to west in the south row, mirrored about the vertical axis, so that
+# every dn_ edge faces the next tile's up_ edge.
+foreach inst $tiles {
+  set name [get_full_name $inst]
+  regexp {g_tile\\?\[(\d+)\\?\]} $name -> index
+  if {$index < $tiles_per_row} {
+    set x [expr {$tile_x0 + $index * $tile_pitch}]
+    set y $north_y
+    set orientation R0
+  } else {
+    set x [expr {$tile_x0 + (2 * $tiles_per_row - 1 - $index) * $tile_pitch}]
+    set y $south_y
+    set orientation MY
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# SRAM block
+# The memories have all their pins on one edge, so the west column is
+# mirrored to face the channel. Bank 0 takes the west column and bank 1 the
+# east one, with the fine memories at the north end, next to the logic.
+set sram_x0 [expr {($region_width - $block_width) / 2}]
+set sram_rows {coarse fine_post fine_pre}
+foreach inst $srams {
+  set name [get_full_name $inst]
+  regexp {u_(coarse|fine_post|fine_pre)(\d)} $name -> kind bank
+  set y [expr {$south_y + [lsearch $sram_rows $kind] * $sram_height}]
+  if {$bank == 0} {
+    set x $sram_x0
+    set orientation MY
+  } else {
+    set x [expr {$sram_x0 + $sram_width + $sram_channel}]
+    set orientation R0
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Rows
+# Rows stay only in the top region and in the north and south margins, so
+# that no cell can ever stand in a channel or in the east turn.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+set rows_bottom $south_y
+set rows_top $north_y
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bma_tile"} {
+    set rows_top [expr {max($rows_top, [microns [[$inst getBBox] yMax]])}]
+  }
+}
+set region_sites [expr {int(round(($region_width - $core_margin) / $site_width))}]
+foreach row [$block getRows] {
+  set y_low [microns [[$row getBBox] yMin]]
+  if {$y_low < $rows_bottom - 1e-3 || $y_low >= $rows_top} {
+    continue
+  }
+  set origin [$row getOrigin]
+  set first_site [expr {int(round(([microns [lindex $origin 0]] - $core_margin) / $site_width))}]
+  set sites_west [expr {$region_sites - $first_site}]
+  if {$sites_west < [$row getSiteCount]} {
+    set name [$row getName]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set site [$row getSite]
+    odb::dbRow_destroy $row
+    if {$sites_west > 0} {
+      odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites_west $spacing
+    }
+  }
+}
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Margins
+# Only the trunk repeaters, placed by hand, stand in the margins.
+create_blockage -soft -region [list 0 0 $die_width $south_y]
+create_blockage -soft -region [list $region_width $rows_top $die_width $die_height]
+
+# Logic area
+# The rows of the top region above the south margin hold the top's own cells
+# at the planned utilization. What they have over that is a reserve strip on
+# top of the SRAM block, kept for the repeaters and hold buffers to come.
+set block_top [expr {$south_y + $block_height + $macro_halo}]
+set strip_area [expr {($region_width - $core_margin) * $row_height}]
+set free_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x_low [microns [$box xMin]]
+  if {$x_low < $region_width && [microns [$box yMin]] >= $south_y} {
+    set width [expr {min([microns [$box xMax]], $region_width) - $x_low}]
+    set free_area [expr {$free_area + $width * $row_height}]
+  }
+}
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    set box [$inst getBBox]
+    if {[microns [$box xMin]] < $region_width && [microns [$box yMin]] >= $south_y} {
+      set tap_area [expr {$tap_area + [master_area [$inst getMaster]]}]
+    }
+  }
+}
+set row_taps [expr {$tap_area * $strip_area / $free_area}]
+set spare [expr {$free_area - ($cell_area + $tap_area) / $logic_utilization}]
+set reserve_rows [expr {int(floor($spare / ($strip_area - $row_taps / $logic_utilization)))}]
+set reserve_rows [expr {max(0, min($reserve_rows, int(($core_top - $block_top) / $row_height) - 1))}]
+set logic_bottom [expr {$block_top + $reserve_rows * $row_height}]
+if {$reserve_rows > 0} {
+  create_blockage -soft -region [list 0 $block_top $region_width $logic_bottom]
+}
+set logic_area [expr {$free_area - $reserve_rows * $strip_area}]
+set logic_taps [expr {$tap_area - $reserve_rows * $row_taps}]
+set utilization [expr {($cell_area + $logic_taps) / $logic_area}]
+
+# Routing layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Pins
+# Both streams enter on the west edge beside the logic. Clocks, resets, APB
+# and scan come in on the west third of the north edge, and there only over
+# the top region, so that their buffers stay out of the north margin. clk
+# stands right over the SRAM channel, where the clock root is.
+set stream_ports {}
+foreach port [get_ports {s_axis_* m_axis_*}] {
+  lappend stream_ports [get_full_name $port]
+}
+set north_ports {}
+foreach port [get_ports {pclk rst_n presetn apb_* scan_* test_mode}] {
+  lappend north_ports [get_full_name $port]
+}
+set stream_low [expr {$block_top + $pin_corner_avoidance}]
+set stream_high [expr {$die_height - $pin_corner_avoidance}]
+set north_end [expr {min($die_width * $north_pin_share, $region_width) - $pin_corner_avoidance}]
+set_io_pin_constraint -pin_names $stream_ports -region left:$stream_low-$stream_high
+set_io_pin_constraint -pin_names $north_ports -region top:$pin_corner_avoidance-$north_end
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$region_width / 2}] $die_height] \
+  -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -corner_avoidance $pin_corner_avoidance -min_distance 2 -min_distance_in_tracks
+
+# Figures
+set figures [open $build_dir/reports/floorplan.txt w]
+foreach {name value} [list \
+  tile_width_um $tile_width tile_height_um $tile_height \
+  sram_width_um $sram_width sram_height_um $sram_height \
+  die_width_um $die_width die_height_um $die_height \
+  region_width_um $region_width block_width_um $block_width block_height_um $block_height \
+  south_row_y_um $south_y north_row_y_um $north_y first_tile_x_um $tile_x0 tile_pitch_um $tile_pitch \
+  east_margin_um [expr {$die_width - $rows_end}] \
+  cell_area_after_swap_um2 $cell_area flops $flop_count logic_tap_area_um2 $logic_taps \
+  logic_bottom_um $logic_bottom reserve_rows $reserve_rows logic_area_um2 $logic_area \
+  start_utilization_pct [expr {100 * $utilization}]] {
+  puts $figures [format "%s %.3f" $name $value]
+}
+close $figures
+puts [exec cat $build_dir/reports/floorplan.txt]
+
+save_stage 1_floorplan 1

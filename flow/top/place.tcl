@@ -1,0 +1,44 @@
+# bma placement: the top's own logic, timing-driven, with the clocks ideal
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+load_stage 4_clock_trunk
+read_constraints place_sdc.txt
+
+report_to place_start.txt { report_design_area }
+
+# Port buffers
+buffer_ports -inputs -outputs
+
+# Global placement
+# Tiles, SRAMs and trunk repeaters are fixed, and the blockages keep the
+# cells off the margins and the reserve strip.
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_to place_timing.txt {
+  report_worst_slack -max -digits 1
+  report_wns -digits 1
+  report_tns -digits 1
+  report_design_area
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_to place_paths.txt {
+  report_checks -path_delay max -group_path_count 20 -format full -fields {fanout input_pin} -digits 1
+}
+report_to place_check_setup.txt { check_setup -verbose }
+report_to place_cells.txt { report_cell_usage }
+
+save_stage 5_place 1
+write_verilog $build_dir/5_place.v
+
+source $flow_dir/checks.tcl
+write_flow_checks

@@ -1,0 +1,73 @@
+# bma: flow settings by stage (um unless noted)
+
+# Threads
+# The top's steps share the machine with the tile's, so they keep to four
+# threads unless told otherwise.
+set_thread_count [flow_env TOP_THREADS 4]
+
+# Libraries
+# The tile comes as the abstract and timing model written from its placed
+# database, one model for each corner.
+set vt_flavours {R L}
+set tile_views [flow_env TILE_VIEWS $project_dir/build/bma_tile]
+set tile_lef [flow_env TILE_LEF $tile_views/bma_tile.lef]
+set tile_view [dict get {SS slow TT typical FF fast} $corner]
+set tile_lib [flow_env TILE_LIB $tile_views/bma_tile_$tile_view.lib]
+set extra_lefs [list $platform_dir/lef/fakeram_256x64.lef $tile_lef]
+set extra_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib]
+if {$tile_lib ne "none"} {
+  lappend extra_libs $tile_lib
+}
+set sdc_file [flow_env TOP_SDC constraints/bma.sdc]
+set dont_use_cells {SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Floorplan
+set core_margin 0.54
+set channel 6.0
+set channel_limit 8.0
+set margin 5.0
+set east_margin 10.0
+set sram_channel 10.0
+set sram_side 1.0
+set macro_halo 0.5
+set row_min_width 2.0
+set site_width 0.054
+set row_height 0.27
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set logic_utilization 0.53
+set utilization_tolerance 0.01
+
+# Pins
+set north_pin_share 0.333
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_avoidance 2.0
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set power_layers {M8 M9}
+set tile_power_layer M5
+
+# Scan
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Power grid
+set rail_width 0.018
+
+# Clock trunk
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_repeat 120.0
+
+# Placement
+set place_density 0.62
+set place_seed 1
+
+# Static IR
+set supply_volts {SS 0.63 TT 0.70 FF 0.77}
+set sram_power 0.004
+set tile_density_share 0.25
+set source_pitch 50.0
+set ir_limit_pct 2.2
