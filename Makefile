@@ -128,5 +128,7 @@ synth-bma: views-tile
 floorplan-bma place-bma:
 	@echo "$@: the top's floorplan and placement scripts are not written yet" && false
 
+# Only the flow's own products go; other work under build/ stays.
 clean:
-	rm -rf build/bma_tile build/bma
+	rm -rf $(addprefix $(TILE)/,synth synth.v reference equivalence logs reports *.stamp *.odb *.def 5_place.v bma_tile*.lib bma_tile.lef)
+	rm -rf $(addprefix $(TOP)/,synth synth.v logs *.stamp)

@@ -54,10 +54,10 @@ set_load 2.0 $loaded_outputs
 # The remaining 540 ps is split evenly, so the output side gets 90 + 270 = 360
 # and the input side 230 + 270 = 500. Each side's port delay is the rest of
 # the hop: inputs 913 - 500 = 413, outputs 913 - 360 = 553.
-# For hold, each input path must be at least 80 ps at FF (minimum input
-# delay -80). The capturing register then needs 97 - 80 = 17 ps of the plan's
-# 97 ps hold requirement from the launching side, 8 of which the hold
-# uncertainty already checks, so the outputs take -9.
+# For hold, each input path must be at least 80 ps at FF, which the minimum
+# input delay of -80 forces. Of the 97 ps that a hop needs for hold, the
+# launching side then owes 97 - 80 = 17; the hold uncertainty checks 8 of
+# them, so the outputs take -9.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set chain_data_inputs [get_ports {up_rst up_strm_* up_seed_* dn_res_*}]
