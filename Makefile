@@ -9,7 +9,7 @@ include tools/tools.mk
 .NOTPARALLEL:
 .PHONY: all ci-flow synth-tile floorplan-tile scan-swap-tile power-grid-tile \
   scan-stitch-tile place-tile views-tile check-flow-tile check-floorplan-tile \
-  reference-tile equivalence-tile synth-bma floorplan-bma place-bma clean
+  reference-tile equivalence-tile synth-bma clean
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -125,8 +125,7 @@ synth-bma: views-tile
 	  -- $(call synthesize,bma,$(TOP)/synth.v,constraints/bma.sdc,$(TOP_RTL),$(TOP_LIBS),bma_tile)
 	@grep -h "^cells\|^registers\|^area\|^worst" $(TOP)/synth/results.txt
 
-floorplan-bma place-bma:
-	@echo "$@: the top's floorplan and placement scripts are not written yet" && false
+include flow/top/top.mk
 
 # Only the flow's own products go; other work under build/ stays.
 clean:
