@@ -1,9 +1,7 @@
 // Result collector. Results come back from the chain in tile order, 16 a
-// level, into the top's result input register. At levels 2 and 1 each result
-// turns the tile's seed into the next level's seed, which the sequencer puts
-// into the seed output register in the next cycle. At level 0 it gives the
-// fine displacement to the phase side. The seeds of the current level sit in
-// a shift register, so the head always belongs to the next result.
+// level. At levels 2 and 1 each one turns the tile's seed into its next seed,
+// which the sequencer registers in the following cycle, and at level 0 it
+// gives the fine displacement to the phase side.
 module bma_collector
   import bma_pkg::*;
   import bma_seq_pkg::*;

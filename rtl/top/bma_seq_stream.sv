@@ -1,9 +1,8 @@
 // Stream beat builder and the top's stream output register. Each memory read
-// carries a tag (valid, sol, eol, kind) that is delayed along with it, so a
-// beat reaches the stream output register exactly STREAM_DELAY cycles after
-// its read request, whether it comes from the coarse memory (a pre word and
-// the following post word give two beats) or from both fine memories through
-// eight envelope units.
+// carries a tag (valid, sol, eol, kind) that is delayed along with its data,
+// so every beat reaches the stream output register SRAM_LATENCY + 3 cycles
+// after its read request. A coarse pre word and the post word after it give
+// two beats, and a fine word pair gives one through eight envelope units.
 module bma_seq_stream
   import bma_pkg::*;
 (

@@ -1,9 +1,7 @@
 // Level sequencer. A line pair starts when a stored pair waits, the output
-// buffer is empty and no pair is in progress. We then send the 16 level 2
-// seeds, stream levels 2, 1 and 0 from the memories with the computed gap
-// between them, and release the bank once the correlator has issued its last
-// read. The read requests run STREAM_DELAY cycles ahead of the stream output
-// register, so the gaps are kept in the read schedule itself.
+// buffer is empty and no pair is in progress. We send the 16 level 2 seeds,
+// then read levels 2, 1 and 0 from the memories with the computed gaps between
+// them, and release the bank once the correlator has issued its last read.
 module bma_sequencer
   import bma_pkg::*;
   import bma_seq_pkg::*;
@@ -52,7 +50,8 @@ module bma_sequencer
   localparam int GAP_L1 = gap_before(1);
   localparam int GAP_L0 = gap_before(0);
 
-  // Read request register to stream output register
+  // Read request register to stream output register. Every beat takes the
+  // same time, so the gaps are kept in the read schedule itself.
   localparam int STREAM_DELAY = SRAM_LATENCY + 3;
 
   // The level 2 sol must reach the stream output register in the cycle after
