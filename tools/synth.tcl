@@ -45,6 +45,11 @@ if {[llength $gates]} { set_dont_touch $gates }
 
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints give as the plain clock before the tree exists. A latency of 0
+# keeps synthesis from crediting the depth of a tree to the port paths.
+set_clock_latency 0 [all_clocks]
+
 if {[llength $arg(slvt)]} {
   set_layout_estimate -figures {leak_price 0.5}
 }
