@@ -29,7 +29,7 @@ TOP_RTL := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(sort $(wildcard rtl/common
   $(sort $(wildcard rtl/top/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
   $(sort $(wildcard rtl/tile/*.sv))
 
-all: ci-flow views-tile synth-bma
+all: ci-flow views-tile synth-bma place-bma
 
 # bma_tile
 
