@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Hold a placed tile and the flow's settings to the floorplan and scan targets.
 
-Checks the utilization at the start of placement, the core keep-out at the
-die edge, pin sides and heights, routing layers, and that the scan chains
+Checks the utilization at the start of placement, the keep-outs (no cell
+between core and die edge, no supply shape over a signal pin), pin sides and
+heights, routing layers, and that the scan chains
 run from each scan_in through every scan flop to a lockup latch before the
 matching scan_out, with scan_en reaching every scan flop.
 """
@@ -80,7 +81,9 @@ class Def:
             name = re.match(r"-\s+(\S+)", statement).group(1)
             layer = re.search(r"\+\s+LAYER\s+(\S+)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", statement)
             place = re.search(r"\+\s+(?:PLACED|FIXED)\s*\(\s*(\S+)\s+(\S+)\s*\)", statement)
-            if layer and place:
+            if re.search(r"\+\s+USE\s+(POWER|GROUND)", statement):
+                self.pins[name] = ("supply", None)
+            elif layer and place:
                 px, py = float(place.group(1)), float(place.group(2))
                 box = [float(v) for v in layer.groups()[1:]]
                 rect = ((px + box[0]) / self.dbu, (py + box[1]) / self.dbu, (px + box[2]) / self.dbu, (py + box[3]) / self.dbu)
@@ -97,6 +100,19 @@ class Def:
             for end in ends:
                 self.net_of[end] = name
         self.special_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", " ".join(parts["SPECIALNETS"])))
+        self.special_shapes = []
+        wire = r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)[^()]*\(\s*(\S+)\s+(\S+)[^)]*\)\s*\(\s*(\S+)\s+(\S+)[^)]*\)"
+        for layer, width, x1, y1, x2, y2 in re.findall(wire, " ".join(parts["SPECIALNETS"])):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            half = float(width) / 2
+            xs = sorted((float(x1), float(x2)))
+            ys = sorted((float(y1), float(y2)))
+            if xs[0] == xs[1]:
+                xs = [xs[0] - half, xs[1] + half]
+            else:
+                ys = [ys[0] - half, ys[1] + half]
+            self.special_shapes.append((layer, tuple(v / self.dbu for v in (xs[0], ys[0], xs[1], ys[1]))))
         self.routed_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", " ".join(parts["NETS"])))
 
 
@@ -236,6 +252,15 @@ def main():
     if outside:
         faults.append("%d cells stand in the keep-out between core and die edge" % outside)
 
+    # Keep-out of the grid around the pins
+    for name, (layer, rect) in layout.pins.items():
+        if rect is None:
+            continue
+        for shape_layer, shape in layout.special_shapes:
+            if shape_layer == layer and rect[0] < shape[2] and shape[0] < rect[2] and rect[1] < shape[3] and shape[1] < rect[3]:
+                faults.append("pin %s overlaps a supply shape on %s" % (name, layer))
+                break
+
     # Pin sides
     west, east = layout.die[0], layout.die[2]
     pairs = [(name, "dn_" + name[3:]) for name in layout.pins if name.startswith("up_")]
@@ -259,7 +284,7 @@ def main():
     limit = layer_number(top_signal)
     if limit > 5:
         faults.append("signal layers reach %s, above M5" % top_signal)
-    used = {layer for layer, _ in layout.pins.values() if layer} | layout.special_layers | layout.routed_layers
+    used = {layer for layer, rect in layout.pins.values() if rect} | layout.special_layers | layout.routed_layers
     over = sorted(layer for layer in used if layer_number(layer) > 5)
     print("layers in use: %s" % " ".join(sorted(used)))
     if over:
