@@ -3,9 +3,9 @@
 
 Checks the utilization at the start of placement, the keep-outs (no cell
 between core and die edge, no supply shape over a signal pin), pin sides and
-heights, routing layers, and that the scan chains
-run from each scan_in through every scan flop to a lockup latch before the
-matching scan_out, with scan_en reaching every scan flop.
+heights, routing layers, and that the scan chains run from each scan_in
+through every scan flop to a lockup latch before the matching scan_out, with
+scan_en reaching every scan flop.
 """
 
 import argparse
