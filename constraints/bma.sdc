@@ -84,19 +84,18 @@ set_output_delay {*}$apb_clock -max 2500.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # Scan chains
-# Chains 0 to 7 run on clk and chain 8 on pclk. Only shift mode uses the
-# ports, with a fifth of the period outside. In func they are idle, but they
-# still end paths (scan_out is the last flop of a chain), so they are held
-# to the edge without an outside delay, and an idle port cannot steer the
-# functional logic.
+# Chains 0 to 7 run on clk and chain 8 on pclk. Shift mode gives the ports a
+# fifth of its period outside. In func the ports are idle, but they keep the
+# stream budgets, because each chain ends on one of the top's own registers
+# beside the pins.
 if {$sdc_mode eq "shift"} {
   set scan_in_delay 2000.0
   set scan_out_delay 2000.0
   set apb_scan_delay 2000.0
 } else {
-  set scan_in_delay 0.0
-  set scan_out_delay 0.0
-  set apb_scan_delay 0.0
+  set scan_in_delay 424.0
+  set scan_out_delay 376.0
+  set apb_scan_delay 2500.0
 }
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

@@ -14,7 +14,7 @@ name = "fakeram_256x64"
 name = "bma_tile"
 lef = "build/bma_tile/bma_tile.lef"
 gds = "build/bma_tile/final.gds"
-lib = { slow = "build/bma_tile/bma_tile_slow.lib", fast = "build/bma_tile/bma_tile_fast.lib" }
+lib = { slow = "build/bma_tile/bma_tile_slow.lib", typical = "build/bma_tile/bma_tile_typical.lib", fast = "build/bma_tile/bma_tile_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -35,3 +35,82 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside reset pins, each synchronized by two plain flip-flops in its own domain"
+
+# Drivers and loads of every port, and the budgets of the test mode. The scan
+# ports are idle in func and keep the stream budgets there.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.376]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.376]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+load_ff = 2
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.376]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "presetn"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pclk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"

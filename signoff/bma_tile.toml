@@ -6,6 +6,7 @@ synth = "build/bma_tile/synth.v"
 def = "build/bma_tile/final.def"
 gds = "build/bma_tile/final.gds"
 
+# The bench that tests the tile where it stands holds the top memories
 [[macro]]
 name = "fakeram_256x64"
 
@@ -22,3 +23,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added by the layout flow"
+
+# Tile port budgets, derived in the tile constraints from the boundary hold
+# and setup lines
+[[timing.port]]
+name = "up_*"
+modes = ["func", "shift"]
+input_ns = [-0.08, 0.413]
+output_ns = [-0.009, 0.553]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "dn_*"
+modes = ["func", "shift"]
+input_ns = [-0.08, 0.413]
+output_ns = [-0.009, 0.553]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.1]
+output_ns = [-0.009, 0.342]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
