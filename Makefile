@@ -131,3 +131,18 @@ include flow/top/top.mk
 clean:
 	rm -rf $(addprefix $(TILE)/,synth synth.v reference equivalence logs reports *.stamp *.odb *.def 5_place.v bma_tile*.lib bma_tile.lef)
 	rm -rf $(addprefix $(TOP)/,synth synth.v logs *.stamp)
+
+# Continuous integration: the bench and its mutants at both levels, the tile
+# through placement with its proof, and the early sign-off of both levels
+.PHONY: ci ci-signoff ci-early
+SIGNOFF_OUT := build/signoff
+
+ci: ci-signoff ci-flow ci-early
+
+ci-signoff:
+	signoff run signoff/bma.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bma
+	signoff run signoff/bma_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bma_tile
+
+ci-early: place-tile synth-bma
+	signoff run signoff/bma_tile.toml --early $(TILE)/5_place.def --out $(SIGNOFF_OUT)/ci_bma_tile_early
+	signoff run signoff/bma.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/ci_bma_early
