@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 
-read_verilog [flow_env TOP_NETLIST $build_dir/synth.v]
+read_verilog $build_dir/synth.v
 link_design bma
 read_constraints floorplan_sdc.txt
 
@@ -165,7 +165,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Margins
-# Only the trunk repeaters, placed by hand, stand in the margins.
+# Only the trunk repeaters, placed by hand, and the repeaters of the tiles'
+# test nets stand in the margins. The blockages here and over the reserve
+# are soft, because a hard one makes the fixed taps in its rows illegal.
 create_blockage -soft -region [list 0 0 $die_width $south_y]
 create_blockage -soft -region [list $region_width $rows_top $die_width $die_height]
 

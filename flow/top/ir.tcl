@@ -2,8 +2,9 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 
-load_stage [flow_env IR_STAGE 5_place]
+load_stage 6_place
 read_constraints ir_sdc.txt
+estimate_parasitics -placement
 
 # The platform gives M8 and M9 no resistance, so the values of its
 # extraction rules are set here.
@@ -46,6 +47,28 @@ foreach inst $tiles {
   set_pdnsim_inst_power -inst [$inst getName] -power $tile_power
 }
 
+# Clock cells
+# Until the tree is built, each clock gate and trunk repeater drives all its
+# sinks at once, and the register branch draws as much as a tree of many
+# buffers will spread over the logic. Their power is left out here and given
+# apart.
+set kinds {}
+foreach inst $srams {
+  dict set kinds [$inst getName] sram
+}
+foreach inst $tiles {
+  dict set kinds [$inst getName] tile
+}
+set clock_power 0.0
+set scene [lindex [get_scenes] 0]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [string match clk_* [$inst getName]]} {
+    dict set kinds [$inst getName] clock
+    set clock_power [expr {$clock_power + [lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3]}]
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+  }
+}
+
 # Feed points
 # The chip feeds the block through M9 at the points of a 50 um grid, offset
 # half a pitch from the die's corner. Each point goes to the nearest M9
@@ -54,13 +77,13 @@ set die [$block getDieArea]
 set die_w [ord::dbu_to_microns [$die xMax]]
 set die_h [ord::dbu_to_microns [$die yMax]]
 set vdd [dict get $supply_volts $corner]
-set strap_width 1.6
 foreach net {VDD VSS} {
   set centres {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
         lappend centres [expr {[ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]}]
+        set strap_width [ord::dbu_to_microns [$wire getDX]]
       }
     }
   }
@@ -84,18 +107,19 @@ foreach net {VDD VSS} {
 
 # Worst drop by kind of load
 proc worst_drops {file level} {
-  set worst {sram 0.0 tile 0.0 cell 0.0}
+  set worst {sram 0.0 tile 0.0 logic 0.0}
   set csv [open $file]
   gets $csv
   while {[gets $csv line] >= 0} {
     lassign [split $line ,] inst pin layer x y volts
     set drop [expr {abs($volts - $level)}]
-    if {[string match *u_macro* $inst]} {
-      set kind sram
-    } elseif {[string match *u_tile* $inst]} {
-      set kind tile
+    if {[dict exists $::kinds $inst]} {
+      set kind [dict get $::kinds $inst]
     } else {
-      set kind cell
+      set kind logic
+    }
+    if {$kind eq "clock"} {
+      continue
     }
     dict set worst $kind [expr {max([dict get $worst $kind], $drop)}]
   }
@@ -104,8 +128,8 @@ proc worst_drops {file level} {
 }
 
 set figures [open $build_dir/reports/ir.txt w]
-puts $figures [format "supply_v %.3f\nsram_power_mw %.2f\ntile_power_mw %.2f\nsource_pitch_um %.1f" \
-  $vdd [expr {1e3 * $sram_power}] [expr {1e3 * $tile_power}] $source_pitch]
+puts $figures [format "supply_v %.3f\nsram_power_mw %.2f\ntile_power_mw %.2f\nclock_power_left_out_mw %.2f\nsource_pitch_um %.1f" \
+  $vdd [expr {1e3 * $sram_power}] [expr {1e3 * $tile_power}] [expr {1e3 * $clock_power}] $source_pitch]
 foreach net {VDD VSS} level [list $vdd 0.0] {
   dict for {kind drop} [worst_drops $build_dir/reports/ir_$net.csv $level] {
     puts $figures [format "%s_%s_drop_mv %.2f\n%s_%s_drop_pct %.2f" $net $kind [expr {1e3 * $drop}] \

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 
-load_stage 4_clock_trunk
+load_stage 5_scan_stitch
 read_constraints place_sdc.txt
 
 report_to place_start.txt { report_design_area }
@@ -11,13 +11,17 @@ report_to place_start.txt { report_design_area }
 buffer_ports -inputs -outputs
 
 # Global placement
-# Tiles, SRAMs and trunk repeaters are fixed, and the blockages keep the
-# cells off the margins and the reserve strip.
+# Placement starts afresh, since the chains changed the nets that the first
+# placement was made for.
+# Tiles, SRAMs and trunk repeaters are fixed. The soft blockages steer the
+# logic off the margins and the reserve strip, and the floorplan check holds
+# what stands there afterwards.
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-# Electrical repair
+# Repair
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 detailed_placement
 check_placement -verbose
@@ -30,6 +34,7 @@ report_to place_timing.txt {
   report_tns -digits 1
   report_design_area
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 40 -format end -slack_max 0
 }
 report_to place_paths.txt {
   report_checks -path_delay max -group_path_count 20 -format full -fields {fanout input_pin} -digits 1
@@ -37,8 +42,8 @@ report_to place_paths.txt {
 report_to place_check_setup.txt { check_setup -verbose }
 report_to place_cells.txt { report_cell_usage }
 
-save_stage 5_place 1
-write_verilog $build_dir/5_place.v
+save_stage 6_place 1
+write_verilog $build_dir/6_place.v
 
 source $flow_dir/checks.tcl
 write_flow_checks

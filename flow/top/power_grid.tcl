@@ -12,17 +12,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # Rails and the M5 and M6 straps feed the top's own cells, and M6 crosses
 # every tile's M5 supply pins. M7 joins M6 to the M8 and M9 mesh, which
-# carries the current over the die and is fed from the chip on M9. The vias
-# between M6 and M7 and between M8 and M9 are spread to the cut pitch that
-# the kit's spacing rules need, since pdngen's own arrays are too dense.
+# carries the current over the die and is fed from the chip on M9. M8 and M9
+# carry no signals, so their straps take the layers' widest 2 um: with
+# 1.6 um the first estimate left the SRAM block at 1.8% of drop against the
+# top's 2.2%. The vias between M6 and M7 and between M8 and M9 are spread to
+# the cut pitch that the kit's spacing rules need, since pdngen's own arrays
+# are too dense.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.768 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -10,15 +10,10 @@ set_thread_count [flow_env TOP_THREADS 4]
 # database, one model for each corner.
 set vt_flavours {R L}
 set tile_views [flow_env TILE_VIEWS $project_dir/build/bma_tile]
-set tile_lef [flow_env TILE_LEF $tile_views/bma_tile.lef]
 set tile_view [dict get {SS slow TT typical FF fast} $corner]
-set tile_lib [flow_env TILE_LIB $tile_views/bma_tile_$tile_view.lib]
-set extra_lefs [list $platform_dir/lef/fakeram_256x64.lef $tile_lef]
-set extra_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib]
-if {$tile_lib ne "none"} {
-  lappend extra_libs $tile_lib
-}
-set sdc_file [flow_env TOP_SDC constraints/bma.sdc]
+set extra_lefs [list $platform_dir/lef/fakeram_256x64.lef $tile_views/bma_tile.lef]
+set extra_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $tile_views/bma_tile_$tile_view.lib]
+set sdc_file constraints/bma.sdc
 set dont_use_cells {SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Floorplan
@@ -59,7 +54,7 @@ set rail_width 0.018
 
 # Clock trunk
 set trunk_buffer BUFx12f_ASAP7_75t_L
-set trunk_repeat 120.0
+set trunk_repeat 170.0
 
 # Placement
 set place_density 0.62

@@ -1,9 +1,9 @@
-# bma layout: floorplan, scan swap, power grid, clock trunk, placement, IR
-# and the floorplan check. Included by the Makefile after the tile's steps,
+# bma layout: floorplan, scan swap, power grid, clock trunk, scan stitch,
+# placement, IR and the floorplan check. Included by the Makefile after the tile's steps,
 # whose views and recipes it uses.
 
-.PHONY: floorplan-bma scan-swap-bma power-grid-bma clock-trunk-bma place-bma \
-  trunk-bma ir-bma check-floorplan-bma
+.PHONY: floorplan-bma scan-swap-bma power-grid-bma clock-trunk-bma scan-stitch-bma \
+  place-bma trunk-bma ir-bma check-floorplan-bma
 
 TOP_FLOW := flow/common.tcl flow/top/settings.tcl constraints/bma.sdc $(TILE)/bma_tile.lef
 top_step = $(call layout,top,$(TOP),$(1),$(2))
@@ -34,10 +34,16 @@ clock-trunk-bma: power-grid-bma
 	  --output $(TOP)/4_clock_trunk.odb --output $(TOP)/4_clock_trunk.def \
 	  -- $(call top_step,flow/top/clock_trunk.tcl,SS)
 
-place-bma: clock-trunk-bma
-	$(STAGE) --name place-bma --stamp $(TOP)/5_place.stamp --log $(TOP)/logs/5_place.log \
-	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/checks.tcl flow/top/place.tcl $(TOP)/4_clock_trunk.odb,--input $(f)) \
-	  --output $(TOP)/5_place.odb --output $(TOP)/5_place.def --output $(TOP)/5_place.v \
+scan-stitch-bma: clock-trunk-bma
+	$(STAGE) --name scan-stitch-bma --stamp $(TOP)/5_scan_stitch.stamp --log $(TOP)/logs/5_scan_stitch.log \
+	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/top/scan_stitch.tcl $(TOP)/4_clock_trunk.odb,--input $(f)) \
+	  --output $(TOP)/5_scan_stitch.odb --output $(TOP)/5_scan_stitch.def \
+	  -- $(call top_step,flow/top/scan_stitch.tcl,SS)
+
+place-bma: scan-stitch-bma
+	$(STAGE) --name place-bma --stamp $(TOP)/6_place.stamp --log $(TOP)/logs/6_place.log \
+	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/checks.tcl flow/top/place.tcl $(TOP)/5_scan_stitch.odb,--input $(f)) \
+	  --output $(TOP)/6_place.odb --output $(TOP)/6_place.def --output $(TOP)/6_place.v \
 	  -- $(call top_step,flow/top/place.tcl,SS)
 	@cat $(TOP)/reports/place_timing.txt
 
@@ -45,18 +51,18 @@ place-bma: clock-trunk-bma
 trunk-bma: place-bma
 	$(foreach corner,SS FF,\
 	  $(STAGE) --name trunk-bma-$(corner) --stamp $(TOP)/trunk_$(corner).stamp --log $(TOP)/logs/trunk_$(corner).log \
-	    $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/trunk_report.tcl $(TOP)/5_place.odb,--input $(f)) \
+	    $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/trunk_report.tcl $(TOP)/6_place.odb,--input $(f)) \
 	    --output $(TOP)/reports/trunk_$(corner).txt \
 	    -- $(call top_step,flow/top/trunk_report.tcl,$(corner)) &&) true
 	@head -5 $(TOP)/reports/trunk_SS.txt $(TOP)/reports/trunk_FF.txt
 
 ir-bma: place-bma
 	$(STAGE) --name ir-bma --stamp $(TOP)/ir.stamp --log $(TOP)/logs/ir.log \
-	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/top/ir.tcl $(TOP)/5_place.odb,--input $(f)) \
+	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/top/ir.tcl $(TOP)/6_place.odb,--input $(f)) \
 	  --output $(TOP)/reports/ir.txt \
 	  -- $(call top_step,flow/top/ir.tcl,SS)
 	@cat $(TOP)/reports/ir.txt
 
 check-floorplan-bma: place-bma
-	python3 scripts/check_top_floorplan.py --def $(TOP)/5_place.def --start-def $(TOP)/4_clock_trunk.def \
+	python3 scripts/check_top_floorplan.py --def $(TOP)/6_place.def --start-def $(TOP)/4_clock_trunk.def \
 	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE)/bma_tile.lef

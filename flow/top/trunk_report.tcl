@@ -2,27 +2,51 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 
-load_stage [flow_env TRUNK_STAGE 5_place]
+load_stage 6_place
 read_constraints trunk_${corner}_sdc.txt
+
+# Tile clock roots
+# The tile's timing model comes from its placement, before its own tree, so
+# its clk pin carries the capacitance of all its clock sinks. Here each pin
+# is stood in for by one trunk buffer at the pin, as the root of the tile's
+# tree will load it. The change is never saved.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set stand_ins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bma_tile"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set box [$pin getBBox]
+  $pin disconnect
+  set root [odb::dbInst_create $block [$db findMaster $trunk_buffer] clk_tile_root_[llength $stand_ins]]
+  $root setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $net
+  lappend stand_ins [list [$inst getName] [$root getName]]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set lines {}
-foreach pin [get_pins -quiet clk_*/Y] {
+foreach pin [get_pins -quiet clk_trunk_*/Y] {
   lappend lines [format "%-32s late %7.1f early %7.1f slew %6.1f" [get_full_name $pin] \
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_property $pin slew_max_rise]]
 }
 set late {}
 set early {}
-set tile_pins {}
-foreach cell [get_cells -filter "ref_name == bma_tile" *] {
-  lappend tile_pins [get_pins [get_full_name $cell]/clk]
-}
-foreach pin $tile_pins {
+set late {}
+set early {}
+foreach pair $stand_ins {
+  lassign $pair tile root
+  set pin [get_pins $root/A]
   set arrival [get_property $pin arrival_max_rise]
   lappend late $arrival
   lappend early [get_property $pin arrival_min_rise]
-  lappend lines [format "%-32s late %7.1f early %7.1f slew %6.1f" [get_full_name $pin] \
+  lappend lines [format "%-32s late %7.1f early %7.1f slew %6.1f" "$tile clk" \
     $arrival [get_property $pin arrival_min_rise] [get_property $pin slew_max_rise]]
 }
 set late [lsort -real $late]
