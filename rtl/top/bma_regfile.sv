@@ -1,0 +1,164 @@
+// Control and status registers in the clk domain. A request from the APB
+// bridge is seen through a two-flop synchronizer, performed in a single cycle,
+// and answered with an acknowledge that stays up, with read data and error
+// flag held, until the request falls. Unlisted addresses, unaligned addresses
+// and writes to read-only registers are answered with an error and change
+// nothing.
+module bma_regfile (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        req,
+  input  logic        req_write,
+  input  logic [11:0] req_addr,
+  // Only CTRL and SCALE bits are stored, the rest are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] req_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        ack,
+  output logic [31:0] ack_rdata,
+  output logic        ack_err,
+  output logic        enable,
+  output logic [15:0] scale,
+  input  logic        in_pair,
+  input  logic        processing,
+  input  logic        out_pending,
+  input  logic [1:0]  banks_full,
+  input  logic        frame_drop,
+  input  logic        seed_error,
+  input  logic        pair_done
+);
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_SCALE = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_ERROR = 12'h010;
+  localparam logic [11:0] ADDR_PAIRS = 12'h014;
+  localparam logic [11:0] ADDR_DROPPED = 12'h018;
+
+  localparam logic [31:0] ID_VALUE = {16'h424D, 8'h01, 8'(bma_pkg::LANES)};
+
+  logic        req_seen;
+  logic        perform;
+  logic        listed;
+  logic        writable;
+  logic        fault;
+  logic        write_ok;
+  logic        clear_framing;
+  logic        clear_seed;
+  logic        error_framing;
+  logic        error_seed;
+  logic [31:0] pairs;
+  logic [31:0] dropped;
+  logic [31:0] read_value;
+
+  // Request crossing
+  bma_sync u_req_sync (
+    .clk(clk),
+    .rst(rst),
+    .async_in(req),
+    .sync_out(req_seen)
+  );
+
+  assign perform = req_seen & ~ack;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack <= 1'b0;
+    end else if (perform) begin
+      ack <= 1'b1;
+    end else if (~req_seen) begin
+      ack <= 1'b0;
+    end
+  end
+
+  // Decode
+  // The full address is compared, so an unaligned address matches nothing.
+  always_comb begin
+    listed = 1'b1;
+    writable = 1'b0;
+    read_value = '0;
+    case (req_addr)
+      ADDR_ID: begin
+        read_value = ID_VALUE;
+      end
+      ADDR_CTRL: begin
+        writable = 1'b1;
+        read_value = {31'b0, enable};
+      end
+      ADDR_SCALE: begin
+        writable = 1'b1;
+        read_value = {16'b0, scale};
+      end
+      ADDR_STATUS: begin
+        read_value = {27'b0, banks_full, out_pending, processing, in_pair};
+      end
+      ADDR_ERROR: begin
+        writable = 1'b1;
+        read_value = {30'b0, error_seed, error_framing};
+      end
+      ADDR_PAIRS: begin
+        read_value = pairs;
+      end
+      ADDR_DROPPED: begin
+        read_value = dropped;
+      end
+      default: begin
+        listed = 1'b0;
+      end
+    endcase
+  end
+
+  assign fault = ~listed | (req_write & ~writable);
+  assign write_ok = perform & req_write & ~fault;
+
+  // Response
+  // Read data and error flag take no reset. A core reset can drop the
+  // acknowledge while the bridge still sees it high and samples them.
+  always_ff @(posedge clk) begin
+    if (perform) begin
+      ack_err <= fault;
+      if (req_write | fault) begin
+        ack_rdata <= '0;
+      end else begin
+        ack_rdata <= read_value;
+      end
+    end
+  end
+
+  // Control registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable <= 1'b0;
+      scale <= '0;
+    end else if (write_ok) begin
+      if (req_addr == ADDR_CTRL) begin
+        enable <= req_wdata[0];
+      end
+      if (req_addr == ADDR_SCALE) begin
+        scale <= req_wdata[15:0];
+      end
+    end
+  end
+
+  // Error flags and counters
+  // A hardware set wins over a write of 1 in the same cycle.
+  assign clear_framing = write_ok & (req_addr == ADDR_ERROR) & req_wdata[0];
+  assign clear_seed = write_ok & (req_addr == ADDR_ERROR) & req_wdata[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_framing <= 1'b0;
+      error_seed <= 1'b0;
+      pairs <= '0;
+      dropped <= '0;
+    end else begin
+      error_framing <= frame_drop | (error_framing & ~clear_framing);
+      error_seed <= seed_error | (error_seed & ~clear_seed);
+      pairs <= pairs + 32'(pair_done);
+      dropped <= dropped + 32'(frame_drop);
+    end
+  end
+
+endmodule
