@@ -87,6 +87,8 @@ proc stitch {chain entry order} {
   }
   if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
     odb::dbNet_destroy $old
+  } else {
+    $old rename scan_enter_$chain
   }
   $port connect $previous
   puts "scan chain $chain: [llength $order] top flops"
