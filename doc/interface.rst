@@ -180,7 +180,9 @@ No port accepts a transfer while the logic behind it is in reset:
   bridge sees the core reset about three ``pclk`` cycles late, so an access
   that starts in the first ``pclk`` cycle after ``rst_n`` rises always ends
   with PSLVERR. An access started six or more ``pclk`` cycles after ``rst_n``
-  rises proceeds.
+  rises proceeds. After ``presetn`` rises, the bridge also takes the core as
+  in reset until its synchronizer has seen otherwise, so an access that starts
+  within four ``pclk`` cycles of that edge ends with PSLVERR too.
 * A core reset cuts an output packet short. The receiver sees bit 31 set on
   the next pair's first word and should discard the unfinished packet.
 
