@@ -656,11 +656,11 @@ module bma_tb;
     u_source.stop_at = base + PAIR_BEATS + LINE_BEATS;
     wait_taken(base + PAIR_BEATS + LINE_BEATS);
     clk_cycles(40);
-    core_reset_and_resend(100, 2, 2, "between the lines of pair 3", base);
+    core_reset_and_resend(100, 2, 2, "between the lines of pair 2", base);
 
     // Post line of pair 3, pair 2 in its level 0
     wait_taken(base + PAIR_BEATS + LINE_BEATS + 150);
-    core_reset_and_resend(93, 3, 2, "in the post line of pair 4", base);
+    core_reset_and_resend(93, 3, 2, "in the post line of pair 3", base);
 
     // Processing of pair 3 near its fine results, pair 4 coming in slowly
     u_source.idle_percent = 40;
@@ -948,6 +948,15 @@ module bma_tb;
     wait_drained(100);
     check_counters(1, 32'h2, 32'h1, "after a pair mark inside a pair");
 
+    // A pair mark on every beat drops a pair in every cycle
+    for (int beat = 0; beat < 300; beat++) begin
+      u_source.push({2'b10, beat_of(0, beat)[63:0]});
+    end
+    send_pairs(0, 1);
+    expect_pairs(0, 1);
+    wait_drained(100);
+    check_counters(2, 32'd302, 32'h1, "after 300 pair marks in a row");
+
     // ERROR clears where a 1 is written
     write_register(ERROR_ADDRESS, 32'h0);
     expect_register(ERROR_ADDRESS, 32'h1, "after writing 0 to it");
@@ -955,7 +964,7 @@ module bma_tb;
     expect_register(ERROR_ADDRESS, 32'h1, "after writing fffffffe to it");
     write_register(ERROR_ADDRESS, 32'h1);
     expect_register(ERROR_ADDRESS, 32'h0, "after writing 1 to it");
-    expect_register(DROPPED_ADDRESS, 32'h2, "after ERROR was cleared");
+    expect_register(DROPPED_ADDRESS, 32'd302, "after ERROR was cleared");
 
     // STATUS with the output buffer full and a stored pair waiting
     u_sink.hold_low = 1'b1;
@@ -968,9 +977,10 @@ module bma_tb;
     if (value[0] !== 1'b0 || value[2] !== 1'b1 || value[4:3] === 2'b00 || $isunknown(value)) begin
       fail($sformatf("STATUS reads %08h with the output buffer full and a pair stored", value));
     end
+    expect_register(PAIRS_ADDRESS, 32'd3, "with the 16 words of a pair in the output buffer");
     u_sink.hold_low = 1'b0;
     wait_drained(100);
-    expect_register(PAIRS_ADDRESS, 32'd4, "after four pairs");
+    expect_register(PAIRS_ADDRESS, 32'd5, "after five pairs");
 
     // ENABLE cleared inside pair 5 while pair 4 is processed: pair 5 still
     // comes in, pair 0 waits at the boundary, and both stored pairs come out
@@ -982,8 +992,8 @@ module bma_tb;
     wait_taken(base + PAIR_BEATS + 100);
     clk_cycles(20);
     read_register(STATUS_ADDRESS, value);
-    if (value[0] !== 1'b1) begin
-      fail($sformatf("STATUS reads %08h inside a pair", value));
+    if (value[1:0] !== 2'b11) begin
+      fail($sformatf("STATUS reads %08h inside a pair with the previous pair in processing", value));
     end
     write_register(CTRL_ADDRESS, 32'h0);
     u_source.stop_at = -1;
@@ -996,11 +1006,11 @@ module bma_tb;
                      u_source.taken - base));
     end
     expect_register(STATUS_ADDRESS, 32'h0, "with ENABLE cleared and the stored pairs out");
-    expect_register(PAIRS_ADDRESS, 32'd6, "after six pairs");
+    expect_register(PAIRS_ADDRESS, 32'd7, "after seven pairs");
     expect_pairs(0, 1);
     write_register(CTRL_ADDRESS, 32'h1);
     wait_drained(100);
-    expect_register(PAIRS_ADDRESS, 32'd7, "after ENABLE was set again");
+    expect_register(PAIRS_ADDRESS, 32'd8, "after ENABLE was set again");
 
     // Core reset in each cycle of an APB access
     refused = 0;
