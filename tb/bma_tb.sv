@@ -543,7 +543,8 @@ module bma_tb;
     // Steady state: the first words of pairs 1 and 9 lie eight pair periods
     // apart. Pair 0 is left out because it starts from an empty block, and
     // with the input at full rate and ready always high every later pair is
-    // stored before the one ahead of it ends.
+    // stored before the one ahead of it ends. The same two words bound the
+    // window for the power figure.
     if (u_sink.first_word_cycle.size() < 10) begin
       fail($sformatf("the workload needs 10 pairs to measure, %0d came out", u_sink.first_word_cycle.size()));
     end else begin
@@ -553,6 +554,8 @@ module bma_tb;
       $display("first words of pairs 1 and 9 at cycles %0d and %0d", u_sink.first_word_cycle[1],
                u_sink.first_word_cycle[9]);
       $display("FIGURE cycles_per_pair %0d", cycles_per_pair);
+      $display("FIGURE steady_from_ns %0.1f", u_sink.first_word_time[1]);
+      $display("FIGURE steady_to_ns %0.1f", u_sink.first_word_time[9]);
       if (cycles_per_pair > 900) begin
         fail($sformatf("a line pair takes %0d cycles, over the limit of 900", cycles_per_pair));
       end

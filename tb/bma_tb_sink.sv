@@ -24,6 +24,7 @@ module bma_tb_sink (
   int position = 0;
   int packets = 0;
   longint first_word_cycle [$];
+  realtime first_word_time [$];
   int errors = 0;
 
   int unsigned random_state = 32'h0bad_cafe;
@@ -149,6 +150,7 @@ module bma_tb_sink (
         check_word(tdata, tlast);
         if (tdata[31] === 1'b1) begin
           first_word_cycle.push_back(cycle);
+          first_word_time.push_back($realtime);
         end
         received++;
         if (position == 15) begin
