@@ -15,6 +15,9 @@ EQUIV_TOOL := eqcheck
 synthesize = $(SYNTH_TOOL) tools/synth.tcl top $(1) netlist $(2) out $(dir $(2))synth sdc $(3) \
   files "$(strip $(4))" libs "$(strip $(5))" blackbox "$(strip $(6))" threads $(THREADS)
 
+# Procs that give the layout stages the tool's own options
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # $(call reference,TOP,OUT_FILE,FILES,LIBS,REMOVED_PORTS,BLACKBOXES)
 reference = $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) \
   $(foreach port,$(5),--remove-port $(port)) $(foreach box,$(6),--blackbox $(box)) \
