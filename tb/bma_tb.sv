@@ -140,6 +140,7 @@ module bma_tb;
   logic [31:0] case_error = '0;
 
   int errors = 0;
+  int accesses_after_apb_reset = 0;
   int unsigned random_state = 32'h2545_f491;
 
   // Clocks
@@ -431,7 +432,8 @@ module bma_tb;
     expect_register(DROPPED_ADDRESS, 32'h0, when);
   endtask
 
-  task automatic check_counters(input int pairs, input logic [31:0] dropped, input logic [31:0] error, input string when);
+  task automatic check_counters(input int pairs, input logic [31:0] dropped, input logic [31:0] error,
+                                input string when);
     expect_register(PAIRS_ADDRESS, pairs, when);
     expect_register(DROPPED_ADDRESS, dropped, when);
     expect_register(ERROR_ADDRESS, error, when);
@@ -691,10 +693,11 @@ module bma_tb;
 
   // One access with presetn pulled low delay_ns after its setup edge for the
   // minimum four pclk cycles, then an access in the first pclk cycle after
-  // presetn rises. A read that the second access gets through is returned.
+  // presetn rises. next_done tells whether the second access went through.
   task automatic apb_reset_during(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                  input real delay_ns, input logic [11:0] next_address,
-                                  output bit done, output bit next_done, output logic [31:0] next_value);
+                                  input real delay_ns, input bit next_write, input logic [11:0] next_address,
+                                  input logic [31:0] next_data, output bit done, output bit next_done,
+                                  output logic [31:0] next_value);
     logic [31:0] value;
     bit error;
     bit next_error;
@@ -719,13 +722,15 @@ module bma_tb;
 
     // The bridge may still be in reset for this one, which then must end
     // with PSLVERR and no effect
-    u_apb.access(1'b0, next_address, '0, next_value, next_error, next_done, waited);
+    u_apb.access(next_write, next_address, next_data, next_value, next_error, next_done, waited);
+    accesses_after_apb_reset++;
     if (!next_done) begin
       fail("the access after presetn rose was cut");
     end else if (next_error) begin
       next_done = 1'b0;
       if (next_value !== '0) begin
-        fail($sformatf("refused read of %s after presetn returns %08h", register_name(next_address), next_value));
+        fail($sformatf("refused access to %s after presetn returns %08h", register_name(next_address),
+                       next_value));
       end
     end
   endtask
@@ -756,13 +761,13 @@ module bma_tb;
         real delay;
         delay = 0.3 + 2.1 * step;
         if (step % 2 == 0) begin
-          apb_reset_during(1'b1, CTRL_ADDRESS, 32'h1, delay, CTRL_ADDRESS, done, next_done, value);
+          apb_reset_during(1'b1, CTRL_ADDRESS, 32'h1, delay, 1'b0, CTRL_ADDRESS, '0, done, next_done, value);
           if (next_done && value !== 32'h1) begin
             fail($sformatf("CTRL reads %08h after presetn cut a write of 1, %0.1f ns in", value, delay));
           end
         end else begin
-          apb_reset_during(1'b0, (step % 4 == 1) ? PAIRS_ADDRESS : ID_ADDRESS, '0, delay, SCALE_ADDRESS, done,
-                           next_done, value);
+          apb_reset_during(1'b0, (step % 4 == 1) ? PAIRS_ADDRESS : ID_ADDRESS, '0, delay, 1'b0, SCALE_ADDRESS,
+                           '0, done, next_done, value);
           if (next_done && value !== {16'h0, case_scale}) begin
             fail($sformatf("SCALE reads %08h after presetn cut a read, %0.1f ns in", value, delay));
           end
@@ -774,32 +779,44 @@ module bma_tb;
     join
     check_counters(3, 32'h0, 32'h0, "after APB resets during traffic");
 
-    // Writes of SCALE cut in each cycle, every bit changing
+    // Writes of SCALE cut in each cycle, every bit changing, then a read or
+    // a write of a third value in the first cycle after presetn
     old_scale = case_scale;
-    for (int step = 0; step < 26; step++) begin
+    for (int step = 0; step < 52; step++) begin
       real delay;
-      delay = 0.3 + 2.1 * step;
+      bit next_write;
+      logic [15:0] third_scale;
+      delay = 0.3 + 2.1 * (step / 2);
       new_scale = ~old_scale;
-      apb_reset_during(1'b1, SCALE_ADDRESS, {16'h0, new_scale}, delay, SCALE_ADDRESS, done, next_done, value);
+      next_write = (step % 2 == 1);
+      third_scale = 16'h3C00 ^ 16'(step);
+      apb_reset_during(1'b1, SCALE_ADDRESS, {16'h0, new_scale}, delay, next_write, SCALE_ADDRESS,
+                       {16'h0, third_scale}, done, next_done, value);
       refused += !next_done;
-      if (next_done && value !== {16'h0, old_scale} && value !== {16'h0, new_scale}) begin
+      if (!next_write && next_done && value !== {16'h0, old_scale} && value !== {16'h0, new_scale}) begin
         fail($sformatf("SCALE reads %08h after presetn cut a write of %04h over %04h, %0.1f ns in", value,
                        new_scale, old_scale, delay));
       end
-      if (next_done && done && value !== {16'h0, new_scale}) begin
+      if (!next_write && next_done && done && value !== {16'h0, new_scale}) begin
         fail($sformatf("SCALE reads %08h after a write of %04h that had ended", value, new_scale));
       end
       read_register(SCALE_ADDRESS, value);
-      if (value !== {16'h0, old_scale} && value !== {16'h0, new_scale}) begin
-        fail($sformatf("SCALE reads %08h after presetn cut a write of %04h over %04h, %0.1f ns in", value,
-                       new_scale, old_scale, delay));
-      end
-      if (done && value !== {16'h0, new_scale}) begin
-        fail($sformatf("SCALE reads %08h after a write of %04h that had ended", value, new_scale));
+      if (next_write && next_done) begin
+        if (value !== {16'h0, third_scale}) begin
+          fail($sformatf("SCALE reads %08h after a write of %04h in the first cycle after presetn", value,
+                         third_scale));
+        end
+      end else begin
+        if (value !== {16'h0, old_scale} && value !== {16'h0, new_scale}) begin
+          fail($sformatf("SCALE reads %08h after presetn cut a write of %04h over %04h, %0.1f ns in", value,
+                         new_scale, old_scale, delay));
+        end
+        if (done && value !== {16'h0, new_scale}) begin
+          fail($sformatf("SCALE reads %08h after a write of %04h that had ended", value, new_scale));
+        end
       end
       old_scale = value[15:0];
     end
-    $display("APB resets: %0d of 78 accesses in the first pclk cycle after presetn ended with PSLVERR", refused);
 
     // Traffic again, with the registers as they were
     configure(case_scale);
@@ -810,13 +827,16 @@ module bma_tb;
         wait_drained(100);
       end
       for (int step = 0; step < 8; step++) begin
-        apb_reset_during(1'b0, ID_ADDRESS, '0, 1.1 + 4.3 * step, CTRL_ADDRESS, done, next_done, value);
+        apb_reset_during(1'b0, ID_ADDRESS, '0, 1.1 + 4.3 * step, 1'b0, CTRL_ADDRESS, '0, done, next_done, value);
+        refused += !next_done;
         if (next_done && value !== 32'h1) begin
           fail($sformatf("CTRL reads %08h after an APB reset", value));
         end
         clk_cycles(100);
       end
     join
+    $display("APB resets: %0d of %0d accesses in the first pclk cycle after presetn ended with PSLVERR", refused,
+             accesses_after_apb_reset);
     check_counters(6, 32'h0, 32'h0, "after the APB reset test");
     expect_register(CTRL_ADDRESS, 32'h1, "at the end");
     expect_register(SCALE_ADDRESS, {16'h0, case_scale}, "at the end");
@@ -1017,14 +1037,14 @@ module bma_tb;
 
     // Core reset in each cycle of an APB access
     refused = 0;
-    for (int step = 0; step < 24; step++) begin
+    for (int step = 0; step < 36; step++) begin
       bit write;
       bit error;
       bit done;
       int waited;
       real delay;
       write = (step % 2 == 0);
-      delay = 0.2 + 2.7 * (step / 2);
+      delay = 0.2 + 2.9 * (step / 2);
       fork
         u_apb.access(write, write ? SCALE_ADDRESS : ID_ADDRESS, 32'h0000_2468, value, error, done, waited);
         begin
@@ -1053,7 +1073,7 @@ module bma_tb;
       end
       write_register(SCALE_ADDRESS, 32'h0000_5555);
     end
-    $display("core resets during APB accesses: %0d of 24 accesses ended with PSLVERR", refused);
+    $display("core resets during APB accesses: %0d of 36 accesses ended with PSLVERR", refused);
     write_register(SCALE_ADDRESS, 32'h0000_0F0F);
     expect_register(SCALE_ADDRESS, 32'h0000_0F0F, "after the core resets");
   endtask

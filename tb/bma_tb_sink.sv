@@ -104,7 +104,8 @@ module bma_tb_sink (
       index = int'(entry[47:32]);
       want = entry[31:0];
       if (word !== want) begin
-        report($sformatf("pair %0d word %0d: expected %08h, got %08h (disp %0d/%0d, SAD %0d/%0d, error %b/%b, first %b/%b)",
+        report($sformatf({"pair %0d word %0d: expected %08h, got %08h ",
+                          "(disp %0d/%0d, SAD %0d/%0d, error %b/%b, first %b/%b)"},
                          pair, index, want, word, $signed(want[15:0]), $signed(word[15:0]), want[29:16], word[29:16],
                          want[30], word[30], want[31], word[31]));
       end
