@@ -8,8 +8,9 @@ include tools/tools.mk
 
 .NOTPARALLEL:
 .PHONY: all ci-flow synth-tile floorplan-tile scan-swap-tile power-grid-tile \
-  scan-stitch-tile place-tile views-tile check-flow-tile check-floorplan-tile \
-  reference-tile equivalence-tile synth-bma clean
+  scan-stitch-tile place-tile cts-tile repair-tile route-tile final-tile gds-tile \
+  picture-tile views-tile check-flow-tile check-floorplan-tile reference-tile \
+  equivalence-tile synth-bma clean
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -77,16 +78,65 @@ place-tile: scan-stitch-tile
 	@cat $(TILE)/reports/place_timing.txt
 	@python3 scripts/path_summary.py $(TILE)/reports/place_register_paths.txt 5
 
+# Back end: both repair corners in one session, the tool's own options by hook
+TILE_BACK := $(TILE_FLOW) flow/bma_tile/corners.tcl flow/bma_tile/figures.tcl $(LAYOUT_HOOKS)
+tile_back_step = env FLOW_HOOKS=$(abspath $(LAYOUT_HOOKS)) $(call tile_step,$(1),$(2))
+
+cts-tile: place-tile
+	$(STAGE) --name cts-tile --stamp $(TILE)/6_cts.stamp --log $(TILE)/logs/6_cts.log \
+	  $(foreach f,$(TILE_BACK) flow/bma_tile/cts.tcl $(TILE)/5_place.odb,--input $(f)) \
+	  --output $(TILE)/6_cts.odb \
+	  -- $(call tile_back_step,cts,SS)
+	@cat $(TILE)/reports/cts_clock.txt $(TILE)/reports/cts_cells.txt
+
+repair-tile: cts-tile
+	$(STAGE) --name repair-tile --stamp $(TILE)/7_repair.stamp --log $(TILE)/logs/7_repair.log \
+	  $(foreach f,$(TILE_BACK) flow/bma_tile/repair.tcl $(TILE)/6_cts.odb,--input $(f)) \
+	  --output $(TILE)/7_repair.odb \
+	  -- $(call tile_back_step,repair,SS)
+	@cat $(TILE)/reports/repair_timing.txt $(TILE)/reports/repair_clock.txt $(TILE)/reports/repair_figures.txt
+
+route-tile: repair-tile
+	$(STAGE) --name route-tile --stamp $(TILE)/8_route.stamp --log $(TILE)/logs/8_route.log \
+	  $(foreach f,$(TILE_BACK) flow/bma_tile/route.tcl $(TILE)/7_repair.odb,--input $(f)) \
+	  --output $(TILE)/8_route.odb \
+	  -- $(call tile_back_step,route,SS)
+	@grep -h "^Total \|Overflow" $(TILE)/reports/route_global.txt
+	@cat $(TILE)/reports/route_repair_timing.txt $(TILE)/reports/route_checks.txt
+
+final-tile: route-tile
+	$(STAGE) --name final-tile --stamp $(TILE)/final.stamp --log $(TILE)/logs/final.log \
+	  $(foreach f,$(TILE_BACK) flow/checks.tcl flow/bma_tile/final.tcl $(TILE)/8_route.odb,--input $(f)) \
+	  --output $(TILE)/final.odb --output $(TILE)/final.def --output $(TILE)/bma_tile.v --output $(TILE)/bma_tile.sdc \
+	  $(foreach view,slow typical fast,--output $(TILE)/bma_tile_$(view).spef) \
+	  -- $(call tile_back_step,final,SS)
+	@cat $(TILE)/reports/final_timing.txt $(TILE)/reports/final_clock.txt $(TILE)/reports/final_figures.txt
+
+TILE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_GDS_CELLS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds-tile: final-tile
+	$(STAGE) --name gds-tile --stamp $(TILE)/gds.stamp --log $(TILE)/logs/gds.log \
+	  --input scripts/merge_gds.py --input $(TILE)/final.def --output $(TILE)/final.gds \
+	  -- python3 scripts/merge_gds.py --def $(TILE)/final.def --top bma_tile --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach f,$(TILE_GDS_LEFS),--lef $(f)) $(foreach f,$(TILE_GDS_CELLS),--cells $(f)) --out $(TILE)/final.gds
+
+# The run records keep this picture, under 200 kB at 200 pixels across.
+picture-tile: final-tile
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_GDS_LEFS)" PICTURE_DEF=$(TILE)/final.def \
+	  PICTURE_PNG=$(TILE)/reports/final.png PICTURE_WIDTH=200 openroad -no_init -exit scripts/layout_picture.tcl > $(TILE)/logs/picture.log
+
 view_SS := slow
 view_TT := typical
 view_FF := fast
 
-views-tile: place-tile
+views-tile: final-tile gds-tile
 	$(foreach corner,SS TT FF,\
 	  $(STAGE) --name views-tile-$(corner) --stamp $(TILE)/views_$(corner).stamp --log $(TILE)/logs/views_$(corner).log \
-	    $(foreach f,$(TILE_FLOW) flow/bma_tile/views.tcl $(TILE)/5_place.odb,--input $(f)) \
+	    $(foreach f,$(TILE_BACK) flow/bma_tile/views.tcl $(TILE)/final.odb $(TILE)/bma_tile_$(view_$(corner)).spef,--input $(f)) \
 	    --output $(TILE)/bma_tile_$(view_$(corner)).lib \
-	    -- $(call tile_step,views,$(corner)) &&) true
+	    -- $(call tile_back_step,views,$(corner)) &&) true
+	@cat $(foreach corner,SS TT FF,$(TILE)/reports/views_$(corner)_clock.txt $(TILE)/reports/views_$(corner)_slew.txt)
 
 check-flow-tile: place-tile
 	python3 scripts/check_flow_reports.py $(TILE)/reports
@@ -129,7 +179,8 @@ include flow/top/top.mk
 
 # Only the flow's own products go; other work under build/ stays.
 clean:
-	rm -rf $(addprefix $(TILE)/,synth synth.v reference equivalence logs reports *.stamp *.odb *.def 5_place.v bma_tile*.lib bma_tile.lef)
+	rm -rf $(addprefix $(TILE)/,synth synth.v reference equivalence logs reports *.stamp *.odb *.def 5_place.v bma_tile*.lib \
+	  bma_tile.lef bma_tile.v bma_tile.sdc bma_tile*.spef final.gds)
 	rm -rf $(addprefix $(TOP)/,synth synth.v logs *.stamp)
 
 # Continuous integration: the bench and its mutants at both levels, the tile

@@ -150,11 +150,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # because the FN row mirrors only across the vertical axis, no edge faces a
 # margin in both rows, but the centre lies the same 55 um from the margin in
 # either row.
+#
+# M5 accepts only the widths of its width table, with the centre line on a
+# track, so each pin is one track wide and stands on the track nearest its
+# place; the router marks a wider or offset pin.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $centre_pin_layer]] getGridPatternX 0] track_origin track_count track_step
+set track_origin [expr {double($track_origin) / $dbu}]
+set track_step [expr {double($track_step) / $dbu}]
 set centre_x [expr {$die_w / 2}]
 set centre_y [expr {$die_h / 2}]
 set index [expr {-([llength $centre_pins] - 1) / 2.0}]
 foreach pin $centre_pins {
-  place_pin -pin_name $pin -layer $centre_pin_layer -location [list [expr {$centre_x + $index * $centre_pin_spacing}] $centre_y] -pin_size {0.048 0.48}
+  set x [expr {$centre_x + $index * $centre_pin_spacing}]
+  set x [expr {$track_origin + round(($x - $track_origin) / $track_step) * $track_step}]
+  place_pin -pin_name $pin -layer $centre_pin_layer -location [list $x $centre_y] -pin_size [list $centre_pin_width $centre_pin_length]
   set index [expr {$index + 1}]
 }
 

@@ -6,8 +6,8 @@
 # a serpentine of three stripes (west to east, back, and west to east again),
 # so that every chain crosses the tile from the west edge to the east edge.
 # The SDFH has only QN, so each flop inverts the chain. The last flop feeds a
-# DLLx1 on the ungated clock, which opens on the falling edge and holds the
-# segment's last bit for the next tile across their clock skew.
+# lockup latch on the ungated clock, which opens on the falling edge and holds
+# the segment's last bit for the next tile across their clock skew.
 
 source [file join [file dirname [info script]] .. common.tcl]
 

@@ -32,6 +32,8 @@ set centre_pin_layer M5
 set edge_pin_margin 4.0
 set centre_pins {scan_en clk test_mode}
 set centre_pin_spacing 0.48
+set centre_pin_width 0.024
+set centre_pin_length 0.48
 
 # Routing layers
 set signal_layers M2-M5
@@ -47,8 +49,30 @@ set strap_pitch 5.4
 # Scan
 set scan_chains 8
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set lockup_cell DLLx1_ASAP7_75t_R
+# The scan hop leaves the lockup latch 100 ps from the falling edge for its
+# clock-to-output and port buffer; DLLx1 in RVT takes 75 of them alone, so the
+# latch is the LVT one of twice the drive.
+set lockup_cell DLLx2_ASAP7_75t_L
 
 # Placement
 set place_density 0.70
 set place_seed 1
+
+# Clock tree
+# The tree is built of LVT buffers, which keep the insertion delay inside the
+# tile's share of the block's budget, and its wires are estimated on M5, on
+# which they route. The skew limit holds the port registers near the mean.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 20
+
+# Repair
+# Both margins leave room for routing and for flat timing at the top, where
+# hold inside a block read 4 to 6 ps worse than alone.
+set setup_margin 15
+set hold_margin 15
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Fill
+# The filler placer keeps each threshold's implant to fillers of its own.
+set filler_cells [concat {*}[lmap flavour $vt_flavours { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]

@@ -1,0 +1,47 @@
+# bma_tile repair: setup and hold at the slow and fast corners behind the tree
+
+source [file join [file dirname [info script]] .. common.tcl]
+set scene_corners {SS FF}
+source $flow_dir/bma_tile/corners.tcl
+source $flow_dir/bma_tile/figures.tcl
+
+load_stage 6_cts
+
+# Port budgets now count from the registers' mean clock arrival.
+set clock_tree_built 1
+read_constraints repair_sdc.txt
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+report_timing_figures repair_start.txt {slow fast}
+
+# Setup
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold
+# The platform bars the HB delay cells with every fractional drive (*xp*).
+# They are freed for hold repair alone, where a delay cell pads an input path
+# in a third of the area of a buffer chain, and barred again after it.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_timing_figures repair_timing.txt {slow fast}
+report_to repair_limits.txt {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_to repair_paths.txt {
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format full -fields {fanout input_pin} -digits 1
+  report_checks -path_delay min -scenes fast -group_path_count 20 -format full -fields {fanout input_pin} -digits 1
+}
+report_to repair_cells.txt { report_cell_usage }
+report_clock_figures repair_clock.txt {slow fast}
+report_cell_figures repair_figures.txt
+
+save_stage 7_repair
