@@ -228,9 +228,23 @@ module bma_banks (
   assign rd_coarse_data = coarse_data[read_bank[LATENCY-1]];
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so that a simulation from a random
+  // state does not trip them before the reset has acted
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Ownership rules that the units around the banks must keep
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking && !rst) begin
       assert (!(in_start && !in_drop && input_held))
         else $error("in_start while the input holds a bank");
       assert (!(in_start && !in_drop && !bank_free))

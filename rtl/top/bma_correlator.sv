@@ -329,9 +329,23 @@ module bma_correlator (
   end
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so that a simulation from a random
+  // state does not trip them before the reset has acted
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // The start rule must keep a new kernel's first word off a sum still waiting
   always_ff @(posedge clk) begin
-    if (!rst && sum_valid && sum_first && acc_full && !move) begin
+    if (checking && !rst && sum_valid && sum_first && acc_full && !move) begin
       $error("bma_correlator: accumulator overwritten before its sum was taken");
     end
   end

@@ -235,8 +235,22 @@ module bma_output (
   assign out_empty = ~stored & ~presented & ~pending;
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so that a simulation from a random
+  // state does not trip them before the reset has acted
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst && write && !present && count == 4'd15) begin
+    if (checking && !rst && write && !present && count == 4'd15) begin
       $error("bma_output: buffer overflow");
     end
   end

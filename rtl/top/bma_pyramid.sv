@@ -247,9 +247,23 @@ module bma_pyramid (
   end
 
 `ifndef SYNTHESIS
+  // Checks start with the first reset, so that a simulation from a random
+  // state does not trip them before the reset has acted
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Level 2 runs one cycle behind level 1, so their words never meet
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking && !rst) begin
       assert (!(level1_write && level2_write))
         else $error("level 1 and level 2 coarse writes in the same cycle");
     end
