@@ -66,7 +66,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=registers"
+      "+test=registers",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_tile[0].u_tile"

@@ -59,3 +59,8 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "clk"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of each scan segment, which hold the last bit for half a cycle so the next tile's clock can arrive later"
