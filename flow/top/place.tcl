@@ -7,6 +7,28 @@ read_constraints place_sdc.txt
 
 report_to place_start.txt { report_design_area }
 
+# Tile to tile hops
+# Every hop between neighbouring tiles, the east turn included, runs from a
+# pin straight to the facing pin with no top-level cell on it, so repair
+# must leave these nets alone.
+set hops 0
+foreach net [[ord::get_db_block] getNets] {
+  set tiles 0
+  set others [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "bma_tile"} {
+      incr tiles
+    } else {
+      incr others
+    }
+  }
+  if {$tiles >= 2 && $others == 0} {
+    $net setDoNotTouch 1
+    incr hops
+  }
+}
+puts "placement: $hops tile to tile nets kept as they are"
+
 # Port buffers
 buffer_ports -inputs -outputs
 

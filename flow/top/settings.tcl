@@ -54,7 +54,7 @@ set rail_width 0.018
 
 # Clock trunk
 set trunk_buffer BUFx12f_ASAP7_75t_L
-set trunk_repeat 170.0
+set trunk_repeat 130.0
 
 # Placement
 set place_density 0.62
@@ -65,4 +65,3 @@ set supply_volts {SS 0.63 TT 0.70 FF 0.77}
 set sram_power 0.004
 set tile_density_share 0.25
 set source_pitch 50.0
-set ir_limit_pct 2.2
