@@ -44,7 +44,12 @@ if {![info exists ::timing_view] || !$::timing_view} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
-set_load 2.0 $loaded_outputs
+# Every copy of the tile must drive the east turn, where tile 8's dn_ pins
+# and tile 9's up_res pins reach the facing tile through about 120 um of the
+# east margin and no top-level cell may stand. At 0.17 fF/um that is 20 fF
+# of wire, so every chain output is loaded as the turn is.
+set_load 2.0 [get_ports {scan_out[*]}]
+set_load 24.0 [get_ports {dn_rst dn_strm_* dn_seed_* up_res_*}]
 
 # Chain budgets
 # One hop has 941 - 28 = 913 ps after the setup uncertainty. The launching

@@ -32,7 +32,7 @@ modes = ["func", "shift"]
 input_ns = [-0.08, 0.413]
 output_ns = [-0.009, 0.553]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 2
+load_ff = 24
 
 [[timing.port]]
 name = "dn_*"
@@ -40,7 +40,7 @@ modes = ["func", "shift"]
 input_ns = [-0.08, 0.413]
 output_ns = [-0.009, 0.553]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 2
+load_ff = 24
 
 [[timing.port]]
 name = "scan_*"
