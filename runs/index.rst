@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at the stage
+reached: setup at SS and hold at FF, in ps. Area is the cell area without
+fill. The record of each run is in this folder.
+
+================================= =========== ====== ===== ====== ======== ===== ========= ============================
+run                               stage       WNS    TNS   hold   overflow DRC   area um2  record
+================================= =========== ====== ===== ====== ======== ===== ========= ============================
+tile, 32 lanes, commit bbcd06b    placement   +8.3   0     n/a    n/a      n/a   2,905     sizing-lanes.rst
+tile, 36 lanes, commit 45a2600    placement   +10.1  0     -79.2  n/a      n/a   3,107     sizing-lanes.rst
+tile, first back end              routed      +18.6  0     +13.2  0        0     3,220     tile-cts-route-1.rst
+tile, first whole sign-off        sign-off    +41.1  0     +12.5  0        0     3,189     tile-signoff-1.rst
+tile, 24 fF chain outputs         routed      +24.9  0     +12.6  0        0     3,226     this table
+top, first placement              placement   +41.9  0     n/a    n/a      n/a   3,126     top placement (flow/top)
+================================= =========== ====== ===== ====== ======== ===== ========= ============================
+
+Hold before the clock tree is read with ideal clocks and is not a closure
+figure. The top's area counts its own cells, not the 22 macros.
