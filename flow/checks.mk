@@ -1,0 +1,158 @@
+# Sign-off of both levels: the flow to GDS, the sign-off runs, then the
+# project's own checks. Included by the Makefile after the top's layout steps.
+
+.PHONY: signoff signoff-build signoff-run-tile signoff-run-bma signoff-reset \
+  signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile \
+  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma
+
+CHECKS := build/checks
+SIGNOFF_CORES := 8
+CHECK_TIMEOUT := 1800
+
+# Targets of the specification that the sign-off runs do not measure
+INSERTION_LIMIT_PS := 595
+SKEW_LIMIT_PS := 100
+PORT_SPREAD_LIMIT_PS := 10
+SLVT_LIMIT_PCT := 28
+
+# Final views of each level
+TILE_NETLIST := $(TILE)/bma_tile.v
+TILE_SPEF := $(TILE)/bma_tile
+TOP_NETLIST ?= $(TOP)/bma.v
+TOP_SPEF ?= $(TOP)/bma
+
+# The top's last layout step, found by name in its make include. Until it
+# exists the top is not built here, and its sign-off run and checks fail for
+# want of their inputs.
+TOP_GDS_STEP := $(firstword $(shell sed -n 's/^\(gds-[a-z]*\):.*/\1/p' flow/top/*.mk))
+
+SIGNOFF_PARTS := signoff-run-tile signoff-run-bma \
+  signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile signoff-reset \
+  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma
+
+# Every part runs, and the target fails if any of them failed.
+signoff: signoff-build
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/*.txt
+	@for part in $(SIGNOFF_PARTS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$part; then echo "$$part pass" >> $(CHECKS)/parts.txt; \
+	  else echo "$$part FAIL" >> $(CHECKS)/parts.txt; fi; \
+	done
+	@echo "make signoff:"; cat $(CHECKS)/parts.txt $(CHECKS)/signoff_*.txt
+	@! grep -q FAIL $(CHECKS)/parts.txt
+
+signoff-build: gds-tile views-tile $(TOP_GDS_STEP)
+	@test -n "$(TOP_GDS_STEP)" || echo "The top has no GDS step yet; only the tile was rebuilt."
+
+# $(call need,NAME,FILES): a missing input fails the check by name
+need = @for file in $(2); do test -s $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
+
+# Sign-off runs
+# A run passes here with SIGNOFF PASS, or with SIGNOFF OPEN where every
+# failure stands in signoff/pending; the verdict goes into the figures.
+# $(call signoff_run,NAME)
+define signoff_run
+	@mkdir -p $(CHECKS)
+	@echo "signoff run signoff/$(1).toml"
+	@status=0; signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_CORES) \
+	  > $(CHECKS)/signoff_$(1).log 2>&1 || status=$$?; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(CHECKS)/signoff_$(1).log | tail -n 1); verdict=$${verdict:-SIGNOFF none}; \
+	echo "signoff_$(1) $${verdict#SIGNOFF }" > $(CHECKS)/signoff_$(1).txt; \
+	tail -n 1 $(CHECKS)/signoff_$(1).log; \
+	case "$$verdict/$$status" in \
+	  "SIGNOFF PASS/0"|"SIGNOFF OPEN/0") ;; \
+	  *) echo "FAIL signoff_$(1): $$verdict, exit $$status, see build/signoff/$(1)"; exit 1 ;; \
+	esac
+endef
+
+signoff-run-tile:
+	$(call signoff_run,bma_tile)
+
+signoff-run-bma:
+	$(call signoff_run,bma)
+
+# Scan shift through every chain of a final netlist
+# $(call scan_shift,NAME,TOP,CHAINS,NETLISTS,OPTIONS)
+define scan_shift
+	$(call need,$(1),$(4))
+	python3 scripts/checks/scan_chains.py prepare --top $(2) --chains $(3) $(foreach file,$(4),--netlist $(file)) \
+	  --kit $(PLATFORM_DIR)/verilog/stdcell --out $(CHECKS)/$(1) $(5)
+	@timeout $(CHECK_TIMEOUT) $(call simulate,$(CHECKS)/$(1)/files.f,scan_shift_tb,1) > $(CHECKS)/$(1)/simulation.log 2>&1 \
+	  || { echo "FAIL $(1): the simulation stopped with status $$?, see $(CHECKS)/$(1)/simulation.log"; exit 1; }
+	python3 scripts/checks/scan_chains.py judge --out $(CHECKS)/$(1) --log $(CHECKS)/$(1)/simulation.log \
+	  --name $(1) --report $(CHECKS)/$(1).txt
+endef
+
+signoff-scan-tile:
+	$(call scan_shift,scan_tile,bma_tile,8,$(TILE_NETLIST),--clock clk --tie scan_en=1 --tie test_mode=1)
+
+signoff-scan-bma:
+	$(call scan_shift,scan_bma,bma,9,$(TILE_NETLIST) $(TOP_NETLIST),--block bma_tile --block-chains 0-7 \
+	  --model tb/cells/fakeram_256x64.v --clock clk --clock pclk \
+	  --tie scan_en=1 --tie test_mode=1 --tie rst_n=1 --tie presetn=1)
+
+# Four-state reset of the RTL top from an unknown start
+signoff-reset:
+	@mkdir -p $(CHECKS)/reset_x
+	@printf '%s\n' $(TOP_RTL) $(sort $(wildcard tb/cells/*.v)) scripts/checks/reset_x_tb.sv > $(CHECKS)/reset_x/files.f
+	@status=0; timeout $(CHECK_TIMEOUT) $(call simulate,$(CHECKS)/reset_x/files.f,reset_x_tb,1) \
+	  > $(CHECKS)/reset_x/simulation.log 2>&1 || status=$$?; \
+	sed -n 's/^FIGURE //p' $(CHECKS)/reset_x/simulation.log > $(CHECKS)/reset_x.txt; \
+	cat $(CHECKS)/reset_x.txt; grep -h "FAIL reset_x" $(CHECKS)/reset_x/simulation.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^reset_x: pass" $(CHECKS)/reset_x/simulation.log; then \
+	  echo "FAIL reset_x: the simulation ended with status $$status, see $(CHECKS)/reset_x/simulation.log"; exit 1; fi
+
+# Flat timing at SS and FF in both modes, then the judge
+# $(call flat_timing,NAME,DESIGN,NETLISTS,SPEF,BLOCK,BLOCK_SPEF,HOPS)
+define flat_timing
+	$(call need,$(1),$(3) $(foreach view,slow fast,$(4)_$(view).spef $(if $(5),$(6)_$(view).spef)))
+	@mkdir -p $(CHECKS)/$(1)
+	@$(foreach corner,SS FF,$(foreach mode,func shift,\
+	  echo "$(1): $(corner) $(mode)"; \
+	  timeout $(CHECK_TIMEOUT) env CHECK_MODE=$(mode) CHECK_NETLISTS="$(3)" CHECK_SDC=constraints/$(2).sdc \
+	    CHECK_SPEF=$(4)_$(view_$(corner)).spef $(if $(5),CHECK_BLOCK=$(5) CHECK_BLOCK_SPEF=$(6)_$(view_$(corner)).spef) \
+	    $(call layout,$(2),$(CHECKS)/$(1),scripts/checks/flat_timing.tcl,$(corner)) \
+	    > $(CHECKS)/$(1)/$(corner)_$(mode).log 2>&1 \
+	  || { echo "FAIL $(1): the $(corner) $(mode) session stopped, see $(CHECKS)/$(1)/$(corner)_$(mode).log"; exit 1; };)) true
+	python3 scripts/checks/timing_limits.py --figures $(CHECKS)/$(1) --name $(1) --hops $(7) \
+	  --insertion $(INSERTION_LIMIT_PS) --skew $(SKEW_LIMIT_PS) --port-spread $(PORT_SPREAD_LIMIT_PS) \
+	  --sdc constraints/$(2).sdc --report $(CHECKS)/$(1).txt
+endef
+
+signoff-timing-tile:
+	$(call flat_timing,timing_tile,bma_tile,$(TILE_NETLIST),$(TILE_SPEF),,,0)
+
+# Hops: top to tile 1, 15 boundaries between tiles, each both ways
+signoff-timing-bma:
+	$(call flat_timing,timing_bma,bma,$(TILE_NETLIST) $(TOP_NETLIST),$(TOP_SPEF),bma_tile,$(TILE_SPEF),16)
+
+# SLVT share of the final netlists
+signoff-slvt-tile:
+	$(call need,slvt_tile,$(TILE_NETLIST))
+	python3 scripts/checks/slvt_share.py --netlist $(TILE_NETLIST) --top bma_tile --limit $(SLVT_LIMIT_PCT) \
+	  --report $(CHECKS)/slvt_tile.txt
+
+signoff-slvt-bma:
+	$(call need,slvt_bma,$(TILE_NETLIST) $(TOP_NETLIST))
+	python3 scripts/checks/slvt_share.py --netlist $(TILE_NETLIST) --netlist $(TOP_NETLIST) --top bma \
+	  --limit $(SLVT_LIMIT_PCT) --report $(CHECKS)/slvt_bma.txt
+
+# Utilization and channels, held by the floorplan checks of each level
+# $(call floorplan_figures,NAME,LEVEL,INPUTS,COMMAND)
+define floorplan_figures
+	$(call need,$(1),$(3))
+	@status=0; $(4) > $(CHECKS)/$(1).log 2>&1 || status=$$?; \
+	cat $(CHECKS)/$(1).log; \
+	python3 scripts/checks/floorplan_figures.py --level $(2) --log $(CHECKS)/$(1).log --report $(CHECKS)/$(1).txt \
+	  && [ $$status -eq 0 ] || { echo "FAIL $(1): the floorplan check ended with status $$status"; exit 1; }
+endef
+
+signoff-floorplan-tile:
+	$(call floorplan_figures,floorplan_tile,tile,$(TILE)/5_place.def $(TILE)/4_scan_stitch.def,\
+	  python3 scripts/check_floorplan.py --def $(TILE)/5_place.def --start-def $(TILE)/4_scan_stitch.def \
+	  --settings flow/bma_tile/settings.tcl --lef-dir $(PLATFORM_DIR)/lef)
+
+signoff-floorplan-bma:
+	$(call floorplan_figures,floorplan_bma,top,$(TOP)/6_place.def $(TOP)/4_clock_trunk.def $(TILE)/bma_tile.lef,\
+	  python3 scripts/check_top_floorplan.py --def $(TOP)/6_place.def --start-def $(TOP)/4_clock_trunk.def \
+	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE)/bma_tile.lef)
