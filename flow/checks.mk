@@ -84,7 +84,7 @@ define scan_shift
 endef
 
 signoff-scan-tile:
-	$(call scan_shift,scan_tile,bma_tile,8,$(TILE_NETLIST),--clock clk --tie scan_en=1 --tie test_mode=1)
+	$(call scan_shift,scan_tile,bma_tile,8,$(TILE_NETLIST),--end-latch --clock clk --tie scan_en=1 --tie test_mode=1)
 
 signoff-scan-bma:
 	$(call scan_shift,scan_bma,bma,9,$(TILE_NETLIST) $(TOP_NETLIST),--block bma_tile --block-chains 0-7 \

@@ -73,7 +73,7 @@ class Tracer:
     def chain(self, top, number):
         name, context = top, []
         net = self.modules[top].net("scan_in[%d]" % number)
-        flops, latches, parity, blocks, members = 0, 0, 0, [], set()
+        flops, latches, parity, blocks, members, last = 0, 0, 0, [], set(), None
         while True:
             found = self.follow(name, net)
             where = "/".join(inst for _, inst in context) or top
@@ -82,6 +82,8 @@ class Tracer:
             kind, what, flip = found[0]
             parity ^= flip
             module = self.modules[name]
+            if kind in ("flop", "latch"):
+                last = kind
             if kind == "flop":
                 member = tuple(inst for _, inst in context) + (what,)
                 if member in members:
@@ -102,7 +104,8 @@ class Tracer:
             elif not context:
                 if what != "scan_out[%d]" % number:
                     return None, "chain %d: ends on %s" % (number, what)
-                return {"flops": flops, "latches": latches, "inverting": parity, "blocks": blocks}, members
+                return {"flops": flops, "latches": latches, "inverting": parity, "blocks": blocks,
+                        "ends_on_latch": last == "latch"}, members
             else:
                 port, bits = "scan_out", module.ports["scan_out"][1]
                 position = bits.index(what)
@@ -232,6 +235,8 @@ def prepare(args):
         faults.append("%d of %d scan flops are in no chain" % (total - len(members), total))
     if chains != args.chains:
         faults.append("%d chains, %d expected" % (chains, args.chains))
+    if args.end_latch:
+        faults += ["chain %d does not end on a lockup latch" % chain["number"] for chain in found if not chain["ends_on_latch"]]
     if args.block:
         instances = sum(cell == args.block for cell, _ in top.instances.values())
         first, last = (int(value) for value in args.block_chains.split("-"))
@@ -298,7 +303,8 @@ def judge(args):
         # The traced shift is tried first; the search only names what came out instead.
         candidates = [(length, inverting)] + [(shift, flip) for shift in range(len(seen) - 16) for flip in (0, 1)]
         measured = next((candidate for candidate in candidates if matches(*candidate)), None)
-        figures += [("chain%d_flops" % number, length), ("chain%d_inverting" % number, inverting)]
+        figures += [("chain%d_flops" % number, length), ("chain%d_latches" % number, chain["latches"]),
+                    ("chain%d_inverting" % number, inverting)]
         if len(chain["blocks"]):
             figures.append(("chain%d_blocks" % number, len(chain["blocks"])))
         if measured is None:
@@ -334,6 +340,7 @@ def main():
     step.add_argument("--chains", type=int, required=True)
     step.add_argument("--block", help="hardened block that chains pass through")
     step.add_argument("--block-chains", default="0-7", help="chains that pass every block instance")
+    step.add_argument("--end-latch", action="store_true", help="every chain ends on a lockup latch")
     step.add_argument("--kit", required=True, help="the kit's Verilog models")
     step.add_argument("--model", action="append", default=[], help="models of macros")
     step.add_argument("--clock", action="append", default=[])
