@@ -58,7 +58,7 @@ define signoff_run
 	  > $(CHECKS)/signoff_$(1).log 2>&1 || status=$$?; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(CHECKS)/signoff_$(1).log | tail -n 1); verdict=$${verdict:-SIGNOFF none}; \
 	echo "signoff_$(1) $${verdict#SIGNOFF }" > $(CHECKS)/signoff_$(1).txt; \
-	tail -n 1 $(CHECKS)/signoff_$(1).log; \
+	grep '^SIGNOFF ' $(CHECKS)/signoff_$(1).log | tail -n 1; \
 	case "$$verdict/$$status" in \
 	  "SIGNOFF PASS/0"|"SIGNOFF OPEN/0") ;; \
 	  *) echo "FAIL signoff_$(1): $$verdict, exit $$status, see build/signoff/$(1)"; exit 1 ;; \
