@@ -56,7 +56,8 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/${corner}
 # Block boundaries
 # A tile's outputs face only its neighbour, or the top for tile 1's results,
 # so each hop is timed through the launching side's output pins. A hop with
-# no timed path reads "none", which the judge fails.
+# no timed path reads "none", which the judge fails. Tiles are numbered 1 to
+# 16 along the chain, so tile8_tile9 and tile9_tile8 are the east turn.
 proc block_pins {block direction patterns} {
   get_pins -quiet -filter "direction == $direction" [lmap pattern $patterns { string cat $block / $pattern }]
 }
