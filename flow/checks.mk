@@ -44,8 +44,8 @@ signoff: signoff-build
 signoff-build: gds-tile views-tile $(TOP_GDS_STEP)
 	@test -n "$(TOP_GDS_STEP)" || echo "The top has no GDS step yet; only the tile was rebuilt."
 
-# $(call need,NAME,FILES): a missing input fails the check by name
-need = @for file in $(2); do test -s $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
+# $(call need_inputs,NAME,FILES): a missing input fails the check by name
+need_inputs = @for file in $(2); do test -s $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
 
 # Sign-off runs
 # A run passes here with SIGNOFF PASS, or with SIGNOFF OPEN where every
@@ -74,7 +74,7 @@ signoff-run-bma:
 # Scan shift through every chain of a final netlist
 # $(call scan_shift,NAME,TOP,CHAINS,NETLISTS,OPTIONS)
 define scan_shift
-	$(call need,$(1),$(4))
+	$(call need_inputs,$(1),$(4))
 	python3 scripts/checks/scan_chains.py prepare --top $(2) --chains $(3) $(foreach file,$(4),--netlist $(file)) \
 	  --kit $(PLATFORM_DIR)/verilog/stdcell --out $(CHECKS)/$(1) $(5)
 	@timeout $(CHECK_TIMEOUT) $(call simulate,$(CHECKS)/$(1)/files.f,scan_shift_tb,1) > $(CHECKS)/$(1)/simulation.log 2>&1 \
@@ -105,7 +105,7 @@ signoff-reset:
 # Flat timing at SS and FF in both modes, then the judge
 # $(call flat_timing,NAME,DESIGN,NETLISTS,SPEF,BLOCK,BLOCK_SPEF,HOPS)
 define flat_timing
-	$(call need,$(1),$(3) $(foreach view,slow fast,$(4)_$(view).spef $(if $(5),$(6)_$(view).spef)))
+	$(call need_inputs,$(1),$(3) $(foreach view,slow fast,$(4)_$(view).spef $(if $(5),$(6)_$(view).spef)))
 	@mkdir -p $(CHECKS)/$(1)
 	@$(foreach corner,SS FF,$(foreach mode,func shift,\
 	  echo "$(1): $(corner) $(mode)"; \
@@ -128,19 +128,19 @@ signoff-timing-bma:
 
 # SLVT share of the final netlists
 signoff-slvt-tile:
-	$(call need,slvt_tile,$(TILE_NETLIST))
+	$(call need_inputs,slvt_tile,$(TILE_NETLIST))
 	python3 scripts/checks/slvt_share.py --netlist $(TILE_NETLIST) --top bma_tile --limit $(SLVT_LIMIT_PCT) \
 	  --report $(CHECKS)/slvt_tile.txt
 
 signoff-slvt-bma:
-	$(call need,slvt_bma,$(TILE_NETLIST) $(TOP_NETLIST))
+	$(call need_inputs,slvt_bma,$(TILE_NETLIST) $(TOP_NETLIST))
 	python3 scripts/checks/slvt_share.py --netlist $(TILE_NETLIST) --netlist $(TOP_NETLIST) --top bma \
 	  --limit $(SLVT_LIMIT_PCT) --report $(CHECKS)/slvt_bma.txt
 
 # Utilization and channels, held by the floorplan checks of each level
 # $(call floorplan_figures,NAME,LEVEL,INPUTS,COMMAND)
 define floorplan_figures
-	$(call need,$(1),$(3))
+	$(call need_inputs,$(1),$(3))
 	@status=0; $(4) > $(CHECKS)/$(1).log 2>&1 || status=$$?; \
 	cat $(CHECKS)/$(1).log; \
 	python3 scripts/checks/floorplan_figures.py --level $(2) --log $(CHECKS)/$(1).log --report $(CHECKS)/$(1).txt \

@@ -38,6 +38,7 @@ if {[info exists ::env(CHECK_BLOCK)] && $::env(CHECK_BLOCK) ne ""} {
 set SIGNOFF_MODE $mode
 set clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
 
 set figures [open $out_dir/${corner}_$mode.txt w]
 proc figure {name value} {
