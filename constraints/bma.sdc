@@ -37,7 +37,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Resets
 # rst_n and presetn are asynchronous to their clocks and enter through
 # reset synchronizers, so each is bounded by one period of its clock and has
-# no hold check.
+# no hold check. Each arrives at its clock's edge, so that the path to the
+# synchronizer's first stage is timed at all.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock pclk [get_ports presetn]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_max_delay -ignore_clock_latency -from [get_ports presetn] $pclk_period
 set_false_path -hold -from [get_ports {rst_n presetn}]
@@ -55,7 +58,8 @@ if {$sdc_mode eq "shift"} {
 # Port drive and load
 # A timing model of the block is written without the drivers, because the
 # model would count them into every arc that starts at a port.
-set driven_inputs [get_ports {s_axis_* m_axis_tready apb_* scan_en test_mode scan_in[*] rst_n presetn}]
+set driven_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready \
+  apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_en test_mode scan_in[*] rst_n presetn}]
 if {![info exists ::timing_view] || !$::timing_view} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
