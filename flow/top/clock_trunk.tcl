@@ -182,6 +182,18 @@ foreach inst $repeaters {
 }
 global_connect
 
+# Trunk wires
+# The trunk's nets are routed at twice the width and spacing. At the
+# default rule the router took the north legs on M4 and the south legs on
+# M6, and the north row's pins came 30 ps after the south row's on the
+# global routes; at double width the rows came within 13 ps.
+create_ndr -name clock_trunk -width *2 -spacing *2
+assign_ndr -ndr clock_trunk -net [$clock_net getName]
+foreach inst $repeaters {
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne $register_net} { assign_ndr -ndr clock_trunk -net [$net getName] }
+}
+
 # Plan
 set plan [open $build_dir/reports/clock_trunk.txt w]
 puts $plan [format "root %.2f %.2f\ntrunk rows north %.2f south %.2f\nrow middle %.2f\nrepeaters %d" \

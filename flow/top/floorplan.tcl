@@ -66,7 +66,7 @@ set die_height [expr {$core_top + $core_margin}]
 # The region is at least that wide, and wider where the logic needs more
 # room than the rows above the south margin leave beside the memories.
 set block_width [expr {2 * $sram_width + $sram_channel}]
-set block_height [expr {$srams_per_column * $sram_height}]
+set block_height [expr {$srams_per_column * $sram_height + ($srams_per_column - 1) * $sram_gap}]
 set sram_keepout [expr {[llength $srams] * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
 set logic_needed [expr {$cell_area / $logic_utilization}]
 set region_width [expr {$block_width + 2 * $sram_side}]
@@ -109,12 +109,16 @@ foreach inst $tiles {
 # The memories have all their pins on one edge, so the west column is
 # mirrored to face the channel. Bank 0 takes the west column and bank 1 the
 # east one, with the fine memories at the north end, next to the logic.
+# Each memory's obstruction covers M1 to M4 whole, and M4 wants 72 nm
+# beside wide metal, both to the next memory's obstruction and to its lowest
+# pin, which lies 48 nm above its edge. The memories of a column therefore
+# stand two M4 pitches apart.
 set sram_x0 [expr {($region_width - $block_width) / 2}]
 set sram_rows {coarse fine_post fine_pre}
 foreach inst $srams {
   set name [get_full_name $inst]
   regexp {u_(coarse|fine_post|fine_pre)(\d)} $name -> kind bank
-  set y [expr {$south_y + [lsearch $sram_rows $kind] * $sram_height}]
+  set y [expr {$south_y + [lsearch $sram_rows $kind] * ($sram_height + $sram_gap)}]
   if {$bank == 0} {
     set x $sram_x0
     set orientation MY

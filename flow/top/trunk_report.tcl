@@ -5,31 +5,12 @@ source [file join [file dirname [info script]] .. common.tcl]
 load_stage 6_place
 read_constraints trunk_${corner}_sdc.txt
 
-# Tile clock roots
-# The tile's timing model comes from its placement, before its own tree, so
-# its clk pin carries the capacitance of all its clock sinks. Here each pin
-# is stood in for by one trunk buffer at the pin, as the root of the tile's
-# tree will load it. The change is never saved.
-set db [ord::get_db]
-set block [ord::get_db_block]
-set stand_ins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "bma_tile"} {
-    continue
-  }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  set box [$pin getBBox]
-  $pin disconnect
-  set root [odb::dbInst_create $block [$db findMaster $trunk_buffer] clk_tile_root_[llength $stand_ins]]
-  $root setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $root setPlacementStatus PLACED
-  [$root findITerm A] connect $net
-  lappend stand_ins [list [$inst getName] [$root getName]]
-}
-
+# The trunk's wires are long, so they are timed on global routes, which put
+# them on their layers and give the rule's double width its due.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 set lines {}
 foreach pin [get_pins -quiet clk_trunk_*/Y] {
@@ -38,15 +19,11 @@ foreach pin [get_pins -quiet clk_trunk_*/Y] {
 }
 set late {}
 set early {}
-set late {}
-set early {}
-foreach pair $stand_ins {
-  lassign $pair tile root
-  set pin [get_pins $root/A]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == bma_tile" *] -filter "name == clk"] {
   set arrival [get_property $pin arrival_max_rise]
   lappend late $arrival
   lappend early [get_property $pin arrival_min_rise]
-  lappend lines [format "%-32s late %7.1f early %7.1f slew %6.1f" "$tile clk" \
+  lappend lines [format "%-32s late %7.1f early %7.1f slew %6.1f" [get_full_name $pin] \
     $arrival [get_property $pin arrival_min_rise] [get_property $pin slew_max_rise]]
 }
 set late [lsort -real $late]
