@@ -1,17 +1,13 @@
 # bma: flow settings by stage (um unless noted)
 
-# Threads
-# The top's steps share the machine with the tile's, so they keep to four
-# threads unless told otherwise.
-set_thread_count [flow_env TOP_THREADS 4]
-
 # Libraries
-# The tile comes as the abstract and timing model written from its placed
-# database, one model for each corner.
+# The tile comes as the timing models written from its routed database, one
+# for each corner, and as the top's own abstract of that database.
 set vt_flavours {R L}
 set tile_views [flow_env TILE_VIEWS $project_dir/build/bma_tile]
 set tile_view [dict get {SS slow TT typical FF fast} $corner]
-set extra_lefs [list $platform_dir/lef/fakeram_256x64.lef $tile_views/bma_tile.lef]
+set tile_lef [flow_env TILE_LEF $build_dir/bma_tile.lef]
+set extra_lefs [list $platform_dir/lef/fakeram_256x64.lef $tile_lef]
 set extra_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $tile_views/bma_tile_$tile_view.lib]
 set sdc_file constraints/bma.sdc
 set dont_use_cells {SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -23,6 +19,7 @@ set channel_limit 8.0
 set margin 5.0
 set east_margin 10.0
 set sram_channel 10.0
+set sram_gap 0.096
 set sram_side 1.0
 set macro_halo 0.5
 set row_min_width 2.0
@@ -65,3 +62,26 @@ set supply_volts {SS 0.63 TT 0.70 FF 0.77}
 set sram_power 0.004
 set tile_density_share 0.25
 set source_pitch 50.0
+
+# Clock tree
+# The register tree is built of LVT buffers with its wires estimated on M5,
+# like the tile's. A line of LVT buffers ahead of it brings the top's own
+# flip-flops to the tiles' register arrival, and each clock gate is tapped
+# from the point of the tree or line that brings its flip-flops there too.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 40
+set delay_buffer BUFx4_ASAP7_75t_L
+set tap_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# Repair
+# Setup and hold keep 15 ps in hand at SS and FF, as in the tile. The HB
+# delay cells, which the platform bars with every fractional drive, are freed
+# for hold repair alone.
+set setup_margin 15
+set hold_margin 15
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Fill
+# The filler placer keeps each threshold's implant to fillers of its own.
+set filler_cells [concat {*}[lmap flavour $vt_flavours { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]

@@ -1,14 +1,22 @@
-# bma layout: floorplan, scan swap, power grid, clock trunk, scan stitch,
-# placement, IR and the floorplan check. Included by the Makefile after the tile's steps,
-# whose views and recipes it uses.
+# bma layout: the tile's abstract, floorplan, scan swap, power grid, clock
+# trunk, scan stitch, placement, IR and the floorplan check, then clock tree,
+# repair, routing, fill, GDS and the check of the routed top. Included by the
+# Makefile after the tile's steps, whose views and recipes it uses.
 
-.PHONY: floorplan-bma scan-swap-bma power-grid-bma clock-trunk-bma scan-stitch-bma \
+.PHONY: tile-abstract-bma floorplan-bma scan-swap-bma power-grid-bma clock-trunk-bma scan-stitch-bma \
   place-bma trunk-bma ir-bma check-floorplan-bma
 
-TOP_FLOW := flow/common.tcl flow/top/settings.tcl constraints/bma.sdc $(TILE)/bma_tile.lef
-top_step = $(call layout,top,$(TOP),$(1),$(2))
+TILE_LEF := $(TOP)/bma_tile.lef
+TOP_FLOW := flow/common.tcl flow/top/settings.tcl constraints/bma.sdc $(TILE_LEF)
+top_step = env TILE_LEF=$(abspath $(TILE_LEF)) $(call layout,top,$(TOP),$(1),$(2))
 
-floorplan-bma: synth-bma
+# The top's abstract of the routed tile, with the tile's edge pins clear
+tile-abstract-bma: views-tile
+	$(STAGE) --name tile-abstract-bma --stamp $(TOP)/tile_abstract.stamp --log $(TOP)/logs/tile_abstract.log \
+	  --input flow/top/tile_abstract.tcl --input $(TILE)/final.odb --output $(TILE_LEF) \
+	  -- env TILE_DATABASE=$(TILE)/final.odb TILE_ABSTRACT=$(TILE_LEF) $(call layout,top,$(TOP),flow/top/tile_abstract.tcl,SS)
+
+floorplan-bma: synth-bma tile-abstract-bma
 	$(STAGE) --name floorplan-bma --stamp $(TOP)/1_floorplan.stamp --log $(TOP)/logs/1_floorplan.log \
 	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/top/floorplan.tcl $(TOP)/synth.v,--input $(f)) \
 	  --output $(TOP)/1_floorplan.odb --output $(TOP)/1_floorplan.def \
@@ -65,4 +73,63 @@ ir-bma: place-bma
 
 check-floorplan-bma: place-bma
 	python3 scripts/check_top_floorplan.py --def $(TOP)/6_place.def --start-def $(TOP)/4_clock_trunk.def \
-	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE)/bma_tile.lef
+	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE_LEF)
+
+# Back end: the slow and fast corners in one session, the tool's own options by hook
+TOP_BACK := $(TOP_FLOW) $(TILE)/bma_tile_slow.lib $(TILE)/bma_tile_fast.lib flow/top/corners.tcl flow/top/figures.tcl $(LAYOUT_HOOKS)
+top_back_step = env FLOW_HOOKS=$(abspath $(LAYOUT_HOOKS)) $(call top_step,$(1),$(2))
+
+.PHONY: cts-bma repair-bma route-bma final-bma gds-bma picture-bma check-routed-bma
+
+cts-bma: place-bma
+	$(STAGE) --name cts-bma --stamp $(TOP)/7_cts.stamp --log $(TOP)/logs/7_cts.log \
+	  $(foreach f,$(TOP_BACK) flow/top/cts.tcl $(TOP)/6_place.odb,--input $(f)) \
+	  --output $(TOP)/7_cts.odb --output $(TOP)/7_cts.def \
+	  -- $(call top_back_step,flow/top/cts.tcl,SS)
+	@cat $(TOP)/reports/cts_clock.txt $(TOP)/reports/cts_slew.txt $(TOP)/reports/cts_cells.txt
+
+repair-bma: cts-bma
+	$(STAGE) --name repair-bma --stamp $(TOP)/8_repair.stamp --log $(TOP)/logs/8_repair.log \
+	  $(foreach f,$(TOP_BACK) flow/top/repair.tcl $(TOP)/7_cts.odb,--input $(f)) \
+	  --output $(TOP)/8_repair.odb --output $(TOP)/8_repair.def \
+	  -- $(call top_back_step,flow/top/repair.tcl,SS)
+	@cat $(TOP)/reports/repair_start.txt $(TOP)/reports/repair_timing.txt $(TOP)/reports/repair_clock.txt $(TOP)/reports/repair_figures.txt
+
+route-bma: repair-bma
+	$(STAGE) --name route-bma --stamp $(TOP)/9_route.stamp --log $(TOP)/logs/9_route.log \
+	  $(foreach f,$(TOP_BACK) flow/top/route.tcl $(TOP)/8_repair.odb,--input $(f)) \
+	  --output $(TOP)/9_route.odb --output $(TOP)/9_route.def \
+	  -- $(call top_back_step,flow/top/route.tcl,SS)
+	@grep -h "^Total \|Overflow" $(TOP)/reports/route_global.txt
+	@cat $(TOP)/reports/route_repair_timing.txt $(TOP)/reports/route_checks.txt
+
+final-bma: route-bma
+	$(STAGE) --name final-bma --stamp $(TOP)/final.stamp --log $(TOP)/logs/final.log \
+	  $(foreach f,$(TOP_BACK) $(TILE)/bma_tile_typical.lib flow/checks.tcl flow/top/final.tcl $(TOP)/9_route.odb,--input $(f)) \
+	  --output $(TOP)/final.odb --output $(TOP)/final.def --output $(TOP)/bma.v --output $(TOP)/bma.spef \
+	  -- $(call top_back_step,flow/top/final.tcl,SS)
+	@cat $(TOP)/reports/final_timing.txt $(TOP)/reports/final_clock.txt $(TOP)/reports/final_slew.txt $(TOP)/reports/final_figures.txt
+
+# GDS: the routed top with the tile's GDS, the cells' GDS and the SRAMs as
+# empty cells, since the kit ships no layout for them
+TOP_GDS_LEFS := $(TILE_GDS_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(TILE_LEF))
+TOP_GDS_CELLS := $(TILE)/final.gds $(TILE_GDS_CELLS) $(TOP)/srams.gds
+
+gds-bma: final-bma gds-tile
+	$(STAGE) --name srams-gds-bma --stamp $(TOP)/srams_gds.stamp --log $(TOP)/logs/srams_gds.log \
+	  --input flow/top/empty_cells.py --output $(TOP)/srams.gds \
+	  -- python3 flow/top/empty_cells.py --cell fakeram_256x64 --out $(TOP)/srams.gds
+	$(STAGE) --name gds-bma --stamp $(TOP)/gds.stamp --log $(TOP)/logs/gds.log \
+	  --input scripts/merge_gds.py $(foreach f,$(TOP)/final.def $(TOP_GDS_CELLS) $(TILE_LEF),--input $(f)) --output $(TOP)/final.gds \
+	  -- python3 scripts/merge_gds.py --def $(TOP)/final.def --top bma --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach f,$(TOP_GDS_LEFS),--lef $(f)) $(foreach f,$(TOP_GDS_CELLS),--cells $(f)) --out $(TOP)/final.gds
+
+# The floorplan rules on the routed top, every hop within a row a straight wire
+check-routed-bma: final-bma
+	python3 scripts/check_top_floorplan.py --def $(TOP)/final.def --start-def $(TOP)/4_clock_trunk.def \
+	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE_LEF) --routed
+
+# The run records keep this picture, under 200 kB at 400 pixels across.
+picture-bma: final-bma
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_GDS_LEFS)" PICTURE_DEF=$(TOP)/final.def \
+	  PICTURE_PNG=$(TOP)/reports/final.png PICTURE_WIDTH=400 openroad -no_init -exit flow/top/picture.tcl > $(TOP)/logs/picture.log

@@ -1,0 +1,330 @@
+# bma clock tree: the register tree behind a delay line, balanced to the tiles
+
+source [file join [file dirname [info script]] .. common.tcl]
+set scene_corners {SS FF}
+source $flow_dir/top/corners.tcl
+source $flow_dir/top/figures.tcl
+source $::env(FLOW_HOOKS)
+
+load_stage 6_place
+read_constraints cts_sdc.txt
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SRAM clock pins
+# The tree builder would give the memories a macro tree of their own, which
+# clocks them well ahead of the flip-flops. They come off clk here and are
+# hung on the register tree once it stands.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    $pin disconnect
+  }
+}
+
+# Tree
+# The trunk stays as it is: trees are built only on the register branch,
+# behind each clock gate and on pclk.
+set register_net [$block findNet clk_registers_net]
+set gates {}
+set tree_nets [list [$register_net getName] [[[$block findBTerm pclk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers {*}[clock_tree_options $clock_max_skew]
+
+# Nets and sinks of a tree, followed through its buffers
+proc tree_below {net} {
+  set nets [list $net]
+  set buffers {}
+  set sinks {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  dict create nets $nets buffers $buffers sinks $sinks
+}
+
+proc flop_pins {sinks} {
+  set pins {}
+  foreach iterm $sinks {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [[$iterm getInst] getName]/CLK
+    }
+  }
+  return $pins
+}
+
+# Timing on global routes
+# Arrivals are read on global routes, which put the trunk and the tree on
+# their layers. On placement estimates the tile pins came 20 ps later and
+# their slew was twice as large.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+proc route_estimate {} {
+  detailed_placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+proc main_flop_mean {scene} {
+  route_estimate
+  dict get [arrival_spread [flop_pins [dict get [tree_below $::register_net] sinks]] $scene] mean
+}
+
+# Delay line
+# The line runs from the register branch's repeater to the root of the tree,
+# its buffers spread evenly between the two. Its length is set so that the
+# flip-flops outside the clock gates meet the tiles' registers at SS.
+set line {}
+set tree_roots {}
+foreach iterm [$register_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend tree_roots $iterm }
+}
+lassign [centre [[$register_net getFirstOutput] getBBox]] line_x0 line_y0
+lassign [centre [[lindex $tree_roots 0] getBBox]] line_x1 line_y1
+
+proc line_end {} {
+  if {[llength $::line] == 0} { return $::register_net }
+  return [[[lindex $::line end] findITerm Y] getNet]
+}
+
+proc set_line_length {count} {
+  while {[llength $::line] > $count} {
+    set last [lindex $::line end]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    foreach iterm $::tree_roots {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    set ::line [lrange $::line 0 end-1]
+  }
+  while {[llength $::line] < $count} {
+    set name clk_delay_[llength $::line]
+    set inst [odb::dbInst_create $::block [$::db findMaster $::delay_buffer] $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect [line_end]
+    [$inst findITerm Y] connect $output
+    foreach iterm $::tree_roots {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend ::line $inst
+  }
+  set steps [expr {[llength $::line] + 1}]
+  set step 0
+  foreach inst $::line {
+    incr step
+    set x [expr {$::line_x0 + ($::line_x1 - $::line_x0) * $step / $steps}]
+    set y [expr {$::line_y0 + ($::line_y1 - $::line_y0) * $step / $steps}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set start [main_flop_mean slow]
+set aim [dict get [tile_register_arrival slow] aim]
+set step 25.0
+set length [expr {max(1, int(round(($aim - $start) / $step)))}]
+for {set round 0} {$round < 4} {incr round} {
+  set_line_length $length
+  set reached [main_flop_mean slow]
+  set step [expr {($reached - $start) / $length}]
+  puts [format "delay line: %d buffers, %.1f ps each, flip-flops at %.1f ps against %.1f" $length $step $reached $aim]
+  set next [expr {max(0, $length + int(round(($aim - $reached) / $step)))}]
+  if {$next == $length} break
+  set length $next
+}
+
+# Clock gates
+# A gate's flip-flops come after the gate and its own tree. Each gate gets a
+# buffer of its own, which stands beside the net of the line or tree whose
+# arrival brings the gate's flip-flops to the aim and drives the wire to the
+# gate, so that the line's stages carry no long branches. The buffer and
+# wire are counted as they were on the last net, and each round runs on
+# fresh routes.
+proc net_arrivals {scene} {
+  set arrivals {}
+  foreach net [dict get [tree_below $::register_net] nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match clk_gate_* [[$driver getInst] getName]]} continue
+    set arrival [rise_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] $scene]
+    if {$arrival ne ""} { dict set arrivals $net [middle $arrival] }
+  }
+  return $arrivals
+}
+
+proc place_beside {inst net} {
+  lassign [centre [[[$net getFirstOutput] getInst] getBBox]] x y
+  $inst setLocation $x [expr {$y + [dbu 0.27]}]
+  $inst setPlacementStatus PLACED
+}
+
+set taps {}
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set name clk_gate_[llength $taps]
+  set tap [odb::dbInst_create $block [$db findMaster $delay_buffer] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $clock_pin disconnect
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $output
+  $clock_pin connect $output
+  place_beside $tap $net
+  lappend taps $tap
+}
+
+set best_taps {}
+for {set round 0} {$round < 6} {incr round} {
+  route_estimate
+  set arrivals [net_arrivals slow]
+  set moved 0
+  foreach gate $gates tap $taps {
+    set input [$tap findITerm A]
+    set gated [dict get [tree_below [[$gate findITerm GCLK] getNet]] sinks]
+    set late [expr {[dict get [arrival_spread [flop_pins $gated] slow] mean] - $aim}]
+    if {![dict exists $best_taps $tap] || abs($late) < abs([lindex [dict get $best_taps $tap] 1])} {
+      dict set best_taps $tap [list [$input getNet] $late]
+    }
+    if {abs($late) <= $step / 2} continue
+    set pin_arrival [middle [rise_arrival [$gate getName]/CLK slow]]
+    set behind [expr {$pin_arrival - [dict get $arrivals [$input getNet]]}]
+    set wanted [expr {$pin_arrival - $late - $behind}]
+    set best ""
+    dict for {net arrival} $arrivals {
+      if {$best eq "" || abs($arrival - $wanted) < abs([dict get $arrivals $best] - $wanted)} { set best $net }
+    }
+    if {$best eq [$input getNet]} continue
+    $input disconnect
+    $input connect $best
+    place_beside $tap $best
+    incr moved
+    puts [format "clock gate %s: flip-flops %.1f ps off the aim, tapped from %s" [$gate getName] $late [$best getName]]
+  }
+  if {!$moved} break
+}
+
+# Each gate keeps the tap that came nearest the aim.
+dict for {tap choice} $best_taps {
+  set input [$tap findITerm A]
+  lassign $choice net late
+  if {$net ne [$input getNet]} {
+    $input disconnect
+    $input connect $net
+    place_beside $tap $net
+  }
+}
+
+# Trim
+# A gate still off by more than a third of a line step tries each size of
+# its buffer, which moves its flip-flops by up to 20 ps, and keeps the best.
+proc gate_offsets {} {
+  route_estimate
+  set offsets {}
+  foreach gate $::gates tap $::taps {
+    set gated [dict get [tree_below [[$gate findITerm GCLK] getNet]] sinks]
+    dict set offsets $tap [expr {[dict get [arrival_spread [flop_pins $gated] slow] mean] - $::aim}]
+  }
+  return $offsets
+}
+
+set offsets [gate_offsets]
+set trimmed {}
+foreach tap $taps {
+  if {abs([dict get $offsets $tap]) > $step / 3} { lappend trimmed $tap }
+}
+set sizes {}
+foreach master $tap_buffers {
+  foreach tap $trimmed { $tap swapMaster [$db findMaster $master] }
+  dict set sizes $master [gate_offsets]
+}
+foreach tap $trimmed {
+  set best ""
+  dict for {master offsets} $sizes {
+    if {$best eq "" || abs([dict get $offsets $tap]) < abs([dict get $sizes $best $tap])} { set best $master }
+  }
+  $tap swapMaster [$db findMaster $best]
+}
+dict for {tap late} [gate_offsets] {
+  puts [format "clock gate tap %s (%s) on %s: flip-flops %.1f ps off the aim" [$tap getName] \
+    [[$tap getMaster] getName] [[[$tap findITerm A] getNet] getName] $late]
+}
+
+# SRAM clock pins
+# Each memory gets a buffer of its own beside its clock pin, driven from the
+# same net as the nearest leaf buffer, so that it is clocked with the leaves.
+set leaves {}
+foreach inst [dict get [tree_below $register_net] buffers] {
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [flop_pins [$output getITerms]]]} { lappend leaves $inst }
+}
+set index 0
+foreach pin $sram_pins {
+  lassign [centre [$pin getBBox]] x y
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [centre [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
+  }
+  set leaf [lindex $nearest 1]
+  set name clk_sram_$index
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  set side [expr {[lindex [centre [[$pin getInst] getBBox]] 0] < $x ? 1 : -1}]
+  $buffer setLocation [expr {$x + $side * [dbu 1.0]}] $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+
+foreach inst [concat $line $taps [lmap pin $sram_pins { [[$pin getNet] getFirstOutput] getInst }]] {
+  set_dont_touch [get_cells [$inst getName]]
+}
+
+route_estimate
+check_placement -verbose
+
+# Reports
+report_to cts_tree.txt {
+  report_clock_latency -digits 1
+  report_clock_latency -digits 1 -include_internal_latency
+}
+report_clock_figures cts_clock.txt {slow fast}
+report_clock_slew cts_slew.txt {slow}
+report_cell_figures cts_cells.txt
+
+save_stage 7_cts 1
