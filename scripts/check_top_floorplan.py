@@ -4,7 +4,9 @@
 Checks the tile rows and orientations, the channels and the facing pins
 across them, what stands outside the top region, the SRAM orientation, the
 pin sides, the layers, and the utilization of the top's logic area at the
-start of placement. Exits 1 and lists the faults if any rule is broken.
+start of placement. On a routed top (--routed) every hop between tiles of a
+row must also be one straight wire from pin to pin. Exits 1 and lists the
+faults if any rule is broken.
 """
 
 import argparse
@@ -115,6 +117,7 @@ class Layout:
                 for rect in re.findall(r"RECT\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", item):
                     self.blockages.append([float(v) / self.dbu for v in rect])
         self.nets = {}
+        self.wiring = {}
         self.routed_layers = set()
         for item in statements(text, "NETS"):
             name = item.split()[1]
@@ -122,9 +125,56 @@ class Layout:
             use = re.search(r"\+\s+USE\s+(\S+)", item)
             self.nets[name] = (pins, use.group(1) if use else "SIGNAL")
             self.routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", item))
+            routed = re.search(r"\+\s+(?:ROUTED|FIXED|COVER)\s+(.*)", item, re.S)
+            if routed:
+                self.wiring[name] = self.pieces(routed.group(1))
         self.supply_layers = set()
         for item in statements(text, "SPECIALNETS"):
             self.supply_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", item))
+
+    def pieces(self, text):
+        """Each piece of a net's wiring: (layer, kind, x0, y0, x1, y1), kind wire, via or patch."""
+        found = []
+        for chunk in re.split(r"\bNEW\b", text):
+            words = chunk.replace("(", " ( ").replace(")", " ) ").split()
+            if not words:
+                continue
+            layer = words[0]
+            points = []
+            patch = None
+            via = False
+            at = 1
+            while at < len(words):
+                if words[at] == "(":
+                    close = words.index(")", at)
+                    values = words[at + 1:close]
+                    if patch is not None:
+                        patch = [float(v) / self.dbu for v in values[:4]]
+                    else:
+                        x = points[-1][0] if values[0] == "*" else float(values[0]) / self.dbu
+                        y = points[-1][1] if values[1] == "*" else float(values[1]) / self.dbu
+                        points.append((x, y))
+                    at = close + 1
+                elif words[at] == "RECT":
+                    patch = []
+                    at += 1
+                elif words[at] in ("MASK", "STYLE", "TAPERRULE", "SHAPE"):
+                    at += 2
+                elif words[at] in ("TAPER", "VIRTUAL"):
+                    at += 1
+                else:
+                    via = True
+                    at += 1
+            if patch:
+                x, y = points[0]
+                found.append((layer, "patch", x + patch[0], y + patch[1], x + patch[2], y + patch[3]))
+                continue
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                found.append((layer, "wire", min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            if via:
+                x, y = points[-1]
+                found.append((layer, "via", x, y, x, y))
+        return found
 
 
 def placed_box(macro, place):
@@ -165,6 +215,7 @@ def main():
     parser.add_argument("--settings", required=True, help="flow/top/settings.tcl")
     parser.add_argument("--lef-dir", required=True, help="the platform's LEF folder")
     parser.add_argument("--tile-lef", required=True, help="the tile's abstract")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed: hops must be straight wires")
     args = parser.parse_args()
 
     settings = parse_settings(args.settings)
@@ -258,6 +309,47 @@ def main():
                     fault("tile %d %s does not face tile %d %s" % (here + 1, pin, there + 1, partner))
                     break
 
+        # Hops: each joins two facing pins alone, and on a routed top the
+        # hops within a row are one straight wire on the pins' layer
+        net_of = {}
+        for net, (pins, _) in layout.nets.items():
+            for inst, pin in pins:
+                net_of[(inst, pin)] = net
+        straight = 0
+        for here, there in zip(chain, chain[1:]):
+            for pin in sorted(tile_master.pins):
+                partner = "up_" + pin[3:]
+                if not pin.startswith("dn_") or partner not in tile_master.pins:
+                    continue
+                net = net_of.get((tiles[here][0], pin))
+                if net is None or net != net_of.get((tiles[there][0], partner)):
+                    fault("tile %d %s does not reach tile %d %s" % (here + 1, pin, there + 1, partner))
+                    continue
+                if len(layout.nets[net][0]) != 2:
+                    fault("hop %s from tile %d %s has %d pins" % (net, here + 1, pin, len(layout.nets[net][0])))
+                    continue
+                if not args.routed or here == per_row - 1:
+                    continue
+                layer, _ = tile_master.pins[pin][0]
+                out_box = pin_box(tile_master, tiles[here][1], pin)[0]
+                in_box = pin_box(tile_master, tiles[there][1], partner)[0]
+                y = (out_box[1] + out_box[3]) / 2
+                west, east = sorted([out_box, in_box], key=lambda box: box[0])
+                pieces = layout.wiring.get(net, [])
+                bent = [piece for piece in pieces if piece[0] != layer or piece[1] != "wire"
+                        or abs(piece[3] - y) > EPS or abs(piece[5] - y) > EPS]
+                spans = sorted((piece[2], piece[4]) for piece in pieces if piece not in bent)
+                reach = west[2]
+                for x0, x1 in spans:
+                    if x0 <= reach + EPS:
+                        reach = max(reach, x1)
+                if not pieces or bent or reach < east[0] - EPS:
+                    fault("hop %s from tile %d %s is not one straight %s wire at y %.3f" % (net, here + 1, pin, layer, y))
+                else:
+                    straight += 1
+        if args.routed:
+            figures["straight hops"] = straight
+
     # Top region and its logic area
     # The top region's rows are the only ones beside the tile rows.
     band = (min(b[1] for b in boxes.values()), max(b[3] for b in boxes.values())) if boxes else (0, 0)
@@ -269,8 +361,8 @@ def main():
         fault("channel between the top region and the tiles is %.3f um" % (west_tiles - region_east))
 
     # Cells outside the top region
-    # Only taps and the repeaters of the tiles' clock and test nets may stand
-    # in the margins, and nothing but the tiles in the band of the tile rows.
+    # Only taps, fillers and the repeaters of the tiles' clock and test nets
+    # may stand in the margins, and nothing but the tiles in the band of the tile rows.
     # A repeater is a buffer or inverter on the way back from a tile's clk,
     # scan_en or test_mode pin, or one on a clock net.
     nets_of = {}
@@ -305,7 +397,7 @@ def main():
         repeater = nets_of.get(name, {}).get("Y") in tree_nets
         if not in_margin:
             fault("%s (%s) stands in a channel or the east turn" % (name, cell))
-        elif "WELLTAP" not in kind and not repeater:
+        elif "WELLTAP" not in kind and "SPACER" not in kind and not repeater:
             fault("%s (%s) in a margin is no clock or test repeater" % (name, cell))
     figures["cells outside the top region"] = outside
 
