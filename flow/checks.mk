@@ -15,15 +15,15 @@ SKEW_LIMIT_PS := 100
 PORT_SPREAD_LIMIT_PS := 10
 SLVT_LIMIT_PCT := 28
 
-# Final views of each level
+# Final netlists, and the parasitics of each corner
 TILE_NETLIST := $(TILE)/bma_tile.v
-TILE_SPEF := $(TILE)/bma_tile
-TOP_NETLIST ?= $(TOP)/bma.v
-TOP_SPEF ?= $(TOP)/bma
+TOP_NETLIST := $(TOP)/bma.v
+tile_spef = $(TILE)/bma_tile_$(view_$(1)).spef
+top_spef = $(TOP)/bma.spef
 
-# The top's last layout step, found by name in its make include. Until it
-# exists the top is not built here, and its sign-off run and checks fail for
-# want of their inputs.
+# The top's last layout step, found by name in its make include. Without it
+# the top is not built here, and its sign-off run and checks fail for want of
+# their inputs.
 TOP_GDS_STEP := $(firstword $(shell sed -n 's/^\(gds-[a-z]*\):.*/\1/p' flow/top/*.mk))
 
 SIGNOFF_PARTS := signoff-run-tile signoff-run-bma \
@@ -103,14 +103,15 @@ signoff-reset:
 	  echo "FAIL reset_x: the simulation ended with status $$status, see $(CHECKS)/reset_x/simulation.log"; exit 1; fi
 
 # Flat timing at SS and FF in both modes, then the judge
-# $(call flat_timing,NAME,DESIGN,NETLISTS,SPEF,BLOCK,BLOCK_SPEF,HOPS)
+# $(call flat_timing,NAME,DESIGN,NETLISTS,SPEF,BLOCK,BLOCK_SPEF,HOPS), the
+# parasitics as functions of the corner
 define flat_timing
-	$(call need_inputs,$(1),$(3) $(foreach view,slow fast,$(4)_$(view).spef $(if $(5),$(6)_$(view).spef)))
+	$(call need_inputs,$(1),$(3) $(foreach corner,SS FF,$(call $(4),$(corner)) $(if $(5),$(call $(6),$(corner)))))
 	@mkdir -p $(CHECKS)/$(1)
 	@$(foreach corner,SS FF,$(foreach mode,func shift,\
 	  echo "$(1): $(corner) $(mode)"; \
 	  timeout $(CHECK_TIMEOUT) env CHECK_MODE=$(mode) CHECK_NETLISTS="$(3)" CHECK_SDC=constraints/$(2).sdc \
-	    CHECK_SPEF=$(4)_$(view_$(corner)).spef $(if $(5),CHECK_BLOCK=$(5) CHECK_BLOCK_SPEF=$(6)_$(view_$(corner)).spef) \
+	    CHECK_SPEF=$(call $(4),$(corner)) $(if $(5),CHECK_BLOCK=$(5) CHECK_BLOCK_SPEF=$(call $(6),$(corner))) \
 	    $(call layout,$(2),$(CHECKS)/$(1),scripts/checks/flat_timing.tcl,$(corner)) \
 	    > $(CHECKS)/$(1)/$(corner)_$(mode).log 2>&1 \
 	  || { echo "FAIL $(1): the $(corner) $(mode) session stopped, see $(CHECKS)/$(1)/$(corner)_$(mode).log"; exit 1; };)) true
@@ -120,11 +121,11 @@ define flat_timing
 endef
 
 signoff-timing-tile:
-	$(call flat_timing,timing_tile,bma_tile,$(TILE_NETLIST),$(TILE_SPEF),,,0)
+	$(call flat_timing,timing_tile,bma_tile,$(TILE_NETLIST),tile_spef,,,0)
 
 # Hops: top to tile 1, 15 boundaries between tiles, each both ways
 signoff-timing-bma:
-	$(call flat_timing,timing_bma,bma,$(TILE_NETLIST) $(TOP_NETLIST),$(TOP_SPEF),bma_tile,$(TILE_SPEF),16)
+	$(call flat_timing,timing_bma,bma,$(TILE_NETLIST) $(TOP_NETLIST),top_spef,bma_tile,tile_spef,16)
 
 # SLVT share of the final netlists
 signoff-slvt-tile:
@@ -153,6 +154,6 @@ signoff-floorplan-tile:
 	  --settings flow/bma_tile/settings.tcl --lef-dir $(PLATFORM_DIR)/lef)
 
 signoff-floorplan-bma:
-	$(call floorplan_figures,floorplan_bma,top,$(TOP)/6_place.def $(TOP)/4_clock_trunk.def $(TILE)/bma_tile.lef,\
+	$(call floorplan_figures,floorplan_bma,top,$(TOP)/6_place.def $(TOP)/4_clock_trunk.def $(TILE_LEF),\
 	  python3 scripts/check_top_floorplan.py --def $(TOP)/6_place.def --start-def $(TOP)/4_clock_trunk.def \
-	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE)/bma_tile.lef)
+	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE_LEF))
