@@ -21,11 +21,6 @@ TOP_NETLIST := $(TOP)/bma.v
 tile_spef = $(TILE)/bma_tile_$(view_$(1)).spef
 top_spef = $(TOP)/bma.spef
 
-# The top's last layout step, found by name in its make include. Without it
-# the top is not built here, and its sign-off run and checks fail for want of
-# their inputs.
-TOP_GDS_STEP := $(firstword $(shell sed -n 's/^\(gds-[a-z]*\):.*/\1/p' flow/top/*.mk))
-
 SIGNOFF_PARTS := signoff-run-tile signoff-run-bma \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile signoff-reset \
   signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma
@@ -41,8 +36,7 @@ signoff: signoff-build
 	@echo "make signoff:"; cat $(CHECKS)/parts.txt $(CHECKS)/signoff_*.txt
 	@! grep -q FAIL $(CHECKS)/parts.txt
 
-signoff-build: gds-tile views-tile $(TOP_GDS_STEP)
-	@test -n "$(TOP_GDS_STEP)" || echo "The top has no GDS step yet; only the tile was rebuilt."
+signoff-build: gds-tile views-tile gds-bma
 
 # $(call need_inputs,NAME,FILES): a missing input fails the check by name
 need_inputs = @for file in $(2); do test -s $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
