@@ -176,6 +176,7 @@ synth-bma: views-tile
 	@grep -h "^cells\|^registers\|^area\|^worst" $(TOP)/synth/results.txt
 
 include flow/top/top.mk
+include flow/checks.mk
 
 # Only the flow's own products go; other work under build/ stays.
 clean:
