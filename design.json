@@ -79,7 +79,7 @@
       "+test=apb_reset",
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers",
-      "+test=random +seed=2"
+      "+test=lanes"
     ],
     "timescale": "1ns/1ps"
   },

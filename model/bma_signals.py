@@ -56,3 +56,56 @@ def amplitude_pair(amplitude, profile, carrier=0.25, phase=0.0):
         return quantize(values.real), quantize(values.imag)
 
     return line(n), line(n - shift)
+
+
+# Envelope-level lines for the lane cases
+
+ENVELOPE_TOP = 174
+
+# Magnitudes b of the smaller part that give an envelope e with the larger
+# part a = e - (3b >> 3) inside 0 to 127
+_SMALLER = [[b for b in range(e + 1) if b <= e - (3 * b >> 3) <= 127] for e in range(ENVELOPE_TOP + 1)]
+
+
+def iq_with_envelope(envelope, rng):
+    """I/Q whose envelope is exactly the given one, with random signs and a
+    random split between the larger and the smaller part."""
+    envelope = np.clip(np.rint(envelope), 0, ENVELOPE_TOP).astype(np.int64)
+    smaller = np.array([_SMALLER[e][rng.integers(len(_SMALLER[e]))] for e in envelope], dtype=np.int64)
+    larger = envelope - ((3 * smaller) >> 3)
+    count = len(envelope)
+    larger = larger * rng.choice([-1, 1], count)
+    smaller = smaller * rng.choice([-1, 1], count)
+    swap = rng.random(count) < 0.5
+    return np.where(swap, smaller, larger), np.where(swap, larger, smaller)
+
+
+def texture(rng, length, periods, amplitude):
+    """Sum of sines with random phases, scaled to the given peak."""
+    n = np.arange(length, dtype=float)
+    values = np.zeros(length)
+    for period in periods:
+        values += rng.uniform(0.5, 1.0) * np.sin(2 * np.pi * n / period + rng.uniform(0, 2 * np.pi))
+    return values / np.abs(values).max() * amplitude
+
+
+def fine_burst(rng, length, amplitude):
+    """Envelope burst of alternating sign under a slowly varying magnitude.
+
+    Its energy sits near the sampling Nyquist frequency, which the pyramid
+    filter removes, so it is all but invisible at levels 1 and 2 while it
+    decides the level 0 match. The magnitude varies over 14 to 24 samples so
+    that a shift by two samples does not match again.
+    """
+    n = np.arange(length)
+    magnitude = amplitude * (0.6 + 0.4 * texture(rng, length, rng.uniform(14, 24, 3), 1.0))
+    taper = np.clip(np.minimum(n + 1, length - n) / 6, 0, 1)
+    return (-1.0) ** n * magnitude * taper
+
+
+def fine_jitter(rng, length, amplitude):
+    """Alternating pattern under a slowly varying signed magnitude, so that
+    differences of either sign fall on every sample phase, again unseen by
+    the coarse levels."""
+    n = np.arange(length)
+    return (-1.0) ** n * amplitude * texture(rng, length, rng.uniform(16, 30, 3), 1.0)

@@ -21,6 +21,8 @@ module bma_tb;
   localparam int MAX_BEATS = 32768;
   localparam int MAX_WORDS = 2048;
   localparam int ERROR_LIMIT = 10;
+  localparam int PAIR_CYCLES = 854;
+  localparam int FIRST_WORD_CYCLES = 606;
   localparam real PCLK_PERIOD_NS = 5.0;
 
   // Clocks and resets
@@ -528,6 +530,39 @@ module bma_tb;
     check_counters(output_pairs, case_dropped, case_error, "after the stream");
   endtask
 
+  // Pair timing at full input rate with m_axis_tready high. Each pair starts
+  // once the previous one has left the output buffer, so from the second
+  // pair on the first words are exactly one processing time apart, and the
+  // first pair's first word follows its last input beat after a fixed time.
+  // Both figures come from the design's schedule. The level gaps, the chain
+  // and the correlation are fixed by the specification, and the rest by the
+  // pipeline depths of the top, so a change of either is a change of the
+  // schedule.
+  task automatic check_pair_timing(input string what);
+    longint latency;
+    longint period;
+    int pairs;
+    pairs = u_sink.first_word_cycle.size();
+    if (pairs != output_pairs || u_source.last_cycle.size() < 2 * pairs) begin
+      fail($sformatf("%s: %0d first words and %0d TLAST beats for %0d pairs", what, pairs,
+                     u_source.last_cycle.size(), output_pairs));
+      return;
+    end
+    latency = u_sink.first_word_cycle[0] - u_source.last_cycle[1];
+    $display("%s: first word %0d cycles after the last beat of the first pair", what, latency);
+    if (latency != FIRST_WORD_CYCLES) begin
+      fail($sformatf("%s: the first word came %0d cycles after the pair's last beat, expected %0d", what,
+                     latency, FIRST_WORD_CYCLES));
+    end
+    for (int pair = 1; pair < pairs; pair++) begin
+      period = u_sink.first_word_cycle[pair] - u_sink.first_word_cycle[pair - 1];
+      if (period != PAIR_CYCLES) begin
+        fail($sformatf("%s: pairs %0d and %0d have first words %0d cycles apart, expected %0d", what, pair - 1,
+                       pair, period, PAIR_CYCLES));
+      end
+    end
+  endtask
+
   task automatic test_workload();
     longint span;
     int pairs_measured;
@@ -541,6 +576,7 @@ module bma_tb;
     wait_drained(300);
     check_counters(output_pairs, case_dropped, case_error, "after the workload");
     expect_register(STATUS_ADDRESS, 32'h0, "after the workload");
+    check_pair_timing("workload");
 
     // Steady state: the first words of pairs 1 and 9 lie eight pair periods
     // apart. Pair 0 is left out because it starts from an empty block, and
@@ -1108,6 +1144,11 @@ module bma_tb;
         fork watchdog(60.0); join_none
         u_sink.require_no_error = 1'b1;
         test_stream("extreme", 0, 0, 100, 0);
+      end
+      "lanes": begin
+        fork watchdog(80.0); join_none
+        test_stream("lanes", 0, 0, 100, 0);
+        check_pair_timing("lanes");
       end
       "negscale": begin
         fork watchdog(60.0); join_none

@@ -18,9 +18,11 @@ module bma_tb_source (
   int unsigned long_idle_permille = 0;
   longint stop_at = -1;
 
-  // Counts, read by the test between clk edges
+  // Counts, read by the test between clk edges. last_cycle holds the cycle of
+  // every beat taken with TLAST.
   longint taken = 0;
   longint cycle = 0;
+  longint last_cycle [$];
   int stall_cycles = 0;
   int longest_stall = 0;
   int errors = 0;
@@ -98,6 +100,9 @@ module bma_tb_source (
 
     // Beat taken
     if (moved) begin
+      if (tlast) begin
+        last_cycle.push_back(cycle);
+      end
       void'(beats.pop_front());
       taken = taken + 1;
     end
