@@ -23,6 +23,10 @@ module bma_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int PAIR_CYCLES = 854;
   localparam int FIRST_WORD_CYCLES = 606;
+  // Beats before the end of a pair at which a stopped receiver is let go, so
+  // that the next stored pair starts in the cycle in which this one is
+  // stored (the design's timing, seven cycles of storing and 66 of draining)
+  localparam int READY_LEAD = 59;
   localparam real PCLK_PERIOD_NS = 5.0;
 
   // Clocks and resets
@@ -631,6 +635,7 @@ module bma_tb;
 
   task automatic test_backpressure();
     longint taken;
+    longint base;
     load_case("workload");
     require_fault_free();
     power_on(80, 31.0);
@@ -671,6 +676,20 @@ module bma_tb;
     u_sink.long_low_permille = 1;
     wait_drained(300);
     check_counters(output_pairs, case_dropped, case_error, "after the backpressure run");
+
+    // Three pairs behind a stopped receiver, with m_axis_tready let go
+    // shortly before the third pair's last beat, so that the second pair
+    // starts in the cycle in which the third one is stored
+    base = u_source.taken;
+    u_sink.ready_percent = 100;
+    u_sink.long_low_permille = 0;
+    u_sink.hold_low = 1'b1;
+    send_pairs(0, 3);
+    expect_pairs(0, 3);
+    wait_taken(base + 3 * PAIR_BEATS - READY_LEAD);
+    u_sink.hold_low = 1'b0;
+    wait_drained(300);
+    check_counters(output_pairs + 3, case_dropped, case_error, "after three pairs behind a stopped receiver");
   endtask
 
   task automatic test_core_reset();
