@@ -184,7 +184,7 @@ clean:
 	  bma_tile.lef bma_tile.v bma_tile.sdc bma_tile*.spef final.gds)
 	rm -rf $(addprefix $(TOP)/,synth synth.v logs *.stamp)
 
-# Continuous integration: the bench at both levels and its mutants, the tile
+# Continuous integration: the bench at both levels, its coverage and mutants, the tile
 # through placement with its proof, and the early sign-off of both levels
 .PHONY: ci ci-signoff ci-early
 SIGNOFF_OUT := build/signoff
@@ -192,7 +192,7 @@ SIGNOFF_OUT := build/signoff
 ci: ci-signoff ci-flow ci-early
 
 ci-signoff:
-	signoff run signoff/bma.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci_bma
+	signoff run signoff/bma.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci_bma
 	signoff run signoff/bma_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bma_tile
 
 ci-early: place-tile synth-bma
