@@ -30,7 +30,7 @@ TOP_RTL := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(sort $(wildcard rtl/common
   $(sort $(wildcard rtl/top/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
   $(sort $(wildcard rtl/tile/*.sv))
 
-all: ci-flow views-tile synth-bma place-bma
+all: ci-flow handoff
 
 # bma_tile
 
@@ -198,3 +198,19 @@ ci-signoff:
 ci-early: place-tile synth-bma
 	signoff run signoff/bma_tile.toml --early $(TILE)/5_place.def --out $(SIGNOFF_OUT)/ci_bma_tile_early
 	signoff run signoff/bma.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/ci_bma_early
+
+# Hand-off views of the block: LEF abstract, and a timing model for each
+# corner from a session of its own
+.PHONY: views-bma
+views-bma: final-bma
+	$(foreach corner,SS FF,\
+	  $(STAGE) --name views-bma-$(corner) --stamp $(TOP)/views_$(corner).stamp --log $(TOP)/logs/views_$(corner).log \
+	    $(foreach f,$(TOP_BACK) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/views.tcl $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \
+	    --output $(TOP)/bma_$(view_$(corner)).lib $(if $(filter SS,$(corner)),--output $(TOP)/bma.lef) \
+	    -- $(call top_back_step,flow/top/views.tcl,$(corner)) &&) true
+
+# Everything the chip team receives, for the block and for the tile: GDS,
+# LEF, Liberty at the slow and fast corners, netlists, SPEF; the SDC is
+# constraints/bma.sdc and constraints/bma_tile.sdc
+.PHONY: handoff
+handoff: gds-tile views-tile gds-bma views-bma
