@@ -15,8 +15,10 @@ bench, twelve runs             all pass, 854 cycles per line pair
 coverage                       99.8% of lines, 99.2% of branches
 mutants                        26 of 30, and 17 of 20 in control logic
 tile sign-off, whole           SIGNOFF PASS (tile-signoff-2)
-block, first whole sign-off    every functional, logic and timing check passes;
-                               routing and the record are open
+block, first whole sign-off    every functional and timing check passes;
+                               structure and crossings pass with the entries
+                               added since (run alone); routing and the
+                               record are open
 flat timing, SS and FF         setup +54.9 ps, hold +3.2 ps, every hop met
 scan shift, four-state reset   nine chains shift, no control output unknown
 ============================== ================================================
