@@ -50,9 +50,10 @@ covering run has not been made yet says so.
        drops to the tile clock pins. ``scan_en`` and ``test_mode`` use the
        same margin rows. The top-to-tile-1 and tile-1-to-top hops are budgeted
        at FF and padded in the top.
-     - Flat timing at SS and FF across every boundary, and clock slew,
-       insertion and skew measured on the final layout. Not run yet: the top
-       has no clock tree.
+     - Flat timing at SS and FF across every boundary and the clock figures
+       measured flat on the routed block (``make signoff-timing-bma``): every
+       hop met, insertion 524 ps, skew 34 ps. The tile pins' arrivals spread
+       over 5.4 ps at SS (runs/top-cts-route-1.rst).
    * - R-4
      - Tile pins within 20 ps and port registers within 15 ps of their mean
        allow 50 ps between a ``dn_`` register and the next ``up_`` register,
@@ -61,8 +62,9 @@ covering run has not been made yet says so.
      - Port registers within 10 ps of their tile's mean, and every tile input
        path at least 80 ps at FF (forced by the tile's input minimum delay).
        The hold line becomes 115 ps of data against 97 ps required.
-     - The tile constraints (input minimum delay); flat FF hold at every
-       boundary and the measured spread of port-register arrival, not run yet.
+     - The tile constraints (input minimum delay); flat hold at FF at every
+       boundary (worst hop +56.8 ps) and the port registers within 3.3 ps of
+       their tile's mean (``make signoff-timing-bma``).
    * - R-5
      - Framing by count alone: a core reset after the pre line makes the block
        take post line n as pre and pre line n+1 as post, with TLAST still on
@@ -102,7 +104,8 @@ covering run has not been made yet says so.
      - medium
      - LANES is set from the placed count of the first tile placement, and
        checked again after the first clock tree.
-     - The sizing record in runs/.
+     - The sizing record (runs/sizing-lanes.rst): 36 lanes, the largest the
+       plan allows, places 356,000 cells with the tree and repair in.
    * - R-10
      - Zero fill beyond the line ends: with 24 zero samples in the first level
        2 kernel, lag 0 costs at most 400 while the true lag costs at least 760,
@@ -110,8 +113,10 @@ covering run has not been made yet says so.
      - high
      - Kernel starts are clamped into the line at every level. Window samples
        off the line stay zero, which only penalizes lags that point off it.
-     - Model and bench cases with a uniform displacement (``test=random``,
-       ``test=extreme``), edge kernels included.
+     - The model's check recovers uniform shifts within one sample at every
+       kernel, edge kernels included (``model/bma_model.py --check``), and
+       the bench compares every kernel's word with the model
+       (``test=workload``, ``test=random``, ``test=extreme``).
    * - R-11
      - A core reset during output cuts a packet short, and the receiver, not
        being reset, joins it with the next pair's words.
@@ -125,8 +130,10 @@ covering run has not been made yet says so.
      - medium
      - Both edges of each reset are synchronized by plain flip-flops, and only
        the registered output resets logic and gates the ports.
-     - Bench run ``test=core_reset`` checks the ready and valid only change on
-       clock edges; the crossings check of sign-off.
+     - The reset synchronizer is two plain flip-flops (rtl/common); sign-off's
+       crossings check holds the reset to that scheme; ``test=core_reset``
+       checks that ready and valid are 0 while the core is in reset. A
+       glitch between clock edges cannot be seen in a zero-delay simulation.
    * - R-13
      - A ``tuser`` mark inside a pair can be read as starting a new pair or as
        part of the dropped one, losing a good pair after every truncated one.
