@@ -14,7 +14,13 @@ tile, first back end              routed      +18.6  0     +13.2  0        0    
 tile, first whole sign-off        sign-off    +41.1  0     +12.5  0        0     3,189     tile-signoff-1.rst
 tile, 24 fF chain outputs         routed      +24.9  0     +12.6  0        0     3,226     this table
 top, first placement              placement   +41.9  0     n/a    n/a      n/a   3,126     top placement (flow/top)
+tile, second whole sign-off       PASS        +28.3  0     +12.2  0        0     3,226     tile-signoff-2.rst
+top, first back end               routed      +56.0  0     +14.5  0        0     3,266     top-cts-route-1.rst
+top, first whole sign-off         sign-off    +62.1  0     +14.1  0        928   3,266     top-cts-route-1.rst
+top, flat with 16 tiles           routed      +54.9  0     +3.2   0        n/a   n/a       make signoff-timing-bma
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure
-figure. The top's area counts its own cells, not the 22 macros.
+figure. The top's area counts its own cells, not the 22 macros. The DRC
+column of the top's whole sign-off counts the router markers that sign-off's
+own router check found (its DRC deck found none).
