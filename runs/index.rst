@@ -16,7 +16,7 @@ tile, 24 fF chain outputs         routed      +24.9  0     +12.6  0        0    
 top, first placement              placement   +41.9  0     n/a    n/a      n/a   3,126     top placement (flow/top)
 tile, second whole sign-off       PASS        +28.3  0     +12.2  0        0     3,226     tile-signoff-2.rst
 top, first back end               routed      +56.0  0     +14.5  0        0     3,266     top-cts-route-1.rst
-top, first whole sign-off         sign-off    +62.1  0     +14.1  0        928   3,266     top-cts-route-1.rst
+top, first whole sign-off         sign-off    +62.1  0     +14.1  0        928   3,266     top-signoff-1.rst
 top, flat with 16 tiles           routed      +54.9  0     +3.2   0        n/a   n/a       make signoff-timing-bma
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
