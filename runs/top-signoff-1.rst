@@ -16,7 +16,8 @@ routing     FAIL    928 markers of sign-off's router check, every one
                     between a top-level wire or the grid and a tile's
                     obstruction: shorts (584 on M2 to M5, and 32 from VDD
                     straps to the obstruction on M5), end-of-line keep-out
-                    on M4 (256), spacing (73). Sign-off reads the tile's
+                    on M4 (256), end-of-line spacing (15) and spacing
+                    (73). Sign-off reads the tile's
                     flow abstract (bloat factor 10), while the block was
                     routed against its own abstract of the same tile
                     (bloat factor 2), so the router never saw these
