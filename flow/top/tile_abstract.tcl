@@ -7,3 +7,40 @@
 
 read_db $::env(TILE_DATABASE)
 write_abstract_lef -bloat_factor 2 $::env(TILE_ABSTRACT)
+
+# Pin shapes
+# The writer repeats each pin's own shape as an obstruction. A top wire that
+# lands on the pin then ends against that obstruction, which the routing
+# check counts against M4's end-of-line keep-out, so the copies are dropped.
+set file [open $::env(TILE_ABSTRACT)]
+set lines [split [read $file] \n]
+close $file
+set pin_shapes {}
+set layer ""
+set section ""
+foreach line $lines {
+  if {[regexp {^\s*PIN\s} $line]} { set section pin }
+  if {[regexp {^\s*OBS\s*$} $line]} { set section obstruction }
+  if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
+  if {$section eq "pin" && [regexp {^\s*RECT\s+(.*\S)\s*;} $line -> box]} {
+    dict set pin_shapes [list $layer {*}$box] 1
+  }
+}
+set kept {}
+set dropped 0
+set section ""
+foreach line $lines {
+  if {[regexp {^\s*PIN\s} $line]} { set section pin }
+  if {[regexp {^\s*OBS\s*$} $line]} { set section obstruction }
+  regexp {^\s*LAYER\s+(\S+)} $line -> layer
+  if {$section eq "obstruction" && [regexp {^\s*RECT\s+(.*\S)\s*;} $line -> box] \
+      && [dict exists $pin_shapes [list $layer {*}$box]]} {
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+set file [open $::env(TILE_ABSTRACT) w]
+puts -nonewline $file [join $kept \n]
+close $file
+puts "tile abstract: $dropped obstructions that repeat a pin dropped"
