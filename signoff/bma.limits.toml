@@ -58,3 +58,8 @@ macro_mw.fakeram_256x64 = 4.0
 [[goal]]
 figure = "bench_cycles_per_pair"
 max = 900
+
+# Outline fixed at RTL freeze: 494.48 x 241.38 um
+[[goal]]
+figure = "die_area_um2"
+max = 119360

@@ -24,3 +24,8 @@ top_supply_layer = "M5"
 
 [limits]
 ir_drop_pct = 0.8
+
+# Tile outline fixed at RTL freeze: 48.87 x 112.59 um
+[[goal]]
+figure = "die_area_um2"
+max = 5505
