@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .NOTPARALLEL:
 .PHONY: all ci-flow synth-tile floorplan-tile scan-swap-tile power-grid-tile \
-  scan-stitch-tile place-tile cts-tile repair-tile route-tile final-tile gds-tile \
+  scan-stitch-tile place-tile cts-tile repair-tile route-tile final-tile gds-tile abstract-tile \
   picture-tile views-tile check-flow-tile check-floorplan-tile reference-tile \
   equivalence-tile synth-bma clean
 
@@ -47,7 +47,7 @@ synth-tile:
 
 floorplan-tile: synth-tile
 	$(STAGE) --name floorplan-tile --stamp $(TILE)/1_floorplan.stamp --log $(TILE)/logs/1_floorplan.log \
-	  $(foreach f,$(TILE_FLOW) flow/bma_tile/floorplan.tcl $(TILE)/synth.v,--input $(f)) \
+	  $(foreach f,$(TILE_FLOW) flow/bma_tile/notches.tcl flow/bma_tile/floorplan.tcl $(TILE)/synth.v,--input $(f)) \
 	  --output $(TILE)/1_floorplan.odb \
 	  -- $(call tile_step,floorplan,SS)
 	@cat $(TILE)/reports/floorplan.txt
@@ -126,11 +126,19 @@ picture-tile: final-tile
 	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_GDS_LEFS)" PICTURE_DEF=$(TILE)/final.def \
 	  PICTURE_PNG=$(TILE)/reports/final.png PICTURE_WIDTH=200 openroad -no_init -exit scripts/layout_picture.tcl > $(TILE)/logs/picture.log
 
+# The one LEF view of the tile
+abstract-tile: final-tile
+	$(STAGE) --name abstract-tile --stamp $(TILE)/abstract.stamp --log $(TILE)/logs/abstract.log \
+	  $(foreach f,$(TILE_FLOW) flow/bma_tile/notches.tcl flow/bma_tile/abstract.tcl $(TILE)/final.odb,--input $(f)) \
+	  --output $(TILE)/bma_tile.lef \
+	  -- $(call tile_step,abstract,SS)
+	@grep -h "^abstract:" $(TILE)/logs/abstract.log
+
 view_SS := slow
 view_TT := typical
 view_FF := fast
 
-views-tile: final-tile gds-tile
+views-tile: final-tile gds-tile abstract-tile
 	$(foreach corner,SS TT FF,\
 	  $(STAGE) --name views-tile-$(corner) --stamp $(TILE)/views_$(corner).stamp --log $(TILE)/logs/views_$(corner).log \
 	    $(foreach f,$(TILE_BACK) flow/bma_tile/views.tcl $(TILE)/final.odb $(TILE)/bma_tile_$(view_$(corner)).spef,--input $(f)) \

@@ -3,7 +3,7 @@
 
 .PHONY: signoff signoff-build signoff-run-tile signoff-run-bma signoff-reset \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile \
-  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma
+  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-abstract-tile
 
 CHECKS := build/checks
 SIGNOFF_CORES := 8
@@ -21,7 +21,7 @@ TOP_NETLIST := $(TOP)/bma.v
 tile_spef = $(TILE)/bma_tile_$(view_$(1)).spef
 top_spef = $(TOP)/bma.spef
 
-SIGNOFF_PARTS := signoff-run-tile signoff-run-bma \
+SIGNOFF_PARTS := signoff-run-tile signoff-run-bma signoff-abstract-tile \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile signoff-reset \
   signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma
 
@@ -151,3 +151,13 @@ signoff-floorplan-bma:
 	$(call floorplan_figures,floorplan_bma,top,$(TOP)/6_place.def $(TOP)/4_clock_trunk.def $(TILE_LEF),\
 	  python3 scripts/check_top_floorplan.py --def $(TOP)/6_place.def --start-def $(TOP)/4_clock_trunk.def \
 	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE_LEF))
+
+# The tile's one abstract against its GDS: every tile shape on M1 to M5 lies
+# inside a pin or an obstruction, and a copy without the M4 obstructions is
+# caught.
+signoff-abstract-tile:
+	$(call need_inputs,abstract_tile,$(TILE)/final.gds $(TILE_LEF))
+	@mkdir -p $(CHECKS)
+	python3 scripts/checks/abstract_cover.py --gds $(TILE)/final.gds --top bma_tile --lef $(TILE_LEF) --macro bma_tile \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --layers M1 M2 M3 M4 M5 --bad-copy $(CHECKS)/abstract_bad.lef \
+	  --report $(CHECKS)/abstract_tile.txt

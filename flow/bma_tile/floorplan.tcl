@@ -167,6 +167,28 @@ foreach pin $centre_pins {
   set index [expr {$index + 1}]
 }
 
+# Pin keep-outs
+# Each blockage is a side of the pin's notch outside the pin's box grown by
+# the ring.
+source $flow_dir/bma_tile/notches.tcl
+set blockages 0
+foreach pin [signal_pin_boxes $block] {
+  lassign $pin layer x0 y0 x1 y1
+  lassign [pin_notch $x0 $y0 $x1 $y1 $die_w] n0 m0 n1 m1
+  set r0 [expr {max($n0, $x0 - $pin_notch_ring)}]
+  set s0 [expr {$y0 - $pin_notch_ring}]
+  set r1 [expr {min($n1, $x1 + $pin_notch_ring)}]
+  set s1 [expr {$y1 + $pin_notch_ring}]
+  foreach side [list [list $n0 $m0 $n1 $s0] [list $n0 $s1 $n1 $m1] [list $n0 $s0 $r0 $s1] [list $r1 $s0 $n1 $s1]] {
+    lassign $side a b c d
+    if {$c - $a < 0.001 || $d - $b < 0.001} continue
+    odb::dbObstruction_create $block $layer [expr {round($a * $dbu)}] [expr {round($b * $dbu)}] \
+      [expr {round($c * $dbu)}] [expr {round($d * $dbu)}]
+    incr blockages
+  }
+}
+puts "pin keep-outs: $blockages routing blockages"
+
 set figures [open $build_dir/reports/floorplan.txt w]
 puts $figures [format "die_width_um %.3f\ndie_height_um %.3f\ncore_width_um %.3f\ncore_height_um %.3f\ncell_area_after_swap_um2 %.2f\ntap_area_um2 %.2f\nstart_utilization_pct %.2f\nblock_width_um %.1f\nblock_height_um %.1f\nblock_aspect %.2f" \
   $die_w $die_h $core_w $core_h $cell_area $taps [expr {100.0 * $start_utilization}] $block_w $block_h [expr {$block_w / $block_h}]]

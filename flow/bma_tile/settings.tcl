@@ -35,6 +35,24 @@ set centre_pin_spacing 0.48
 set centre_pin_width 0.024
 set centre_pin_length 0.48
 
+# Pin keep-outs
+# The top reads the tile as an abstract that covers M1 to M5 but for a notch
+# around each signal pin: from the die edge 0.3 um in and 0.15 um to each side
+# for the M4 edge pins, 0.15 um all round for the M5 centre pins. Routing
+# blockages fill each notch but the pin and a ring around it, so that the
+# tile reaches each pin by a via inside it and no tile wire on the pin's
+# layer comes within the notch, where a top wire that ends on the pin would
+# meet it. The router keeps the wide spacing, 0.072 um, from a blockage, so
+# the ring is that wide: a ring of the minimum spacing left every pin 720
+# spacing faults. No wire fits in the ring, which would need 0.12 um. On M4
+# and M5 the notch leaves a top wire on the pin 0.126 um to each side and
+# 0.2 um past its inner end, beyond the wide spacing and the end-of-line
+# keep-out.
+set pin_notch_depth 0.3
+set pin_notch_side 0.15
+set pin_notch_ring 0.072
+set owned_layers {M1 M2 M3 M4 M5}
+
 # Routing layers
 set signal_layers M2-M5
 set clock_layers M4-M5

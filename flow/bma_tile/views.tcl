@@ -1,4 +1,5 @@
-# bma_tile views for the top: LEF abstract and a timing model of one corner
+# bma_tile views for the top: a timing model of one corner (the LEF abstract
+# comes from flow/bma_tile/abstract.tcl)
 #
 # Each corner's model is written in a session of its own, since with several
 # corners loaded every view takes the slow corner's clock-to-output. The
@@ -18,9 +19,6 @@ set view [dict get $scene_names $corner]
 read_spef $build_dir/${design}_$view.spef
 
 write_timing_model -library_name ${design}_$view $build_dir/${design}_$view.lib
-if {$corner eq "SS"} {
-  write_abstract_lef $build_dir/$design.lef
-}
 
 # Clock figures of this corner alone, as sign-off reads them
 report_clock_figures views_${corner}_clock.txt [list $view]

@@ -2,11 +2,11 @@
 
 # Libraries
 # The tile comes as the timing models written from its routed database, one
-# for each corner, and as the top's own abstract of that database.
+# for each corner, and as the tile's one LEF abstract.
 set vt_flavours {R L}
 set tile_views [flow_env TILE_VIEWS $project_dir/build/bma_tile]
 set tile_view [dict get {SS slow TT typical FF fast} $corner]
-set tile_lef [flow_env TILE_LEF $build_dir/bma_tile.lef]
+set tile_lef [flow_env TILE_LEF $tile_views/bma_tile.lef]
 set extra_lefs [list $platform_dir/lef/fakeram_256x64.lef $tile_lef]
 set extra_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $tile_views/bma_tile_$tile_view.lib]
 set sdc_file constraints/bma.sdc

@@ -1,22 +1,17 @@
-# bma layout: the tile's abstract, floorplan, scan swap, power grid, clock
+# bma layout: floorplan, scan swap, power grid, clock
 # trunk, scan stitch, placement, IR and the floorplan check, then clock tree,
 # repair, routing, fill, GDS and the check of the routed top. Included by the
 # Makefile after the tile's steps, whose views and recipes it uses.
 
-.PHONY: tile-abstract-bma floorplan-bma scan-swap-bma power-grid-bma clock-trunk-bma scan-stitch-bma \
+.PHONY: floorplan-bma scan-swap-bma power-grid-bma clock-trunk-bma scan-stitch-bma \
   place-bma trunk-bma ir-bma check-floorplan-bma
 
-TILE_LEF := $(TOP)/bma_tile.lef
+# The tile's one abstract, which the top's sign-off and the hand-off read too
+TILE_LEF := $(TILE)/bma_tile.lef
 TOP_FLOW := flow/common.tcl flow/top/settings.tcl constraints/bma.sdc $(TILE_LEF)
 top_step = env TILE_LEF=$(abspath $(TILE_LEF)) $(call layout,top,$(TOP),$(1),$(2))
 
-# The top's abstract of the routed tile, with the tile's edge pins clear
-tile-abstract-bma: views-tile
-	$(STAGE) --name tile-abstract-bma --stamp $(TOP)/tile_abstract.stamp --log $(TOP)/logs/tile_abstract.log \
-	  --input flow/top/tile_abstract.tcl --input $(TILE)/final.odb --output $(TILE_LEF) \
-	  -- env TILE_DATABASE=$(TILE)/final.odb TILE_ABSTRACT=$(TILE_LEF) $(call layout,top,$(TOP),flow/top/tile_abstract.tcl,SS)
-
-floorplan-bma: synth-bma tile-abstract-bma
+floorplan-bma: synth-bma abstract-tile
 	$(STAGE) --name floorplan-bma --stamp $(TOP)/1_floorplan.stamp --log $(TOP)/logs/1_floorplan.log \
 	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/top/floorplan.tcl $(TOP)/synth.v,--input $(f)) \
 	  --output $(TOP)/1_floorplan.odb --output $(TOP)/1_floorplan.def \
