@@ -59,7 +59,7 @@ proc tree_below {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[string match BUF* [$master getName]]} {
+      if {[string match BUF* [$master getName]] || [string match clk_delay_* [$inst getName]]} {
         lappend buffers $inst
         lappend nets [[$inst findITerm Y] getNet]
       } else {
@@ -98,8 +98,12 @@ proc main_flop_mean {scene} {
 
 # Delay line
 # The line runs from the register branch's repeater to the root of the tree,
-# its buffers spread evenly between the two. Its length is set so that the
-# flip-flops outside the clock gates meet the tiles' registers at SS.
+# its stages spread evenly between the two. Its length is set so that the
+# flip-flops outside the clock gates meet the tiles' registers at SS. Each
+# stage is a pair of the line's inverters, whose delay falls from SS to FF
+# about as much as the trunk's, so that the balance at SS holds at FF (see
+# flow/top/settings.tcl). The first inverter of a pair is named *_a; its
+# output is inverted and is never a tap.
 set line {}
 set tree_roots {}
 foreach iterm [$register_net getITerms] {
@@ -113,31 +117,35 @@ proc line_end {} {
   return [[[lindex $::line end] findITerm Y] getNet]
 }
 
-proc set_line_length {count} {
-  while {[llength $::line] > $count} {
-    set last [lindex $::line end]
-    set input [[$last findITerm A] getNet]
-    set output [[$last findITerm Y] getNet]
-    foreach iterm $::tree_roots {
-      $iterm disconnect
-      $iterm connect $input
-    }
-    odb::dbInst_destroy $last
-    odb::dbNet_destroy $output
-    set ::line [lrange $::line 0 end-1]
+proc move_tree_roots {net} {
+  foreach iterm $::tree_roots {
+    $iterm disconnect
+    $iterm connect $net
   }
-  while {[llength $::line] < $count} {
-    set name clk_delay_[llength $::line]
-    set inst [odb::dbInst_create $::block [$::db findMaster $::delay_buffer] $name]
-    set output [odb::dbNet_create $::block ${name}_net]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect [line_end]
-    [$inst findITerm Y] connect $output
-    foreach iterm $::tree_roots {
-      $iterm disconnect
-      $iterm connect $output
+}
+
+proc set_line_length {count} {
+  while {[llength $::line] > 2 * $count} {
+    set first [lindex $::line end-1]
+    move_tree_roots [[$first findITerm A] getNet]
+    foreach inst [list [lindex $::line end] $first] {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
     }
-    lappend ::line $inst
+    set ::line [lrange $::line 0 end-2]
+  }
+  while {[llength $::line] < 2 * $count} {
+    set stage [expr {[llength $::line] / 2}]
+    foreach name [list clk_delay_${stage}_a clk_delay_$stage] {
+      set inst [odb::dbInst_create $::block [$::db findMaster $::line_inverter] $name]
+      set output [odb::dbNet_create $::block ${name}_net]
+      $output setSigType CLOCK
+      [$inst findITerm A] connect [line_end]
+      [$inst findITerm Y] connect $output
+      lappend ::line $inst
+    }
+    move_tree_roots [line_end]
   }
   set steps [expr {[llength $::line] + 1}]
   set step 0
@@ -158,7 +166,7 @@ for {set round 0} {$round < 4} {incr round} {
   set_line_length $length
   set reached [main_flop_mean slow]
   set step [expr {($reached - $start) / $length}]
-  puts [format "delay line: %d buffers, %.1f ps each, flip-flops at %.1f ps against %.1f" $length $step $reached $aim]
+  puts [format "delay line: %d stages, %.1f ps each, flip-flops at %.1f ps against %.1f" $length $step $reached $aim]
   set next [expr {max(0, $length + int(round(($aim - $reached) / $step)))}]
   if {$next == $length} break
   set length $next
@@ -175,7 +183,8 @@ proc net_arrivals {scene} {
   set arrivals {}
   foreach net [dict get [tree_below $::register_net] nets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match clk_gate_* [[$driver getInst] getName]]} continue
+    if {$driver eq "NULL" || [string match clk_gate_* [[$driver getInst] getName]] \
+        || [string match clk_delay_*_a [[$driver getInst] getName]]} continue
     set arrival [rise_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] $scene]
     if {$arrival ne ""} { dict set arrivals $net [middle $arrival] }
   }
@@ -193,7 +202,7 @@ foreach gate $gates {
   set clock_pin [$gate findITerm CLK]
   set net [$clock_pin getNet]
   set name clk_gate_[llength $taps]
-  set tap [odb::dbInst_create $block [$db findMaster $delay_buffer] $name]
+  set tap [odb::dbInst_create $block [$db findMaster [lindex $tap_buffers 2]] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   $clock_pin disconnect

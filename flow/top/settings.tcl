@@ -65,13 +65,21 @@ set source_pitch 50.0
 
 # Clock tree
 # The register tree is built of LVT buffers with its wires estimated on M5,
-# like the tile's. A line of LVT buffers ahead of it brings the top's own
-# flip-flops to the tiles' register arrival, and each clock gate is tapped
-# from the point of the tree or line that brings its flip-flops there too.
+# like the tile's. A delay line ahead of it brings the top's own flip-flops
+# to the tiles' register arrival at SS, and each clock gate is tapped from
+# the point of the tree or line that brings its flip-flops there too.
+#
+# The line must also hold that balance at the other corners. The tiles'
+# registers are reached through the trunk, whose delay falls to 0.67 of
+# SS's at FF because part of it is wire, and the tile's tree (0.61): 0.64 in
+# all. A line of 9 BUFx4 (LVT) fell to 0.56, and the top's flip-flops came
+# 29 ps ahead of the tiles' at FF and 16 ps at TT. Chained at the line's
+# light loads, the LVT clock inverter CKINVDCx20 falls to 0.68 (BUFx24 0.61,
+# BUFx4 0.57, by the Liberty tables), so the line is built of pairs of it.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 40
-set delay_buffer BUFx4_ASAP7_75t_L
+set line_inverter CKINVDCx20_ASAP7_75t_L
 set tap_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # Repair
