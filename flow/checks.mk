@@ -3,7 +3,7 @@
 
 .PHONY: signoff signoff-build signoff-run-tile signoff-run-bma signoff-reset \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile \
-  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-abstract-tile
+  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-abstract-tile signoff-power-sources
 
 CHECKS := build/checks
 SIGNOFF_CORES := 8
@@ -21,7 +21,7 @@ TOP_NETLIST := $(TOP)/bma.v
 tile_spef = $(TILE)/bma_tile_$(view_$(1)).spef
 top_spef = $(TOP)/bma.spef
 
-SIGNOFF_PARTS := signoff-run-tile signoff-run-bma signoff-abstract-tile \
+SIGNOFF_PARTS := signoff-power-sources signoff-run-tile signoff-run-bma signoff-abstract-tile \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile signoff-reset \
   signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma
 
@@ -161,3 +161,13 @@ signoff-abstract-tile:
 	python3 scripts/checks/abstract_cover.py --gds $(TILE)/final.gds --top bma_tile --lef $(TILE_LEF) --macro bma_tile \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --layers M1 M2 M3 M4 M5 --bad-copy $(CHECKS)/abstract_bad.lef \
 	  --report $(CHECKS)/abstract_tile.txt
+
+# The feed points that the block's sign-off reads (signoff/bma_power.toml)
+# must be those of the routed top's straps.
+signoff-power-sources:
+	$(call need_inputs,power_sources,$(TOP)/final.def signoff/bma_power.toml)
+	@mkdir -p $(CHECKS)
+	python3 scripts/power_sources.py --def $(TOP)/final.def --out $(CHECKS)/bma_power.toml
+	@diff -q signoff/bma_power.toml $(CHECKS)/bma_power.toml > /dev/null \
+	  || { echo "FAIL power_sources: signoff/bma_power.toml differs from the routed top's straps; run make power-sources-bma"; exit 1; }
+	@echo "power_sources: signoff/bma_power.toml matches the routed top" | tee $(CHECKS)/power_sources.txt

@@ -1,4 +1,4 @@
-include = "signoff/bma.limits.toml"
+include = ["signoff/bma.limits.toml", "signoff/bma_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -15,6 +15,9 @@ name = "bma_tile"
 lef = "build/bma_tile/bma_tile.lef"
 gds = "build/bma_tile/final.gds"
 lib = { slow = "build/bma_tile/bma_tile_slow.lib", typical = "build/bma_tile/bma_tile_typical.lib", fast = "build/bma_tile/bma_tile_fast.lib" }
+# The tile's own whole run, whose power each tile draws in the top's power
+# and IR drop; make signoff runs it first.
+report = "build/signoff/bma_tile/report.json"
 
 [[mode]]
 name = "func"
@@ -148,3 +151,4 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "pclk"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
+

@@ -128,3 +128,9 @@ check-routed-bma: final-bma
 picture-bma: final-bma
 	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_GDS_LEFS)" PICTURE_DEF=$(TOP)/final.def \
 	  PICTURE_PNG=$(TOP)/reports/final.png PICTURE_WIDTH=400 openroad -no_init -exit flow/top/picture.tcl > $(TOP)/logs/picture.log
+
+# The chip's feed points on the routed top's M9 straps, for the sign-off's
+# IR drop; the file is committed, and make signoff checks it
+.PHONY: power-sources-bma
+power-sources-bma: final-bma
+	python3 scripts/power_sources.py --def $(TOP)/final.def --out signoff/bma_power.toml
