@@ -18,6 +18,12 @@ tile, second whole sign-off       PASS        +28.3  0     +12.2  0        0    
 top, first back end               routed      +56.0  0     +14.5  0        0     3,266     top-cts-route-1.rst
 top, first whole sign-off         sign-off    +62.1  0     +14.1  0        928   3,266     top-signoff-1.rst
 top, flat with 16 tiles           routed      +54.9  0     +3.2   0        n/a   n/a       make signoff-timing-bma
+tile, pin notches, 0.024 um ring  routing     n/a    n/a   n/a    0        727   n/a       tile-signoff-3.rst
+tile, third whole sign-off        PASS        +29.9  0     +13.4  0        0     3,225     tile-signoff-3.rst
+top, one abstract, inverter line  routed      +9.5   0     +11.6  0        0     3,322     top-signoff-2.rst
+top, routing check, whole die     routing     n/a    n/a   n/a    n/a      0     n/a       top-signoff-2.rst
+top, second whole sign-off        PASS        +7.8   0     +10.3  0        0     3,322     top-signoff-2.rst
+top, flat on the signed-off DBs   routed      +20.2  0     +11.6  0        n/a   n/a       make signoff-timing-bma
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure
