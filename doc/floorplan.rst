@@ -29,6 +29,22 @@ The tile routes signals on M2 to M5 and carries power on M1 rails and M5
 straps, which are its power pins. Every chain output is sized for the east
 turn (24 fF), since all 16 copies are one hardened block.
 
+The tile owns M1 to M5, and the top routes over it from M6 up. Its one LEF
+abstract (``build/bma_tile/bma_tile.lef``, written by
+flow/bma_tile/abstract.tcl), which the top's router, the top's sign-off and
+the hand-off all read, therefore obstructs M1 to M5 over the whole die but
+for the supply straps and a notch around each signal pin: 0.3 um deep from
+the edge and 0.15 um to each side of an M4 edge pin, 0.15 um all round an M5
+centre pin. That is 1 rectangle on each of M1 to M3, 239 on M4 and 58 on M5.
+A top wire ending on a pin then has 0.126 um beside it and 0.2 um past the
+pin's inner end, beyond the wide-metal spacing (0.072 um) and the
+end-of-line keep-out. The tile's floorplan fills each notch with routing
+blockages but for the pin and a ring of 0.072 um around it, the spacing that
+the router keeps from a blockage, so the tile reaches each pin by a via
+inside it and keeps every other shape of the pin's layer out of the notch.
+scripts/checks/abstract_cover.py shows against the tile's GDS that every
+tile shape on M1 to M5 lies inside a pin or an obstruction.
+
 Top
 ---
 
@@ -75,11 +91,39 @@ M5 pins and the SRAMs' M4 pins. The block is fed through M9 at points on a
 50 um grid, which the integration notes give.
 
 The static IR limit is shared out because the drops of the two levels add:
-2.2% for the top, to the tile pins, and 0.8% inside the tile. Each SRAM is
-counted at 4 mW, so the SRAM block draws 24 mW in 43 x 126 um, about four
-times the tiles' density. The first estimate at placement read 1.21% at the
-SRAM block, 0.76% at the tile pins and 1.58% in the top logic on VDD (VSS
-alike). The tile's own sign-off run read 0.42%.
+2.2% for the top, to the tile pins, and 0.8% inside the tile. The
+specification counts each SRAM at 4 mW. The locked limits add 4 mW to each
+SRAM instance on top of its Liberty power (2.99 mW on the workload), so
+sign-off counts each at 6.99 mW, which is more than the specification asks.
+
+Sign-off measures each level on its own, per rail, at TT (0.7 V) and with the
+power of the workload. The tile is fed over its M5 straps as ideal sources,
+and the top at the chip's feed points, one on an M9 strap of each net at
+every point of a 50 um grid (signoff/bma_power.toml, written by
+scripts/power_sources.py from the routed top), with each tile drawing the
+power of its own run. The figures are in the table below, from the runs
+named there.
+
+=============== ============== ============== ==============
+figure          tile           top            block, summed
+=============== ============== ============== ==============
+limit           0.8%           2.2%           3%
+VDD drop        0.172%         2.084%         2.26%
+VSS drop        0.190%         1.800%         1.99%
+run             tile-signoff-3 top-signoff-2
+=============== ============== ============== ==============
+
+The top's worst points lie at the SRAM block, against its 2.2% share; the
+tile's lie at clock leaf buffers, against its 0.8%.
+
+The flow's own figure (``make ir-bma``) is an estimate on the placed top
+only: at SS (0.63 V), on placement parasitics, with each tile drawing a
+quarter of the SRAM block's power density (6.02 mW, about three times its
+run's 2.10 mW), each SRAM 4 mW, and the clock cells, whose tree was not yet
+built, left out, at the same feed points. On the placed top of
+top-signoff-2 it reads 1.62% on VDD and 1.67% on VSS at worst, in the top
+logic, 1.20% and 1.35% at the SRAM block and 0.77% and 0.68% at the tile
+pins.
 
 Clocking
 --------
@@ -89,15 +133,31 @@ to 600 ps, against the kit's 320 ps limit, and its delay would not follow the
 corner. The top therefore has a trunk in each of the north and south margins,
 repeated by 21 LVT buffers in the margin rows and split as a binary tree to
 the middle of each tile, with a short M7 drop onto the tile's ``clk`` pin.
-The first trunk reaches all 16 tile pins within 1 ps of each other, at 359 ps
-at SS and 241 ps at FF.
 
 The requirement caps insertion delay at 595 ps from the ``clk`` pin to any
-flip-flop, tiles included, and skew at 100 ps. The plan split the insertion
-into 330 ps for the top, 220 ps inside the tile and 45 ps of margin. The
-tile's tree came in at 189 ps at SS, so the top's 359 ps leaves the block at
-about 548 ps, inside the cap although over the top's share. The top's own
-flip-flops and the SRAMs are balanced to the tiles' mean register arrival.
+flip-flop, tiles included, and skew at 100 ps. The plan first split the
+insertion into 330 ps for the top, 220 ps inside the tile and 45 ps of
+margin, and the first trunk, timed on the placed top, read 359 ps to the tile
+pins. Measured on the routed and extracted databases at SS (runs
+top-signoff-2 and the flat timing of ``make signoff-timing-bma``), the trunk
+brings ``clk`` to the 16 tile pins at 293 ps on average, within 7 ps of each
+other; the tile's tree reaches its registers 182 ps later on average and its
+latest 192 ps later; and the latest flip-flop of the block is at 536 ps, with
+22 ps of skew over all 70,993 flip-flops. The shares therefore stand at
+300 ps for the top to the tile pins, 200 ps inside the tile and 95 ps for
+the spread and the top's own registers, 595 ps in all.
+
+The top's own flip-flops and the SRAMs hang on a tree of their own behind a
+delay line, which brings them to the tiles' mean register arrival at SS. The
+line must hold that balance at the other corners too. The tiles' registers
+are reached through the trunk, whose delay falls to 0.67 of its SS value at
+FF because part of it is wire, and the tile's tree (0.61), 0.64 in all. A
+first line of 9 BUFx4 fell to 0.56, so the top's flip-flops led the tiles'
+registers by 29 ps at FF and 16 ps at TT, and port hold at FF, counted from
+the block's mean, had 3.2 ps left. The line is now 13 pairs of the LVT clock
+inverter CKINVDCx20, which chained at the line's light load falls to 0.68 by
+the Liberty tables. The top's flip-flops then stand 5.6 ps before the tiles'
+registers at SS, 2.4 ps before at TT and 2.2 ps after at FF.
 
 Boundary timing
 ---------------
@@ -113,8 +173,8 @@ at least 80 ps from pin to register, because the tile constraints set the
 input minimum delay to -80 ps. With about 35 ps of clock-to-output the data
 takes 115 ps, against 40 ps of skew, 8 ps of uncertainty, 16 ps of hold and
 33 ps of OCV (5% of the 330 ps of clock path that the two tiles do not share),
-97 ps in all. The tile's routed port registers lie within 7.5 ps of its mean
-at SS.
+97 ps in all. In the flat timing of the routed block, each tile's port
+registers lie within 2.9 ps of their tile's mean at SS and 4.3 ps at FF.
 
 For setup, a hop has 941 - 28 = 913 ps. The launching tile needs 90 ps
 (clock-to-output and the pin driver), the channel 20 ps, and the capturing

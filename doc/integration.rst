@@ -25,6 +25,10 @@ constraints       constraints/bma.sdc (modes func and shift)
 
 The tile's own views (build/bma_tile/bma_tile.lef, final.gds,
 bma_tile_{slow,typical,fast}.lib) are delivered as well, for flat timing.
+The tile has one LEF abstract, the one that the block was routed against and
+signed off with. It obstructs the tile's layers, M1 to M5, over the whole
+tile but for the supply straps and a notch around each signal pin, and it
+is checked against the tile's GDS in ``make signoff``.
 The SRAMs have a typical view only, so every figure that depends on them
 carries a 10% derate and is an estimate.
 
@@ -41,8 +45,9 @@ Power
 -----
 
 VDD and VSS come in on the macro's M9 straps. The macro was analysed with
-feed points on a 50 um grid over its whole area, each a 2 um square on the
-nearest strap, and the chip's bumps or its own grid must feed it at least as
+feed points on a 50 um grid over its whole area, offset half a pitch from the
+corner, each on the nearest strap of its net (signoff/bma_power.toml lists
+them), and the chip's bumps or its own grid must feed it at least as
 densely. The static drop limits are 2.2% of the supply for the top level and
 0.8% inside each tile, which together stay within the chip's 3% for the
 block.

@@ -134,11 +134,11 @@ with ``x = Re C`` and ``y = Im C``. Then for ``k`` from 0 to 11::
 
 where ``A[k] = round(atan(2^-k) * 32768 / pi)``:
 
-=== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-k=0 1     2     3     4     5     6     7     8     9     10    11
-=== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-8192 4836 2555  1297  651   326   163   81    41    20    10    5
-=== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+k=0   1     2     3     4     5     6     7     8     9     10    11
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+8192  4836  2555  1297  651   326   163   81    41    20    10    5
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 The phase ``phi`` is the final ``z`` as a signed 16-bit value. Because seven
 entries of the table are odd and the start is 0 or 16,384 in magnitude,
@@ -365,3 +365,28 @@ the ``pclk`` domain. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1,
 and both clocks run at 100 MHz. Clock gates (the kit's ICG with test enable)
 gate the tiles' kernel, window, lane and minimum registers and the top's
 correlator and CORDIC. Boundary registers are never gated.
+
+Size
+----
+
+The requirements estimated the block at about 368,000 placed cells. The
+planned size is now taken from the layouts at ``LANES = 36``, the top of the
+range that the plan allows (runs tile-signoff-3 and top-signoff-2). Placed
+cells are counted without fill, as the sign-off counts them, and then with
+the tap cells.
+
+=========== ========== ======== ====== ========== ====== ==========
+level       synthesis  placed   taps   with taps  copies block
+=========== ========== ======== ====== ========== ====== ==========
+tile        17,273     19,629   1,033  20,662     16     330,592
+top         18,090     22,770   3,298  26,068     1      26,068
+block                  336,834                           356,660
+=========== ========== ======== ====== ========== ====== ==========
+
+The tile grows by 13.6% from synthesis to placement (lockup latches, the
+clock tree, repair and hold buffers), and the top by 25.9%, most of it
+buffers: 1,350 hold buffers, 1,258 from repair, 186 on the ports, and the
+clock tree with its trunk and delay line. The top's count leaves out its 22
+macros.
+The block is thus planned at about 357,000 placed cells with taps, 3% below
+the first estimate; no logic is added to reach a size.
