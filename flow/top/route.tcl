@@ -24,7 +24,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
+set_dont_use [get_lib_cells $hold_barred]
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells $hold_barred]
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose

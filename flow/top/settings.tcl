@@ -83,12 +83,18 @@ set line_inverter CKINVDCx20_ASAP7_75t_L
 set tap_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # Repair
-# Setup and hold keep 15 ps in hand at SS and FF, as in the tile. The HB
+# Setup and hold keep 15 ps in hand at SS and FF, as in the tile. The LVT HB
 # delay cells, which the platform bars with every fractional drive, are freed
-# for hold repair alone.
+# for hold repair alone, and the RVT buffers are barred from it. Hold is
+# padded at FF and costs setup at SS, and an RVT delay cell falls to 0.45 to
+# 0.51 of its SS delay at FF where the LVT one falls to 0.48 to 0.56 (Liberty
+# tables, 20 to 40 ps slews): the port paths, whose budgets count from the
+# block's mean clock, need the most padding, and with RVT cells the stream
+# inputs kept only 7.8 ps of setup at sign-off (runs/top-signoff-2.rst).
 set setup_margin 15
 set hold_margin 15
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_barred {BUF*_ASAP7_75t_R}
 
 # Fill
 # The filler placer keeps each threshold's implant to fillers of its own.
