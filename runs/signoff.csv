@@ -18,15 +18,15 @@ bma,wire_length_um,153423
 bma_tile,bench_cycles_per_pair,854
 bma_tile,bench_steady_from_ns,2089.5
 bma_tile,bench_steady_to_ns,8518.4
-bma_tile,cell_area_um2,3225.94
+bma_tile,cell_area_um2,3224.95
 bma_tile,core_area_um2,5208.63
 bma_tile,die_area_um2,5502.27
 bma_tile,excepted_endpoints,0
 bma_tile,exceptions,4
-bma_tile,hold_slack_ns,0.012247
+bma_tile,hold_slack_ns,0.013365
 bma_tile,period_ns,0.941
-bma_tile,power_mw,2.10382
-bma_tile,setup_slack_ns,0.028315
+bma_tile,power_mw,2.10352
+bma_tile,setup_slack_ns,0.029937
 bma_tile,synth_cells,17273
 bma_tile,timed_endpoints,17140
-bma_tile,wire_length_um,88960.6
+bma_tile,wire_length_um,88757.1
