@@ -3,7 +3,7 @@
 
 .PHONY: signoff signoff-build signoff-run-tile signoff-run-bma signoff-reset \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile \
-  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-abstract-tile signoff-power-sources
+  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-abstract-tile signoff-abstract-bma signoff-power-sources
 
 CHECKS := build/checks
 SIGNOFF_CORES := 8
@@ -21,9 +21,10 @@ TOP_NETLIST := $(TOP)/bma.v
 tile_spef = $(TILE)/bma_tile_$(view_$(1)).spef
 top_spef = $(TOP)/bma.spef
 
-SIGNOFF_PARTS := signoff-power-sources signoff-run-tile signoff-run-bma signoff-abstract-tile \
+SIGNOFF_PARTS := signoff-power-sources signoff-run-tile signoff-run-bma signoff-abstract-tile signoff-abstract-bma \
+  signoff-model-tile signoff-model-bma signoff-model-selftest signoff-pin-table signoff-pin-table-selftest \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile signoff-reset \
-  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma
+  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-selftests
 
 # Every part runs, and the target fails if any of them failed.
 signoff: signoff-build
@@ -36,7 +37,7 @@ signoff: signoff-build
 	@echo "make signoff:"; cat $(CHECKS)/parts.txt $(CHECKS)/signoff_*.txt
 	@! grep -q FAIL $(CHECKS)/parts.txt
 
-signoff-build: gds-tile views-tile gds-bma
+signoff-build: gds-tile views-tile gds-bma views-bma
 
 # $(call need_inputs,NAME,FILES): a missing input fails the check by name
 need_inputs = @for file in $(2); do test -s $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
@@ -159,8 +160,17 @@ signoff-abstract-tile:
 	$(call need_inputs,abstract_tile,$(TILE)/final.gds $(TILE_LEF))
 	@mkdir -p $(CHECKS)
 	python3 scripts/checks/abstract_cover.py --gds $(TILE)/final.gds --top bma_tile --lef $(TILE_LEF) --macro bma_tile \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --layers M1 M2 M3 M4 M5 --bad-copy $(CHECKS)/abstract_bad.lef \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --layers M1 M2 M3 M4 M5 --pins --bad-copy $(CHECKS)/abstract_bad.lef \
 	  --report $(CHECKS)/abstract_tile.txt
+
+# The block's abstract against its GDS, the tiles merged in: its size, every
+# pin, and every shape on M1 to M8
+signoff-abstract-bma:
+	$(call need_inputs,abstract_bma,$(TOP)/final.gds $(TOP)/bma.lef)
+	@mkdir -p $(CHECKS)
+	python3 scripts/checks/abstract_cover.py --gds $(TOP)/final.gds --top bma --lef $(TOP)/bma.lef --macro bma \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --layers M1 M2 M3 M4 M5 M6 M7 M8 --pins \
+	  --bad-copy $(CHECKS)/abstract_bma_bad.lef --report $(CHECKS)/abstract_bma.txt
 
 # The feed points that the block's sign-off reads (signoff/bma_power.toml)
 # must be those of the routed top's straps.

@@ -19,6 +19,9 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
+PIN_DATATYPE = 251
+LABEL_DATATYPE = 2
+
 
 def layer_numbers(lyt_path, names):
     """GDS layer and datatype of each metal's drawing, from the technology's layer map."""
@@ -63,6 +66,106 @@ def read_abstract(lef_path, macro):
     if not shapes:
         raise SystemExit("abstract_cover: %s holds no shapes of macro %s" % (lef_path, macro))
     return shapes
+
+
+def read_pins(lef_path, macro):
+    """Size of one macro and its pins' rectangles by layer: ((width, height), {pin: [(layer, box)]})."""
+    size = None
+    pins = {}
+    inside = False
+    pin = None
+    layer = None
+    for number, line in enumerate(open(lef_path).read().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = len(words) > 1 and words[1] == macro
+            continue
+        if not inside:
+            continue
+        if words[0] == "SIZE":
+            match = re.match(r"\s*SIZE\s+([-\d.]+)\s+BY\s+([-\d.]+)\s*;", line)
+            if not match:
+                raise SystemExit("abstract_cover: %s:%d: SIZE not understood" % (lef_path, number))
+            size = (float(match.group(1)), float(match.group(2)))
+        elif words[0] == "PIN":
+            pin = words[1]
+            pins[pin] = []
+        elif words[0] == "OBS" or (pin is not None and words[:2] == ["END", pin]):
+            pin = None
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and pin is not None:
+            match = re.match(r"\s*RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", line)
+            if not match:
+                raise SystemExit("abstract_cover: %s:%d: RECT not understood: %s" % (lef_path, number, line.strip()))
+            pins[pin].append((layer, tuple(float(value) for value in match.groups())))
+    if size is None or not pins:
+        raise SystemExit("abstract_cover: %s gives no SIZE or no PIN for %s" % (lef_path, macro))
+    return size, pins
+
+
+def check_pins(gds_path, top, lef_path, macro, numbers, die_layer, limit):
+    """Size against the GDS die and each pin against the GDS's pin shapes and labels: list of faults."""
+    layout = db.Layout()
+    layout.read(gds_path)
+    cell = layout.cell(top)
+    dbu = layout.dbu
+    size, pins = read_pins(lef_path, macro)
+    faults = []
+    die = layout.find_layer(*die_layer)
+    if die is None or cell.shapes(die).is_empty():
+        faults.append("the GDS has no die outline on %d/%d" % die_layer)
+    else:
+        box = cell.bbox_per_layer(die).to_dtype(dbu)
+        if abs(box.width() - size[0]) > 0.001 or abs(box.height() - size[1]) > 0.001:
+            faults.append("SIZE %.3f BY %.3f against the GDS die %.3f by %.3f" % (size + (box.width(), box.height())))
+    checked = 0
+    for pin, shapes in sorted(pins.items()):
+        labelled = False
+        for layer, (x0, y0, x1, y1) in shapes:
+            if layer not in numbers:
+                continue
+            number = numbers[layer][0]
+            box = db.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu))
+            shape_layer = layout.find_layer(number, PIN_DATATYPE)
+            drawn = db.Region() if shape_layer is None else db.Region(cell.begin_shapes_rec_touching(shape_layer, box))
+            if not (db.Region(box) - drawn).is_empty():
+                faults.append("%s on %s at %.3f %.3f %.3f %.3f has no pin shape under it in the GDS" % (pin, layer, x0, y0, x1, y1))
+            label_layer = layout.find_layer(number, LABEL_DATATYPE)
+            if label_layer is not None:
+                it = cell.begin_shapes_rec_touching(label_layer, box)
+                while not it.at_end():
+                    shape = it.shape()
+                    if shape.is_text() and shape.text_string == pin:
+                        labelled = True
+                    it.next()
+            checked += 1
+        if shapes and not labelled and any(layer in numbers for layer, _ in shapes):
+            faults.append("%s: no label of that name on any of its shapes in the GDS" % pin)
+    if checked == 0:
+        faults.append("no pin shape on the layers checked")
+    return faults[:limit] + (["and %d more" % (len(faults) - limit)] if len(faults) > limit else []), checked, len(faults)
+
+
+def write_moved_pin_copy(lef_path, out_path):
+    """The abstract with the first pin's first rectangle 1 um higher; returns the pin's name."""
+    lines = open(lef_path).read().splitlines()
+    pin = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif pin is not None and words[:1] == ["RECT"]:
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            lines[index] = line[:len(line) - len(line.lstrip())] + "RECT %.3f %.3f %.3f %.3f ;" % (x0, y0 + 1.0, x1, y1 + 1.0)
+            break
+    if pin is None:
+        raise SystemExit("abstract_cover: the abstract has no pin to move")
+    with open(out_path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    return pin
 
 
 def write_bad_copy(lef_path, macro, layer, out_path):
@@ -128,6 +231,9 @@ def main():
     parser.add_argument("--layers", nargs="+", required=True)
     parser.add_argument("--bad-copy", help="also check a copy without LAYER's obstructions, written here, which must fail")
     parser.add_argument("--bad-layer", default="M4")
+    parser.add_argument("--pins", action="store_true",
+                        help="also check SIZE against the GDS die and every pin against the GDS's pin shapes and labels")
+    parser.add_argument("--die-layer", default="235/0")
     parser.add_argument("--report", required=True)
     parser.add_argument("--show", type=int, default=5)
     args = parser.parse_args()
@@ -144,6 +250,13 @@ def main():
             lines.append("  outside %s: %.3f %.3f %.3f %.3f" % ((name,) + box))
         failed |= count > 0
 
+    if args.pins:
+        die_layer = tuple(int(value) for value in args.die_layer.split("/"))
+        pin_faults, checked, count = check_pins(args.gds, args.top, args.lef, args.macro, numbers, die_layer, args.show)
+        lines.append("abstract_cover pins: %d pin shapes checked, %d faults" % (checked, count))
+        lines.extend("  %s" % text for text in pin_faults)
+        failed |= count > 0
+
     if args.bad_copy:
         write_bad_copy(args.lef, args.macro, args.bad_layer, args.bad_copy)
         bad = check(args.gds, args.top, args.bad_copy, args.macro, numbers, 0)
@@ -151,6 +264,13 @@ def main():
         lines.append("abstract_cover bad copy without %s obstructions: %d shapes outside, %s"
                      % (args.bad_layer, bad[args.bad_layer][0], "caught" if caught else "NOT caught"))
         failed |= not caught
+
+    if args.bad_copy and args.pins:
+        moved_copy = args.bad_copy + ".moved_pin"
+        pin = write_moved_pin_copy(args.lef, moved_copy)
+        _, _, count = check_pins(args.gds, args.top, moved_copy, args.macro, numbers, die_layer, 0)
+        lines.append("abstract_cover bad copy with %s moved 1 um: %d faults, %s" % (pin, count, "caught" if count else "NOT caught"))
+        failed |= count == 0
 
     lines.append("abstract_cover %s" % ("FAIL" if failed else "pass"))
     with open(args.report, "w") as out:

@@ -1,3 +1,4 @@
+# Deliberately bad input for scripts/check_floorplan.py: a placed tile that routes on M6, above its layers
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,148 @@
+# Self-tests of the sign-off checks, each run on a bad input where it must fail
+
+# The file is read once. The self-tests' sub-makes name it after the
+# Makefile, which may include it as well.
+ifndef SELFTEST_READ
+SELFTEST_READ := 1
+
+SELFTEST := $(CHECKS)/selftest
+SELFTEST_NAMES := scan-tile scan-bma reset timing-tile timing-bma clock-slew slvt-tile slvt-bma \
+  floorplan-tile floorplan-bma floorplan-figures
+BAD_INPUTS := python3 scripts/checks/make_bad_inputs.py
+SLVT_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_*.lib*))
+
+.PHONY: signoff-selftests $(addprefix signoff-selftest-,$(SELFTEST_NAMES))
+
+# A check runs in a make of its own, as make signoff runs it, with its
+# input variable pointed at the bad copy and CHECKS at the self-test's folder.
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# $(call expect_failure,NAME,REASON,COMMAND)
+# The self-test passes only if COMMAND fails and prints a line that matches
+# REASON (an extended regular expression), so that a check that fails for
+# another cause, such as a missing file, is not taken for one that works.
+define expect_failure
+	@mkdir -p $(SELFTEST)/$(1)
+	@rm -f $(SELFTEST)/$(1).txt
+	@status=0; $(3) > $(SELFTEST)/$(1).log 2>&1 || status=$$?; \
+	reason=$$(grep -m 1 -o -E -e "$(2).*" $(SELFTEST)/$(1).log); \
+	if [ $$status -ne 0 ] && [ -n "$$reason" ]; then result="caught $$reason"; \
+	elif [ $$status -eq 0 ]; then result="the check passed on its bad input, see $(SELFTEST)/$(1).log"; \
+	else result="the check failed with status $$status but printed no \"$(2)\", see $(SELFTEST)/$(1).log"; fi; \
+	echo "$$result" > $(SELFTEST)/$(1).txt; \
+	case "$$result" in caught*) echo "selftest_$(1): $$result" ;; *) echo "FAIL selftest_$(1): $$result"; exit 1 ;; esac
+endef
+
+# $(call timing_judge,FIGURES,NAME,HOPS,SDC_FILES,REPORT), the judge line of flat_timing
+timing_judge = python3 scripts/checks/timing_limits.py --figures $(1) --name $(2) --hops $(3) \
+  --insertion $(INSERTION_LIMIT_PS) --skew $(SKEW_LIMIT_PS) --port-spread $(PORT_SPREAD_LIMIT_PS) \
+  $(foreach file,$(4),--sdc $(file)) --report $(5)
+
+# All self-tests
+
+signoff-selftests:
+	@mkdir -p $(SELFTEST)
+	@rm -f $(SELFTEST)/*.txt
+	@for name in $(SELFTEST_NAMES); do \
+	  start=$$(date +%s); \
+	  if $(CHECK_MAKE) -f flow/selftest.mk signoff-selftest-$$name; then result=pass; else result=FAIL; fi; \
+	  reason=$$(cat $(SELFTEST)/$$(echo $$name | tr - _).txt 2>/dev/null); \
+	  echo "signoff-selftest-$$name $$result ($$(( $$(date +%s) - start )) s): $$reason" >> $(SELFTEST)/selftests.txt; \
+	done
+	@echo "make signoff-selftests:"; cat $(SELFTEST)/selftests.txt
+	@! grep -q "^signoff-selftest-[a-z-]* FAIL" $(SELFTEST)/selftests.txt
+
+# Scan shift
+# The tile's first scan flop has its scan enable tied low, which the chain
+# trace does not see, so the fault must show in the simulation. In the top,
+# the scan input of its first scan flop is cut, which the trace must report.
+signoff-selftest-scan-tile:
+	$(call need_inputs,selftest_scan_tile,$(TILE_NETLIST))
+	$(BAD_INPUTS) tie-scan-pin --netlist $(TILE_NETLIST) --pin SE --out $(SELFTEST)/scan_tile/bma_tile.v
+	$(call expect_failure,scan_tile,^FAIL scan_tile: chain [0-9]+: no shift of the pattern comes out,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/scan_tile TILE_NETLIST=$(SELFTEST)/scan_tile/bma_tile.v signoff-scan-tile)
+
+signoff-selftest-scan-bma:
+	$(call need_inputs,selftest_scan_bma,$(TOP_NETLIST))
+	$(BAD_INPUTS) tie-scan-pin --netlist $(TOP_NETLIST) --pin SI --out $(SELFTEST)/scan_bma/bma.v
+	$(call expect_failure,scan_bma,^FAIL chain [0-9]+: 0 scan loads after,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/scan_bma TOP_NETLIST=$(SELFTEST)/scan_bma/bma.v signoff-scan-bma)
+
+# Reset
+# The output buffer's presented flag, which drives m_axis_tvalid and
+# m_axis_tlast, loses its reset. The file list is the RTL's own with that one
+# file swapped.
+RESET_BAD_RTL := $(SELFTEST)/reset/bma_output.sv
+
+signoff-selftest-reset:
+	$(BAD_INPUTS) drop-reset --source rtl/top/bma_output.sv --register presented --out $(RESET_BAD_RTL)
+	$(call expect_failure,reset,FAIL reset_x: m_axis_t(valid|last) is,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/reset TOP_RTL="$(patsubst rtl/top/bma_output.sv,$(RESET_BAD_RTL),$(TOP_RTL))" signoff-reset)
+
+# Flat timing
+# The judge reads copies of the last figures with one figure made bad; the
+# sessions that wrote them are not run again.
+signoff-selftest-timing-tile:
+	$(call need_inputs,selftest_timing_tile,$(CHECKS)/timing_tile/SS_func.txt)
+	$(BAD_INPUTS) set-figure --source $(CHECKS)/timing_tile --set SS_func:clk_insertion_ps=612.0 \
+	  --out $(SELFTEST)/timing_tile/timing_tile
+	$(call expect_failure,timing_tile,^FAIL timing_tile: ss_func clk_insertion_ps is 612.0 ps,\
+	  $(call timing_judge,$(SELFTEST)/timing_tile/timing_tile,timing_tile,0,constraints/bma_tile.sdc,$(SELFTEST)/timing_tile/timing_tile.txt))
+
+signoff-selftest-timing-bma:
+	$(call need_inputs,selftest_timing_bma,$(CHECKS)/timing_bma/SS_shift.txt)
+	$(BAD_INPUTS) set-figure --source $(CHECKS)/timing_bma --set SS_shift:hop_tile8_tile9_hold_slack_ps=-2.5 \
+	  --out $(SELFTEST)/timing_bma/timing_bma
+	$(call expect_failure,timing_bma,^FAIL timing_bma: ss_shift hop_tile8_tile9_hold_slack_ps is -2.5 ps,\
+	  $(call timing_judge,$(SELFTEST)/timing_bma/timing_bma,timing_bma,16,constraints/bma.sdc,$(SELFTEST)/timing_bma/timing_bma.txt))
+
+# The tile's own figures, unchanged, against a clock-path slew limit of 30 ps
+signoff-selftest-clock-slew:
+	$(call need_inputs,selftest_clock_slew,$(CHECKS)/timing_tile/SS_func.txt)
+	$(call expect_failure,clock_slew,^FAIL timing_tile: [a-z]+_[a-z]+ clock_slew_ps is [0-9.]+ ps. over 30,\
+	  $(call timing_judge,$(CHECKS)/timing_tile,timing_tile,0,constraints/bma_tile.sdc tests/cases/clock_path_slew.sdc,\
+	  $(SELFTEST)/clock_slew/timing_tile.txt))
+
+# SLVT share
+# One in three logic cells of a level is swapped for its SLVT twin, which
+# puts that level near 33%.
+signoff-selftest-slvt-tile:
+	$(call need_inputs,selftest_slvt_tile,$(TILE_NETLIST))
+	$(BAD_INPUTS) swap-slvt --netlist $(TILE_NETLIST) --module bma_tile $(addprefix --lib ,$(SLVT_LIBS)) \
+	  --out $(SELFTEST)/slvt_tile/bma_tile.v
+	$(call expect_failure,slvt_tile,^FAIL slvt: bma_tile is [0-9.]+% SLVT,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/slvt_tile TILE_NETLIST=$(SELFTEST)/slvt_tile/bma_tile.v signoff-slvt-tile)
+
+signoff-selftest-slvt-bma:
+	$(call need_inputs,selftest_slvt_bma,$(TOP_NETLIST))
+	$(BAD_INPUTS) swap-slvt --netlist $(TOP_NETLIST) --module bma $(addprefix --lib ,$(SLVT_LIBS)) \
+	  --out $(SELFTEST)/slvt_bma/bma.v
+	$(call expect_failure,slvt_bma,^FAIL slvt: bma is [0-9.]+% SLVT,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/slvt_bma TOP_NETLIST=$(SELFTEST)/slvt_bma/bma.v signoff-slvt-bma)
+
+# Floorplan and channel figures
+# The tile check reads a small placed DEF with its faults written in, against
+# the real start of placement. The top check reads a copy of the placed top
+# with tile 4 moved 4 um east, which widens its west channel to 10 um.
+signoff-selftest-floorplan-tile:
+	$(call need_inputs,selftest_floorplan_tile,$(TILE)/4_scan_stitch.def)
+	@mkdir -p $(SELFTEST)/floorplan_tile
+	cp tests/cases/floorplan_bad_tile.def $(SELFTEST)/floorplan_tile/5_place.def
+	cp $(TILE)/4_scan_stitch.def $(SELFTEST)/floorplan_tile/4_scan_stitch.def
+	$(call expect_failure,floorplan_tile,^FAIL layers above M5 in use: M6,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/floorplan_tile TILE=$(SELFTEST)/floorplan_tile signoff-floorplan-tile)
+
+signoff-selftest-floorplan-bma:
+	$(call need_inputs,selftest_floorplan_bma,$(TOP)/6_place.def $(TOP)/4_clock_trunk.def)
+	$(BAD_INPUTS) move-component --def $(TOP)/6_place.def --component 'g_tile\[3\].u_tile' --east 4 \
+	  --out $(SELFTEST)/floorplan_bma/6_place.def
+	cp $(TOP)/4_clock_trunk.def $(SELFTEST)/floorplan_bma/4_clock_trunk.def
+	$(call expect_failure,floorplan_bma,^FAIL channel between tiles 3 and 4 is [0-9.]+ um,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/floorplan_bma TOP=$(SELFTEST)/floorplan_bma signoff-floorplan-bma)
+
+signoff-selftest-floorplan-figures:
+	$(call expect_failure,floorplan_figures,^FAIL floorplan_top: .* gives no tile_channel_min_um,\
+	  python3 scripts/checks/floorplan_figures.py --level top --log tests/cases/floorplan_top_renamed.log \
+	  --report $(SELFTEST)/floorplan_figures/floorplan_bma.txt)
+
+endif

@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+"""Bad copies of real build files, for the self-tests of the sign-off checks."""
+
+import argparse
+import glob
+import gzip
+import os
+import re
+import shutil
+import sys
+
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def read(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        return handle.read()
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+# Netlists
+
+def tie_scan_pin(args):
+    text = read(args.netlist)
+    flop = re.search(r"^\s*SDF\w+\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M)
+    if not flop:
+        sys.exit("no scan flop in %s" % args.netlist)
+    body, count = re.subn(r"\.%s\([^()]*\)" % args.pin, ".%s(1'b0)" % args.pin, flop.group(2))
+    if count != 1:
+        sys.exit("%s has %d %s pins" % (flop.group(1), count, args.pin))
+    write(args.out, text[:flop.start(2)] + body + text[flop.end(2):])
+    print("%s: %s of %s tied to 0" % (args.out, args.pin, flop.group(1)))
+
+
+def slvt_twins(paths):
+    names = set()
+    for path in paths:
+        names.update(re.findall(r"\bcell\s*\(\s*\"?(\w+)_ASAP7_75t_SL\b", read(path)))
+    return names
+
+
+def swap_slvt(args):
+    twins = slvt_twins(args.lib)
+    if not twins:
+        sys.exit("no SLVT cells in %s" % " ".join(args.lib))
+    text = read(args.netlist)
+    seen = swapped = 0
+
+    def swap(found):
+        nonlocal seen, swapped
+        base = found.group(2)
+        if PHYSICAL.match(base) or base not in twins:
+            return found.group(0)
+        seen += 1
+        if seen % args.every:
+            return found.group(0)
+        swapped += 1
+        return "%s%s_ASAP7_75t_SL%s" % (found.group(1), base, found.group(4))
+
+    # Only the module named by --module is changed, so that a block's cells stay as they are.
+    module = re.search(r"^module\s+%s\b.*?^endmodule" % re.escape(args.module), text, re.S | re.M)
+    if not module:
+        sys.exit("no module %s in %s" % (args.module, args.netlist))
+    body = re.sub(r"^(\s*)(\w+)_ASAP7_75t_(R|L)(\s)", swap, module.group(0), flags=re.M)
+    write(args.out, text[:module.start()] + body + text[module.end():])
+    print("%s: %d of %d cells of %s swapped to their SLVT twin" % (args.out, swapped, seen, args.module))
+
+
+# RTL
+
+def drop_reset(args):
+    lines = read(args.source).splitlines(keepends=True)
+    kept, dropped, block = [], 0, None
+    for line in lines:
+        indent = len(line) - len(line.lstrip())
+        if block is None and re.match(r"\s*if \((rst|reset)\) begin\b", line):
+            block = indent
+        elif block is not None and indent == block and re.match(r"\s*end\b", line):
+            block = None
+        elif block is not None and re.match(r"\s*%s\s*<=" % re.escape(args.register), line):
+            dropped += 1
+            continue
+        kept.append(line)
+    if dropped != 1:
+        sys.exit("%s: %d reset assignments of %s, expected 1" % (args.source, dropped, args.register))
+    write(args.out, "".join(kept))
+    print("%s: %s keeps no reset" % (args.out, args.register))
+
+
+# Timing figures
+
+def set_figure(args):
+    where, value = args.set.split("=")
+    view, name = where.split(":")
+    os.makedirs(args.out, exist_ok=True)
+    figures = [path for path in sorted(glob.glob(os.path.join(args.source, "*.txt")))
+               if re.match(r"(SS|TT|FF)_(func|shift)\.txt$", os.path.basename(path))]
+    if not figures:
+        sys.exit("no figures in %s" % args.source)
+    changed = 0
+    for path in figures:
+        target = os.path.join(args.out, os.path.basename(path))
+        if os.path.basename(path) != view + ".txt":
+            shutil.copyfile(path, target)
+            continue
+        text, changed = re.subn(r"^%s \S+$" % re.escape(name), "%s %s" % (name, value), read(path), flags=re.M)
+        write(target, text)
+    if changed != 1:
+        sys.exit("%s has no figure %s in %s.txt" % (args.source, name, view))
+    print("%s: %s %s %s" % (args.out, view, name, value))
+
+
+# Placed DEF
+
+def move_component(args):
+    text = read(args.def_file)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    pattern = r"^(\s*-\s+%s\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s)" % re.escape(args.component)
+
+    def move(found):
+        return "%s%d%s" % (found.group(1), int(found.group(2)) + round(args.east * units), found.group(3))
+
+    text, count = re.subn(pattern, move, text, flags=re.M)
+    if count != 1:
+        sys.exit("%s: %d placements of %s" % (args.def_file, count, args.component))
+    write(args.out, text)
+    print("%s: %s moved %g um east" % (args.out, args.component, args.east))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    step = commands.add_parser("tie-scan-pin", help="tie one pin of the first scan flop to 0")
+    step.add_argument("--netlist", required=True)
+    step.add_argument("--pin", choices=("SE", "SI"), required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=tie_scan_pin)
+
+    step = commands.add_parser("swap-slvt", help="swap every n-th cell of a module for its SLVT twin")
+    step.add_argument("--netlist", required=True)
+    step.add_argument("--module", required=True)
+    step.add_argument("--lib", action="append", required=True, help="SLVT Liberty files")
+    step.add_argument("--every", type=int, default=3)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=swap_slvt)
+
+    step = commands.add_parser("drop-reset", help="take one register out of its reset branch")
+    step.add_argument("--source", required=True)
+    step.add_argument("--register", required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=drop_reset)
+
+    step = commands.add_parser("set-figure", help="copy a timing figures folder with one figure changed")
+    step.add_argument("--source", required=True)
+    step.add_argument("--set", required=True, help="CORNER_MODE:NAME=VALUE")
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=set_figure)
+
+    step = commands.add_parser("move-component", help="copy a DEF with one component moved east")
+    step.add_argument("--def", dest="def_file", required=True)
+    step.add_argument("--component", required=True, help="name as written in the DEF")
+    step.add_argument("--east", type=float, required=True, help="um")
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=move_component)
+
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()
