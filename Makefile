@@ -185,6 +185,9 @@ synth-bma: views-tile
 
 include flow/top/top.mk
 include flow/checks.mk
+include flow/model_arcs.mk
+include flow/handoff.mk
+include flow/selftest.mk
 
 # Only the flow's own products go; other work under build/ stays.
 clean:
@@ -217,8 +220,8 @@ views-bma: final-bma
 	    --output $(TOP)/bma_$(view_$(corner)).lib $(if $(filter SS,$(corner)),--output $(TOP)/bma.lef) \
 	    -- $(call top_back_step,flow/top/views.tcl,$(corner)) &&) true
 
-# Everything the chip team receives, for the block and for the tile: GDS,
-# LEF, Liberty at the slow and fast corners, netlists, SPEF; the SDC is
-# constraints/bma.sdc and constraints/bma_tile.sdc
-.PHONY: handoff
-handoff: gds-tile views-tile gds-bma views-bma
+# Every view of both levels: GDS, LEF, Liberty at the slow and fast corners,
+# netlists, SPEF. make handoff (flow/handoff.mk) collects them with the SDC
+# of each mode and the power netlists into build/handoff.
+.PHONY: handoff-views
+handoff-views: gds-tile views-tile gds-bma views-bma

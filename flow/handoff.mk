@@ -1,0 +1,70 @@
+# Hand-off folder and pin table check, included after flow/checks.mk
+
+.PHONY: handoff signoff-pin-table signoff-pin-table-selftest
+
+HANDOFF := build/handoff
+HANDOFF_WORK := $(CHECKS)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_TILE_LIBS := $(foreach corner,SS TT FF,$(TILE)/bma_tile_$(view_$(corner)).lib)
+
+# Files of both levels as LEVEL:VIEW:CORNER:SOURCE:RUNS[:NAME]
+# The block's LEF is written by the SS views session, or by an abstract stage
+# of its own where the flow has one. Both stamps are named, and the collector
+# takes the first that exists.
+HANDOFF_FILES := \
+  bma:gds:-:$(TOP)/final.gds:$(TOP)/gds.stamp:bma.gds \
+  bma:lef:-:$(TOP)/bma.lef:$(TOP)/abstract.stamp,$(TOP)/views_SS.stamp \
+  $(foreach corner,SS FF,bma:liberty:$(corner):$(TOP)/bma_$(view_$(corner)).lib:$(TOP)/views_$(corner).stamp) \
+  bma:netlist:-:$(TOP)/bma.v:$(TOP)/final.stamp \
+  bma:power-netlist:-:$(HANDOFF_WORK)/bma_power.v:$(HANDOFF_WORK)/power_netlist_bma.stamp \
+  bma:spef:SS,TT,FF:$(TOP)/bma.spef:$(TOP)/final.stamp \
+  $(foreach mode,$(HANDOFF_MODES),bma:sdc:$(mode):$(HANDOFF_WORK)/bma_$(mode).sdc:$(HANDOFF_WORK)/sdc_$(mode).stamp) \
+  bma_tile:gds:-:$(TILE)/final.gds:$(TILE)/gds.stamp:bma_tile.gds \
+  bma_tile:lef:-:$(TILE)/bma_tile.lef:$(TILE)/abstract.stamp \
+  $(foreach corner,SS TT FF,\
+    bma_tile:liberty:$(corner):$(TILE)/bma_tile_$(view_$(corner)).lib:$(TILE)/views_$(corner).stamp) \
+  bma_tile:netlist:-:$(TILE)/bma_tile.v:$(TILE)/final.stamp \
+  bma_tile:power-netlist:-:$(HANDOFF_WORK)/bma_tile_power.v:$(HANDOFF_WORK)/power_netlist_tile.stamp \
+  $(foreach corner,SS TT FF,bma_tile:spef:$(corner):$(TILE)/bma_tile_$(view_$(corner)).spef:$(TILE)/final.stamp)
+
+handoff: handoff-views
+	$(STAGE) --name power-netlist-bma --stamp $(HANDOFF_WORK)/power_netlist_bma.stamp \
+	  --log $(HANDOFF_WORK)/logs/power_netlist_bma.log \
+	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/top/power_netlist.tcl $(TOP)/final.odb,--input $(f)) \
+	  --output $(HANDOFF_WORK)/bma_power.v \
+	  -- env POWER_NETLIST=$(abspath $(HANDOFF_WORK)/bma_power.v) $(call top_step,flow/top/power_netlist.tcl,SS)
+	$(STAGE) --name power-netlist-tile --stamp $(HANDOFF_WORK)/power_netlist_tile.stamp \
+	  --log $(HANDOFF_WORK)/logs/power_netlist_tile.log \
+	  $(foreach f,$(TILE_FLOW) flow/top/power_netlist.tcl $(TILE)/final.odb,--input $(f)) \
+	  --output $(HANDOFF_WORK)/bma_tile_power.v \
+	  -- env POWER_NETLIST=$(abspath $(HANDOFF_WORK)/bma_tile_power.v) \
+	  $(call layout,bma_tile,$(TILE),flow/top/power_netlist.tcl,SS)
+	$(foreach mode,$(HANDOFF_MODES),\
+	  $(STAGE) --name sdc-bma-$(mode) --stamp $(HANDOFF_WORK)/sdc_$(mode).stamp \
+	    --log $(HANDOFF_WORK)/logs/sdc_$(mode).log \
+	    $(foreach f,$(TOP_FLOW) $(HANDOFF_TILE_LIBS) flow/top/corners.tcl flow/top/power_netlist.tcl \
+	      $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \
+	    --output $(HANDOFF_WORK)/bma_$(mode).sdc \
+	    -- env SIGNOFF_MODE=$(mode) HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/bma_$(mode).sdc) \
+	    $(call top_step,flow/top/power_netlist.tcl,SS) &&) true
+	python3 scripts/handoff.py --out $(HANDOFF) $(foreach file,$(HANDOFF_FILES),--view $(file)) \
+	  --note bma/bma.gds "the six fakeram_256x64 SRAMs are empty cells" \
+	  --note bma/bma.spef "one extraction serves every corner" \
+	  $(foreach view,slow typical fast,\
+	    --note bma_tile/bma_tile_$(view).spef "the same extraction under each corner's name") \
+	  --absent fakeram_256x64 gds "the kit ships no layout for the SRAM, and bma/bma.gds holds it as an empty cell" \
+	  --absent fakeram_256x64 liberty "typical view only, from the kit, with a 10% derate in the constraints"
+	@head -n 4 $(HANDOFF)/manifest.tsv
+
+# The pin table of the integration notes against the block's LEF
+signoff-pin-table:
+	$(call need_inputs,pin_table,doc/integration.rst $(TOP)/bma.lef)
+	python3 scripts/checks/pin_table.py check --table doc/integration.rst --lef $(TOP)/bma.lef \
+	  --report $(CHECKS)/pin_table.txt
+
+# The check must fail on copies of the table with a bus on another side or
+# layer.
+signoff-pin-table-selftest:
+	$(call need_inputs,pin_table_selftest,doc/integration.rst $(TOP)/bma.lef)
+	python3 scripts/checks/pin_table.py selftest --table doc/integration.rst --lef $(TOP)/bma.lef \
+	  --out $(CHECKS)/handoff_pin_table
