@@ -1,0 +1,505 @@
+Sericite-BMA test plan
+======================
+
+Sericite-BMA (``bma``) takes line pairs of beamformed I/Q on ``s_axis``,
+matches 16 kernels a pair over three levels in a chain of 16 copies of the
+tile ``bma_tile``, refines each fine result with the phase of a complex
+correlation and returns 16 words a pair on ``m_axis``. Software sets it up
+over APB. We verify the block at its ports against a bit-exact reference
+model, in twelve named runs of one testbench, and the tile as the 16
+instances inside those runs. The sign-off runs measure coverage and mutants
+at both levels. The netlists and layouts are held by the project's own
+checks in ``make signoff``, and each of those checks is shown to fail on a
+bad input.
+
+Reference model and cases
+-------------------------
+
+model/bma_model.py computes what doc/specification.rst defines, bit for
+bit: the envelopes and the pyramid, the kernel starts, windows and SADs of
+each tile and level, the seeds, the fine correlation, the CORDIC phase and
+the scaled displacement, together with the framing rules of the input stream
+and the counters and error bits they set. model/bma_signals.py makes the
+synthetic lines (speckle moved by a displacement profile, ramps, flat and
+constant lines), and model/gen_cases.py builds the cases from fixed seeds
+and writes them to tests/cases. A case is three hex files, each with a
+header line that names the generator.
+
+================ ==============================================================
+file             content
+================ ==============================================================
+NAME.beats.hex   one ``s_axis`` beat a line: TUSER, TLAST and the 64 data bits
+NAME.words.hex   the expected ``m_axis`` words, 16 for each processed pair
+NAME.info.hex    beats, words, SCALE, pairs dropped, pairs processed, ERROR
+================ ==============================================================
+
+The generator stops on a case that does not hold what it is built for. It
+checks the intended number of drops, that no seed comes late anywhere in the
+schedule, a phase-refined error below half a sample for the cases built from
+a known motion (workload, framing, reset), and the goals in the last column
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 40 34
+
+   * - case
+     - pairs
+     - SCALE
+     - content
+     - goal held by the generator
+   * - workload
+     - 10
+     - 0x0200
+     - Speckle pairs under strain or with a stiff inclusion, with
+       attenuation and noise.
+     - Phase-refined error.
+   * - random
+     - 8
+     - 0x4D69
+     - Eight motion shapes: linear, ripple, inclusion, large positive,
+       large negative, step, wide band and clipped.
+     -
+   * - extreme
+     - 4
+     - 0x7FFF
+     - Ramps and edges moved far, the pairs picked greedily from 77
+       candidates so that each tile reaches both lag ends at each level.
+     - Lags of -18 and +17 at each level and tile, ``disp`` saturated both
+       ways, ``d`` from -126 to +119.
+   * - negscale
+     - 4
+     - 0x8000
+     - Two speckle pairs with Q of the other sign convention, two
+       saturating pairs.
+     - Saturation both ways, ``d`` from -126 to +119.
+   * - special
+     - 5
+     - 0x4000
+     - A flat pair, an all-zero pair, full-scale blocks and two saturating
+       pairs. Each ``phi`` is odd, so each word rounds a tie.
+     - A zero correlation, a tie won by lane 0, a correlation of 2^21,
+       saturation, the ``d`` span.
+   * - lanes
+     - 62
+     - 0x3A79
+     - Textures moved by a swept shift, with a fine burst in each kernel
+       moved by the tile's chosen lag.
+     - Each lane of each tile wins level 0 in some pair. The sol beat lands
+       in 25, 16 and 3 window slots of tiles 1, 2 and 3.
+   * - framing
+     - 9, 9 dropped
+     - 0x0200
+     - 37 garbage beats, then good pairs between eight framing faults
+       (short pre line, short post line, TLAST missing on beat 256 or 512,
+       extra TLAST, pair cut by TUSER, TUSER on beat 257, long line).
+     - Nine drops, ERROR.FRAMING set.
+   * - reset
+     - 6
+     - 0xFE00
+     - Speckle pairs with Q negated.
+     - Phase-refined error.
+
+Testbench
+---------
+
+tb/bma_tb.sv instantiates the block as ``dut`` with four bench modules, loads a
+case, drives it and checks the ports. It reaches nothing inside the design,
+which the sign-off's design check confirms.
+
+===================== =========================================================
+module                role
+===================== =========================================================
+bma_tb_source         ``s_axis`` source fed from a queue of beats, with idle
+                      cycles and long idle runs at set rates
+bma_tb_sink           ``m_axis`` sink with ready at a set rate, long low runs
+                      or held low, and the word checks below
+bma_tb_apb            APB master, one access at a time
+bma_tb_reset_window   follows ``rst_n`` through a model of the two-flop
+                      synchronizer, so that source and sink know in which
+                      cycles the core is in reset
+===================== =========================================================
+
+``clk`` runs at 0.941 ns (plusarg ``period_ns``) and ``pclk`` at 5 ns, with
+a phase that follows the seed and is kept off the ``clk`` grid. Most runs
+release ``presetn`` at 31 ns and ``rst_n`` after 80 ``clk`` cycles, at a
+random point within the cycle, then wait eight ``pclk`` cycles, write SCALE
+and set CTRL.ENABLE, reading each back.
+
+The sink compares each word with the next one the case expects. With the
+rounding constant of bma_output.sv taken out, for example, the workload run
+reports the first word one unit low::
+
+    BENCH ERROR at 1285877 ps, cycle 1366: pair 0 word 0: expected 8096049a, got 80960499 (disp 1178/1177, SAD 150/150, error 0/0, first 1/1)
+
+The sink also requires bit 31 on the first word of each packet and TLAST on
+the 16th, ``m_axis_tvalid`` low while the core is in reset and known outside
+it, known data while valid, and a waiting word that does not change. A word
+that comes when none is due is an error. The source requires
+``s_axis_tready`` low in reset and known outside it, and measures stalls.
+The APB master reports an access that waits more than 40 ``pclk`` cycles.
+After the traffic most runs read PAIRS, DROPPED and ERROR against the case.
+
+A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after ten errors,
+or at its watchdog (30 to 100 us of simulated time). The RTL carries
+assertions of its own, active in simulation from the first reset. They
+require that a tile's result meets no result from downstream and carries no
+error bit, that the correlator overwrites no sum that waits for the CORDIC,
+and that the output buffer does not overflow.
+
+Runs
+----
+
+design.json names the twelve runs of the block, each a set of plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - run
+     - case
+     - what it drives and checks
+   * - ``+test=workload``
+     - workload
+     - Full input rate, ready high. STATUS 0 at the end. The first word
+       comes 606 cycles after the first pair's last beat, and the first
+       words of later pairs are 854 cycles apart. The cycles per pair over
+       pairs 1 to 9 must stay within 900.
+   * - ``+test=random +seed=1``
+     - random
+     - Input idle 6% with long idle runs, ready 47% with long low runs.
+   * - ``+test=extreme``
+     - extreme
+     - Full rate, ready high, no word may carry the error flag.
+   * - ``+test=negscale``
+     - negscale
+     - Input idle 10%, ready 70%. The case's SCALE must be negative.
+   * - ``+test=special``
+     - special
+     - Ready 85%.
+   * - ``+test=lanes``
+     - lanes
+     - Full rate, ready high, and the pair timing of the workload run.
+   * - ``+test=framing``
+     - framing
+     - Input idle 5%, ready 70%. DROPPED and ERROR after the stream, then
+       ERROR cleared bit by bit with writes of 1 while writes of 0 leave it.
+   * - ``+test=backpressure``
+     - workload
+     - Ready held low: one pair fills the output buffer, two banks fill
+       behind it and the input stalls for at least 2,000 cycles with 1,024
+       to 1,536 beats taken. Then ready at 40% with long low runs, another
+       stop, and three pairs behind a stopped receiver that is let go 59
+       beats before the third pair ends.
+   * - ``+test=registers``
+     - reset
+     - Reset values, reserved bits, unmapped, unaligned and read-only
+       accesses refused with PSLVERR, a pair with TLAST on beat 11, a pair
+       mark inside a pair, 300 pair marks in a row (302 drops), STATUS with
+       the output buffer full, ENABLE cleared inside a pair, and a core
+       reset in each cycle of an APB access.
+   * - ``+test=core_reset``
+     - reset
+     - Core resets of 64 to 200 cycles in the pre line, between the lines,
+       in the post line, during processing and during output with words in
+       the buffer. After each the registers read their reset values, no
+       beat is taken before ENABLE, and the pairs are sent again.
+   * - ``+test=apb_reset``
+     - reset
+     - ``presetn`` pulses that cut writes and reads at 26 points during
+       traffic, SCALE writes cut in each cycle, then traffic again. The
+       counters and the stream are not disturbed.
+   * - ``+test=both_reset +verilator+rand+reset+2 +verilator+seed+7``
+     - reset
+     - Both resets at their minimum lengths from a random register state,
+       and again in mid-traffic. An access in the first ``pclk`` cycle after
+       ``rst_n`` rises ends with PSLVERR.
+
+designs/bma_tile.json names the same twelve runs on the same testbench, with
+the block's RTL around the tile. The tile under test is
+``dut.g_tile[0].u_tile``, and the sign-off finds and tests all 16 instances.
+
+Coverage and mutants
+--------------------
+
+The figures come from the block's sign-off run top-signoff-2 and the tile's
+run tile-signoff-3. A mutant counts as caught when a run fails or hangs,
+and a mutant that the run proves equivalent is left out of the share.
+
+============================== ======== ================ ================
+figure                         limit    top-signoff-2    tile-signoff-3
+============================== ======== ================ ================
+lines covered                  90%      99.80% (996/998) 100% (180/180)
+branches covered               90%      99.25% (396/399) 100% (55/55)
+mutants caught, all            85%      86.7% (26/30)    90.0% (27/30)
+mutants caught, control        70%      85.0% (17/20)    80.0% (16/20)
+cycles per pair, workload      900      854              854
+============================== ======== ================ ================
+
+Seven points in constant functions, or in code that constants switch off,
+are not counted at either level. The block leaves these points uncovered.
+
+============================== ========================================================
+point                          why the bench does not reach it
+============================== ========================================================
+bma_collector.sv:139 and 140   a tile result with the error bit, which no case holds
+bma_reset_sync.sv:19, then     ``test_mode`` high, which only scan uses
+bma_banks.sv:94, else          a pair stored in the cycle in which another starts,
+                               with other than one pair waiting
+============================== ========================================================
+
+================ =========== ======== ====== =========== ========
+run              draw        caught   hung   equivalent  survived
+================ =========== ======== ====== =========== ========
+top-signoff-2    all         24       2      1           4
+top-signoff-2    control     16       1      1           3
+tile-signoff-3   all         27       0      1           3
+tile-signoff-3   control     15       1      0           4
+================ =========== ======== ====== =========== ========
+
+Surviving mutants
+-----------------
+
+For each survivor we read the change in the run's mutants.csv and its
+mutated netlist, traced it through the RTL, and counted in simulation of the
+twelve runs how often the condition that it needs occurs. Where it does
+occur, we built the mutant in the RTL and compared the results with those
+of the original RTL. Tiles are numbered 1 to 16 along the chain, so
+``g_tile[6]`` is tile 7. The block's mutants sit in one named instance, and
+the tile's in all 16 instances.
+
+.. list-table:: Block, top-signoff-2
+   :header-rows: 1
+   :widths: 6 9 30 55
+
+   * - mutant
+     - draw
+     - change
+     - why it survives
+   * - 5
+     - all
+     - bma_collector.sv:143, ``pair_error_final`` set by the pair's first
+       result instead of its last
+     - Output-path stall. ``pair_error_final`` is read in one place, where
+       it holds the pair's first word in the last output stage until the
+       error flag is final (bma_output.sv:157). In all twelve runs the first
+       word reaches that stage 12 cycles after the flag is set, so it does
+       not wait.
+   * - 8
+     - all
+     - bma_correlator.sv:376, ``corr_valid`` falls after one cycle unless
+       the sum is taken
+     - Output-path stall. It loses a sum only if the CORDIC is not ready
+       when the sum is offered. The CORDIC is busy while it iterates and
+       while the output stages hold a word, and in all runs it is ready
+       again 3 cycles before each sum.
+   * - 91
+     - control
+     - bma_correlator.sv:72, ``take`` with ``corr_ready`` inverted
+     - Output-path stall. A sum that meets a ready CORDIC is still loaded,
+       and the handshake completes one cycle later with no other effect. A
+       sum offered to a busy CORDIC would be dropped, and as for mutant 8
+       the runs offer none.
+   * - 7
+     - all
+     - bma_tile_store.sv:88 in ``g_tile[7]``, the pointer compare of window
+       slot 24's spill stuck at 0
+     - Unreachable. The spill needs the eol beat in window slot 23. In tile
+       8 the eol beat lands in slot 45 at level 2, and for any seed in the
+       specified range in slot 71 or higher at level 1 and 122 or higher at
+       level 0, while the window has slots 0 to 24. The runs give 45 at
+       the lowest.
+   * - 103
+     - control
+     - bma_tile_store.sv:88 in ``g_tile[6]``, the same compare for window
+       slot 21
+     - Unreachable. The spill needs the eol beat in slot 20, and in tile 7
+       it lands in slot 49 or higher, as in the runs.
+   * - 10
+     - all
+     - bma_seq_pkg.sv:17, the clamp ``unclamped < 0`` becomes
+       ``unclamped < 1`` in the level 2 seeds
+     - Equivalent. The two differ only at ``unclamped = 0``, which returns
+       0 either way, and at level 2 ``unclamped = 16 i - 24`` is not 0 for
+       any tile. The run's proof gave no verdict, so it counts as a
+       survivor.
+   * - 94
+     - control
+     - bma_tile_control.sv:189 in ``g_tile[12]``, ``phase`` reset to 8
+       instead of 0
+     - Invisible at the ports. After each reset tile 13 counts from phase 8
+       to the issue and sends one result with no pair in progress. The
+       collector takes results only while a pair is active, and the first
+       pair starts at least 673 cycles after tile 13 leaves reset. With the
+       same change in all tiles, each reset sends 16 such results, none is
+       taken, and the runs still pass.
+
+.. list-table:: Tile, tile-signoff-3
+   :header-rows: 1
+   :widths: 6 9 30 55
+
+   * - mutant
+     - draw
+     - change
+     - why it survives
+   * - 7
+     - all
+     - bma_tile_min_node.sv:32, in node 3 of the first minimum level lane
+       12 ignores a lower lane 15
+     - Absorbed by the next level. Lane 12 then also wins the node when
+       lane 15 is below it and lanes 13 and 14 are not, and the node gives
+       lane 15 with the OR of both SADs. This occurred once, in the lanes
+       run at level 1 of tile 15: SADs 49 and 43 gave 59, so lane 16 (45)
+       won instead of lane 15. The level 0 search, seeded two samples
+       further, found the same match two lanes lower with the same SAD
+       (943), and the word did not change.
+   * - 11
+     - all
+     - bma_tile_store.sv:88, bit 8 of ``origin`` stuck at 0 in window slot
+       14's spill compare
+     - Unreachable. The origin compare only serves a beat that is both sol
+       and eol, and a line has 64, 128 or 256 beats. No such beat occurs in
+       the runs.
+   * - 24
+     - all
+     - bma_tile_store.sv:91, ``clear`` left out of kernel slot 0's clock
+       enable
+     - Unreachable. The clamp keeps each kernel inside its line, so kernel
+       slot 0 is written by its own beat after each clear and before each
+       search. We counted no exception in the runs.
+   * - 101
+     - control
+     - bma_tile_store.sv:87, window slot 21 also written by the sol beat
+     - Absorbed by the next level. The write matters only where slot 21
+       gets no beat of its own and the tile holds its seed at the sol beat.
+       At level 2 that is tiles 15 and 16, whose windows run 17 samples
+       past the line end, and in the lanes run also tile 1. At levels 1 and
+       0 tiles 4 to 16 take their seed after the sol beat has passed. Over
+       the twelve runs it changed eight level 2 results of tiles 15 and 16
+       each, their SAD each time and their lane twice (26 to 27, in the same
+       pair of the workload case). Level 2 passes on only the lane, and where the
+       lane moved, level 1 found the same match two lanes lower.
+   * - 103
+     - control
+     - bma_tile_control.sv:189, ``issue`` reset to 1 instead of 0
+     - Invisible at the ports. Each tile issues one result in its first
+       cycle out of reset. These reach the collector with no pair in
+       progress (16 a reset) and are not taken. The first pair starts at
+       least 685 cycles after tile 1 leaves reset.
+   * - 105
+     - control
+     - bma_tile_store.sv:90, ``write && last`` inverted in kernel slot 4's
+       spill
+     - Unreachable. Slot 4 then takes the trailing part of a beat while the
+       pointer stands at 3, and its own beat rewrites it before the search.
+       The pointer does not stand at 3 during a search, and we counted no
+       search that met a stale slot 4.
+   * - 109
+     - control
+     - bma_tile_control.sv:79, ``beat_valid`` stuck at 1 in ``eol_beat``
+     - Equivalent in the block. The sequencer sets ``strm_eol`` only with
+       ``strm_valid`` (bma_seq_stream.sv), and each hop registers both
+       together. No eol without valid occurs in the runs.
+
+Of the fourteen survivors, two are equivalent within the block (block 10,
+tile 109), three need a stall of the output path (block 5, 8 and 91), and
+five need a beat or pointer position that the kernel starts, the line
+lengths and the schedule do not produce (block 7 and 103, tile 11, 24 and
+105). The other four act in the runs, and their results are either dropped
+by the collector (block 94, tile 103) or corrected by the next level (tile 7
+and 101).
+
+Project checks in make signoff
+------------------------------
+
+``make signoff`` runs the sign-off of both levels and then the project's own
+checks of flow/checks.mk. ``make signoff-selftests`` (flow/selftest.mk)
+runs each check on a bad input and passes only if the check fails there
+and prints the expected reason. A check that runs through make does so with
+its input variable pointed at the bad copy and its output under
+build/checks/selftest. Large bad inputs are made at run time from the build
+by scripts/checks/make_bad_inputs.py, and small ones stand in tests/cases.
+The timing self-tests read the figures of the last ``signoff-timing-tile``
+and ``signoff-timing-bma`` and run the judge alone. All eleven take about
+20 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 22 34
+
+   * - check
+     - what it holds
+     - self-test and bad input
+     - failure printed
+   * - ``signoff-scan-tile``
+     - Scan shift through the tile's eight chains, traced in the netlist,
+       then simulated
+     - ``signoff-selftest-scan-tile``: the tile netlist with the first scan
+       flop's SE tied low, which the trace does not see
+     - ``FAIL scan_tile: chain 3: no shift of the pattern comes out``
+   * - ``signoff-scan-bma``
+     - The same over the block's nine chains through the 16 tiles
+     - ``signoff-selftest-scan-bma``: the top netlist with the first scan
+       flop's SI tied low
+     - ``FAIL chain 7: 0 scan loads after 8636 flops, in bma``
+   * - ``signoff-reset``
+     - Four-state reset of the RTL from an unknown start
+       (scripts/checks/reset_x_tb.sv)
+     - ``signoff-selftest-reset``: the RTL file list with bma_output.sv's
+       ``presented`` left out of its reset
+     - ``FAIL reset_x: m_axis_tlast is 000000000000000x``
+   * - ``signoff-timing-tile``, ``signoff-timing-bma``
+     - Flat timing at SS and FF in both modes, judged by
+       scripts/checks/timing_limits.py (slack, hops, insertion 595 ps, skew
+       100 ps, port registers 10 ps)
+     - ``signoff-selftest-timing-tile``: the tile's figures with an
+       insertion of 612 ps. ``signoff-selftest-timing-bma``: the block's
+       figures with the hold slack of hop tile 8 to tile 9 at -2.5 ps
+     - ``FAIL timing_tile: ss_func clk_insertion_ps is 612.0 ps, over 595``
+       and ``FAIL timing_bma: ss_shift hop_tile8_tile9_hold_slack_ps is
+       -2.5 ps``
+   * - (clock-path slew, in the same judge)
+     - Clock slew where the SDC sets ``set_max_transition -clock_path``
+     - ``signoff-selftest-clock-slew``: the tile's figures, unchanged, with
+       tests/cases/clock_path_slew.sdc, a limit of 30 ps
+     - ``FAIL timing_tile: ss_func clock_slew_ps is 44.0 ps, over 30``
+   * - ``signoff-slvt-tile``, ``signoff-slvt-bma``
+     - SLVT share of each level and the block within 28%
+       (scripts/checks/slvt_share.py)
+     - ``signoff-selftest-slvt-tile`` and ``-slvt-bma``: one in three logic
+       cells of the level swapped for its SLVT twin
+     - ``FAIL slvt: bma_tile is 33.33% SLVT, over 28%``, and the same for
+       ``bma``
+   * - ``signoff-floorplan-tile``
+     - Start utilization, keep-outs, pin sides, layers and chains of the
+       placed tile (scripts/check_floorplan.py)
+     - ``signoff-selftest-floorplan-tile``: tests/cases/floorplan_bad_tile.def
+       against the real start of placement
+     - ``FAIL layers above M5 in use: M6``
+   * - ``signoff-floorplan-bma``
+     - Tile rows, channels, facing pins, margins and logic utilization of
+       the placed top (scripts/check_top_floorplan.py)
+     - ``signoff-selftest-floorplan-bma``: the placed top with tile 4 moved
+       4 um east
+     - ``FAIL channel between tiles 3 and 4 is 9.994 um``
+   * - (figures of both floorplan checks)
+     - The utilization and channel figures read from the checks' output
+       (scripts/checks/floorplan_figures.py)
+     - ``signoff-selftest-floorplan-figures``:
+       tests/cases/floorplan_top_renamed.log, whose channel lines are worded
+       anew
+     - ``FAIL floorplan_top: ... gives no tile_channel_min_um``
+   * - ``signoff-abstract-tile``
+     - Each tile shape on M1 to M5 inside a pin or an obstruction of the
+       abstract
+     - In the check itself: ``--bad-copy`` writes the abstract without its M4
+       obstructions and must catch it
+     - ``abstract_cover bad copy without M4 obstructions: 16206 shapes
+       outside, caught`` (tile-signoff-3)
+   * - ``signoff-power-sources``
+     - signoff/bma_power.toml equal to the feed points of the routed top's
+       straps
+     - None of its own. The check writes the feed points afresh from the
+       routed top and compares, so a change of the straps fails it.
+     - ``FAIL power_sources: signoff/bma_power.toml differs from the routed
+       top's straps``
