@@ -108,6 +108,9 @@ foreach clock [all_clocks] {
   figure ${clock_name}_flops [llength $times]
   figure ${clock_name}_insertion_ps [format %.1f $insertion]
   figure ${clock_name}_skew_ps [format %.1f [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  figure ${clock_name}_arrival_min_ps [format %.1f [tcl::mathfunc::min {*}$times]]
+  figure ${clock_name}_arrival_mean_ps [format %.1f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  figure ${clock_name}_arrival_max_ps [format %.1f [tcl::mathfunc::max {*}$times]]
 }
 
 # Port registers of each block against the block's mean arrival
