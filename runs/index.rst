@@ -24,6 +24,9 @@ top, one abstract, inverter line  routed      +9.5   0     +11.6  0        0    
 top, routing check, whole die     routing     n/a    n/a   n/a    n/a      0     n/a       top-signoff-2.rst
 top, second whole sign-off        PASS        +7.8   0     +10.3  0        0     3,322     top-signoff-2.rst
 top, flat on the signed-off DBs   routed      +20.2  0     +11.6  0        n/a   n/a       make signoff-timing-bma
+top, LVT hold cells               routed      +19.6  0     +11.8  0        0     3,343     top-signoff-3.rst
+top, third whole sign-off         PASS        +16.7  0     +10.5  0        0     3,343     top-signoff-3.rst
+top, flat on the third layout     routed      +35.0  0     +11.8  0        n/a   n/a       make signoff-timing-bma
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure
