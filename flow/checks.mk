@@ -44,12 +44,13 @@ need_inputs = @for file in $(2); do test -s $$file || { echo "FAIL $(1): $$file 
 
 # Sign-off runs
 # A run passes here with SIGNOFF PASS, or with SIGNOFF OPEN where every
-# failure stands in signoff/pending; the verdict goes into the figures.
+# failure stands in signoff/pending; the verdict goes into the figures. With
+# RELEASE=1 both runs hold the release bars, under which nothing may be open.
 # $(call signoff_run,NAME)
 define signoff_run
 	@mkdir -p $(CHECKS)
 	@echo "signoff run signoff/$(1).toml"
-	@status=0; signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_CORES) \
+	@status=0; signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_CORES) $(if $(RELEASE),--release) \
 	  > $(CHECKS)/signoff_$(1).log 2>&1 || status=$$?; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(CHECKS)/signoff_$(1).log | tail -n 1); verdict=$${verdict:-SIGNOFF none}; \
 	echo "signoff_$(1) $${verdict#SIGNOFF }" > $(CHECKS)/signoff_$(1).txt; \
