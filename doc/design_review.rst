@@ -52,9 +52,9 @@ covering run has not been made yet says so.
        at FF and padded in the top.
      - Flat timing at SS and FF across every boundary and the clock figures
        measured flat on the routed block (``make signoff-timing-bma``, on the
-       layout of runs/top-signoff-2.rst): every hop met, insertion 536 ps,
+       layout of runs/top-signoff-3.rst): every hop met, insertion 538 ps,
        skew 22 ps at SS and 30 ps at FF. The tile pins' arrivals spread over
-       7.2 ps at SS. The top's own flip-flops, behind a delay line of clock
+       7.6 ps at SS. The top's own flip-flops, behind a delay line of clock
        inverters that tracks the trunk over the corners, stand within 6 ps of
        the tiles' registers at SS, TT and FF.
    * - R-4
@@ -66,9 +66,9 @@ covering run has not been made yet says so.
        path at least 80 ps at FF (forced by the tile's input minimum delay).
        The hold line becomes 115 ps of data against 97 ps required.
      - The tile constraints (input minimum delay); flat hold at FF at every
-       boundary (worst hop +87.4 ps) and the port registers within 4.3 ps of
+       boundary (worst hop +88.3 ps) and the port registers within 4.3 ps of
        their tile's mean (``make signoff-timing-bma``, on the layout of
-       runs/top-signoff-2.rst).
+       runs/top-signoff-3.rst).
    * - R-5
      - Framing by count alone: a core reset after the pre line makes the block
        take post line n as pre and pre line n+1 as post, with TLAST still on

@@ -110,7 +110,7 @@ figure          tile           top            block, summed
 limit           0.8%           2.2%           3%
 VDD drop        0.172%         2.084%         2.26%
 VSS drop        0.190%         1.800%         1.99%
-run             tile-signoff-3 top-signoff-2
+run             tile-signoff-3 top-signoff-3
 =============== ============== ============== ==============
 
 The top's worst points lie at the SRAM block, against its 2.2% share; the
@@ -121,7 +121,7 @@ only: at SS (0.63 V), on placement parasitics, with each tile drawing a
 quarter of the SRAM block's power density (6.02 mW, about three times its
 run's 2.10 mW), each SRAM 4 mW, and the clock cells, whose tree was not yet
 built, left out, at the same feed points. On the placed top of
-top-signoff-2 it reads 1.62% on VDD and 1.67% on VSS at worst, in the top
+top-signoff-3 it reads 1.62% on VDD and 1.67% on VSS at worst, in the top
 logic, 1.20% and 1.35% at the SRAM block and 0.77% and 0.68% at the tile
 pins.
 
@@ -139,10 +139,10 @@ flip-flop, tiles included, and skew at 100 ps. The plan first split the
 insertion into 330 ps for the top, 220 ps inside the tile and 45 ps of
 margin, and the first trunk, timed on the placed top, read 359 ps to the tile
 pins. Measured on the routed and extracted databases at SS (runs
-top-signoff-2 and the flat timing of ``make signoff-timing-bma``), the trunk
-brings ``clk`` to the 16 tile pins at 293 ps on average, within 7 ps of each
+top-signoff-3 and the flat timing of ``make signoff-timing-bma``), the trunk
+brings ``clk`` to the 16 tile pins at 295 ps on average, within 8 ps of each
 other; the tile's tree reaches its registers 182 ps later on average and its
-latest 192 ps later; and the latest flip-flop of the block is at 536 ps, with
+latest 192 ps later; and the latest flip-flop of the block is at 538 ps, with
 22 ps of skew over all 70,993 flip-flops. The shares therefore stand at
 300 ps for the top to the tile pins, 200 ps inside the tile and 95 ps for
 the spread and the top's own registers, 595 ps in all.
@@ -156,8 +156,8 @@ first line of 9 BUFx4 fell to 0.56, so the top's flip-flops led the tiles'
 registers by 29 ps at FF and 16 ps at TT, and port hold at FF, counted from
 the block's mean, had 3.2 ps left. The line is now 13 pairs of the LVT clock
 inverter CKINVDCx20, which chained at the line's light load falls to 0.68 by
-the Liberty tables. The top's flip-flops then stand 5.6 ps before the tiles'
-registers at SS, 2.4 ps before at TT and 2.2 ps after at FF.
+the Liberty tables. The top's flip-flops then stand 5.7 ps before the tiles'
+registers at SS, 2.4 ps before at TT and 2.3 ps after at FF.
 
 Boundary timing
 ---------------

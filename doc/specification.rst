@@ -371,7 +371,7 @@ Size
 
 The requirements estimated the block at about 368,000 placed cells. The
 planned size is now taken from the layouts at ``LANES = 36``, the top of the
-range that the plan allows (runs tile-signoff-3 and top-signoff-2). Placed
+range that the plan allows (runs tile-signoff-3 and top-signoff-3). Placed
 cells are counted without fill, as the sign-off counts them, and then with
 the tap cells.
 
@@ -379,14 +379,13 @@ the tap cells.
 level       synthesis  placed   taps   with taps  copies block
 =========== ========== ======== ====== ========== ====== ==========
 tile        17,273     19,629   1,033  20,662     16     330,592
-top         18,090     22,770   3,298  26,068     1      26,068
-block                  336,834                           356,660
+top         18,090     22,760   3,298  26,058     1      26,058
+block                  336,824                           356,650
 =========== ========== ======== ====== ========== ====== ==========
 
 The tile grows by 13.6% from synthesis to placement (lockup latches, the
-clock tree, repair and hold buffers), and the top by 25.9%, most of it
-buffers: 1,350 hold buffers, 1,258 from repair, 186 on the ports, and the
+clock tree, repair and hold buffers), and the top by 25.8%, most of it
+buffers: 1,323 hold buffers, 1,248 from repair, 186 on the ports, and the
 clock tree with its trunk and delay line. The top's count leaves out its 22
-macros.
-The block is thus planned at about 357,000 placed cells with taps, 3% below
-the first estimate; no logic is added to reach a size.
+macros. The block is thus planned at about 357,000 placed cells with taps,
+3% below the first estimate; no logic is added to reach a size.
