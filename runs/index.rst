@@ -27,6 +27,7 @@ top, flat on the signed-off DBs   routed      +20.2  0     +11.6  0        n/a  
 top, LVT hold cells               routed      +19.6  0     +11.8  0        0     3,343     top-signoff-3.rst
 top, third whole sign-off         PASS        +16.7  0     +10.5  0        0     3,343     top-signoff-3.rst
 top, flat on the third layout     routed      +35.0  0     +11.8  0        n/a   n/a       make signoff-timing-bma
+release 1.0, clean make signoff   PASS        +16.7  0     +10.5  0        0     3,343     release-1.0.rst
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure
