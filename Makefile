@@ -79,7 +79,7 @@ place-tile: scan-stitch-tile
 	@python3 scripts/path_summary.py $(TILE)/reports/place_register_paths.txt 5
 
 # Back end: both repair corners in one session, the tool's own options by hook
-TILE_BACK := $(TILE_FLOW) flow/bma_tile/corners.tcl flow/bma_tile/figures.tcl $(LAYOUT_HOOKS)
+TILE_BACK := $(TILE_FLOW) flow/bma_tile/corners.tcl flow/figures.tcl flow/bma_tile/figures.tcl $(LAYOUT_HOOKS)
 tile_back_step = env FLOW_HOOKS=$(abspath $(LAYOUT_HOOKS)) $(call tile_step,$(1),$(2))
 
 cts-tile: place-tile
@@ -91,14 +91,14 @@ cts-tile: place-tile
 
 repair-tile: cts-tile
 	$(STAGE) --name repair-tile --stamp $(TILE)/7_repair.stamp --log $(TILE)/logs/7_repair.log \
-	  $(foreach f,$(TILE_BACK) flow/bma_tile/repair.tcl $(TILE)/6_cts.odb,--input $(f)) \
+	  $(foreach f,$(TILE_BACK) flow/repair.tcl flow/bma_tile/repair.tcl $(TILE)/6_cts.odb,--input $(f)) \
 	  --output $(TILE)/7_repair.odb \
 	  -- $(call tile_back_step,repair,SS)
 	@cat $(TILE)/reports/repair_timing.txt $(TILE)/reports/repair_clock.txt $(TILE)/reports/repair_figures.txt
 
 route-tile: repair-tile
 	$(STAGE) --name route-tile --stamp $(TILE)/8_route.stamp --log $(TILE)/logs/8_route.log \
-	  $(foreach f,$(TILE_BACK) flow/bma_tile/route.tcl $(TILE)/7_repair.odb,--input $(f)) \
+	  $(foreach f,$(TILE_BACK) flow/repair.tcl flow/route.tcl flow/bma_tile/route.tcl $(TILE)/7_repair.odb,--input $(f)) \
 	  --output $(TILE)/8_route.odb \
 	  -- $(call tile_back_step,route,SS)
 	@grep -h "^Total \|Overflow" $(TILE)/reports/route_global.txt

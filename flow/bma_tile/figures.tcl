@@ -5,6 +5,8 @@
 # latest late arrival. Port registers are those that capture an up_ or dn_
 # input or launch an up_ or dn_ output.
 
+source $flow_dir/figures.tcl
+
 proc clock_pin_arrival {pin scene edge} {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
   set mark [expr {$edge eq "rise" ? "(clk ^) r " : "(clk v) r ---:--- f "}]
@@ -78,10 +80,7 @@ proc report_clock_figures {report scenes} {
       skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
       insertion $insertion port_registers [llength $ports] port_spread $port_spread \
       lockup_earliest [tcl::mathfunc::min {*}$lockup_offsets] lockup_latest [tcl::mathfunc::max {*}$lockup_offsets]]
-    set line "scene $scene"
-    dict for {name value} [dict get $figures $scene] {
-      append line " $name [expr {[string is integer $value] ? $value : [format %.1f $value]}]"
-    }
+    set line [figures_line $scene [dict get $figures $scene]]
     puts $out $line
     puts $line
   }
@@ -89,22 +88,10 @@ proc report_clock_figures {report scenes} {
   return $figures
 }
 
-# Instances but fillers; cells, their area and the share of SLVT without taps
+# Cell figures with the utilization of the core
 proc report_cell_figures {report} {
-  set instances 0
-  set cells 0
-  set area 0.0
-  set slvt 0
+  lassign [cell_counts] instances cells area slvt
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} continue
-    incr instances
-    if {[$master getType] eq "CORE_WELLTAP"} continue
-    incr cells
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
-  }
   set core [[ord::get_db_block] getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set line [format "instances %d cells %d cell_area_um2 %.1f core_utilization_pct %.1f slvt_pct %.2f" \
@@ -113,22 +100,6 @@ proc report_cell_figures {report} {
   puts $out $line
   close $out
   puts $line
-}
-
-# Worst slack and total negative slack of setup and hold in each scene, in ps
-proc report_timing_figures {report scenes} {
-  set out [open $::build_dir/reports/$report w]
-  foreach name $scenes {
-    set scene [sta::find_scene $name]
-    set line "scene $name"
-    foreach {side label} {max setup min hold} {
-      append line [format " %s_wns %.1f %s_tns %.1f" $label [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        $label [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    }
-    puts $out $line
-    puts $line
-  }
-  close $out
 }
 
 # Largest slew at a register clock pin, in ps; read in a session of one scene

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 set scene_corners {SS FF}
 source $flow_dir/bma_tile/corners.tcl
 source $flow_dir/bma_tile/figures.tcl
+source $flow_dir/repair.tcl
 
 load_stage 6_cts
 
@@ -15,20 +16,8 @@ estimate_parasitics -placement
 
 report_timing_figures repair_start.txt {slow fast}
 
-# Setup
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-
-# Hold
-# The platform bars the HB delay cells with every fractional drive (*xp*).
-# They are freed for hold repair alone, where a delay cell pads an input path
-# in a third of the area of a buffer chain, and barred again after it.
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_cells]
-
-detailed_placement
-check_placement -verbose
+# Setup and hold
+repair_and_legalize
 
 # Reports
 estimate_parasitics -placement

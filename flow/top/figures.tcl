@@ -1,9 +1,11 @@
-# bma figures of the back-end stages: clock arrivals, timing, cells
+# bma figures of the back-end stages: clock arrivals, clock slew, cells
 #
 # Arrivals are read as sign-off reads them, midway between the early and the
 # late arrival at each clock pin, with derates. A tile's registers are
 # reached at its clk pin's arrival plus the clock tree latency that its
 # Liberty model gives for the slew at that pin.
+
+source $flow_dir/figures.tcl
 
 proc rise_arrival {pin scene {clock clk}} {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
@@ -114,10 +116,7 @@ proc report_clock_figures {report scenes} {
       tile_latency [dict get $tiles latency] aim $aim offset [expr {[dict get $flops mean] - $aim}] \
       sram_earliest [expr {[dict get $srams earliest] - $aim}] sram_latest [expr {[dict get $srams latest] - $aim}]]
     dict set figures $scene $row
-    set line "scene $scene"
-    dict for {name value} $row {
-      append line " $name [expr {[string is integer $value] ? $value : [format %.1f $value]}]"
-    }
+    set line [figures_line $scene $row]
     puts $out $line
     puts $line
   }
@@ -125,44 +124,14 @@ proc report_clock_figures {report scenes} {
   return $figures
 }
 
-# Instances but fillers; cells, their area and the share of SLVT without taps
+# Cell figures, without a utilization since the core holds the tiles and SRAMs
 proc report_cell_figures {report} {
-  set instances 0
-  set cells 0
-  set area 0.0
-  set slvt 0
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} continue
-    incr instances
-    if {[$master getType] eq "CORE_WELLTAP"} continue
-    incr cells
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
-  }
+  lassign [cell_counts] instances cells area slvt
   set line [format "instances %d cells %d cell_area_um2 %.1f slvt_pct %.2f" $instances $cells $area [expr {100.0 * $slvt / $cells}]]
   set out [open $::build_dir/reports/$report w]
   puts $out $line
   close $out
   puts $line
-}
-
-# Worst slack and total negative slack of setup and hold in each scene, in ps
-proc report_timing_figures {report scenes} {
-  set out [open $::build_dir/reports/$report w]
-  foreach name $scenes {
-    set scene [sta::find_scene $name]
-    set line "scene $name"
-    foreach {side label} {max setup min hold} {
-      append line [format " %s_wns %.1f %s_tns %.1f" $label [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        $label [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    }
-    puts $out $line
-    puts $line
-  }
-  close $out
 }
 
 # Largest slew at a register or macro clock pin, in ps, over the scenes given

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 set scene_corners {SS FF}
 source $flow_dir/top/corners.tcl
 source $flow_dir/top/figures.tcl
+source $flow_dir/repair.tcl
 
 load_stage 7_cts
 
@@ -21,18 +22,7 @@ report_timing_figures repair_start.txt {slow fast}
 
 # Repair
 # The tile to tile hops keep the do-not-touch mark of the placement step.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use [get_lib_cells $hold_cells]
-set_dont_use [get_lib_cells $hold_barred]
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use [get_lib_cells $hold_barred]
-set_dont_use [get_lib_cells $hold_cells]
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-estimate_parasitics -global_routing
+repair_on_global_routes $hold_barred
 
 # Reports
 report_timing_figures repair_timing.txt {slow fast}

@@ -71,7 +71,7 @@ check-floorplan-bma: place-bma
 	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE_LEF)
 
 # Back end: the slow and fast corners in one session, the tool's own options by hook
-TOP_BACK := $(TOP_FLOW) $(TILE)/bma_tile_slow.lib $(TILE)/bma_tile_fast.lib flow/top/corners.tcl flow/top/figures.tcl $(LAYOUT_HOOKS)
+TOP_BACK := $(TOP_FLOW) $(TILE)/bma_tile_slow.lib $(TILE)/bma_tile_fast.lib flow/top/corners.tcl flow/figures.tcl flow/top/figures.tcl $(LAYOUT_HOOKS)
 top_back_step = env FLOW_HOOKS=$(abspath $(LAYOUT_HOOKS)) $(call top_step,$(1),$(2))
 
 .PHONY: cts-bma repair-bma route-bma final-bma gds-bma picture-bma check-routed-bma
@@ -85,14 +85,14 @@ cts-bma: place-bma
 
 repair-bma: cts-bma
 	$(STAGE) --name repair-bma --stamp $(TOP)/8_repair.stamp --log $(TOP)/logs/8_repair.log \
-	  $(foreach f,$(TOP_BACK) flow/top/repair.tcl $(TOP)/7_cts.odb,--input $(f)) \
+	  $(foreach f,$(TOP_BACK) flow/repair.tcl flow/top/repair.tcl $(TOP)/7_cts.odb,--input $(f)) \
 	  --output $(TOP)/8_repair.odb --output $(TOP)/8_repair.def \
 	  -- $(call top_back_step,flow/top/repair.tcl,SS)
 	@cat $(TOP)/reports/repair_start.txt $(TOP)/reports/repair_timing.txt $(TOP)/reports/repair_clock.txt $(TOP)/reports/repair_figures.txt
 
 route-bma: repair-bma
 	$(STAGE) --name route-bma --stamp $(TOP)/9_route.stamp --log $(TOP)/logs/9_route.log \
-	  $(foreach f,$(TOP_BACK) flow/top/route.tcl $(TOP)/8_repair.odb,--input $(f)) \
+	  $(foreach f,$(TOP_BACK) flow/repair.tcl flow/route.tcl flow/top/route.tcl $(TOP)/8_repair.odb,--input $(f)) \
 	  --output $(TOP)/9_route.odb --output $(TOP)/9_route.def \
 	  -- $(call top_back_step,flow/top/route.tcl,SS)
 	@grep -h "^Total \|Overflow" $(TOP)/reports/route_global.txt
