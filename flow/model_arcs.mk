@@ -45,15 +45,12 @@ signoff-model-tile:
 	$(call model_arcs,model_arcs_tile,bma_tile,$(TILE_NETLIST),tile_spef,,,tile_model)
 
 # The resets are asynchronous and enter through synchronizers. The block's
-# constraints bound them by set_max_delay -ignore_clock_latency, which the
-# model cannot carry, so its setup arcs for them count the first stage's
-# clock latency (409 ps at SS for rst_n). They are reported, not judged, and
-# the integration notes give the chip the bound.
-MODEL_BMA_WAIVERS := rst_n presetn
-
+# constraints bound them by set_max_delay -ignore_clock_latency, so the
+# netlist's figure for their setup is the path from the pin to the first
+# stage plus its setup time; flow/top/views.tcl gives the model's arcs that
+# bound, and they are judged like every other arc.
 signoff-model-bma:
-	$(call model_arcs,model_arcs_bma,bma,$(TILE_NETLIST) $(TOP_NETLIST),top_spef,bma_tile,tile_spef,top_model,\
-	  $(foreach port,$(MODEL_BMA_WAIVERS),--waive "$(port):setup:asynchronous reset bounded by set_max_delay -ignore_clock_latency"))
+	$(call model_arcs,model_arcs_bma,bma,$(TILE_NETLIST) $(TOP_NETLIST),top_spef,bma_tile,tile_spef,top_model)
 
 # The check on a copy of the tile's slow model whose first setup arc is 50 ps
 # later: this target passes only if the check fails on that arc.

@@ -7,7 +7,7 @@ SELFTEST_READ := 1
 
 SELFTEST := $(CHECKS)/selftest
 SELFTEST_NAMES := scan-tile scan-bma reset timing-tile timing-bma clock-slew slvt-tile slvt-bma \
-  floorplan-tile floorplan-bma floorplan-figures
+  floorplan-tile floorplan-bma floorplan-figures model-reset
 BAD_INPUTS := python3 scripts/checks/make_bad_inputs.py
 SLVT_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_*.lib*))
 
@@ -102,6 +102,21 @@ signoff-selftest-clock-slew:
 	$(call expect_failure,clock_slew,^FAIL timing_tile: [a-z]+_[a-z]+ clock_slew_ps is [0-9.]+ ps. over 30,\
 	  $(call timing_judge,$(CHECKS)/timing_tile,timing_tile,0,constraints/bma_tile.sdc tests/cases/clock_path_slew.sdc,\
 	  $(SELFTEST)/clock_slew/timing_tile.txt))
+
+# Timing model of the resets
+# The block's slow model with rst_n's setup arc less its first stage's clock
+# latency again, as release 1.0 wrote it, against the figures of the last
+# make signoff-model-bma; the sessions that wrote them are not run again.
+MODEL_RESET_BAD := $(SELFTEST)/model_reset/bma_slow.lib
+
+signoff-selftest-model-reset:
+	$(call need_inputs,selftest_model_reset,$(CHECKS)/model_arcs_bma/SS.txt $(TOP)/bma_slow.lib)
+	@mkdir -p $(dir $(MODEL_RESET_BAD))
+	python3 scripts/checks/model_arcs.py worsen --model $(TOP)/bma_slow.lib --pin rst_n --out $(MODEL_RESET_BAD) \
+	  --shift=-$$(awk '$$1 == "setup" && $$2 == "rst_n" && $$4 == "rise" { print $$7 }' $(CHECKS)/model_arcs_bma/SS.txt)
+	$(call expect_failure,model_reset,^FAIL model_reset: SS setup rst_n (rise|fall): .*clock latency of u_reset_sync,\
+	  python3 scripts/checks/model_arcs.py judge --name model_reset --corners SS --model SS=$(MODEL_RESET_BAD) \
+	  --figures SS=$(CHECKS)/model_arcs_bma/SS.txt --tolerance $(MODEL_ARCS_TOLERANCE_PS) --report $(SELFTEST)/model_reset/report.txt)
 
 # SLVT share
 # One in three logic cells of a level is swapped for its SLVT twin, which

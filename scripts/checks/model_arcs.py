@@ -6,8 +6,8 @@ scripts/checks/model_arcs.tcl wrote for it, evaluates every setup, hold,
 clock-to-output and clock tree arc of the model at the slews and loads of the
 netlist's session, and fails where a value differs from the netlist's by more
 than the tolerance, or where an arc and a timed path do not pair up.
-worsen writes a copy of a model with one setup arc made later, which judge
-must refuse.
+worsen writes a copy of a model with one setup arc shifted, the first or a
+named pin's, which judge must refuse.
 """
 
 import argparse
@@ -488,10 +488,16 @@ def judge(args):
 # A worse copy
 
 def worsen(args):
-    """Copy the model with every value of its first setup arc raised by args.shift."""
+    """Copy the model with every value of its first setup arc, or args.pin's, raised by args.shift."""
     with open(args.model) as handle:
         text = handle.read()
-    at = text.find("timing_type : setup_rising;")
+    begin = 0
+    if args.pin:
+        marker = 'pin("%s")' % args.pin
+        if text.count(marker) != 1:
+            raise LibertyError("%s: %d pins %s, one expected" % (args.model, text.count(marker), args.pin))
+        begin = text.index(marker)
+    at = text.find("timing_type : setup_rising;", begin)
     if at < 0:
         raise LibertyError("%s: no setup arc" % args.model)
     groups = list(re.finditer(r"timing\s*\(\s*\)\s*\{", text[:at]))
@@ -499,6 +505,8 @@ def worsen(args):
     pin = re.findall(r'pin\s*\(\s*"([^"]+)"\s*\)', text[:max(start, 0)])
     if start < 0 or not pin:
         raise LibertyError("%s: the first setup arc stands in no timing group of a pin" % args.model)
+    if args.pin and pin[-1] != args.pin:
+        raise LibertyError("%s: pin %s has no setup arc" % (args.model, args.pin))
     depth, end = 0, text.index("{", start)
     for end in range(end, len(text)):
         depth += {"{": 1, "}": -1}.get(text[end], 0)
@@ -519,7 +527,7 @@ def worsen(args):
     if args.pin_file:
         with open(args.pin_file, "w") as handle:
             handle.write(pin[-1] + "\n")
-    print("model_arcs: %s is %s with the setup arc of %s %g ps later" % (args.out, args.model, pin[-1], args.shift))
+    print("model_arcs: %s is %s with the setup arc of %s %+g ps" % (args.out, args.model, pin[-1], args.shift))
 
 
 def main():
@@ -538,6 +546,7 @@ def main():
     bad = commands.add_parser("worsen")
     bad.add_argument("--model", required=True)
     bad.add_argument("--shift", type=float, default=50.0, help="ps")
+    bad.add_argument("--pin", help="the pin whose setup arc is shifted, by default the first with one")
     bad.add_argument("--out", required=True)
     bad.add_argument("--pin-file", help="gets the name of the pin whose arc was changed")
     args = parser.parse_args()
