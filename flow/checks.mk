@@ -37,7 +37,7 @@ signoff: signoff-build
 	@echo "make signoff:"; cat $(CHECKS)/parts.txt $(CHECKS)/signoff_*.txt
 	@! grep -q FAIL $(CHECKS)/parts.txt
 
-signoff-build: gds-tile views-tile gds-bma views-bma
+signoff-build: gds-tile views-tile abstract-tile gds-bma views-bma abstract-bma
 
 # $(call need_inputs,NAME,FILES): a missing input fails the check by name
 need_inputs = @for file in $(2); do test -s $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
@@ -155,23 +155,28 @@ signoff-floorplan-bma:
 	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE_LEF))
 
 # The tile's one abstract against its GDS: every tile shape on M1 to M5 lies
-# inside a pin or an obstruction, and a copy without the M4 obstructions is
-# caught.
+# inside a pin or an obstruction, and every signal pin has a notch of its own
+# with no tile metal in it. A notch must leave the wide-metal spacing of M4
+# and M5 (0.072 um in the kit's technology LEF) open around its pin and be at
+# most 1 um across. Bad copies of the abstract, and a GDS copy with a
+# rectangle in the first pin's notch, must be caught.
 signoff-abstract-tile:
 	$(call need_inputs,abstract_tile,$(TILE)/final.gds $(TILE_LEF))
 	@mkdir -p $(CHECKS)
 	python3 scripts/checks/abstract_cover.py --gds $(TILE)/final.gds --top bma_tile --lef $(TILE_LEF) --macro bma_tile \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --layers M1 M2 M3 M4 M5 --pins --bad-copy $(CHECKS)/abstract_bad.lef \
+	  --notches --notch-clearance 0.072 --notch-max 1.0 --bad-gds-copy $(CHECKS)/abstract_bad.gds \
 	  --report $(CHECKS)/abstract_tile.txt
 
 # The block's abstract against its GDS, the tiles merged in: its size, every
-# pin, and every shape on M1 to M8
+# pin, every shape on M1 to M8, and the pin notches, as for the tile
 signoff-abstract-bma:
 	$(call need_inputs,abstract_bma,$(TOP)/final.gds $(TOP)/bma.lef)
 	@mkdir -p $(CHECKS)
 	python3 scripts/checks/abstract_cover.py --gds $(TOP)/final.gds --top bma --lef $(TOP)/bma.lef --macro bma \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --layers M1 M2 M3 M4 M5 M6 M7 M8 --pins \
-	  --bad-copy $(CHECKS)/abstract_bma_bad.lef --report $(CHECKS)/abstract_bma.txt
+	  --bad-copy $(CHECKS)/abstract_bma_bad.lef --notches --notch-clearance 0.072 --notch-max 1.0 \
+	  --bad-gds-copy $(CHECKS)/abstract_bma_bad.gds --report $(CHECKS)/abstract_bma.txt
 
 # The feed points that the block's sign-off reads (signoff/bma_power.toml)
 # must be those of the routed top's straps.
