@@ -47,7 +47,7 @@ synth-tile:
 
 floorplan-tile: synth-tile
 	$(STAGE) --name floorplan-tile --stamp $(TILE)/1_floorplan.stamp --log $(TILE)/logs/1_floorplan.log \
-	  $(foreach f,$(TILE_FLOW) flow/bma_tile/notches.tcl flow/bma_tile/floorplan.tcl $(TILE)/synth.v,--input $(f)) \
+	  $(foreach f,$(TILE_FLOW) flow/pin_keepouts.tcl flow/bma_tile/notches.tcl flow/bma_tile/floorplan.tcl $(TILE)/synth.v,--input $(f)) \
 	  --output $(TILE)/1_floorplan.odb \
 	  -- $(call tile_step,floorplan,SS)
 	@cat $(TILE)/reports/floorplan.txt
@@ -129,7 +129,7 @@ picture-tile: final-tile
 # The one LEF view of the tile
 abstract-tile: final-tile
 	$(STAGE) --name abstract-tile --stamp $(TILE)/abstract.stamp --log $(TILE)/logs/abstract.log \
-	  $(foreach f,$(TILE_FLOW) flow/bma_tile/notches.tcl flow/bma_tile/abstract.tcl $(TILE)/final.odb,--input $(f)) \
+	  $(foreach f,$(TILE_FLOW) flow/pin_keepouts.tcl flow/bma_tile/notches.tcl flow/bma_tile/abstract.tcl $(TILE)/final.odb,--input $(f)) \
 	  --output $(TILE)/bma_tile.lef \
 	  -- $(call tile_step,abstract,SS)
 	@grep -h "^abstract:" $(TILE)/logs/abstract.log
@@ -210,18 +210,17 @@ ci-early: place-tile synth-bma
 	signoff run signoff/bma_tile.toml --early $(TILE)/5_place.def --out $(SIGNOFF_OUT)/ci_bma_tile_early
 	signoff run signoff/bma.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/ci_bma_early
 
-# Hand-off views of the block: LEF abstract, and a timing model for each
-# corner from a session of its own
+# Timing models of the block, each corner from a session of its own
 .PHONY: views-bma
 views-bma: final-bma
 	$(foreach corner,SS FF,\
 	  $(STAGE) --name views-bma-$(corner) --stamp $(TOP)/views_$(corner).stamp --log $(TOP)/logs/views_$(corner).log \
 	    $(foreach f,$(TOP_BACK) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/views.tcl $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \
-	    --output $(TOP)/bma_$(view_$(corner)).lib $(if $(filter SS,$(corner)),--output $(TOP)/bma.lef) \
+	    --output $(TOP)/bma_$(view_$(corner)).lib \
 	    -- $(call top_back_step,flow/top/views.tcl,$(corner)) &&) true
 
 # Every view of both levels: GDS, LEF, Liberty at the slow and fast corners,
 # netlists, SPEF. make handoff (flow/handoff.mk) collects them with the SDC
 # of each mode and the power netlists into build/handoff.
 .PHONY: handoff-views
-handoff-views: gds-tile views-tile gds-bma views-bma
+handoff-views: gds-tile views-tile gds-bma views-bma abstract-bma

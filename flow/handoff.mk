@@ -8,12 +8,9 @@ HANDOFF_MODES := func shift
 HANDOFF_TILE_LIBS := $(foreach corner,SS TT FF,$(TILE)/bma_tile_$(view_$(corner)).lib)
 
 # Files of both levels as LEVEL:VIEW:CORNER:SOURCE:RUNS[:NAME]
-# The block's LEF is written by the SS views session, or by an abstract stage
-# of its own where the flow has one. Both stamps are named, and the collector
-# takes the first that exists.
 HANDOFF_FILES := \
   bma:gds:-:$(TOP)/final.gds:$(TOP)/gds.stamp:bma.gds \
-  bma:lef:-:$(TOP)/bma.lef:$(TOP)/abstract.stamp,$(TOP)/views_SS.stamp \
+  bma:lef:-:$(TOP)/bma.lef:$(TOP)/abstract.stamp \
   $(foreach corner,SS FF,bma:liberty:$(corner):$(TOP)/bma_$(view_$(corner)).lib:$(TOP)/views_$(corner).stamp) \
   bma:netlist:-:$(TOP)/bma.v:$(TOP)/final.stamp \
   bma:power-netlist:-:$(HANDOFF_WORK)/bma_power.v:$(HANDOFF_WORK)/power_netlist_bma.stamp \

@@ -40,80 +40,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The die less the openings, as rectangles: the die is cut into slabs at
-# every opening's x edges, each slab's free y intervals become rectangles,
-# and equal intervals of neighbouring slabs join.
-proc clip {value low high} { expr {min($high, max($low, $value))} }
-
-proc free_rectangles {width height holes} {
-  set xs [list 0.0 $width]
-  foreach hole $holes {
-    lassign $hole x0 y0 x1 y1
-    lappend xs [clip $x0 0.0 $width] [clip $x1 0.0 $width]
-  }
-  set xs [lsort -real -unique $xs]
-  set open [dict create]
-  set done {}
-  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    set a [lindex $xs $i]
-    set b [lindex $xs [expr {$i + 1}]]
-    if {$b - $a < 1e-6} continue
-    set taken {}
-    foreach hole $holes {
-      lassign $hole x0 y0 x1 y1
-      if {$x0 <= $a + 1e-6 && $x1 >= $b - 1e-6} {
-        lappend taken [list [clip $y0 0.0 $height] [clip $y1 0.0 $height]]
-      }
-    }
-    set free {}
-    set y 0.0
-    foreach interval [lsort -real -index 0 $taken] {
-      lassign $interval y0 y1
-      if {$y0 > $y + 1e-6} { lappend free [list $y $y0] }
-      set y [expr {max($y, $y1)}]
-    }
-    if {$height > $y + 1e-6} { lappend free [list $y $height] }
-    set next [dict create]
-    foreach interval $free {
-      if {[dict exists $open $interval]} {
-        dict set next $interval [dict get $open $interval]
-        dict unset open $interval
-      } else {
-        dict set next $interval $a
-      }
-    }
-    dict for {interval start} $open {
-      lappend done [list $start {*}[lindex $interval 0] $a [lindex $interval 1]]
-    }
-    set open $next
-  }
-  dict for {interval start} $open {
-    lappend done [list $start [lindex $interval 0] $width [lindex $interval 1]]
-  }
-  return $done
-}
-
-# LEF: the writer's text up to its obstructions, then these
-set file [open $pins_lef]
-set text [read $file]
-close $file
-set start [string first "\n  OBS" $text]
-set end [string first "\nEND $design" $text]
-if {$start < 0 || $end < 0} { error "abstract: the writer's LEF has no OBS section or no END $design" }
-
-set obstructions "\n  OBS"
-set counts {}
+# LEF: the writer's pins, then these obstructions
+set obstructions {}
 foreach layer $owned_layers {
-  set rectangles [free_rectangles $die_w $die_h [dict get $openings $layer]]
-  append obstructions "\n    LAYER $layer ;"
-  foreach rectangle $rectangles {
-    append obstructions "\n      RECT [join [lmap value $rectangle { format %.3f $value }] { }] ;"
-  }
-  lappend counts "$layer [llength $rectangles]"
+  lappend obstructions $layer [free_rectangles $die_w $die_h [dict get $openings $layer]]
 }
-append obstructions "\n  END"
-
-set file [open $build_dir/$design.lef w]
-puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$obstructions[string range $text $end end]"
-close $file
-puts "abstract: obstructions by layer: [join $counts {, }]"
+write_abstract_with $pins_lef $obstructions $build_dir/$design.lef

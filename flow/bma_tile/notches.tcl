@@ -4,24 +4,7 @@
 # of the pin's layer but the pin itself, and which the abstract leaves open
 # for the top's wire to reach the pin. Sizes are in flow/bma_tile/settings.tcl.
 
-proc box_um {box} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
-}
-
-# Signal pin shapes: {layer x0 y0 x1 y1}, in microns
-proc signal_pin_boxes {block} {
-  set boxes {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL"} continue
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend boxes [list [$box getTechLayer] {*}[box_um $box]]
-      }
-    }
-  }
-  return $boxes
-}
+source [file join [file dirname [info script]] .. pin_keepouts.tcl]
 
 # A pin on the west or east edge gets a notch from the edge inward, any
 # other pin one all round.

@@ -215,27 +215,104 @@ set utilization [expr {($cell_area + $logic_taps) / $logic_area}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Pins
-# Both streams enter on the west edge beside the logic. Clocks, resets, APB
-# and scan come in on the west third of the north edge, and there only over
-# the top region, so that their buffers stay out of the north margin. clk
-# stands right over the SRAM channel, where the clock root is.
-set stream_ports {}
-foreach port [get_ports {s_axis_* m_axis_*}] {
-  lappend stream_ports [get_full_name $port]
+# Each interface's pins stand one pin pitch apart on the tracks of their
+# layer, and interfaces are a group gap apart. The input stream starts at
+# the south end of the west edge above the SRAM block, next to the memories
+# that it writes, and the output stream is centred in the rest of the edge.
+# The APB starts at the north-west corner, clk stands over the SRAM channel
+# with rst_n beside it, and the test pins follow.
+proc interface_pins {names} {
+  set pins {}
+  foreach name $names {
+    if {[[ord::get_db_block] findBTerm $name] ne "NULL"} {
+      lappend pins $name
+      continue
+    }
+    set bits {}
+    foreach port [get_ports -quiet $name\[*\]] {
+      regexp {\[(\d+)\]$} [get_full_name $port] -> bit
+      lappend bits $bit
+    }
+    if {![llength $bits]} { error "pin plan: no port $name" }
+    foreach bit [lsort -integer $bits] { lappend pins $name\[$bit\] }
+  }
+  return $pins
 }
-set north_ports {}
-foreach port [get_ports {pclk rst_n presetn apb_* scan_* test_mode}] {
-  lappend north_ports [get_full_name $port]
+
+proc track_grid {layer axis} {
+  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [$grid getGridPattern$axis 0] origin count step
+  list [microns $origin] [microns $step]
 }
+
+proc on_track {position grid} {
+  lassign $grid origin step
+  expr {$origin + ceil(($position - $origin) / $step - 1e-6) * $step}
+}
+
+# Places the pins from a start on the edge and returns the next free track
+proc place_edge_pins {pins edge start} {
+  set layer [dict get [list west $::pin_layer_horizontal north $::pin_layer_vertical] $edge]
+  set grid [track_grid $layer [dict get {west Y north X} $edge]]
+  set pitch [expr {$::pin_pitch_tracks * [lindex $grid 1]}]
+  set position [on_track $start $grid]
+  foreach pin $pins {
+    if {$edge eq "west"} {
+      set location [list [expr {$::pin_depth / 2}] $position]
+      set size [list $::pin_depth $::pin_width]
+    } else {
+      set location [list $position [expr {$::die_height - $::pin_depth / 2}]]
+      set size [list $::pin_width $::pin_depth]
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
+    set position [expr {$position + $pitch}]
+  }
+  return [expr {$position - $pitch}]
+}
+
+lassign $west_interfaces input_stream output_stream
+set input_pins [interface_pins $input_stream]
+set output_pins [interface_pins $output_stream]
 set stream_low [expr {$block_top + $pin_corner_avoidance}]
 set stream_high [expr {$die_height - $pin_corner_avoidance}]
+set input_end [place_edge_pins $input_pins west $stream_low]
+set pitch_y [expr {$pin_pitch_tracks * [lindex [track_grid $pin_layer_horizontal Y] 1]}]
+set output_length [expr {([llength $output_pins] - 1) * $pitch_y}]
+set output_start [expr {($input_end + $pin_group_gap + $stream_high - $output_length) / 2}]
+set output_end [place_edge_pins $output_pins west $output_start]
+if {$output_end > $stream_high} { error "pin plan: the output stream ends at $output_end, beyond $stream_high" }
+
+lassign $north_interfaces apb core test
 set north_end [expr {min($die_width * $north_pin_share, $region_width) - $pin_corner_avoidance}]
-set_io_pin_constraint -pin_names $stream_ports -region left:$stream_low-$stream_high
-set_io_pin_constraint -pin_names $north_ports -region top:$pin_corner_avoidance-$north_end
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$region_width / 2}] $die_height] \
-  -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_avoidance -min_distance 2 -min_distance_in_tracks
+set apb_end [place_edge_pins [interface_pins $apb] north $pin_corner_avoidance]
+set clk_x [on_track [expr {$region_width / 2}] [track_grid $pin_layer_vertical X]]
+if {$apb_end + $pin_group_gap > $clk_x} { error "pin plan: the APB pins end at $apb_end, too close to clk at $clk_x" }
+set core_end [place_edge_pins [interface_pins $core] north $clk_x]
+set test_end [place_edge_pins [interface_pins $test] north [expr {$core_end + $pin_group_gap}]]
+if {$test_end > $north_end} { error "pin plan: the test pins end at $test_end, beyond $north_end" }
+set placed [llength [concat $input_pins $output_pins [interface_pins [concat $apb $core $test]]]]
+if {$placed != [llength [get_ports *]]} { error "pin plan: $placed pins placed for [llength [get_ports *]] ports" }
+
+# Pin keep-outs
+# Each blockage is one side of a notch's frame.
+source $flow_dir/top/notches.tcl
+set dbu [$block getDbUnitsPerMicron]
+set blockages 0
+foreach pin [signal_pin_boxes $block] {
+  lassign $pin layer x0 y0 x1 y1
+  lassign [pin_notch $x0 $y0 $x1 $y1 $die_width $die_height] n0 m0 n1 m1
+  set frame [list [expr {max(0.0, $n0 - $pin_notch_frame)}] [expr {max(0.0, $m0 - $pin_notch_frame)}] \
+    [expr {min($die_width, $n1 + $pin_notch_frame)}] [expr {min($die_height, $m1 + $pin_notch_frame)}]]
+  lassign $frame f0 g0 f1 g1
+  foreach side [list [list $f0 $g0 $f1 $m0] [list $f0 $m1 $f1 $g1] [list $f0 $m0 $n0 $m1] [list $n1 $m0 $f1 $m1]] {
+    lassign $side a b c d
+    if {$c - $a < 0.001 || $d - $b < 0.001} continue
+    odb::dbObstruction_create $block $layer [expr {round($a * $dbu)}] [expr {round($b * $dbu)}] \
+      [expr {round($c * $dbu)}] [expr {round($d * $dbu)}]
+    incr blockages
+  }
+}
+puts "pin keep-outs: $blockages routing blockages"
 
 # Figures
 set figures [open $build_dir/reports/floorplan.txt w]

@@ -31,10 +31,47 @@ set logic_utilization 0.53
 set utilization_tolerance 0.01
 
 # Pins
+# The pin plan of the integration notes. Each edge lists its interfaces in
+# order along the edge, and each interface its ports, a bus from bit 0. On
+# the west edge the order runs from south to north, on the north edge from
+# west to east. clk stands over the SRAM channel, where the clock root is.
+set west_interfaces {
+  {s_axis_tdata s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready}
+  {m_axis_tdata m_axis_tlast m_axis_tvalid m_axis_tready}
+}
+set north_interfaces {
+  {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}
+  {clk rst_n}
+  {test_mode scan_en scan_in scan_out}
+}
 set north_pin_share 0.333
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_avoidance 2.0
+set pin_group_gap 1.0
+
+# Pin keep-outs
+# A notch around each signal pin, on its layer, holds no metal of the block
+# but the pin: the pin grown by the layer's wide-metal spacing, 0.072 um, on
+# its three inner sides. A wire of the chip on the pin then meets the
+# abstract's obstruction at exactly that spacing. Routing blockages frame
+# each notch, 0.072 um wide, so that the block's router keeps its own wires
+# out: a blockage wider than 0.024 um counts as wide metal, and no wire fits
+# between it and the pin. Pins five tracks apart (0.24 um) leave exactly one
+# frame between neighbouring notches, where four tracks left a strip of
+# 0.024 um that counted as a thin wire. A pin is three tracks deep (0.144
+# um), enough for the largest via landing on M4 or M5 (0.054 um of M5 under
+# a VIA56) at any track of the crossing layer, and above the layer's
+# minimum area.
+set pin_width 0.024
+set pin_depth 0.144
+set pin_pitch_tracks 5
+set pin_notch_ring 0.072
+set pin_notch_frame 0.072
+
+# Abstract
+set obstructed_layers {M1 M2 M3 M4 M5 M6 M7}
+set strap_layer M8
 
 # Routing layers
 set signal_layers M2-M7

@@ -13,7 +13,7 @@ top_step = env TILE_LEF=$(abspath $(TILE_LEF)) $(call layout,top,$(TOP),$(1),$(2
 
 floorplan-bma: synth-bma abstract-tile
 	$(STAGE) --name floorplan-bma --stamp $(TOP)/1_floorplan.stamp --log $(TOP)/logs/1_floorplan.log \
-	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/top/floorplan.tcl $(TOP)/synth.v,--input $(f)) \
+	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/pin_keepouts.tcl flow/top/notches.tcl flow/top/floorplan.tcl $(TOP)/synth.v,--input $(f)) \
 	  --output $(TOP)/1_floorplan.odb --output $(TOP)/1_floorplan.def \
 	  -- $(call top_step,flow/top/floorplan.tcl,SS)
 	@cat $(TOP)/reports/floorplan.txt
@@ -118,6 +118,23 @@ gds-bma: final-bma gds-tile
 	  --input scripts/merge_gds.py $(foreach f,$(TOP)/final.def $(TOP_GDS_CELLS) $(TILE_LEF),--input $(f)) --output $(TOP)/final.gds \
 	  -- python3 scripts/merge_gds.py --def $(TOP)/final.def --top bma --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach f,$(TOP_GDS_LEFS),--lef $(f)) $(foreach f,$(TOP_GDS_CELLS),--cells $(f)) --out $(TOP)/final.gds
+
+# The block's one LEF abstract, with a notch around each signal pin
+.PHONY: abstract-bma
+abstract-bma: final-bma
+	$(STAGE) --name abstract-bma --stamp $(TOP)/abstract.stamp --log $(TOP)/logs/abstract.log \
+	  $(foreach f,$(TOP_FLOW) flow/pin_keepouts.tcl flow/top/notches.tcl flow/top/abstract.tcl $(TOP)/final.odb,--input $(f)) \
+	  --output $(TOP)/bma.lef \
+	  -- $(call top_step,flow/top/abstract.tcl,SS)
+	@grep -h "^abstract:" $(TOP)/logs/abstract.log
+
+# A chip of the block alone, from its abstract and slow model, routed from
+# its edge to every signal pin: a trial of the hand-off view
+.PHONY: trial-route-bma
+trial-route-bma: abstract-bma views-bma
+	@mkdir -p $(TOP)/trial
+	env TRIAL_BLOCK_DIR=$(abspath $(TOP)) $(call layout,top,$(TOP)/trial,flow/top/trial_route.tcl,SS) > $(TOP)/trial/trial.log
+	@cat $(TOP)/trial/trial.txt
 
 # The floorplan rules on the routed top, every hop within a row a straight wire
 check-routed-bma: final-bma

@@ -1,4 +1,4 @@
-# bma hand-off views: LEF abstract and a timing model of one corner
+# bma timing model of one corner
 #
 # Each corner's model is written in a session of its own, since with several
 # corners loaded every view takes the slow corner's clock-to-output. The
@@ -124,6 +124,3 @@ set channel [open $lib.part w]
 puts -nonewline $channel $text
 close $channel
 file rename -force $lib.part $lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_factor 2 $build_dir/bma.lef
-}
