@@ -54,6 +54,27 @@ figure hold_slack_ps [ps [sta::worst_slack_cmd min]]
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out_dir/${corner}_${mode}_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/${corner}_${mode}_hold_paths.txt
 
+# Port paths
+# Worst slack of each interface's paths against its budget in the mode. In
+# shift mode the scan enable blocks the functional inputs, and the scan
+# ports carry the timed paths.
+set port_groups [dict get {
+  func {stream_in {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}
+    stream_out {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast}
+    apb_in {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} apb_out {apb_prdata* apb_pready apb_pslverr}}
+  shift {scan_in {scan_in*} scan_out {scan_out*}}
+} $mode]
+if {[llength [get_ports -quiet s_axis_tvalid]]} {
+  dict for {group patterns} $port_groups {
+    set ports [get_ports $patterns]
+    set from [expr {[string match *_in $group] ? "-from" : "-to"}]
+    foreach {side delay} {setup max hold min} {
+      set path [lindex [find_timing_paths $from $ports -path_delay $delay -group_path_count 1] 0]
+      figure port_${group}_${side}_slack_ps [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    }
+  }
+}
+
 # Block boundaries
 # A tile's outputs face only its neighbour, or the top for tile 1's results,
 # so each hop is timed through the launching side's output pins. A hop with
