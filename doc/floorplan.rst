@@ -79,6 +79,44 @@ result inputs are tied inactive. Both streams use the west edge. ``clk``,
 ``pclk``, the resets, the APB and the scan pins are on the north edge above
 the top region, inside the west third.
 
+Block pins
+~~~~~~~~~~
+
+Both streams use the west edge above the SRAM block, on M4, and the clocks,
+resets, APB and scan pins the north edge over the top region, on M5. The
+floorplan places them from a plan in its settings (interfaces in order along
+each edge, ports in order within each, buses from bit 0), which the
+integration notes give as a table. We chose the pitch and depth from what the
+chip's router needs at the pin.
+
+A chip wire that ends on a pin is a minimum-width wire, and the macro's
+abstract is an obstruction that the router takes as wide metal, so the two
+must stand 0.072 um apart, the wide-metal spacing of M4 and M5. Each pin
+therefore gets a notch on its layer, the pin grown by 0.072 um on its three
+inner sides, in which the macro has no metal but the pin. The end-of-line
+rules ask for less (0.025 um ahead of a line end, 0.048 um of corner
+keep-out). Inside the macro, routing blockages frame each notch so that the
+block's router keeps its own wires out of it: a blockage of more than
+0.024 um counts as wide metal, so no wire fits between it and the pin, and the
+block reaches each pin by a via inside the pin. The frames must be wider
+than 0.024 um between neighbouring notches as well, so the pitch is
+
+  0.024 (pin) + 2 x 0.072 (notches) + 0.025 (frame) = 0.193 um,
+
+which rounds up to five M4 or M5 tracks, 0.24 um, with frames of 0.072 um.
+At four tracks the frames were 0.024 um wide, counted as thin wires, and the
+block's own wires ran inside the notches; at two tracks the router left 51
+markers at the pins.
+
+The chip reaches a pin on its own layer from outside the macro, since the
+abstract covers the layers above and below, so its via stack stands outside
+the die. The pin has to carry the block's via to it, whose largest landing
+on M4 or M5 is VIA56's 0.054 um of M5. For that landing to fit on the pin
+at some track of the crossing layer, whatever the track offset, the pin must
+be at least 0.054 + 0.048 = 0.102 um deep, so it is three tracks deep,
+0.144 um. That also meets the layers' minimum area of 0.002 um2 with the pin
+alone (0.0035 um2).
+
 Channels and margins hold no cells. The only top-level cells outside the top
 region are the clock trunk repeaters in the margin rows.
 

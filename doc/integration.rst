@@ -36,18 +36,25 @@ delay to the earliest and latest register (``min_clock_tree_path`` and
 ``max_clock_tree_path``). ``make signoff-model-bma`` and
 ``signoff-model-tile`` compare every arc of these views with the final
 netlists and parasitics at SS and FF: they agree within 2 ps, which is the
-check's tolerance, except the setup arcs of ``rst_n`` and ``presetn``
-(see Resets). The SDC files are the project's constraints written back by the
+check's tolerance, the setup arcs of ``rst_n`` and ``presetn`` included (see
+Resets). The SDC files are the project's constraints written back by the
 timing tool with the mode set, so the chip team needs none of the project's
 scripts to read them.
 
-The tile has one LEF abstract, the one that the block was routed against and
+Each level has one LEF abstract, written by the project's own step from the
+routed database. The tile's is the one that the block was routed against and
 signed off with. It obstructs the tile's layers, M1 to M5, over the whole
 tile but for the supply straps and a notch around each signal pin. The
-block's abstract is the layout tool's own, with the shapes on M1 to M8
-grown into obstructions and the M9 straps as supply pins. ``make signoff``
-checks both against their GDS: size, every pin on its layer with its label,
-and every drawn shape inside a pin or an obstruction. The SRAMs have a
+block's obstructs M1 to M7 in the same way, with 105 rectangles on M4, 107 on
+M5 and one on each other layer, and gives its M8 straps as 60 obstructions
+and its M9 straps as the VDD and VSS pins. Neither carries implant layers.
+``make signoff`` checks both against their GDS: size, every pin on its layer
+with its label, every drawn shape inside a pin or an obstruction, and every
+pin's notch, which must leave 0.072 um open around the pin and hold no drawn
+metal but the pin. A chip of the block alone, read from its LEF and slow
+model with 20 um of free space round it, routed a wire from its edge to each
+of the 208 signal pins with no router marker (``make trial-route-bma``,
+runs/top-signoff-4.rst). The SRAMs have a
 typical view only, so every figure that depends on them carries a 10% derate
 and is an estimate.
 
@@ -55,10 +62,23 @@ Outline and pins
 ----------------
 
 The macro is 494.48 x 241.38 um. Both streams come in on the west edge on
-M4. The clocks, resets, APB and scan pins are on the north edge on M5, close
-to the north-west corner. VDD and VSS are the M9 straps described under
-Power. The macro routes signals on M1 to M7, so the chip may route over it on
-M8 and above only where the macro's own M8 and M9 straps leave room.
+M4, above the SRAM block, and the clocks, resets, APB and scan pins on the
+north edge on M5, over the west 45 um of the macro. VDD and VSS are the M9
+straps described under Power. The macro routes signals on M1 to M7, so the
+chip may route over it on M8 and above only where the macro's own M8 and M9
+straps leave room.
+
+The pins follow one plan, set in the floorplan's settings. On each edge the
+interfaces stand in a fixed order, 1 um or more apart, and within an
+interface the data bus comes first in bit order and its control pins follow
+it. On the west edge the input stream starts 2 um above the SRAM block and
+the output stream is centred in the rest of the edge, and every bus runs from
+bit 0 at its south end towards the north-west corner. On the north edge the
+APB starts 2 um from the north-west corner, ``clk`` stands over the SRAM
+channel with ``rst_n`` beside it, the test pins follow, and every bus runs
+from bit 0 at its west end away from the corner. Pins stand 0.24 um apart
+(five tracks), and each is 0.024 um wide and 0.144 um deep. The floorplan
+description derives the pitch and the depth.
 
 Positions are pin centres in um, measured along the edge from the macro's
 south-west corner: x on the north edge and y on the west edge. A single pin
@@ -67,47 +87,42 @@ positions of bit 0 and of the highest bit, and span gives the lowest and
 highest position of any of its bits. The order column tells how the bits run
 along the edge. With "to NW corner", bit 0 is the farthest from the
 north-west corner and each following bit is closer to it, and "from NW
-corner" is the reverse. A "mixed" bus has its bits in no order along the
-edge.
+corner" is the reverse.
 
-============= ================== ===== ===== ========= ======== ================== ============
+============= ================== ===== ===== ========= ======== ================== ==============
 interface     port               side  layer first bit last bit span               order
-============= ================== ===== ===== ========= ======== ================== ============
-core          clk                north M5    22.716
-core          rst_n              north M5    32.844
+============= ================== ===== ===== ========= ======== ================== ==============
+core          clk                north M5    22.764
+core          rst_n              north M5    23.004
 
-input stream  s_axis_tvalid      west  M4    148.140
-input stream  s_axis_tready      west  M4    148.620
-input stream  s_axis_tdata[63:0] west  M4    133.836   145.548  133.836 to 145.836 mixed
-input stream  s_axis_tuser       west  M4    146.316
-input stream  s_axis_tlast       west  M4    147.852
+input stream  s_axis_tvalid      west  M4    149.676
+input stream  s_axis_tready      west  M4    149.916
+input stream  s_axis_tdata[63:0] west  M4    133.836   148.956  133.836 to 148.956 to NW corner
+input stream  s_axis_tuser       west  M4    149.196
+input stream  s_axis_tlast       west  M4    149.436
 
-output stream m_axis_tvalid      west  M4    209.676
-output stream m_axis_tready      west  M4    209.196
-output stream m_axis_tdata[31:0] west  M4    219.180   222.444  211.116 to 226.380 mixed
-output stream m_axis_tlast       west  M4    210.156
+output stream m_axis_tvalid      west  M4    199.020
+output stream m_axis_tready      west  M4    199.260
+output stream m_axis_tdata[31:0] west  M4    191.100   198.540  191.100 to 198.540 to NW corner
+output stream m_axis_tlast       west  M4    198.780
 
-APB           pclk               north M5    27.084
-APB           presetn            north M5    32.172
-APB           apb_psel           north M5    26.988
-APB           apb_penable        north M5    40.524
-APB           apb_pwrite         north M5    26.604
-APB           apb_paddr[11:0]    north M5    28.140    31.884   27.372 to 32.076   mixed
-APB           apb_pwdata[31:0]   north M5    26.220    2.124    2.124 to 40.428    mixed
-APB           apb_prdata[31:0]   north M5    24.780    22.764   22.188 to 29.292   mixed
-APB           apb_pready         north M5    27.564
-APB           apb_pslverr        north M5    26.796
+APB           pclk               north M5    2.028
+APB           presetn            north M5    2.268
+APB           apb_psel           north M5    2.508
+APB           apb_penable        north M5    2.748
+APB           apb_pwrite         north M5    2.988
+APB           apb_paddr[11:0]    north M5    3.228     5.868    3.228 to 5.868     from NW corner
+APB           apb_pwdata[31:0]   north M5    6.108     13.548   6.108 to 13.548    from NW corner
+APB           apb_prdata[31:0]   north M5    13.788    21.228   13.788 to 21.228   from NW corner
+APB           apb_pready         north M5    21.468
+APB           apb_pslverr        north M5    21.708
 
-test          scan_en            north M5    43.404
-test          test_mode          north M5    24.972
-test          scan_in[8:0]       north M5    43.308    2.028    2.028 to 43.308    to NW corner
-test          scan_out[8:0]      north M5    42.540    37.644   37.644 to 42.540   to NW corner
-============= ================== ===== ===== ========= ======== ================== ============
+test          scan_en            north M5    24.252
+test          test_mode          north M5    24.012
+test          scan_in[8:0]       north M5    24.492    26.412   24.492 to 26.412   from NW corner
+test          scan_out[8:0]      north M5    26.652    28.572   26.652 to 28.572   from NW corner
+============= ================== ===== ===== ========= ======== ================== ==============
 
-The pin placer put each bit near the logic that it serves, so most buses are
-mixed, and the chip's routes must take each bit's position from the LEF
-(build/bma/bma.lef) rather than from its bit number. For example,
-``apb_pwdata[16]`` lies at x = 40.428, east of every other bit of its bus.
 ``make signoff-pin-table`` checks this table against the LEF to within
 0.01 um.
 
@@ -128,12 +143,12 @@ figure          tile           top            block, summed
 limit           0.8%           2.2%           3%
 VDD drop        0.172%         2.084%          2.26%
 VSS drop        0.190%         1.800%          1.99%
-run             tile-signoff-3 top-signoff-3
+run             tile-signoff-3 top-signoff-4
 =============== ============== ============== ==============
 
 The runs count each tile at the 2.10 mW of its own run and each SRAM at
 6.99 mW (4 mW on top of its Liberty power), at TT on the workload. The block
-draws 84.4 mW in all.
+draws 84.3 mW in all.
 
 Clock
 -----
@@ -144,19 +159,19 @@ macro from their own trees, so the chip must balance its ``clk`` tree to the
 macro's register clock arrival. The table gives it from the ``clk`` pin, over
 all 70,993 flip-flops of the block, tiles included, on the routed and
 extracted layout (``make signoff-timing-bma`` on the layout of
-top-signoff-3). Arrival is the middle of the early and late arrival; the
+top-signoff-4). Arrival is the middle of the early and late arrival; the
 latest late arrival is the insertion delay, which the requirement limits to
 595 ps at SS.
 
 ============ ======== ====== ====== ====== ========= ======
 corner       earliest mean   latest skew   insertion limit
 ============ ======== ====== ====== ====== ========= ======
-SS           456.3    465.7  478.5  22.3   537.7     595
-FF           289.9    299.8  320.1  30.2   360.2
+SS           459.7    470.6  493.7  34.0   552.7     595
+FF           291.9    303.5  325.4  33.4   365.9
 ============ ======== ====== ====== ====== ========= ======
 
 The chip's tree should deliver ``clk`` to the registers that talk to the
-macro at the mean, 465.7 ps after its own ``clk`` pin at SS and 299.8 ps at
+macro at the mean, 470.6 ps after its own ``clk`` pin at SS and 303.5 ps at
 FF. The stream port budgets (424 ps in, 376 ps out, minimum 0 ps both ways)
 count from the macro's mean register clock arrival, which the Liberty view
 includes in its arcs, and the Liberty arcs are what the chip should time
@@ -182,11 +197,20 @@ presetn  pclk   4 pclk cycles   two pclk edges after the rise
 
 The constraints bound each reset from its pin to the first synchronizer
 flip-flop by one period of its clock (``set_max_delay -ignore_clock_latency``),
-with no hold check. A Liberty view cannot carry that exception, so the
-block's views give ``rst_n`` and ``presetn`` an ordinary setup arc that also
-counts the clock latency of that flip-flop (409 ps more than the bound at SS
-for ``rst_n``, 19 ps for ``presetn``). The chip should time both resets as
-asynchronous inputs by the one-period bound.
+with no hold check. A Liberty view cannot carry that exception, so the views
+step rewrites the setup arc of ``rst_n`` to ``clk`` and of ``presetn`` to
+``pclk`` as the constraints bound them: the path from the pin to the first
+synchronizer flip-flop plus its setup time, with no clock latency (about
+76 ps for ``rst_n`` and 79 ps for ``presetn`` at SS). The timing tool's own
+model would have counted that flip-flop's clock latency as credit, 409 ps for
+``rst_n`` at SS. The views carry no hold arc for either pin.
+
+The chip's part of the exception is the same bound on its side. Constrain
+each reset from the point that drives it to the macro's pin with
+``set_max_delay -ignore_clock_latency`` of one period of its clock (941 ps for
+``rst_n``, 5 ns for ``presetn``) and ``set_false_path -hold``. The Liberty
+arc then adds the path inside the macro, so that the chip's path and the
+macro's together fit in one period, as the block's constraints require.
 
 Routing over the macro
 ----------------------
@@ -194,9 +218,13 @@ Routing over the macro
 The macro routes signals on M1 to M7 and carries its supply on M5 to M9. The
 chip may route over it on M8 and M9 only between the macro's own straps,
 which the abstract gives as drawn. Every signal pin sits on the die edge,
-0.084 um deep and one track wide, on M4 on the west edge and on M5 on the
-north edge, two tracks from its neighbours, and is reached from outside the
-die.
+0.144 um deep and one track wide, on M4 on the west edge and on M5 on the
+north edge, five tracks from its neighbours. The chip reaches a pin on its
+own layer from outside the die. Around each pin the abstract leaves a notch
+open on the pin's layer, the pin grown by 0.072 um on its three inner sides,
+in which the macro has no metal but the pin, so a chip wire that ends on the
+pin meets the macro's obstruction at exactly the layer's wide-metal
+spacing.
 
 Test
 ----
@@ -228,13 +256,11 @@ netlists and checks what comes out.
 Known limits and open items
 ---------------------------
 
-* The block's abstract has the layout tool's own obstructions, about 167,000
-  rectangles grown from the drawn shapes, and no keep-out behind its pins: the
-  block's own wires may run on the pin's layer close behind a pin, which a
-  chip router can count against the end-of-line keep-out of its wire on the
-  pin. The tile's abstract has such keep-outs; the block's pins stand two
-  tracks apart, too close for the tile's scheme.
-* The pins of the data and address buses are in no bit order along the edge.
+* Hold at FF is thin on the top's input ports: +1.1 ps at sign-off, from
+  ``m_axis_tready`` to ``u_output.count[1]``. After extraction the top's
+  register tree reaches that flip-flop at 359.6 ps at FF, where the flow's
+  estimate on global routes, which the hold repair worked from, put the
+  latest of the top's flip-flops at 325.4 ps (runs/top-signoff-4.rst).
 * The SRAMs have a typical view only and no layout in the kit; the GDS holds
   them as empty cells.
 * The sign-off DRC deck runs on a sample of windows of the block (250 of
