@@ -7,14 +7,14 @@ bma,core_area_um2,118564
 bma,die_area_um2,119357
 bma,excepted_endpoints,1347
 bma,exceptions,11
-bma,hold_slack_ns,0.010464
+bma,hold_slack_ns,0.001093
 bma,max_delays_ns,15.941
 bma,period_ns,0.941
-bma,power_mw,84.4281
-bma,setup_slack_ns,0.016652
+bma,power_mw,84.344
+bma,setup_slack_ns,0.02844
 bma,synth_cells,18090
 bma,timed_endpoints,21305
-bma,wire_length_um,153439
+bma,wire_length_um,160859
 bma_tile,bench_cycles_per_pair,854
 bma_tile,bench_steady_from_ns,2089.5
 bma_tile,bench_steady_to_ns,8518.4

@@ -70,7 +70,7 @@ chip's feed points. Both worst points lie at the SRAM block
 VSS), against the top's 2.2% share. With the tile's own 0.172% and 0.190%
 (tile-signoff-3), the block drops 2.26% on VDD and 1.99% on VSS, within 3%.
 
-Flat timing on the same databases (``make signoff-timing-bma``, laypnr's
+Flat timing on the same databases (``make signoff-timing-bma``, the layout tool's
 timer): setup +20.2 ps at SS, hold +11.6 ps at FF; the worst hop +137.2 ps
 of setup (tile 8 to tile 9, the east turn) and +87.4 ps of hold (tile 1 to
 the top); insertion 536.3 ps at SS; skew over all 70,993 flip-flops 22.1 ps
