@@ -420,8 +420,9 @@ its input variable pointed at the bad copy and its output under
 build/checks/selftest. Large bad inputs are made at run time from the build
 by scripts/checks/make_bad_inputs.py, and small ones stand in tests/cases.
 The timing self-tests read the figures of the last ``signoff-timing-tile``
-and ``signoff-timing-bma`` and run the judge alone. All eleven take about
-20 s.
+and ``signoff-timing-bma`` and run the judge alone, and the reset model's
+self-test reads the figures of the last ``signoff-model-bma``. All twelve
+take about 20 s.
 
 .. list-table::
    :header-rows: 1
@@ -489,13 +490,22 @@ and ``signoff-timing-bma`` and run the judge alone. All eleven take about
        tests/cases/floorplan_top_renamed.log, whose channel lines are worded
        anew
      - ``FAIL floorplan_top: ... gives no tile_channel_min_um``
-   * - ``signoff-abstract-tile``
-     - Each tile shape on M1 to M5 inside a pin or an obstruction of the
-       abstract
-     - In the check itself: ``--bad-copy`` writes the abstract without its M4
-       obstructions and must catch it
-     - ``abstract_cover bad copy without M4 obstructions: 16206 shapes
-       outside, caught`` (tile-signoff-3)
+   * - ``signoff-abstract-tile``, ``signoff-abstract-bma``
+     - Each shape of the level's layers inside a pin or an obstruction of the
+       abstract, and each signal pin's notch 0.072 um clear round the pin
+       with no drawn metal in it but the pin
+     - In the check itself: the abstract without its M4 obstructions, a GDS
+       copy with a rectangle in the first pin's notch, and an abstract with
+       that notch narrowed must each be caught
+     - ``abstract_cover bad GDS copy with a rectangle in the notch of
+       apb_paddr[0]: caught`` (top-signoff-4)
+   * - ``signoff-model-bma``
+     - Every arc of the block's timing model at SS and FF within 2 ps of the
+       netlists, the reset arcs included
+     - ``signoff-selftest-model-reset``: the slow model with ``rst_n``'s setup
+       arc less its synchronizer's clock latency again
+     - ``FAIL model_reset: SS setup rst_n rise: ... clock latency of
+       u_reset_sync.meta``
    * - ``signoff-power-sources``
      - signoff/bma_power.toml equal to the feed points of the routed top's
        straps
