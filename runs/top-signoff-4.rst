@@ -43,7 +43,10 @@ Every check passed but the record: the wire length, 160,859 um, was 5% over
 the 153,440 um in runs/signoff.csv, because the port registers now follow
 the spread-out pins. ``signoff run signoff/bma.toml --only
 routing,slack,power --record`` wrote the block's new figures into
-runs/signoff.csv.
+runs/signoff.csv. A second whole run on the same layout, ``make
+signoff-run-bma`` with ``-j 6`` (46.1 minutes), then gave::
+
+    SIGNOFF PASS bma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ============================== ================ ================
 figure                         top-signoff-3    top-signoff-4
