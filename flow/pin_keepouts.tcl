@@ -5,6 +5,37 @@ proc box_um {box} {
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
 }
 
+# The die's width and height, in microns
+proc die_size {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  list [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]
+}
+
+# The abstract writer's LEF of the loaded level, whose obstructions
+# write_abstract_with replaces; returns its path
+proc write_writer_abstract {} {
+  set pins_lef $::build_dir/scratch/abstract_pins.lef
+  file mkdir [file dirname $pins_lef]
+  write_abstract_lef $pins_lef
+  return $pins_lef
+}
+
+# Routing blockages on a layer, one for each rectangle {x0 y0 x1 y1} in
+# microns that is not empty; returns how many were made
+proc add_blockages {block layer rectangles} {
+  set dbu [$block getDbUnitsPerMicron]
+  set made 0
+  foreach rectangle $rectangles {
+    lassign $rectangle a b c d
+    if {$c - $a < 0.001 || $d - $b < 0.001} continue
+    odb::dbObstruction_create $block $layer [expr {round($a * $dbu)}] [expr {round($b * $dbu)}] \
+      [expr {round($c * $dbu)}] [expr {round($d * $dbu)}]
+    incr made
+  }
+  return $made
+}
+
 # Signal pin shapes: {layer x0 y0 x1 y1}, in microns
 proc signal_pin_boxes {block} {
   set boxes {}

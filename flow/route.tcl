@@ -6,15 +6,7 @@
 # the markers can be looked at.
 proc route_detailed {{failed_db {}}} {
   # M1 holds the cells' pins and rails, so wires start on M2 and reach down.
-  lassign [split $::signal_layers -] bottom_layer top_layer
-  set markers_file $::build_dir/reports/route_drc.rpt
-  file delete $markers_file
-  detailed_route -output_drc $markers_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  set markers 0
-  if {[file exists $markers_file]} {
-    set markers [regexp -all -line {^violation type:} [read [set file [open $markers_file]]]]
-    close $file
-  }
+  set markers [route_with_markers $::build_dir/reports/route_drc.rpt]
 
   set antennas [check_antennas -report_file $::build_dir/reports/route_antenna.txt]
 
@@ -26,4 +18,17 @@ proc route_detailed {{failed_db {}}} {
     if {$failed_db ne ""} { write_db $failed_db }
     error "routing: $markers markers and $antennas antenna violations are left"
   }
+}
+
+# Detailed route on the layers of signal_layers, with the router's markers
+# written to markers_file; returns how many there are
+proc route_with_markers {markers_file} {
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  file delete $markers_file
+  detailed_route -output_drc $markers_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  if {![file exists $markers_file]} { return 0 }
+  set file [open $markers_file]
+  set markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $markers
 }

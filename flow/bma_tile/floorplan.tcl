@@ -179,13 +179,8 @@ foreach pin [signal_pin_boxes $block] {
   set s0 [expr {$y0 - $pin_notch_ring}]
   set r1 [expr {min($n1, $x1 + $pin_notch_ring)}]
   set s1 [expr {$y1 + $pin_notch_ring}]
-  foreach side [list [list $n0 $m0 $n1 $s0] [list $n0 $s1 $n1 $m1] [list $n0 $s0 $r0 $s1] [list $r1 $s0 $n1 $s1]] {
-    lassign $side a b c d
-    if {$c - $a < 0.001 || $d - $b < 0.001} continue
-    odb::dbObstruction_create $block $layer [expr {round($a * $dbu)}] [expr {round($b * $dbu)}] \
-      [expr {round($c * $dbu)}] [expr {round($d * $dbu)}]
-    incr blockages
-  }
+  incr blockages [add_blockages $block $layer \
+    [list [list $n0 $m0 $n1 $s0] [list $n0 $s1 $n1 $m1] [list $n0 $s0 $r0 $s1] [list $r1 $s0 $n1 $s1]]]
 }
 puts "pin keep-outs: $blockages routing blockages"
 

@@ -11,14 +11,8 @@ source $flow_dir/top/notches.tcl
 
 load_stage final
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_w [expr {double([$die xMax]) / $dbu}]
-set die_h [expr {double([$die yMax]) / $dbu}]
-
-set pins_lef $build_dir/scratch/abstract_pins.lef
-file mkdir [file dirname $pins_lef]
-write_abstract_lef $pins_lef
+lassign [die_size $block] die_w die_h
+set pins_lef [write_writer_abstract]
 
 # Notches by layer
 # The north pins' notches are cut from their layer along y, so that the

@@ -296,7 +296,6 @@ if {$placed != [llength [get_ports *]]} { error "pin plan: $placed pins placed f
 # Pin keep-outs
 # Each blockage is one side of a notch's frame.
 source $flow_dir/top/notches.tcl
-set dbu [$block getDbUnitsPerMicron]
 set blockages 0
 foreach pin [signal_pin_boxes $block] {
   lassign $pin layer x0 y0 x1 y1
@@ -304,13 +303,8 @@ foreach pin [signal_pin_boxes $block] {
   set frame [list [expr {max(0.0, $n0 - $pin_notch_frame)}] [expr {max(0.0, $m0 - $pin_notch_frame)}] \
     [expr {min($die_width, $n1 + $pin_notch_frame)}] [expr {min($die_height, $m1 + $pin_notch_frame)}]]
   lassign $frame f0 g0 f1 g1
-  foreach side [list [list $f0 $g0 $f1 $m0] [list $f0 $m1 $f1 $g1] [list $f0 $m0 $n0 $m1] [list $n1 $m0 $f1 $m1]] {
-    lassign $side a b c d
-    if {$c - $a < 0.001 || $d - $b < 0.001} continue
-    odb::dbObstruction_create $block $layer [expr {round($a * $dbu)}] [expr {round($b * $dbu)}] \
-      [expr {round($c * $dbu)}] [expr {round($d * $dbu)}]
-    incr blockages
-  }
+  incr blockages [add_blockages $block $layer \
+    [list [list $f0 $g0 $f1 $m0] [list $f0 $m1 $f1 $g1] [list $f0 $m0 $n0 $m1] [list $n1 $m0 $f1 $m1]]]
 }
 puts "pin keep-outs: $blockages routing blockages"
 

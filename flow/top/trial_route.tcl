@@ -7,6 +7,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(FLOW_THREADS)
 set margin 20.0
 set signal_layers M2-M7
+source [file join [file dirname [info script]] .. route.tcl]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -67,15 +68,7 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # Routing
 set_routing_layers -signal $signal_layers
 global_route -verbose
-lassign [split $signal_layers -] bottom_layer top_layer
-set markers_file $build_dir/markers.rpt
-file delete $markers_file
-detailed_route -output_drc $markers_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set markers 0
-if {[file exists $markers_file]} {
-  set markers [regexp -all -line {^violation type:} [read [set file [open $markers_file]]]]
-  close $file
-}
+set markers [route_with_markers $build_dir/markers.rpt]
 
 # Figures
 # A net counts as reached when its wire has a shape on the layer of each of

@@ -124,9 +124,7 @@ def read_pins(lef_path, macro):
 
 def check_pins(gds_path, top, lef_path, macro, numbers, die_layer, limit):
     """Size against the GDS die and each pin against the GDS's pin shapes and labels: list of faults."""
-    layout = db.Layout()
-    layout.read(gds_path)
-    cell = layout.cell(top)
+    layout, cell = read_gds(gds_path, top)
     dbu = layout.dbu
     size, pins = read_pins(lef_path, macro)
     faults = []
@@ -208,13 +206,19 @@ def write_bad_copy(lef_path, macro, layer, out_path):
         out.write("\n".join(kept) + "\n")
 
 
-def check(gds_path, top, lef_path, macro, numbers, limit):
-    """Shapes outside the abstract, by layer: {layer: (count, [boxes])}."""
+def read_gds(gds_path, top):
+    """The layout of a GDS and its cell of the given name."""
     layout = db.Layout()
     layout.read(gds_path)
     cell = layout.cell(top)
     if cell is None:
         raise SystemExit("abstract_cover: %s has no cell %s" % (gds_path, top))
+    return layout, cell
+
+
+def check(gds_path, top, lef_path, macro, numbers, limit):
+    """Shapes outside the abstract, by layer: {layer: (count, [boxes])}."""
+    layout, cell = read_gds(gds_path, top)
     dbu = layout.dbu
     abstract = read_abstract(lef_path, macro)
     result = {}
@@ -335,11 +339,7 @@ def find_notches(lef_path, macro, names, dbu, clearance, largest):
 
 def check_notches(gds_path, top, lef_path, macro, numbers, clearance, largest):
     """Notches of the abstract, and the GDS's metal in them outside the pin."""
-    layout = db.Layout()
-    layout.read(gds_path)
-    cell = layout.cell(top)
-    if cell is None:
-        raise SystemExit("abstract_cover: %s has no cell %s" % (gds_path, top))
+    layout, cell = read_gds(gds_path, top)
     dbu = layout.dbu
     counts, checked, entries, faults = find_notches(lef_path, macro, list(numbers), dbu, clearance, largest)
     for pin, layer, box, notch in entries:
