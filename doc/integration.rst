@@ -256,12 +256,15 @@ netlists and checks what comes out.
 Known limits and open items
 ---------------------------
 
-* Hold at FF is thin on the top's input ports: +1.1 ps at sign-off, from
-  ``m_axis_tready`` to ``u_output.count[1]``. After extraction the top's
-  register tree reaches that flip-flop at 359.6 ps at FF, where the flow's
-  estimate on global routes, which the hold repair worked from, put the
-  latest of the top's flip-flops at 325.4 ps (runs/top-signoff-4.rst).
+* Hold at FF is thin on the top's input ports: +1.1 ps at the sign-off of
+  release 1.1 (runs/release-1.1.rst), from ``m_axis_tready`` to
+  ``u_output.count[1]``. After extraction the top's register tree reaches
+  that flip-flop at 359.6 ps at FF, where the flow's estimate on global
+  routes, which the hold repair worked from, put the latest of the top's
+  flip-flops at 325.4 ps (runs/top-signoff-4.rst).
 * The SRAMs have a typical view only and no layout in the kit; the GDS holds
   them as empty cells.
 * The sign-off DRC deck runs on a sample of windows of the block (250 of
   1,250), and the kit has no LVS deck, so the GDS is traced to the cells' pins.
+* The sign-off's proof of the block's final netlist against the RTL is not
+  full: 222 of 14,895 compare points rest on 20,000 random cycles.

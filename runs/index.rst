@@ -32,6 +32,7 @@ top, pin plan and abstract        routed      +27.8  0     +7.2   0        0    
 top, fourth whole sign-off        FAIL        +28.4  0     +1.1   0        0     3,329     top-signoff-4.rst
 top, flat on the fourth layout    routed      +11.4  0     +10.1  0        n/a   n/a       make signoff-timing-bma
 top, fourth layout, second run    PASS        +28.4  0     +1.1   0        0     3,329     top-signoff-4.rst
+release 1.1, clean make signoff   PASS        +28.4  0     +1.1   0        0     3,329     release-1.1.rst
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure

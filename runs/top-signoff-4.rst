@@ -22,10 +22,13 @@ block writes its own LEF from the routed database (flow/top/abstract.tcl):
 M1 to M7 obstructed whole but for the notches, the M8 straps as drawn and the
 M9 straps as supply pins. The views step writes the reset arcs as the
 constraints bound them. The top was built again from the floorplan with the
-RTL unchanged at d0fda93. The tile was rebuilt too, and its GDS, LEF, final
-DEF and netlist, and Liberty at SS, TT and FF came out identical to release
-1.0 by sha256 (bma_tile.lef 797b82b9, final.gds d0eae097,
-bma_tile_slow.lib 33c396a2).
+RTL unchanged at d0fda93. The tile was rebuilt too, and its LEF, final DEF
+and netlist, and Liberty at SS, TT and FF came out identical to release 1.0
+by sha256 (bma_tile.lef 797b82b9, bma_tile_slow.lib 33c396a2). Its GDS stage
+found its inputs unchanged and did not run, so the tile's final.gds of this
+run (d0eae097) is the one written before release 1.0; since a GDS carries the
+date it was written, the release 1.1 run compared its new GDS with release
+1.0's by content instead (runs/release-1.1.rst).
 
 Report
 ------
