@@ -24,6 +24,15 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 28.0 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8.0 [get_clocks {clk pclk}]
 
+# Transition limits
+# Sign-off holds clock pins to 60 ps at TT. One limit serves every corner
+# here, so clock paths get 80 ps, which leaves room for the trees' slower
+# edges at SS (74.6 ps at worst in the block, release 1.1). Data pins get
+# 250 ps, short of the 320 ps where the kit's delay and setup tables end, so
+# that no timing is read at the tables' coarse edge.
+set_max_transition -clock_path 80.0 [get_clocks {clk pclk}]
+set_max_transition -data_path 250.0 [get_clocks {clk pclk}]
+
 # Crossings between clk and pclk
 # The clocks are asynchronous. Each crossing is a two-flop synchronizer or a
 # word that the request and acknowledge handshake holds stable while it is

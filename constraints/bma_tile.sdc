@@ -21,6 +21,15 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28.0 [get_clocks clk]
 set_clock_uncertainty -hold 8.0 [get_clocks clk]
 
+# Transition limits
+# Sign-off holds clock pins to 60 ps at TT. One limit serves every corner
+# here, so clock paths get 80 ps, which leaves room for the trees' slower
+# edges at SS (74.6 ps at worst in the block, release 1.1). Data pins get
+# 250 ps, short of the 320 ps where the kit's delay and setup tables end, so
+# that no timing is read at the tables' coarse edge.
+set_max_transition -clock_path 80.0 [get_clocks clk]
+set_max_transition -data_path 250.0 [get_clocks clk]
+
 # Test control
 # Both pins are static within a mode, so they are held at the mode's value.
 if {$sdc_mode eq "shift"} {
