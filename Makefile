@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .NOTPARALLEL:
 .PHONY: all ci-flow synth-tile floorplan-tile scan-swap-tile power-grid-tile \
-  scan-stitch-tile place-tile cts-tile repair-tile route-tile final-tile gds-tile abstract-tile \
+  scan-stitch-tile place-tile cts-tile repair-tile route-tile eco-tile final-tile extract-tile timing-tile gds-tile abstract-tile \
   picture-tile views-tile check-flow-tile check-floorplan-tile reference-tile \
   equivalence-tile synth-bma clean
 
@@ -99,18 +99,55 @@ repair-tile: cts-tile
 route-tile: repair-tile
 	$(STAGE) --name route-tile --stamp $(TILE)/8_route.stamp --log $(TILE)/logs/8_route.log \
 	  $(foreach f,$(TILE_BACK) flow/repair.tcl flow/route.tcl flow/bma_tile/route.tcl $(TILE)/7_repair.odb,--input $(f)) \
-	  --output $(TILE)/8_route.odb \
+	  --output $(TILE)/8_route.odb --output $(TILE)/8_route.def \
 	  -- $(call tile_back_step,route,SS)
 	@grep -h "^Total \|Overflow" $(TILE)/reports/route_global.txt
 	@cat $(TILE)/reports/route_repair_timing.txt $(TILE)/reports/route_checks.txt
 
-final-tile: route-tile
+# Extraction by OpenROAD, as in sign-off, of a DEF to one SPEF or more
+CELL_LEFS := $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# $(call extract,DEF,SPEF_FILES,MACRO_LEFS)
+extract = env EXTRACT_THREADS=$(THREADS) EXTRACT_LEFS="$(CELL_LEFS) $(3)" EXTRACT_DEF=$(1) EXTRACT_SPEF="$(2)" \
+  openroad -no_init -exit flow/extract.tcl
+
+# ECO on the routed database, timed on its extraction; extracted again after
+eco-tile: route-tile
+	$(STAGE) --name extract-route-tile --stamp $(TILE)/8_route_spef.stamp --log $(TILE)/logs/8_route_spef.log \
+	  --input flow/extract.tcl --input $(TILE)/8_route.def --output $(TILE)/8_route.spef \
+	  -- $(call extract,$(TILE)/8_route.def,$(TILE)/8_route.spef,)
+	$(STAGE) --name eco-tile --stamp $(TILE)/9_eco.stamp --log $(TILE)/logs/9_eco.log \
+	  $(foreach f,$(TILE_BACK) flow/route.tcl flow/eco.tcl $(TILE)/8_route.odb $(TILE)/8_route.spef,--input $(f)) \
+	  --output $(TILE)/9_eco.odb --output $(TILE)/9_eco.def \
+	  -- $(call layout,bma_tile,$(TILE),flow/eco.tcl,SS)
+	$(STAGE) --name extract-eco-tile --stamp $(TILE)/9_eco_spef.stamp --log $(TILE)/logs/9_eco_spef.log \
+	  --input flow/extract.tcl --input $(TILE)/9_eco.def --output $(TILE)/9_eco.spef \
+	  -- $(call extract,$(TILE)/9_eco.def,$(TILE)/9_eco.spef,)
+	@cat $(TILE)/reports/eco_start.txt $(TILE)/reports/eco_timing.txt
+	@head -1 $(TILE)/reports/eco_figures.txt
+
+final-tile: eco-tile
 	$(STAGE) --name final-tile --stamp $(TILE)/final.stamp --log $(TILE)/logs/final.log \
-	  $(foreach f,$(TILE_BACK) flow/checks.tcl flow/bma_tile/final.tcl $(TILE)/8_route.odb,--input $(f)) \
+	  $(foreach f,$(TILE_BACK) flow/checks.tcl flow/bma_tile/final.tcl $(TILE)/9_eco.odb,--input $(f)) \
 	  --output $(TILE)/final.odb --output $(TILE)/final.def --output $(TILE)/bma_tile.v --output $(TILE)/bma_tile.sdc \
-	  $(foreach view,slow typical fast,--output $(TILE)/bma_tile_$(view).spef) \
 	  -- $(call tile_back_step,final,SS)
-	@cat $(TILE)/reports/final_timing.txt $(TILE)/reports/final_clock.txt $(TILE)/reports/final_figures.txt
+	@cat $(TILE)/reports/final_figures.txt
+
+# Parasitics of the final database under each corner's name
+TILE_SPEFS := $(foreach view,slow typical fast,$(TILE)/bma_tile_$(view).spef)
+
+extract-tile: final-tile
+	$(STAGE) --name extract-tile --stamp $(TILE)/spef.stamp --log $(TILE)/logs/spef.log \
+	  --input flow/extract.tcl --input $(TILE)/final.def $(foreach f,$(TILE_SPEFS),--output $(f)) \
+	  -- $(call extract,$(TILE)/final.def,$(TILE_SPEFS),)
+
+# The flow's last timing, each corner in a session of its own
+timing-tile: extract-tile
+	$(foreach corner,SS TT FF,\
+	  $(STAGE) --name timing-tile-$(corner) --stamp $(TILE)/timing_$(corner).stamp --log $(TILE)/logs/timing_$(corner).log \
+	    $(foreach f,$(TILE_BACK) flow/last_timing.tcl $(TILE)/final.odb $(TILE)/bma_tile_$(view_$(corner)).spef,--input $(f)) \
+	    --output $(TILE)/reports/timing_$(corner).txt \
+	    -- env FLOW_SPEF=$(TILE)/bma_tile_$(view_$(corner)).spef $(call layout,bma_tile,$(TILE),flow/last_timing.tcl,$(corner)) &&) true
+	@cat $(foreach corner,SS TT FF,$(TILE)/reports/timing_$(corner).txt $(TILE)/reports/timing_$(corner)_clock.txt)
 
 TILE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_GDS_CELLS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -138,7 +175,7 @@ view_SS := slow
 view_TT := typical
 view_FF := fast
 
-views-tile: final-tile gds-tile abstract-tile
+views-tile: extract-tile gds-tile abstract-tile
 	$(foreach corner,SS TT FF,\
 	  $(STAGE) --name views-tile-$(corner) --stamp $(TILE)/views_$(corner).stamp --log $(TILE)/logs/views_$(corner).log \
 	    $(foreach f,$(TILE_BACK) flow/bma_tile/views.tcl $(TILE)/final.odb $(TILE)/bma_tile_$(view_$(corner)).spef,--input $(f)) \
@@ -212,7 +249,7 @@ ci-early: place-tile synth-bma
 
 # Timing models of the block, each corner from a session of its own
 .PHONY: views-bma
-views-bma: final-bma
+views-bma: extract-bma
 	$(foreach corner,SS FF,\
 	  $(STAGE) --name views-bma-$(corner) --stamp $(TOP)/views_$(corner).stamp --log $(TOP)/logs/views_$(corner).log \
 	    $(foreach f,$(TOP_BACK) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/views.tcl $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \

@@ -37,7 +37,7 @@ signoff: signoff-build
 	@echo "make signoff:"; cat $(CHECKS)/parts.txt $(CHECKS)/signoff_*.txt
 	@! grep -q FAIL $(CHECKS)/parts.txt
 
-signoff-build: gds-tile views-tile abstract-tile gds-bma views-bma abstract-bma
+signoff-build: gds-tile views-tile timing-tile abstract-tile gds-bma views-bma timing-bma abstract-bma
 
 # $(call need_inputs,NAME,FILES): a missing input fails the check by name
 need_inputs = @for file in $(2); do test -s $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done

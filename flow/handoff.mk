@@ -14,7 +14,7 @@ HANDOFF_FILES := \
   $(foreach corner,SS FF,bma:liberty:$(corner):$(TOP)/bma_$(view_$(corner)).lib:$(TOP)/views_$(corner).stamp) \
   bma:netlist:-:$(TOP)/bma.v:$(TOP)/final.stamp \
   bma:power-netlist:-:$(HANDOFF_WORK)/bma_power.v:$(HANDOFF_WORK)/power_netlist_bma.stamp \
-  bma:spef:SS,TT,FF:$(TOP)/bma.spef:$(TOP)/final.stamp \
+  bma:spef:SS,TT,FF:$(TOP)/bma.spef:$(TOP)/spef.stamp \
   $(foreach mode,$(HANDOFF_MODES),bma:sdc:$(mode):$(HANDOFF_WORK)/bma_$(mode).sdc:$(HANDOFF_WORK)/sdc_$(mode).stamp) \
   bma_tile:gds:-:$(TILE)/final.gds:$(TILE)/gds.stamp:bma_tile.gds \
   bma_tile:lef:-:$(TILE)/bma_tile.lef:$(TILE)/abstract.stamp \
@@ -22,7 +22,7 @@ HANDOFF_FILES := \
     bma_tile:liberty:$(corner):$(TILE)/bma_tile_$(view_$(corner)).lib:$(TILE)/views_$(corner).stamp) \
   bma_tile:netlist:-:$(TILE)/bma_tile.v:$(TILE)/final.stamp \
   bma_tile:power-netlist:-:$(HANDOFF_WORK)/bma_tile_power.v:$(HANDOFF_WORK)/power_netlist_tile.stamp \
-  $(foreach corner,SS TT FF,bma_tile:spef:$(corner):$(TILE)/bma_tile_$(view_$(corner)).spef:$(TILE)/final.stamp)
+  $(foreach corner,SS TT FF,bma_tile:spef:$(corner):$(TILE)/bma_tile_$(view_$(corner)).spef:$(TILE)/spef.stamp)
 
 handoff: handoff-views
 	$(STAGE) --name power-netlist-bma --stamp $(HANDOFF_WORK)/power_netlist_bma.stamp \

@@ -102,8 +102,9 @@ proc report_cell_figures {report} {
   puts $line
 }
 
-# Largest slew at a register clock pin, in ps; read in a session of one scene
-proc report_clock_slew {report} {
+# Largest slew at a register clock pin, in ps; read in a session of one
+# scene, whose name the top's version of this proc takes too
+proc report_clock_slew {report {scenes {}}} {
   set worst 0.0
   set where ""
   foreach pin [all_registers -clock_pins] {

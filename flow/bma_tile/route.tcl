@@ -27,4 +27,4 @@ report_timing_figures route_repair_timing.txt {slow fast}
 # Detailed route
 route_detailed
 
-save_stage 8_route
+save_stage 8_route 1

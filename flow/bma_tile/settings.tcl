@@ -90,6 +90,15 @@ set clock_max_skew 20
 set setup_margin 15
 set hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_barred {}
+
+# ECO after routing
+# Sign-off must leave hold at FF 5 ps in hand after the 4 to 6 ps that flat
+# timing takes inside a tile, and setup at SS 10 ps.
+set eco_start 8_route
+set eco_end 9_eco
+set eco_setup_margin 12
+set eco_hold_margin 12
 
 # Fill
 # The filler placer keeps each threshold's implant to fillers of its own.

@@ -133,6 +133,15 @@ set hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_barred {BUF*_ASAP7_75t_R}
 
+# ECO after routing
+# Timed with both corners loaded, the port paths read about 2 ps better at
+# FF than in sign-off's session of one corner (release 1.1), which the hold
+# margin covers on top of the 5 ps to be kept.
+set eco_start 9_route
+set eco_end 10_eco
+set eco_setup_margin 12
+set eco_hold_margin 10
+
 # Fill
 # The filler placer keeps each threshold's implant to fillers of its own.
 set filler_cells [concat {*}[lmap flavour $vt_flavours { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]

@@ -74,7 +74,7 @@ check-floorplan-bma: place-bma
 TOP_BACK := $(TOP_FLOW) $(TILE)/bma_tile_slow.lib $(TILE)/bma_tile_fast.lib flow/top/corners.tcl flow/figures.tcl flow/top/figures.tcl $(LAYOUT_HOOKS)
 top_back_step = env FLOW_HOOKS=$(abspath $(LAYOUT_HOOKS)) $(call top_step,$(1),$(2))
 
-.PHONY: cts-bma repair-bma route-bma final-bma gds-bma picture-bma check-routed-bma
+.PHONY: cts-bma repair-bma route-bma eco-bma final-bma extract-bma timing-bma gds-bma picture-bma check-routed-bma
 
 cts-bma: place-bma
 	$(STAGE) --name cts-bma --stamp $(TOP)/7_cts.stamp --log $(TOP)/logs/7_cts.log \
@@ -98,12 +98,43 @@ route-bma: repair-bma
 	@grep -h "^Total \|Overflow" $(TOP)/reports/route_global.txt
 	@cat $(TOP)/reports/route_repair_timing.txt $(TOP)/reports/route_checks.txt
 
-final-bma: route-bma
+# ECO on the routed database, timed on its extraction; extracted again after
+TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_LEF)
+
+eco-bma: route-bma
+	$(STAGE) --name extract-route-bma --stamp $(TOP)/9_route_spef.stamp --log $(TOP)/logs/9_route_spef.log \
+	  --input flow/extract.tcl --input $(TOP)/9_route.def --input $(TILE_LEF) --output $(TOP)/9_route.spef \
+	  -- $(call extract,$(TOP)/9_route.def,$(TOP)/9_route.spef,$(TOP_MACRO_LEFS))
+	$(STAGE) --name eco-bma --stamp $(TOP)/10_eco.stamp --log $(TOP)/logs/10_eco.log \
+	  $(foreach f,$(TOP_BACK) flow/route.tcl flow/eco.tcl $(TOP)/9_route.odb $(TOP)/9_route.spef,--input $(f)) \
+	  --output $(TOP)/10_eco.odb --output $(TOP)/10_eco.def \
+	  -- $(call top_step,flow/eco.tcl,SS)
+	$(STAGE) --name extract-eco-bma --stamp $(TOP)/10_eco_spef.stamp --log $(TOP)/logs/10_eco_spef.log \
+	  --input flow/extract.tcl --input $(TOP)/10_eco.def --input $(TILE_LEF) --output $(TOP)/10_eco.spef \
+	  -- $(call extract,$(TOP)/10_eco.def,$(TOP)/10_eco.spef,$(TOP_MACRO_LEFS))
+	@cat $(TOP)/reports/eco_start.txt $(TOP)/reports/eco_timing.txt
+	@head -1 $(TOP)/reports/eco_figures.txt
+
+final-bma: eco-bma
 	$(STAGE) --name final-bma --stamp $(TOP)/final.stamp --log $(TOP)/logs/final.log \
-	  $(foreach f,$(TOP_BACK) $(TILE)/bma_tile_typical.lib flow/checks.tcl flow/top/final.tcl $(TOP)/9_route.odb,--input $(f)) \
-	  --output $(TOP)/final.odb --output $(TOP)/final.def --output $(TOP)/bma.v --output $(TOP)/bma.spef \
+	  $(foreach f,$(TOP_BACK) $(TILE)/bma_tile_typical.lib flow/checks.tcl flow/top/final.tcl $(TOP)/10_eco.odb,--input $(f)) \
+	  --output $(TOP)/final.odb --output $(TOP)/final.def --output $(TOP)/bma.v \
 	  -- $(call top_back_step,flow/top/final.tcl,SS)
-	@cat $(TOP)/reports/final_timing.txt $(TOP)/reports/final_clock.txt $(TOP)/reports/final_slew.txt $(TOP)/reports/final_figures.txt
+	@cat $(TOP)/reports/final_figures.txt
+
+extract-bma: final-bma
+	$(STAGE) --name extract-bma --stamp $(TOP)/spef.stamp --log $(TOP)/logs/spef.log \
+	  --input flow/extract.tcl --input $(TOP)/final.def --input $(TILE_LEF) --output $(TOP)/bma.spef \
+	  -- $(call extract,$(TOP)/final.def,$(TOP)/bma.spef,$(TOP_MACRO_LEFS))
+
+# The flow's last timing, each corner in a session of its own
+timing-bma: extract-bma
+	$(foreach corner,SS TT FF,\
+	  $(STAGE) --name timing-bma-$(corner) --stamp $(TOP)/timing_$(corner).stamp --log $(TOP)/logs/timing_$(corner).log \
+	    $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/corners.tcl flow/figures.tcl flow/top/figures.tcl flow/last_timing.tcl $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \
+	    --output $(TOP)/reports/timing_$(corner).txt \
+	    -- env FLOW_SPEF=$(TOP)/bma.spef $(call top_step,flow/last_timing.tcl,$(corner)) &&) true
+	@cat $(foreach corner,SS TT FF,$(TOP)/reports/timing_$(corner).txt $(TOP)/reports/timing_$(corner)_clock.txt $(TOP)/reports/timing_$(corner)_slew.txt)
 
 # GDS: the routed top with the tile's GDS, the cells' GDS and the SRAMs as
 # empty cells, since the kit ships no layout for them
