@@ -3,7 +3,8 @@
 
 .PHONY: signoff signoff-build signoff-run-tile signoff-run-bma signoff-reset \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile \
-  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-abstract-tile signoff-abstract-bma signoff-power-sources
+  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-abstract-tile signoff-abstract-bma signoff-power-sources \
+  signoff-spares-tile signoff-spares-bma
 
 CHECKS := build/checks
 SIGNOFF_CORES := 8
@@ -14,6 +15,8 @@ INSERTION_LIMIT_PS := 595
 SKEW_LIMIT_PS := 100
 PORT_SPREAD_LIMIT_PS := 10
 SLVT_LIMIT_PCT := 28
+SPARE_SHARE_PCT := 1
+SPARE_DISTANCE_UM := 20
 
 # Final netlists, and the parasitics of each corner
 TILE_NETLIST := $(TILE)/bma_tile.v
@@ -24,7 +27,8 @@ top_spef = $(TOP)/bma.spef
 SIGNOFF_PARTS := signoff-power-sources signoff-run-tile signoff-run-bma signoff-abstract-tile signoff-abstract-bma \
   signoff-model-tile signoff-model-bma signoff-model-selftest signoff-pin-table signoff-pin-table-selftest \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile signoff-reset \
-  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-selftests
+  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-spares-tile signoff-spares-bma \
+  signoff-selftests
 
 # Every part runs, and the target fails if any of them failed.
 signoff: signoff-build
@@ -153,6 +157,24 @@ signoff-floorplan-bma:
 	$(call floorplan_figures,floorplan_bma,top,$(TOP)/6_place.def $(TOP)/4_clock_trunk.def $(TILE_LEF),\
 	  python3 scripts/check_top_floorplan.py --def $(TOP)/6_place.def --start-def $(TOP)/4_clock_trunk.def \
 	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE_LEF))
+
+# Spare cell reserve of each final layout
+# The top's clock trunk repeaters stand in the margins beside the tile rows,
+# far from any cluster, so they are exempt and listed with their distance.
+TOP_SPARE_EXEMPT := clk_trunk_*
+
+signoff-spares-tile:
+	$(call need_inputs,spares_tile,$(TILE)/final.def $(TILE_GDS_LEFS))
+	@mkdir -p $(CHECKS)
+	python3 scripts/checks/spare_reserve.py --def $(TILE)/final.def $(addprefix --lef ,$(TILE_GDS_LEFS)) --name spares_tile \
+	  --min-share $(SPARE_SHARE_PCT) --max-distance $(SPARE_DISTANCE_UM) --report $(CHECKS)/spares_tile.txt
+
+signoff-spares-bma:
+	$(call need_inputs,spares_bma,$(TOP)/final.def $(TOP_GDS_LEFS))
+	@mkdir -p $(CHECKS)
+	python3 scripts/checks/spare_reserve.py --def $(TOP)/final.def $(addprefix --lef ,$(TOP_GDS_LEFS)) --name spares_bma \
+	  --min-share $(SPARE_SHARE_PCT) --max-distance $(SPARE_DISTANCE_UM) $(foreach pattern,$(TOP_SPARE_EXEMPT),--exempt '$(pattern)') \
+	  --report $(CHECKS)/spares_bma.txt
 
 # The tile's one abstract against its GDS: every tile shape on M1 to M5 lies
 # inside a pin or an obstruction, and every signal pin has a notch of its own

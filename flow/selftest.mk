@@ -7,7 +7,7 @@ SELFTEST_READ := 1
 
 SELFTEST := $(CHECKS)/selftest
 SELFTEST_NAMES := scan-tile scan-bma reset timing-tile timing-bma clock-slew slvt-tile slvt-bma \
-  floorplan-tile floorplan-bma floorplan-figures model-reset
+  floorplan-tile floorplan-bma floorplan-figures model-reset spares-cluster spares-cell spares-input spares-output
 BAD_INPUTS := python3 scripts/checks/make_bad_inputs.py
 SLVT_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_*.lib*))
 
@@ -159,5 +159,35 @@ signoff-selftest-floorplan-figures:
 	$(call expect_failure,floorplan_figures,^FAIL floorplan_top: .* gives no tile_channel_min_um,\
 	  python3 scripts/checks/floorplan_figures.py --level top --log tests/cases/floorplan_top_renamed.log \
 	  --report $(SELFTEST)/floorplan_figures/floorplan_bma.txt)
+
+# Spare cell reserve
+# Each bad copy of a level's final DEF lacks one cluster or one spare cell, or
+# has one spare pin moved onto the first net that joins logic cells alone.
+signoff-selftest-spares-cluster:
+	$(call need_inputs,selftest_spares_cluster,$(TILE)/final.def)
+	$(BAD_INPUTS) drop-cluster --def $(TILE)/final.def --cluster 7 --out $(SELFTEST)/spares_cluster/final.def
+	$(call expect_failure,spares_cluster,^FAIL spares_tile: (cluster 7 missing|.* from the nearest cluster),\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_cluster TILE=$(SELFTEST)/spares_cluster signoff-spares-tile)
+
+signoff-selftest-spares-cell:
+	$(call need_inputs,selftest_spares_cell,$(TOP)/final.def)
+	$(BAD_INPUTS) drop-spare --def $(TOP)/final.def --instance 'u_spares.g_cluster\[0\].u_cluster.u_dff_r' \
+	  --out $(SELFTEST)/spares_cell/final.def
+	$(call expect_failure,spares_cell,^FAIL spares_bma: cluster 0 lacks u_dff_r,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_cell TOP=$(SELFTEST)/spares_cell signoff-spares-bma)
+
+signoff-selftest-spares-input:
+	$(call need_inputs,selftest_spares_input,$(TILE)/final.def)
+	$(BAD_INPUTS) connect-spare --def $(TILE)/final.def --instance 'u_spares.g_cluster\[2\].u_cluster.u_nand2_r' --pin B \
+	  --out $(SELFTEST)/spares_input/final.def
+	$(call expect_failure,spares_input,^FAIL spares_tile: u_spares[^ ]*u_nand2_r B is on [^ ]+. not on its tie-low net,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_input TILE=$(SELFTEST)/spares_input signoff-spares-tile)
+
+signoff-selftest-spares-output:
+	$(call need_inputs,selftest_spares_output,$(TOP)/final.def)
+	$(BAD_INPUTS) connect-spare --def $(TOP)/final.def --instance 'u_spares.g_cluster\[3\].u_cluster.u_inv_large_l' --pin Y \
+	  --out $(SELFTEST)/spares_output/final.def
+	$(call expect_failure,spares_output,^FAIL spares_bma: u_spares[^ ]*u_inv_large_l Y drives,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_output TOP=$(SELFTEST)/spares_output signoff-spares-bma)
 
 endif

@@ -133,6 +133,97 @@ def move_component(args):
     print("%s: %s moved %g um east" % (args.out, args.component, args.east))
 
 
+# Spare clusters of a final DEF
+
+SPARE = re.compile(r"^u_spares\.")
+
+
+def def_section(text, name):
+    found = re.search(r"^%s\s+(\d+)\s*;\n(.*?)^END %s\b" % (name, name), text, re.S | re.M)
+    if not found:
+        sys.exit("no %s section" % name)
+    return found
+
+
+def set_section(text, name, body, count):
+    found = def_section(text, name)
+    return text[:found.start()] + "%s %d ;\n%sEND %s" % (name, count, body, name) + text[found.end():]
+
+
+def connection(instance, pin):
+    return re.compile(r"[ \t]*\(\s*%s\s+%s\s*\)" % (re.escape(instance), re.escape(pin)))
+
+
+def remove_instances(text, wanted):
+    """Take out the components whose names pass wanted, with their connections and the nets left empty."""
+    components = def_section(text, "COMPONENTS")
+    kept, removed = [], set()
+    for line in components.group(2).splitlines(keepends=True):
+        words = line.split()
+        if words[:1] == ["-"] and wanted(words[1]):
+            removed.add(words[1])
+        else:
+            kept.append(line)
+    if not removed:
+        sys.exit("no component to remove")
+    text = set_section(text, "COMPONENTS", "".join(kept), int(components.group(1)) - len(removed))
+
+    nets = def_section(text, "NETS")
+    statements, dropped = [], 0
+    for statement in re.findall(r"[^;]*;\n?", nets.group(2)):
+        head = statement.split("+")[0]
+        ends = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        left = [end for end in ends if end[0] not in removed]
+        if ends and not left:
+            dropped += 1
+            continue
+        for instance, pin in ends:
+            if instance in removed:
+                statement = connection(instance, pin).sub("", statement, count=1)
+        statements.append(statement)
+    text = set_section(text, "NETS", "".join(statements), int(nets.group(1)) - dropped)
+    return text, removed
+
+
+def logic_net(text):
+    """First net that joins two or more logic cells and no port or spare."""
+    for statement in re.findall(r"[^;]*;", def_section(text, "NETS").group(2)):
+        ends = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        if len(ends) >= 2 and not any(instance == "PIN" or SPARE.match(instance) for instance, _ in ends):
+            return statement.split()[1]
+    sys.exit("no logic net")
+
+
+def move_connection(text, instance, pin, net):
+    nets = def_section(text, "NETS")
+    body = connection(instance, pin).sub("", nets.group(2), count=1)
+    body, count = re.subn(r"^(\s*-\s+%s)(?=\s)" % re.escape(net),
+                          lambda found: "%s ( %s %s )" % (found.group(1), instance, pin), body, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("no net %s" % net)
+    return set_section(text, "NETS", body, int(nets.group(1)))
+
+
+def drop_cluster(args):
+    prefix = "u_spares.g_cluster\\[%d\\].u_cluster." % args.cluster
+    text, removed = remove_instances(read(args.def_file), lambda name: name.startswith(prefix))
+    write(args.out, text)
+    print("%s: cluster %d removed, %d cells" % (args.out, args.cluster, len(removed)))
+
+
+def drop_spare(args):
+    text, _ = remove_instances(read(args.def_file), lambda name: name == args.instance)
+    write(args.out, text)
+    print("%s: %s removed" % (args.out, args.instance))
+
+
+def connect_spare(args):
+    text = read(args.def_file)
+    net = logic_net(text)
+    write(args.out, move_connection(text, args.instance, args.pin, net))
+    print("%s: %s %s moved to %s" % (args.out, args.instance, args.pin, net))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -169,6 +260,25 @@ def main():
     step.add_argument("--east", type=float, required=True, help="um")
     step.add_argument("--out", required=True)
     step.set_defaults(run=move_component)
+
+    step = commands.add_parser("drop-cluster", help="copy a DEF without one spare cluster")
+    step.add_argument("--def", dest="def_file", required=True)
+    step.add_argument("--cluster", type=int, required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=drop_cluster)
+
+    step = commands.add_parser("drop-spare", help="copy a DEF without one spare cell")
+    step.add_argument("--def", dest="def_file", required=True)
+    step.add_argument("--instance", required=True, help="name as written in the DEF")
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=drop_spare)
+
+    step = commands.add_parser("connect-spare", help="copy a DEF with one spare pin moved onto a logic net")
+    step.add_argument("--def", dest="def_file", required=True)
+    step.add_argument("--instance", required=True, help="name as written in the DEF")
+    step.add_argument("--pin", required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=connect_spare)
 
     args = parser.parse_args()
     args.run(args)
