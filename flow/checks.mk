@@ -142,6 +142,7 @@ signoff-slvt-bma:
 # $(call floorplan_figures,NAME,LEVEL,INPUTS,COMMAND)
 define floorplan_figures
 	$(call need_inputs,$(1),$(3))
+	@mkdir -p $(CHECKS)
 	@status=0; $(4) > $(CHECKS)/$(1).log 2>&1 || status=$$?; \
 	cat $(CHECKS)/$(1).log; \
 	python3 scripts/checks/floorplan_figures.py --level $(2) --log $(CHECKS)/$(1).log --report $(CHECKS)/$(1).txt \

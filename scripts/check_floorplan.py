@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Hold a placed tile and the flow's settings to the floorplan and scan targets.
 
-Checks the utilization at the start of placement, the keep-outs (no cell
-between core and die edge, no supply shape over a signal pin), pin sides and
-heights, routing layers, and that the scan chains run from each scan_in
-through every scan flop to a lockup latch before the matching scan_out, with
-scan_en reaching every scan flop.
+Checks the utilization at the start of placement (without the spare reserve,
+which is reported beside it), the keep-outs (no cell between core and die
+edge, no supply shape over a signal pin), pin sides and heights, routing
+layers, and that the scan chains run from each scan_in through every scan
+flop to a lockup latch before the matching scan_out, with scan_en reaching
+every scan flop.
 """
 
 import argparse
@@ -140,6 +141,7 @@ def layer_number(layer):
 
 
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+SPARE_PREFIX = "u_spares."
 
 
 def follow(layout, net, wanted):
@@ -226,11 +228,20 @@ def main():
     faults = []
 
     # Utilization at the start of placement
-    cells = sum(sizes[master][0] * sizes[master][1] for master, _ in start.components.values())
+    # The target fixed the outline before the spare reserve existed, so it is
+    # held without the spares, and the figure with them is only reported.
+    cells = spares = 0.0
+    for name, (master, _) in start.components.items():
+        area = sizes[master][0] * sizes[master][1]
+        cells += area
+        if name.startswith(SPARE_PREFIX):
+            spares += area
     core_area = row_area(start, sizes)
-    utilization = 100.0 * cells / core_area
+    utilization = 100.0 * (cells - spares) / core_area
     target = 100.0 * float(settings["target_utilization"])
     print("utilization at the start of placement: %.2f%% (target %.0f%%)" % (utilization, target))
+    print("utilization at the start of placement with the spare reserve: %.2f%% (spares %.2f um2)"
+          % (100.0 * cells / core_area, spares))
     if abs(utilization - target) > args.tolerance:
         faults.append("utilization %.2f%% is not within %.1f of %.0f%%" % (utilization, args.tolerance, target))
 

@@ -471,16 +471,23 @@ def main():
     for x0, y0, x1 in start.rows:
         if in_logic(x0, y0, min(x1, region_east), y0 + row_height):
             logic_area += (min(x1, region_east) - x0) * row_height
-    cell_area = 0.0
+    # The specification's figure fixed the outline before the spare reserve
+    # existed, so it is held without the spares.
+    cell_area = spare_area = 0.0
     for name, (cell, place) in start.components.items():
         macro = macros[cell]
         if macro.kind.startswith("BLOCK"):
             continue
         if place is not None and not in_logic(*placed_box(macro, place)):
             continue
-        cell_area += macro.size[0] * macro.size[1]
+        if name.startswith("u_spares."):
+            spare_area += macro.size[0] * macro.size[1]
+        else:
+            cell_area += macro.size[0] * macro.size[1]
     utilization = cell_area / logic_area if logic_area else 0.0
+    reserved = (cell_area + spare_area) / logic_area if logic_area else 0.0
     figures["logic area"] = "%.1f um2, cells %.1f um2, utilization %.2f%%" % (logic_area, cell_area, 100 * utilization)
+    figures["logic area with the spare reserve"] = "spares %.1f um2, utilization %.2f%%" % (spare_area, 100 * reserved)
     if abs(utilization - float(settings["logic_utilization"])) > float(settings["utilization_tolerance"]):
         fault("the logic area starts at %.2f%% utilization, not %.0f%%"
               % (100 * utilization, 100 * float(settings["logic_utilization"])))

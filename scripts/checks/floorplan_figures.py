@@ -8,12 +8,14 @@ import sys
 PATTERNS = {
     "tile": [
         ("tile_start_utilization_pct", r"^utilization at the start of placement: (\S+)%"),
+        ("tile_start_utilization_spares_pct", r"^utilization at the start of placement with the spare reserve: (\S+)%"),
     ],
     "top": [
         ("top_logic_utilization_pct", r"^logic area: .* utilization (\S+)%"),
         ("tile_channel_min_um", r"^tile channels: (\S+) to \S+ um"),
         ("tile_channel_max_um", r"^tile channels: \S+ to (\S+) um"),
         ("row_channel_um", r"^row channel: (\S+) um"),
+        ("top_logic_utilization_spares_pct", r"^logic area with the spare reserve: .* utilization (\S+)%"),
     ],
 }
 
