@@ -87,7 +87,9 @@ positions of bit 0 and of the highest bit, and span gives the lowest and
 highest position of any of its bits. The order column tells how the bits run
 along the edge. With "to NW corner", bit 0 is the farthest from the
 north-west corner and each following bit is closer to it, and "from NW
-corner" is the reverse.
+corner" is the reverse. Within an interface the rows are listed in the order
+in which the pins stand along the edge, south to north on the west edge and
+west to east on the north edge.
 
 ============= ================== ===== ===== ========= ======== ================== ==============
 interface     port               side  layer first bit last bit span               order
@@ -95,16 +97,16 @@ interface     port               side  layer first bit last bit span            
 core          clk                north M5    22.764
 core          rst_n              north M5    23.004
 
-input stream  s_axis_tvalid      west  M4    149.676
-input stream  s_axis_tready      west  M4    149.916
 input stream  s_axis_tdata[63:0] west  M4    133.836   148.956  133.836 to 148.956 to NW corner
 input stream  s_axis_tuser       west  M4    149.196
 input stream  s_axis_tlast       west  M4    149.436
+input stream  s_axis_tvalid      west  M4    149.676
+input stream  s_axis_tready      west  M4    149.916
 
-output stream m_axis_tvalid      west  M4    199.020
-output stream m_axis_tready      west  M4    199.260
 output stream m_axis_tdata[31:0] west  M4    191.100   198.540  191.100 to 198.540 to NW corner
 output stream m_axis_tlast       west  M4    198.780
+output stream m_axis_tvalid      west  M4    199.020
+output stream m_axis_tready      west  M4    199.260
 
 APB           pclk               north M5    2.028
 APB           presetn            north M5    2.268
@@ -117,8 +119,8 @@ APB           apb_prdata[31:0]   north M5    13.788    21.228   13.788 to 21.228
 APB           apb_pready         north M5    21.468
 APB           apb_pslverr        north M5    21.708
 
-test          scan_en            north M5    24.252
 test          test_mode          north M5    24.012
+test          scan_en            north M5    24.252
 test          scan_in[8:0]       north M5    24.492    26.412   24.492 to 26.412   from NW corner
 test          scan_out[8:0]      north M5    26.652    28.572   26.652 to 28.572   from NW corner
 ============= ================== ===== ===== ========= ======== ================== ==============

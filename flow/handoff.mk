@@ -59,8 +59,8 @@ signoff-pin-table:
 	python3 scripts/checks/pin_table.py check --table doc/integration.rst --lef $(TOP)/bma.lef \
 	  --report $(CHECKS)/pin_table.txt
 
-# The check must fail on copies of the table with a bus on another side or
-# layer.
+# The check must fail on copies of the table with two rows out of edge order,
+# and with a bus on another side or layer.
 signoff-pin-table-selftest:
 	$(call need_inputs,pin_table_selftest,doc/integration.rst $(TOP)/bma.lef)
 	python3 scripts/checks/pin_table.py selftest --table doc/integration.rst --lef $(TOP)/bma.lef \

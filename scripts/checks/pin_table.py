@@ -103,7 +103,8 @@ def parse_row(cells, where):
     match = PORT.match(cells["port"])
     if not match:
         bad("port is not a name or name[msb:0]")
-    row = {"where": where, "name": match.group(1), "width": int(match.group(2)) + 1 if match.group(2) else None}
+    row = {"where": where, "interface": cells["interface"], "name": match.group(1),
+           "width": int(match.group(2)) + 1 if match.group(2) else None}
     if cells["side"] not in SIDES:
         bad("side is not one of %s" % ", ".join(SIDES))
     if not re.fullmatch(r"M\d+", cells["layer"]):
@@ -227,6 +228,7 @@ def bus_order(side, positions, size):
 def compare(rows, pins, size):
     faults, lines = [], []
     taken = set()
+    placed_rows = []
 
     def near(a, b):
         return abs(a - b) <= TOLERANCE_UM + 1e-9
@@ -256,6 +258,8 @@ def compare(rows, pins, size):
         if layers != [row["layer"]]:
             own.append("layer %s in the table, %s in the LEF" % (row["layer"], "/".join(layers)))
         positions = [pin["position"] for pin in placed]
+        if len(sides) == 1:
+            placed_rows.append((row["interface"], sides[0], min(positions), label))
         if not near(row["first"], positions[0]):
             own.append("first bit at %.3f in the table, %.3f in the LEF" % (row["first"], positions[0]))
         if row["width"] is not None:
@@ -272,6 +276,16 @@ def compare(rows, pins, size):
         if not own:
             extent = "" if row["width"] is None else " to %.3f, %s" % (positions[-1], row["order"])
             lines.append("%s: %s %s %.3f%s" % (label, row["side"], row["layer"], positions[0], extent))
+
+    # Rows of an interface in edge order: south to north on the west and east
+    # edges, west to east on the north and south edges
+    last = {}
+    for interface, side, low, label in placed_rows:
+        before = last.get((interface, side))
+        if before and low <= before[0]:
+            faults.append("%s: listed after %s but stands at %.3f, before it (%.3f) on the %s edge"
+                          % (label, before[1], low, before[0], side))
+        last[(interface, side)] = (low, label)
 
     # Every LEF pin must belong to a row
     covered = set()
@@ -346,9 +360,36 @@ def moved_copy(table, out, field):
     return bus.group(1), old, new
 
 
+def swapped_copy(table, out):
+    """A copy of the notes with the first two rows of the table's first interface swapped."""
+    offset, lines, columns, body = table_layout(table)
+    numbers = [number for number in body if lines[number].strip()]
+    first, second = numbers[0], numbers[1]
+    cells = [dict(zip(COLUMNS, split_row(lines[number], columns, table))) for number in (first, second)]
+    if cells[0]["interface"] != cells[1]["interface"] or second != first + 1:
+        raise Fault("%s: the pin table's first interface has one row" % table)
+    text = open(table).read().splitlines()
+    text[offset + first], text[offset + second] = text[offset + second], text[offset + first]
+    with open(out, "w") as file:
+        file.write("\n".join(text) + "\n")
+    return cells[0]["port"], cells[1]["port"]
+
+
 def selftest(table, lef, macro, out_dir):
     os.makedirs(out_dir, exist_ok=True)
     caught = []
+
+    copy = os.path.join(out_dir, "integration_order.rst")
+    earlier, later = swapped_copy(table, copy)
+    result = subprocess.run([sys.executable, os.path.abspath(__file__), "check", "--table", copy, "--lef", lef,
+                             "--macro", macro], capture_output=True, text=True)
+    found = [line for line in result.stdout.splitlines()
+             if line.startswith("FAIL pin_table: %s: listed after %s" % (earlier, later))]
+    print("selftest: %s listed after %s in %s: check exit %d" % (earlier, later, copy, result.returncode))
+    for line in found:
+        print("  " + line)
+    caught.append(result.returncode == 1 and bool(found))
+
     for field in ("side", "layer"):
         copy = os.path.join(out_dir, "integration_%s.rst" % field)
         bus, old, new = moved_copy(table, copy, field)
@@ -362,9 +403,9 @@ def selftest(table, lef, macro, out_dir):
             print("  " + line)
         caught.append(result.returncode == 1 and bool(found))
     if not all(caught):
-        print("FAIL pin_table selftest: a moved bus was not caught")
+        print("FAIL pin_table selftest: a moved bus or swapped rows were not caught")
         return False
-    print("pin_table selftest: pass, every moved bus was caught")
+    print("pin_table selftest: pass, the swapped rows and every moved bus were caught")
     return True
 
 
