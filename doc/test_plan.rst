@@ -421,8 +421,14 @@ build/checks/selftest. Large bad inputs are made at run time from the build
 by scripts/checks/make_bad_inputs.py, and small ones stand in tests/cases.
 The timing self-tests read the figures of the last ``signoff-timing-tile``
 and ``signoff-timing-bma`` and run the judge alone, and the reset model's
-self-test reads the figures of the last ``signoff-model-bma``. All twelve
-take about 20 s.
+self-test reads the figures of the last ``signoff-model-bma``. All sixteen
+take about 40 s.
+
+The spare checks and their self-tests need a layout with the reserve. Until
+one exists they fail for want of a cluster, and they were run on release
+1.1's final DEFs with clusters added by scripts/checks/spare_grid.py (15 on
+a 3 by 5 grid in the tile, 20 on a 2 by 10 grid over the top region). The
+failures in the table come from those copies.
 
 .. list-table::
    :header-rows: 1
@@ -472,14 +478,16 @@ take about 20 s.
      - ``FAIL slvt: bma_tile is 33.33% SLVT, over 28%``, and the same for
        ``bma``
    * - ``signoff-floorplan-tile``
-     - Start utilization, keep-outs, pin sides, layers and chains of the
+     - Start utilization without the spare reserve (the figure with it is
+       reported beside it), keep-outs, pin sides, layers and chains of the
        placed tile (scripts/check_floorplan.py)
      - ``signoff-selftest-floorplan-tile``: tests/cases/floorplan_bad_tile.def
        against the real start of placement
      - ``FAIL layers above M5 in use: M6``
    * - ``signoff-floorplan-bma``
-     - Tile rows, channels, facing pins, margins and logic utilization of
-       the placed top (scripts/check_top_floorplan.py)
+     - Tile rows, channels, facing pins, margins and logic utilization
+       (without the spare reserve, as for the tile) of the placed top
+       (scripts/check_top_floorplan.py)
      - ``signoff-selftest-floorplan-bma``: the placed top with tile 4 moved
        4 um east
      - ``FAIL channel between tiles 3 and 4 is 9.994 um``
@@ -490,6 +498,21 @@ take about 20 s.
        tests/cases/floorplan_top_renamed.log, whose channel lines are worded
        anew
      - ``FAIL floorplan_top: ... gives no tile_channel_min_um``
+   * - ``signoff-spares-tile``, ``signoff-spares-bma``
+     - Spare reserve of the final layout (scripts/checks/spare_reserve.py):
+       spares at least 1% of the cell area, every logic cell within 20 um
+       (x plus y) of a cluster, the top's clock trunk repeaters exempt and
+       listed, the 22 cells of every cluster FIXED, their inputs on the
+       cluster's own tie-low and their outputs open
+     - ``signoff-selftest-spares-cluster``: the tile without cluster 7.
+       ``-spares-cell``: the top's cluster 0 without ``u_dff_r``.
+       ``-spares-input``: input B of a tile spare NAND moved onto a logic
+       net. ``-spares-output``: output Y of a top spare inverter moved onto
+       a logic net
+     - ``FAIL spares_tile: cluster 7 missing, the clusters run to 14``,
+       ``FAIL spares_bma: cluster 0 lacks u_dff_r``, ``FAIL spares_tile:
+       ...u_nand2_r B is on _00001_, not on its tie-low net`` and ``FAIL
+       spares_bma: ...u_inv_large_l Y drives _21502_ A on _00001_``
    * - ``signoff-abstract-tile``, ``signoff-abstract-bma``
      - Each shape of the level's layers inside a pin or an obstruction of the
        abstract, and each signal pin's notch 0.072 um clear round the pin
