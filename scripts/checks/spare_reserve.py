@@ -90,6 +90,8 @@ class Layout:
             name, master, rest = found.groups()
             place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
             location = None
+            if not place and re.search(r"\+\s+(PLACED|FIXED|COVER)\b", rest):
+                raise Fault("%s: unparsed placement: %s" % (path, statement[:120]))
             if place:
                 location = (place.group(1), int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu,
                             place.group(4))
