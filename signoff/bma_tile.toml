@@ -6,6 +6,12 @@ synth = "build/bma_tile/synth.v"
 def = "build/bma_tile/final.def"
 gds = "build/bma_tile/final.gds"
 
+# The post-route ECO adds buffers and delay cells in free sites and routes
+# the nets they touch; everything else stands as routed.
+[frozen]
+start = "build/bma_tile/8_route.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+
 # The bench that tests the tile where it stands holds the top memories
 [[macro]]
 name = "fakeram_256x64"
