@@ -47,7 +47,7 @@ synth-tile:
 
 floorplan-tile: synth-tile
 	$(STAGE) --name floorplan-tile --stamp $(TILE)/1_floorplan.stamp --log $(TILE)/logs/1_floorplan.log \
-	  $(foreach f,$(TILE_FLOW) flow/pin_keepouts.tcl flow/bma_tile/notches.tcl flow/bma_tile/floorplan.tcl $(TILE)/synth.v,--input $(f)) \
+	  $(foreach f,$(TILE_FLOW) flow/pin_keepouts.tcl flow/spares.tcl flow/bma_tile/notches.tcl flow/bma_tile/floorplan.tcl $(TILE)/synth.v,--input $(f)) \
 	  --output $(TILE)/1_floorplan.odb \
 	  -- $(call tile_step,floorplan,SS)
 	@cat $(TILE)/reports/floorplan.txt

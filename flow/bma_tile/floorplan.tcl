@@ -17,11 +17,18 @@ proc master_area {name} {
 
 # Cell area after the scan swap
 # Each flop is counted as its scan twin, each chain gains a lockup latch and
-# loses the tie cell that holds its scan_out low in the netlist.
+# loses the tie cell that holds its scan_out low in the netlist. The spare
+# cells are counted apart, so that the outline stays the one that the
+# logic alone sized.
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   set area [master_area $name]
+  if {[string match u_spares.* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   foreach {flop twin} $scan_flops {
     if {[string match ${flop}_* $name]} {
       set area [master_area [string map [list $flop $twin] $name]]
@@ -184,9 +191,21 @@ foreach pin [signal_pin_boxes $block] {
 }
 puts "pin keep-outs: $blockages routing blockages"
 
+# ECO reserve
+# The core's grid: two points a row at quarter width on every second grid
+# row and one at the centre on the rows between, on ten grid rows.
+source $flow_dir/spares.tcl
+set spare_pitch_x [expr {$core_w / 2}]
+set spare_pitch_y [expr {$core_h / $spare_grid_rows}]
+set core_box [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_w}] [expr {$core_margin_y + $core_h}]]
+set clusters [place_spare_clusters [spare_sites $core_box $spare_pitch_x $spare_pitch_y]]
+set reserve_utilization [expr {($cell_area + $spare_area + $taps) / ($core_w * $core_h)}]
+
 set figures [open $build_dir/reports/floorplan.txt w]
 puts $figures [format "die_width_um %.3f\ndie_height_um %.3f\ncore_width_um %.3f\ncore_height_um %.3f\ncell_area_after_swap_um2 %.2f\ntap_area_um2 %.2f\nstart_utilization_pct %.2f\nblock_width_um %.1f\nblock_height_um %.1f\nblock_aspect %.2f" \
   $die_w $die_h $core_w $core_h $cell_area $taps [expr {100.0 * $start_utilization}] $block_w $block_h [expr {$block_w / $block_h}]]
+puts $figures [format "spare_clusters %d\nspare_area_um2 %.2f\nspare_pitch_um %.2f %.2f\nstart_utilization_with_reserve_pct %.2f" \
+  $clusters $spare_area $spare_pitch_x $spare_pitch_y [expr {100.0 * $reserve_utilization}]]
 close $figures
 
 save_stage 1_floorplan

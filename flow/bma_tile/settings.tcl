@@ -26,6 +26,11 @@ set row_height 0.27
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# ECO reserve
+# Ten grid rows of 11.2 um give 15 clusters, 1.1% of the cell area, and put
+# every cell within about 17 um of one (doc/floorplan.rst).
+set spare_grid_rows 10
+
 # Pins
 set edge_pin_layer M4
 set centre_pin_layer M5

@@ -35,12 +35,19 @@ set srams_per_column [expr {[llength $srams] / 2}]
 
 # Cell area after the scan swap
 # Flip-flops are counted as the scan flip-flops that replace them after the
-# floorplan, so that the logic area is sized for the swapped netlist.
+# floorplan, so that the logic area is sized for the swapped netlist. The
+# spare cells are counted apart, so that the outline and the logic area
+# stay those that the logic alone sized.
 set cell_area 0.0
+set spare_area 0.0
 set flop_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
+    continue
+  }
+  if {[string match u_spares.* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [master_area $master]}]
     continue
   }
   set master_name [$master getName]
@@ -211,6 +218,39 @@ set logic_area [expr {$free_area - $reserve_rows * $strip_area}]
 set logic_taps [expr {$tap_area - $reserve_rows * $row_taps}]
 set utilization [expr {($cell_area + $logic_taps) / $logic_area}]
 
+# ECO reserve
+# The top region gets the staggered grid, and each margin one line of
+# clusters for the repeaters of the tiles' test nets (doc/floorplan.rst).
+source $flow_dir/spares.tcl
+set region_box [list $core_margin $south_y $region_width $core_top]
+set spare_pitch_y [expr {($core_top - $south_y) / $spare_grid_rows}]
+set sites [spare_sites $region_box [expr {($region_width - $core_margin) / 2}] $spare_pitch_y]
+set south_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] $south_y]
+lappend sites {*}[spare_sites $south_box $spare_margin_pitch [expr {$south_y - $core_margin}]]
+set north_box [list $region_width $rows_top [expr {$die_width - $core_margin}] $core_top]
+lappend sites {*}[spare_sites $north_box $spare_margin_pitch [expr {$core_top - $rows_top}]]
+set clusters [place_spare_clusters $sites]
+set reserve_utilization [expr {($cell_area + $spare_area + $logic_taps) / $logic_area}]
+
+# Version cells
+# The eight tie cells of ID[15:8] stand in one row beside the register
+# file, bit 0 to the west, so that a bit can take another cell's value by a
+# change of metal alone.
+set version_cells {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set found NULL
+  foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq "u_regfile.g_version\[$bit\].u_cell.u_tie"} { set found $inst }
+  }
+  if {$found eq "NULL"} { error "version cells: bit $bit has no tie cell" }
+  lappend version_cells $found
+}
+set version_width 0
+foreach inst $version_cells { incr version_width [[$inst getMaster] getWidth] }
+set version_site [cluster_site {*}$version_place $version_width]
+if {![llength $version_site]} { error "version cells: no free site near $version_place" }
+place_row $version_cells {*}$version_site
+
 # Routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -319,7 +359,9 @@ foreach {name value} [list \
   east_margin_um [expr {$die_width - $rows_end}] \
   cell_area_after_swap_um2 $cell_area flops $flop_count logic_tap_area_um2 $logic_taps \
   logic_bottom_um $logic_bottom reserve_rows $reserve_rows logic_area_um2 $logic_area \
-  start_utilization_pct [expr {100 * $utilization}]] {
+  start_utilization_pct [expr {100 * $utilization}] \
+  spare_clusters $clusters spare_area_um2 $spare_area \
+  start_utilization_with_reserve_pct [expr {100 * $reserve_utilization}]] {
   puts $figures [format "%s %.3f" $name $value]
 }
 close $figures

@@ -30,6 +30,14 @@ set tap_distance 25
 set logic_utilization 0.53
 set utilization_tolerance 0.01
 
+# ECO reserve
+# Twenty grid rows over the top region and a cluster every 36 um along each
+# margin (doc/floorplan.rst). The version cells stand beside the register
+# file, which the placer puts at the north end of the region (release 1.1).
+set spare_grid_rows 20
+set spare_margin_pitch 36.0
+set version_place {23.3 233.0}
+
 # Pins
 # The pin plan of the integration notes. Each edge lists its interfaces in
 # order along the edge, and each interface its ports, a bus from bit 0. On

@@ -13,7 +13,7 @@ top_step = env TILE_LEF=$(abspath $(TILE_LEF)) $(call layout,top,$(TOP),$(1),$(2
 
 floorplan-bma: synth-bma abstract-tile
 	$(STAGE) --name floorplan-bma --stamp $(TOP)/1_floorplan.stamp --log $(TOP)/logs/1_floorplan.log \
-	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/pin_keepouts.tcl flow/top/notches.tcl flow/top/floorplan.tcl $(TOP)/synth.v,--input $(f)) \
+	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/pin_keepouts.tcl flow/spares.tcl flow/top/notches.tcl flow/top/floorplan.tcl $(TOP)/synth.v,--input $(f)) \
 	  --output $(TOP)/1_floorplan.odb --output $(TOP)/1_floorplan.def \
 	  -- $(call top_step,flow/top/floorplan.tcl,SS)
 	@cat $(TOP)/reports/floorplan.txt
