@@ -43,6 +43,14 @@ link_design
 set gates [get_cells -hierarchical *u_icg]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Version ties and spare cells
+# The spares have open outputs and would go without dont_touch. On the version
+# ties dont_touch also keeps their values out of the ID read logic, which
+# must see a metal swap of one tie.
+set kept [concat [get_cells -hierarchical *.u_cell.g_tie.u_tie] [get_cells -hierarchical u_spares.*]]
+if {[llength $kept]} { set_dont_touch $kept }
+puts "synth.tcl: [llength $kept] version and spare cells under dont_touch"
+
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
 # The port budgets count from the registers' mean clock arrival, which the
