@@ -27,6 +27,7 @@
     "top": "bma_tb",
     "files": [
       "rtl/top/bma_seq_pkg.sv",
+      "rtl/common/bma_version_cell.sv",
       "rtl/common/bma_sync.sv",
       "rtl/common/bma_reset_sync.sv",
       "rtl/common/bma_sram.sv",

@@ -97,7 +97,7 @@ ignore writes.
 ======= ========= ====== ========== ==========================================
 address name      access reset      content
 ======= ========= ====== ========== ==========================================
-0x000   ID        RO     see below  [31:16] 0x424D, [15:8] version 0x01,
+0x000   ID        RO     see below  [31:16] 0x424D, [15:8] version,
                                     [7:0] LANES
 0x004   CTRL      RW     0          [0] ENABLE
 0x008   SCALE     RW     0          [15:0] phase scale, signed
@@ -112,7 +112,11 @@ address name      access reset      content
                                     modulo 2^32
 ======= ========= ====== ========== ==========================================
 
-ID reads 0x424D0124 with ``LANES = 36``, the size that the design is built at.
+ID reads 0x424D0224 in release 1.2, with version 0x02 and ``LANES = 36``, the
+size that the design is built at. Releases 1.0 and 1.1 read version 0x01. The
+version bits come from eight tie cells rather than from logic, so a metal
+change can flip any of them and a metal-only revision of the block can be
+told apart from software.
 
 An access ends with PSLVERR and has no effect if its address is not listed,
 if ``apb_paddr[1:0]`` is not 0, if it writes a read-only register, or if the

@@ -25,7 +25,15 @@ KS_BITS = 11
 OFFSET_BITS = 8
 CORDIC_BITS = 25
 
+# ID register: name, version of the release (tie cells), lane count
+ID_NAME = 0x424D
+VERSION = 0x02
+
 ANGLE_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
+
+
+def id_value(lanes=LANES, version=VERSION):
+    return ID_NAME << 16 | version << 8 | lanes
 
 
 def fits_signed(value, bits):
@@ -425,7 +433,13 @@ def main():
     parser.add_argument("--gaps", action="store_true", help="print the level gap table")
     parser.add_argument("--check", action="store_true", help="run the model's own sanity check")
     parser.add_argument("--example", action="store_true", help="print the sign convention example")
+    parser.add_argument("--id", action="store_true", help="print the value that ID reads")
+    parser.add_argument("--version", type=lambda text: int(text, 0), default=VERSION,
+                        help="version byte for --id")
     args = parser.parse_args()
+
+    if args.id:
+        print(f"{id_value(version=args.version):08X}")
 
     if args.gaps:
         print("LANES  gap before L1  gap before L0")

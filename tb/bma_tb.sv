@@ -11,8 +11,8 @@ module bma_tb;
   localparam logic [11:0] ERROR_ADDRESS = 12'h010;
   localparam logic [11:0] PAIRS_ADDRESS = 12'h014;
   localparam logic [11:0] DROPPED_ADDRESS = 12'h018;
-  // ID holds the lane count that the design is built with
-  localparam logic [31:0] ID_VALUE = {16'h424D, 8'h01, 8'(bma_pkg::LANES)};
+  // ID holds the release's version and the lane count that the design is built with
+  localparam logic [31:0] ID_VALUE = {16'h424D, 8'h02, 8'(bma_pkg::LANES)};
 
   // Stream sizes and case limits
   localparam int PAIR_BEATS = 512;

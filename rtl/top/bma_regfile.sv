@@ -37,7 +37,9 @@ module bma_regfile (
   localparam logic [11:0] ADDR_PAIRS = 12'h014;
   localparam logic [11:0] ADDR_DROPPED = 12'h018;
 
-  localparam logic [31:0] ID_VALUE = {16'h424D, 8'h01, 8'(bma_pkg::LANES)};
+  // ID. The version byte comes from tie cells, so a metal change can set it.
+  localparam logic [15:0] ID_NAME = 16'h424D;
+  localparam logic [7:0] VERSION = 8'h02;
 
   logic        req_seen;
   logic        perform;
@@ -52,6 +54,16 @@ module bma_regfile (
   logic [31:0] pairs;
   logic [31:0] dropped;
   logic [31:0] read_value;
+  logic [7:0]  version_bits;
+
+  // Version cells
+  for (genvar i = 0; i < 8; i++) begin : g_version
+    bma_version_cell #(
+      .VALUE(VERSION[i])
+    ) u_cell (
+      .value(version_bits[i])
+    );
+  end
 
   // Request crossing
   bma_sync u_req_sync (
@@ -81,7 +93,7 @@ module bma_regfile (
     read_value = '0;
     case (req_addr)
       ADDR_ID: begin
-        read_value = ID_VALUE;
+        read_value = {ID_NAME, version_bits, 8'(bma_pkg::LANES)};
       end
       ADDR_CTRL: begin
         writable = 1'b1;
