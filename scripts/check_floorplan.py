@@ -203,6 +203,13 @@ def check_chains(layout, chains, faults):
     if missing:
         faults.append("%d scan flops in no chain, %s first" % (len(missing), sorted(missing)[0]))
 
+    # The ECO reserve's flops stay plain and are on no chain.
+    plain = {name for name, (master, _) in layout.components.items() if master.startswith("DFF")}
+    spares = {name for name in plain if name.lstrip("\\").startswith("u_spares.")}
+    print("spare flops left out of the chains: %d" % len(spares))
+    if plain - spares:
+        faults.append("%d plain flops outside u_spares., %s first" % (len(plain - spares), sorted(plain - spares)[0]))
+
     enable = layout.net_of.get(("PIN", "scan_en"))
     enabled = {comp for comp, _ in follow(layout, enable, [("SDFH", "SE")])} if enable else set()
     if enabled != flops:

@@ -10,6 +10,8 @@ import re
 import sys
 from pathlib import Path
 
+SPARE_PREFIX = "u_spares."
+
 
 def read(path):
     try:
@@ -27,10 +29,22 @@ def main(reports):
         if re.search(r"\[(WARNING|ERROR)\b", line):
             faults.append("constraints: " + line.strip())
 
+    # The ECO reserve's spare flops have their clock pins tied low, so a list
+    # of unclocked pins that holds only spares (u_spares.) is no fault.
     setup = read(reports / "check_setup.txt")
+    heading, listed = None, {}
     for line in setup.splitlines():
         if line.strip() and not line.startswith(" "):
-            faults.append("check_setup: " + line.strip())
+            heading = line.strip()
+            listed[heading] = []
+        elif line.strip() and heading:
+            listed[heading].append(line.strip())
+    for heading, pins in listed.items():
+        spares = [pin for pin in pins if pin.startswith(SPARE_PREFIX)]
+        if "unclocked register/latch pins" in heading and pins and len(spares) == len(pins):
+            print("check_setup: %d unclocked spare flop pins left out" % len(spares))
+            continue
+        faults.append("check_setup: " + heading)
 
     placement = reports / "check_placement.txt"
     if placement.exists() and read(placement).strip():

@@ -4,6 +4,8 @@
 # SDFH has two more pins than the DFFHQN, which rules out swapMaster: each
 # flop is rebuilt under its own name on the same nets, and its SE pin joins
 # scan_en. SI stays open until the chains are stitched after placement.
+# The ECO spare flops (instances under u_spares.) stay plain and join no
+# chain, since their clock and data are tied low until an ECO uses them.
 
 source [file join [file dirname [info script]] .. common.tcl]
 
@@ -19,8 +21,13 @@ if {$scan_enable eq "NULL"} {
 }
 
 set swapped 0
+set spares 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match u_spares.* [$inst getName]]} {
+    if {[string match DFF* $master_name]} { incr spares }
+    continue
+  }
   set twin ""
   foreach {flop scan} $scan_flops {
     if {[string match ${flop}_* $master_name]} { set twin [string map [list $flop $scan] $master_name] }
@@ -44,9 +51,9 @@ foreach inst [$block getInsts] {
 
 set left 0
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} { incr left }
+  if {[string match DFF* [[$inst getMaster] getName]] && ![string match u_spares.* [$inst getName]]} { incr left }
 }
-puts "scan swap: $swapped flops swapped, $left plain flops left"
+puts "scan swap: $swapped flops swapped, $left plain flops left, $spares spare flops kept plain"
 if {$left} { error "scan swap: $left flops have no scan twin" }
 
 save_stage 2_scan_swap

@@ -16,6 +16,9 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+# Spare flops of the ECO reserve are tied off and belong to no chain.
+SPARE_PREFIX = "u_spares."
+
 
 def fail(text):
     print("FAIL " + text)
@@ -121,6 +124,22 @@ def scan_flop_count(modules, name):
         elif cell.startswith("SDF"):
             count += 1
     return count
+
+
+def plain_flops(modules, name):
+    """Plain DFF cells in the ECO reserve (u_spares.) and elsewhere, in every place."""
+    spare, other = 0, []
+    for inst, (cell, _) in modules[name].instances.items():
+        if cell in modules:
+            inner_spare, inner_other = plain_flops(modules, cell)
+            spare += inner_spare
+            other += inner_other
+        elif cell.startswith("DFF"):
+            if inst.lstrip("\\").startswith(SPARE_PREFIX):
+                spare += 1
+            else:
+                other.append(inst.lstrip("\\"))
+    return spare, other
 
 
 # Simulation inputs
@@ -233,6 +252,10 @@ def prepare(args):
     print("scan flops: %d, in chains: %d" % (total, len(members)))
     if len(members) != total:
         faults.append("%d of %d scan flops are in no chain" % (total - len(members), total))
+    spare, other = plain_flops(modules, args.top)
+    print("spare flops left out of the chains: %d" % spare)
+    if other:
+        faults.append("%d plain flops outside %s, %s first" % (len(other), SPARE_PREFIX, other[0]))
     if chains != args.chains:
         faults.append("%d chains, %d expected" % (chains, args.chains))
     if args.end_latch:
