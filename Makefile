@@ -25,7 +25,8 @@ slow_libs = $(foreach vt,RVT LVT,\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 
 COMMON_RTL := rtl/common/bma_pkg.sv
-TILE_RTL := $(COMMON_RTL) rtl/common/bma_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+TILE_RTL := $(COMMON_RTL) rtl/common/bma_clock_gate.sv rtl/common/bma_spare_cluster.sv rtl/common/bma_spare_reserve.sv \
+  $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/top/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
   $(sort $(wildcard rtl/tile/*.sv))

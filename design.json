@@ -4,6 +4,8 @@
     "rtl/common/bma_pkg.sv",
     "rtl/top/bma_seq_pkg.sv",
     "rtl/common/bma_clock_gate.sv",
+    "rtl/common/bma_spare_cluster.sv",
+    "rtl/common/bma_spare_reserve.sv",
     "rtl/common/bma_version_cell.sv",
     "rtl/common/bma_sync.sv",
     "rtl/common/bma_reset_sync.sv",

@@ -3,6 +3,8 @@
   "files": [
     "rtl/common/bma_pkg.sv",
     "rtl/common/bma_clock_gate.sv",
+    "rtl/common/bma_spare_cluster.sv",
+    "rtl/common/bma_spare_reserve.sv",
     "rtl/tile/bma_tile_store.sv",
     "rtl/tile/bma_tile_lane.sv",
     "rtl/tile/bma_tile_min_node.sv",

@@ -249,6 +249,13 @@ module bma_tile #(
   // Scan chains are stitched in after the floorplan
   assign scan_out = 8'h00;
 
+  // ECO reserve
+  localparam int SPARE_CLUSTERS = 15;
+
+  bma_spare_reserve #(
+    .CLUSTERS(SPARE_CLUSTERS)
+  ) u_spares ();
+
   // The schedule keeps the own result clear of the return bus, and it brings
   // every seed in time. Both checks start with the first reset that reaches
   // the tile, so that a simulation from a random state does not trip them.

@@ -416,4 +416,11 @@ module bma
 
   assign scan_out = {1'b0, scan_chain[TILES]};
 
+  // ECO reserve
+  localparam int SPARE_CLUSTERS = 20;
+
+  bma_spare_reserve #(
+    .CLUSTERS(SPARE_CLUSTERS)
+  ) u_spares ();
+
 endmodule
