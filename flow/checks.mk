@@ -3,7 +3,8 @@
 
 .PHONY: signoff signoff-build signoff-run-tile signoff-run-bma signoff-reset \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile \
-  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-abstract-tile signoff-abstract-bma signoff-power-sources
+  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-abstract-tile signoff-abstract-bma signoff-power-sources \
+  signoff-version
 
 CHECKS := build/checks
 SIGNOFF_CORES := 8
@@ -24,7 +25,7 @@ top_spef = $(TOP)/bma.spef
 SIGNOFF_PARTS := signoff-power-sources signoff-run-tile signoff-run-bma signoff-abstract-tile signoff-abstract-bma \
   signoff-model-tile signoff-model-bma signoff-model-selftest signoff-pin-table signoff-pin-table-selftest \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile signoff-reset \
-  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-selftests
+  signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-version signoff-selftests
 
 # Every part runs, and the target fails if any of them failed.
 signoff: signoff-build
@@ -187,3 +188,30 @@ signoff-power-sources:
 	@diff -q signoff/bma_power.toml $(CHECKS)/bma_power.toml > /dev/null \
 	  || { echo "FAIL power_sources: signoff/bma_power.toml differs from the routed top's straps; run make power-sources-bma"; exit 1; }
 	@echo "power_sources: signoff/bma_power.toml matches the routed top" | tee $(CHECKS)/power_sources.txt
+
+# Version ties of the synthesized top
+# Each of the eight ties must reach its ID read flop through logic. The netlist
+# then reads ID in simulation as written and with the tie of one version bit
+# swapped for the other, as a metal change would; both reads must match the
+# reference model. The tile stands in as its RTL.
+VERSION_NETLIST ?= $(TOP)/synth.v
+VERSION_SWAP_BIT := 2
+
+# $(call version_read,NAME,SWAP)
+define version_read
+	python3 scripts/checks/version_cells.py prepare --netlist $(VERSION_NETLIST) --kit $(PLATFORM_DIR)/verilog/stdcell \
+	  $(foreach file,$(sort $(wildcard tb/cells/*.v)),--model $(file)) $(foreach file,$(TILE_RTL),--block-rtl $(file)) \
+	  $(if $(2),--swap $(2)) --out $(CHECKS)/version/$(1)
+	@timeout $(CHECK_TIMEOUT) $(call simulate,$(CHECKS)/version/$(1)/files.f,version_tb,1) > $(CHECKS)/version/$(1)/simulation.log 2>&1 \
+	  || { echo "FAIL version_$(1): the simulation stopped with status $$?, see $(CHECKS)/version/$(1)/simulation.log"; exit 1; }
+	python3 scripts/checks/version_cells.py judge --log $(CHECKS)/version/$(1)/simulation.log --name version_$(1) \
+	  $(if $(2),--swapped-bit $(2))
+endef
+
+signoff-version:
+	$(call need_inputs,version,$(VERSION_NETLIST))
+	@mkdir -p $(CHECKS)/version
+	python3 scripts/checks/version_cells.py trace --netlist $(VERSION_NETLIST) --top bma
+	$(call version_read,built,)
+	$(call version_read,swapped,$(VERSION_SWAP_BIT))
+	@echo "version: pass, the ties reach ID and a swap of bit $(VERSION_SWAP_BIT) is read" | tee $(CHECKS)/version.txt

@@ -7,7 +7,7 @@ SELFTEST_READ := 1
 
 SELFTEST := $(CHECKS)/selftest
 SELFTEST_NAMES := scan-tile scan-bma reset timing-tile timing-bma clock-slew slvt-tile slvt-bma \
-  floorplan-tile floorplan-bma floorplan-figures model-reset
+  floorplan-tile floorplan-bma floorplan-figures model-reset version-fold version-read
 BAD_INPUTS := python3 scripts/checks/make_bad_inputs.py
 SLVT_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_*.lib*))
 
@@ -159,5 +159,24 @@ signoff-selftest-floorplan-figures:
 	$(call expect_failure,floorplan_figures,^FAIL floorplan_top: .* gives no tile_channel_min_um,\
 	  python3 scripts/checks/floorplan_figures.py --level top --log tests/cases/floorplan_top_renamed.log \
 	  --report $(SELFTEST)/floorplan_figures/floorplan_bma.txt)
+
+# Version ties
+# A copy of the top netlist with the value of version bit 3 folded into the
+# readers of its tie, as synthesis may do without dont_touch, must fail the
+# trace. The
+# read of the netlist as built, judged against the read that a swap of bit 2
+# would give, must fail too; the simulation is not run again.
+VERSION_FOLD_BAD := $(SELFTEST)/version_fold/bma.v
+
+signoff-selftest-version-fold:
+	$(call need_inputs,selftest_version_fold,$(VERSION_NETLIST))
+	$(BAD_INPUTS) fold-tie --netlist $(VERSION_NETLIST) --cell '\u_regfile.g_version[3].u_cell.g_tie.u_tie' --out $(VERSION_FOLD_BAD)
+	$(call expect_failure,version_fold,^FAIL version_trace: u_regfile.g_version.3..u_cell.g_tie.u_tie reaches no u_regfile.ack_rdata.11. flop,\
+	  python3 scripts/checks/version_cells.py trace --netlist $(VERSION_FOLD_BAD) --top bma)
+
+signoff-selftest-version-read:
+	$(call need_inputs,selftest_version_read,$(CHECKS)/version/built/simulation.log)
+	$(call expect_failure,version_read,^FAIL version_read: ID read 424D0224 .* expected 424D0624,\
+	  python3 scripts/checks/version_cells.py judge --log $(CHECKS)/version/built/simulation.log --name version_read --swapped-bit 2)
 
 endif

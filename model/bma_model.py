@@ -434,12 +434,10 @@ def main():
     parser.add_argument("--check", action="store_true", help="run the model's own sanity check")
     parser.add_argument("--example", action="store_true", help="print the sign convention example")
     parser.add_argument("--id", action="store_true", help="print the value that ID reads")
-    parser.add_argument("--version", type=lambda text: int(text, 0), default=VERSION,
-                        help="version byte for --id")
     args = parser.parse_args()
 
     if args.id:
-        print(f"{id_value(version=args.version):08X}")
+        print(f"{id_value():08X}")
 
     if args.gaps:
         print("LANES  gap before L1  gap before L0")

@@ -38,6 +38,22 @@ def tie_scan_pin(args):
     print("%s: %s of %s tied to 0" % (args.out, args.pin, flop.group(1)))
 
 
+def fold_tie(args):
+    """Fold one tie cell's value into its readers, as synthesis does without dont_touch."""
+    text = read(args.netlist)
+    cell = re.search(r"^\s*(TIEHI|TIELO)x1_ASAP7_75t_R\s+%s\s*\(\s*\.[HL]\((\S+?)\)\s*\);" % re.escape(args.cell),
+                     text, re.M)
+    if not cell:
+        sys.exit("no tie cell %s in %s" % (args.cell, args.netlist))
+    net = cell.group(2)
+    value = "1'b1" if cell.group(1) == "TIEHI" else "1'b0"
+    head = text[:cell.start(2)] + "folded_tie" + text[cell.end(2):]
+    head = re.sub(r"^(\s*wire\s+)%s\s*;" % re.escape(net), r"\g<1>folded_tie;", head, count=1, flags=re.M)
+    text, count = re.subn(r"\(%s\)" % re.escape(net), "(%s)" % value, head)
+    write(args.out, text)
+    print("%s: %s kept with its output open, %d readers of %s tied to %s" % (args.out, args.cell, count, net, value))
+
+
 def slvt_twins(paths):
     names = set()
     for path in paths:
@@ -142,6 +158,12 @@ def main():
     step.add_argument("--pin", choices=("SE", "SI"), required=True)
     step.add_argument("--out", required=True)
     step.set_defaults(run=tie_scan_pin)
+
+    step = commands.add_parser("fold-tie", help="fold one tie cell's value into its readers")
+    step.add_argument("--netlist", required=True)
+    step.add_argument("--cell", required=True, help="instance name, escaped as in the netlist")
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=fold_tie)
 
     step = commands.add_parser("swap-slvt", help="swap every n-th cell of a module for its SLVT twin")
     step.add_argument("--netlist", required=True)
