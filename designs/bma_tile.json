@@ -3,6 +3,8 @@
   "files": [
     "rtl/common/bma_pkg.sv",
     "rtl/common/bma_clock_gate.sv",
+    "rtl/common/bma_spare_cluster.sv",
+    "rtl/common/bma_spare_reserve.sv",
     "rtl/tile/bma_tile_store.sv",
     "rtl/tile/bma_tile_lane.sv",
     "rtl/tile/bma_tile_min_node.sv",
@@ -27,6 +29,7 @@
     "top": "bma_tb",
     "files": [
       "rtl/top/bma_seq_pkg.sv",
+      "rtl/common/bma_version_cell.sv",
       "rtl/common/bma_sync.sv",
       "rtl/common/bma_reset_sync.sv",
       "rtl/common/bma_sram.sv",
