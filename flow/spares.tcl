@@ -32,6 +32,47 @@ proc spare_clusters {} {
   return $rows
 }
 
+# Ties of the spares
+# Synthesis gives each constant input of a multi-input spare a tie cell of
+# its own, named after the spare. Every spare input goes back to its
+# cluster's tie-low, as the RTL has it, and those extra ties are removed, so
+# that a cluster is exactly its set of cells and one net holds its inputs.
+# The spares and that net are marked do-not-touch, so that no repair splits
+# the net again or resizes a spare.
+proc tie_spare_inputs {} {
+  set block [ord::get_db_block]
+  set removed 0
+  dict for {index rows} [spare_clusters] {
+    lassign $rows lower upper
+    set tie [lindex $upper 0]
+    set low [[$tie findITerm L] getNet]
+    if {$low eq "NULL"} {
+      set low [odb::dbNet_create $block "[$tie getName]_net"]
+      [$tie findITerm L] connect $low
+    }
+    $low setDoNotTouch 1
+    foreach inst [concat $lower $upper] { $inst setDoNotTouch 1 }
+    foreach inst [concat [lrange $lower 1 end] [lrange $upper 1 end]] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq $low} continue
+        $iterm disconnect
+        $iterm connect $low
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_spares\..*_\d+$} $name] || ![string match TIE* [[$inst getMaster] getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} { error "spare ties: [$inst getName] still drives [$net getName]" }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+  }
+  return $removed
+}
+
 proc row_width {insts} {
   set width 0
   foreach inst $insts { incr width [[$inst getMaster] getWidth] }
@@ -64,7 +105,8 @@ proc box_free {x0 y0 x1 y1} {
 
 # Free footprint of a cluster near the point (um): returns {x y} of its
 # lower left corner in dbu, or {} if the rows there cannot take it. The
-# footprint may shift by up to 3 um along the rows to clear taps.
+# footprint may shift by up to 3 um along the rows to clear taps, and by up
+# to four rows to clear a macro's edge.
 proc cluster_site {x y width} {
   set block [ord::get_db_block]
   set site [[lindex [$block getRows] 0] getSite]
@@ -74,11 +116,14 @@ proc cluster_site {x y width} {
   set y0 [expr {[$core yMin] + int(round(([ord::microns_to_dbu $y] - [$core yMin]) / double($row_h) - 1.0)) * $row_h}]
   set centre [expr {[ord::microns_to_dbu $x] - $width / 2}]
   set base [expr {[$core xMin] + int(round(($centre - [$core xMin]) / double($site_w))) * $site_w}]
-  for {set step 0} {$step * $site_w <= [ord::microns_to_dbu 3.0]} {incr step} {
-    foreach x0 [list [expr {$base + $step * $site_w}] [expr {$base - $step * $site_w}]] {
-      set x1 [expr {$x0 + $width}]
-      if {[row_at $y0 $x0 $x1] eq "NULL" || [row_at [expr {$y0 + $row_h}] $x0 $x1] eq "NULL"} continue
-      if {[box_free $x0 $y0 $x1 [expr {$y0 + 2 * $row_h}]]} { return [list $x0 $y0] }
+  foreach rows {0 1 -1 2 -2 3 -3 4 -4} {
+    set y [expr {$y0 + $rows * $row_h}]
+    for {set step 0} {$step * $site_w <= [ord::microns_to_dbu 3.0]} {incr step} {
+      foreach x0 [list [expr {$base + $step * $site_w}] [expr {$base - $step * $site_w}]] {
+        set x1 [expr {$x0 + $width}]
+        if {[row_at $y $x0 $x1] eq "NULL" || [row_at [expr {$y + $row_h}] $x0 $x1] eq "NULL"} continue
+        if {[box_free $x0 $y $x1 [expr {$y + 2 * $row_h}]]} { return [list $x0 $y] }
+      }
     }
   }
   return {}

@@ -192,9 +192,10 @@ foreach pin [signal_pin_boxes $block] {
 puts "pin keep-outs: $blockages routing blockages"
 
 # ECO reserve
-# The core's grid: two points a row at quarter width on every second grid
-# row and one at the centre on the rows between, on ten grid rows.
+# The core's grid: two points at quarter width on every second grid row,
+# the first and last among them, and one at the centre on the rows between.
 source $flow_dir/spares.tcl
+puts "spare ties: [tie_spare_inputs] extra tie cells removed"
 set spare_pitch_x [expr {$core_w / 2}]
 set spare_pitch_y [expr {$core_h / $spare_grid_rows}]
 set core_box [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_w}] [expr {$core_margin_y + $core_h}]]

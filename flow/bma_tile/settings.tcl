@@ -27,9 +27,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # ECO reserve
-# Ten grid rows of 11.2 um give 15 clusters, 1.1% of the cell area, and put
-# every cell within about 17 um of one (doc/floorplan.rst).
-set spare_grid_rows 10
+# Eleven grid rows of 10.1 um, with two clusters on the first and last,
+# give 17 clusters, 1.3% of the cell area, and put every cell within 20 um
+# of one, corners included (doc/floorplan.rst).
+set spare_grid_rows 11
 
 # Pins
 set edge_pin_layer M4

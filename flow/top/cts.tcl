@@ -320,7 +320,131 @@ foreach pin $sram_pins {
   incr index
 }
 
-foreach inst [concat $line $taps [lmap pin $sram_pins { [[$pin getNet] getFirstOutput] getInst }]] {
+# Port registers
+# The stream ports' budgets count from the block's mean register clock, so a
+# stream register that its leaf clocks late loses that much hold at FF to
+# the inputs, and hold cells there cost setup at SS on the same paths. The
+# late ones of each leaf move to a buffer of their own, driven from the
+# leaf's input and placed among them, whose size is then chosen to bring
+# them nearest the mean at FF.
+proc stream_register_clock_pins {} {
+  set inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}]
+  set outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast}]
+  set found {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { dict set found $inst 1 }
+  }
+  dict keys $found
+}
+
+proc flop_mean {scene} {
+  dict get [arrival_spread [flop_pins [dict get [tree_below $::register_net] sinks]] $scene] mean
+}
+
+route_estimate
+set mean [flop_mean fast]
+set late {}
+foreach inst [stream_register_clock_pins] {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [$driver getInst] ni $leaves} continue
+  if {[middle [rise_arrival [$inst getName]/CLK fast]] - $mean > $port_late} {
+    dict lappend late [$driver getInst] $inst
+  }
+}
+set port_buffers {}
+dict for {leaf registers} $late {
+  set name clk_port_[llength $port_buffers]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  set x 0
+  set y 0
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $output
+    lassign [centre [$inst getBBox]] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  $buffer setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers $buffer
+  puts "port registers: [llength $registers] of [$leaf getName] to $name"
+}
+
+proc port_offsets {} {
+  route_estimate
+  set mean [flop_mean fast]
+  set offsets {}
+  foreach buffer $::port_buffers {
+    set pins [flop_pins [[[$buffer findITerm Y] getNet] getITerms]]
+    dict set offsets $buffer [expr {[dict get [arrival_spread $pins fast] mean] - $mean}]
+  }
+  return $offsets
+}
+
+# Each buffer is tapped from the tree's net whose arrival makes up the
+# offset, as the clock gates' buffers are, for a few rounds, and keeps the
+# tap that came nearest the mean.
+set best_port_taps {}
+for {set round 0} {$round < 4 && [llength $port_buffers]} {incr round} {
+  set offsets [port_offsets]
+  set arrivals [net_arrivals fast]
+  set moved 0
+  foreach buffer $port_buffers {
+    set offset [dict get $offsets $buffer]
+    set input [$buffer findITerm A]
+    if {![dict exists $best_port_taps $buffer] || abs($offset) < abs([lindex [dict get $best_port_taps $buffer] 1])} {
+      dict set best_port_taps $buffer [list [$input getNet] $offset]
+    }
+    if {abs($offset) <= 2.0} continue
+    set wanted [expr {[dict get $arrivals [$input getNet]] - $offset}]
+    set best ""
+    dict for {net arrival} $arrivals {
+      if {[string match clk_port_* [[[$net getFirstOutput] getInst] getName]]} continue
+      if {$best eq "" || abs($arrival - $wanted) < abs([dict get $arrivals $best] - $wanted)} { set best $net }
+    }
+    if {$best eq [$input getNet]} continue
+    $input disconnect
+    $input connect $best
+    incr moved
+    puts [format "port buffer %s: %.1f ps off the mean at FF, tapped from %s" [$buffer getName] $offset [$best getName]]
+  }
+  if {!$moved} break
+}
+dict for {buffer choice} $best_port_taps {
+  set input [$buffer findITerm A]
+  if {[lindex $choice 0] ne [$input getNet]} {
+    $input disconnect
+    $input connect [lindex $choice 0]
+  }
+}
+
+if {[llength $port_buffers]} {
+  set sizes {}
+  foreach master $tap_buffers {
+    foreach buffer $port_buffers { $buffer swapMaster [$db findMaster $master] }
+    dict set sizes $master [port_offsets]
+  }
+  foreach buffer $port_buffers {
+    set best ""
+    dict for {master offsets} $sizes {
+      if {$best eq "" || abs([dict get $offsets $buffer]) < abs([dict get $sizes $best $buffer])} { set best $master }
+    }
+    $buffer swapMaster [$db findMaster $best]
+  }
+  dict for {buffer offset} [port_offsets] {
+    puts [format "port buffer %s (%s): stream registers %.1f ps off the mean at FF" [$buffer getName] \
+      [[$buffer getMaster] getName] $offset]
+  }
+}
+
+foreach inst [concat $line $taps $port_buffers [lmap pin $sram_pins { [[$pin getNet] getFirstOutput] getInst }]] {
   set_dont_touch [get_cells [$inst getName]]
 }
 

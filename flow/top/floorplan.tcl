@@ -172,6 +172,23 @@ foreach row [$block getRows] {
     }
   }
 }
+# East of the SRAM block
+# The rows between the east memories and the region's edge are 0.5 um long.
+# No spare cluster fits there, and their cells would stand over 20 um from
+# the reserve in the channel, so they are taken out.
+set sram_east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set sram_east [expr {max($sram_east, [microns [[$inst getBBox] xMax]])}]
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box xMin]] >= $sram_east && [microns [$box yMax]] <= $south_y + $block_height + $macro_halo} {
+    odb::dbRow_destroy $row
+  }
+}
+
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -221,14 +238,18 @@ set utilization [expr {($cell_area + $logic_taps) / $logic_area}]
 # ECO reserve
 # The top region gets the staggered grid, and each margin one line of
 # clusters for the repeaters of the tiles' test nets (doc/floorplan.rst).
+# The margin lines keep to the two rows next to the die edge, clear of the
+# clock trunk in the margins' middle rows.
 source $flow_dir/spares.tcl
+puts "spare ties: [tie_spare_inputs] extra tie cells removed"
 set region_box [list $core_margin $south_y $region_width $core_top]
 set spare_pitch_y [expr {($core_top - $south_y) / $spare_grid_rows}]
 set sites [spare_sites $region_box [expr {($region_width - $core_margin) / 2}] $spare_pitch_y]
-set south_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] $south_y]
-lappend sites {*}[spare_sites $south_box $spare_margin_pitch [expr {$south_y - $core_margin}]]
-set north_box [list $region_width $rows_top [expr {$die_width - $core_margin}] $core_top]
-lappend sites {*}[spare_sites $north_box $spare_margin_pitch [expr {$core_top - $rows_top}]]
+set edge_band [expr {4 * $row_height}]
+set south_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$core_margin + $edge_band}]]
+lappend sites {*}[spare_sites $south_box $spare_margin_pitch $edge_band]
+set north_box [list $region_width [expr {$core_top - $edge_band}] [expr {$die_width - $core_margin}] $core_top]
+lappend sites {*}[spare_sites $north_box $spare_margin_pitch $edge_band]
 set clusters [place_spare_clusters $sites]
 set reserve_utilization [expr {($cell_area + $spare_area + $logic_taps) / $logic_area}]
 
@@ -240,7 +261,8 @@ set version_cells {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set found NULL
   foreach inst [$block getInsts] {
-    if {[string map {\\ {}} [$inst getName]] eq "u_regfile.g_version\[$bit\].u_cell.u_tie"} { set found $inst }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "u_regfile.g_version\\\[$bit\\\].u_cell.*u_tie" $name]} { set found $inst }
   }
   if {$found eq "NULL"} { error "version cells: bit $bit has no tie cell" }
   lappend version_cells $found

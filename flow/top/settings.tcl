@@ -31,11 +31,12 @@ set logic_utilization 0.53
 set utilization_tolerance 0.01
 
 # ECO reserve
-# Twenty grid rows over the top region and a cluster every 36 um along each
-# margin (doc/floorplan.rst). The version cells stand beside the register
-# file, which the placer puts at the north end of the region (release 1.1).
-set spare_grid_rows 20
-set spare_margin_pitch 36.0
+# Twenty-three grid rows over the top region, with two clusters on the first
+# and last, and a cluster every 32 um along each margin (doc/floorplan.rst).
+# The version cells stand beside the register file, which the placer puts
+# at the north end of the region (release 1.1).
+set spare_grid_rows 23
+set spare_margin_pitch 32.0
 set version_place {23.3 233.0}
 
 # Pins
@@ -124,6 +125,9 @@ set source_pitch 50.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 40
+# Stream registers clocked later than this after the mean at FF get a leaf
+# buffer of their own (ps).
+set port_late 2.0
 set line_inverter CKINVDCx20_ASAP7_75t_L
 set tap_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 

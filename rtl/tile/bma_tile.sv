@@ -250,7 +250,7 @@ module bma_tile #(
   assign scan_out = 8'h00;
 
   // ECO reserve
-  localparam int SPARE_CLUSTERS = 15;
+  localparam int SPARE_CLUSTERS = 17;
 
   bma_spare_reserve #(
     .CLUSTERS(SPARE_CLUSTERS)

@@ -417,7 +417,9 @@ module bma
   assign scan_out = {1'b0, scan_chain[TILES]};
 
   // ECO reserve
-  localparam int SPARE_CLUSTERS = 20;
+  // One cluster for each point of the floorplan's grid: 23 over the top
+  // region and 29 along the two margins
+  localparam int SPARE_CLUSTERS = 52;
 
   bma_spare_reserve #(
     .CLUSTERS(SPARE_CLUSTERS)

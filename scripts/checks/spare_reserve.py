@@ -233,6 +233,7 @@ def judge(args, figures, faults, notes):
     patterns = {pattern: [] for pattern in args.exempt}
     worst = (-1.0, None, None)
     over = 0
+    far = []
     for name, master, box in logic:
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         nearest = min(boxes, key=lambda index: distance(centre, boxes[index]))
@@ -242,9 +243,13 @@ def judge(args, figures, faults, notes):
         if matched:
             patterns[matched[0]].append((name, master, gap, nearest))
             continue
-        over += gap > args.max_distance
+        if gap > args.max_distance:
+            over += 1
+            far.append((gap, name, master, centre, nearest))
         if gap > worst[0]:
             worst = (gap, name, nearest)
+    for gap, name, master, centre, nearest in sorted(far, reverse=True)[:40]:
+        notes.append("far %s (%s) at %.2f %.2f: %.2f um from cluster %d" % (name, master, centre[0], centre[1], gap, nearest))
     for pattern, found in patterns.items():
         if not found:
             faults.append("exemption %s matches no cell" % pattern)
