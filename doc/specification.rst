@@ -366,6 +366,37 @@ and both clocks run at 100 MHz. Clock gates (the kit's ICG with test enable)
 gate the tiles' kernel, window, lane and minimum registers and the top's
 correlator and CORDIC. Boundary registers are never gated.
 
+Metal changes
+-------------
+
+Two provisions let a later fix use the metal masks alone. The version byte of
+ID (bits 15 to 8) is built from eight kit tie cells, one per bit, a TIEHI for
+a 1 and a TIELO for a 0. Release 1.2 reads version 0x02. Synthesis keeps the
+ties and treats them as opaque, so their values are not folded into the read
+logic and a tie swapped on the metal layers changes the value that ID reads.
+For example, a TIEHI in place of the TIELO of bit 2 makes ID read 0x424D0624.
+
+Both levels also hold a reserve of spare cells for ECOs, in clusters of 22:
+a TIEHI, a TIELO and, in both RVT and LVT, an INVx1, INVx4, BUFx2, BUFx4,
+NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2 and DFFHQNx1. Every input of a
+cluster is held low by its own TIELO and every output is open. The clusters
+are instantiated in the RTL, so the netlist and the RTL agree on them.
+
+===== ============ ===== ==============================================
+level cells        count names
+===== ============ ===== ==============================================
+tile  spares       330   ``u_spares.g_cluster[k].u_cluster.u_nand2_r``
+                         and so on, k from 0 to 14
+top   spares       440   the same, k from 0 to 19
+top   version ties 8     ``u_regfile.g_version[i].u_cell.g_tie.u_tie``,
+                         i from 0 to 7
+===== ============ ===== ==============================================
+
+Every spare's name starts with ``u_spares.``. The spare flip-flops have their
+clock and data tied low, so they stay plain DFFHQN cells after the scan swap
+and are on no chain. The scan and floorplan checks count them apart, and any
+other plain flip-flop is an error.
+
 Size
 ----
 
