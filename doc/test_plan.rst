@@ -421,8 +421,9 @@ build/checks/selftest. Large bad inputs are made at run time from the build
 by scripts/checks/make_bad_inputs.py, and small ones stand in tests/cases.
 The timing self-tests read the figures of the last ``signoff-timing-tile``
 and ``signoff-timing-bma`` and run the judge alone, and the reset model's
-self-test reads the figures of the last ``signoff-model-bma``. All twelve
-take about 20 s.
+self-test reads the figures of the last ``signoff-model-bma``. The version
+read's self-test judges the log of the last ``signoff-version``. All
+fourteen take about 20 s.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +435,7 @@ take about 20 s.
      - failure printed
    * - ``signoff-scan-tile``
      - Scan shift through the tile's eight chains, traced in the netlist,
-       then simulated
+       then simulated. Plain flops are allowed only under ``u_spares.``
      - ``signoff-selftest-scan-tile``: the tile netlist with the first scan
        flop's SE tied low, which the trace does not see
      - ``FAIL scan_tile: chain 3: no shift of the pattern comes out``
@@ -473,7 +474,8 @@ take about 20 s.
        ``bma``
    * - ``signoff-floorplan-tile``
      - Start utilization, keep-outs, pin sides, layers and chains of the
-       placed tile (scripts/check_floorplan.py)
+       placed tile (scripts/check_floorplan.py). The spare flops under
+       ``u_spares.`` are counted apart and are on no chain
      - ``signoff-selftest-floorplan-tile``: tests/cases/floorplan_bad_tile.def
        against the real start of placement
      - ``FAIL layers above M5 in use: M6``
@@ -506,6 +508,17 @@ take about 20 s.
        arc less its synchronizer's clock latency again
      - ``FAIL model_reset: SS setup rst_n rise: ... clock latency of
        u_reset_sync.meta``
+   * - ``signoff-version``
+     - Each version tie of the synthesized top reaches its ``ack_rdata``
+       flop, and a gate-level read of ID gives the model's 0x424D0224 as
+       built and 0x424D0624 with the tie of bit 2 swapped
+       (scripts/checks/version_cells.py)
+     - ``signoff-selftest-version-fold``: the netlist with bit 3's value
+       folded into its tie's readers. ``signoff-selftest-version-read``: the
+       read as built against the swapped expectation
+     - ``FAIL version_trace: u_regfile.g_version[3].u_cell.g_tie.u_tie
+       reaches no u_regfile.ack_rdata[11] flop`` and ``FAIL version_read: ID
+       read 424D0224 ..., expected 424D0624``
    * - ``signoff-power-sources``
      - signoff/bma_power.toml equal to the feed points of the routed top's
        straps
