@@ -7,14 +7,6 @@ read_constraints place_sdc.txt
 
 report_to place_start.txt { report_design_area }
 
-# ECO spares
-# Repair would take out the spare buffers and inverters, whose outputs are
-# open, give each tied input its own tie cell and swap the spare flops' Vt.
-# dont_touch keeps every spare and its nets as the RTL has them.
-set spare_cells [get_cells u_spares.*]
-set_dont_touch $spare_cells
-set_dont_touch [get_nets -of_objects $spare_cells]
-
 # Port buffers
 buffer_ports -inputs -outputs
 
