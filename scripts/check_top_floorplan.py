@@ -361,11 +361,13 @@ def main():
         fault("channel between the top region and the tiles is %.3f um" % (west_tiles - region_east))
 
     # Cells outside the top region
-    # Only taps, fillers and the repeaters of the tiles' clock and test nets
-    # may stand in the margins, and nothing but the tiles in the band of the tile rows.
+    # Only taps, fillers, the repeaters of the tiles' clock and test nets, the
+    # spare clusters and the ties of tile pins may stand in the margins, and
+    # nothing but the tiles in the band of the tile rows.
     # A repeater is a buffer or inverter on the way back from a tile's clk,
     # scan_en or test_mode pin, or one on a clock net.
     nets_of = {}
+    tile_names = {name for name, _ in tiles.values()}
     for net, (pins, use) in layout.nets.items():
         for inst, pin in pins:
             nets_of.setdefault(inst, {})[pin] = net
@@ -395,10 +397,17 @@ def main():
         in_margin = box[3] <= band[0] + EPS or box[1] >= band[1] - EPS
         kind = macros[cell].kind
         repeater = nets_of.get(name, {}).get("Y") in tree_nets
+        # Spares of the reserve's margin lines, and ties whose net reaches
+        # tile pins alone (unused inputs of the last tile)
+        spare = name.replace("\\", "").startswith("u_spares.")
+        if cell.startswith("TIE") and not spare:
+            net = next(iter(nets_of.get(name, {}).values()), None)
+            loads = [inst for inst, _ in layout.nets.get(net, ([], None))[0] if inst != name]
+            spare = bool(loads) and all(inst in tile_names for inst in loads)
         if not in_margin:
             fault("%s (%s) stands in a channel or the east turn" % (name, cell))
-        elif "WELLTAP" not in kind and "SPACER" not in kind and not repeater:
-            fault("%s (%s) in a margin is no clock or test repeater" % (name, cell))
+        elif "WELLTAP" not in kind and "SPACER" not in kind and not repeater and not spare:
+            fault("%s (%s) in a margin is no clock or test repeater, spare or tile tie" % (name, cell))
     figures["cells outside the top region"] = outside
 
     # SRAM orientation: the pins face the channel between the columns
