@@ -174,11 +174,12 @@ for {set round 0} {$round < 4} {incr round} {
 
 # Clock gates
 # A gate's flip-flops come after the gate and its own tree. Each gate gets a
-# buffer of its own, which stands beside the net of the line or tree whose
-# arrival brings the gate's flip-flops to the aim and drives the wire to the
-# gate, so that the line's stages carry no long branches. The buffer and
-# wire are counted as they were on the last net, and each round runs on
-# fresh routes.
+# buffer of its own, tapped from the net of the line or tree whose arrival
+# brings the gate's flip-flops to the aim. It stands halfway between that
+# net's driver and the gate: the wire of over 100 um from the channel to the
+# gates, driven whole from the channel, gave the gates' clock pins 98 ps of
+# slew at SS. The buffer and wire are counted as they were on the last net,
+# and each round runs on fresh routes.
 proc net_arrivals {scene} {
   set arrivals {}
   foreach net [dict get [tree_below $::register_net] nets] {
@@ -193,7 +194,15 @@ proc net_arrivals {scene} {
 
 proc place_beside {inst net} {
   lassign [centre [[[$net getFirstOutput] getInst] getBBox]] x y
-  $inst setLocation $x [expr {$y + [dbu 0.27]}]
+  set y [expr {$y + [dbu 0.27]}]
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [centre [[$iterm getInst] getBBox]] load_x load_y
+    set x [expr {($x + $load_x) / 2}]
+    set y [expr {($y + $load_y) / 2}]
+    break
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
@@ -273,15 +282,24 @@ foreach tap $taps {
   if {abs([dict get $offsets $tap]) > $step / 3} { lappend trimmed $tap }
 }
 set sizes {}
+set slews {}
 foreach master $tap_buffers {
   foreach tap $trimmed { $tap swapMaster [$db findMaster $master] }
   dict set sizes $master [gate_offsets]
+  foreach gate $gates tap $taps {
+    if {$tap in $trimmed} { dict set slews $master $tap [rise_slew [$gate getName]/CLK slow] }
+  }
 }
+# A size whose wire reaches the gate with a slew over the limit is passed
+# over; the constraints hold clock pins to 80 ps at SS, and the extracted
+# wire adds to the estimate.
 foreach tap $trimmed {
   set best ""
   dict for {master offsets} $sizes {
+    if {[dict get $slews $master $tap] > $tap_slew_limit} continue
     if {$best eq "" || abs([dict get $offsets $tap]) < abs([dict get $sizes $best $tap])} { set best $master }
   }
+  if {$best eq ""} { set best [lindex $tap_buffers end] }
   $tap swapMaster [$db findMaster $best]
 }
 dict for {tap late} [gate_offsets] {

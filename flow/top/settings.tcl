@@ -128,6 +128,9 @@ set clock_max_skew 40
 # Stream registers clocked later than this after the mean at FF get a leaf
 # buffer of their own (ps).
 set port_late 2.0
+# Largest slew at a clock gate's input, on the tree step's estimates, that a
+# size of its buffer may give (ps, SS)
+set tap_slew_limit 60.0
 set line_inverter CKINVDCx20_ASAP7_75t_L
 set tap_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
@@ -141,7 +144,7 @@ set tap_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_AS
 # block's mean clock, need the most padding, and with RVT cells the stream
 # inputs kept only 7.8 ps of setup at sign-off (runs/top-signoff-2.rst).
 set setup_margin 15
-set hold_margin 15
+set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_barred {BUF*_ASAP7_75t_R}
 
