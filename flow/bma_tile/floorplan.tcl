@@ -39,59 +39,17 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$cell_area + $scan_chains * ([master_area $lockup_cell] - [master_area TIELOx1_ASAP7_75t_R])}]
 
 # Outline
-# Width and height are rounded to whole sites and rows; of the four
-# roundings the one closest to the target stands. Taps are counted from a
-# trial layout of the first outline.
-proc core_size {area} {
-  set core [expr {$area / $::target_utilization}]
-  set width [expr {sqrt($core / $::tile_aspect)}]
-  set best {}
-  foreach columns [list [expr {int($width / $::site_width)}] [expr {int($width / $::site_width) + 1}]] {
-    set w [expr {$columns * $::site_width}]
-    set rows_exact [expr {$core / $w / $::row_height}]
-    foreach rows [list [expr {int($rows_exact)}] [expr {int($rows_exact) + 1}]] {
-      set h [expr {$rows * $::row_height}]
-      set miss [expr {abs($area / ($w * $h) - $::target_utilization)}]
-      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $w $h] }
-    }
-  }
-  return [lrange $best 1 2]
-}
-
-proc lay_outline {width height} {
-  set die_w [expr {$width + 2 * $::core_margin_x}]
-  set die_h [expr {$height + 2 * $::core_margin_y}]
-  initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_w $die_h] \
-    -core_area [list $::core_margin_x $::core_margin_y [expr {$::core_margin_x + $width}] [expr {$::core_margin_y + $height}]]
-}
-
-proc lay_taps {} {
-  tapcell -distance $::tap_distance -tapcell_master $::tap_cell -endcap_master $::tap_cell \
-    -tap_prefix TAP_ -endcap_prefix PHY_EDGE_
-}
-
-proc tap_area {} {
-  set area 0.0
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $::tap_cell} {
-      set area [expr {$area + [master_area $::tap_cell]}]
-    }
-  }
-  return $area
-}
-
-lassign [core_size $cell_area] core_w core_h
-lay_outline $core_w $core_h
-lay_taps
-set taps [tap_area]
-tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_EDGE_
-
-lassign [core_size [expr {$cell_area + $taps}]] core_w core_h
-lay_outline $core_w $core_h
+lassign $tile_core core_w core_h
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_w + 2 * $core_margin_x}] [expr {$core_h + 2 * $core_margin_y}]] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_w}] [expr {$core_margin_y + $core_h}]]
 source $platform_dir/openRoad/make_tracks.tcl
-lay_taps
-set taps [tap_area]
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -tap_prefix TAP_ -endcap_prefix PHY_EDGE_
+set taps 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} { set taps [expr {$taps + [master_area $tap_cell]}] }
+}
 
 set die_w [expr {$core_w + 2 * $core_margin_x}]
 set die_h [expr {$core_h + 2 * $core_margin_y}]

@@ -12,13 +12,15 @@ set sdc_file constraints/bma_tile.sdc
 set dont_use_cells {SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Floorplan
-# The outline is sized at the floorplan from the netlist, with the flops
-# counted as scan flops, so that cells and taps fill 58% of the core when
-# placement starts. The first estimate was 46 x 110 um. Two rows of eight
-# tiles at a 6 um pitch must fit a die near 2:1, so the tile keeps that tall
-# and narrow shape.
+# The outline was sized at the RTL freeze from the netlist, with the flops
+# counted as scan flops, so that cells and taps filled 58% of the core when
+# placement started; two rows of eight tiles at a 6 um pitch must fit a die
+# near 2:1, so the tile is tall and narrow. The core of 46.71 x 111.51 um
+# that this gave (runs/rtl-freeze.rst) is fixed since, because the block's
+# floorplan, its pins and the tiles' abutting hops are built on it, and the
+# floorplan reports the utilization that a netlist reaches in it.
 set target_utilization 0.58
-set tile_aspect [expr {110.0 / 46.0}]
+set tile_core {46.71 111.51}
 set core_margin_x 1.08
 set core_margin_y 0.54
 set site_width 0.054

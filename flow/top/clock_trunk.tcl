@@ -77,8 +77,9 @@ proc place_repeater {inst x y} {
 }
 
 set repeaters {}
-proc repeater {name input x y} {
-  set inst [odb::dbInst_create $::block $::buffer_master $name]
+proc repeater {name input x y {master {}}} {
+  if {$master eq ""} { set master $::buffer_master }
+  set inst [odb::dbInst_create $::block $master $name]
   set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
@@ -158,7 +159,7 @@ foreach iterm [$clock_net getITerms] {
 }
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_net [repeater clk_trunk_pin $clock_net [microns [$pin_box xMin]] [microns [$core yMax]]]
-set root_net [repeater clk_trunk_root $pin_net $root_x $root_y]
+set root_net [repeater clk_trunk_root $pin_net $root_x $root_y [$db findMaster $trunk_root_buffer]]
 set register_net [repeater clk_registers $root_net [expr {$root_x + 2.0}] $root_y]
 foreach iterm $loads {
   $iterm connect $register_net

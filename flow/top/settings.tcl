@@ -97,6 +97,10 @@ set rail_width 0.018
 
 # Clock trunk
 set trunk_buffer BUFx12f_ASAP7_75t_L
+# The root drives both 118 um legs and the register branch. As a BUFx12f it
+# left 82 ps of slew at SS at the far end of the north leg, over the 80 ps
+# limit of the constraints.
+set trunk_root_buffer BUFx24_ASAP7_75t_L
 set trunk_repeat 130.0
 
 # Placement
