@@ -145,3 +145,30 @@ covering run has not been made yet says so.
      - A ``tuser`` beat inside a pair drops the unfinished pair, counts it once,
        and is taken as beat 1 of the new pair.
      - Bench run ``test=framing``.
+   * - R-14
+     - The flow's last timing did not predict sign-off. On release 1.1 the
+       flow read hold at FF at the block as +7.2 ps where sign-off read
+       +1.1 ps, because the layout tool's extractor and a session with all
+       corners loaded both read the port paths better than sign-off does.
+     - high
+     - The flow extracts with OpenROAD's extractor and the platform's via
+       resistances, as sign-off does, and times each corner in a session of
+       its own. A post-route ECO stage then repairs on those parasitics.
+     - runs/correlation-1.rst (the correlation table on release 1.1's
+       databases) and runs/release-1.2.rst.
+   * - R-15
+     - Neither level had spare cells, so any fix after tape-out needed new
+       base layers in 17 hardened instances.
+     - high
+     - An ECO reserve of 17 clusters in the tile and 52 in the top, each of
+       22 spare cells on the cluster's tie cells, placed on a grid before
+       placement (the floorplan description, ECO reserve).
+     - ``make signoff-spares-tile`` and ``signoff-spares-bma`` with their
+       self-tests, in runs/release-1.2.rst.
+   * - R-16
+     - The version field ID[15:8] was a synthesized constant, so silicon of a
+       metal-only revision could not be told apart.
+     - medium
+     - ID[15:8] comes from eight tie cells kept through synthesis and placed
+       fixed beside the register file; release 1.2 reads version 0x02.
+     - ``make signoff-version`` with its self-tests, in runs/release-1.2.rst.

@@ -117,8 +117,81 @@ be at least 0.054 + 0.048 = 0.102 um deep, so it is three tracks deep,
 0.144 um. That also meets the layers' minimum area of 0.002 um2 with the pin
 alone (0.0035 um2).
 
-Channels and margins hold no cells. The only top-level cells outside the top
-region are the clock trunk repeaters in the margin rows.
+Channels hold no cells. The margin rows hold the clock trunk repeaters, the
+repeaters of the tiles' test nets, a line of spare clusters each (see below)
+and the tie cells of the last tile's unused result inputs. The rows between
+the east SRAM column and the region's edge, 0.5 um long, are taken out.
+
+ECO reserve
+-----------
+
+Both levels carry clusters of spare cells for fixes in metal only. A cluster
+is two rows high. Its lower row holds a tie-high cell and the RVT spares, its
+upper row a tie-low cell and the LVT spares, both in this order:
+
+=============== =========== =====================================
+spare           cell        use
+=============== =========== =====================================
+``u_tie_hi``    TIEHIx1     logic 1 for a changed input
+``u_tie_lo``    TIELOx1     holds every spare input of the cluster
+``u_inv_small`` INVx1       inverter
+``u_inv_large`` INVx4       inverter of four times the drive
+``u_buf_small`` BUFx2       buffer
+``u_buf_large`` BUFx4       buffer of twice the drive
+``u_nand2``     NAND2x1
+``u_nor2``      NOR2x1
+``u_aoi21``     AOI21x1
+``u_oai21``     OAI21x1
+``u_xor2``      XOR2x2
+``u_dff``       DFFHQNx1    the register that synthesis maps to
+=============== =========== =====================================
+
+A cluster is 22 cells, 4.48 um wide and 2.42 um2. Every input is on the
+cluster's tie-low net and every output is open, so a spare draws leakage
+only. The spare flip-flops are on no scan chain and their clocks are tied
+low. The RTL instantiates the clusters (rtl/common), so their instance
+names follow ``u_spares.g_cluster[k].u_cluster.``, with the suffixes
+``_r`` and ``_l`` for the two flavours.
+
+Each level places its clusters, fixed, on a staggered grid before global
+placement. Grid rows alternate between two points at a quarter and three
+quarters of the region's width and one point at the middle. With a column
+pitch of w/2 and a row pitch of h, the farthest point from any cluster
+centre is about w/4 + h/2 away, less half a cluster's width in x. A point
+whose footprint meets a tap, a macro's halo or an earlier cluster moves by
+up to 3 um along its rows or four rows up or down, and a point with no
+free footprint in reach is dropped.
+
+========================== ========================= =========================
+figure                     tile                      top
+========================== ========================= =========================
+grid                       11 rows of 10.14 um,      23 rows of 10.25 um over
+                           columns 23.36 um apart    the top region, 22.46 um
+                                                     apart; a line every 32 um
+                                                     along each margin
+clusters                   17                        52 (23 in the region,
+                                                     29 in the margins)
+spare area                 41.1 um2                  125.9 um2
+share of the cell area     1.25%                     3.62%
+farthest logic cell        19.1 um                   18.6 um
+start utilization          58.1%, 58.9% with the     52.9%, 53.8% with the
+                           reserve                   reserve
+========================== ========================= =========================
+
+The figures are those of the release 1.2 layouts (``make signoff-spares-tile``
+and ``signoff-spares-bma``, and the floorplan checks). The tile's grid has an
+odd number of rows, so that its first and last rows carry two clusters and
+reach the corners; with ten rows the top corners were 21.4 um from a
+cluster. The SRAM block leaves the top only its 10 um channel for clusters
+below the region's logic, where the middle points of the grid stand. The
+margin lines keep to the two rows next to the die edge, clear of the clock
+trunk. The outlines stay as the RTL freeze sized them for the logic alone,
+so the reserve raises the starting utilization by 0.8 points in the tile and
+0.9 in the top's logic area.
+
+The eight tie cells of the version field, ``u_regfile.g_version[i]``, stand
+fixed in one row at (22.63, 232.74) um in the top, beside the register file,
+bit 0 to the west. Each is a TIEHIx1 or TIELOx1 as its bit reads.
 
 Power
 -----
@@ -196,6 +269,20 @@ the block's mean, had 3.2 ps left. The line is now 13 pairs of the LVT clock
 inverter CKINVDCx20, which chained at the line's light load falls to 0.68 by
 the Liberty tables. The top's flip-flops then stand 5.7 ps before the tiles'
 registers at SS, 2.4 ps before at TT and 2.3 ps after at FF.
+
+Three details of the top's tree keep its ports and gates in bounds. The
+stream ports' budgets count from the block's mean register clock, so a
+stream register that its leaf clocks late gives that lateness away in hold
+at FF, and delay cells on those inputs cost the same in setup at SS, where
+the same paths are the block's tightest. Stream registers more than 2 ps
+after the mean at FF therefore move to a leaf buffer of their own, tapped
+from the tree at the net that brings them to the mean and sized last (20
+such buffers in release 1.2). Each clock gate's own buffer stands halfway
+between its tap in the SRAM channel and the gate, since driving the 100 um
+wire to the gates whole left 98 ps of slew at the gates' clock pins at SS.
+The trunk's root is a BUFx24, because it drives both 118 um legs, and as a
+BUFx12f it left 82 ps at the far end of the north leg. The constraints hold
+clock paths to 80 ps at every corner.
 
 Boundary timing
 ---------------

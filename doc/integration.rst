@@ -255,6 +255,72 @@ chain  clock  flip-flops   lockups inverts
 ``make signoff-scan-bma`` shifts a pattern through every chain of the final
 netlists and checks what comes out.
 
+ECO reserve
+-----------
+
+Both levels carry spare cells for functional changes made in metal only,
+and the top carries the version field as eight tie cells. A metal-only
+change starts from a release's databases (the record of release 1.2 is
+runs/release-1.2.rst) and may change M1 and up, vias included, but no cell
+and no placement. The base layers of the tile are in all 16 copies, so a
+change inside the tile is made once and reaches every copy.
+
+The spares stand in clusters of 22 cells on a regular grid over each level's
+standard-cell rows (the floorplan description, ECO reserve, gives the grid
+and its derivation):
+
+============ ========= =========== ========= ==========================
+level        clusters  spare cells area      farthest logic cell
+============ ========= =========== ========= ==========================
+bma_tile     17        374         41.1 um2  19.1 um
+bma (top)    52        1,144       125.9 um2 18.6 um
+============ ========= =========== ========= ==========================
+
+Each cluster holds a TIEHIx1, a TIELOx1 and, in RVT and in LVT, an INVx1,
+an INVx4, a BUFx2, a BUFx4, a NAND2x1, a NOR2x1, an AOI21x1, an OAI21x1, an
+XOR2x2 and a DFFHQNx1. No SLVT cell is among them. Every spare's name starts
+with ``u_spares.``, a cluster's with ``u_spares.g_cluster[k].u_cluster.``,
+and the flavour is the suffix ``_r`` or ``_l`` (``u_nand2_l``). All inputs
+are on the cluster's tie-low net and all outputs are open. The spare
+flip-flops are on no scan chain, and their clock and data are tied low, so
+the reserve draws no clock power.
+
+To use a spare, its inputs come off the tie-low net and onto the logic's
+nets, and its output onto the load, by new wires and vias on M1 and up; an
+input that must stay at 1 moves to the cluster's tie-high. A spare
+flip-flop's clock goes to the nearest leaf of the tree. The spares are
+marked do-not-touch in the databases, and the change must be made on the
+release's routed database and checked against it: each level's sign-off
+configuration has a ``[frozen]`` table, whose start is the routed DEF
+before the post-route ECO, and a metal-only change adds ``base_layers`` to
+its ``keep`` list, so that the sign-off proves the cells and their places
+unchanged.
+
+The version field ID[15:8] comes from eight tie cells in the top,
+``u_regfile.g_version[i].u_cell.g_tie.u_tie``, which the synthesis keeps and
+does not fold into the read logic. Release 1.2 reads version 0x02, so ID is
+0x424D0224. The cells stand fixed in one row at y = 232.74 um, from bit 0 at
+x = 22.63 um to bit 7 at x = 23.76 um, 0.162 um apart:
+
+===== ========= ============
+bit   cell      x (um)
+===== ========= ============
+0     TIELOx1   22.626
+1     TIEHIx1   22.788
+2     TIELOx1   22.950
+3     TIELOx1   23.112
+4     TIELOx1   23.274
+5     TIELOx1   23.436
+6     TIELOx1   23.598
+7     TIELOx1   23.760
+===== ========= ============
+
+A bit is changed by moving its net's connection from its own cell's output
+to the output of a cell of the other value in the row (bit 1 for a 1, any
+other bit for a 0), or of the nearest cluster's tie cell, on M1 and M2
+alone. ``make signoff-version`` proves that each tie reaches its read data
+flip-flop and that a netlist with one tie swapped reads the changed ID.
+
 Known limits and open items
 ---------------------------
 
