@@ -153,13 +153,15 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_barred {BUF*_ASAP7_75t_R}
 
 # ECO after routing
-# Timed with both corners loaded, the port paths read about 2 ps better at
-# FF than in sign-off's session of one corner (release 1.1), which the hold
-# margin covers on top of the 5 ps to be kept.
+# The stream ports' budgets count from the register nearest the mean clock
+# arrival, and the registers there differ by up to 9 ps in their early
+# arrival at FF. This stage's timer and sign-off's picked different ones,
+# and sign-off read the port hold 6.5 ps worse (runs/release-1.2.rst), so
+# hold is repaired to 18 ps for the 5 ps to be kept.
 set eco_start 9_route
 set eco_end 10_eco
 set eco_setup_margin 12
-set eco_hold_margin 10
+set eco_hold_margin 18
 
 # Fill
 # The filler placer keeps each threshold's implant to fillers of its own.
