@@ -172,8 +172,8 @@ grid                       11 rows of 10.14 um,      23 rows of 10.25 um over
 clusters                   17                        52 (23 in the region,
                                                      29 in the margins)
 spare area                 41.1 um2                  125.9 um2
-share of the cell area     1.25%                     3.62%
-farthest logic cell        19.1 um                   18.6 um
+share of the cell area     1.25%                     3.63%
+farthest logic cell        19.1 um                   18.7 um
 start utilization          58.1%, 58.9% with the     52.9%, 53.8% with the
                            reserve                   reserve
 ========================== ========================= =========================
@@ -181,7 +181,7 @@ start utilization          58.1%, 58.9% with the     52.9%, 53.8% with the
 The figures are those of the release 1.2 layouts (``make signoff-spares-tile``
 and ``signoff-spares-bma``, and the floorplan checks). The tile's grid has an
 odd number of rows, so that its first and last rows carry two clusters and
-reach the corners; with ten rows the top corners were 21.4 um from a
+reach the corners; with ten rows the top corners were 21.2 um from a
 cluster. The SRAM block leaves the top only its 10 um channel for clusters
 below the region's logic, where the middle points of the grid stand. The
 margin lines keep to the two rows next to the die edge, clear of the clock

@@ -273,7 +273,7 @@ and its derivation):
 level        clusters  spare cells area      farthest logic cell
 ============ ========= =========== ========= ==========================
 bma_tile     17        374         41.1 um2  19.1 um
-bma (top)    52        1,144       125.9 um2 18.6 um
+bma (top)    52        1,144       125.9 um2 18.7 um
 ============ ========= =========== ========= ==========================
 
 Each cluster holds a TIEHIx1, a TIELOx1 and, in RVT and in LVT, an INVx1,
@@ -324,15 +324,20 @@ flip-flop and that a netlist with one tie swapped reads the changed ID.
 Known limits and open items
 ---------------------------
 
-* Hold at FF is thin on the top's input ports: +1.1 ps at the sign-off of
-  release 1.1 (runs/release-1.1.rst), from ``m_axis_tready`` to
-  ``u_output.count[1]``. After extraction the top's register tree reaches
-  that flip-flop at 359.6 ps at FF, where the flow's estimate on global
-  routes, which the hold repair worked from, put the latest of the top's
-  flip-flops at 325.4 ps (runs/top-signoff-4.rst).
+* The flow's own last timing reads the port paths of both levels up to
+  9 ps away from sign-off (runs/release-1.2.rst). The port budgets count
+  from the register nearest the mean clock arrival, and the registers there
+  differ by up to 9 ps in their early arrival; the layout tool's timer and
+  sign-off's pick different ones. Register clock arrivals agree within
+  0.3 ps. The block's post-route ECO therefore repairs hold to 18 ps.
+* Block power is 87.82 mW at TT on the workload, 4.1% over release 1.1's
+  84.34 mW. Each tile draws 2.33 mW against 2.10 mW, mostly in its clock
+  tree (0.99 against 0.77 mW). On the same placement the tree step built
+  126 more cells and 18 ps more insertion with the constraints' new
+  transition limits than without them; the cause was not taken further.
 * The SRAMs have a typical view only and no layout in the kit; the GDS holds
   them as empty cells.
 * The sign-off DRC deck runs on a sample of windows of the block (250 of
   1,250), and the kit has no LVS deck, so the GDS is traced to the cells' pins.
 * The sign-off's proof of the block's final netlist against the RTL is not
-  full: 222 of 14,895 compare points rest on 20,000 random cycles.
+  full: 227 of 14,895 compare points rest on 20,000 random cycles.

@@ -33,6 +33,13 @@ top, fourth whole sign-off        FAIL        +28.4  0     +1.1   0        0    
 top, flat on the fourth layout    routed      +11.4  0     +10.1  0        n/a   n/a       make signoff-timing-bma
 top, fourth layout, second run    PASS        +28.4  0     +1.1   0        0     3,329     top-signoff-4.rst
 release 1.1, clean make signoff   PASS        +28.4  0     +1.1   0        0     3,329     release-1.1.rst
+correlation, release 1.1 DBs      routed      +28.9  0     +3.0   0        0     3,329     correlation-1.rst
+ECO stage on release 1.1 DBs      routed      +20.4  0     +8.0   0        0     3,329     correlation-1.rst
+tile, reserve, partial sign-off   partial     +27.3  0     +13.3  0        0     3,283     release-1.2.rst
+top, reserve, partial sign-off    partial     +19.6  0     +7.8   0        0     3,469     release-1.2.rst
+tile, reserve, whole sign-off     PASS        +27.3  0     +13.3  0        0     3,283     release-1.2.rst
+top, flat on the reserve layout   routed      +29.5  0     +6.2   0        n/a   n/a       make signoff-timing-bma
+release 1.2, clean make signoff   PASS        +19.6  0     +7.8   0        0     3,469     release-1.2.rst
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure
