@@ -63,7 +63,7 @@ module bma
   logic        ack_err;
   logic        enable;
   logic [15:0] scale;
-  logic        in_pair;
+  logic        in_busy;
   logic        processing;
   logic        out_empty;
   logic [1:0]  banks_full;
@@ -105,7 +105,7 @@ module bma
     .ack_err(ack_err),
     .enable(enable),
     .scale(scale),
-    .in_pair(in_pair),
+    .in_busy(in_busy),
     .processing(processing),
     .out_pending(~out_empty),
     .banks_full(banks_full),
@@ -146,7 +146,7 @@ module bma
     .wr_coarse(wr_coarse),
     .wr_coarse_addr(wr_coarse_addr),
     .wr_coarse_data(wr_coarse_data),
-    .in_pair(in_pair)
+    .in_busy(in_busy)
   );
 
   // Memory banks

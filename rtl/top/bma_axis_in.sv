@@ -2,9 +2,11 @@
 // and the framing works on that copy: it hunts for a beat with TUSER, counts
 // the 512 beats of the pair and checks TLAST on beats 256 and 512 only. A bad
 // mark drops the pair and flushes the pyramid, and a TUSER beat inside a pair
-// drops it and starts the next one in the same bank. Kept beats are written
-// raw to the fine memory and passed to the pyramid, which reports when the
-// pair's last coarse word is written.
+// drops it and starts the next one in the same bank. A pair starts only while
+// ENABLE is set in the cycle its first beat stands in the input register;
+// otherwise that beat is discarded and the input hunts. Kept beats are
+// written raw to the fine memory and passed to the pyramid, which reports
+// when the pair's last coarse word is written.
 module bma_axis_in (
   input  logic        clk,
   input  logic        rst,
@@ -25,7 +27,7 @@ module bma_axis_in (
   output logic        wr_coarse,
   output logic [7:0]  wr_coarse_addr,
   output logic [63:0] wr_coarse_data,
-  output logic        in_pair
+  output logic        in_busy
 );
 
   logic        stream_taken;
@@ -35,8 +37,10 @@ module bma_axis_in (
 
   logic [8:0]  beat_count;
   logic        last_expected;
+  logic        in_pair;
   logic        storing;
 
+  logic        beat_mark;
   logic        pair_start;
   logic        beat_inside;
   logic        framing_fault;
@@ -70,7 +74,12 @@ module bma_axis_in (
   end
 
   // Beat classification
-  assign pair_start = stream_taken & stream_user;
+  // A beat with TUSER ends any pair in progress. It starts a new pair only
+  // while ENABLE is set, so that a cleared ENABLE stops the input at the
+  // next pair boundary; the framing counts and the stored beat's fields
+  // follow every mark, and matter only once a pair has started.
+  assign beat_mark = stream_taken & stream_user;
+  assign pair_start = beat_mark & enable;
   assign beat_inside = stream_taken & in_pair & ~stream_user;
   assign framing_fault = beat_inside & (stream_last != last_expected);
   assign beat_kept = beat_inside & (stream_last == last_expected);
@@ -78,7 +87,7 @@ module bma_axis_in (
 
   // Ready follows the framing state as it will be after the beat in the input
   // register, so that a beat is never taken at a boundary that is not free
-  assign in_pair_next = pair_start | (in_pair & ~framing_fault & ~pair_end);
+  assign in_pair_next = pair_start | (in_pair & ~beat_mark & ~framing_fault & ~pair_end);
   assign storing_next = pair_end | (storing & ~in_done);
   assign s_axis_tready = ~rst & (in_pair_next | (enable & bank_free & ~storing_next));
 
@@ -93,14 +102,14 @@ module bma_axis_in (
       in_pair <= in_pair_next;
       storing <= storing_next;
 
-      if (pair_start) begin
+      if (beat_mark) begin
         beat_count <= 9'd1;
       end else if (beat_kept) begin
         beat_count <= beat_count + 9'd1;
       end
 
       // Beats 256 and 512 carry TLAST, so the mark is due after counts 254 and 510
-      if (pair_start) begin
+      if (beat_mark) begin
         last_expected <= 1'b0;
       end else if (beat_kept) begin
         last_expected <= (beat_count[7:0] == 8'd254);
@@ -117,8 +126,8 @@ module bma_axis_in (
       beat_valid <= 1'b0;
     end else begin
       in_start <= pair_start;
-      in_drop <= framing_fault | (pair_start & in_pair);
-      flush <= framing_fault | (pair_start & in_pair);
+      in_drop <= framing_fault | (beat_mark & in_pair);
+      flush <= framing_fault | (beat_mark & in_pair);
       beat_valid <= pair_start | beat_kept;
     end
   end
@@ -127,12 +136,16 @@ module bma_axis_in (
   always_ff @(posedge clk) begin
     if (stream_taken) begin
       beat_data <= stream_data;
-      beat_line <= ~pair_start & beat_count[8];
-      beat_index <= pair_start ? 8'd0 : beat_count[7:0];
-      beat_sol <= pair_start | (beat_count == 9'd256);
-      beat_eol <= ~pair_start & stream_last;
+      beat_line <= ~beat_mark & beat_count[8];
+      beat_index <= beat_mark ? 8'd0 : beat_count[7:0];
+      beat_sol <= beat_mark | (beat_count == 9'd256);
+      beat_eol <= ~beat_mark & stream_last;
     end
   end
+
+  // Status: a pair is taken or stored from its first beat until its last
+  // coarse word is written
+  assign in_busy = in_pair | storing;
 
   assign wr_fine_pre = beat_valid & ~beat_line;
   assign wr_fine_post = beat_valid & beat_line;

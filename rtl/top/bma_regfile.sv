@@ -19,7 +19,7 @@ module bma_regfile (
   output logic        ack_err,
   output logic        enable,
   output logic [15:0] scale,
-  input  logic        in_pair,
+  input  logic        in_busy,
   input  logic        processing,
   input  logic        out_pending,
   input  logic [1:0]  banks_full,
@@ -39,7 +39,7 @@ module bma_regfile (
 
   // ID. The version byte comes from tie cells, so a metal change can set it.
   localparam logic [15:0] ID_NAME = 16'h424D;
-  localparam logic [7:0] VERSION = 8'h02;
+  localparam logic [7:0] VERSION = 8'h03;
 
   logic        req_seen;
   logic        perform;
@@ -104,7 +104,7 @@ module bma_regfile (
         read_value = {16'b0, scale};
       end
       ADDR_STATUS: begin
-        read_value = {27'b0, banks_full, out_pending, processing, in_pair};
+        read_value = {27'b0, banks_full, out_pending, processing, in_busy};
       end
       ADDR_ERROR: begin
         writable = 1'b1;
