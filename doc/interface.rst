@@ -54,20 +54,23 @@ Framing
 ~~~~~~~
 
 The input is either inside a pair or hunting for the next one. It hunts after
-a core reset and after every dropped pair.
+a core reset, after every dropped pair and after a pair mark that found
+CTRL.ENABLE at 0.
 
 * While hunting, a beat with ``s_axis_tuser`` at 0 is taken and discarded. A
-  beat with ``s_axis_tuser`` at 1 starts a pair as its beat 1.
+  beat with ``s_axis_tuser`` at 1 starts a pair as its beat 1 if ENABLE is 1
+  (see Where requests meet for the cycle in which ENABLE counts).
 * Inside a pair, a beat whose marks differ from the rule above drops the pair.
   A pair that is dropped adds one to DROPPED and sets ERROR.FRAMING.
-* A beat with ``s_axis_tuser`` at 1 inside a pair drops the unfinished pair
-  and is itself taken as beat 1 of a new pair, whatever its ``s_axis_tlast``.
+* A beat with ``s_axis_tuser`` at 1 inside a pair drops the unfinished pair,
+  whatever its ``s_axis_tlast``. With ENABLE at 1 the beat is taken as beat 1
+  of a new pair. With ENABLE at 0 it is discarded and the input hunts.
 * Any other fault (TLAST missing on beat 256 or 512, or present on another
   beat, which is how a short or long line shows) drops the pair at that beat,
   and the input then hunts.
 
-So a line pair that arrives complete after a truncated one is always
-processed. Dropped pairs give no output.
+So while ENABLE is set, a line pair that arrives complete after a truncated
+one is always processed. Dropped pairs give no output.
 
 Ready
 ~~~~~
@@ -75,9 +78,9 @@ Ready
 ``s_axis_tready`` is 1 inside a pair. At a pair boundary and while hunting it
 is 1 only if CTRL.ENABLE is 1, a memory bank is free and the previous pair
 has been stored whole (its coarse levels take a few cycles after its last
-beat), so that a new pair always has a bank to go into. ENABLE is read in the cycle of the beat: a beat
-taken in the cycle in which a write clears ENABLE still counts. ``s_axis_tready``
-is 0 while the core is in reset.
+beat), so that a new pair always has a bank to go into. With ENABLE at 0 no
+beat is taken outside a pair. ``s_axis_tready`` is 0 while the core is in
+reset.
 
 Output stream
 -------------
@@ -101,9 +104,10 @@ address name      access reset      content
                                     [7:0] LANES
 0x004   CTRL      RW     0          [0] ENABLE
 0x008   SCALE     RW     0          [15:0] phase scale, signed
-0x00C   STATUS    RO     0          [0] input inside a pair, [1] a pair is
-                                    being processed, [2] output buffer not
-                                    empty, [4:3] banks holding a stored pair
+0x00C   STATUS    RO     0          [0] a pair is being received or
+                                    stored, [1] a pair is being processed,
+                                    [2] output buffer not empty, [4:3] banks
+                                    holding a stored pair
 0x010   ERROR     W1C    0          [0] FRAMING: a pair was dropped,
                                     [1] SEED: a tile reported a late seed
 0x014   PAIRS     RO     0          pairs whose 16th word entered the output
@@ -112,11 +116,19 @@ address name      access reset      content
                                     modulo 2^32
 ======= ========= ====== ========== ==========================================
 
-ID reads 0x424D0224 in release 1.2, with version 0x02 and ``LANES = 36``, the
-size that the design is built at. Releases 1.0 and 1.1 read version 0x01. The
-version bits come from eight tie cells rather than from logic, so a metal
-change can flip any of them and a metal-only revision of the block can be
-told apart from software.
+ID reads 0x424D0324 in release 1.3, with version 0x03 and ``LANES = 36``, the
+size that the design is built at. Release 1.3 is a metal-only revision of
+release 1.2, which reads 0x424D0224 (version 0x02), and releases 1.0 and 1.1
+read version 0x01. The version bits come from eight tie cells rather than from
+logic, so a metal change can flip any of them and a metal-only revision of the
+block can be told apart from software.
+
+STATUS[0] is set from a pair's first beat until the pair's last coarse word
+is written, a few cycles after beat 512. STATUS therefore reads 0 only when
+nothing is left in the block: no pair is being received or stored, none waits
+in a bank or is being processed, and the output buffer is empty. In release
+1.2 bit 0 fell with beat 512, so STATUS could read 0 for about six cycles
+while the last pair was still being stored.
 
 An access ends with PSLVERR and has no effect if its address is not listed,
 if ``apb_paddr[1:0]`` is not 0, if it writes a read-only register, or if the
@@ -127,16 +139,46 @@ Where requests meet
 
 * ERROR: a bit that hardware sets in the cycle in which a write of 1 clears
   it stays set.
-* SCALE: a pair takes the value that the register held before the cycle in
-  which the pair starts. A write in that same cycle serves the next pair.
-* CTRL.ENABLE: clearing it lets the pair being received finish and stops the
-  input at the next pair boundary. Pairs already stored are processed.
+* SCALE: a pair takes the value that the register holds in the cycle in
+  which the pair starts processing, and a write performed in that same cycle
+  serves the next pair. Processing starts when the pair is stored and the
+  output buffer is empty, which can be long after the pair arrived. With the
+  receiver holding ``m_axis_tready`` low and two pairs stored, a SCALE write
+  applies to both, although they arrived before it. In the specification's
+  sign-convention example a change from +512 to -512 at that point reads
+  those pairs as 9.75 samples instead of 10.25. To change SCALE, software must
+  clear CTRL.ENABLE, wait until STATUS reads 0, write SCALE and then set
+  ENABLE again.
+* CTRL.ENABLE: clearing it stops the input at the next pair boundary. The
+  pair being received finishes, and pairs already stored are processed. A
+  beat with ``s_axis_tuser`` at 1 starts a pair only if ENABLE is 1 in the
+  ``clk`` cycle in which that beat stands in the input register, which is the
+  cycle after its handshake on ``s_axis``. With ENABLE at 0 such a beat still
+  ends an unfinished pair (the pair is dropped, DROPPED counts it and
+  ERROR.FRAMING is set), and the beat itself is discarded. The input then
+  hunts with ``s_axis_tready`` low, so no further beat is taken until ENABLE
+  is set. After that, beats without ``s_axis_tuser`` are taken and discarded
+  until the next mark.
 * PAIRS and DROPPED: a read returns the value of the clk cycle in which the
   register file takes the request.
 * ERROR.SEED and ERROR.FRAMING are set by hardware only; both are never set
   in the same cycle from the same pair, and each counts as its own bit.
 * Memories: the input and the processing never use the same bank, and the
   fine and coarse memories of a bank are written only by the input.
+
+For example, if a write that clears ENABLE is performed in the very cycle in
+which a pair mark is handed over at a boundary, the mark is still taken,
+because ``s_axis_tready`` was high. ENABLE reads 0 in the next cycle, so the
+mark is discarded and the pair does not start. The source then sees
+``s_axis_tready`` low until ENABLE is set again, and the rest of its pair is
+taken and discarded while the input hunts.
+
+ENABLE is applied to the next value of the framing state, the term from which
+``s_axis_tready`` is formed, and not to the port inputs. ENABLE's register
+already reached ``s_axis_tready`` through the hunting term, so the output's
+376 ps budget sees only the one gate that the change adds after the framing
+logic, and the input register, which takes the late port inputs, stays free
+of logic.
 
 APB and the clock crossing
 --------------------------
