@@ -26,6 +26,14 @@ A line pair is a pre-compression line followed by a post-compression line, each
 of 1,024 complex samples with 8-bit signed I and Q. We write ``pre[n]`` and
 ``post[n]`` for sample ``n`` of each line, ``0 <= n < 1024``.
 
+A pair arrives on ``s_axis`` as 512 beats, the first of them marked with
+TUSER, and the interface description gives the framing rules. A mark starts a
+pair only if CTRL.ENABLE is 1 in the cycle in which the marked beat stands in
+the input register, one cycle after its handshake, so clearing ENABLE stops
+the input at the next pair boundary. A mark that finds ENABLE at 0 still ends
+an unfinished pair, which is dropped, and is itself discarded. The input then
+takes no beat until ENABLE is set.
+
 Envelope
 ~~~~~~~~
 
@@ -143,7 +151,13 @@ k=0   1     2     3     4     5     6     7     8     9     10    11
 The phase ``phi`` is the final ``z`` as a signed 16-bit value. Because seven
 entries of the table are odd and the start is 0 or 16,384 in magnitude,
 ``phi`` is always odd. A zero vector gives the sum of the table (18,177), and
-its SAD result is still reported. The CORDIC does not normalize ``C``, so a
+its SAD result is still reported. At SCALE = +512 that phase adds
+``(18,177 x 512 + 16,384) >> 15 = 284``, or +1.11 samples, to ``256 d``, and
+no bit of the output word marks it. ``C`` is zero when the kernel's pre
+samples or the post samples at ``d`` are all zero, as in an all-zero pair,
+and for any data in tile 0 with ``d <= -64`` and in tile 15 with ``d >= 64``,
+where every post sample lies off the line. The integration notes say how
+software should treat such words. The CORDIC does not normalize ``C``, so a
 weak correlation gives a coarse phase: the error against atan2 stays within 7
 units for ``|C|`` of 2^16 or more, but reaches 67 at 2^10.
 
@@ -154,8 +168,10 @@ The output displacement, in 1/256 sample, is::
 
     disp = sat16(256 d + ((phi * SCALE + 16384) >> 15))
 
-``SCALE`` is the signed 16-bit register of that name, sampled when the pair
-starts, so software can match either sign convention of the beamformer's Q.
+``SCALE`` is the signed 16-bit register of that name, so software can match
+either sign convention of the beamformer's Q. It is sampled when the pair
+starts processing, not when the pair arrives. The interface description
+(Where requests meet) gives what this means for a change of SCALE.
 The product is a 32-bit signed value, the shift rounds half up, and ``sat16``
 limits the sum to -32,768 to +32,767.
 
@@ -370,24 +386,30 @@ Metal changes
 -------------
 
 Two provisions let a later fix use the metal masks alone. The version byte of
-ID (bits 15 to 8) is built from eight kit tie cells, one per bit, a TIEHI for
-a 1 and a TIELO for a 0. Release 1.2 reads version 0x02. Synthesis keeps the
-ties and treats them as opaque, so their values are not folded into the read
-logic and a tie swapped on the metal layers changes the value that ID reads.
-For example, a TIEHI in place of the TIELO of bit 2 makes ID read 0x424D0624.
+ID (bits 15 to 8) is built from eight kit tie cells, one per bit, each placed
+as the TIEHI or TIELO that release 1.2's version (0x02) needs. Synthesis
+keeps the ties and treats them as opaque, so their values are not folded into
+the read logic, and a bit whose net is moved on the metal layers to a tie of
+the other value changes the value that ID reads. Release 1.3 is such a
+change. It keeps release 1.2's base layers, makes its two framing and status
+fixes (the ENABLE rule under Line pairs and STATUS[0] in the interface
+description) with spare cells, and ties bit 0 high, so ID reads 0x424D0324
+(version 0x03) where release 1.2 reads 0x424D0224.
 
 Both levels also hold a reserve of spare cells for ECOs, in clusters of 22:
 a TIEHI, a TIELO and, in both RVT and LVT, an INVx1, INVx4, BUFx2, BUFx4,
 NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2 and DFFHQNx1. Every input of a
 cluster is held low by its own TIELO and every output is open. The clusters
-are instantiated in the RTL, so the netlist and the RTL agree on them.
+are instantiated in the RTL, so the netlist and the RTL agree on them. Each
+tile holds 17 clusters and the top 52, one for each point of the floorplan's
+grid (the floorplan description, ECO reserve).
 
 ===== ============ ===== ==============================================
 level cells        count names
 ===== ============ ===== ==============================================
-tile  spares       330   ``u_spares.g_cluster[k].u_cluster.u_nand2_r``
-                         and so on, k from 0 to 14
-top   spares       440   the same, k from 0 to 19
+tile  spares       374   ``u_spares.g_cluster[k].u_cluster.u_nand2_r``
+                         and so on, k from 0 to 16
+top   spares       1,144 the same, k from 0 to 51
 top   version ties 8     ``u_regfile.g_version[i].u_cell.g_tie.u_tie``,
                          i from 0 to 7
 ===== ============ ===== ==============================================
