@@ -3,8 +3,9 @@ Integration notes
 
 Sericite-BMA is delivered as one hard macro, ``bma``, with its hardened tile
 ``bma_tile`` inside. These notes give what the chip team needs to place it,
-feed it and time it. Ports and registers are in the interface description,
-and the floorplan description derives the sizes quoted here.
+feed it, time it and drive it from software. Ports and registers are in the
+interface description, and the floorplan description derives the sizes
+quoted here.
 
 Views
 -----
@@ -214,6 +215,47 @@ each reset from the point that drives it to the macro's pin with
 arc then adds the path inside the macro, so that the chip's path and the
 macro's together fit in one period, as the block's constraints require.
 
+Software
+--------
+
+Software starts and stops the input with CTRL.ENABLE and sets the phase
+scale in SCALE, and the interface description gives both registers. STATUS[0]
+stays set from a pair's first beat until the pair is stored, so STATUS reads
+0 only when no pair is left anywhere in the block, from the input to the
+output buffer.
+
+A pair takes SCALE when its processing starts, not when it arrives. With the
+receiver holding the output back, two pairs can wait in the banks, and a SCALE
+write then applies to pairs that arrived before it. In the specification's
+sign-convention example, a change from +512 to -512 at that point reads the
+waiting pairs half a sample wrong. Software must therefore change SCALE in
+this order:
+
+1. Clear CTRL.ENABLE. The pair being received finishes, and no further pair
+   starts.
+2. Wait until STATUS reads 0. The receiver must keep taking words meanwhile,
+   since a word in the output buffer keeps STATUS[2] set.
+3. Write SCALE, then set CTRL.ENABLE.
+
+After step 3 the input hunts. It takes and discards beats until the next
+pair mark, so the source may resume at any beat.
+
+A zero correlation gives the phase 18,177 (the specification, Phase), which
+adds 284/256 = +1.11 samples to the displacement at SCALE = +512, and the
+output word carries no flag for it. It occurs when the pre samples of a
+kernel or the post samples at its displacement are all zero. It also occurs
+for any data in tile 0 when ``d <= -64`` and in tile 15 when ``d >= 64``,
+because all of that kernel's post samples then lie off the line. An all-zero pair gives 16 words with a
+SAD of 0 and a displacement of -31,972 at SCALE = +512. A flat line, whose
+samples are all equal, gives no texture for the search either, and its
+displacements follow the tie rule of the lanes rather than the data. Software
+should treat the words of an all-zero or flat pair as invalid. It should also
+discard tile 0's word when it reads below -60 samples (-15,360) and tile
+15's when it reads above +60 samples (+15,360). There the kernel overlaps the
+post line by four samples or fewer, and a zero correlation moves the word by
+at most 2.22 samples for ``|SCALE|`` up to 1,024, so such a word always falls
+in that range.
+
 Routing over the macro
 ----------------------
 
@@ -298,9 +340,19 @@ unchanged.
 
 The version field ID[15:8] comes from eight tie cells in the top,
 ``u_regfile.g_version[i].u_cell.g_tie.u_tie``, which the synthesis keeps and
-does not fold into the read logic. Release 1.2 reads version 0x02, so ID is
-0x424D0224. The cells stand fixed in one row at y = 232.74 um, from bit 0 at
-x = 22.63 um to bit 7 at x = 23.76 um, 0.162 um apart:
+does not fold into the read logic.
+
+======= ======= =========== =================================
+release version ID          layers
+======= ======= =========== =================================
+1.2     0x02    0x424D0224  its own base layers and metal
+1.3     0x03    0x424D0324  release 1.2's base layers, new
+                            metal
+======= ======= =========== =================================
+
+The cells stand fixed in one row at y = 232.74 um, from bit 0 at x = 22.63 um
+to bit 7 at x = 23.76 um, 0.162 um apart. The table gives them as release
+1.2 placed them, which a metal-only revision keeps:
 
 ===== ========= ============
 bit   cell      x (um)
@@ -318,8 +370,10 @@ bit   cell      x (um)
 A bit is changed by moving its net's connection from its own cell's output
 to the output of a cell of the other value in the row (bit 1 for a 1, any
 other bit for a 0), or of the nearest cluster's tie cell, on M1 and M2
-alone. ``make signoff-version`` proves that each tie reaches its read data
-flip-flop and that a netlist with one tie swapped reads the changed ID.
+alone. Release 1.3 moves bit 0 to a 1 in this way, so its own TIELOx1 stays
+in the row but no longer drives the read logic. ``make signoff-version``
+proves that each tie reaches its read data flip-flop and that a netlist with
+one tie swapped reads the changed ID.
 
 Known limits and open items
 ---------------------------
@@ -341,3 +395,18 @@ Known limits and open items
   1,250), and the kit has no LVS deck, so the GDS is traced to the cells' pins.
 * The sign-off's proof of the block's final netlist against the RTL is not
   full: 227 of 14,895 compare points rest on 20,000 random cycles.
+* A pair takes SCALE when its processing starts, so a SCALE write can apply
+  to pairs that arrived before it (see Software). The next base-layer
+  revision should capture SCALE with the pair when its first beat is taken
+  and carry it with the bank. The sequencer's own copy of SCALE (``scale_q``
+  in rtl/top/bma_sequencer.sv) does not help, because the output stage loads
+  SCALE directly in the pair's start cycle and no output reads ``scale_q``.
+  Synthesis removed it. Release 1.2's synthesized and final netlists hold 0
+  of its 16 bits (no register named ``u_sequencer.scale_q``), and the
+  synthesis register report lists all 16 as removed, unused. A pair's SCALE
+  is held only by the 16 flip-flops of ``u_output.scale``, which both
+  netlists keep.
+* A zero correlation gives the phase 18,177, or +1.11 samples at SCALE =
+  +512, with no flag (see Software). The next base-layer revision should
+  flag it, or give a phase of 0 for a zero correlation. The output word has
+  no free bit, so a flag needs a register bit or a change of the word.
