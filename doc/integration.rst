@@ -245,16 +245,14 @@ adds 284/256 = +1.11 samples to the displacement at SCALE = +512, and the
 output word carries no flag for it. It occurs when the pre samples of a
 kernel or the post samples at its displacement are all zero. It also occurs
 for any data in tile 0 when ``d <= -64`` and in tile 15 when ``d >= 64``,
-because all of that kernel's post samples then lie off the line. An all-zero pair gives 16 words with a
-SAD of 0 and a displacement of -31,972 at SCALE = +512. A flat line, whose
-samples are all equal, gives no texture for the search either, and its
-displacements follow the tie rule of the lanes rather than the data. Software
-should treat the words of an all-zero or flat pair as invalid. It should also
-discard tile 0's word when it reads below -60 samples (-15,360) and tile
-15's when it reads above +60 samples (+15,360). There the kernel overlaps the
-post line by four samples or fewer, and a zero correlation moves the word by
-at most 2.22 samples for ``|SCALE|`` up to 1,024, so such a word always falls
-in that range.
+because all of that kernel's post samples then lie off the line. An all-zero
+pair gives 16 words with a SAD of 0 and a displacement of -31,972 at
+SCALE = +512. A flat line, whose samples are all equal, gives no texture for
+the search either, and its displacements follow the tie rule of the lanes
+rather than the data. Software
+should treat the words of an all-zero or flat pair as invalid, and read
+tile 0's and tile 15's words at those displacements with the extra 1.11
+samples (at SCALE = +512) in mind.
 
 Routing over the macro
 ----------------------
