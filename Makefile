@@ -33,6 +33,23 @@ TOP_RTL := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(sort $(wildcard rtl/common
 
 all: ci-flow handoff
 
+# Base layers
+# Release 1.2's layouts are the base of every metal-only revision. Its RTL
+# is taken from the history, so that one checkout rebuilds the base as it
+# was released and the revision from the RTL as it stands. The tile's RTL
+# is the same in both.
+BASE_COMMIT := a0d46fbd47507bec6e1a1a587737aa1bdb5bf285
+BASE_RTL_DIR := build/base_rtl
+BASE_TOP_RTL = $(addprefix $(BASE_RTL_DIR)/,$(TOP_RTL))
+
+.PHONY: base-rtl
+base-rtl:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "FAIL base-rtl: commit $(BASE_COMMIT) is not in this clone's history; clone without --depth"; exit 1; }
+	$(STAGE) --name base-rtl --stamp $(BASE_RTL_DIR)/rtl.stamp --log $(BASE_RTL_DIR)/rtl.log \
+	  $(foreach f,$(TOP_RTL),--output $(BASE_RTL_DIR)/$(f)) \
+	  -- sh -c "rm -rf $(BASE_RTL_DIR)/rtl && git archive $(BASE_COMMIT) rtl | tar -x -C $(BASE_RTL_DIR)"
+
 # bma_tile
 
 TILE := build/bma_tile
@@ -211,15 +228,27 @@ ci-flow: place-tile check-flow-tile check-floorplan-tile equivalence-tile
 
 # bma
 
+# The base is built in TOP and the released revision written to REL.
 TOP := build/bma
+REL := $(TOP)/metal
 TOP_LIBS = $(slow_libs) $(LIB_DIR)/fakeram_256x64.lib $(TILE)/bma_tile_slow.lib
 
-synth-bma: views-tile
+synth-bma: views-tile base-rtl
 	$(STAGE) --name synth-bma --stamp $(TOP)/synth.stamp --log $(TOP)/logs/synth.log \
 	  --input tools/synth.tcl --input constraints/bma.sdc --input $(TILE)/bma_tile_slow.lib \
-	  $(foreach f,$(TOP_RTL),--input $(f)) --output $(TOP)/synth.v \
-	  -- $(call synthesize,bma,$(TOP)/synth.v,constraints/bma.sdc,$(TOP_RTL),$(TOP_LIBS),bma_tile)
+	  $(foreach f,$(BASE_TOP_RTL),--input $(f)) --output $(TOP)/synth.v \
+	  -- $(call synthesize,bma,$(TOP)/synth.v,constraints/bma.sdc,$(BASE_TOP_RTL),$(TOP_LIBS),bma_tile)
 	@grep -h "^cells\|^registers\|^area\|^worst" $(TOP)/synth/results.txt
+
+# The RTL as it stands, synthesized as the base was. Sign-off proves the
+# revision's netlist against it.
+.PHONY: resynth-bma
+resynth-bma: views-tile
+	$(STAGE) --name resynth-bma --stamp $(REL)/synth.stamp --log $(REL)/logs/synth.log \
+	  --input tools/synth.tcl --input constraints/bma.sdc --input $(TILE)/bma_tile_slow.lib \
+	  $(foreach f,$(TOP_RTL),--input $(f)) --output $(REL)/synth.v \
+	  -- $(call synthesize,bma,$(REL)/synth.v,constraints/bma.sdc,$(TOP_RTL),$(TOP_LIBS),bma_tile)
+	@grep -h "^cells\|^registers\|^area\|^worst" $(REL)/synth/results.txt
 
 include flow/top/top.mk
 include flow/checks.mk
@@ -231,7 +260,7 @@ include flow/selftest.mk
 clean:
 	rm -rf $(addprefix $(TILE)/,synth synth.v reference equivalence logs reports *.stamp *.odb *.def 5_place.v bma_tile*.lib \
 	  bma_tile.lef bma_tile.v bma_tile.sdc bma_tile*.spef final.gds)
-	rm -rf $(addprefix $(TOP)/,synth synth.v logs *.stamp)
+	rm -rf $(addprefix $(TOP)/,synth synth.v logs *.stamp) $(addprefix $(REL)/,synth synth.v logs *.stamp)
 
 # Continuous integration: the bench at both levels, its coverage and mutants, the tile
 # through placement with its proof, and the early sign-off of both levels
@@ -244,18 +273,18 @@ ci-signoff:
 	signoff run signoff/bma.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci_bma
 	signoff run signoff/bma_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bma_tile
 
-ci-early: place-tile synth-bma
+ci-early: place-tile resynth-bma
 	signoff run signoff/bma_tile.toml --early $(TILE)/5_place.def --out $(SIGNOFF_OUT)/ci_bma_tile_early
-	signoff run signoff/bma.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/ci_bma_early
+	signoff run signoff/bma.toml --early $(REL)/synth.v --out $(SIGNOFF_OUT)/ci_bma_early
 
 # Timing models of the block, each corner from a session of its own
 .PHONY: views-bma
 views-bma: extract-bma
 	$(foreach corner,SS FF,\
-	  $(STAGE) --name views-bma-$(corner) --stamp $(TOP)/views_$(corner).stamp --log $(TOP)/logs/views_$(corner).log \
-	    $(foreach f,$(TOP_BACK) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/views.tcl $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \
-	    --output $(TOP)/bma_$(view_$(corner)).lib \
-	    -- $(call top_back_step,flow/top/views.tcl,$(corner)) &&) true
+	  $(STAGE) --name views-bma-$(corner) --stamp $(REL)/views_$(corner).stamp --log $(REL)/logs/views_$(corner).log \
+	    $(foreach f,$(TOP_BACK) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/views.tcl $(REL)/final.odb $(REL)/bma.spef,--input $(f)) \
+	    --output $(REL)/bma_$(view_$(corner)).lib \
+	    -- $(call rel_back_step,flow/top/views.tcl,$(corner)) &&) true
 
 # Every view of both levels: GDS, LEF, Liberty at the slow and fast corners,
 # netlists, SPEF. make handoff (flow/handoff.mk) collects them with the SDC

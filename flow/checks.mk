@@ -20,11 +20,11 @@ SPARE_DISTANCE_UM := 20
 
 # Final netlists, and the parasitics of each corner
 TILE_NETLIST := $(TILE)/bma_tile.v
-TOP_NETLIST := $(TOP)/bma.v
+TOP_NETLIST := $(REL)/bma.v
 tile_spef = $(TILE)/bma_tile_$(view_$(1)).spef
-top_spef = $(TOP)/bma.spef
+top_spef = $(REL)/bma.spef
 
-SIGNOFF_PARTS := signoff-power-sources signoff-run-tile signoff-run-bma signoff-abstract-tile signoff-abstract-bma \
+SIGNOFF_PARTS := signoff-base signoff-power-sources signoff-run-tile signoff-run-bma signoff-abstract-tile signoff-abstract-bma \
   signoff-model-tile signoff-model-bma signoff-model-selftest signoff-pin-table signoff-pin-table-selftest \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile signoff-reset \
   signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-spares-tile signoff-spares-bma \
@@ -41,7 +41,7 @@ signoff: signoff-build
 	@echo "make signoff:"; cat $(CHECKS)/parts.txt $(CHECKS)/signoff_*.txt
 	@! grep -q FAIL $(CHECKS)/parts.txt
 
-signoff-build: gds-tile views-tile timing-tile abstract-tile gds-bma views-bma timing-bma abstract-bma
+signoff-build: gds-tile views-tile timing-tile abstract-tile resynth-bma gds-bma views-bma timing-bma abstract-bma metal-paths-bma
 
 # $(call need_inputs,NAME,FILES): a missing input fails the check by name
 need_inputs = @for file in $(2); do test -s $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
@@ -67,6 +67,20 @@ endef
 
 signoff-run-tile:
 	$(call signoff_run,bma_tile)
+
+# Base layers
+# The rebuilt base must be release 1.2's: both final DEFs as that release's
+# run wrote them, and the base's own post-route ECO table against its routed
+# top, which its configuration holds.
+signoff-base:
+	$(call need_inputs,base,signoff/base.sha256 $(TOP)/final.def $(TILE)/final.def $(TOP)/9_route.def)
+	@mkdir -p $(CHECKS)
+	@sha256sum --check signoff/base.sha256 || { echo "FAIL base: a final DEF differs from release 1.2's"; exit 1; }
+	@status=0; signoff run signoff/bma_base.toml --only frozen --out build/signoff/bma_base > $(CHECKS)/signoff_bma_base.log 2>&1 \
+	  || status=$$?; grep '^SIGNOFF ' $(CHECKS)/signoff_bma_base.log | tail -n 1; \
+	if [ $$status -ne 0 ] || ! grep -q '^SIGNOFF PARTIAL' $(CHECKS)/signoff_bma_base.log; then \
+	  echo "FAIL base: the base's [frozen] table failed, see build/signoff/bma_base"; exit 1; fi
+	@echo "base: pass, release 1.2's final DEFs rebuilt and the base's post-route ECO table holds" | tee $(CHECKS)/base.txt
 
 signoff-run-bma:
 	$(call signoff_run,bma)
@@ -194,9 +208,9 @@ signoff-abstract-tile:
 # The block's abstract against its GDS, the tiles merged in: its size, every
 # pin, every shape on M1 to M8, and the pin notches, as for the tile
 signoff-abstract-bma:
-	$(call need_inputs,abstract_bma,$(TOP)/final.gds $(TOP)/bma.lef)
+	$(call need_inputs,abstract_bma,$(REL)/final.gds $(REL)/bma.lef)
 	@mkdir -p $(CHECKS)
-	python3 scripts/checks/abstract_cover.py --gds $(TOP)/final.gds --top bma --lef $(TOP)/bma.lef --macro bma \
+	python3 scripts/checks/abstract_cover.py --gds $(REL)/final.gds --top bma --lef $(REL)/bma.lef --macro bma \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --layers M1 M2 M3 M4 M5 M6 M7 M8 --pins \
 	  --bad-copy $(CHECKS)/abstract_bma_bad.lef --notches --notch-clearance 0.072 --notch-max 1.0 \
 	  --bad-gds-copy $(CHECKS)/abstract_bma_bad.gds --report $(CHECKS)/abstract_bma.txt
@@ -204,9 +218,9 @@ signoff-abstract-bma:
 # The feed points that the block's sign-off reads (signoff/bma_power.toml)
 # must be those of the routed top's straps.
 signoff-power-sources:
-	$(call need_inputs,power_sources,$(TOP)/final.def signoff/bma_power.toml)
+	$(call need_inputs,power_sources,$(REL)/final.def signoff/bma_power.toml)
 	@mkdir -p $(CHECKS)
-	python3 scripts/power_sources.py --def $(TOP)/final.def --out $(CHECKS)/bma_power.toml
+	python3 scripts/power_sources.py --def $(REL)/final.def --out $(CHECKS)/bma_power.toml
 	@diff -q signoff/bma_power.toml $(CHECKS)/bma_power.toml > /dev/null \
 	  || { echo "FAIL power_sources: signoff/bma_power.toml differs from the routed top's straps; run make power-sources-bma"; exit 1; }
 	@echo "power_sources: signoff/bma_power.toml matches the routed top" | tee $(CHECKS)/power_sources.txt

@@ -9,12 +9,12 @@ HANDOFF_TILE_LIBS := $(foreach corner,SS TT FF,$(TILE)/bma_tile_$(view_$(corner)
 
 # Files of both levels as LEVEL:VIEW:CORNER:SOURCE:RUNS[:NAME]
 HANDOFF_FILES := \
-  bma:gds:-:$(TOP)/final.gds:$(TOP)/gds.stamp:bma.gds \
-  bma:lef:-:$(TOP)/bma.lef:$(TOP)/abstract.stamp \
-  $(foreach corner,SS FF,bma:liberty:$(corner):$(TOP)/bma_$(view_$(corner)).lib:$(TOP)/views_$(corner).stamp) \
-  bma:netlist:-:$(TOP)/bma.v:$(TOP)/final.stamp \
+  bma:gds:-:$(REL)/final.gds:$(REL)/gds.stamp:bma.gds \
+  bma:lef:-:$(REL)/bma.lef:$(REL)/abstract.stamp \
+  $(foreach corner,SS FF,bma:liberty:$(corner):$(REL)/bma_$(view_$(corner)).lib:$(REL)/views_$(corner).stamp) \
+  bma:netlist:-:$(REL)/bma.v:$(REL)/final.stamp \
   bma:power-netlist:-:$(HANDOFF_WORK)/bma_power.v:$(HANDOFF_WORK)/power_netlist_bma.stamp \
-  bma:spef:SS,TT,FF:$(TOP)/bma.spef:$(TOP)/spef.stamp \
+  bma:spef:SS,TT,FF:$(REL)/bma.spef:$(REL)/spef.stamp \
   $(foreach mode,$(HANDOFF_MODES),bma:sdc:$(mode):$(HANDOFF_WORK)/bma_$(mode).sdc:$(HANDOFF_WORK)/sdc_$(mode).stamp) \
   bma_tile:gds:-:$(TILE)/final.gds:$(TILE)/gds.stamp:bma_tile.gds \
   bma_tile:lef:-:$(TILE)/bma_tile.lef:$(TILE)/abstract.stamp \
@@ -27,9 +27,9 @@ HANDOFF_FILES := \
 handoff: handoff-views
 	$(STAGE) --name power-netlist-bma --stamp $(HANDOFF_WORK)/power_netlist_bma.stamp \
 	  --log $(HANDOFF_WORK)/logs/power_netlist_bma.log \
-	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/top/power_netlist.tcl $(TOP)/final.odb,--input $(f)) \
+	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/top/power_netlist.tcl $(REL)/final.odb,--input $(f)) \
 	  --output $(HANDOFF_WORK)/bma_power.v \
-	  -- env POWER_NETLIST=$(abspath $(HANDOFF_WORK)/bma_power.v) $(call top_step,flow/top/power_netlist.tcl,SS)
+	  -- env POWER_NETLIST=$(abspath $(HANDOFF_WORK)/bma_power.v) $(call rel_step,flow/top/power_netlist.tcl,SS)
 	$(STAGE) --name power-netlist-tile --stamp $(HANDOFF_WORK)/power_netlist_tile.stamp \
 	  --log $(HANDOFF_WORK)/logs/power_netlist_tile.log \
 	  $(foreach f,$(TILE_FLOW) flow/top/power_netlist.tcl $(TILE)/final.odb,--input $(f)) \
@@ -40,10 +40,10 @@ handoff: handoff-views
 	  $(STAGE) --name sdc-bma-$(mode) --stamp $(HANDOFF_WORK)/sdc_$(mode).stamp \
 	    --log $(HANDOFF_WORK)/logs/sdc_$(mode).log \
 	    $(foreach f,$(TOP_FLOW) $(HANDOFF_TILE_LIBS) flow/top/corners.tcl flow/top/power_netlist.tcl \
-	      $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \
+	      $(REL)/final.odb $(REL)/bma.spef,--input $(f)) \
 	    --output $(HANDOFF_WORK)/bma_$(mode).sdc \
 	    -- env SIGNOFF_MODE=$(mode) HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/bma_$(mode).sdc) \
-	    $(call top_step,flow/top/power_netlist.tcl,SS) &&) true
+	    $(call rel_step,flow/top/power_netlist.tcl,SS) &&) true
 	python3 scripts/handoff.py --out $(HANDOFF) $(foreach file,$(HANDOFF_FILES),--view $(file)) \
 	  --note bma/bma.gds "the six fakeram_256x64 SRAMs are empty cells" \
 	  --note bma/bma.spef "one extraction serves every corner" \
@@ -55,13 +55,13 @@ handoff: handoff-views
 
 # The pin table of the integration notes against the block's LEF
 signoff-pin-table:
-	$(call need_inputs,pin_table,doc/integration.rst $(TOP)/bma.lef)
-	python3 scripts/checks/pin_table.py check --table doc/integration.rst --lef $(TOP)/bma.lef \
+	$(call need_inputs,pin_table,doc/integration.rst $(REL)/bma.lef)
+	python3 scripts/checks/pin_table.py check --table doc/integration.rst --lef $(REL)/bma.lef \
 	  --report $(CHECKS)/pin_table.txt
 
 # The check must fail on copies of the table with two rows out of edge order,
 # and with a bus on another side or layer.
 signoff-pin-table-selftest:
-	$(call need_inputs,pin_table_selftest,doc/integration.rst $(TOP)/bma.lef)
-	python3 scripts/checks/pin_table.py selftest --table doc/integration.rst --lef $(TOP)/bma.lef \
+	$(call need_inputs,pin_table_selftest,doc/integration.rst $(REL)/bma.lef)
+	python3 scripts/checks/pin_table.py selftest --table doc/integration.rst --lef $(REL)/bma.lef \
 	  --out $(CHECKS)/handoff_pin_table

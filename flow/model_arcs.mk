@@ -15,7 +15,7 @@ MODEL_ARCS_TOLERANCE_PS := 2
 signoff-model-tile signoff-model-bma signoff-model-selftest: THREADS = 4
 
 tile_model = $(TILE)/bma_tile_$(view_$(1)).lib
-top_model = $(TOP)/bma_$(view_$(1)).lib
+top_model = $(REL)/bma_$(view_$(1)).lib
 
 # $(call model_sessions,NAME,DESIGN,NETLISTS,SPEF,BLOCK,BLOCK_SPEF,CORNERS),
 # the parasitics as functions of the corner

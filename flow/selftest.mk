@@ -111,9 +111,9 @@ signoff-selftest-clock-slew:
 MODEL_RESET_BAD := $(SELFTEST)/model_reset/bma_slow.lib
 
 signoff-selftest-model-reset:
-	$(call need_inputs,selftest_model_reset,$(CHECKS)/model_arcs_bma/SS.txt $(TOP)/bma_slow.lib)
+	$(call need_inputs,selftest_model_reset,$(CHECKS)/model_arcs_bma/SS.txt $(REL)/bma_slow.lib)
 	@mkdir -p $(dir $(MODEL_RESET_BAD))
-	python3 scripts/checks/model_arcs.py worsen --model $(TOP)/bma_slow.lib --pin rst_n --out $(MODEL_RESET_BAD) \
+	python3 scripts/checks/model_arcs.py worsen --model $(REL)/bma_slow.lib --pin rst_n --out $(MODEL_RESET_BAD) \
 	  --shift=-$$(awk '$$1 == "setup" && $$2 == "rst_n" && $$4 == "rise" { print $$7 }' $(CHECKS)/model_arcs_bma/SS.txt)
 	$(call expect_failure,model_reset,^FAIL model_reset: SS setup rst_n (rise|fall): .*clock latency of u_reset_sync,\
 	  python3 scripts/checks/model_arcs.py judge --name model_reset --corners SS --model SS=$(MODEL_RESET_BAD) \

@@ -1,0 +1,41 @@
+# Release 1.3: metal changes on release 1.2's top
+#
+# Each spare line takes the nearest free spare of the listed cells to the
+# logic that it joins, drives its inputs from the nets that the named pins
+# are on, and moves the listed load pins onto its output. A net is named by
+# a pin on it as it stands in release 1.2, or as eco:LABEL for the output of
+# an earlier line. A retie line drives a tie cell's net from the nearest free
+# spare tie of the other value and cuts the old tie off it. Names are
+# release 1.2's, which the rebuilt base keeps.
+
+set metal_release 1.3
+
+# STATUS bit 0
+# The read multiplexer takes ~in_pair on its STATUS term. It now takes
+# ~(in_pair | storing), through release 1.2's buffer on that term.
+set metal_changes {
+  {spare storing {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_L}
+    {A u_axis_in.storing$_DFF_P_/QN} {}}
+  {spare busy_n {NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_L}
+    {A _22689_/Y B eco:storing} {rebuffer548/A}}
+}
+
+# Pair start with ENABLE clear
+# _22698_ gives the mark (stream_taken & stream_user), rebuffer554 ~enable,
+# _22699_ the framing state's next value, which feeds the in_pair register
+# and s_axis_tready, and _27764_ the start pulse ahead of in_start and
+# beat_valid. Both are ANDed with ~(mark & ~enable). The drop and flush
+# terms keep the ungated pulse.
+lappend metal_changes \
+  {spare pair_next_n {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_L}
+    {A _22699_/Y} {}} \
+  {spare pair_next {AOI21x1_ASAP7_75t_R AOI21x1_ASAP7_75t_L}
+    {A1 _22698_/Y A2 rebuffer554/Y B eco:pair_next_n} {_36486_/B _22700_/B2}} \
+  {spare start_n {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_L INVx4_ASAP7_75t_R INVx4_ASAP7_75t_L}
+    {A _27764_/Y} {}} \
+  {spare start {NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_L}
+    {A eco:start_n B rebuffer554/Y} {u_axis_in.in_start$_SDFF_PP0_/D _27766_/A}}
+
+# Version 0x03
+lappend metal_changes \
+  {retie version_0 {TIEHIx1_ASAP7_75t_R} {u_regfile.g_version[0].u_cell.g_tie.u_tie/L}}
