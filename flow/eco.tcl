@@ -26,8 +26,10 @@ report_to eco_start_limits.txt {
 # Routed cells held
 set block [ord::get_db_block]
 set start_status {}
+set start_masters {}
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 set_dont_touch [get_cells *]
 
@@ -76,11 +78,17 @@ foreach inst [$block getInsts] {
   }
 }
 set removed 0
+set resized 0
 dict for {name status} $start_status {
-  if {[$block findInst $name] eq "NULL"} { incr removed }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    incr removed
+  } elseif {[[$inst getMaster] getName] ne [dict get $start_masters $name]} {
+    incr resized
+  }
 }
 set out [open $build_dir/reports/eco_figures.txt w]
-puts $out "cells_added [llength $added] cells_removed $removed cells_resized 0 nets_rerouted [dict size $touched]"
+puts $out "cells_added [llength $added] cells_removed $removed cells_resized $resized nets_rerouted [dict size $touched]"
 foreach inst $added { puts $out "  [$inst getName] [[$inst getMaster] getName]" }
 close $out
 
