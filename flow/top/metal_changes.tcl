@@ -21,11 +21,13 @@ set metal_changes {
 }
 
 # Pair start with ENABLE clear
-# _22698_ gives the mark (stream_taken & stream_user), rebuffer554 ~enable,
-# _22699_ the framing state's next value, which feeds the in_pair register
-# and s_axis_tready, and _27764_ the start pulse ahead of in_start and
-# beat_valid. Both are ANDed with ~(mark & ~enable). The drop and flush
-# terms keep the ungated pulse.
+# _22698_ gives the mark (stream_taken & stream_user) and rebuffer554
+# ~enable. Three terms are ANDed with ~(mark & ~enable): the framing state's
+# next value from _22699_, which feeds the in_pair register and
+# s_axis_tready, the start pulse from _27764_ ahead of in_start, and
+# beat_valid's next value from _27766_. The start pulse also enables the
+# beat count and feeds the drop and flush terms, which keep it ungated, so
+# beat_valid is gated after _27766_ rather than the pulse ahead of it.
 lappend metal_changes \
   {spare pair_next_n {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_L}
     {A _22699_/Y} {}} \
@@ -34,7 +36,11 @@ lappend metal_changes \
   {spare start_n {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_L INVx4_ASAP7_75t_R INVx4_ASAP7_75t_L}
     {A _27764_/Y} {}} \
   {spare start {NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_L}
-    {A eco:start_n B rebuffer554/Y} {u_axis_in.in_start$_SDFF_PP0_/D _27766_/A}}
+    {A eco:start_n B rebuffer554/Y} {u_axis_in.in_start$_SDFF_PP0_/D}} \
+  {spare beat_valid_n {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_L INVx4_ASAP7_75t_R INVx4_ASAP7_75t_L}
+    {A _27766_/Y} {}} \
+  {spare beat_valid {AOI21x1_ASAP7_75t_R AOI21x1_ASAP7_75t_L}
+    {A1 _22698_/Y A2 rebuffer554/Y B eco:beat_valid_n} {u_axis_in.beat_valid$_SDFF_PP0_/D}}
 
 # Version 0x03
 lappend metal_changes \
