@@ -7,8 +7,8 @@ SELFTEST_READ := 1
 
 SELFTEST := $(CHECKS)/selftest
 SELFTEST_NAMES := scan-tile scan-bma reset timing-tile timing-bma clock-slew slvt-tile slvt-bma \
-  floorplan-tile floorplan-bma floorplan-figures model-reset spares-cluster spares-cell spares-input spares-output \
-  version-fold version-read
+  floorplan-tile floorplan-bma floorplan-margin floorplan-figures model-reset spares-cluster spares-cell spares-input \
+  spares-output version-fold version-read
 BAD_INPUTS := python3 scripts/checks/make_bad_inputs.py
 SLVT_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_*.lib*))
 
@@ -139,7 +139,9 @@ signoff-selftest-slvt-bma:
 # Floorplan and channel figures
 # The tile check reads a small placed DEF with its faults written in, against
 # the real start of placement. The top check reads a copy of the placed top
-# with tile 4 moved 4 um east, which widens its west channel to 10 um.
+# with tile 4 moved 4 um east, which widens its west channel to 10 um, and
+# another with one logic cell moved into the north margin, where only
+# repeaters, spares and the last tile's ties may stand.
 signoff-selftest-floorplan-tile:
 	$(call need_inputs,selftest_floorplan_tile,$(TILE)/4_scan_stitch.def)
 	@mkdir -p $(SELFTEST)/floorplan_tile
@@ -155,6 +157,14 @@ signoff-selftest-floorplan-bma:
 	cp $(TOP)/4_clock_trunk.def $(SELFTEST)/floorplan_bma/4_clock_trunk.def
 	$(call expect_failure,floorplan_bma,^FAIL channel between tiles 3 and 4 is [0-9.]+ um,\
 	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/floorplan_bma TOP=$(SELFTEST)/floorplan_bma signoff-floorplan-bma)
+
+signoff-selftest-floorplan-margin:
+	$(call need_inputs,selftest_floorplan_margin,$(TOP)/6_place.def $(TOP)/4_clock_trunk.def $(TILE_LEF))
+	$(BAD_INPUTS) move-into-margin --def $(TOP)/6_place.def --lef $(TILE_LEF) --block bma_tile \
+	  --out $(SELFTEST)/floorplan_margin/6_place.def
+	cp $(TOP)/4_clock_trunk.def $(SELFTEST)/floorplan_margin/4_clock_trunk.def
+	$(call expect_failure,floorplan_margin,^FAIL [^ ]+ \([A-Za-z0-9_]+\) in a margin is no clock or test repeater,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/floorplan_margin TOP=$(SELFTEST)/floorplan_margin signoff-floorplan-bma)
 
 signoff-selftest-floorplan-figures:
 	$(call expect_failure,floorplan_figures,^FAIL floorplan_top: .* gives no tile_channel_min_um,\

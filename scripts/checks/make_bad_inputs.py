@@ -149,6 +149,49 @@ def move_component(args):
     print("%s: %s moved %g um east" % (args.out, args.component, args.east))
 
 
+LOGIC = re.compile(r"^(AND|NAND|OR|NOR|XOR|XNOR|AO|OA|AOI|OAI|MAJ)\d")
+
+
+def move_into_margin(args):
+    """Move the first plain logic cell onto the lowest row above the blocks, over their middle."""
+    text = read(args.def_file)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die_top = int(re.search(r"DIEAREA\s*\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*-?\d+\s+(-?\d+)\s*\)", text).group(1))
+    size = re.search(r"^MACRO\s+%s\b.*?^\s*SIZE\s+(\S+)\s+BY\s+(\S+)" % re.escape(args.block), read(args.lef),
+                     re.S | re.M)
+    if not size:
+        sys.exit("no size of %s in %s" % (args.block, args.lef))
+    width, height = (round(float(value) * units) for value in size.groups())
+    blocks = [(int(x), int(y)) for x, y in re.findall(
+        r"^\s*-\s+\S+\s+%s\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)" % re.escape(args.block), text, re.M)]
+    if not blocks:
+        sys.exit("no %s in %s" % (args.block, args.def_file))
+    floor = max(y for _, y in blocks) + height
+    middle = (min(x for x, _ in blocks) + max(x for x, _ in blocks) + width) // 2
+
+    rows = []
+    for found in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)",
+                             text, re.M):
+        x, y, orient, count, step = found.groups()
+        x, y, count, step = int(x), int(y), int(count), int(step)
+        if floor <= y < die_top and x <= middle < x + count * step:
+            rows.append((y, x, step, orient))
+    if not rows:
+        sys.exit("no row above the %s blocks at x %.3f" % (args.block, middle / units))
+    y, x, step, orient = min(rows)
+    x += (middle - x) // step * step
+
+    pattern = re.compile(r"^(\s*-\s+(?!u_spares\.)(\S+)\s+(\S+)\s+\+\s+PLACED\s+)\(\s*-?\d+\s+-?\d+\s*\)\s+\S+", re.M)
+    for found in pattern.finditer(text):
+        if LOGIC.match(found.group(3)):
+            break
+    else:
+        sys.exit("no placed logic cell in %s" % args.def_file)
+    text = text[:found.start()] + "%s( %d %d ) %s" % (found.group(1), x, y, orient) + text[found.end():]
+    write(args.out, text)
+    print("%s: %s (%s) moved to %.3f %.3f" % (args.out, found.group(2), found.group(3), x / units, y / units))
+
+
 # Spare clusters of a final DEF
 
 SPARE = re.compile(r"^u_spares\.")
@@ -282,6 +325,13 @@ def main():
     step.add_argument("--east", type=float, required=True, help="um")
     step.add_argument("--out", required=True)
     step.set_defaults(run=move_component)
+
+    step = commands.add_parser("move-into-margin", help="copy a DEF with one logic cell moved above the blocks")
+    step.add_argument("--def", dest="def_file", required=True)
+    step.add_argument("--lef", required=True, help="LEF of the block")
+    step.add_argument("--block", required=True, help="master of the block")
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=move_into_margin)
 
     step = commands.add_parser("drop-cluster", help="copy a DEF without one spare cluster")
     step.add_argument("--def", dest="def_file", required=True)
