@@ -162,7 +162,10 @@ signoff-floorplan-bma:
 # Spare cell reserve of each final layout
 # The top's clock trunk repeaters stand in the margins beside the tile rows,
 # far from any cluster, so they are exempt and listed with their distance.
+# The released top is judged with the list of spares that its metal change
+# put to use. The tile has none.
 TOP_SPARE_EXEMPT := clk_trunk_*
+SPARES_USED = $(REL)/reports/spares_used.tsv
 
 signoff-spares-tile:
 	$(call need_inputs,spares_tile,$(TILE)/final.def $(TILE_GDS_LEFS))
@@ -171,11 +174,11 @@ signoff-spares-tile:
 	  --min-share $(SPARE_SHARE_PCT) --max-distance $(SPARE_DISTANCE_UM) --report $(CHECKS)/spares_tile.txt
 
 signoff-spares-bma:
-	$(call need_inputs,spares_bma,$(TOP)/final.def $(TOP_GDS_LEFS))
+	$(call need_inputs,spares_bma,$(REL)/final.def $(SPARES_USED) $(TOP_GDS_LEFS))
 	@mkdir -p $(CHECKS)
-	python3 scripts/checks/spare_reserve.py --def $(TOP)/final.def $(addprefix --lef ,$(TOP_GDS_LEFS)) --name spares_bma \
-	  --min-share $(SPARE_SHARE_PCT) --max-distance $(SPARE_DISTANCE_UM) $(foreach pattern,$(TOP_SPARE_EXEMPT),--exempt '$(pattern)') \
-	  --report $(CHECKS)/spares_bma.txt
+	python3 scripts/checks/spare_reserve.py --def $(REL)/final.def $(addprefix --lef ,$(TOP_GDS_LEFS)) --name spares_bma \
+	  --used $(SPARES_USED) --min-share $(SPARE_SHARE_PCT) --max-distance $(SPARE_DISTANCE_UM) \
+	  $(foreach pattern,$(TOP_SPARE_EXEMPT),--exempt '$(pattern)') --report $(CHECKS)/spares_bma.txt
 
 # The tile's one abstract against its GDS: every tile shape on M1 to M5 lies
 # inside a pin or an obstruction, and every signal pin has a notch of its own

@@ -8,7 +8,7 @@ SELFTEST_READ := 1
 SELFTEST := $(CHECKS)/selftest
 SELFTEST_NAMES := scan-tile scan-bma reset timing-tile timing-bma clock-slew slvt-tile slvt-bma \
   floorplan-tile floorplan-bma floorplan-margin floorplan-figures model-reset spares-cluster spares-cell spares-input \
-  spares-output version-fold version-read
+  spares-output spares-unlisted spares-rewired version-fold version-read
 BAD_INPUTS := python3 scripts/checks/make_bad_inputs.py
 SLVT_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_*.lib*))
 
@@ -174,6 +174,9 @@ signoff-selftest-floorplan-figures:
 # Spare cell reserve
 # Each bad copy of a level's final DEF lacks one cluster or one spare cell, or
 # has one spare pin moved onto the first net that joins logic cells alone.
+# The released top's copies are judged with its own list of spares in use.
+# Bad copies of that list leave out its first spare, or put one of that
+# spare's pins on a tie net of its cluster, and are judged with the real DEF.
 signoff-selftest-spares-cluster:
 	$(call need_inputs,selftest_spares_cluster,$(TILE)/final.def)
 	$(BAD_INPUTS) drop-cluster --def $(TILE)/final.def --cluster 7 --out $(SELFTEST)/spares_cluster/final.def
@@ -181,11 +184,13 @@ signoff-selftest-spares-cluster:
 	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_cluster TILE=$(SELFTEST)/spares_cluster signoff-spares-tile)
 
 signoff-selftest-spares-cell:
-	$(call need_inputs,selftest_spares_cell,$(TOP)/final.def)
-	$(BAD_INPUTS) drop-spare --def $(TOP)/final.def --instance 'u_spares.g_cluster\[0\].u_cluster.u_dff_r' \
+	$(call need_inputs,selftest_spares_cell,$(REL)/final.def $(SPARES_USED))
+	$(BAD_INPUTS) drop-spare --def $(REL)/final.def --instance 'u_spares.g_cluster\[0\].u_cluster.u_dff_r' \
 	  --out $(SELFTEST)/spares_cell/final.def
+	@mkdir -p $(SELFTEST)/spares_cell/reports
+	cp $(SPARES_USED) $(SELFTEST)/spares_cell/reports/spares_used.tsv
 	$(call expect_failure,spares_cell,^FAIL spares_bma: cluster 0 lacks u_dff_r,\
-	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_cell TOP=$(SELFTEST)/spares_cell signoff-spares-bma)
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_cell REL=$(SELFTEST)/spares_cell signoff-spares-bma)
 
 signoff-selftest-spares-input:
 	$(call need_inputs,selftest_spares_input,$(TILE)/final.def)
@@ -195,11 +200,28 @@ signoff-selftest-spares-input:
 	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_input TILE=$(SELFTEST)/spares_input signoff-spares-tile)
 
 signoff-selftest-spares-output:
-	$(call need_inputs,selftest_spares_output,$(TOP)/final.def)
-	$(BAD_INPUTS) connect-spare --def $(TOP)/final.def --instance 'u_spares.g_cluster\[3\].u_cluster.u_inv_large_l' --pin Y \
+	$(call need_inputs,selftest_spares_output,$(REL)/final.def $(SPARES_USED))
+	$(BAD_INPUTS) connect-spare --def $(REL)/final.def --instance 'u_spares.g_cluster\[3\].u_cluster.u_inv_large_l' --pin Y \
 	  --out $(SELFTEST)/spares_output/final.def
+	@mkdir -p $(SELFTEST)/spares_output/reports
+	cp $(SPARES_USED) $(SELFTEST)/spares_output/reports/spares_used.tsv
 	$(call expect_failure,spares_output,^FAIL spares_bma: u_spares[^ ]*u_inv_large_l Y drives,\
-	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_output TOP=$(SELFTEST)/spares_output signoff-spares-bma)
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_output REL=$(SELFTEST)/spares_output signoff-spares-bma)
+
+signoff-selftest-spares-unlisted:
+	$(call need_inputs,selftest_spares_unlisted,$(REL)/final.def $(SPARES_USED))
+	$(BAD_INPUTS) drop-used --list $(SPARES_USED) --out $(SELFTEST)/spares_unlisted/reports/spares_used.tsv
+	ln -sf $(abspath $(REL)/final.def) $(SELFTEST)/spares_unlisted/final.def
+	$(call expect_failure,spares_unlisted,^FAIL spares_bma: .*. and the used list leaves [^ ]+ out,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_unlisted REL=$(SELFTEST)/spares_unlisted signoff-spares-bma)
+
+signoff-selftest-spares-rewired:
+	$(call need_inputs,selftest_spares_rewired,$(REL)/final.def $(SPARES_USED))
+	$(BAD_INPUTS) rewire-used --list $(SPARES_USED) --def $(REL)/final.def \
+	  --out $(SELFTEST)/spares_rewired/reports/spares_used.tsv
+	ln -sf $(abspath $(REL)/final.def) $(SELFTEST)/spares_rewired/final.def
+	$(call expect_failure,spares_rewired,^FAIL spares_bma: u_spares[^ ]* pins differ from the used list: [A-Z0-9]+ is on,\
+	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_rewired REL=$(SELFTEST)/spares_rewired signoff-spares-bma)
 
 # Version ties
 # A copy of the top netlist with the value of version bit 3 folded into the

@@ -2,6 +2,7 @@
 """Spare cell reserve of one level, from its final DEF."""
 
 import argparse
+import collections
 import fnmatch
 import re
 import statistics
@@ -111,6 +112,40 @@ class Layout:
                 self.net_of[connection] = head[1]
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
+USED_HEADER = ["cell", "master", "cluster", "pins", "serves", "distance_um"]
+
+
+def read_used(path):
+    """Spares that a metal change has put to use, by plain instance name."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != USED_HEADER:
+        raise Fault("%s does not start with the header %s" % (path, " ".join(USED_HEADER)))
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(USED_HEADER):
+            raise Fault("%s line %d has %d fields, not %d" % (path, number, len(fields), len(USED_HEADER)))
+        cell, master, cluster, pins, serves, distance_um = fields
+        connections = {}
+        for item in filter(None, pins.split(",")):
+            pin, _, net = item.partition("=")
+            if not pin or not net or pin in connections:
+                raise Fault("%s line %d: unreadable pin %s" % (path, number, item))
+            connections[pin] = plain(net)
+        if cell in used:
+            raise Fault("%s lists %s twice" % (path, cell))
+        used[cell] = {"master": master, "cluster": int(cluster), "pins": connections,
+                      "serves": sorted(filter(None, serves.split(","))), "distance": float(distance_um)}
+    return used
+
+
 def box_of(location, size):
     _, x, y, orient = location
     width, height = size
@@ -136,6 +171,26 @@ def pitch(values):
     centres = [sum(line) / len(line) for line in lines]
     steps = [b - a for a, b in zip(centres, centres[1:])]
     return len(centres), (statistics.median(steps) if steps else None)
+
+
+def misplacement(clusters, index, suffix, used, dbu):
+    """How a used spare stands against the unused cells of its cluster, if not as its kind does elsewhere."""
+    def offset(cells, other):
+        here, there = cells[suffix][2], cells[other][2]
+        return (round((here[1] - there[1]) * dbu), round((here[2] - there[2]) * dbu), here[3] == there[3])
+
+    cells = clusters[index]
+    mates = sorted(other for other, (name, _, _, _) in cells.items() if other != suffix and plain(name) not in used)
+    if not mates:
+        return "in a cluster with no unused cell left to measure it against"
+    for other in mates:
+        usual = collections.Counter(offset(group, other) for group in clusters.values()
+                                    if suffix in group and other in group).most_common(1)[0][0]
+        if offset(cells, other) != usual:
+            location = cells[suffix][2]
+            return ("at %.3f %.3f %s, not where a %s stands beside %s in the other clusters"
+                    % (location[1], location[2], location[3], suffix, other))
+    return None
 
 
 def judge(args, figures, faults, notes):
@@ -194,7 +249,8 @@ def judge(args, figures, faults, notes):
             if location[0] != "FIXED":
                 faults.append("%s is %s, not FIXED" % (name, location[0]))
 
-    # Connections
+    # Connections that an unused spare would not have, by spare
+    unusual = {}
     for index, cells in sorted(clusters.items()):
         tie_low = cells.get("u_tie_lo")
         tie_net = layout.net_of.get((tie_low[0], "L")) if tie_low else None
@@ -206,7 +262,8 @@ def judge(args, figures, faults, notes):
                 if (instance, pin) == (tie_low[0], "L"):
                     continue
                 if instance not in members or instance == tie_low[0]:
-                    faults.append("cluster %d: tie-low net %s reaches %s %s" % (index, tie_net, instance, pin))
+                    unusual.setdefault(tie_low[0], []).append(
+                        "cluster %d: tie-low net %s reaches %s %s" % (index, tie_net, instance, pin))
                 elif macros[layout.components[instance][0]].directions.get(pin) != "INPUT":
                     faults.append("cluster %d: tie-low net %s reaches the output %s %s" % (index, tie_net, instance, pin))
         for suffix, (name, master, _, _) in sorted(cells.items()):
@@ -218,18 +275,87 @@ def judge(args, figures, faults, notes):
                     if net is None:
                         faults.append("%s %s is open" % (name, pin))
                     elif net != tie_net:
-                        faults.append("%s %s is on %s, not on its tie-low net" % (name, pin, net))
+                        unusual.setdefault(name, []).append("%s %s is on %s, not on its tie-low net" % (name, pin, net))
                 elif direction == "OUTPUT" and net is not None:
                     others = [end for end in layout.nets[net] if end != (name, pin)]
                     if others:
-                        faults.append("%s %s drives %s %s on %s" % (name, pin, others[0][0], others[0][1], net))
+                        unusual.setdefault(name, []).append(
+                            "%s %s drives %s %s on %s" % (name, pin, others[0][0], others[0][1], net))
 
-    # Distance from logic to the nearest cluster
+    # Spares in use
+    used = read_used(args.used) if args.used else {}
+    in_use = set()
+    by_plain = {plain(name): name for name in layout.components}
+    for name, texts in sorted(unusual.items()):
+        if plain(name) in used:
+            continue
+        for text in texts:
+            if args.used:
+                text += ", and the used list leaves %s out" % ("it" if text.startswith(name) else plain(name))
+            faults.append(text)
+    for cell, entry in sorted(used.items()):
+        name = by_plain.get(cell)
+        found = CLUSTER.match(name or "")
+        if name is None:
+            faults.append("%s of the used list is not in the DEF" % cell)
+            continue
+        if name not in spares or not found or found.group(2) not in CLUSTER_CELLS:
+            faults.append("%s of the used list is no spare of the reserve" % cell)
+            continue
+        in_use.add(name)
+        index, suffix = int(found.group(1)), found.group(2)
+        master, location, _ = spares[name]
+        if entry["master"] != master:
+            faults.append("%s is %s, the used list has %s" % (cell, master, entry["master"]))
+        if entry["cluster"] != index:
+            faults.append("%s is in cluster %d, the used list has %d" % (cell, index, entry["cluster"]))
+        misplaced = misplacement(clusters, index, suffix, used, layout.dbu)
+        if misplaced:
+            faults.append("%s stands %s" % (cell, misplaced))
+        if name not in unusual:
+            faults.append("%s is in the used list but connected as an unused spare" % cell)
+
+        pins = {pin: plain(layout.net_of[(name, pin)]) for pin in macros[master].directions
+                if (name, pin) in layout.net_of}
+        differences = []
+        for pin in sorted(set(pins) | set(entry["pins"])):
+            if pin not in entry["pins"]:
+                differences.append("%s on %s is not in the list" % (pin, pins[pin]))
+            elif pin not in pins:
+                differences.append("%s is open, the list has %s" % (pin, entry["pins"][pin]))
+            elif pins[pin] != entry["pins"][pin]:
+                differences.append("%s is on %s, the list has %s" % (pin, pins[pin], entry["pins"][pin]))
+        if differences:
+            faults.append("%s pins differ from the used list: %s" % (cell, ", ".join(differences)))
+
+        # Logic cells on the spare's nets, and the farthest of them
+        serves, farthest = set(), 0.0
+        for pin, net in pins.items():
+            for instance, _ in layout.nets[layout.net_of[(name, pin)]]:
+                other = layout.components.get(instance)
+                if instance == name or other is None or other[1] is None or instance.startswith(SPARE_PREFIX):
+                    continue
+                if macros[master].directions.get(pin) == "OUTPUT":
+                    serves.add(plain(instance))
+                farthest = max(farthest, abs(other[1][1] - location[1]) + abs(other[1][2] - location[2]))
+        notes.append("used %s (%s) in cluster %d: %s, serves %s, %.3f um to the farthest logic cell"
+                     % (cell, master, index, ",".join("%s=%s" % item for item in sorted(pins.items())),
+                        ",".join(sorted(serves)) or "none", farthest))
+        if sorted(serves) != entry["serves"]:
+            notes.append("note %s serves %s in the DEF, the used list has %s"
+                         % (cell, ",".join(sorted(serves)) or "none", ",".join(entry["serves"]) or "none"))
+        if abs(farthest - entry["distance"]) > 0.01:
+            notes.append("note %s is %.3f um from its farthest logic cell in the DEF, the used list has %.3f"
+                         % (cell, farthest, entry["distance"]))
+
+    # The reserve left: distance from logic to the nearest cluster's unused cells
     boxes = {}
     for index, cells in clusters.items():
-        cell_boxes = [box for _, _, _, box in cells.values()]
-        boxes[index] = (min(b[0] for b in cell_boxes), min(b[1] for b in cell_boxes),
-                        max(b[2] for b in cell_boxes), max(b[3] for b in cell_boxes))
+        cell_boxes = [box for name, _, _, box in cells.values() if name not in in_use]
+        if cell_boxes:
+            boxes[index] = (min(b[0] for b in cell_boxes), min(b[1] for b in cell_boxes),
+                            max(b[2] for b in cell_boxes), max(b[3] for b in cell_boxes))
+    spare_area -= sum(macros[spares[name][0]].size[0] * macros[spares[name][0]].size[1] for name in in_use)
     patterns = {pattern: [] for pattern in args.exempt}
     worst = (-1.0, None, None)
     over = 0
@@ -238,8 +364,7 @@ def judge(args, figures, faults, notes):
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         nearest = min(boxes, key=lambda index: distance(centre, boxes[index]))
         gap = distance(centre, boxes[nearest])
-        plain = name.replace("\\", "")
-        matched = [p for p in patterns if fnmatch.fnmatchcase(name, p) or fnmatch.fnmatchcase(plain, p)]
+        matched = [p for p in patterns if fnmatch.fnmatchcase(name, p) or fnmatch.fnmatchcase(plain(name), p)]
         if matched:
             patterns[matched[0]].append((name, master, gap, nearest))
             continue
@@ -262,6 +387,7 @@ def judge(args, figures, faults, notes):
     figures.extend([
         ("clusters", len(clusters)),
         ("spare_cells", len(spares)),
+        ("used_spares", len(in_use)),
         ("spare_area_um2", "%.3f" % spare_area),
         ("cell_area_um2", "%.3f" % cell_area),
         ("spare_share_pct", "%.3f" % share),
@@ -292,6 +418,7 @@ def main():
     parser.add_argument("--min-share", type=float, default=1.0, help="percent of the cell area")
     parser.add_argument("--max-distance", type=float, default=20.0, help="um, Manhattan")
     parser.add_argument("--exempt", action="append", default=[], help="glob on instance names")
+    parser.add_argument("--used", help="spares in use, the metal change's list (TSV)")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
