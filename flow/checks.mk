@@ -214,12 +214,14 @@ signoff-power-sources:
 	  || { echo "FAIL power_sources: signoff/bma_power.toml differs from the routed top's straps; run make power-sources-bma"; exit 1; }
 	@echo "power_sources: signoff/bma_power.toml matches the routed top" | tee $(CHECKS)/power_sources.txt
 
-# Version ties of the synthesized top
-# Each of the eight ties must reach its ID read flop through logic. The netlist
-# then reads ID in simulation as written and with the tie of one version bit
-# swapped for the other, as a metal change would; both reads must match the
-# reference model. The tile stands in as its RTL.
-VERSION_NETLIST ?= $(TOP)/synth.v
+# Version ties of the released top
+# Each bit of ID[15:8] is traced back from its read flop to the one tie that
+# drives it, its own version cell or a spare tie of the used list, whose value
+# must be the model's. The final netlist then reads ID in simulation as
+# written and with the tie of one version bit swapped for the other, as a
+# metal change would; both reads must match the model. The tiles stand in as
+# their RTL.
+VERSION_NETLIST := $(REL)/bma.v
 VERSION_SWAP_BIT := 2
 
 # $(call version_read,NAME,SWAP)
@@ -234,9 +236,10 @@ define version_read
 endef
 
 signoff-version:
-	$(call need_inputs,version,$(VERSION_NETLIST))
+	$(call need_inputs,version,$(VERSION_NETLIST) $(SPARES_USED))
 	@mkdir -p $(CHECKS)/version
-	python3 scripts/checks/version_cells.py trace --netlist $(VERSION_NETLIST) --top bma
+	python3 scripts/checks/version_cells.py trace --netlist $(VERSION_NETLIST) --top bma --used $(SPARES_USED) \
+	  --report $(CHECKS)/version/trace.txt
 	$(call version_read,built,)
 	$(call version_read,swapped,$(VERSION_SWAP_BIT))
-	@echo "version: pass, the ties reach ID and a swap of bit $(VERSION_SWAP_BIT) is read" | tee $(CHECKS)/version.txt
+	@echo "version: pass, each bit of ID[15:8] comes from its tie and a swap of bit $(VERSION_SWAP_BIT) is read" | tee $(CHECKS)/version.txt

@@ -224,22 +224,21 @@ signoff-selftest-spares-rewired:
 	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_rewired REL=$(SELFTEST)/spares_rewired signoff-spares-bma)
 
 # Version ties
-# A copy of the top netlist with the value of version bit 3 folded into the
-# readers of its tie, as synthesis may do without dont_touch, must fail the
-# trace. The
-# read of the netlist as built, judged against the read that a swap of bit 2
-# would give, must fail too; the simulation is not run again.
+# A copy of the released netlist with the value of version bit 3 folded into
+# the readers of its tie, as synthesis may do without dont_touch, must fail
+# the trace. The read of the netlist as built, judged against the read that a
+# swap of bit 2 would give, must fail too; the simulation is not run again.
 VERSION_FOLD_BAD := $(SELFTEST)/version_fold/bma.v
 
 signoff-selftest-version-fold:
-	$(call need_inputs,selftest_version_fold,$(VERSION_NETLIST))
+	$(call need_inputs,selftest_version_fold,$(VERSION_NETLIST) $(SPARES_USED))
 	$(BAD_INPUTS) fold-tie --netlist $(VERSION_NETLIST) --cell '\u_regfile.g_version[3].u_cell.g_tie.u_tie' --out $(VERSION_FOLD_BAD)
-	$(call expect_failure,version_fold,^FAIL version_trace: u_regfile.g_version.3..u_cell.g_tie.u_tie reaches no u_regfile.ack_rdata.11. flop,\
-	  python3 scripts/checks/version_cells.py trace --netlist $(VERSION_FOLD_BAD) --top bma)
+	$(call expect_failure,version_fold,^FAIL version_trace: ID.11. .u_regfile.ack_rdata.11.. is driven by no tie cell,\
+	  python3 scripts/checks/version_cells.py trace --netlist $(VERSION_FOLD_BAD) --top bma --used $(SPARES_USED))
 
 signoff-selftest-version-read:
 	$(call need_inputs,selftest_version_read,$(CHECKS)/version/built/simulation.log)
-	$(call expect_failure,version_read,^FAIL version_read: ID read 424D0224 .* expected 424D0624,\
+	$(call expect_failure,version_read,^FAIL version_read: ID read [0-9A-F]{8} .* expected [0-9A-F]{8},\
 	  python3 scripts/checks/version_cells.py judge --log $(CHECKS)/version/built/simulation.log --name version_read --swapped-bit 2)
 
 endif

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Version tie cells of a synthesized top: traced to the ID read data, then read in simulation."""
+"""Version tie cells of the top: ID[15:8] traced back to its ties, then read in simulation."""
 
 import argparse
 import os
@@ -10,11 +10,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 import scan_chains  # noqa: E402
+import spare_reserve  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 TIE_NAME = "u_regfile.g_version[%d].u_cell.g_tie.u_tie"
 READ_FLOP = "u_regfile.ack_rdata[%d]"
-TIE_PIN = {"TIEHIx1_ASAP7_75t_R": ("H", 1), "TIELOx1_ASAP7_75t_R": ("L", 0)}
 
 
 def fail(text):
@@ -32,61 +32,98 @@ def bare(name):
 
 # Trace
 
+# Output pins of the kit's cells; a net with none of them on it is driven by a
+# port, a macro or a constant.
+OUTPUTS = {"Y", "CON", "SN", "Q", "QN", "GCLK", "H", "L"}
+SEQUENTIAL = ("DFF", "SDF", "DLL", "DHL", "ICG")
+
+
+def read_flop(top, bit):
+    wanted = READ_FLOP % bit
+    return [inst for inst in top.instances
+            if bare(inst) == wanted or bare(inst).startswith((wanted + "$", wanted + "_"))]
+
+
+def ties_behind(top, drivers, net):
+    """Tie cells in the logic cone that ends at net, and the nets walked."""
+    ties, todo, seen = set(), [net], set()
+    while todo:
+        current = todo.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        inst = drivers.get(current)
+        if inst is None:
+            continue
+        cell, pins = top.instances[inst]
+        if cell.startswith(("TIEHI", "TIELO")):
+            ties.add(inst)
+        elif not cell.startswith(SEQUENTIAL) and "_ASAP7_75t_" in cell:
+            todo += [top.net(b) for pin, bits in pins.items() if pin not in OUTPUTS for b in bits]
+    return ties, seen
+
+
 def trace(args):
     modules = netlist.read([args.netlist])
     top = modules[args.top]
-    by_name = {bare(inst): inst for inst in top.instances}
-    loads = {}
+    drivers = {}
     for inst, (cell, pins) in top.instances.items():
         for pin, bits in pins.items():
-            for bit in bits:
-                loads.setdefault(top.net(bit), []).append((inst, pin))
+            if pin in OUTPUTS:
+                for bit in bits:
+                    drivers[top.net(bit)] = inst
+    try:
+        used = spare_reserve.read_used(args.used) if args.used else {}
+    except (spare_reserve.Fault, OSError, ValueError) as error:
+        fail("version_trace: the used list cannot be read: %s" % error)
+        sys.exit(1)
 
     version = (model_id() >> 8) & 0xFF
-    faults = []
+    lines, faults = [], []
     for bit in range(8):
-        name = TIE_NAME % bit
-        if name not in by_name:
-            faults.append("%s is not in the netlist" % name)
+        flops = read_flop(top, 8 + bit)
+        if len(flops) != 1:
+            faults.append("ID[%d] has %d read flops named %s" % (8 + bit, len(flops), READ_FLOP % (8 + bit)))
             continue
-        cell, pins = top.instances[by_name[name]]
-        if cell not in TIE_PIN:
-            faults.append("%s is a %s, not a tie cell" % (name, cell))
-            continue
-        pin, value = TIE_PIN[cell]
-        if value != (version >> bit) & 1:
-            faults.append("%s is a %s, but version bit %d is %d" % (name, cell, bit, (version >> bit) & 1))
-        net = top.net(pins.get(pin, [None])[0]) if pins.get(pin) else None
-        if net is None:
-            faults.append("%s has its %s pin open" % (name, pin))
+        data = top.instances[flops[0]][1].get("D")
+        if not data:
+            faults.append("%s has no D pin" % bare(flops[0]))
             continue
 
-        # Forward through logic to the first flops
-        reached, todo, seen = set(), [net], set()
-        while todo:
-            current = todo.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for inst, _ in loads.get(current, []):
-                load_cell, load_pins = top.instances[inst]
-                if load_cell.startswith(("DFF", "SDF", "DLL", "DHL")):
-                    reached.add(bare(inst))
-                    continue
-                for out in ("Y", "CON", "SN"):
-                    if out in load_pins:
-                        todo += [top.net(b) for b in load_pins[out]]
-        wanted = READ_FLOP % (8 + bit)
-        if any(flop == wanted or flop.startswith(wanted + "$") or flop.startswith(wanted + "_") for flop in reached):
-            print("%s (%s) reaches %s through %d nets" % (name, cell, wanted, len(seen)))
+        # Back from the read flop's data to the ties of its cone
+        ties, seen = ties_behind(top, drivers, top.net(data[0]))
+        wanted = (version >> bit) & 1
+        if not ties:
+            faults.append("ID[%d] (%s) is driven by no tie cell" % (8 + bit, READ_FLOP % (8 + bit)))
+            continue
+        if len(ties) > 1:
+            faults.append("ID[%d] is driven by %d tie cells: %s"
+                          % (8 + bit, len(ties), " ".join(sorted(map(bare, ties)))))
+            continue
+        tie = ties.pop()
+        name, cell = bare(tie), top.instances[tie][0]
+        if name == TIE_NAME % bit:
+            source = "its version cell"
+        elif name.startswith("u_spares.") and name in used:
+            source = "a spare of the used list"
         else:
-            faults.append("%s reaches no %s flop (%d flops reached)" % (name, wanted, len(reached)))
+            faults.append("ID[%d] is driven by %s, neither its version cell nor a spare tie of the used list"
+                          % (8 + bit, name))
+            continue
+        value = 1 if cell.startswith("TIEHI") else 0
+        if value != wanted:
+            faults.append("ID[%d] is driven by %s (%s), but version bit %d is %d" % (8 + bit, name, cell, bit, wanted))
+            continue
+        lines.append("ID[%d] = %d from %s (%s), %s, through %d nets" % (8 + bit, value, name, cell, source, len(seen)))
 
-    for fault in faults:
-        fail("version_trace: " + fault)
+    lines += ["FAIL version_trace: " + fault for fault in faults]
+    lines.append("version_trace: %s, version 0x%02X" % ("FAIL" if faults else "pass", version))
+    print("\n".join(lines))
+    if args.report:
+        with open(args.report, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
     if faults:
         sys.exit(1)
-    print("version_trace: pass, 8 tie cells reach ID[15:8]")
 
 
 # Simulation inputs
@@ -208,6 +245,8 @@ def main():
     trace_command = commands.add_parser("trace")
     trace_command.add_argument("--netlist", required=True)
     trace_command.add_argument("--top", default="bma")
+    trace_command.add_argument("--used", help="spares in use, the metal change's list (TSV)")
+    trace_command.add_argument("--report")
 
     prepare_command = commands.add_parser("prepare")
     prepare_command.add_argument("--netlist", required=True)
