@@ -176,7 +176,10 @@ signoff-floorplan-bma:
 # Spare cell reserve of each final layout
 # The top's clock trunk repeaters stand in the margins beside the tile rows,
 # far from any cluster, so they are exempt and listed with their distance.
+# The released top is judged with the list of spares that its metal change
+# put to use. The tile has none.
 TOP_SPARE_EXEMPT := clk_trunk_*
+SPARES_USED = $(REL)/reports/spares_used.tsv
 
 signoff-spares-tile:
 	$(call need_inputs,spares_tile,$(TILE)/final.def $(TILE_GDS_LEFS))
@@ -185,11 +188,11 @@ signoff-spares-tile:
 	  --min-share $(SPARE_SHARE_PCT) --max-distance $(SPARE_DISTANCE_UM) --report $(CHECKS)/spares_tile.txt
 
 signoff-spares-bma:
-	$(call need_inputs,spares_bma,$(TOP)/final.def $(TOP_GDS_LEFS))
+	$(call need_inputs,spares_bma,$(REL)/final.def $(SPARES_USED) $(TOP_GDS_LEFS))
 	@mkdir -p $(CHECKS)
-	python3 scripts/checks/spare_reserve.py --def $(TOP)/final.def $(addprefix --lef ,$(TOP_GDS_LEFS)) --name spares_bma \
-	  --min-share $(SPARE_SHARE_PCT) --max-distance $(SPARE_DISTANCE_UM) $(foreach pattern,$(TOP_SPARE_EXEMPT),--exempt '$(pattern)') \
-	  --report $(CHECKS)/spares_bma.txt
+	python3 scripts/checks/spare_reserve.py --def $(REL)/final.def $(addprefix --lef ,$(TOP_GDS_LEFS)) --name spares_bma \
+	  --used $(SPARES_USED) --min-share $(SPARE_SHARE_PCT) --max-distance $(SPARE_DISTANCE_UM) \
+	  $(foreach pattern,$(TOP_SPARE_EXEMPT),--exempt '$(pattern)') --report $(CHECKS)/spares_bma.txt
 
 # The tile's one abstract against its GDS: every tile shape on M1 to M5 lies
 # inside a pin or an obstruction, and every signal pin has a notch of its own
@@ -225,12 +228,14 @@ signoff-power-sources:
 	  || { echo "FAIL power_sources: signoff/bma_power.toml differs from the routed top's straps; run make power-sources-bma"; exit 1; }
 	@echo "power_sources: signoff/bma_power.toml matches the routed top" | tee $(CHECKS)/power_sources.txt
 
-# Version ties of the synthesized top
-# Each of the eight ties must reach its ID read flop through logic. The netlist
-# then reads ID in simulation as written and with the tie of one version bit
-# swapped for the other, as a metal change would; both reads must match the
-# reference model. The tile stands in as its RTL.
-VERSION_NETLIST ?= $(TOP)/synth.v
+# Version ties of the released top
+# Each bit of ID[15:8] is traced back from its read flop to the one tie that
+# drives it, its own version cell or a spare tie of the used list, whose value
+# must be the model's. The final netlist then reads ID in simulation as
+# written and with the tie of one version bit swapped for the other, as a
+# metal change would; both reads must match the model. The tiles stand in as
+# their RTL.
+VERSION_NETLIST := $(REL)/bma.v
 VERSION_SWAP_BIT := 2
 
 # $(call version_read,NAME,SWAP)
@@ -245,9 +250,10 @@ define version_read
 endef
 
 signoff-version:
-	$(call need_inputs,version,$(VERSION_NETLIST))
+	$(call need_inputs,version,$(VERSION_NETLIST) $(SPARES_USED))
 	@mkdir -p $(CHECKS)/version
-	python3 scripts/checks/version_cells.py trace --netlist $(VERSION_NETLIST) --top bma
+	python3 scripts/checks/version_cells.py trace --netlist $(VERSION_NETLIST) --top bma --used $(SPARES_USED) \
+	  --report $(CHECKS)/version/trace.txt
 	$(call version_read,built,)
 	$(call version_read,swapped,$(VERSION_SWAP_BIT))
-	@echo "version: pass, the ties reach ID and a swap of bit $(VERSION_SWAP_BIT) is read" | tee $(CHECKS)/version.txt
+	@echo "version: pass, each bit of ID[15:8] comes from its tie and a swap of bit $(VERSION_SWAP_BIT) is read" | tee $(CHECKS)/version.txt
