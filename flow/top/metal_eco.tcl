@@ -220,7 +220,7 @@ if {$added || $removed || $resized || $moved} {
 }
 
 # Used spares
-# The distance is the largest from the spare to a logic cell that it joins.
+# The distance is the largest from the spare to a cell that it drives.
 set out [open $build_dir/reports/spares_used.tsv w]
 puts $out [join {cell master cluster pins serves distance_um} \t]
 dict for {name entry} $used {
@@ -241,8 +241,8 @@ dict for {name entry} $used {
   }
   lassign [$spare getLocation] x y
   set distance 0
-  foreach inst $logic {
-    lassign [$inst getLocation] lx ly
+  foreach load $serves {
+    lassign [[$block findInst $load] getLocation] lx ly
     set distance [expr {max($distance, abs($lx - $x) + abs($ly - $y))}]
   }
   puts $out [join [list [string map {\\ {}} $name] [[$spare getMaster] getName] $cluster [join $pins ,] \

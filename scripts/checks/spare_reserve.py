@@ -328,24 +328,25 @@ def judge(args, figures, faults, notes):
         if differences:
             faults.append("%s pins differ from the used list: %s" % (cell, ", ".join(differences)))
 
-        # Logic cells on the spare's nets, and the farthest of them
+        # Cells that the spare drives, and the farthest of them
         serves, farthest = set(), 0.0
         for pin, net in pins.items():
+            if macros[master].directions.get(pin) != "OUTPUT":
+                continue
             for instance, _ in layout.nets[layout.net_of[(name, pin)]]:
                 other = layout.components.get(instance)
-                if instance == name or other is None or other[1] is None or instance.startswith(SPARE_PREFIX):
+                if instance == name or other is None or other[1] is None:
                     continue
-                if macros[master].directions.get(pin) == "OUTPUT":
-                    serves.add(plain(instance))
+                serves.add(plain(instance))
                 farthest = max(farthest, abs(other[1][1] - location[1]) + abs(other[1][2] - location[2]))
-        notes.append("used %s (%s) in cluster %d: %s, serves %s, %.3f um to the farthest logic cell"
+        notes.append("used %s (%s) in cluster %d: %s, serves %s, %.3f um to the farthest cell it drives"
                      % (cell, master, index, ",".join("%s=%s" % item for item in sorted(pins.items())),
                         ",".join(sorted(serves)) or "none", farthest))
         if sorted(serves) != entry["serves"]:
             notes.append("note %s serves %s in the DEF, the used list has %s"
                          % (cell, ",".join(sorted(serves)) or "none", ",".join(entry["serves"]) or "none"))
         if abs(farthest - entry["distance"]) > 0.01:
-            notes.append("note %s is %.3f um from its farthest logic cell in the DEF, the used list has %.3f"
+            notes.append("note %s is %.3f um from the farthest cell it drives in the DEF, the used list has %.3f"
                          % (cell, farthest, entry["distance"]))
 
     # The reserve left: distance from logic to the nearest cluster's unused cells
