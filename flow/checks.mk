@@ -41,7 +41,7 @@ signoff: signoff-build
 	@echo "make signoff:"; cat $(CHECKS)/parts.txt $(CHECKS)/signoff_*.txt
 	@! grep -q FAIL $(CHECKS)/parts.txt
 
-signoff-build: gds-tile views-tile timing-tile abstract-tile resynth-bma gds-bma views-bma timing-bma abstract-bma metal-paths-bma
+signoff-build: gds-tile views-tile timing-tile abstract-tile resynth-bma gds-bma views-bma timing-bma abstract-bma metal-paths-bma compare-views-bma
 
 # $(call need_inputs,NAME,FILES): a missing input fails the check by name
 need_inputs = @for file in $(2); do test -s $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done

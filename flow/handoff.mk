@@ -65,3 +65,22 @@ signoff-pin-table-selftest:
 	$(call need_inputs,pin_table_selftest,doc/integration.rst $(REL)/bma.lef)
 	python3 scripts/checks/pin_table.py selftest --table doc/integration.rst --lef $(REL)/bma.lef \
 	  --out $(CHECKS)/handoff_pin_table
+
+# The revision's block views against the base's, each written by the same
+# step from release 1.2's final top
+.PHONY: views-base-bma compare-views-bma
+views-base-bma: extract-base-bma
+	$(foreach corner,SS FF,\
+	  $(STAGE) --name views-base-bma-$(corner) --stamp $(TOP)/views_$(corner).stamp --log $(TOP)/logs/views_$(corner).log \
+	    $(foreach f,$(TOP_BACK) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/views.tcl $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \
+	    --output $(TOP)/bma_$(view_$(corner)).lib \
+	    -- $(call top_back_step,flow/top/views.tcl,$(corner)) &&) true
+	$(STAGE) --name abstract-base-bma --stamp $(TOP)/abstract.stamp --log $(TOP)/logs/abstract.log \
+	  $(foreach f,$(TOP_FLOW) flow/pin_keepouts.tcl flow/top/notches.tcl flow/top/abstract.tcl $(TOP)/final.odb,--input $(f)) \
+	  --output $(TOP)/bma.lef \
+	  -- $(call top_step,flow/top/abstract.tcl,SS)
+
+compare-views-bma: views-base-bma views-bma abstract-bma
+	@mkdir -p $(CHECKS)
+	python3 scripts/compare_views.py --lef $(TOP)/bma.lef $(REL)/bma.lef \
+	  $(foreach view,slow fast,--liberty $(TOP)/bma_$(view).lib $(REL)/bma_$(view).lib) --report $(CHECKS)/views_vs_base.txt
