@@ -8,7 +8,10 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards) and reported the faults that they could show. A second reading of the
 plan and the requirements later added the cases R-10 to R-13. Every fault below
 was fixed in the specification before the RTL was written, and none eases a
-requirement.
+requirement. Rows R-17 to R-20 were found in release 1.2's control logic,
+checked against the interface description after that release was signed
+off. Release 1.3 fixes the first two in metal only, and the last two need new
+base layers, so they stand as known limits.
 
 The last column names the test or run that covers each row. A row whose
 covering run has not been made yet says so.
@@ -143,7 +146,8 @@ covering run has not been made yet says so.
        part of the dropped one, losing a good pair after every truncated one.
      - medium
      - A ``tuser`` beat inside a pair drops the unfinished pair, counts it once,
-       and is taken as beat 1 of the new pair.
+       and is taken as beat 1 of the new pair while ENABLE is set (R-18 gives
+       the case with ENABLE clear).
      - Bench run ``test=framing``.
    * - R-14
      - The flow's last timing did not predict sign-off. On release 1.1 the
@@ -172,3 +176,49 @@ covering run has not been made yet says so.
      - ID[15:8] comes from eight tie cells kept through synthesis and placed
        fixed beside the register file; release 1.2 reads version 0x02.
      - ``make signoff-version`` with its self-tests, in runs/release-1.2.rst.
+   * - R-17
+     - STATUS read 0 while a pair was still being stored. STATUS[0] was
+       ``in_pair``, which falls at the pair's last beat, and the pair is only
+       counted once its coarse levels are stored about six cycles later.
+       Software that cleared ENABLE, waited for STATUS = 0 and then reset the
+       core or stopped its clock lost that pair without any counter or flag.
+     - high
+     - STATUS[0] is ``in_pair | storing`` from the pair's first beat until it
+       is stored, so STATUS = 0 means nothing is left in the block. Release
+       1.3 makes the change in metal with two spare cells.
+     - Bench test ``status_busy``, which fails on release 1.2's RTL and final
+       netlist and passes on release 1.3's (``make signoff-faults``, in
+       runs/release-1.3.rst).
+   * - R-18
+     - With ENABLE cleared, a ``tuser`` beat inside a pair still started a new
+       pair, which was stored, processed and output, against the rule that a
+       cleared ENABLE stops the input at the next pair boundary.
+     - medium
+     - A mark starts a pair only if ENABLE is 1 in the cycle the mark stands
+       in the input register. Otherwise it drops the unfinished pair, is
+       discarded, and the input hunts with ``s_axis_tready`` low until ENABLE
+       is set. Release 1.3 gates the framing state's next value, the start
+       pulse and ``beat_valid`` in metal with six spare cells.
+     - Bench test ``enable_mark``, which fails on release 1.2's RTL and final
+       netlist and passes on release 1.3's (``make signoff-faults``, in
+       runs/release-1.3.rst).
+   * - R-19
+     - SCALE is taken when a pair starts processing, not when it arrives.
+       With the output held back and two pairs stored, a SCALE write applies
+       to pairs that arrived before it, half a sample wrong in the
+       specification's sign-convention example.
+     - medium
+     - Not fixable in metal. Software clears ENABLE and waits for STATUS = 0
+       before it writes SCALE (the integration notes, Software). The next
+       base-layer revision captures SCALE with the pair's first beat.
+     - The rule in the interface description and the integration notes, and
+       a known limit there. No test covers it.
+   * - R-20
+     - A zero correlation gives the phase 18,177, which adds +1.11 samples at
+       SCALE = +512, and the output word carries no flag for it.
+     - low
+     - Not fixable in metal. The integration notes say when it occurs and
+       which words software should treat as invalid. The next base-layer
+       revision flags it or gives a phase of 0.
+     - The specification's Phase section and a known limit in the
+       integration notes. No test covers it.
