@@ -11,6 +11,10 @@ source $flow_dir/$design/figures.tcl
 
 load_stage final
 set clock_tree_built 1
+
+# SPEF before the SDC for the reference register's pick, and again after it
+# as in sign-off, whose timer misses a load set after the pick without it
+read_spef $::env(FLOW_SPEF)
 read_constraints timing_${corner}_sdc.txt
 read_spef $::env(FLOW_SPEF)
 
@@ -24,3 +28,28 @@ report_to timing_${corner}_limits.txt {
 report_to timing_${corner}_paths.txt {
   report_checks -path_delay min_max -group_path_count 20 -format full -fields {fanout input_pin} -digits 1
 }
+
+# Port budgets' reference registers and worst port paths
+write_sdc -no_timestamp $build_dir/reports/timing_${corner}_effective.sdc
+set file [open $build_dir/reports/timing_${corner}_effective.sdc]
+set references {}
+foreach {match pin} [regexp -all -inline {reference_pin \[get_pins \{([^\}]+)\}\]} [read $file]] {
+  dict set references $pin 1
+}
+close $file
+
+set out [open $build_dir/reports/timing_${corner}_ports.txt w]
+foreach pin [dict keys $references] {
+  with_output_to_variable text { report_arrival -scene $view -digits 3 $pin }
+  regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  puts $out [format "reference %s early %.1f late %.1f" $pin $early $late]
+}
+foreach {side label} {max setup min hold} {
+  set paths [concat [find_timing_paths -path_delay $side -from [all_inputs -no_clocks]] \
+    [find_timing_paths -path_delay $side -to [all_outputs]]]
+  set worst [lindex [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]] 0]
+  lassign $worst slack path
+  puts $out [format "port_%s_wns %.1f from %s to %s" $label $slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $out
