@@ -40,6 +40,7 @@ top, reserve, partial sign-off    partial     +19.6  0     +7.8   0        0    
 tile, reserve, whole sign-off     PASS        +27.3  0     +13.3  0        0     3,283     release-1.2.rst
 top, flat on the reserve layout   routed      +29.5  0     +6.2   0        n/a   n/a       make signoff-timing-bma
 release 1.2, clean make signoff   PASS        +19.6  0     +7.8   0        0     3,469     release-1.2.rst
+correlation, release 1.2 DBs      routed      +19.5  0     +5.1   0        0     3,469     correlation-2.rst
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure
