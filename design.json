@@ -74,8 +74,8 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=extreme",
-      "+test=negscale",
-      "+test=special",
+      "+test=negscale +then=status_busy",
+      "+test=special +then=enable_mark",
       "+test=framing",
       "+test=backpressure",
       "+test=core_reset",

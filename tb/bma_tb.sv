@@ -12,7 +12,7 @@ module bma_tb;
   localparam logic [11:0] PAIRS_ADDRESS = 12'h014;
   localparam logic [11:0] DROPPED_ADDRESS = 12'h018;
   // ID holds the release's version and the lane count that the design is built with
-  localparam logic [31:0] ID_VALUE = {16'h424D, 8'h02, 8'(bma_pkg::LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h424D, 8'h03, 8'(bma_pkg::LANES)};
 
   // Stream sizes and case limits
   localparam int PAIR_BEATS = 512;
@@ -28,6 +28,11 @@ module bma_tb;
   // stored (the design's timing, seven cycles of storing and 66 of draining)
   localparam int READY_LEAD = 59;
   localparam real PCLK_PERIOD_NS = 5.0;
+  // Pairs of the STATUS sweep, each with one more clk cycle of delay. Back to
+  // back STATUS reads start about 32 cycles apart, and the sweep must span
+  // more than that.
+  localparam int STATUS_SWEEP = 40;
+  localparam int MARK_WAIT_CYCLES = 3000;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -37,6 +42,7 @@ module bma_tb;
   real period_ns = 0.941;
   int unsigned seed = 1;
   string test = "";
+  string then_test = "";
 
   // Ports of the design
   logic        s_axis_tvalid;
@@ -148,6 +154,16 @@ module bma_tb;
   int errors = 0;
   int accesses_after_apb_reset = 0;
   int unsigned random_state = 32'h2545_f491;
+
+  // Port view of the block's occupancy and the STATUS reads judged by it
+  bit watching = 1'b0;
+  longint watch_beats = 0;
+  longint watch_words = 0;
+  longint watched_cycles = 0;
+  longint empty_cycles = 0;
+  int status_reads = 0;
+  int busy_reads = 0;
+  event status_read_start;
 
   // Clocks
   initial begin
@@ -1133,11 +1149,248 @@ module bma_tb;
     expect_register(SCALE_ADDRESS, 32'h0000_0F0F, "after the core resets");
   endtask
 
+  // The sign-off takes twelve runs at most, so the next two tests can also
+  // follow another test in the same run (plusarg then). They start from a
+  // core reset of their own there.
+  task automatic start_from_reset(input bit first);
+    if (first) begin
+      power_on(80, 31.0);
+    end else begin
+      $display("test %s from a core reset at cycle %0d", then_test, u_source.cycle);
+      u_source.stop_at = -1;
+      u_source.idle_percent = 0;
+      u_source.long_idle_permille = 0;
+      u_sink.ready_percent = 100;
+      u_sink.long_low_permille = 0;
+      u_sink.hold_low = 1'b0;
+      u_sink.require_no_error = 1'b0;
+      core_reset_pulse(64);
+    end
+    settle_after_core_reset();
+  endtask
+
+  // Occupancy as seen at the ports, for a stream of whole pairs: a pair is in
+  // the block from its first beat taken until its 16th word has left m_axis
+  function automatic bit block_empty();
+    longint pairs_in;
+    pairs_in = (u_source.taken - watch_beats + PAIR_BEATS - 1) / PAIR_BEATS;
+    return u_sink.received - watch_words >= PAIR_WORDS * pairs_in;
+  endfunction
+
+  always @(negedge clk) begin
+    if (watching) begin
+      watched_cycles++;
+      if (block_empty()) begin
+        empty_cycles++;
+      end
+    end
+  end
+
+  // One read of STATUS, judged by what the block held while the read lasted.
+  // The read samples STATUS somewhere between its call and its end.
+  task automatic read_status_watched();
+    longint empty_before;
+    longint cycles_before;
+    bit empty_at_start;
+    logic [31:0] value;
+    empty_before = empty_cycles;
+    cycles_before = watched_cycles;
+    empty_at_start = block_empty();
+    -> status_read_start;
+    read_register(STATUS_ADDRESS, value);
+    status_reads++;
+    if ($isunknown(value)) begin
+      fail($sformatf("status_busy: STATUS reads %08h", value));
+    end else if (!empty_at_start && !block_empty() && empty_cycles == empty_before) begin
+      busy_reads++;
+      if (value == '0) begin
+        fail($sformatf("status_busy: STATUS reads 00000000 with a pair in the block, %0d beats taken, %0d words out",
+                       u_source.taken - watch_beats, u_sink.received - watch_words));
+      end
+    end else if (empty_at_start && block_empty() && empty_cycles - empty_before == watched_cycles - cycles_before) begin
+      if (value != '0) begin
+        fail($sformatf("status_busy: STATUS reads %08h with the block empty", value));
+      end
+    end
+  endtask
+
+  // STATUS must not read 0 from a pair's first beat until its last word has
+  // left. Nothing else is in the block when each pair ends: its last beat is
+  // held until the pair ahead has left m_axis, then let go a number of clk
+  // cycles after a STATUS read starts, one more for each pair. Reads follow
+  // each other without a gap and the sweep is longer than a read, so over
+  // the run they sample every cycle after a last beat.
+  task automatic test_status_busy(input bit first);
+    longint base;
+    longint words;
+    bit polling;
+    load_case("workload");
+    require_fault_free();
+    start_from_reset(first);
+    configure(case_scale);
+    base = u_source.taken;
+    words = u_sink.received;
+    watch_beats = base;
+    watch_words = words;
+    watching = 1'b1;
+    polling = 1'b1;
+    fork
+      while (polling) begin
+        read_status_watched();
+      end
+      begin
+        for (int pair = 0; pair < STATUS_SWEEP; pair++) begin
+          longint last_beat;
+          last_beat = base + longint'(pair) * PAIR_BEATS + PAIR_BEATS - 1;
+          u_source.stop_at = last_beat;
+          send_pairs(pair % output_pairs, 1);
+          expect_pairs(pair % output_pairs, 1);
+          wait_taken(last_beat);
+          wait_received(words + longint'(pair) * PAIR_WORDS);
+          @(status_read_start);
+          clk_cycles(pair);
+          u_source.stop_at = -1;
+        end
+        wait_drained(100);
+        polling = 1'b0;
+      end
+    join
+    watching = 1'b0;
+    $display("status_busy: %0d STATUS reads, %0d of them with a pair in the block throughout, %0.1f cycles a read",
+             status_reads, busy_reads, real'(watched_cycles) / status_reads);
+    if (busy_reads < STATUS_SWEEP) begin
+      fail($sformatf("status_busy: only %0d reads fell inside pairs", busy_reads));
+    end
+    expect_register(STATUS_ADDRESS, 32'h0, "with every pair out");
+    check_counters(STATUS_SWEEP, 32'h0, 32'h0, "after the STATUS sweep");
+  endtask
+
+  // A pair mark with ENABLE clear ends the pair in progress and starts none
+  task automatic test_enable_mark(input bit first);
+    longint base;
+    longint words;
+    load_case("workload");
+    require_fault_free();
+    start_from_reset(first);
+    configure(case_scale);
+    base = u_source.taken;
+    words = u_sink.received;
+
+    // Pair A held after 100 beats while ENABLE is cleared
+    u_source.stop_at = base + 100;
+    for (int beat = 0; beat < 100; beat++) begin
+      u_source.push(beat_of(0, beat));
+    end
+    wait_taken(base + 100);
+    write_register(CTRL_ADDRESS, 32'h0);
+
+    // Pair B back to back: its mark is taken and discarded, then nothing
+    send_pairs(1, 1);
+    u_source.stop_at = -1;
+    wait_taken(base + 101);
+    for (int cycle = 0; cycle < MARK_WAIT_CYCLES; cycle++) begin
+      @(negedge clk);
+      if (u_source.taken != base + 101) begin
+        fail($sformatf("enable_mark: beat %0d of pair B was taken with ENABLE clear, %0d cycles after its mark",
+                       u_source.taken - base - 100, cycle));
+        break;
+      end
+    end
+    if (u_sink.received != words) begin
+      fail($sformatf("enable_mark: %0d m_axis words came out with ENABLE clear", u_sink.received - words));
+    end
+    check_counters(0, 32'h1, 32'h1, "after a pair mark with ENABLE clear");
+    expect_register(STATUS_ADDRESS, 32'h0, "with ENABLE clear after a pair mark");
+
+    // ENABLE set: the rest of pair B is hunted away, then pair C comes out
+    write_register(CTRL_ADDRESS, 32'h1);
+    wait_taken(base + PAIR_BEATS + 100);
+    send_pairs(2, 1);
+    expect_pairs(2, 1);
+    wait_drained(300);
+    check_counters(1, 32'h1, 32'h1, "after pair C");
+
+    // Again with pair D in processing in the other bank. Pair E is cut by a
+    // mark with ENABLE clear, and its bank must be free again at once: the
+    // hunted beats and pair G go in while pair D is still processed.
+    base = u_source.taken;
+    send_pairs(3, 1);
+    expect_pairs(3, 1);
+    u_source.stop_at = base + PAIR_BEATS + 100;
+    for (int beat = 0; beat < 100; beat++) begin
+      u_source.push(beat_of(4, beat));
+    end
+    wait_taken(base + PAIR_BEATS + 100);
+    write_register(CTRL_ADDRESS, 32'h0);
+    for (int beat = 0; beat < 20; beat++) begin
+      u_source.push(beat_of(5, beat));
+    end
+    u_source.stop_at = -1;
+    wait_taken(base + PAIR_BEATS + 101);
+    write_register(CTRL_ADDRESS, 32'h1);
+    u_source.clear_stall();
+    send_pairs(6, 1);
+    expect_pairs(6, 1);
+    wait_taken(base + PAIR_BEATS + 121);
+    if (u_source.longest_stall > 0) begin
+      fail($sformatf("enable_mark: s_axis_tready stayed low for %0d cycles with a bank free",
+                     u_source.longest_stall));
+    end
+    if (u_sink.received >= words + 2 * PAIR_WORDS) begin
+      fail("enable_mark: pair D was out before pair G started, so no bank was in processing");
+    end
+    wait_drained(300);
+    check_counters(3, 32'h2, 32'h1, "after pairs D to G");
+  endtask
+
   // Run
+
+  function automatic real test_limit_us(input string name);
+    case (name)
+      "random", "lanes", "framing", "apb_reset": return 80.0;
+      "backpressure": return 100.0;
+      "both_reset", "enable_mark": return 30.0;
+      default: return 60.0;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name, input bit first);
+    case (name)
+      "workload": test_workload();
+      "random": test_stream("random", 5 + int'(seed % 30), 4, 40 + int'(seed * 7 % 55), 2);
+      "extreme": begin
+        u_sink.require_no_error = 1'b1;
+        test_stream("extreme", 0, 0, 100, 0);
+      end
+      "lanes": begin
+        test_stream("lanes", 0, 0, 100, 0);
+        check_pair_timing("lanes");
+      end
+      "negscale": begin
+        test_stream("negscale", 10, 0, 70, 0);
+        if (!case_scale[15]) begin
+          fail($sformatf("the negscale case has a positive SCALE %04h", case_scale));
+        end
+      end
+      "special": test_stream("special", 0, 0, 85, 0);
+      "framing": test_framing();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "both_reset": test_both_reset();
+      "registers": test_registers();
+      "status_busy": test_status_busy(first);
+      "enable_mark": test_enable_mark(first);
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
+    end
+    if (!$value$plusargs("then=%s", then_test)) begin
+      then_test = "";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -1148,66 +1401,16 @@ module bma_tb;
     end
     u_source.seed(seed * 32'h85EB_CA6B + 1);
     u_sink.seed(seed * 32'hC2B2_AE35 + 3);
-    $display("test %s, seed %0d, clk period %0.3f ns, ID %08h", test, seed, period_ns, ID_VALUE);
+    $display("test %s%s, seed %0d, clk period %0.3f ns, ID %08h", test, (then_test == "") ? "" : {" then ", then_test},
+             seed, period_ns, ID_VALUE);
 
-    case (test)
-      "workload": begin
-        fork watchdog(60.0); join_none
-        test_workload();
-      end
-      "random": begin
-        fork watchdog(80.0); join_none
-        test_stream("random", 5 + int'(seed % 30), 4, 40 + int'(seed * 7 % 55), 2);
-      end
-      "extreme": begin
-        fork watchdog(60.0); join_none
-        u_sink.require_no_error = 1'b1;
-        test_stream("extreme", 0, 0, 100, 0);
-      end
-      "lanes": begin
-        fork watchdog(80.0); join_none
-        test_stream("lanes", 0, 0, 100, 0);
-        check_pair_timing("lanes");
-      end
-      "negscale": begin
-        fork watchdog(60.0); join_none
-        test_stream("negscale", 10, 0, 70, 0);
-        if (!case_scale[15]) begin
-          fail($sformatf("the negscale case has a positive SCALE %04h", case_scale));
-        end
-      end
-      "special": begin
-        fork watchdog(60.0); join_none
-        test_stream("special", 0, 0, 85, 0);
-      end
-      "framing": begin
-        fork watchdog(80.0); join_none
-        test_framing();
-      end
-      "backpressure": begin
-        fork watchdog(100.0); join_none
-        test_backpressure();
-      end
-      "core_reset": begin
-        fork watchdog(60.0); join_none
-        test_core_reset();
-      end
-      "apb_reset": begin
-        fork watchdog(80.0); join_none
-        test_apb_reset();
-      end
-      "both_reset": begin
-        fork watchdog(30.0); join_none
-        test_both_reset();
-      end
-      "registers": begin
-        fork watchdog(60.0); join_none
-        test_registers();
-      end
-      default: begin
-        fail($sformatf("unknown test %s", test));
-      end
-    endcase
+    fork watchdog(test_limit_us(test) + ((then_test == "") ? 0.0 : test_limit_us(then_test))); join_none
+    run_test(test, 1'b1);
+    if (then_test == "status_busy" || then_test == "enable_mark") begin
+      run_test(then_test, 1'b0);
+    end else if (then_test != "") begin
+      fail($sformatf("test %s cannot follow another test", then_test));
+    end
     finish_run();
   end
 
