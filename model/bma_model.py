@@ -27,7 +27,7 @@ CORDIC_BITS = 25
 
 # ID register: name, version of the release (tie cells), lane count
 ID_NAME = 0x424D
-VERSION = 0x02
+VERSION = 0x03
 
 ANGLE_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
@@ -302,22 +302,29 @@ class FramingResult:
     drops_at: list = field(default_factory=list)
 
 
-def frame(beats):
-    """Apply the input framing rules to a sequence of (tuser, tlast, tdata)."""
+def frame(beats, enable=None):
+    """Apply the input framing rules to a sequence of (tuser, tlast, tdata).
+
+    enable gives CTRL.ENABLE for each beat as the beat stands in the input
+    register, 1 throughout by default. Only beats that the input takes belong
+    in the sequence: with ENABLE clear it takes none between pairs.
+    """
     result = FramingResult()
     inside = False
     taken = []
     start = 0
 
     for index, (tuser, tlast, data) in enumerate(beats):
-        # A mark cuts any unfinished pair and starts the next one, whatever its
-        # TLAST. Between pairs the input hunts, so a beat without a mark is
-        # discarded there and not counted.
+        # A mark cuts any unfinished pair. It starts the next one, whatever its
+        # TLAST, only with ENABLE set, and is otherwise discarded. Between
+        # pairs the input hunts, so a beat without a mark is discarded there
+        # and not counted.
         if tuser:
             if inside:
                 result.dropped += 1
                 result.drops_at.append(index)
-            inside, taken, start = True, [data], index
+            inside = enable is None or bool(enable[index])
+            taken, start = [data], index
             continue
         if not inside:
             continue
@@ -346,8 +353,8 @@ class StreamResult:
     error_register: int
 
 
-def run_stream(beats, scale, lanes=LANES, gaps=None):
-    framing = frame(beats)
+def run_stream(beats, scale, lanes=LANES, gaps=None, enable=None):
+    framing = frame(beats, enable)
     pairs = [process_pair(pre, post, scale, lanes, gaps) for pre, post in framing.pairs]
     words = [word for pair in pairs for word in pair.words]
     seed_error = int(any(pair.error for pair in pairs))
