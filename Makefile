@@ -226,6 +226,7 @@ include flow/checks.mk
 include flow/model_arcs.mk
 include flow/handoff.mk
 include flow/selftest.mk
+include flow/faults.mk
 
 # Only the flow's own products go; other work under build/ stays.
 clean:
