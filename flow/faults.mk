@@ -1,7 +1,7 @@
 # Fault tests and line mutants of release 1.3's control fixes. Included by the
 # Makefile after flow/checks.mk.
 
-.PHONY: signoff-faults signoff-selftest-faults signoff-line-mutants
+.PHONY: signoff-faults signoff-selftest-faults signoff-line-mutants signoff-selftest-line-mutants
 
 FAULTS := $(CHECKS)/faults
 FAULT_RUNS := status_busy enable_mark
@@ -16,14 +16,15 @@ fault_netlist = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix 
   $(addprefix --netlist ,$(2)) --kit $(PLATFORM_DIR)/verilog/stdcell $(addprefix --model ,$(BENCH_MODELS)) \
   --source $(COMMON_RTL)
 
-# Each run of each design; a run's exit status goes beside its log.
-# $(call fault_simulate,NAMES)
-define fault_simulate
-	@for name in $(1); do for run in $(FAULT_RUNS); do \
-	  echo "faults: $$name $$run"; status=0; \
-	  timeout $(CHECK_TIMEOUT) $(call simulate,$(FAULTS)/$$name/$$run.f,bma_tb,1) > $(FAULTS)/$$name/$$run.log 2>&1 \
+# Each run of each design, from the file lists that the scripts wrote; a
+# run's exit status goes beside its log.
+# $(call bench_runs,FOLDER,NAMES)
+define bench_runs
+	@for name in $(2); do for run in $(FAULT_RUNS); do \
+	  echo "$$name $$run"; status=0; \
+	  timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/$$name/$$run.f,bma_tb,1) > $(1)/$$name/$$run.log 2>&1 \
 	    || status=$$?; \
-	  echo $$status > $(FAULTS)/$$name/$$run.status; \
+	  echo $$status > $(1)/$$name/$$run.status; \
 	done; done
 endef
 
@@ -38,7 +39,7 @@ signoff-faults:
 	$(call fault_rtl,release13_rtl,$(TOP_RTL))
 	$(call fault_netlist,release12_netlist,$(TILE_NETLIST) $(BASE_NETLIST))
 	$(call fault_netlist,release13_netlist,$(TILE_NETLIST) $(REL_NETLIST))
-	$(call fault_simulate,release12_rtl release13_rtl release12_netlist release13_netlist)
+	$(call bench_runs,$(FAULTS),release12_rtl release13_rtl release12_netlist release13_netlist)
 	$(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FAULT_RUNS)) --expect release12_rtl=fail \
 	  --expect release13_rtl=pass --expect release12_netlist=fail --expect release13_netlist=pass \
 	  --report $(CHECKS)/faults.txt
@@ -52,9 +53,39 @@ signoff-selftest-faults:
 	@mkdir -p $(FAULTS_BAD)
 	sed 's/^module bma (/module bma_renamed (/' $(BASE_NETLIST) > $(FAULTS_BAD)/bma.v
 	$(call fault_netlist,release12_renamed,$(TILE_NETLIST) $(FAULTS_BAD)/bma.v)
-	$(call fault_simulate,release12_renamed)
+	$(call bench_runs,$(FAULTS),release12_renamed)
 	@status=0; $(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FAULT_RUNS)) --expect release12_renamed=fail \
 	  > $(FAULTS_BAD)/judge.log 2>&1 || status=$$?; cat $(FAULTS_BAD)/judge.log; \
 	if [ $$status -ne 0 ] && grep -q "expected fail, seen error (the run did not start" $(FAULTS_BAD)/judge.log; then \
 	  echo "selftest_faults: caught, a run that does not start is not the expected failure"; \
 	else echo "FAIL selftest_faults: the judge took a run that did not start for the expected failure"; exit 1; fi
+
+# Line mutants: each mutant of tests/cases/line_mutants.txt in a copy of the
+# RTL must fail one of the two runs, and the unmutated copy must pass both.
+LINE_MUTANTS := $(CHECKS)/line_mutants
+
+# $(call line_mutants,MUTANTS,FOLDER,REPORT)
+define line_mutants
+	$(call need_inputs,line_mutants,$(1) $(TOP_RTL))
+	python3 scripts/checks/line_mutants.py prepare --mutants $(1) --out $(2) $(addprefix --run ,$(FAULT_RUNS)) \
+	  $(addprefix --source ,$(TOP_RTL)) $(addprefix --model ,$(BENCH_MODELS))
+	$(call bench_runs,$(2),$$(cat $(2)/names.txt))
+	python3 scripts/checks/line_mutants.py judge --out $(2) $(addprefix --run ,$(FAULT_RUNS)) --report $(3)
+endef
+
+signoff-line-mutants:
+	@mkdir -p $(CHECKS)
+	$(call line_mutants,tests/cases/line_mutants.txt,$(LINE_MUTANTS),$(CHECKS)/line_mutants.txt)
+
+# Self-test: a mutant that changes nothing must survive and fail the check.
+signoff-selftest-line-mutants:
+	@mkdir -p $(CHECKS)/selftest
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) line-mutants-equivalent \
+	  > $(CHECKS)/selftest/line_mutants.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL line_mutants: or_swapped: survived" $(CHECKS)/selftest/line_mutants.log; then \
+	  echo "selftest_line_mutants: caught, the equivalent mutant or_swapped survives"; \
+	else echo "FAIL selftest_line_mutants: no survivor reported, see $(CHECKS)/selftest/line_mutants.log"; exit 1; fi
+
+.PHONY: line-mutants-equivalent
+line-mutants-equivalent:
+	$(call line_mutants,tests/cases/line_mutants_equivalent.txt,$(CHECKS)/selftest/line_mutants,$(CHECKS)/selftest/line_mutants.txt)
