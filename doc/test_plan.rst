@@ -6,8 +6,8 @@ matches 16 kernels a pair over three levels in a chain of 16 copies of the
 tile ``bma_tile``, refines each fine result with the phase of a complex
 correlation and returns 16 words a pair on ``m_axis``. Software sets it up
 over APB. We verify the block at its ports against a bit-exact reference
-model, in twelve named runs of one testbench, and the tile as the 16
-instances inside those runs. The sign-off runs measure coverage and mutants
+model, in fourteen tests of one testbench that make up twelve named runs,
+and the tile as the 16 instances inside those runs. The sign-off runs measure coverage and mutants
 at both levels. The netlists and layouts are held by the project's own
 checks in ``make signoff``, and each of those checks is shown to fail on a
 bad input.
@@ -151,6 +151,8 @@ Runs
 ----
 
 design.json names the twelve runs of the block, each a set of plusargs.
+The sign-off takes twelve runs at most, so two runs go on with a second test
+(plusarg ``then``), which starts from a core reset of its own.
 
 .. list-table::
    :header-rows: 1
@@ -171,12 +173,13 @@ design.json names the twelve runs of the block, each a set of plusargs.
    * - ``+test=extreme``
      - extreme
      - Full rate, ready high, no word may carry the error flag.
-   * - ``+test=negscale``
-     - negscale
-     - Input idle 10%, ready 70%. The case's SCALE must be negative.
-   * - ``+test=special``
-     - special
-     - Ready 85%.
+   * - ``+test=negscale +then=status_busy``
+     - negscale, workload
+     - Input idle 10%, ready 70%. The case's SCALE must be negative. Then
+       ``status_busy`` (below).
+   * - ``+test=special +then=enable_mark``
+     - special, workload
+     - Ready 85%. Then ``enable_mark`` (below).
    * - ``+test=lanes``
      - lanes
      - Full rate, ready high, and the pair timing of the workload run.
@@ -215,9 +218,159 @@ design.json names the twelve runs of the block, each a set of plusargs.
        and again in mid-traffic. An access in the first ``pclk`` cycle after
        ``rst_n`` rises ends with PSLVERR.
 
-designs/bma_tile.json names the same twelve runs on the same testbench, with
+designs/bma_tile.json names the release 1.2 runs on the same testbench, with
 the block's RTL around the tile. The tile under test is
 ``dut.g_tile[0].u_tile``, and the sign-off finds and tests all 16 instances.
+
+STATUS and pair marks
+---------------------
+
+Release 1.3 fixes two faults of the input control, and two tests hold the
+fixed behaviour. Both run alone with ``+test=status_busy`` or
+``+test=enable_mark`` and behind another test in the sign-off runs.
+
+``status_busy`` requires that STATUS never reads 0 while a pair is in the
+block, that is from the handshake of its first beat until its 16th word has
+left ``m_axis``. In release 1.2 bit 0 fell when the last beat left the input
+register, and STATUS read 0 for six ``clk`` cycles while the pair's coarse
+levels were still written. A read samples STATUS in one ``clk`` cycle
+somewhere inside the APB access, so the test has to move that cycle across
+the window. It sends 40 pairs of the workload case (SCALE 0x0200, ready
+high) and reads STATUS back to back for the whole run. The last beat of
+each pair is held until the pair ahead has left ``m_axis``, so nothing else
+is in the block when the pair ends. The bench then lets the beat go ``k``
+cycles after a read has started, where ``k`` is the pair's number (0 to
+39). Back-to-back reads start about 32 cycles apart, so over the run some
+read samples each cycle after a last beat. The bench judges every read by
+what it saw at the ports while the read lasted. A read that lay wholly
+inside a pair must not return 0, and one that lay wholly in an empty block
+must return 0. On release 1.2's RTL the reads with ``k`` from 4 to 9 return
+0, which is the whole window, and again from 36 on with the next read::
+
+    BENCH ERROR at 4133033 ps, cycle 4392: status_busy: STATUS reads 00000000 with a pair in the block, 2580 beats taken, 64 words out
+
+``enable_mark`` cuts a pair with a pair mark while CTRL.ENABLE is clear.
+Pair A of the workload case stops after 100 beats and ENABLE is cleared.
+Pair B then follows with its mark and its other 511 beats back to back. The
+mark must be taken and discarded, A dropped (DROPPED 1, ERROR.FRAMING set),
+and for the next 3,000 cycles no beat may be taken and no word come out,
+with PAIRS at 0 and STATUS at 0. After ENABLE is set again the input hunts,
+taking and discarding the rest of B, and pair C must come out with its 16
+words, leaving PAIRS at 1 and DROPPED at 1. The test then cuts pair E the
+same way while pair D is processed in the other bank. E's bank must be free
+again at once, so after ENABLE is set the 19 hunted beats and pair G must
+be taken with ``s_axis_tready`` never low. On release 1.2's RTL the mark
+starts pair B::
+
+    BENCH ERROR at 360403 ps, cycle 383: enable_mark: beat 2 of pair B was taken with ENABLE clear, 0 cycles after its mark
+
+Both tests mark their own errors with the test's name, so that a fault test
+can tell them from any other failure. Together they add about 43 us of
+simulated time and 3.5 s to the runs, which took 15.7 s in all against the
+sign-off's limit of 40 s (figure ``rtl_simulation_s``).
+
+With both tests in the runs, the block's sign-off checks of the bench,
+coverage and mutants pass on release 1.3's RTL (``--only
+lock,design,bench,coverage,mutants``): lines 99.80% (996 of 998), branches
+99.25% (396 of 399), mutants 26 of 30 and 17 of 20 in control logic. The
+survivors are the seven of top-signoff-2 below, the control ones now
+numbered 92, 95 and 105.
+
+Fault tests
+~~~~~~~~~~~
+
+``make signoff-faults`` (flow/faults.mk and scripts/checks/fault_tests.py)
+runs both tests on four designs and writes one line a design and test to
+build/checks/faults.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - design
+     - files
+     - expected
+   * - ``release12_rtl``
+     - release 1.2's RTL (``BASE_RTL_DIR``)
+     - fail
+   * - ``release13_rtl``
+     - the RTL as it stands (``TOP_RTL``)
+     - pass
+   * - ``release12_netlist``
+     - release 1.2's final top netlist (``BASE_NETLIST``) and the tile's
+       (``TILE_NETLIST``)
+     - fail
+   * - ``release13_netlist``
+     - release 1.3's final top netlist (``REL_NETLIST``) and the tile's
+     - pass
+
+The netlists run at gate level from an unknown state, with the kit's cell
+models and those of tb/cells, and with ``scan_en``, ``test_mode`` and
+``scan_in`` at 0. A failure counts as expected only where the run ends with
+``BENCH FAIL`` and its first error is the test's own. A run that does not
+start, crashes or stops at its watchdog fails the target, whatever was
+expected. ``make signoff-selftest-faults`` shows this on release 1.2's
+netlist with its top module renamed, which the simulator cannot elaborate.
+
+We ran the target with release 1.2's netlists standing in for release
+1.3's, which did not exist yet:
+
+=================================== ========= =====
+design and test                     expected  seen
+=================================== ========= =====
+``release12_rtl/status_busy``       fail      fail
+``release12_rtl/enable_mark``       fail      fail
+``release13_rtl/status_busy``       pass      pass
+``release13_rtl/enable_mark``       pass      pass
+``release12_netlist/status_busy``   fail      fail
+``release12_netlist/enable_mark``   fail      fail
+``release13_netlist/status_busy``   pass      fail
+``release13_netlist/enable_mark``   pass      fail
+=================================== ========= =====
+
+The last two rows show only that the harness runs; they must pass on
+release 1.3's netlist. The RTL runs take 1 to 2 s each. On four cores the
+gate-level ``status_busy`` took 2 min 43 s and ``enable_mark`` 22 s.
+
+Line mutants
+~~~~~~~~~~~~
+
+The sign-off draws its own mutants, which seldom land on the few lines that
+release 1.3 changed. ``make signoff-line-mutants``
+(scripts/checks/line_mutants.py) applies each mutant of
+tests/cases/line_mutants.txt to a copy of the RTL and runs both tests on it
+in the simulator. Every mutant must make a run
+fail, and the unmutated copy must pass both. A mutant that no run can catch
+names its reason in the file and must then survive. ``make
+signoff-selftest-line-mutants`` runs an equivalent mutant (``in_pair |
+storing`` written the other way round), which must survive and fail the
+check. The whole target takes about 20 s.
+
+============================= =========================================== ================
+mutant                        change                                      result
+============================= =========================================== ================
+pair_start_without_enable     ``pair_start`` without ``& enable``         enable_mark
+in_pair_kept_by_mark          ``in_pair_next`` without ``~beat_mark &``   enable_mark
+busy_in_pair_only             ``in_busy`` is ``in_pair`` alone            status_busy
+busy_storing_only             ``in_busy`` is ``storing`` alone            status_busy
+status_bit_low                STATUS bit 0 tied to 0                      status_busy
+drop_on_start                 ``in_drop`` on ``pair_start & in_pair``     enable_mark
+start_on_mark                 ``in_start`` on ``beat_mark``               enable_mark
+flush_on_start                ``flush`` on ``pair_start & in_pair``       survives
+beat_valid_on_mark            ``beat_valid`` on ``beat_mark``             survives
+============================= =========================================== ================
+
+``drop_on_start`` leaves DROPPED at 0. ``start_on_mark`` keeps the cut
+pair's bank held, so the input stalls for 670 cycles while pair D is
+processed. The two survivors change nothing at the ports:
+
+* ``flush_on_start``: with ENABLE clear the cut pair's bank is given up in
+  the cycle after the flush would have come, so the writes still in the
+  pyramid reach no memory. The pyramid keeps no other state from one line
+  to the next, since a line's first beat restarts its filters.
+* ``beat_valid_on_mark``: the discarded mark is written as beat 0 of the
+  cut pair's pre line, which the next pair in that bank writes again, and
+  in the pyramid a single beat gives no coarse write.
 
 Coverage and mutants
 --------------------
@@ -413,7 +566,7 @@ Project checks in make signoff
 ------------------------------
 
 ``make signoff`` runs the sign-off of both levels and then the project's own
-checks of flow/checks.mk. ``make signoff-selftests`` (flow/selftest.mk)
+checks of flow/checks.mk and flow/faults.mk. ``make signoff-selftests`` (flow/selftest.mk)
 runs each check on a bad input and passes only if the check fails there
 and prints the expected reason. A check that runs through make does so with
 its input variable pointed at the bad copy and its output under
@@ -423,7 +576,8 @@ The timing self-tests read the figures of the last ``signoff-timing-tile``
 and ``signoff-timing-bma`` and run the judge alone, and the reset model's
 self-test reads the figures of the last ``signoff-model-bma``. The version
 read's self-test judges the log of the last ``signoff-version``. All
-twenty take about 40 s.
+twenty take about 40 s. The self-tests of flow/faults.mk run on their own
+(``make signoff-selftest-faults`` and ``signoff-selftest-line-mutants``).
 
 The spare checks and their self-tests need a layout with the reserve. Until
 one exists they fail for want of a cluster, and they were run on release
@@ -533,9 +687,10 @@ failures in the table come from those copies.
        u_reset_sync.meta``
    * - ``signoff-version``
      - Each version tie of the synthesized top reaches its ``ack_rdata``
-       flop, and a gate-level read of ID gives the model's 0x424D0224 as
-       built and 0x424D0624 with the tie of bit 2 swapped
-       (scripts/checks/version_cells.py)
+       flop, and a gate-level read of ID gives the model's value as built
+       (0x424D0324 from release 1.3, 0x424D0224 before) and that value with
+       the tie of bit 2 swapped (scripts/checks/version_cells.py). The
+       failures shown are release 1.2's
      - ``signoff-selftest-version-fold``: the netlist with bit 3's value
        folded into its tie's readers. ``signoff-selftest-version-read``: the
        read as built against the swapped expectation
@@ -549,3 +704,17 @@ failures in the table come from those copies.
        routed top and compares, so a change of the straps fails it.
      - ``FAIL power_sources: signoff/bma_power.toml differs from the routed
        top's straps``
+   * - ``signoff-faults``
+     - ``status_busy`` and ``enable_mark`` fail on release 1.2's RTL and
+       netlist on their own checks and pass on release 1.3's (flow/faults.mk)
+     - ``signoff-selftest-faults``: release 1.2's netlist with its top
+       renamed, which cannot start and must not count as a failure
+     - ``FAIL faults: release12_renamed/status_busy expected fail, seen
+       error (the run did not start or crashed, status 1: ...)``
+   * - ``signoff-line-mutants``
+     - Each mutant of tests/cases/line_mutants.txt caught by one of the two
+       tests, but the listed survivors, and the unmutated RTL passing
+     - ``signoff-selftest-line-mutants``:
+       tests/cases/line_mutants_equivalent.txt, an equivalent mutant
+     - ``FAIL line_mutants: or_swapped: survived both runs (BENCH PASS;
+       BENCH PASS)``
