@@ -362,7 +362,10 @@ beat_valid_on_mark            ``beat_valid`` on ``beat_mark``             surviv
 
 ``drop_on_start`` leaves DROPPED at 0. ``start_on_mark`` keeps the cut
 pair's bank held, so the input stalls for 670 cycles while pair D is
-processed. The two survivors change nothing at the ports:
+processed. We also built each mutant once by hand with Verilator, as the
+sign-off builds the bench (about 3.5 min a mutant on four cores). The same
+seven failed the same test, and the two survivors passed both. The two
+survivors change nothing at the ports:
 
 * ``flush_on_start``: with ENABLE clear the cut pair's bank is given up in
   the cycle after the flush would have come, so the writes still in the
