@@ -578,9 +578,9 @@ by scripts/checks/make_bad_inputs.py, and small ones stand in tests/cases.
 The timing self-tests read the figures of the last ``signoff-timing-tile``
 and ``signoff-timing-bma`` and run the judge alone, and the reset model's
 self-test reads the figures of the last ``signoff-model-bma``. The version
-read's self-test judges the log of the last ``signoff-version``. All
-twenty take about 40 s. The self-tests of flow/faults.mk run on their own
-(``make signoff-selftest-faults`` and ``signoff-selftest-line-mutants``).
+read's self-test judges the log of the last ``signoff-version``. The
+twenty-three self-tests of the layout checks take about a minute, and the
+two of flow/faults.mk, which simulate, longer.
 
 The spare checks and their self-tests need a layout with the reserve. Until
 one exists they fail for want of a cluster, and they were run on release
@@ -648,8 +648,11 @@ failures in the table come from those copies.
        (without the spare reserve, as for the tile) of the placed top
        (scripts/check_top_floorplan.py)
      - ``signoff-selftest-floorplan-bma``: the placed top with tile 4 moved
-       4 um east
-     - ``FAIL channel between tiles 3 and 4 is 9.994 um``
+       4 um east. ``-floorplan-margin``: the placed top with one logic cell
+       moved into the margin above the tiles
+     - ``FAIL channel between tiles 3 and 4 is 9.994 um`` and ``FAIL _22645_
+       (AO32x1_ASAP7_75t_R) in a margin is no clock or test repeater, spare
+       or tile tie``
    * - (figures of both floorplan checks)
      - The utilization and channel figures read from the checks' output
        (scripts/checks/floorplan_figures.py)
@@ -662,16 +665,25 @@ failures in the table come from those copies.
        spares at least 1% of the cell area, every logic cell within 20 um
        (x plus y) of a cluster, the top's clock trunk repeaters exempt and
        listed, the 22 cells of every cluster FIXED, their inputs on the
-       cluster's own tie-low and their outputs open
+       cluster's own tie-low and their outputs open. At the top, the spares
+       that a metal revision uses are read from the list that its metal
+       stage writes, each with its pins as listed, and the share and distance
+       count the unused spares only
      - ``signoff-selftest-spares-cluster``: the tile without cluster 7.
        ``-spares-cell``: the top's cluster 0 without ``u_dff_r``.
        ``-spares-input``: input B of a tile spare NAND moved onto a logic
        net. ``-spares-output``: output Y of a top spare inverter moved onto
-       a logic net
+       a logic net. ``-spares-unlisted``: the used list without its first
+       spare. ``-spares-rewired``: the used list with that spare's input on
+       another net
      - ``FAIL spares_tile: cluster 7 missing, the clusters run to 14``,
        ``FAIL spares_bma: cluster 0 lacks u_dff_r``, ``FAIL spares_tile:
-       ...u_nand2_r B is on _00001_, not on its tie-low net`` and ``FAIL
-       spares_bma: ...u_inv_large_l Y drives _21502_ A on _00001_``
+       ...u_nand2_r B is on _00001_, not on its tie-low net``, ``FAIL
+       spares_bma: ...u_inv_large_l Y drives _21502_ A on _00001_``, ``FAIL
+       spares_bma: ...u_inv_small_l A is on _04079_, not on its tie-low net,
+       and the used list leaves it out`` and ``FAIL spares_bma:
+       ...u_inv_small_l pins differ from the used list: A is on _04079_, the
+       list has _07076_``
    * - ``signoff-abstract-tile``, ``signoff-abstract-bma``
      - Each shape of the level's layers inside a pin or an obstruction of the
        abstract, and each signal pin's notch 0.072 um clear round the pin
@@ -689,17 +701,18 @@ failures in the table come from those copies.
      - ``FAIL model_reset: SS setup rst_n rise: ... clock latency of
        u_reset_sync.meta``
    * - ``signoff-version``
-     - Each version tie of the synthesized top reaches its ``ack_rdata``
-       flop, and a gate-level read of ID gives the model's value as built
-       (0x424D0324 from release 1.3, 0x424D0224 before) and that value with
-       the tie of bit 2 swapped (scripts/checks/version_cells.py). The
-       failures shown are release 1.2's
+     - Each bit of ID[15:8] in the released top's final netlist is driven,
+       through logic, by exactly one tie of the model's value, its own
+       version cell or a spare of the used list (release 1.3 takes bit 0 from
+       a spare TIEHI), and a gate-level read of ID gives the model's value as
+       built (0x424D0324 from release 1.3, 0x424D0224 before) and that value
+       with the tie of bit 2 swapped (scripts/checks/version_cells.py)
      - ``signoff-selftest-version-fold``: the netlist with bit 3's value
        folded into its tie's readers. ``signoff-selftest-version-read``: the
        read as built against the swapped expectation
-     - ``FAIL version_trace: u_regfile.g_version[3].u_cell.g_tie.u_tie
-       reaches no u_regfile.ack_rdata[11] flop`` and ``FAIL version_read: ID
-       read 424D0224 ..., expected 424D0624``
+     - ``FAIL version_trace: ID[11] (u_regfile.ack_rdata[11]) is driven by
+       no tie cell`` and ``FAIL version_read: ID read 424D0324 ..., expected
+       424D0724``
    * - ``signoff-power-sources``
      - signoff/bma_power.toml equal to the feed points of the routed top's
        straps

@@ -21,6 +21,8 @@ SPARE_DISTANCE_UM := 20
 # Final netlists, and the parasitics of each corner
 TILE_NETLIST := $(TILE)/bma_tile.v
 TOP_NETLIST := $(REL)/bma.v
+BASE_NETLIST := $(TOP)/bma.v
+REL_NETLIST := $(TOP_NETLIST)
 tile_spef = $(TILE)/bma_tile_$(view_$(1)).spef
 top_spef = $(REL)/bma.spef
 
@@ -28,7 +30,7 @@ SIGNOFF_PARTS := signoff-base signoff-power-sources signoff-run-tile signoff-run
   signoff-model-tile signoff-model-bma signoff-model-selftest signoff-pin-table signoff-pin-table-selftest \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile signoff-reset \
   signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-spares-tile signoff-spares-bma \
-  signoff-version signoff-selftests
+  signoff-version signoff-faults signoff-line-mutants signoff-selftests
 
 # Every part runs, and the target fails if any of them failed.
 signoff: signoff-build

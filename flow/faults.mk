@@ -6,7 +6,6 @@
 FAULTS := $(CHECKS)/faults
 FAULT_RUNS := status_busy enable_mark
 BENCH_MODELS := $(sort $(wildcard tb/cells/*.v))
-BASE_TOP_RTL = $(addprefix $(BASE_RTL_DIR)/,$(TOP_RTL))
 FAULT_SCRIPT := python3 scripts/checks/fault_tests.py
 
 # $(call fault_rtl,NAME,FILES), $(call fault_netlist,NAME,NETLISTS)

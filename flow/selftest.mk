@@ -8,7 +8,7 @@ SELFTEST_READ := 1
 SELFTEST := $(CHECKS)/selftest
 SELFTEST_NAMES := scan-tile scan-bma reset timing-tile timing-bma clock-slew slvt-tile slvt-bma \
   floorplan-tile floorplan-bma floorplan-margin floorplan-figures model-reset spares-cluster spares-cell spares-input \
-  spares-output spares-unlisted spares-rewired version-fold version-read
+  spares-output spares-unlisted spares-rewired version-fold version-read faults line-mutants
 BAD_INPUTS := python3 scripts/checks/make_bad_inputs.py
 SLVT_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_*.lib*))
 
