@@ -82,3 +82,42 @@ of this freeze is therefore now a setting of the tile's floorplan, a core of
 without the reserve, 58.9% with it).
 
 The RTL is frozen again at commit 2a8bbef, the last change under rtl/.
+
+Change for release 1.3
+----------------------
+
+Two faults of the top's control logic, found after release 1.2 was signed
+off, changed the RTL again at commit 0be7aac. STATUS[0] read ``in_pair``
+alone, so STATUS read 0 for about six cycles after a pair's last beat while
+the pair was still being stored; it now reads ``in_pair | storing``. A beat
+with TUSER inside a pair started a new pair even with CTRL.ENABLE cleared; a
+mark now starts a pair only if ENABLE is set in the cycle it stands in the
+input register, and otherwise drops the unfinished pair and makes the input
+hunt. The version byte becomes 0x03. The tile's RTL did not change.
+
+Release 1.3 makes these changes in metal only, on release 1.2's base layers,
+so the new RTL is never placed. It is synthesized for the sign-off's proof of
+the metal revision's netlist, and release 1.2's RTL is taken from the
+history to rebuild the base (runs/release-1.3.rst). The RTL was written so
+that the fix needs only spare cells: the beat count, ``last_expected``, the
+drop and flush pulses and the stored beat's fields still follow every mark,
+as the base's gates do, and only the framing state, ``in_start`` and
+``beat_valid`` take ENABLE.
+
+These runs were made on the changed RTL before the release run:
+
+=================================== ==============================================
+run                                 result
+=================================== ==============================================
+bench (lock, design, bench)         all twelve runs pass, with ``status_busy``
+                                    and ``enable_mark`` after ``negscale`` and
+                                    ``special``
+coverage, block                     99.8% of lines, 99.25% of branches
+mutants, block                      26 of 30, and 17 of 20 in control logic
+fault tests                         both tests fail on release 1.2's RTL and
+                                    pass on the new RTL
+line mutants                        7 of 9 caught, 2 listed as equivalent at
+                                    the ports
+=================================== ==============================================
+
+The RTL is frozen again at commit 0be7aac, the last change under rtl/.
