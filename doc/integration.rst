@@ -330,11 +330,10 @@ nets, and its output onto the load, by new wires and vias on M1 and up; an
 input that must stay at 1 moves to the cluster's tie-high. A spare
 flip-flop's clock goes to the nearest leaf of the tree. The spares are
 marked do-not-touch in the databases, and the change must be made on the
-release's routed database and checked against it: each level's sign-off
-configuration has a ``[frozen]`` table, whose start is the routed DEF
-before the post-route ECO, and a metal-only change adds ``base_layers`` to
-its ``keep`` list, so that the sign-off proves the cells and their places
-unchanged.
+release's routed database and checked against it. The block's sign-off
+configuration has a ``[frozen]`` table whose start is the base release's
+final DEF and whose ``keep`` list holds ``base_layers``, so that the
+sign-off proves every cell, filler included, and its place unchanged.
 
 The version field ID[15:8] comes from eight tie cells in the top,
 ``u_regfile.g_version[i].u_cell.g_tie.u_tie``, which the synthesis keeps and
@@ -367,11 +366,84 @@ bit   cell      x (um)
 
 A bit is changed by moving its net's connection from its own cell's output
 to the output of a cell of the other value in the row (bit 1 for a 1, any
-other bit for a 0), or of the nearest cluster's tie cell, on M1 and M2
-alone. Release 1.3 moves bit 0 to a 1 in this way, so its own TIELOx1 stays
-in the row but no longer drives the read logic. ``make signoff-version``
-proves that each tie reaches its read data flip-flop and that a netlist with
-one tie swapped reads the changed ID.
+other bit for a 0), or of the nearest cluster's tie cell. Release 1.3 moves
+bit 0 to a 1 on the TIEHIx1 of cluster 20, 9.6 um from the read logic, so
+bit 0's own TIELOx1 stays in the row with its output open. ``make
+signoff-version`` traces each bit of the final netlist to its tie, which
+must be its own cell or a spare that the metal stage lists as used, and
+reads ID in simulation as built and with one tie swapped.
+
+Release 1.3 metal change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 fixes STATUS[0] and the pair start with ENABLE clear (see
+Software) on release 1.2's base layers. flow/top/metal_changes.tcl lists the
+changes by the pins of release 1.2's netlist, and the metal stage
+(flow/top/metal_eco.tcl) takes for each the nearest free spare of the
+listed cells, moves the nets, and routes again the 27 nets that gained or
+lost a pin, on M2 to M7. No cell was added, removed, resized or moved. The
+logic nets that changed:
+
+=================== ============================== =====================================
+net (driver)        release 1.2                    release 1.3
+=================== ============================== =====================================
+``_04030_``         ``in_pair`` flop QN, also into now only into the scan chain and the
+(in_pair QN)        the STATUS read term through   framing logic
+                    ``rebuffer548``
+``eco_busy_n``      (none)                         ``~(in_pair | storing)`` into
+                                                   ``rebuffer548``, the STATUS read term
+``_06524_``         framing state's next value,    only into ``eco_pair_next_n``
+(``_22699_``)       into the ``in_pair`` register
+                    and ``s_axis_tready``
+``eco_pair_next``   (none)                         the next value ANDed with
+                                                   ``~(mark & ~enable)``, into the
+                                                   ``in_pair`` register (``_36486_``) and
+                                                   ``s_axis_tready`` (``_22700_``)
+``_11866_``         start pulse, into ``in_start`` now into the drop and flush term and
+(``_27764_``)                                      the beat_valid OR only
+``eco_start``       (none)                         start pulse ANDed with ``enable``,
+                                                   into ``in_start``
+``_11868_``         ``beat_valid``'s next value,   only into the beat count's enable
+(``_27766_``)       also the beat count's enable   and ``eco_beat_valid_n``
+``eco_beat_valid``  (none)                         that value ANDed with
+                                                   ``~(mark & ~enable)``, into
+                                                   ``beat_valid``
+``_20971_``         ID bit 0, from its TIELOx1     ID bit 0, from cluster 20's TIEHIx1
+=================== ============================== =====================================
+
+The mark is ``_06523_`` (``_22698_``) and ``~enable`` is ``net545``
+(``rebuffer554``), which already reached the framing logic. The spares'
+former tie-low and output nets are the rest of the 27. The spares used, as
+the metal stage lists them (build/bma/metal/reports/spares_used.tsv), with
+the distance to the farthest cell that each drives:
+
+========== ================== ===================== ==========
+cluster    spare              function              distance
+========== ================== ===================== ==========
+9          ``u_inv_small_l``  ``storing``           1.46 um
+9          ``u_nor2_l``       ``busy_n``            11.23 um
+9          ``u_inv_small_r``  ``pair_next_n``       2.05 um
+9          ``u_aoi21_l``      ``pair_next``         10.48 um
+9          ``u_inv_large_l``  ``start_n``           1.57 um
+9          ``u_nor2_r``       ``start``             7.72 um
+9          ``u_inv_large_r``  ``beat_valid_n``      1.62 um
+9          ``u_aoi21_r``      ``beat_valid``        8.80 um
+20         ``u_tie_hi``       ID bit 0              9.56 um
+========== ================== ===================== ==========
+
+The top's reserve left is 3.61% of its cell area, with every logic cell
+within 18.7 um of an unused spare; the tile's is unchanged. Cluster 9 keeps
+its ties, buffers, NAND2, OAI21, XOR2 and flip-flops.
+
+Of the hand-off views, the block's GDS, netlists, SPEF and Liberty change,
+and its LEF does not. The gate on the framing state's next value adds an
+inverter and an AOI21 to the path from the stream registers to
+``s_axis_tready``, whose slack at SS in the flow's timing goes from +107.5
+to +57.6 ps against its 376 ps output budget. In the block's Liberty its
+clock-to-output is 47.5 ps later at SS and 16.9 ps later at FF, and every
+other value moves by 0.3 ps or less (``make compare-views-bma``). A chip
+that timed ``s_axis_tready`` against release 1.2's model must time it
+again.
 
 Known limits and open items
 ---------------------------
