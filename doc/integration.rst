@@ -448,12 +448,16 @@ again.
 Known limits and open items
 ---------------------------
 
-* The flow's own last timing reads the port paths of both levels up to
-  9 ps away from sign-off (runs/release-1.2.rst). The port budgets count
-  from the register nearest the mean clock arrival, and the registers there
-  differ by up to 9 ps in their early arrival; the layout tool's timer and
-  sign-off's pick different ones. Register clock arrivals agree within
-  0.3 ps. The block's post-route ECO therefore repairs hold to 18 ps.
+* The flow's last timing now reads the parasitics before the constraints,
+  as sign-off does, so the port budgets' reference register is picked on
+  extracted arrivals. On release 1.2's layouts the block's worst slacks
+  then agree with sign-off's within 3 ps at every corner, but the tile's
+  worst setup, on its scan outputs, reads 13 to 21 ps worse than sign-off's
+  (runs/correlation-2.rst), because the layout tool's timer takes the
+  reference register's early clock arrival for an output's setup and
+  sign-off's takes the late one. The post-route ECO stage, which built
+  release 1.2's base, still reads the constraints first and repairs the
+  block's hold to 18 ps; it changes only with the next base-layer revision.
 * Block power is 87.82 mW at TT on the workload, 4.1% over release 1.1's
   84.34 mW. Each tile draws 2.33 mW against 2.10 mW, mostly in its clock
   tree (0.99 against 0.77 mW). On the same placement the tree step built
@@ -464,7 +468,8 @@ Known limits and open items
 * The sign-off DRC deck runs on a sample of windows of the block (250 of
   1,250), and the kit has no LVS deck, so the GDS is traced to the cells' pins.
 * The sign-off's proof of the block's final netlist against the RTL is not
-  full: 227 of 14,895 compare points rest on 20,000 random cycles.
+  full: in release 1.3, 224 of 14,895 compare points rest on 20,000 random
+  cycles.
 * A pair takes SCALE when its processing starts, so a SCALE write can apply
   to pairs that arrived before it (see Software). The next base-layer
   revision should capture SCALE with the pair when its first beat is taken
