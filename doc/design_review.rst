@@ -185,7 +185,7 @@ covering run has not been made yet says so.
      - high
      - STATUS[0] is ``in_pair | storing`` from the pair's first beat until it
        is stored, so STATUS = 0 means nothing is left in the block. Release
-       1.3 makes the change in metal with two spare cells.
+       1.3 makes the change in metal with a spare NAND2 and inverter.
      - Bench test ``status_busy``, which fails on release 1.2's RTL and final
        netlist and passes on release 1.3's (``make signoff-faults``, in
        runs/release-1.3.rst).
@@ -197,8 +197,8 @@ covering run has not been made yet says so.
      - A mark starts a pair only if ENABLE is 1 in the cycle the mark stands
        in the input register. Otherwise it drops the unfinished pair, is
        discarded, and the input hunts with ``s_axis_tready`` low until ENABLE
-       is set. Release 1.3 gates the framing state's next value, the start
-       pulse and ``beat_valid`` in metal with six spare cells.
+       is set. Release 1.3 gates the framing state's OR inputs, the start
+       pulse and ``beat_valid`` in metal with seven spare cells.
      - Bench test ``enable_mark``, which fails on release 1.2's RTL and final
        netlist and passes on release 1.3's (``make signoff-faults``, in
        runs/release-1.3.rst).

@@ -380,70 +380,80 @@ Release 1.3 fixes STATUS[0] and the pair start with ENABLE clear (see
 Software) on release 1.2's base layers. flow/top/metal_changes.tcl lists the
 changes by the pins of release 1.2's netlist, and the metal stage
 (flow/top/metal_eco.tcl) takes for each the nearest free spare of the
-listed cells, moves the nets, and routes again the 27 nets that gained or
+listed cells, moves the nets, and routes again the 29 nets that gained or
 lost a pin, on M2 to M7. No cell was added, removed, resized or moved. The
 logic nets that changed:
 
-=================== ============================== =====================================
-net (driver)        release 1.2                    release 1.3
-=================== ============================== =====================================
-``_04030_``         ``in_pair`` flop QN, also into now only into the scan chain and the
-(in_pair QN)        the STATUS read term through   framing logic
-                    ``rebuffer548``
-``eco_busy_n``      (none)                         ``~(in_pair | storing)`` into
-                                                   ``rebuffer548``, the STATUS read term
-``_06524_``         framing state's next value,    only into ``eco_pair_next_n``
-(``_22699_``)       into the ``in_pair`` register
-                    and ``s_axis_tready``
-``eco_pair_next``   (none)                         the next value ANDed with
-                                                   ``~(mark & ~enable)``, into the
-                                                   ``in_pair`` register (``_36486_``) and
-                                                   ``s_axis_tready`` (``_22700_``)
-``_11866_``         start pulse, into ``in_start`` now into the drop and flush term and
-(``_27764_``)                                      the beat_valid OR only
-``eco_start``       (none)                         start pulse ANDed with ``enable``,
-                                                   into ``in_start``
-``_11868_``         ``beat_valid``'s next value,   only into the beat count's enable
-(``_27766_``)       also the beat count's enable   and ``eco_beat_valid_n``
-``eco_beat_valid``  (none)                         that value ANDed with
-                                                   ``~(mark & ~enable)``, into
-                                                   ``beat_valid``
-``_20971_``         ID bit 0, from its TIELOx1     ID bit 0, from cluster 20's TIEHIx1
-=================== ============================== =====================================
+===================== =============================== =====================================
+net (driver)          release 1.2                     release 1.3
+===================== =============================== =====================================
+``_04030_``           ``in_pair`` flop QN, into the   also into ``eco_busy`` and
+(in_pair QN)          framing logic, the scan chain   ``eco_pair_kept``, no longer into
+                      and the STATUS read term        ``rebuffer548``
+                      (``rebuffer548``)
+``eco_busy_n``        (none)                          ``~(in_pair | storing)`` into
+                                                      ``rebuffer548``, the STATUS read term
+``_06514_``           ``in_pair``, into an OR input   no longer into ``_22699_``
+(``_22689_``)         of ``_22699_``, the framing
+                      state's next value
+``eco_pair_kept``     (none)                          ``in_pair & ~mark``, into that input
+``_06523_``           the mark, into the other OR     also into ``eco_mark_n``,
+(``_22698_``)         input of ``_22699_``            ``eco_pair_kept`` and
+                                                      ``eco_beat_valid``, no longer into
+                                                      ``_22699_``
+``eco_mark_enabled``  (none)                          ``mark & enable``, into that input
+                                                      and ``eco_start_n``
+``_11866_``           start pulse ``~rst & mark``,    no longer into ``in_start``
+(``_27764_``)         into ``in_start``, the drop
+                      and flush term and the
+                      ``beat_valid`` OR
+``eco_start``         (none)                          ``~rst & mark & enable``, into
+                                                      ``in_start``
+``_11868_``           ``beat_valid``'s next value,    into the beat count's enable and
+(``_27766_``)         also the beat count's enable    ``eco_beat_valid_n``
+``eco_beat_valid``    (none)                          that value ANDed with
+                                                      ``~(mark & ~enable)``, into
+                                                      ``beat_valid``
+``_20971_``           ID bit 0, from its TIELOx1      ID bit 0, from cluster 20's TIEHIx1
+===================== =============================== =====================================
 
-The mark is ``_06523_`` (``_22698_``) and ``~enable`` is ``net545``
-(``rebuffer554``), which already reached the framing logic. The spares'
-former tie-low and output nets are the rest of the 27. The spares used, as
-the metal stage lists them (build/bma/metal/reports/spares_used.tsv), with
-the distance to the farthest cell that each drives:
+``net545`` (``rebuffer554``) is ``~enable``, which already reached the
+framing logic, and ``net3186`` is ``~rst``. ``_22699_`` forms
+``(in_pair | mark) & B & C``, where B and C hold the framing checks that are
+true for every mark, so with ``in_pair & ~mark`` and ``mark & enable`` on its
+OR inputs it gives the new framing state, and its late inputs on the path to
+``s_axis_tready`` are untouched. The spares' former tie-low and output nets
+are the rest of the 29. The spares used, as the metal stage lists them
+(build/bma/metal/reports/spares_used.tsv), with the distance to the
+farthest cell that each drives:
 
 ========== ================== ===================== ==========
 cluster    spare              function              distance
 ========== ================== ===================== ==========
-9          ``u_inv_small_l``  ``storing``           1.46 um
-9          ``u_nor2_l``       ``busy_n``            11.23 um
-9          ``u_inv_small_r``  ``pair_next_n``       2.05 um
-9          ``u_aoi21_l``      ``pair_next``         10.48 um
-9          ``u_inv_large_l``  ``start_n``           1.57 um
-9          ``u_nor2_r``       ``start``             7.72 um
-9          ``u_inv_large_r``  ``beat_valid_n``      1.62 um
-9          ``u_aoi21_r``      ``beat_valid``        8.80 um
+9          ``u_nand2_l``      ``busy``              0.97 um
+9          ``u_inv_large_l``  ``busy_n``            10.04 um
+9          ``u_inv_small_l``  ``mark_n``            1.46 um
+9          ``u_nor2_l``       ``mark_enabled``      10.26 um
+9          ``u_nor2_r``       ``pair_kept``         10.53 um
+9          ``u_nand2_r``      ``start_n``           0.97 um
+9          ``u_inv_large_r``  ``start``             6.43 um
+9          ``u_inv_small_r``  ``beat_valid_n``      2.05 um
+9          ``u_aoi21_l``      ``beat_valid``        8.53 um
 20         ``u_tie_hi``       ID bit 0              9.56 um
 ========== ================== ===================== ==========
 
 The top's reserve left is 3.61% of its cell area, with every logic cell
 within 18.7 um of an unused spare; the tile's is unchanged. Cluster 9 keeps
-its ties, buffers, NAND2, OAI21, XOR2 and flip-flops.
+its ties, buffers, one AOI21, both OAI21s and XOR2s and its flip-flops.
 
 Of the hand-off views, the block's GDS, netlists, SPEF and Liberty change,
-and its LEF does not. The gate on the framing state's next value adds an
-inverter and an AOI21 to the path from the stream registers to
-``s_axis_tready``, whose slack at SS in the flow's timing goes from +107.5
-to +57.6 ps against its 376 ps output budget. In the block's Liberty its
-clock-to-output is 47.5 ps later at SS and 16.9 ps later at FF, and every
-other value moves by 0.3 ps or less (``make compare-views-bma``). A chip
-that timed ``s_axis_tready`` against release 1.2's model must time it
-again.
+and its LEF does not. In the block's Liberty, ``s_axis_tready``'s
+clock-to-output is 3.55 ps later at SS and 1.88 ps later at FF, from the
+wiring of the moved inputs, and every other value moves by 0.1 ps or less
+(``make compare-views-bma``). A first version of the change gated the
+framing state's next value after ``_22699_``, on the path to
+``s_axis_tready``; that added 47.5 ps to its clock-to-output and left the
+stream outputs 14.3 ps short in the flat timing at SS.
 
 Known limits and open items
 ---------------------------

@@ -173,12 +173,13 @@ mark is discarded and the pair does not start. The source then sees
 ``s_axis_tready`` low until ENABLE is set again, and the rest of its pair is
 taken and discarded while the input hunts.
 
-ENABLE is applied to the next value of the framing state, the term from which
-``s_axis_tready`` is formed, and not to the port inputs. ENABLE's register
-already reached ``s_axis_tready`` through the hunting term, so the output's
-376 ps budget sees only the one gate that the change adds after the framing
-logic, and the input register, which takes the late port inputs, stays free
-of logic.
+ENABLE is applied to the mark where it enters the framing state's next
+value, the term from which ``s_axis_tready`` is formed, and not to the port
+inputs. The mark and ENABLE's register both settle early in the cycle, while
+the framing checks of the beat in the input register settle late, so the
+gate sits on the early inputs and the output's 376 ps budget keeps the path
+it had. The input register, which takes the late port inputs, stays free of
+logic.
 
 APB and the clock crossing
 --------------------------
