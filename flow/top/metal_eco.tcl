@@ -137,6 +137,10 @@ foreach change $metal_changes {
     writable $net
     $old_iterm disconnect
     move_iterm $output $net
+
+    # The old tie keeps an open net of its own, as an unused spare's output
+    # does, so that it stays in the netlist as a cell.
+    $old_iterm connect [odb::dbNet_create $block eco_${label}_open]
     dict set used [$spare getName] [list $label $logic]
     dict set labels $label $net
     continue
