@@ -368,7 +368,8 @@ A bit is changed by moving its net's connection from its own cell's output
 to the output of a cell of the other value in the row (bit 1 for a 1, any
 other bit for a 0), or of the nearest cluster's tie cell. Release 1.3 moves
 bit 0 to a 1 on the TIEHIx1 of cluster 20, 9.6 um from the read logic, so
-bit 0's own TIELOx1 stays in the row with its output open. ``make
+bit 0's own TIELOx1 stays in the row with its output on an open net of its
+own, as an unused spare's is. ``make
 signoff-version`` traces each bit of the final netlist to its tie, which
 must be its own cell or a spare that the metal stage lists as used, and
 reads ID in simulation as built and with one tie swapped.
@@ -381,7 +382,9 @@ Software) on release 1.2's base layers. flow/top/metal_changes.tcl lists the
 changes by the pins of release 1.2's netlist, and the metal stage
 (flow/top/metal_eco.tcl) takes for each the nearest free spare of the
 listed cells, moves the nets, and routes again the 29 nets that gained or
-lost a pin, on M2 to M7. No cell was added, removed, resized or moved. The
+lost a pin, on M2 to M7 (sign-off's ``[frozen]`` counts 19 of release 1.2's
+nets with changed wiring, the new nets aside). No cell was added, removed,
+resized or moved. The
 logic nets that changed:
 
 ===================== =============================== =====================================
