@@ -579,7 +579,7 @@ The timing self-tests read the figures of the last ``signoff-timing-tile``
 and ``signoff-timing-bma`` and run the judge alone, and the reset model's
 self-test reads the figures of the last ``signoff-model-bma``. The version
 read's self-test judges the log of the last ``signoff-version``. The
-twenty-three self-tests of the layout checks take about a minute, and the
+twenty-one self-tests of the layout checks take about a minute, and the
 two of flow/faults.mk, which simulate, longer.
 
 The spare checks and their self-tests need a layout with the reserve. Until

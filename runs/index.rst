@@ -41,6 +41,10 @@ tile, reserve, whole sign-off     PASS        +27.3  0     +13.3  0        0    
 top, flat on the reserve layout   routed      +29.5  0     +6.2   0        n/a   n/a       make signoff-timing-bma
 release 1.2, clean make signoff   PASS        +19.6  0     +7.8   0        0     3,469     release-1.2.rst
 correlation, release 1.2 DBs      routed      +19.5  0     +5.1   0        0     3,469     correlation-2.rst
+metal, gate after the framing      sign-off    +19.6  0     +7.7   0        0     3,469     release-1.3.rst
+metal, flat, gate after framing   routed      -14.3  0     n/a    0        n/a   n/a       release-1.3.rst
+metal, gates on the OR inputs     partial     +19.6  0     +7.8   0        0     3,469     release-1.3.rst
+release 1.3, clean make signoff   PASS        +19.6  0     +7.8   0        0     3,469     release-1.3.rst
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure
