@@ -2,6 +2,7 @@
 // appears SRAM_LATENCY cycles after the request; writes replace the whole word.
 module bma_sram (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  address,
@@ -16,6 +17,7 @@ module bma_sram (
   logic        read_q;
   logic        read_qq;
   logic [63:0] macro_data;
+  logic        macro_clk;
 
   // Input registers beside the macro
   always_ff @(posedge clk) begin
@@ -27,8 +29,20 @@ module bma_sram (
     read_qq <= read_q;
   end
 
-  fakeram_256x64 u_macro (
+  // Macro clock
+  // The macro draws its clock energy on every edge, with or without ce_in, so
+  // its clock runs only in cycles that carry a request. With the clock
+  // stopped the read data stay as they were, where the model leaves them
+  // undefined; the read data register takes them only after a read.
+  bma_clock_gate u_gate (
     .clk(clk),
+    .enable(enable_q),
+    .test_mode(test_mode),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk(macro_clk),
     .ce_in(enable_q),
     .we_in(write_q),
     .addr_in(address_q),

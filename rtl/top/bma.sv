@@ -164,6 +164,7 @@ module bma
 
   bma_banks u_banks (
     .clk(clk),
+    .test_mode(test_mode),
     .rst(rst),
     .in_start(in_start),
     .in_drop(in_drop),

@@ -5,6 +5,7 @@
 // a select that is delayed by the memory's read latency.
 module bma_banks (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst,
   input  logic        in_start,
   input  logic        in_drop,
@@ -166,6 +167,7 @@ module bma_banks (
   // Memories
   bma_sram u_fine_pre0 (
     .clk(clk),
+    .test_mode(test_mode),
     .read(read_fine[0]),
     .write(write_fine_pre[0]),
     .address(fine_pre_address[0]),
@@ -175,6 +177,7 @@ module bma_banks (
 
   bma_sram u_fine_post0 (
     .clk(clk),
+    .test_mode(test_mode),
     .read(read_fine[0]),
     .write(write_fine_post[0]),
     .address(fine_post_address[0]),
@@ -184,6 +187,7 @@ module bma_banks (
 
   bma_sram u_coarse0 (
     .clk(clk),
+    .test_mode(test_mode),
     .read(read_coarse[0]),
     .write(write_coarse[0]),
     .address(coarse_address[0]),
@@ -193,6 +197,7 @@ module bma_banks (
 
   bma_sram u_fine_pre1 (
     .clk(clk),
+    .test_mode(test_mode),
     .read(read_fine[1]),
     .write(write_fine_pre[1]),
     .address(fine_pre_address[1]),
@@ -202,6 +207,7 @@ module bma_banks (
 
   bma_sram u_fine_post1 (
     .clk(clk),
+    .test_mode(test_mode),
     .read(read_fine[1]),
     .write(write_fine_post[1]),
     .address(fine_post_address[1]),
@@ -211,6 +217,7 @@ module bma_banks (
 
   bma_sram u_coarse1 (
     .clk(clk),
+    .test_mode(test_mode),
     .read(read_coarse[1]),
     .write(write_coarse[1]),
     .address(coarse_address[1]),
