@@ -20,16 +20,23 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# SRAM clock pins
+# SRAM clock gates
 # The tree builder would give the memories a macro tree of their own, which
-# clocks them well ahead of the flip-flops. They come off clk here and are
-# hung on the register tree once it stands.
+# clocks them well ahead of the flip-flops. Each memory's clock gate comes
+# off clk here and is hung on the register tree once it stands.
 set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
     set pin [$inst findITerm clk]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "SRAM [$inst getName] is clocked by [$gate getName], not by a clock gate"
+    }
     lappend sram_pins $pin
-    $pin disconnect
+    lappend sram_gates $gate
+    [$pin getNet] setSigType CLOCK
+    [$gate findITerm CLK] disconnect
   }
 }
 
@@ -40,7 +47,7 @@ set register_net [$block findNet clk_registers_net]
 set gates {}
 set tree_nets [list [$register_net getName] [[[$block findBTerm pclk] getNet] getName]]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
     lappend gates $inst
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
@@ -307,16 +314,16 @@ dict for {tap late} [gate_offsets] {
     [[$tap getMaster] getName] [[[$tap findITerm A] getNet] getName] $late]
 }
 
-# SRAM clock pins
-# Each memory gets a buffer of its own beside its clock pin, driven from the
-# same net as the nearest leaf buffer, so that it is clocked with the leaves.
+# SRAM clock gates
+# Each memory's clock gate stands beside its clock pin and is driven from the
+# same net as the nearest leaf buffer, so that the memory is clocked with the
+# leaves.
 set leaves {}
 foreach inst [dict get [tree_below $register_net] buffers] {
   set output [[$inst findITerm Y] getNet]
   if {[llength [flop_pins [$output getITerms]]]} { lappend leaves $inst }
 }
-set index 0
-foreach pin $sram_pins {
+foreach pin $sram_pins gate $sram_gates {
   lassign [centre [$pin getBBox]] x y
   set nearest ""
   foreach leaf $leaves {
@@ -325,17 +332,35 @@ foreach pin $sram_pins {
     if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
   }
   set leaf [lindex $nearest 1]
-  set name clk_sram_$index
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm Y] connect $output
-  $pin connect $output
+  [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
   set side [expr {[lindex [centre [[$pin getInst] getBBox]] 0] < $x ? 1 : -1}]
-  $buffer setLocation [expr {$x + $side * [dbu 1.0]}] $y
-  $buffer setPlacementStatus PLACED
-  incr index
+  $gate setLocation [expr {$x + $side * [dbu 1.0]}] $y
+  $gate setPlacementStatus PLACED
+}
+
+# Each memory's gate takes the smallest size that keeps the clock pin's slew
+# within the gates' limit at SS.
+route_estimate
+set sram_slews {}
+foreach master [lreverse $sram_gate_cells] {
+  foreach gate $sram_gates { $gate swapMaster [$db findMaster $master] }
+  route_estimate
+  foreach pin $sram_pins gate $sram_gates {
+    set name [[$pin getInst] getName]/clk
+    dict set sram_slews $gate $master [rise_slew $name slow]
+  }
+}
+foreach pin $sram_pins gate $sram_gates {
+  set best [lindex $sram_gate_cells end]
+  foreach master $sram_gate_cells {
+    if {[dict get $sram_slews $gate $master] <= $tap_slew_limit} {
+      set best $master
+      break
+    }
+  }
+  $gate swapMaster [$db findMaster $best]
+  puts [format "SRAM clock gate %s (%s): %.1f ps of slew at SS" [$gate getName] $best \
+    [dict get $sram_slews $gate $best]]
 }
 
 # Port registers
@@ -462,7 +487,7 @@ if {[llength $port_buffers]} {
   }
 }
 
-foreach inst [concat $line $taps $port_buffers [lmap pin $sram_pins { [[$pin getNet] getFirstOutput] getInst }]] {
+foreach inst [concat $line $taps $port_buffers $sram_gates] {
   set_dont_touch [get_cells [$inst getName]]
 }
 

@@ -137,6 +137,9 @@ set port_late 2.0
 set tap_slew_limit 60.0
 set line_inverter CKINVDCx20_ASAP7_75t_L
 set tap_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# Sizes of an SRAM's clock gate, smallest first. The RVT gate of the RTL
+# gave the memory's clock pin 146 ps of slew at SS.
+set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # Repair
 # Setup and hold keep 15 ps in hand at SS and FF, as in the tile. The LVT HB
@@ -153,15 +156,21 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_barred {BUF*_ASAP7_75t_R}
 
 # ECO after routing
-# The stream ports' budgets count from the register nearest the mean clock
-# arrival, and the registers there differ by up to 9 ps in their early
-# arrival at FF. This stage's timer and sign-off's picked different ones,
-# and sign-off read the port hold 6.5 ps worse (runs/release-1.2.rst), so
-# hold is repaired to 18 ps for the 5 ps to be kept.
+# The stage reads the parasitics before and after the constraints, as
+# sign-off does, so it picks sign-off's reference register for the stream
+# ports (runs/correlation-2.rst). Hold is repaired to 12 ps, as in the tile,
+# for the 5 ps that sign-off must keep after the 4 to 6 ps of flat timing.
+# At 18 ps the repair refused the m_axis_tready paths at 3.4 ps, whose
+# setup at SS could not pay for that much delay.
 set eco_start 9_route
 set eco_end 10_eco
 set eco_setup_margin 12
-set eco_hold_margin 18
+set eco_hold_margin 12
+# Hold cells may take setup at SS down to 11 ps: the 10 ps of the
+# specification, which sign-off read within 0.1 ps of this stage's timer
+# (runs/correlation-2.rst), and 1 ps in hand.
+set eco_hold_setup_margin 11
+set eco_hold_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 
 # Fill
 # The filler placer keeps each threshold's implant to fillers of its own.
