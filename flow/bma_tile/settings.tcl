@@ -107,6 +107,9 @@ set eco_start 8_route
 set eco_end 9_eco
 set eco_setup_margin 12
 set eco_hold_margin 12
+# Hold cells keep the setup margin.
+set eco_hold_setup_margin 12
+set eco_hold_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 
 # Fill
 # The filler placer keeps each threshold's implant to fillers of its own.
