@@ -33,11 +33,9 @@ TOP_RTL := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(sort $(wildcard rtl/common
 
 all: ci-flow handoff
 
-# Base layers
-# Release 1.2's layouts are the base of every metal-only revision. Its RTL
-# is taken from the history, so that one checkout rebuilds the base as it
-# was released and the revision from the RTL as it stands. The tile's RTL
-# is the same in both.
+# Release 1.2's RTL
+# The fault tests run release 1.2's RTL, before the control fixes of release
+# 1.3, which is taken from the history.
 BASE_COMMIT := a0d46fbd47507bec6e1a1a587737aa1bdb5bf285
 BASE_RTL_DIR := build/base_rtl
 BASE_TOP_RTL = $(addprefix $(BASE_RTL_DIR)/,$(TOP_RTL))
@@ -228,27 +226,17 @@ ci-flow: place-tile check-flow-tile check-floorplan-tile equivalence-tile
 
 # bma
 
-# The base is built in TOP and the released revision written to REL.
+# REL is the released top, which the checks and hand-off read.
 TOP := build/bma
-REL := $(TOP)/metal
+REL := $(TOP)
 TOP_LIBS = $(slow_libs) $(LIB_DIR)/fakeram_256x64.lib $(TILE)/bma_tile_slow.lib
 
-synth-bma: views-tile base-rtl
+synth-bma: views-tile
 	$(STAGE) --name synth-bma --stamp $(TOP)/synth.stamp --log $(TOP)/logs/synth.log \
 	  --input tools/synth.tcl --input constraints/bma.sdc --input $(TILE)/bma_tile_slow.lib \
-	  $(foreach f,$(BASE_TOP_RTL),--input $(f)) --output $(TOP)/synth.v \
-	  -- $(call synthesize,bma,$(TOP)/synth.v,constraints/bma.sdc,$(BASE_TOP_RTL),$(TOP_LIBS),bma_tile)
+	  $(foreach f,$(TOP_RTL),--input $(f)) --output $(TOP)/synth.v \
+	  -- $(call synthesize,bma,$(TOP)/synth.v,constraints/bma.sdc,$(TOP_RTL),$(TOP_LIBS),bma_tile)
 	@grep -h "^cells\|^registers\|^area\|^worst" $(TOP)/synth/results.txt
-
-# The RTL as it stands, synthesized as the base was. Sign-off proves the
-# revision's netlist against it.
-.PHONY: resynth-bma
-resynth-bma: views-tile
-	$(STAGE) --name resynth-bma --stamp $(REL)/synth.stamp --log $(REL)/logs/synth.log \
-	  --input tools/synth.tcl --input constraints/bma.sdc --input $(TILE)/bma_tile_slow.lib \
-	  $(foreach f,$(TOP_RTL),--input $(f)) --output $(REL)/synth.v \
-	  -- $(call synthesize,bma,$(REL)/synth.v,constraints/bma.sdc,$(TOP_RTL),$(TOP_LIBS),bma_tile)
-	@grep -h "^cells\|^registers\|^area\|^worst" $(REL)/synth/results.txt
 
 include flow/top/top.mk
 include flow/checks.mk
@@ -261,7 +249,7 @@ include flow/faults.mk
 clean:
 	rm -rf $(addprefix $(TILE)/,synth synth.v reference equivalence logs reports *.stamp *.odb *.def 5_place.v bma_tile*.lib \
 	  bma_tile.lef bma_tile.v bma_tile.sdc bma_tile*.spef final.gds)
-	rm -rf $(addprefix $(TOP)/,synth synth.v logs *.stamp) $(addprefix $(REL)/,synth synth.v logs *.stamp)
+	rm -rf $(addprefix $(TOP)/,synth synth.v logs *.stamp)
 
 # Continuous integration: the bench at both levels, its coverage and mutants, the tile
 # through placement with its proof, and the early sign-off of both levels
@@ -274,18 +262,18 @@ ci-signoff:
 	signoff run signoff/bma.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci_bma
 	signoff run signoff/bma_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bma_tile
 
-ci-early: place-tile resynth-bma
+ci-early: place-tile synth-bma
 	signoff run signoff/bma_tile.toml --early $(TILE)/5_place.def --out $(SIGNOFF_OUT)/ci_bma_tile_early
-	signoff run signoff/bma.toml --early $(REL)/synth.v --out $(SIGNOFF_OUT)/ci_bma_early
+	signoff run signoff/bma.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/ci_bma_early
 
 # Timing models of the block, each corner from a session of its own
 .PHONY: views-bma
 views-bma: extract-bma
 	$(foreach corner,SS FF,\
-	  $(STAGE) --name views-bma-$(corner) --stamp $(REL)/views_$(corner).stamp --log $(REL)/logs/views_$(corner).log \
-	    $(foreach f,$(TOP_BACK) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/views.tcl $(REL)/final.odb $(REL)/bma.spef,--input $(f)) \
-	    --output $(REL)/bma_$(view_$(corner)).lib \
-	    -- $(call rel_back_step,flow/top/views.tcl,$(corner)) &&) true
+	  $(STAGE) --name views-bma-$(corner) --stamp $(TOP)/views_$(corner).stamp --log $(TOP)/logs/views_$(corner).log \
+	    $(foreach f,$(TOP_BACK) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/views.tcl $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \
+	    --output $(TOP)/bma_$(view_$(corner)).lib \
+	    -- $(call top_back_step,flow/top/views.tcl,$(corner)) &&) true
 
 # Every view of both levels: GDS, LEF, Liberty at the slow and fast corners,
 # netlists, SPEF. make handoff (flow/handoff.mk) collects them with the SDC

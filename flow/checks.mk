@@ -21,12 +21,10 @@ SPARE_DISTANCE_UM := 20
 # Final netlists, and the parasitics of each corner
 TILE_NETLIST := $(TILE)/bma_tile.v
 TOP_NETLIST := $(REL)/bma.v
-BASE_NETLIST := $(TOP)/bma.v
-REL_NETLIST := $(TOP_NETLIST)
 tile_spef = $(TILE)/bma_tile_$(view_$(1)).spef
 top_spef = $(REL)/bma.spef
 
-SIGNOFF_PARTS := signoff-base signoff-power-sources signoff-run-tile signoff-run-bma signoff-abstract-tile signoff-abstract-bma \
+SIGNOFF_PARTS := signoff-power-sources signoff-run-tile signoff-run-bma signoff-abstract-tile signoff-abstract-bma \
   signoff-model-tile signoff-model-bma signoff-model-selftest signoff-pin-table signoff-pin-table-selftest \
   signoff-scan-tile signoff-timing-tile signoff-slvt-tile signoff-floorplan-tile signoff-reset \
   signoff-scan-bma signoff-timing-bma signoff-slvt-bma signoff-floorplan-bma signoff-spares-tile signoff-spares-bma \
@@ -43,7 +41,7 @@ signoff: signoff-build
 	@echo "make signoff:"; cat $(CHECKS)/parts.txt $(CHECKS)/signoff_*.txt
 	@! grep -q FAIL $(CHECKS)/parts.txt
 
-signoff-build: gds-tile views-tile timing-tile abstract-tile resynth-bma gds-bma views-bma timing-bma abstract-bma metal-paths-bma compare-views-bma
+signoff-build: gds-tile views-tile timing-tile abstract-tile gds-bma views-bma timing-bma abstract-bma compare-views-bma
 
 # $(call need_inputs,NAME,FILES): a missing input fails the check by name
 need_inputs = @for file in $(2); do test -s $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
@@ -69,20 +67,6 @@ endef
 
 signoff-run-tile:
 	$(call signoff_run,bma_tile)
-
-# Base layers
-# The rebuilt base must be release 1.2's: both final DEFs as that release's
-# run wrote them, and the base's own post-route ECO table against its routed
-# top, which its configuration holds.
-signoff-base:
-	$(call need_inputs,base,signoff/base.sha256 $(TOP)/final.def $(TILE)/final.def $(TOP)/9_route.def)
-	@mkdir -p $(CHECKS)
-	@sha256sum --check signoff/base.sha256 || { echo "FAIL base: a final DEF differs from release 1.2's"; exit 1; }
-	@status=0; signoff run signoff/bma_base.toml --only frozen --out build/signoff/bma_base > $(CHECKS)/signoff_bma_base.log 2>&1 \
-	  || status=$$?; grep '^SIGNOFF ' $(CHECKS)/signoff_bma_base.log | tail -n 1; \
-	if [ $$status -ne 0 ] || ! grep -q '^SIGNOFF PARTIAL' $(CHECKS)/signoff_bma_base.log; then \
-	  echo "FAIL base: the base's [frozen] table failed, see build/signoff/bma_base"; exit 1; fi
-	@echo "base: pass, release 1.2's final DEFs rebuilt and the base's post-route ECO table holds" | tee $(CHECKS)/base.txt
 
 signoff-run-bma:
 	$(call signoff_run,bma)
@@ -178,10 +162,7 @@ signoff-floorplan-bma:
 # Spare cell reserve of each final layout
 # The top's clock trunk repeaters stand in the margins beside the tile rows,
 # far from any cluster, so they are exempt and listed with their distance.
-# The released top is judged with the list of spares that its metal change
-# put to use. The tile has none.
 TOP_SPARE_EXEMPT := clk_trunk_*
-SPARES_USED = $(REL)/reports/spares_used.tsv
 
 signoff-spares-tile:
 	$(call need_inputs,spares_tile,$(TILE)/final.def $(TILE_GDS_LEFS))
@@ -190,10 +171,10 @@ signoff-spares-tile:
 	  --min-share $(SPARE_SHARE_PCT) --max-distance $(SPARE_DISTANCE_UM) --report $(CHECKS)/spares_tile.txt
 
 signoff-spares-bma:
-	$(call need_inputs,spares_bma,$(REL)/final.def $(SPARES_USED) $(TOP_GDS_LEFS))
+	$(call need_inputs,spares_bma,$(REL)/final.def $(TOP_GDS_LEFS))
 	@mkdir -p $(CHECKS)
 	python3 scripts/checks/spare_reserve.py --def $(REL)/final.def $(addprefix --lef ,$(TOP_GDS_LEFS)) --name spares_bma \
-	  --used $(SPARES_USED) --min-share $(SPARE_SHARE_PCT) --max-distance $(SPARE_DISTANCE_UM) \
+	  --min-share $(SPARE_SHARE_PCT) --max-distance $(SPARE_DISTANCE_UM) \
 	  $(foreach pattern,$(TOP_SPARE_EXEMPT),--exempt '$(pattern)') --report $(CHECKS)/spares_bma.txt
 
 # The tile's one abstract against its GDS: every tile shape on M1 to M5 lies
@@ -252,9 +233,9 @@ define version_read
 endef
 
 signoff-version:
-	$(call need_inputs,version,$(VERSION_NETLIST) $(SPARES_USED))
+	$(call need_inputs,version,$(VERSION_NETLIST))
 	@mkdir -p $(CHECKS)/version
-	python3 scripts/checks/version_cells.py trace --netlist $(VERSION_NETLIST) --top bma --used $(SPARES_USED) \
+	python3 scripts/checks/version_cells.py trace --netlist $(VERSION_NETLIST) --top bma \
 	  --report $(CHECKS)/version/trace.txt
 	$(call version_read,built,)
 	$(call version_read,swapped,$(VERSION_SWAP_BIT))

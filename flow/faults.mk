@@ -1,4 +1,4 @@
-# Fault tests and line mutants of release 1.3's control fixes. Included by the
+# Fault tests and line mutants of the control fixes of release 1.3. Included by the
 # Makefile after flow/checks.mk.
 
 .PHONY: signoff-faults signoff-selftest-faults signoff-line-mutants signoff-selftest-line-mutants
@@ -27,33 +27,31 @@ define bench_runs
 	done; done
 endef
 
-# The two runs on release 1.2's RTL and final netlist, which must fail on
-# their own checks, and on release 1.3's, which must pass. The netlists run
-# at gate level with scan_en, test_mode and scan_in at 0.
-signoff-faults:
-	$(call need_inputs,faults,$(BASE_TOP_RTL) $(TOP_RTL) $(TILE_NETLIST) $(BASE_NETLIST) $(REL_NETLIST))
+# The two runs on release 1.2's RTL, which must fail on their own checks,
+# and on the RTL and final netlist as they stand, which must pass. The
+# netlist runs at gate level with scan_en, test_mode and scan_in at 0.
+signoff-faults: base-rtl
+	$(call need_inputs,faults,$(BASE_TOP_RTL) $(TOP_RTL) $(TILE_NETLIST) $(TOP_NETLIST))
 	@mkdir -p $(FAULTS)
 	@rm -f $(CHECKS)/faults.txt
 	$(call fault_rtl,release12_rtl,$(BASE_TOP_RTL))
-	$(call fault_rtl,release13_rtl,$(TOP_RTL))
-	$(call fault_netlist,release12_netlist,$(TILE_NETLIST) $(BASE_NETLIST))
-	$(call fault_netlist,release13_netlist,$(TILE_NETLIST) $(REL_NETLIST))
-	$(call bench_runs,$(FAULTS),release12_rtl release13_rtl release12_netlist release13_netlist)
+	$(call fault_rtl,current_rtl,$(TOP_RTL))
+	$(call fault_netlist,current_netlist,$(TILE_NETLIST) $(TOP_NETLIST))
+	$(call bench_runs,$(FAULTS),release12_rtl current_rtl current_netlist)
 	$(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FAULT_RUNS)) --expect release12_rtl=fail \
-	  --expect release13_rtl=pass --expect release12_netlist=fail --expect release13_netlist=pass \
-	  --report $(CHECKS)/faults.txt
+	  --expect current_rtl=pass --expect current_netlist=pass --report $(CHECKS)/faults.txt
 
 # Self-test: a netlist in which the simulator finds no bma must not count as
 # the expected failure.
 FAULTS_BAD := $(FAULTS)/bad
 
 signoff-selftest-faults:
-	$(call need_inputs,selftest_faults,$(TILE_NETLIST) $(BASE_NETLIST))
+	$(call need_inputs,selftest_faults,$(TILE_NETLIST) $(TOP_NETLIST))
 	@mkdir -p $(FAULTS_BAD)
-	sed 's/^module bma (/module bma_renamed (/' $(BASE_NETLIST) > $(FAULTS_BAD)/bma.v
-	$(call fault_netlist,release12_renamed,$(TILE_NETLIST) $(FAULTS_BAD)/bma.v)
-	$(call bench_runs,$(FAULTS),release12_renamed)
-	@status=0; $(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FAULT_RUNS)) --expect release12_renamed=fail \
+	sed 's/^module bma (/module bma_renamed (/' $(TOP_NETLIST) > $(FAULTS_BAD)/bma.v
+	$(call fault_netlist,renamed,$(TILE_NETLIST) $(FAULTS_BAD)/bma.v)
+	$(call bench_runs,$(FAULTS),renamed)
+	@status=0; $(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FAULT_RUNS)) --expect renamed=fail \
 	  > $(FAULTS_BAD)/judge.log 2>&1 || status=$$?; cat $(FAULTS_BAD)/judge.log; \
 	if [ $$status -ne 0 ] && grep -q "expected fail, seen error (the run did not start" $(FAULTS_BAD)/judge.log; then \
 	  echo "selftest_faults: caught, a run that does not start is not the expected failure"; \

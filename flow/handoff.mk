@@ -29,7 +29,7 @@ handoff: handoff-views
 	  --log $(HANDOFF_WORK)/logs/power_netlist_bma.log \
 	  $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_slow.lib flow/top/power_netlist.tcl $(REL)/final.odb,--input $(f)) \
 	  --output $(HANDOFF_WORK)/bma_power.v \
-	  -- env POWER_NETLIST=$(abspath $(HANDOFF_WORK)/bma_power.v) $(call rel_step,flow/top/power_netlist.tcl,SS)
+	  -- env POWER_NETLIST=$(abspath $(HANDOFF_WORK)/bma_power.v) $(call top_step,flow/top/power_netlist.tcl,SS)
 	$(STAGE) --name power-netlist-tile --stamp $(HANDOFF_WORK)/power_netlist_tile.stamp \
 	  --log $(HANDOFF_WORK)/logs/power_netlist_tile.log \
 	  $(foreach f,$(TILE_FLOW) flow/top/power_netlist.tcl $(TILE)/final.odb,--input $(f)) \
@@ -43,7 +43,7 @@ handoff: handoff-views
 	      $(REL)/final.odb $(REL)/bma.spef,--input $(f)) \
 	    --output $(HANDOFF_WORK)/bma_$(mode).sdc \
 	    -- env SIGNOFF_MODE=$(mode) HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/bma_$(mode).sdc) \
-	    $(call rel_step,flow/top/power_netlist.tcl,SS) &&) true
+	    $(call top_step,flow/top/power_netlist.tcl,SS) &&) true
 	python3 scripts/handoff.py --out $(HANDOFF) $(foreach file,$(HANDOFF_FILES),--view $(file)) \
 	  --note bma/bma.gds "the six fakeram_256x64 SRAMs are empty cells" \
 	  --note bma/bma.spef "one extraction serves every corner" \
@@ -66,21 +66,22 @@ signoff-pin-table-selftest:
 	python3 scripts/checks/pin_table.py selftest --table doc/integration.rst --lef $(REL)/bma.lef \
 	  --out $(CHECKS)/handoff_pin_table
 
-# The revision's block views against the base's, each written by the same
-# step from release 1.2's final top
-.PHONY: views-base-bma compare-views-bma
-views-base-bma: extract-base-bma
-	$(foreach corner,SS FF,\
-	  $(STAGE) --name views-base-bma-$(corner) --stamp $(TOP)/views_$(corner).stamp --log $(TOP)/logs/views_$(corner).log \
-	    $(foreach f,$(TOP_BACK) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/views.tcl $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \
-	    --output $(TOP)/bma_$(view_$(corner)).lib \
-	    -- $(call top_back_step,flow/top/views.tcl,$(corner)) &&) true
-	$(STAGE) --name abstract-base-bma --stamp $(TOP)/abstract.stamp --log $(TOP)/logs/abstract.log \
-	  $(foreach f,$(TOP_FLOW) flow/pin_keepouts.tcl flow/top/notches.tcl flow/top/abstract.tcl $(TOP)/final.odb,--input $(f)) \
-	  --output $(TOP)/bma.lef \
-	  -- $(call top_step,flow/top/abstract.tcl,SS)
+# Release 1.3's block views, built by its own Makefile in a checkout of its
+# commit, against the views as they stand
+REFERENCE_COMMIT := 1c5219ce34f70e42727c9a102633cfff7aa3a3d1
+REFERENCE := build/release-1.3
+REFERENCE_TOP := $(REFERENCE)/build/bma/metal
 
-compare-views-bma: views-base-bma views-bma abstract-bma
+.PHONY: reference-views-bma compare-views-bma
+reference-views-bma:
+	@git cat-file -e $(REFERENCE_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "FAIL reference-views-bma: commit $(REFERENCE_COMMIT) is not in this clone's history; clone without --depth"; exit 1; }
+	@test -e $(REFERENCE)/.git || { rm -rf $(REFERENCE); git worktree prune; git worktree add --detach $(REFERENCE) $(REFERENCE_COMMIT); }
+	$(MAKE) --no-print-directory -C $(REFERENCE) views-bma abstract-bma THREADS=$(THREADS) > $(REFERENCE).log 2>&1 \
+	  || { echo "FAIL reference-views-bma: release 1.3's build stopped, see $(REFERENCE).log"; exit 1; }
+
+compare-views-bma: reference-views-bma views-bma abstract-bma
 	@mkdir -p $(CHECKS)
-	python3 scripts/compare_views.py --lef $(TOP)/bma.lef $(REL)/bma.lef \
-	  $(foreach view,slow fast,--liberty $(TOP)/bma_$(view).lib $(REL)/bma_$(view).lib) --report $(CHECKS)/views_vs_base.txt
+	python3 scripts/compare_views.py --lef $(REFERENCE_TOP)/bma.lef $(REL)/bma.lef \
+	  $(foreach view,slow fast,--liberty $(REFERENCE_TOP)/bma_$(view).lib $(REL)/bma_$(view).lib) \
+	  --report $(CHECKS)/views_vs_release13.txt

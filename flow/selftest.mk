@@ -8,7 +8,7 @@ SELFTEST_READ := 1
 SELFTEST := $(CHECKS)/selftest
 SELFTEST_NAMES := scan-tile scan-bma reset timing-tile timing-bma clock-slew slvt-tile slvt-bma \
   floorplan-tile floorplan-bma floorplan-margin floorplan-figures model-reset spares-cluster spares-cell spares-input \
-  spares-output spares-unlisted spares-rewired version-fold version-read faults line-mutants
+  spares-output version-fold version-read faults line-mutants
 BAD_INPUTS := python3 scripts/checks/make_bad_inputs.py
 SLVT_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_*.lib*))
 
@@ -174,9 +174,6 @@ signoff-selftest-floorplan-figures:
 # Spare cell reserve
 # Each bad copy of a level's final DEF lacks one cluster or one spare cell, or
 # has one spare pin moved onto the first net that joins logic cells alone.
-# The released top's copies are judged with its own list of spares in use.
-# Bad copies of that list leave out its first spare, or put one of that
-# spare's pins on a tie net of its cluster, and are judged with the real DEF.
 signoff-selftest-spares-cluster:
 	$(call need_inputs,selftest_spares_cluster,$(TILE)/final.def)
 	$(BAD_INPUTS) drop-cluster --def $(TILE)/final.def --cluster 7 --out $(SELFTEST)/spares_cluster/final.def
@@ -184,11 +181,9 @@ signoff-selftest-spares-cluster:
 	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_cluster TILE=$(SELFTEST)/spares_cluster signoff-spares-tile)
 
 signoff-selftest-spares-cell:
-	$(call need_inputs,selftest_spares_cell,$(REL)/final.def $(SPARES_USED))
+	$(call need_inputs,selftest_spares_cell,$(REL)/final.def)
 	$(BAD_INPUTS) drop-spare --def $(REL)/final.def --instance 'u_spares.g_cluster\[0\].u_cluster.u_dff_r' \
 	  --out $(SELFTEST)/spares_cell/final.def
-	@mkdir -p $(SELFTEST)/spares_cell/reports
-	cp $(SPARES_USED) $(SELFTEST)/spares_cell/reports/spares_used.tsv
 	$(call expect_failure,spares_cell,^FAIL spares_bma: cluster 0 lacks u_dff_r,\
 	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_cell REL=$(SELFTEST)/spares_cell signoff-spares-bma)
 
@@ -200,28 +195,11 @@ signoff-selftest-spares-input:
 	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_input TILE=$(SELFTEST)/spares_input signoff-spares-tile)
 
 signoff-selftest-spares-output:
-	$(call need_inputs,selftest_spares_output,$(REL)/final.def $(SPARES_USED))
+	$(call need_inputs,selftest_spares_output,$(REL)/final.def)
 	$(BAD_INPUTS) connect-spare --def $(REL)/final.def --instance 'u_spares.g_cluster\[3\].u_cluster.u_inv_large_l' --pin Y \
 	  --out $(SELFTEST)/spares_output/final.def
-	@mkdir -p $(SELFTEST)/spares_output/reports
-	cp $(SPARES_USED) $(SELFTEST)/spares_output/reports/spares_used.tsv
 	$(call expect_failure,spares_output,^FAIL spares_bma: u_spares[^ ]*u_inv_large_l Y drives,\
 	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_output REL=$(SELFTEST)/spares_output signoff-spares-bma)
-
-signoff-selftest-spares-unlisted:
-	$(call need_inputs,selftest_spares_unlisted,$(REL)/final.def $(SPARES_USED))
-	$(BAD_INPUTS) drop-used --list $(SPARES_USED) --out $(SELFTEST)/spares_unlisted/reports/spares_used.tsv
-	ln -sf $(abspath $(REL)/final.def) $(SELFTEST)/spares_unlisted/final.def
-	$(call expect_failure,spares_unlisted,^FAIL spares_bma: .*. and the used list leaves [^ ]+ out,\
-	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_unlisted REL=$(SELFTEST)/spares_unlisted signoff-spares-bma)
-
-signoff-selftest-spares-rewired:
-	$(call need_inputs,selftest_spares_rewired,$(REL)/final.def $(SPARES_USED))
-	$(BAD_INPUTS) rewire-used --list $(SPARES_USED) --def $(REL)/final.def \
-	  --out $(SELFTEST)/spares_rewired/reports/spares_used.tsv
-	ln -sf $(abspath $(REL)/final.def) $(SELFTEST)/spares_rewired/final.def
-	$(call expect_failure,spares_rewired,^FAIL spares_bma: u_spares[^ ]* pins differ from the used list: [A-Z0-9]+ is on,\
-	  $(CHECK_MAKE) CHECKS=$(SELFTEST)/spares_rewired REL=$(SELFTEST)/spares_rewired signoff-spares-bma)
 
 # Version ties
 # A copy of the released netlist with the value of version bit 3 folded into
@@ -231,10 +209,10 @@ signoff-selftest-spares-rewired:
 VERSION_FOLD_BAD := $(SELFTEST)/version_fold/bma.v
 
 signoff-selftest-version-fold:
-	$(call need_inputs,selftest_version_fold,$(VERSION_NETLIST) $(SPARES_USED))
+	$(call need_inputs,selftest_version_fold,$(VERSION_NETLIST))
 	$(BAD_INPUTS) fold-tie --netlist $(VERSION_NETLIST) --cell '\u_regfile.g_version[3].u_cell.g_tie.u_tie' --out $(VERSION_FOLD_BAD)
 	$(call expect_failure,version_fold,^FAIL version_trace: ID.11. .u_regfile.ack_rdata.11.. is driven by no tie cell,\
-	  python3 scripts/checks/version_cells.py trace --netlist $(VERSION_FOLD_BAD) --top bma --used $(SPARES_USED))
+	  python3 scripts/checks/version_cells.py trace --netlist $(VERSION_FOLD_BAD) --top bma)
 
 signoff-selftest-version-read:
 	$(call need_inputs,selftest_version_read,$(CHECKS)/version/built/simulation.log)

@@ -122,101 +122,63 @@ final-bma: eco-bma
 	  -- $(call top_back_step,flow/top/final.tcl,SS)
 	@cat $(TOP)/reports/final_figures.txt
 
-# Parasitics of the base, which the metal stage times its start on
-.PHONY: extract-base-bma metal-bma metal-paths-bma
-extract-base-bma: final-bma
-	$(STAGE) --name extract-base-bma --stamp $(TOP)/spef.stamp --log $(TOP)/logs/spef.log \
+extract-bma: final-bma
+	$(STAGE) --name extract-bma --stamp $(TOP)/spef.stamp --log $(TOP)/logs/spef.log \
 	  --input flow/extract.tcl --input $(TOP)/final.def --input $(TILE_LEF) --output $(TOP)/bma.spef \
 	  -- $(call extract,$(TOP)/final.def,$(TOP)/bma.spef,$(TOP_MACRO_LEFS))
-
-# Metal-only revision
-# The base's final top takes the changes of flow/top/metal_changes.tcl in
-# its wiring alone, and every later step reads the revision in REL.
-rel_step = env TILE_LEF=$(abspath $(TILE_LEF)) $(call layout,top,$(REL),$(1),$(2))
-rel_back_step = env FLOW_HOOKS=$(abspath $(LAYOUT_HOOKS)) $(call rel_step,$(1),$(2))
-
-metal-bma: extract-base-bma
-	$(STAGE) --name metal-bma --stamp $(REL)/final.stamp --log $(REL)/logs/final.log \
-	  $(foreach f,$(TOP_BACK) flow/route.tcl flow/top/metal_changes.tcl flow/top/metal_eco.tcl $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \
-	  --output $(REL)/final.odb --output $(REL)/final.def --output $(REL)/bma.v --output $(REL)/reports/spares_used.tsv \
-	  -- env METAL_BASE=$(abspath $(TOP)) $(call rel_step,flow/top/metal_eco.tcl,SS)
-	@cat $(REL)/reports/metal_start.txt $(REL)/reports/route_checks.txt
-	@head -1 $(REL)/reports/metal_figures.txt
-	@cat $(REL)/reports/spares_used.tsv
-
-extract-bma: metal-bma
-	$(STAGE) --name extract-bma --stamp $(REL)/spef.stamp --log $(REL)/logs/spef.log \
-	  --input flow/extract.tcl --input $(REL)/final.def --input $(TILE_LEF) --output $(REL)/bma.spef \
-	  -- $(call extract,$(REL)/final.def,$(REL)/bma.spef,$(TOP_MACRO_LEFS))
-
-# Slack through each moved pin, on the base and on the revision, each corner
-# in a session of its own
-METAL_PATHS := $(foreach corner,SS FF,$(foreach side,base metal,$(REL)/reports/paths_$(side)_$(corner).txt))
-metal_side_dir = $(if $(filter base,$(1)),$(TOP),$(REL))
-
-metal-paths-bma: extract-bma
-	$(foreach corner,SS FF,$(foreach side,base metal,\
-	  $(STAGE) --name metal-paths-$(side)-$(corner) --stamp $(REL)/paths_$(side)_$(corner).stamp \
-	    --log $(REL)/logs/paths_$(side)_$(corner).log \
-	    $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/corners.tcl flow/top/metal_changes.tcl \
-	      flow/top/metal_paths.tcl $(call metal_side_dir,$(side))/final.odb $(call metal_side_dir,$(side))/bma.spef,--input $(f)) \
-	    --output $(REL)/reports/paths_$(side)_$(corner).txt \
-	    -- env PATHS_DB=$(call metal_side_dir,$(side))/final.odb FLOW_SPEF=$(call metal_side_dir,$(side))/bma.spef \
-	    PATHS_REPORT=$(REL)/reports/paths_$(side)_$(corner).txt $(call rel_step,flow/top/metal_paths.tcl,$(corner)) &&)) true
-	@paste $(foreach side,base metal,$(REL)/reports/paths_$(side)_SS.txt) $(foreach side,base metal,$(REL)/reports/paths_$(side)_FF.txt)
 
 # The flow's last timing, each corner in a session of its own
 timing-bma: extract-bma
 	$(foreach corner,SS TT FF,\
-	  $(STAGE) --name timing-bma-$(corner) --stamp $(REL)/timing_$(corner).stamp --log $(REL)/logs/timing_$(corner).log \
-	    $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/corners.tcl flow/figures.tcl flow/top/figures.tcl flow/last_timing.tcl $(REL)/final.odb $(REL)/bma.spef,--input $(f)) \
-	    --output $(REL)/reports/timing_$(corner).txt \
-	    -- env FLOW_SPEF=$(REL)/bma.spef $(call rel_step,flow/last_timing.tcl,$(corner)) &&) true
-	@cat $(foreach corner,SS TT FF,$(REL)/reports/timing_$(corner).txt $(REL)/reports/timing_$(corner)_clock.txt $(REL)/reports/timing_$(corner)_slew.txt)
+	  $(STAGE) --name timing-bma-$(corner) --stamp $(TOP)/timing_$(corner).stamp --log $(TOP)/logs/timing_$(corner).log \
+	    $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/corners.tcl flow/figures.tcl flow/top/figures.tcl flow/last_timing.tcl $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \
+	    --output $(TOP)/reports/timing_$(corner).txt \
+	    -- env FLOW_SPEF=$(TOP)/bma.spef $(call top_step,flow/last_timing.tcl,$(corner)) &&) true
+	@cat $(foreach corner,SS TT FF,$(TOP)/reports/timing_$(corner).txt $(TOP)/reports/timing_$(corner)_clock.txt $(TOP)/reports/timing_$(corner)_slew.txt)
 
 # GDS: the routed top with the tile's GDS, the cells' GDS and the SRAMs as
 # empty cells, since the kit ships no layout for them
 TOP_GDS_LEFS := $(TILE_GDS_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(TILE_LEF))
 TOP_GDS_CELLS := $(TILE)/final.gds $(TILE_GDS_CELLS) $(TOP)/srams.gds
 
-gds-bma: metal-bma gds-tile
+gds-bma: final-bma gds-tile
 	$(STAGE) --name srams-gds-bma --stamp $(TOP)/srams_gds.stamp --log $(TOP)/logs/srams_gds.log \
 	  --input flow/top/empty_cells.py --output $(TOP)/srams.gds \
 	  -- python3 flow/top/empty_cells.py --cell fakeram_256x64 --out $(TOP)/srams.gds
-	$(STAGE) --name gds-bma --stamp $(REL)/gds.stamp --log $(REL)/logs/gds.log \
-	  --input scripts/merge_gds.py $(foreach f,$(REL)/final.def $(TOP_GDS_CELLS) $(TILE_LEF),--input $(f)) --output $(REL)/final.gds \
-	  -- python3 scripts/merge_gds.py --def $(REL)/final.def --top bma --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(foreach f,$(TOP_GDS_LEFS),--lef $(f)) $(foreach f,$(TOP_GDS_CELLS),--cells $(f)) --out $(REL)/final.gds
+	$(STAGE) --name gds-bma --stamp $(TOP)/gds.stamp --log $(TOP)/logs/gds.log \
+	  --input scripts/merge_gds.py $(foreach f,$(TOP)/final.def $(TOP_GDS_CELLS) $(TILE_LEF),--input $(f)) --output $(TOP)/final.gds \
+	  -- python3 scripts/merge_gds.py --def $(TOP)/final.def --top bma --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach f,$(TOP_GDS_LEFS),--lef $(f)) $(foreach f,$(TOP_GDS_CELLS),--cells $(f)) --out $(TOP)/final.gds
 
 # The block's one LEF abstract, with a notch around each signal pin
 .PHONY: abstract-bma
-abstract-bma: metal-bma
-	$(STAGE) --name abstract-bma --stamp $(REL)/abstract.stamp --log $(REL)/logs/abstract.log \
-	  $(foreach f,$(TOP_FLOW) flow/pin_keepouts.tcl flow/top/notches.tcl flow/top/abstract.tcl $(REL)/final.odb,--input $(f)) \
-	  --output $(REL)/bma.lef \
-	  -- $(call rel_step,flow/top/abstract.tcl,SS)
-	@grep -h "^abstract:" $(REL)/logs/abstract.log
+abstract-bma: final-bma
+	$(STAGE) --name abstract-bma --stamp $(TOP)/abstract.stamp --log $(TOP)/logs/abstract.log \
+	  $(foreach f,$(TOP_FLOW) flow/pin_keepouts.tcl flow/top/notches.tcl flow/top/abstract.tcl $(TOP)/final.odb,--input $(f)) \
+	  --output $(TOP)/bma.lef \
+	  -- $(call top_step,flow/top/abstract.tcl,SS)
+	@grep -h "^abstract:" $(TOP)/logs/abstract.log
 
 # A chip of the block alone, from its abstract and slow model, routed from
 # its edge to every signal pin: a trial of the hand-off view
 .PHONY: trial-route-bma
 trial-route-bma: abstract-bma views-bma
-	@mkdir -p $(REL)/trial
-	env TRIAL_BLOCK_DIR=$(abspath $(REL)) $(call layout,top,$(REL)/trial,flow/top/trial_route.tcl,SS) > $(REL)/trial/trial.log
-	@cat $(REL)/trial/trial.txt
+	@mkdir -p $(TOP)/trial
+	env TRIAL_BLOCK_DIR=$(abspath $(TOP)) $(call layout,top,$(TOP)/trial,flow/top/trial_route.tcl,SS) > $(TOP)/trial/trial.log
+	@cat $(TOP)/trial/trial.txt
 
 # The floorplan rules on the routed top, every hop within a row a straight wire
-check-routed-bma: metal-bma
-	python3 scripts/check_top_floorplan.py --def $(REL)/final.def --start-def $(TOP)/4_clock_trunk.def \
+check-routed-bma: final-bma
+	python3 scripts/check_top_floorplan.py --def $(TOP)/final.def --start-def $(TOP)/4_clock_trunk.def \
 	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE_LEF) --routed
 
 # The run records keep this picture, under 200 kB at 400 pixels across.
-picture-bma: metal-bma
-	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_GDS_LEFS)" PICTURE_DEF=$(REL)/final.def \
-	  PICTURE_PNG=$(REL)/reports/final.png PICTURE_WIDTH=400 openroad -no_init -exit flow/top/picture.tcl > $(REL)/logs/picture.log
+picture-bma: final-bma
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_GDS_LEFS)" PICTURE_DEF=$(TOP)/final.def \
+	  PICTURE_PNG=$(TOP)/reports/final.png PICTURE_WIDTH=400 openroad -no_init -exit flow/top/picture.tcl > $(TOP)/logs/picture.log
 
 # The chip's feed points on the routed top's M9 straps, for the sign-off's
 # IR drop; the file is committed, and make signoff checks it
 .PHONY: power-sources-bma
-power-sources-bma: metal-bma
-	python3 scripts/power_sources.py --def $(REL)/final.def --out signoff/bma_power.toml
+power-sources-bma: final-bma
+	python3 scripts/power_sources.py --def $(TOP)/final.def --out signoff/bma_power.toml

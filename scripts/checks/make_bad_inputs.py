@@ -285,49 +285,6 @@ def connect_spare(args):
 
 # List of the spares in use
 
-def read_used(path):
-    lines = read(path).splitlines()
-    rows = [line.split("\t") for line in lines[1:] if line.strip()]
-    if not rows:
-        sys.exit("%s lists no spare in use" % path)
-    return lines[0], rows
-
-
-def write_used(path, header, rows):
-    write(path, "\n".join([header] + ["\t".join(row) for row in rows]) + "\n")
-
-
-def drop_used(args):
-    header, rows = read_used(args.list)
-    write_used(args.out, header, rows[1:])
-    print("%s: %s left out, %d spares listed" % (args.out, rows[0][0], len(rows) - 1))
-
-
-def def_pattern(name):
-    """A plain instance name as a DEF may write it, with its brackets escaped or not."""
-    return "".join("\\\\?" + re.escape(char) if char in "[]" else re.escape(char) for char in name)
-
-
-def rewire_used(args):
-    """Put one pin of the first listed spare onto a net of its cluster that it is not on."""
-    header, rows = read_used(args.list)
-    cell, pins = rows[0][0], rows[0][3].split(",")
-    pin, _, net = pins[0].partition("=")
-    cluster = cell.rsplit(".", 1)[0]
-    nets = def_section(read(args.def_file), "NETS").group(2)
-    for tie, output in (("u_tie_lo", "L"), ("u_tie_hi", "H")):
-        found = re.search(r"^\s*-\s+(\S+)[^;]*?\(\s*%s\s+%s\s*\)" % (def_pattern(cluster + "." + tie), output),
-                          nets, re.M)
-        if found and found.group(1).replace("\\", "") != net:
-            wrong = found.group(1).replace("\\", "")
-            break
-    else:
-        sys.exit("no tie net of %s to move %s onto" % (cluster, cell))
-    rows[0][3] = ",".join(["%s=%s" % (pin, wrong)] + pins[1:])
-    write_used(args.out, header, rows)
-    print("%s: %s %s listed on %s, not %s" % (args.out, cell, pin, wrong, net))
-
-
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -396,17 +353,6 @@ def main():
     step.add_argument("--pin", required=True)
     step.add_argument("--out", required=True)
     step.set_defaults(run=connect_spare)
-
-    step = commands.add_parser("drop-used", help="copy a list of spares in use without its first spare")
-    step.add_argument("--list", required=True)
-    step.add_argument("--out", required=True)
-    step.set_defaults(run=drop_used)
-
-    step = commands.add_parser("rewire-used", help="copy a list of spares in use with one pin on a wrong net")
-    step.add_argument("--list", required=True)
-    step.add_argument("--def", dest="def_file", required=True, help="the DEF that the list belongs to")
-    step.add_argument("--out", required=True)
-    step.set_defaults(run=rewire_used)
 
     args = parser.parse_args()
     args.run(args)
