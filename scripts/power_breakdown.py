@@ -1,0 +1,685 @@
+#!/usr/bin/env python3
+"""Split sign-off's power of both levels by unit, clock gate, SRAM and flow stage.
+
+Reads, for the tile and the top, sign-off's per-instance power at TT on the
+workload (power/instances.tsv), its cell groups (power/clocks.log), the
+workload's activity (activity/activity.tcl), the exported netlist
+(layout/final.v) and report.json, and from the layout build the DEFs of the
+stages that add hold cells. Logic that synthesis left without a unit name is
+given the unit of the nearest register, SRAM or port that it feeds. Every
+table is printed as reStructuredText. Any missing file or line that does not
+parse stops the script.
+"""
+
+import argparse
+import collections
+import csv
+import gzip
+import json
+import os
+import re
+import sys
+
+LEVELS = ("bma_tile", "bma")
+PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
+SCAN_PINS = {"SE", "SI"}
+CLOCK_PINS = {"CLK"}
+
+# Units by instance-name prefix, first match wins
+TILE_UNITS = [
+    (r"u_kernel\.", "kernel store"),
+    (r"u_window\.", "window store"),
+    (r"g_lane\[", "SAD lanes"),
+    (r"u_minimum\.", "minimum tree"),
+    (r"u_control\.", "tile control"),
+    (r"(stream_|dn_seed_|up_res_|reset\$)", "hop registers"),
+    (r"scan_lockup_", "scan lockup latches"),
+    (r"u_spares\.", "spare cells"),
+]
+TOP_UNITS = [
+    (r"u_axis_in\.u_pyramid\.", "pyramid"),
+    (r"u_axis_in\.", "input"),
+    (r"u_banks\.u_\w+\.u_macro$", "SRAM macros"),
+    (r"u_banks\.u_\w+\.", "SRAM wrappers"),
+    (r"u_banks\.", "bank control"),
+    (r"u_sequencer\.u_stream\.", "stream launcher"),
+    (r"u_sequencer\.", "sequencer"),
+    (r"u_collector\.", "collector"),
+    (r"u_correlator\.", "correlator"),
+    (r"u_cordic\.", "CORDIC"),
+    (r"u_output\.", "output"),
+    (r"u_regfile\.", "register file"),
+    (r"u_apb_bridge\.", "APB bridge"),
+    (r"(u_reset_sync\.|chain_rst_q)", "reset"),
+    (r"g_tile\[", "tiles"),
+    (r"u_spares\.", "spare cells"),
+]
+
+# Cells that the flow adds, by instance name
+FLOW_CELLS = [
+    (r"hold\d+$", "hold buffers"),
+    (r"(rebuffer|load_slew|max_length|split|remap)\d+$", "repair buffers"),
+    (r"(input|output)\d+$", "port buffers"),
+]
+
+# Stages whose DEFs bound the hold cells of each level
+HOLD_STAGES = {
+    "bma_tile": [("placement", "5_place.def"), ("repair and route", "8_route.def"), ("ECO", "9_eco.def")],
+    "bma": [("clock tree", "7_cts.def"), ("repair", "8_repair.def"), ("route", "9_route.def"), ("ECO", "10_eco.def")],
+}
+
+
+def need(path):
+    if not os.path.isfile(path):
+        sys.exit("power_breakdown: missing %s" % path)
+    return path
+
+
+def read_instances(path):
+    rows = {}
+    with open(need(path)) as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        header = next(reader)
+        if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+            sys.exit("power_breakdown: %s: unexpected header %s" % (path, header))
+        for number, fields in enumerate(reader, 2):
+            try:
+                name, cell, internal, switching, leakage, total = fields
+                values = [float(v) for v in (internal, switching, leakage, total)]
+            except ValueError:
+                sys.exit("power_breakdown: %s:%d: does not parse" % (path, number))
+            rows[name] = (cell, *values)
+    return rows
+
+
+def read_groups(path):
+    groups = {}
+    clocks = []
+    with open(need(path)) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            match = re.fullmatch(r"GROUP (sequential|clock) (\S+)", line)
+            if match:
+                groups[match.group(2)] = match.group(1)
+            elif re.fullmatch(r"CLOCK \S+ \S+ \d+", line):
+                clocks.append(line.split()[1:])
+            elif line == "SCRIPT FINISHED" or line.startswith("[WARNING STA-1212]"):
+                continue
+            else:
+                sys.exit("power_breakdown: %s:%d: does not parse: %s" % (path, number, line[:80]))
+    return groups, clocks
+
+
+def read_activity(path):
+    activity = {}
+    applying = False
+    with open(need(path)) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            match = re.fullmatch(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}', line)
+            if match and not applying:
+                name = match.group(1).replace("\\", "")
+                activity[name] = (float(match.group(2)), float(match.group(3)))
+            elif line.startswith("foreach {objects setter}"):
+                applying = True
+            elif applying and re.fullmatch(r"\s*(foreach \$?\w+ \$\w+ \{|set name .*|if \{\[info exists .*|\})", line):
+                continue
+            else:
+                sys.exit("power_breakdown: %s:%d: does not parse: %s" % (path, number, line[:80]))
+    if not applying:
+        sys.exit("power_breakdown: %s: no block that applies the activity" % path)
+    return activity
+
+
+def read_lef_outputs(paths):
+    outputs = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(need(path)) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    outputs.setdefault(macro, set())
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
+                    outputs[macro].add(pin.split("[")[0])
+    return outputs
+
+
+def is_output(outputs, cell, pin):
+    return pin.split("[")[0] in outputs[cell]
+
+
+def plain(net):
+    net = net.strip()
+    return net[1:].strip() if net.startswith("\\") else net
+
+
+def read_netlist(path):
+    """Cells with their pins and nets, and the module's output port bits."""
+    text = open(need(path)).read()
+    cells = {}
+    outputs = set()
+    aliases = {}
+    statements = text.split(";")
+    for statement in statements:
+        body = statement.strip()
+        if not body or body.startswith(("module", "wire", "input", "endmodule", "//")):
+            continue
+        if body.startswith("output"):
+            match = re.fullmatch(r"output\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)", body)
+            if not match:
+                sys.exit("power_breakdown: %s: port does not parse: %s" % (path, body[:80]))
+            if match.group(1) is None:
+                outputs.add(match.group(3))
+            else:
+                high, low = int(match.group(1)), int(match.group(2))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    outputs.add("%s[%d]" % (match.group(3), bit))
+            continue
+        if body.startswith("assign"):
+            match = re.fullmatch(r"assign\s+(\\\S+ |\S+)\s*=\s*(\\\S+ |\S+)\s*", body + " ")
+            if not match:
+                sys.exit("power_breakdown: %s: assign does not parse: %s" % (path, body[:80]))
+            aliases[plain(match.group(1))] = plain(match.group(2))
+            continue
+        match = re.fullmatch(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)", body, re.S)
+        if not match:
+            sys.exit("power_breakdown: %s: statement does not parse: %s" % (path, body[:80]))
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)):
+            net = net.strip()
+            if net.startswith("{"):
+                bits = [plain(b) for b in net.strip("{}").split(",")]
+                for index, bit in enumerate(bits):
+                    pins["%s[%d]" % (pin, len(bits) - 1 - index)] = bit
+            elif net:
+                pins[pin] = plain(net)
+        cells[plain(match.group(2))] = (match.group(1), pins)
+    return cells, outputs, aliases
+
+
+def read_def_components(path):
+    names = set()
+    inside = False
+    with open(need(path)) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*- (\S+) ", line)
+                if match:
+                    names.add(match.group(1).replace("\\", ""))
+    if not inside:
+        sys.exit("power_breakdown: %s has no COMPONENTS" % path)
+    return names
+
+
+def unit_by_name(name, level):
+    for pattern, unit in (TILE_UNITS if level == "bma_tile" else TOP_UNITS):
+        if re.match(pattern, name):
+            return unit
+    return None
+
+
+def flow_kind(name):
+    for pattern, kind in FLOW_CELLS:
+        if re.match(pattern, name):
+            return kind
+    return None
+
+
+def mw(watts):
+    return "%.3f" % (watts * 1e3)
+
+
+def uw(watts):
+    return "%.1f" % (watts * 1e6)
+
+
+def table(headers, rows):
+    widths = [max(len(str(h)), *(len(str(r[i])) for r in rows)) if rows else len(str(h)) for i, h in enumerate(headers)]
+    rule = " ".join("=" * w for w in widths)
+    lines = [rule, " ".join(str(h).ljust(w) for h, w in zip(headers, widths)).rstrip(), rule]
+    lines += [" ".join(str(c).ljust(w) for c, w in zip(r, widths)).rstrip() for r in rows]
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+class Level:
+    def __init__(self, name, signoff, build, lefs):
+        self.name = name
+        here = os.path.join(signoff, name)
+        self.report = json.load(open(need(os.path.join(here, "report.json"))))
+        self.power = read_instances(os.path.join(here, "power", "instances.tsv"))
+        self.groups, self.clocks = read_groups(os.path.join(here, "power", "clocks.log"))
+        self.activity = read_activity(os.path.join(here, "activity", "activity.tcl"))
+        self.cells, self.outputs, aliases = read_netlist(os.path.join(here, "layout", "final.v"))
+        self.pin_outputs = read_lef_outputs(lefs)
+        self.build = os.path.join(build, name)
+        self.run_log = open(need(os.path.join(here, "activity", "run.log"))).read()
+
+        missing = set(self.cells) - set(self.power)
+        missing |= {i for i in set(self.power) - set(self.cells)
+                    if not self.power[i][0].startswith(PHYSICAL) or self.power[i][4] != 0.0}
+        if missing:
+            sys.exit("power_breakdown: %s: netlist and power table differ in %d cells, such as %s"
+                     % (name, len(missing), sorted(missing)[0]))
+        unknown = {c for c, _ in self.cells.values() if c not in self.pin_outputs}
+        if unknown:
+            sys.exit("power_breakdown: %s: no LEF for %s" % (name, sorted(unknown)[0]))
+
+        # Drivers and loads of every net
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for inst, (cell, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if is_output(self.pin_outputs, cell, pin):
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+        self.port_nets = {aliases.get(port, port) for port in self.outputs}
+
+        self.kind = {}
+        self.unit = {}
+        self.classify()
+
+    def is_sequential(self, inst):
+        return self.groups.get(inst) == "sequential"
+
+    def classify(self):
+        for inst, (cell, *_rest) in self.power.items():
+            if cell.startswith(PHYSICAL):
+                kind = "physical"
+            elif cell.startswith("ICG"):
+                kind = "clock gate"
+            elif self.groups.get(inst) == "clock":
+                kind = "clock tree"
+            elif self.groups.get(inst) == "sequential":
+                kind = "macro" if cell in ("bma_tile", "fakeram_256x64") else "register"
+            else:
+                kind = flow_kind(inst) or "logic"
+            self.kind[inst] = kind
+            if kind in ("clock gate", "register", "macro", "logic"):
+                self.unit[inst] = unit_by_name(inst, self.name)
+            if kind in ("clock gate", "register", "macro") and self.unit[inst] is None:
+                sys.exit("power_breakdown: %s: %s %s has no unit" % (self.name, kind, inst))
+
+        # Unnamed logic takes the unit of the nearest sink that it feeds,
+        # first through data pins, then through scan pins.
+        for pins_allowed, fallback in ((lambda p: p not in SCAN_PINS | CLOCK_PINS, None),
+                                       (lambda p: p not in CLOCK_PINS, "scan")):
+            frontier = []
+            for inst in sorted(self.cells):
+                if self.kind[inst] in ("register", "macro", "clock gate") or (
+                        self.kind[inst] == "logic" and self.unit[inst]):
+                    frontier.append((inst, self.unit[inst]))
+            for net in sorted(self.port_nets):
+                if net in self.driver:
+                    frontier.append((None, "ports", net))
+            self.spread(frontier, pins_allowed, fallback)
+        for inst, kind in self.kind.items():
+            if kind == "logic" and self.unit[inst] is None:
+                self.unit[inst] = "unconnected"
+
+    def spread(self, frontier, pins_allowed, fallback):
+        seen = set()
+        queue = collections.deque()
+        for item in frontier:
+            if item[0] is None:
+                queue.append((item[2], item[1]))
+            else:
+                inst, unit = item
+                unit = "SRAM wrappers" if unit == "SRAM macros" else unit
+                for pin, net in self.cells[inst][1].items():
+                    if not is_output(self.pin_outputs, self.cells[inst][0], pin) and pins_allowed(pin):
+                        queue.append((net, unit))
+        while queue:
+            net, unit = queue.popleft()
+            source = self.driver.get(net)
+            if source is None:
+                continue
+            inst = source[0]
+            if self.kind[inst] not in ("logic", "hold buffers", "repair buffers", "port buffers"):
+                continue
+            if self.kind[inst] == "logic":
+                if self.unit[inst] is not None:
+                    continue
+                self.unit[inst] = fallback or unit
+            elif inst in seen:
+                continue
+            else:
+                seen.add(inst)
+            cell, pins = self.cells[inst]
+            for pin, upstream in pins.items():
+                if not is_output(self.pin_outputs, cell, pin):
+                    queue.append((upstream, unit))
+
+    def total(self, insts, column=4):
+        return sum(self.power[i][column] for i in insts)
+
+    def select(self, kind=None, unit=None):
+        return [i for i in self.power if (kind is None or self.kind[i] == kind)
+                and (unit is None or self.unit.get(i) == unit)]
+
+    def gated_registers(self):
+        """Registers behind each clock gate, through the clock buffers after it."""
+        behind = {}
+        for gate in self.select("clock gate"):
+            found = set()
+            nets = [self.cells[gate][1]["GCLK"]]
+            while nets:
+                net = nets.pop()
+                for inst, pin in self.loads.get(net, []):
+                    if self.kind[inst] == "clock tree":
+                        cell, pins = self.cells[inst]
+                        nets += [n for p, n in pins.items() if is_output(self.pin_outputs, cell, p)]
+                    elif self.kind[inst] in ("register", "macro") and pin in CLOCK_PINS:
+                        found.add(inst)
+                    elif self.kind[inst] == "clock gate":
+                        sys.exit("power_breakdown: %s: clock gate %s drives gate %s" % (self.name, gate, inst))
+            behind[gate] = found
+        return behind
+
+
+def figure(level, key):
+    value = level.report["figures"].get(key)
+    if value is None:
+        sys.exit("power_breakdown: %s report.json has no figure %s" % (level.name, key))
+    return value
+
+
+def print_level_summary(level, sram_view):
+    print("%s, groups of sign-off's power (mW)\n" % level.name)
+    rows = []
+    for kind in ("clock tree", "clock gate", "register", "logic", "hold buffers", "repair buffers",
+                 "port buffers", "macro", "physical"):
+        insts = level.select(kind)
+        if not insts:
+            continue
+        rows.append([kind, len(insts), mw(level.total(insts)), mw(level.total(insts, 3))])
+    print(table(["kind", "cells", "total", "leakage"], rows))
+    cells = collections.Counter()
+    power = collections.Counter()
+    for kind in ("clock tree", "register"):
+        for inst in level.select(kind):
+            key = (kind, re.sub(r"_ASAP7_75t_", " ", level.power[inst][0]))
+            cells[key] += 1
+            power[key] += level.power[inst][4]
+    branches = collections.Counter()
+    branch_cells = collections.Counter()
+    for inst in level.select("clock tree"):
+        key = re.sub(r"\d+", "#", inst)
+        branches[key] += level.power[inst][4]
+        branch_cells[key] += 1
+    print("%s, clock tree cells by name (mW)\n" % level.name)
+    print(table(["cells", "count", "total"], [[k, branch_cells[k], mw(v)] for k, v in branches.most_common()]))
+    print("%s, clock tree and registers by cell (mW)\n" % level.name)
+    print(table(["group", "cell", "count", "total"],
+                [[k[0], k[1], cells[k], mw(power[k])] for k in sorted(cells, key=lambda k: (k[0], -power[k]))]))
+
+    grouped = collections.Counter()
+    for inst, (cell, _i, _s, _l, total) in level.power.items():
+        grouped[level.groups.get(inst, "combinational")] += total
+    checks = [("clock_power_mw", grouped["clock"]),
+              ("combinational_power_mw", grouped["combinational"]),
+              ("sequential_power_mw", grouped["sequential"] - level.total(level.select("macro")))]
+    for key, value in checks:
+        reported = figure(level, key)
+        if abs(reported - value * 1e3) > 1e-6:
+            sys.exit("power_breakdown: %s: %s is %.6f in report.json, %.6f summed" % (level.name, key, reported, value * 1e3))
+    print("Sums agree with report.json: clock %.3f, combinational %.3f, sequential %.3f mW.\n"
+          % tuple(figure(level, k) for k, _ in checks))
+
+
+def print_units(level):
+    print("%s by unit (mW)\n" % level.name)
+    units = collections.defaultdict(lambda: collections.Counter())
+    for inst, kind in level.kind.items():
+        if kind in ("register", "logic", "clock gate", "macro"):
+            key = level.unit[inst]
+            column = {"register": "registers", "logic": "logic", "clock gate": "gates", "macro": "macros"}[kind]
+            units[key][column] += level.power[inst][4]
+            units[key][column + " n"] += 1
+    rows = []
+    for unit in sorted(units, key=lambda u: -sum(v for k, v in units[u].items() if not k.endswith(" n"))):
+        values = units[unit]
+        total = sum(v for k, v in values.items() if not k.endswith(" n"))
+        rows.append([unit, int(values["registers n"]), mw(values["registers"]),
+                     int(values["logic n"]), mw(values["logic"]), mw(values["gates"] + values["macros"]), mw(total)])
+    for kind in ("clock tree", "hold buffers", "repair buffers", "port buffers"):
+        insts = level.select(kind)
+        rows.append(["(flow) " + kind, "", "", len(insts), mw(level.total(insts)), "", mw(level.total(insts))])
+    print(table(["unit", "registers", "mW", "logic cells", "mW", "gates/macros", "total"], rows))
+
+
+def print_gates(level):
+    behind = level.gated_registers()
+    rows = []
+    for gate in sorted(behind, key=lambda g: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", g)]):
+        enable = level.activity.get(gate + ".ENA")
+        if enable is None:
+            sys.exit("power_breakdown: %s: no activity for %s.ENA" % (level.name, gate))
+        rows.append([gate.replace(".u_icg", ""), len(behind[gate]), "%.4f" % enable[1],
+                     "%.0f" % (enable[0] * figure(level, "workload_ns") * 1e-9), uw(level.power[gate][4]),
+                     uw(level.total(behind[gate]))])
+    print("%s clock gates: registers behind each, ENA duty and toggles over the workload (power in uW)\n" % level.name)
+    if level.name == "bma_tile":
+        summary = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 1.0, 0.0])
+        for row, gate in zip(rows, sorted(behind)):
+            key = re.sub(r"\[\d+\]", "[*]", row[0])
+            entry = summary[key]
+            entry[0] += 1
+            entry[1] += row[1]
+            entry[2] += float(row[2])
+            entry[3] += float(row[4])
+            entry[4] += float(row[5])
+            entry[5] = min(entry[5], float(row[2]))
+            entry[6] = max(entry[6], float(row[2]))
+        print(table(["gates", "count", "registers", "ENA duty (mean, min, max)", "gates uW", "registers uW"],
+                    [[k, v[0], v[1], "%.4f %.4f %.4f" % (v[2] / v[0], v[5], v[6]), "%.1f" % v[3], "%.1f" % v[4]]
+                     for k, v in summary.items()]))
+    else:
+        print(table(["gate", "registers", "ENA duty", "ENA toggles", "gate", "registers"], rows))
+    gated = set().union(*behind.values()) if behind else set()
+    registers = [i for i in level.select("register")]
+    ungated = [i for i in registers if i not in gated]
+    by_unit = collections.defaultdict(list)
+    for inst in ungated:
+        by_unit[level.unit[inst]].append(inst)
+    gated_units = collections.Counter(level.unit[i] for i in registers if i in gated)
+    print("%s registers on ungated clocks (%d of %d; %d behind gates)\n"
+          % (level.name, len(ungated), len(registers), len(gated & set(registers))))
+    rows = []
+    for unit in sorted(by_unit, key=lambda u: -len(by_unit[u])):
+        insts = by_unit[unit]
+        quiet = [i for i in insts if level.activity.get(i + ".QN", level.activity.get(i + ".Q", (0, 0)))[0] == 0]
+        rows.append([unit, len(insts), gated_units.get(unit, 0), mw(level.total(insts)), len(quiet)])
+    print(table(["unit", "ungated", "gated", "ungated mW", "never toggle"], rows))
+    return ungated
+
+
+def print_leaf_share(level):
+    """Power of the clock cells that drive register clock pins, per pin driven."""
+    pins = 0
+    power = 0.0
+    for inst in level.select("clock tree"):
+        cell, outputs = level.cells[inst]
+        driven = [load for p, n in outputs.items() if is_output(level.pin_outputs, cell, p)
+                  for load in level.loads.get(n, [])
+                  if level.kind[load[0]] in ("register", "macro") and load[1] in CLOCK_PINS | {"clk"}]
+        if driven:
+            pins += len(driven)
+            power += level.power[inst][4]
+    print("%s: clock cells that drive register clock pins: %s mW over %d pins, %.3f uW a pin.\n"
+          % (level.name, mw(power), pins, power / pins * 1e6))
+
+
+def print_register_groups(level, ungated):
+    groups = collections.defaultdict(list)
+    for inst in ungated:
+        base = re.sub(r"(\[\d+\])+(\$\w+)?$|\$\w+$", "", inst)
+        base = re.sub(r"\d+\.", "#.", base)
+        groups[(level.unit[inst], base)].append(inst)
+    workload_s = figure(level, "workload_ns") * 1e-9
+    rows = []
+    for (unit, base), insts in sorted(groups.items(), key=lambda kv: -level.total(kv[1])):
+        if len(insts) < 8:
+            continue
+        toggles = [level.activity.get(i + ".QN", level.activity.get(i + ".Q", (0, 0)))[0] * workload_s for i in insts]
+        rows.append([unit, base, len(insts), mw(level.total(insts)), "%.0f" % (sum(toggles) / len(insts))])
+    print("%s ungated register groups of 8 or more\n" % level.name)
+    print(table(["unit", "registers", "count", "mW", "Q toggles each"], rows))
+
+
+def print_idle_register(level, ungated):
+    """Power of a register whose output never toggles: what its clock pin costs."""
+    costs = collections.defaultdict(list)
+    for inst in ungated:
+        cell = level.power[inst][0]
+        pins = level.activity.get(inst + ".QN") or level.activity.get(inst + ".Q")
+        if pins is not None and pins[0] == 0:
+            costs[cell].append(level.power[inst][4])
+    rows = []
+    for cell, values in sorted(costs.items()):
+        values.sort()
+        rows.append([cell, len(values), "%.3f" % (values[len(values) // 2] * 1e6)])
+    print("%s ungated registers that never toggle, median power (uW)\n" % level.name)
+    print(table(["cell", "registers", "median uW"], rows))
+
+
+def clock_energy(path):
+    """Energy (pJ) that a macro's Liberty charges for each clk edge, with no condition."""
+    text = open(need(path)).read()
+    match = re.search(r"pin\(clk\)\s*\{(.*?)\n    \}", text, re.S)
+    if not match:
+        sys.exit("power_breakdown: %s has no pin(clk)" % path)
+    body = match.group(1)
+    if "when" in body:
+        sys.exit("power_breakdown: %s charges clk under a condition" % path)
+    energies = set()
+    for edge in ("rise_power", "fall_power"):
+        found = re.search(edge + r"\([^)]*\)\s*\{[^}]*values \(\"([^\"]*)\"\)", body)
+        if not found:
+            sys.exit("power_breakdown: %s: no %s on clk" % (path, edge))
+        energies |= {float(v) for v in found.group(1).split(",")}
+    if len(energies) != 1:
+        sys.exit("power_breakdown: %s: clk energy depends on slew or edge: %s" % (path, sorted(energies)))
+    return energies.pop()
+
+
+def print_srams(level, pairs, energy):
+    workload_ns = figure(level, "workload_ns")
+    match = re.search(r"SIGNOFF clock clk ([\d.]+) (\d+)", level.run_log)
+    if not match:
+        sys.exit("power_breakdown: the activity run gives no clk cycle count")
+    period_ns, cycles = float(match.group(1)), int(match.group(2))
+    rows = []
+    view_total = 0.0
+    saved = 0.0
+    for inst in sorted(level.select("macro")):
+        if level.power[inst][0] != "fakeram_256x64":
+            continue
+        clock = level.activity[inst + ".clk"]
+        enable = level.activity[inst + ".ce_in"]
+        write = level.activity[inst + ".we_in"]
+        clocked = clock[0] * workload_ns * 1e-9 / 2
+        enabled = enable[1] * workload_ns / period_ns
+        cell, internal, switching, leakage, total = level.power[inst]
+        view_total += total
+        per_edge = internal / clock[0]
+        saved += energy * 1e-12 * 2 * (clocked - enabled) / (workload_ns * 1e-9)
+        rows.append([inst.replace(".u_macro", "").replace("u_banks.", ""), "%.0f" % clocked, "%.0f" % enabled,
+                     "%.0f" % (enable[0] * workload_ns * 1e-9), "%.0f" % (write[1] * workload_ns / period_ns),
+                     "%.1f" % (enabled / (pairs / 2)), "%.4f" % (enabled / clocked), "%.3f" % (per_edge * 1e12),
+                     mw(internal), mw(leakage), mw(total)])
+    print("SRAMs over the workload (%d pairs, %.3f ns, %d clk cycles); power in mW\n" % (pairs, workload_ns, cycles))
+    print("Liberty: %.3f pJ on each clk edge whatever ce_in is, %.4f mW at %d edges in %.3f ns.\n"
+          % (energy, energy * 1e-12 * clock[0] * 1e3, round(clock[0] * workload_ns * 1e-9), workload_ns))
+    print(table(["SRAM", "clocked", "ce_in high", "ce_in toggles", "we_in high", "access/pair", "share",
+                 "pJ/edge", "internal", "leakage", "total"], rows))
+    print("View total %.3f mW; clk energy charged in the cycles without ce_in %.3f mW. A bank serves every other pair.\n"
+          % (view_total * 1e3, saved * 1e3))
+
+
+def print_holds(level):
+    stages = HOLD_STAGES[level.name]
+    names = []
+    for entry in stages:
+        names.append(read_def_components(os.path.join(level.build, entry[1])))
+    holds = [i for i in level.select("hold buffers") if level.power[i][0].startswith("HB")]
+    rows = []
+    counted = set()
+    for index, entry in enumerate(stages):
+        present = {i for i in holds if i in names[index]} - counted
+        counted |= present
+        label = entry[0] if index == 0 else "%s (after %s)" % (entry[0], stages[index - 1][0])
+        rows.append([label, len(present), mw(level.total(present))])
+    left = set(holds) - counted
+    if left:
+        sys.exit("power_breakdown: %s: %d HB cells are in no stage's DEF" % (level.name, len(left)))
+    rows.append(["all HB cells", len(holds), mw(level.total(holds))])
+    print("%s HB delay cells in the final layout by the stage that placed them (mW)\n" % level.name)
+    print(table(["stage", "cells", "total"], rows))
+    others = [i for i in level.select("hold buffers") if not level.power[i][0].startswith("HB")]
+    elsewhere = [i for i in level.power if level.power[i][0].startswith("HB") and level.kind[i] != "hold buffers"]
+    print("Other cells named hold*: %d, %s mW. HB cells under other names: %d, %s mW.\n"
+          % (len(others), mw(level.total(others)), len(elsewhere), mw(level.total(elsewhere))))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--signoff", required=True, help="sign-off folder holding bma and bma_tile")
+    parser.add_argument("--build", required=True, help="layout build holding bma and bma_tile")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    args = parser.parse_args()
+
+    lefs = [os.path.join(args.platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in "RL"]
+    lefs += [os.path.join(args.platform, "lef", "fakeram_256x64.lef"),
+             os.path.join(args.build, "bma_tile", "bma_tile.lef")]
+
+    tile = Level("bma_tile", args.signoff, args.build, lefs)
+    top = Level("bma", args.signoff, args.build, lefs)
+
+    match = re.search(r"case workload: (\d+) beats, (\d+) words", top.run_log)
+    if not match:
+        sys.exit("power_breakdown: the activity run gives no beat and word counts")
+    beats, words = int(match.group(1)), int(match.group(2))
+    if beats % 512 or words != beats // 512 * 16:
+        sys.exit("power_breakdown: %d beats and %d words are not whole pairs" % (beats, words))
+    pairs = beats // 512
+
+    tile_mw = figure(tile, "power_mw")
+    srams = [i for i in top.select("macro") if top.power[i][0] == "fakeram_256x64"]
+    tiles = [i for i in top.select("macro") if top.power[i][0] == "bma_tile"]
+    own = figure(top, "power_mw") - figure(top, "macro_power_mw")
+    added = figure(top, "macro_power_mw") - len(tiles) * tile_mw - top.total(srams) * 1e3
+    print("Block at TT on the workload (mW)\n")
+    print(table(["part", "count", "each", "total"], [
+        ["tiles (own sign-off figure)", len(tiles), "%.3f" % tile_mw, "%.3f" % (len(tiles) * tile_mw)],
+        ["top's own cells", "", "", "%.3f" % own],
+        ["SRAMs, Liberty view", len(srams), "%.3f" % (top.total(srams) * 1e3 / len(srams)), mw(top.total(srams))],
+        ["SRAMs, added by power.macro_mw", len(srams), "%.3f" % (added / len(srams)), "%.3f" % added],
+        ["block", "", "", "%.3f" % figure(top, "power_mw")],
+    ]))
+
+    for level in (tile, top):
+        print_level_summary(level, None)
+        print_units(level)
+        ungated = print_gates(level)
+        print_idle_register(level, ungated)
+        print_leaf_share(level)
+        print_register_groups(level, ungated)
+        print_holds(level)
+    print_srams(top, pairs, clock_energy(os.path.join(args.signoff, "bma", "power", "macro0.lib")))
+
+
+if __name__ == "__main__":
+    main()
