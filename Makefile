@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .NOTPARALLEL:
 .PHONY: all ci-flow synth-tile floorplan-tile scan-swap-tile power-grid-tile \
-  scan-stitch-tile place-tile cts-tile repair-tile route-tile eco-tile final-tile extract-tile timing-tile gds-tile abstract-tile \
+  scan-stitch-tile place-tile cts-tile repair-tile route-tile eco-tile final-tile extract-tile timing-tile power-cts-tile power-tile gds-tile abstract-tile \
   picture-tile views-tile check-flow-tile check-floorplan-tile reference-tile \
   equivalence-tile synth-bma clean
 
@@ -103,7 +103,7 @@ cts-tile: place-tile
 	  $(foreach f,$(TILE_BACK) flow/bma_tile/cts.tcl $(TILE)/5_place.odb,--input $(f)) \
 	  --output $(TILE)/6_cts.odb \
 	  -- $(call tile_back_step,cts,SS)
-	@cat $(TILE)/reports/cts_clock.txt $(TILE)/reports/cts_cells.txt
+	@cat $(TILE)/reports/cts_clock.txt $(TILE)/reports/cts_cells.txt $(TILE)/reports/cts_tree_figures.txt
 
 repair-tile: cts-tile
 	$(STAGE) --name repair-tile --stamp $(TILE)/7_repair.stamp --log $(TILE)/logs/7_repair.log \
@@ -164,6 +164,19 @@ timing-tile: extract-tile
 	    --output $(TILE)/reports/timing_$(corner).txt \
 	    -- env FLOW_SPEF=$(TILE)/bma_tile_$(view_$(corner)).spef $(call layout,bma_tile,$(TILE),flow/last_timing.tcl,$(corner)) &&) true
 	@cat $(foreach corner,SS TT FF,$(TILE)/reports/timing_$(corner).txt $(TILE)/reports/timing_$(corner)_clock.txt)
+
+# Power at TT on the workload of a tile sign-off run, by group: after the
+# tree on estimated wires, and on the final database's extraction
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/bma_tile/activity/activity.tcl
+tile_power = env FLOW_POWER_STAGE=$(1) FLOW_SPEF=$(2) FLOW_ACTIVITY=$(abspath $(POWER_ACTIVITY)) \
+  $(call layout,bma_tile,$(TILE),flow/bma_tile/power_estimate.tcl,TT) > $(TILE)/logs/power_$(1).log \
+  && cat $(TILE)/reports/power_$(1).txt
+
+power-cts-tile: cts-tile
+	$(call tile_power,6_cts,)
+
+power-tile: extract-tile
+	$(call tile_power,final,$(TILE)/bma_tile_typical.spef)
 
 TILE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_GDS_CELLS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

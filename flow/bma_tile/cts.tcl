@@ -48,5 +48,6 @@ report_to cts_tree.txt {
 }
 report_clock_figures cts_clock.txt {slow fast}
 report_cell_figures cts_cells.txt
+report_clock_tree_figures cts_tree_figures.txt
 
 save_stage 6_cts

@@ -123,3 +123,41 @@ proc report_clock_slew {report {scenes {}}} {
   close $out
   puts $line
 }
+
+# Cells of the clock tree by master, its depth in cells from the clk pin, and
+# the wire and pin capacitance of its nets in fF, each net's pins at the
+# scene where they load it most
+proc report_clock_tree_figures {report} {
+  set block [ord::get_db_block]
+  set masters {}
+  set depth 0
+  set wire 0.0
+  set pins 0.0
+  set open [list [list [[$block findBTerm clk] getNet] 0]]
+  while {[llength $open]} {
+    set open [lassign $open item]
+    lassign $item net level
+    set depth [expr {max($depth, $level)}]
+    with_output_to_variable text { report_net -digits 4 [$net getName] }
+    regexp {Wire capacitance: ([0-9.]+)} $text -> net_wire
+    regexp {Pin capacitance: ([0-9.]+)-?([0-9.]*)} $text -> low high
+    set wire [expr {$wire + $net_wire}]
+    set pins [expr {$pins + ($high eq "" ? $low : $high)}]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {$master ni $::clock_buffers && ![string match ICG* $master]} continue
+      dict incr masters $master
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} { lappend open [list [$pin getNet] [expr {$level + 1}]] }
+      }
+    }
+  }
+  set line [format "levels %d wire_cap_ff %.1f pin_cap_ff %.1f" $depth $wire $pins]
+  foreach master [lsort [dict keys $masters]] { append line " $master [dict get $masters $master]" }
+  set out [open $::build_dir/reports/$report w]
+  puts $out $line
+  close $out
+  puts $line
+}
