@@ -12,7 +12,7 @@ read_constraints cts_sdc.txt
 # Tree
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers {*}[clock_tree_options $clock_max_skew]
+clock_tree_synthesis -buf_list $clock_buffers {*}[clock_tree_options $clock_max_skew $clock_leaf_slew]
 
 # Lockup latches
 # Each latch leaves its leaf buffer for the net that feeds it, so that it is

@@ -92,6 +92,16 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_wire_layer M5
 set clock_max_skew 20
 
+# The tree builder sizes its leaves for a slew aim and does not know that the
+# clock gates stop 94% of the registers in most cycles. Aimed at 61.6 ps,
+# which it takes from the 80 ps clock-path limit, it balanced the tree by
+# delaying the gates, most of them behind a buffer of their own in the
+# free-running part, and the 125 buffers there drew 0.83 of the tile's 0.99 mW
+# of clock power. At 37.5 ps, its own aim where no limit is set, it reaches
+# the gates earlier and takes up the balance behind them, and the
+# free-running part keeps 54 buffers (run record "Tile clock power").
+set clock_leaf_slew 37.5
+
 # Repair
 # Both margins leave room for routing and for flat timing at the top, where
 # hold inside a block read 4 to 6 ps worse than alone.
