@@ -45,6 +45,7 @@ metal, gate after the framing      sign-off    +19.6  0     +7.7   0        0   
 metal, flat, gate after framing   routed      -14.3  0     n/a    0        n/a   n/a       release-1.3.rst
 metal, gates on the OR inputs     partial     +19.6  0     +7.8   0        0     3,469     release-1.3.rst
 release 1.3, clean make signoff   PASS        +19.6  0     +7.8   0        0     3,469     release-1.3.rst
+tile, 37.5 ps leaf slew aim       sign-off    +41.1  0     +12.9  0        0     3,276     tile-clock-power-1.rst
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure

@@ -25,7 +25,7 @@ bma_tile,excepted_endpoints,0
 bma_tile,exceptions,4
 bma_tile,hold_slack_ns,0.013265
 bma_tile,period_ns,0.941
-bma_tile,power_mw,2.33139
+bma_tile,power_mw,2.00983
 bma_tile,setup_slack_ns,0.027333
 bma_tile,synth_cells,17716
 bma_tile,timed_endpoints,17140
