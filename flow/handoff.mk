@@ -82,6 +82,6 @@ reference-views-bma:
 
 compare-views-bma: reference-views-bma views-bma abstract-bma
 	@mkdir -p $(CHECKS)
-	python3 scripts/compare_views.py --lef $(REFERENCE_TOP)/bma.lef $(REL)/bma.lef \
+	python3 scripts/compare_views.py --same-lef --lef $(REFERENCE_TOP)/bma.lef $(REL)/bma.lef \
 	  $(foreach view,slow fast,--liberty $(REFERENCE_TOP)/bma_$(view).lib $(REL)/bma_$(view).lib) \
 	  --report $(CHECKS)/views_vs_release13.txt

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Differences of a block's LEF and Liberty views from those of its base."""
+"""Differences of a block's LEF and Liberty views from those of an earlier release."""
 
 import argparse
 import re
 
-NUMBER = re.compile(r"-?\d+\.?\d*(?:[eE]-?\d+)?")
 GROUP = re.compile(r'\s*(?:pin|bus)\s*\(\s*"?([^")]+)')
+ATTRIBUTE = re.compile(r'\s*(related_pin|timing_type)\s*:\s*"?([^";]+)')
+TABLE = re.compile(r'\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(')
+FIRST_VALUE = re.compile(r'\s*values\s*\(\s*"\s*(-?[0-9.eE+-]+)')
 
 
 def body(path):
@@ -13,49 +15,79 @@ def body(path):
         return [line.rstrip("\n") for line in handle if "generated-by" not in line]
 
 
-def lef_lines(base, revision):
-    old, new = body(base), body(revision)
+def lef_lines(old_path, new_path):
+    old, new = body(old_path), body(new_path)
     return sum(1 for a, b in zip(old, new) if a != b) + abs(len(old) - len(new))
 
 
-def liberty_shifts(base, revision):
-    """Largest change of any number, by pin with bus bits folded together."""
-    old, new = body(base), body(revision)
-    if len(old) != len(new):
-        raise SystemExit("FAIL views: %s and %s differ in shape (%d and %d lines)"
-                         % (base, revision, len(old), len(new)))
-    shifts, pin = {}, "(library)"
-    for a, b in zip(old, new):
-        match = GROUP.match(a)
+def liberty_arcs(path):
+    """First table value of each arc, by pin (bus bits folded) and arc."""
+    arcs, pin, ordinal, arc, table = {}, None, {}, None, None
+    for line in body(path):
+        match = GROUP.match(line)
         if match:
             pin = re.sub(r"\[\d+\]", "[*]", match.group(1))
-        if a == b:
             continue
-        first = [float(value) for value in NUMBER.findall(a)]
-        second = [float(value) for value in NUMBER.findall(b)]
-        if len(first) != len(second) or NUMBER.sub("#", a) != NUMBER.sub("#", b):
-            raise SystemExit("FAIL views: %s changes text, not only values: %s" % (pin, b.strip()[:80]))
-        shift = max(abs(x - y) for x, y in zip(first, second))
-        shifts[pin] = max(shifts.get(pin, 0.0), shift)
-    return shifts
+        if line.strip().startswith("timing()"):
+            if pin is None:
+                raise SystemExit("FAIL views: %s has a timing group outside a pin" % path)
+            ordinal[pin] = ordinal.get(pin, 0) + 1
+            arc = {"pin": pin, "ordinal": ordinal[pin]}
+            continue
+        if arc is None:
+            continue
+        match = ATTRIBUTE.match(line)
+        if match:
+            arc[match.group(1)] = match.group(2).strip()
+            continue
+        match = TABLE.match(line)
+        if match:
+            table = match.group(1)
+            continue
+        match = FIRST_VALUE.match(line)
+        if match and table:
+            key = (arc["pin"], arc["ordinal"], arc.get("related_pin", ""), arc.get("timing_type", ""), table)
+            arcs[key] = float(match.group(1))
+            table = None
+    if not arcs:
+        raise SystemExit("FAIL views: no timing table found in %s" % path)
+    return arcs
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", nargs=2, metavar=("BASE", "REVISION"), required=True)
-    parser.add_argument("--liberty", nargs=2, action="append", metavar=("BASE", "REVISION"), required=True)
+    parser.add_argument("--lef", nargs=2, metavar=("OLD", "NEW"), required=True)
+    parser.add_argument("--liberty", nargs=2, action="append", metavar=("OLD", "NEW"), required=True)
+    parser.add_argument("--same-lef", action="store_true", help="fail unless the LEF views are equal")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    lines = ["lef %s: %d lines differ" % (args.lef[1], lef_lines(*args.lef))]
-    for base, revision in args.liberty:
-        shifts = liberty_shifts(base, revision)
-        lines.append("liberty %s: %d pins with changed values" % (revision, len(shifts)))
-        for pin, shift in sorted(shifts.items(), key=lambda item: -item[1]):
-            lines.append("  %-20s largest change %.4f" % (pin, shift))
+    differing = lef_lines(*args.lef)
+    lines = ["lef %s: %d lines differ" % (args.lef[1], differing)]
+    faults = []
+    if args.same_lef and differing:
+        faults.append("%s differs from %s in %d lines" % (args.lef[1], args.lef[0], differing))
+    for old_path, new_path in args.liberty:
+        old, new = liberty_arcs(old_path), liberty_arcs(new_path)
+        for key in sorted(set(old) ^ set(new)):
+            faults.append("%s: arc %s %s %s %s only in %s" % (new_path, key[0], key[2], key[3], key[4],
+                                                            old_path if key in old else new_path))
+        shifts = {}
+        for key in set(old) & set(new):
+            shift = new[key] - old[key]
+            if abs(shift) > abs(shifts.get(key[0], 0.0)):
+                shifts[key[0]] = shift
+        changed = {pin: shift for pin, shift in shifts.items() if shift}
+        lines.append("liberty %s: %d of %d pins with changed values (first table entry, ps)"
+                     % (new_path, len(changed), len({key[0] for key in new})))
+        for pin, shift in sorted(changed.items(), key=lambda item: -abs(item[1])):
+            lines.append("  %-20s largest change %+.2f" % (pin, shift))
+    lines += ["FAIL views: " + fault for fault in faults]
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if faults:
+        raise SystemExit(1)
 
 
 if __name__ == "__main__":
