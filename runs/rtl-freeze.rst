@@ -121,3 +121,42 @@ line mutants                        7 of 9 caught, 2 listed as equivalent at
 =================================== ==============================================
 
 The RTL is frozen again at commit 0be7aac, the last change under rtl/.
+
+Change for release 1.4
+----------------------
+
+Release 1.4 is a base-layer revision for power, and its one RTL change is a
+clock gate in front of each SRAM macro (commit 4a6649f). The power record of
+release 1.3 (runs/power-1.rst) found that the SRAM's view charges 1.345 pJ on
+every clock edge whatever ``ce_in`` is, 2.86 mW for each of the six macros,
+while ``ce_in`` is high in 19.7% of the workload's cycles at the coarse banks
+and 40.3% at the fine banks. Each wrapper in rtl/common/bma_sram.sv now
+clocks its macro through ``bma_clock_gate``, enabled by the registered
+request ``enable_q`` that drives ``ce_in``, with ``test_mode`` as the test
+enable. The record estimated 11.4 mW of saving.
+
+The macro's own read data register now holds in the cycles without a
+request, where the kit's model leaves it undefined. Nothing reads it then:
+the wrapper's ``read_data`` register loads only two cycles after a read,
+which is a clocked cycle. Every test of the testbench reads the SRAMs, the
+``workload`` test among them. No register of the RTL changes its next state,
+and ``test_mode`` reaches the banks as a new input of ``bma_banks`` and
+``bma_sram``. The macro is a black box to the equivalence check, so a proof
+of release 1.3's RTL against the new one would compare the macro's clock pin
+itself, which the change moves behind the gate; that proof was not run.
+
+These runs were made on the changed RTL before the release run (sign-off
+run ``ci14`` on the first layout of the new RTL):
+
+=================================== ==============================================
+run                                 result
+=================================== ==============================================
+equivalence, netlist against RTL    pass, 6 of 6 items
+bench                               16 of 16 items pass
+coverage, block                     pass, 3 of 3 items
+gate-level simulation               24 of 24 items pass
+mutants, block                      pass, 2 of 2 items
+=================================== ==============================================
+
+The tile's RTL did not change. The RTL is frozen again at commit 4a6649f,
+the last change under rtl/.
