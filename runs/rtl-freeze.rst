@@ -138,8 +138,8 @@ enable. The record estimated 11.4 mW of saving.
 The macro's own read data register now holds in the cycles without a
 request, where the kit's model leaves it undefined. Nothing reads it then:
 the wrapper's ``read_data`` register loads only two cycles after a read,
-which is a clocked cycle. Every test of the testbench reads the SRAMs, the
-``workload`` test among them. No register of the RTL changes its next state,
+which is a clocked cycle. Every test that processes a pair reads the SRAMs
+through this path, the ``workload`` test among them. No register of the RTL changes its next state,
 and ``test_mode`` reaches the banks as a new input of ``bma_banks`` and
 ``bma_sram``. The macro is a black box to the equivalence check, so a proof
 of release 1.3's RTL against the new one would compare the macro's clock pin
