@@ -7,6 +7,12 @@ feed it, time it and drive it from software. Ports and registers are in the
 interface description, and the floorplan description derives the sizes
 quoted here.
 
+The notes describe release 1.4, a base-layer revision of release 1.3 made
+for power alone. Its function, pins, outline and clock frequency are release
+1.3's. A chip team sees the lower power, a register clock that arrives 37 ps
+earlier on average at SS, and with it new timing arcs in the Liberty views
+(see Release 1.4 below).
+
 Views
 -----
 
@@ -136,9 +142,45 @@ VDD and VSS come in on the macro's M9 straps (2 um wide at an 8 um pitch).
 The macro was analysed with feed points on a 50 um grid over its whole area,
 offset half a pitch from the corner, each on the nearest strap of its net
 (signoff/bma_power.toml lists them), and the chip's bumps or its own grid
-must feed it at least as densely. The static drop limits are 2.2% of the
-supply for the top level and 0.8% inside each tile, which together stay
-within the chip's 3% for the block. The measured drops are in the table.
+must feed it at least as densely.
+
+Power is measured at TT on the testbench's workload run (``test=workload``):
+10 line pairs at the full input rate in 9,158 ns, with the receiver always
+ready. The activity comes from that run without cell delays, so glitches are
+not counted. Sign-off counts each tile at the power of its own run and adds
+4 mW to each SRAM on top of what the SRAM's Liberty view charges, as the
+specification's limits ask.
+
+=============================== =========== =========== =====================================
+part                            release 1.3 release 1.4 run (release 1.4)
+=============================== =========== =========== =====================================
+16 tiles                        37.30 mW    32.16 mW    tile-clock-power-1, 2.010 mW a tile
+top's own cells                 8.56 mW     8.47 mW     block power check, release 1.3's tiles
+6 SRAMs, Liberty view           17.96 mW    6.55 mW     block power check, release 1.3's tiles
+6 SRAMs, added by the limits    24.00 mW    24.00 mW
+block                           87.82 mW    76.32 mW    block power check, release 1.3's tiles
+=============================== =========== =========== =====================================
+
+The release 1.3 figures are those of its release run (runs/power-1.rst gives
+them by unit). The block figure of release 1.4 comes from a sign-off power
+check of the block with the SRAM clock gates and release 1.3's tiles, each
+counted at 2.331 mW. Counting each tile at the 2.010 mW of its own run gives
+about 71.2 mW instead. The release 1.4 candidate's whole sign-off runs
+measure both levels together.
+
+Two things drive the saving. Each SRAM's clock now runs only in cycles with
+a request, and the SRAM's view charges 1.345 pJ on every clock edge, so an
+SRAM's clock power follows its accesses. On the workload a coarse SRAM draws
+0.70 mW and a fine one 1.29 mW, where each drew 2.99 mW. A chip that
+processes pairs at a lower rate than the workload sees less again, and the
+limits' 4 mW a SRAM stays whatever the rate. The tile's clock tree draws
+0.672 mW against 0.989 mW, because it now takes up its balance behind the
+clock gates (runs/tile-clock-power-1.rst). The SRAMs have a typical view
+only, so every figure that includes them is an estimate.
+
+The static drop limits are 2.2% of the supply for the top level and 0.8%
+inside each tile, which together stay within the chip's 3% for the block.
+The measured drops are in the table.
 
 =============== ============== ============== ==============
 figure          tile           top            block, summed
@@ -149,9 +191,9 @@ VSS drop        0.190%         1.800%          1.99%
 run             tile-signoff-3 top-signoff-4
 =============== ============== ============== ==============
 
-The runs count each tile at the 2.10 mW of its own run and each SRAM at
-6.99 mW (4 mW on top of its Liberty power), at TT on the workload. The block
-draws 84.3 mW in all.
+These runs counted each tile at 2.10 mW and each SRAM at 6.99 mW. Release
+1.4 draws less at both levels, and its drops come from the release 1.4
+candidate's whole sign-off runs.
 
 Clock
 -----
@@ -161,27 +203,28 @@ the tiles' trees. The beamformer and the scan converter trade data with the
 macro from their own trees, so the chip must balance its ``clk`` tree to the
 macro's register clock arrival. The table gives it from the ``clk`` pin, over
 all 70,993 flip-flops of the block, tiles included, on the routed and
-extracted layout (``make signoff-timing-bma`` on the layout of
-top-signoff-4). Arrival is the middle of the early and late arrival; the
-latest late arrival is the insertion delay, which the requirement limits to
-595 ps at SS.
+extracted layout (``make signoff-timing-bma`` on the release 1.4 candidate's
+layout). Arrival is the middle of the early and late arrival; the latest
+late arrival is the insertion delay, which the requirement limits to 595 ps
+at SS.
 
 ============ ======== ====== ====== ====== ========= ======
 corner       earliest mean   latest skew   insertion limit
 ============ ======== ====== ====== ====== ========= ======
-SS           459.7    470.6  493.7  34.0   552.7     595
-FF           291.9    303.5  325.4  33.4   365.9
+SS           449.1    460.6  484.4  35.3   540.4     595
+FF           290.7    300.2  319.2  28.5   357.8
 ============ ======== ====== ====== ====== ========= ======
 
 The chip's tree should deliver ``clk`` to the registers that talk to the
-macro at the mean, 470.6 ps after its own ``clk`` pin at SS and 303.5 ps at
-FF. The stream port budgets (424 ps in, 376 ps out, minimum 0 ps both ways)
-count from the macro's mean register clock arrival, which the Liberty view
-includes in its arcs, and the Liberty arcs are what the chip should time
-against.
+macro at the mean, 460.6 ps after its own ``clk`` pin at SS and 300.2 ps at
+FF. In release 1.3 the mean was 498.0 ps at SS, so a chip tree balanced to
+release 1.3 must be balanced again. The stream port budgets (424 ps in,
+376 ps out, minimum 0 ps both ways) count from the macro's mean register
+clock arrival, which the Liberty view includes in its arcs, and the Liberty
+arcs are what the chip should time against.
 
 ``pclk`` is asynchronous to ``clk`` and runs at 200 MHz. Its 70 flip-flops
-are reached within 50 ps at SS. The APB budgets are 2.5 ns each way.
+are reached within 56 ps at SS. The APB budgets are 2.5 ns each way.
 
 Resets
 ------
@@ -203,10 +246,11 @@ flip-flop by one period of its clock (``set_max_delay -ignore_clock_latency``),
 with no hold check. A Liberty view cannot carry that exception, so the views
 step rewrites the setup arc of ``rst_n`` to ``clk`` and of ``presetn`` to
 ``pclk`` as the constraints bound them: the path from the pin to the first
-synchronizer flip-flop plus its setup time, with no clock latency (about
-76 ps for ``rst_n`` and 79 ps for ``presetn`` at SS). The timing tool's own
-model would have counted that flip-flop's clock latency as credit, 409 ps for
-``rst_n`` at SS. The views carry no hold arc for either pin.
+synchronizer flip-flop plus its setup time, with no clock latency. At SS
+and the smallest input slew, release 1.4's slow view gives 72 ps (rising)
+and 86 ps (falling) for ``rst_n`` and 76 ps and 91 ps for ``presetn``. The
+timing tool's own model would have counted that flip-flop's clock latency as
+credit. The views carry no hold arc for either pin.
 
 The chip's part of the exception is the same bound on its side. Constrain
 each reset from the point that drives it to the macro's pin with
@@ -300,21 +344,27 @@ ECO reserve
 
 Both levels carry spare cells for functional changes made in metal only,
 and the top carries the version field as eight tie cells. A metal-only
-change starts from a release's databases (the record of release 1.2 is
-runs/release-1.2.rst) and may change M1 and up, vias included, but no cell
-and no placement. The base layers of the tile are in all 16 copies, so a
-change inside the tile is made once and reaches every copy.
+change starts from the release's routed databases and may change M1 and up,
+vias included, but no cell and no placement. The base layers of the tile
+are in all 16 copies, so a change inside the tile is made once and reaches
+every copy.
 
 The spares stand in clusters of 22 cells on a regular grid over each level's
 standard-cell rows (the floorplan description, ECO reserve, gives the grid
-and its derivation):
+and its derivation). Release 1.4 places the reserve afresh with its new base
+layers, and every spare is unused. The figures are those of the release 1.4
+candidate's layouts (``make signoff-spares-tile`` and ``signoff-spares-bma``):
 
-============ ========= =========== ========= ==========================
-level        clusters  spare cells area      farthest logic cell
-============ ========= =========== ========= ==========================
-bma_tile     17        374         41.1 um2  19.1 um
-bma (top)    52        1,144       125.9 um2 18.7 um
-============ ========= =========== ========= ==========================
+============ ========= =========== ========= ========= ==========================
+level        clusters  spare cells area      share     farthest logic cell
+============ ========= =========== ========= ========= ==========================
+bma_tile     17        374         41.1 um2  1.26%     19.1 um
+bma (top)    52        1,144       125.9 um2 3.63%     18.6 um
+============ ========= =========== ========= ========= ==========================
+
+The share is of the level's cell area, and the rules ask for at least 1%
+and every logic cell within 20 um of a cluster. The top's 20 clock trunk
+repeaters in the margins are exempt and listed by the check.
 
 Each cluster holds a TIEHIx1, a TIELOx1 and, in RVT and in LVT, an INVx1,
 an INVx4, a BUFx2, a BUFx4, a NAND2x1, a NOR2x1, an AOI21x1, an OAI21x1, an
@@ -330,31 +380,38 @@ nets, and its output onto the load, by new wires and vias on M1 and up; an
 input that must stay at 1 moves to the cluster's tie-high. A spare
 flip-flop's clock goes to the nearest leaf of the tree. The spares are
 marked do-not-touch in the databases, and the change must be made on the
-release's routed database and checked against it. The block's sign-off
-configuration has a ``[frozen]`` table whose start is the base release's
-final DEF and whose ``keep`` list holds ``base_layers``, so that the
-sign-off proves every cell, filler included, and its place unchanged.
+release's routed database and checked against it. The metal revision's
+sign-off configuration then takes a ``[frozen]`` table whose start is the
+base release's final DEF and whose ``keep`` list holds ``base_layers``, so
+that the sign-off proves every cell, filler included, and its place
+unchanged. Release 1.3 was made this way on release 1.2, with ten spares
+(runs/release-1.3.rst lists the nets and the spares).
 
 The version field ID[15:8] comes from eight tie cells in the top,
 ``u_regfile.g_version[i].u_cell.g_tie.u_tie``, which the synthesis keeps and
 does not fold into the read logic.
 
-======= ======= =========== =================================
+======= ======= =========== =========================================
 release version ID          layers
-======= ======= =========== =================================
+======= ======= =========== =========================================
 1.2     0x02    0x424D0224  its own base layers and metal
-1.3     0x03    0x424D0324  release 1.2's base layers, new
-                            metal
-======= ======= =========== =================================
+1.3     0x03    0x424D0324  release 1.2's base layers, new metal
+1.4     0x03    0x424D0324  new base layers and metal
+======= ======= =========== =========================================
+
+Release 1.4 keeps version 0x03, because its testbench is held at release
+1.3's and checks ID 0x424D0324 in every test. Software therefore cannot tell
+release 1.4 from release 1.3 by ID. Once a testbench expects 0x04, a metal
+change of the version ties can set it (bits 0 and 1 to 0, bit 2 to 1).
 
 The cells stand fixed in one row at y = 232.74 um, from bit 0 at x = 22.63 um
-to bit 7 at x = 23.76 um, 0.162 um apart. The table gives them as release
-1.2 placed them, which a metal-only revision keeps:
+to bit 7 at x = 23.76 um, 0.162 um apart. Release 1.4 places each as its bit
+of 0x03 reads:
 
 ===== ========= ============
 bit   cell      x (um)
 ===== ========= ============
-0     TIELOx1   22.626
+0     TIEHIx1   22.626
 1     TIEHIx1   22.788
 2     TIELOx1   22.950
 3     TIELOx1   23.112
@@ -365,117 +422,70 @@ bit   cell      x (um)
 ===== ========= ============
 
 A bit is changed by moving its net's connection from its own cell's output
-to the output of a cell of the other value in the row (bit 1 for a 1, any
-other bit for a 0), or of the nearest cluster's tie cell. Release 1.3 moves
-bit 0 to a 1 on the TIEHIx1 of cluster 20, 9.6 um from the read logic, so
-bit 0's own TIELOx1 stays in the row with its output on an open net of its
-own, as an unused spare's is. ``make
-signoff-version`` traces each bit of the final netlist to its tie, which
-must be its own cell or a spare that the metal stage lists as used, and
-reads ID in simulation as built and with one tie swapped.
+to the output of a cell of the other value in the row (bits 0 and 1 for a 1,
+any other bit for a 0), or of the nearest cluster's tie cell. ``make
+signoff-version`` traces each bit of the final netlist to its own tie cell
+and reads ID in simulation as built and with the tie of bit 2 swapped. It
+passed on the release 1.4 candidate's netlist.
 
-Release 1.3 metal change
-~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.4
+-----------
 
-Release 1.3 fixes STATUS[0] and the pair start with ENABLE clear (see
-Software) on release 1.2's base layers. flow/top/metal_changes.tcl lists the
-changes by the pins of release 1.2's netlist, and the metal stage
-(flow/top/metal_eco.tcl) takes for each the nearest free spare of the
-listed cells, moves the nets, and routes again the 29 nets that gained or
-lost a pin, on M2 to M7 (sign-off's ``[frozen]`` counts 19 of release 1.2's
-nets with changed wiring, the new nets aside). No cell was added, removed,
-resized or moved. The
-logic nets that changed:
+Release 1.4 is built from new RTL in every layer. Its function is release
+1.3's, with the two control fixes that release 1.3 made in metal now in the
+RTL, and the testbench is release 1.3's, unchanged. Four changes save the
+power:
 
-===================== =============================== =====================================
-net (driver)          release 1.2                     release 1.3
-===================== =============================== =====================================
-``_04030_``           ``in_pair`` flop QN, into the   also into ``eco_busy`` and
-(in_pair QN)          framing logic, the scan chain   ``eco_pair_kept``, no longer into
-                      and the STATUS read term        ``rebuffer548``
-                      (``rebuffer548``)
-``eco_busy_n``        (none)                          ``~(in_pair | storing)`` into
-                                                      ``rebuffer548``, the STATUS read term
-``_06514_``           ``in_pair``, into an OR input   no longer into ``_22699_``
-(``_22689_``)         of ``_22699_``, the framing
-                      state's next value
-``eco_pair_kept``     (none)                          ``in_pair & ~mark``, into that input
-``_06523_``           the mark, into the other OR     also into ``eco_mark_n``,
-(``_22698_``)         input of ``_22699_``            ``eco_pair_kept`` and
-                                                      ``eco_beat_valid``, no longer into
-                                                      ``_22699_``
-``eco_mark_enabled``  (none)                          ``mark & enable``, into that input
-                                                      and ``eco_start_n``
-``_11866_``           start pulse ``~rst & mark``,    no longer into ``in_start``
-(``_27764_``)         into ``in_start``, the drop
-                      and flush term and the
-                      ``beat_valid`` OR
-``eco_start``         (none)                          ``~rst & mark & enable``, into
-                                                      ``in_start``
-``_11868_``           ``beat_valid``'s next value,    into the beat count's enable and
-(``_27766_``)         also the beat count's enable    ``eco_beat_valid_n``
-``eco_beat_valid``    (none)                          that value ANDed with
-                                                      ``~(mark & ~enable)``, into
-                                                      ``beat_valid``
-``_20971_``           ID bit 0, from its TIELOx1      ID bit 0, from cluster 20's TIEHIx1
-===================== =============================== =====================================
+* Each of the six SRAM wrappers gates its memory's clock with a clock gate
+  of its own, enabled by the registered request (the memory's ``ce_in``),
+  with ``test_mode`` as its test enable. With its clock stopped the memory
+  holds its read data, and the wrapper loads its read data register only
+  after a read, so nothing reads them. No port or register changed.
+* The top's clock tree hangs each SRAM's clock gate on the net of the
+  nearest leaf buffer, as it hung the buffer of each SRAM before, and sizes
+  it to keep the memory's clock pin within 60 ps of slew at SS (ICGx5 LVT,
+  about 52 ps).
+* The tile's tree aims its leaves at 37.5 ps of slew instead of the 61.6 ps
+  that it took from the 80 ps clock-path limit, and balances behind the
+  clock gates (291 buffers down to 222). The 80 ps limit stays.
+* The post-route ECO reads the parasitics before and after the constraints,
+  as sign-off does, and repairs the top's hold to 12 ps instead of 18 ps.
+  At the top it added 12 hold buffers, where the ECO of release 1.3's base
+  layers added 218.
 
-``net545`` (``rebuffer554``) is ``~enable``, which already reached the
-framing logic, and ``net3186`` is ``~rst``. ``_22699_`` forms
-``(in_pair | mark) & B & C``, where B and C hold the framing checks that are
-true for every mark, so with ``in_pair & ~mark`` and ``mark & enable`` on its
-OR inputs it gives the new framing state, and its late inputs on the path to
-``s_axis_tready`` are untouched. The spares' former tie-low and output nets
-are the rest of the 29. The spares used, as the metal stage lists them
-(build/bma/metal/reports/spares_used.tsv), with the distance to the
-farthest cell that each drives:
-
-========== ================== ===================== ==========
-cluster    spare              function              distance
-========== ================== ===================== ==========
-9          ``u_nand2_l``      ``busy``              0.97 um
-9          ``u_inv_large_l``  ``busy_n``            10.04 um
-9          ``u_inv_small_l``  ``mark_n``            1.46 um
-9          ``u_nor2_l``       ``mark_enabled``      10.26 um
-9          ``u_nor2_r``       ``pair_kept``         10.53 um
-9          ``u_nand2_r``      ``start_n``           0.97 um
-9          ``u_inv_large_r``  ``start``             6.43 um
-9          ``u_inv_small_r``  ``beat_valid_n``      2.05 um
-9          ``u_aoi21_l``      ``beat_valid``        8.53 um
-20         ``u_tie_hi``       ID bit 0              9.56 um
-========== ================== ===================== ==========
-
-The top's reserve left is 3.61% of its cell area, with every logic cell
-within 18.7 um of an unused spare; the tile's is unchanged. Cluster 9 keeps
-its ties, buffers, one AOI21, both OAI21s and XOR2s and its flip-flops.
-
-Of the hand-off views, the block's GDS, netlists, SPEF and Liberty change,
-and its LEF does not. In the block's Liberty, ``s_axis_tready``'s
-clock-to-output is 3.55 ps later at SS and 1.88 ps later at FF, from the
-wiring of the moved inputs, and every other value moves by 0.1 ps or less
-(``make compare-views-bma``). A first version of the change gated the
-framing state's next value after ``_22699_``, on the path to
-``s_axis_tready``; that added 47.5 ps to its clock-to-output and left the
-stream outputs 14.3 ps short in the flat timing at SS.
+The block's LEF is equal to release 1.3's (``make compare-views-bma``, 0
+lines differ), so pins, notches, obstructions and straps are unchanged. The
+Liberty views differ at every pin, mainly because the block's clock
+insertion is shorter (the ``max_clock_tree_path`` of ``clk`` 49 ps shorter
+at SS and 44 ps at FF). Compared on the first entry of each table at SS,
+the stream outputs' clock-to-output arcs come up to 95 ps earlier
+(``m_axis_tlast``, 67 ps on ``m_axis_tdata``) and those of ``apb_prdata``
+up to 127 ps earlier, while a few arcs move later by up to 13 ps. The
+stream inputs need up to 42 ps more setup and up to 56 ps less hold
+(``s_axis_tdata``), and ``m_axis_tready`` 32 ps more setup and 46 ps less
+hold. The full list is in
+the comparison's report (build/checks/views_vs_release13.txt). A chip that
+timed release 1.3 must time release 1.4 again against its own views and
+balance its tree to the new mean arrival (see Clock).
 
 Known limits and open items
 ---------------------------
 
-* The flow's last timing now reads the parasitics before the constraints,
-  as sign-off does, so the port budgets' reference register is picked on
-  extracted arrivals. On release 1.2's layouts the block's worst slacks
-  then agree with sign-off's within 3 ps at every corner, but the tile's
-  worst setup, on its scan outputs, reads 13 to 21 ps worse than sign-off's
-  (runs/correlation-2.rst), because the layout tool's timer takes the
-  reference register's early clock arrival for an output's setup and
-  sign-off's takes the late one. The post-route ECO stage, which built
-  release 1.2's base, still reads the constraints first and repairs the
-  block's hold to 18 ps; it changes only with the next base-layer revision.
-* Block power is 87.82 mW at TT on the workload, 4.1% over release 1.1's
-  84.34 mW. Each tile draws 2.33 mW against 2.10 mW, mostly in its clock
-  tree (0.99 against 0.77 mW). On the same placement the tree step built
-  126 more cells and 18 ps more insertion with the constraints' new
-  transition limits than without them; the cause was not taken further.
+* The flow's last timing and the post-route ECO read the parasitics before
+  the constraints, as sign-off does, so the port budgets' reference register
+  is picked on extracted arrivals. The tile's worst setup in the flow, on
+  its scan outputs, still reads worse than sign-off's, because the layout
+  tool's timer takes the reference register's early clock arrival for an
+  output's setup and sign-off's takes the late one. On release 1.4's tile
+  the gap is 29.0 ps at SS (+24.1 against +53.1 ps) and within 1 ps at TT
+  and FF (runs/tile-clock-power-1.rst). The new tree widened it from
+  25.3 ps.
+* Two fixes that the power record found were not made. Gating the top's
+  3,175 ungated flip-flops would save about 2.8 mW, and holding the SAD
+  lanes' operands outside search 0.3 mW at most (runs/power-1.rst). The
+  80 mW target is met without them, and gating the stream boundary
+  registers would move the block's mean register clock, from which the
+  port budgets count.
 * The SRAMs have a typical view only and no layout in the kit; the GDS holds
   them as empty cells.
 * The sign-off DRC deck runs on a sample of windows of the block (250 of
@@ -484,10 +494,12 @@ Known limits and open items
   full: in release 1.3, 224 of 14,895 compare points rest on 20,000 random
   cycles.
 * A pair takes SCALE when its processing starts, so a SCALE write can apply
-  to pairs that arrived before it (see Software). The next base-layer
+  to pairs that arrived before it (see Software). A later base-layer
   revision should capture SCALE with the pair when its first beat is taken
-  and carry it with the bank. The sequencer's own copy of SCALE (``scale_q``
-  in rtl/top/bma_sequencer.sv) does not help, because the output stage loads
+  and carry it with the bank. Release 1.4 has new base layers but keeps
+  release 1.3's function, because its testbench is held at release 1.3's.
+  The sequencer's own copy of SCALE (``scale_q`` in
+  rtl/top/bma_sequencer.sv) does not help, because the output stage loads
   SCALE directly in the pair's start cycle and no output reads ``scale_q``.
   Synthesis removed it. Release 1.2's synthesized and final netlists hold 0
   of its 16 bits (no register named ``u_sequencer.scale_q``), and the
@@ -495,6 +507,7 @@ Known limits and open items
   is held only by the 16 flip-flops of ``u_output.scale``, which both
   netlists keep.
 * A zero correlation gives the phase 18,177, or +1.11 samples at SCALE =
-  +512, with no flag (see Software). The next base-layer revision should
-  flag it, or give a phase of 0 for a zero correlation. The output word has
-  no free bit, so a flag needs a register bit or a change of the word.
+  +512, with no flag (see Software). A later base-layer revision should
+  flag it, or give a phase of 0 for a zero correlation, once its testbench
+  may change. The output word has no free bit, so a flag needs a register
+  bit or a change of the word.
