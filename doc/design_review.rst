@@ -10,8 +10,19 @@ plan and the requirements later added the cases R-10 to R-13. Every fault below
 was fixed in the specification before the RTL was written, and none eases a
 requirement. Rows R-17 to R-20 were found in release 1.2's control logic,
 checked against the interface description after that release was signed
-off. Release 1.3 fixes the first two in metal only, and the last two need new
-base layers, so they stand as known limits.
+off. Release 1.3 fixes the first two in metal only. The last two need new
+base layers and a change of function. Release 1.4 has new base layers, but
+its function stays release 1.3's because its testbench is held at release
+1.3's, so R-19 and R-20 stand as known limits.
+
+Rows R-21 to R-24 come from the power record of release 1.3
+(runs/power-1.rst) and the work on release 1.4, a base-layer revision for
+power alone. Two further findings of that record were not taken up. The
+top's 3,175 flip-flops on ungated clocks draw about 2.8 mW that clock gates
+could save, and isolating the SAD lanes' operands outside search would save
+0.3 mW at most. Release 1.4 meets the 80 mW target without them, and gating
+the stream boundary registers would move the block's mean register clock,
+from which the port budgets count.
 
 The last column names the test or run that covers each row. A row whose
 covering run has not been made yet says so.
@@ -208,17 +219,76 @@ covering run has not been made yet says so.
        to pairs that arrived before it, half a sample wrong in the
        specification's sign-convention example.
      - medium
-     - Not fixable in metal. Software clears ENABLE and waits for STATUS = 0
-       before it writes SCALE (the integration notes, Software). The next
-       base-layer revision captures SCALE with the pair's first beat.
+     - Not fixable in metal, and not in release 1.4, whose function is
+       release 1.3's. Software clears ENABLE and waits for STATUS = 0
+       before it writes SCALE (the integration notes, Software). A later
+       base-layer revision with a new testbench captures SCALE with the
+       pair's first beat.
      - The rule in the interface description and the integration notes, and
        a known limit there. No test covers it.
    * - R-20
      - A zero correlation gives the phase 18,177, which adds +1.11 samples at
        SCALE = +512, and the output word carries no flag for it.
      - low
-     - Not fixable in metal. The integration notes say when it occurs and
-       which words software should treat as invalid. The next base-layer
-       revision flags it or gives a phase of 0.
+     - Not fixable in metal, and not in release 1.4, whose function is
+       release 1.3's. The integration notes say when it occurs and which
+       words software should treat as invalid. A later base-layer revision
+       with a new testbench flags it or gives a phase of 0.
      - The specification's Phase section and a known limit in the
        integration notes. No test covers it.
+   * - R-21
+     - The SRAM's view charges 1.345 pJ on every clock edge, whether
+       ``ce_in`` is set or not, so each of the six SRAMs drew 2.86 mW of
+       clock power at 1.0625 GHz. On the workload ``ce_in`` is high in
+       19.7% of the cycles of a coarse SRAM and 40.3% of a fine one, so
+       about 11.4 mW of the block's 87.82 mW bought nothing.
+     - high
+     - Each SRAM wrapper gates its memory's clock with a clock gate of its
+       own, enabled by the registered request that drives ``ce_in``, with
+       ``test_mode`` as its test enable. With the clock stopped the read
+       data hold, and the wrapper's read data register loads only after a
+       read. The top's tree hangs each gate on the nearest leaf buffer's
+       net beside the memory's clock pin and sizes it for 60 ps of slew at
+       SS (ICGx5 LVT, about 52 ps).
+     - The block's sign-off power check with the gates and release 1.3's
+       tiles: SRAMs 6.55 mW in their view against 17.96, block 76.32 mW.
+       The locked bench, coverage and mutants pass on the new RTL. The
+       release 1.4 candidate's whole sign-off run of the block gives the
+       final figure.
+   * - R-22
+     - The tile's tree builder aimed its leaves at 0.77 of the constraints'
+       80 ps clock-path limit (61.6 ps) and balanced the tree by delaying
+       the clock gates, in the part that runs every cycle. The tile's clock
+       drew 0.989 mW in 291 buffers, against 0.77 mW in release 1.1.
+     - medium
+     - The tile aims its leaves at 37.5 ps (``clock_leaf_slew`` in the
+       tile's settings) and balances behind the gates. The 80 ps limit
+       stays in the constraints.
+     - Tile sign-off ``clock_power_mw``: 0.672 mW in 222 buffers, clock
+       slew 45.8 ps at SS, insertion 184.8 ps at SS against 218.5
+       (runs/tile-clock-power-1.rst).
+   * - R-23
+     - The post-route ECO's hold repair refused an endpoint whose smallest
+       hold cell cost more setup at SS than the margin allowed, and left it
+       short. With an 18 ps margin the top's ``m_axis_tready`` paths stayed
+       at 3.4 ps of hold at FF.
+     - medium
+     - flow/eco.tcl frees the registers of dont_touch for the hold pass,
+       and gives each refused endpoint the first of BUFx2, HB1 and HB2 at
+       its data pin that raises its hold while setup at SS stays at 11 ps
+       or more (top) or 12 ps (tile). The top repairs hold to 12 ps.
+     - Flat timing of the release 1.4 candidate's layout (``make
+       signoff-timing-bma``): stream output hold +12.0 ps at FF, setup
+       +25.1 ps at SS. The candidate's whole sign-off run of the block
+       gives the final figures.
+   * - R-24
+     - The post-route ECO read the constraints before the parasitics, so it
+       picked the port budgets' reference register on unextracted arrivals,
+       while sign-off picks it on extracted ones. Sign-off read the port
+       hold 6.5 ps worse than the ECO stage on release 1.2, and the stage
+       repaired hold to 18 ps to cover it.
+     - low
+     - flow/eco.tcl reads the parasitics before the constraints and again
+       after them, as the flow's last timing and sign-off do.
+     - runs/correlation-2.rst for the same order in the flow's last timing;
+       the release 1.4 candidate's whole sign-off run of the block.
