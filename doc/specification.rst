@@ -355,6 +355,15 @@ cycle, alternating pre and post. On the fine stream both fine memories are read
 in parallel and eight envelope units form the stream. The correlation reads
 16 pre words and 17 post words for each kernel, both memories in parallel.
 
+Each memory's wrapper registers the request beside the macro and gates the
+macro's clock with a clock gate of its own, which opens only in cycles that
+carry a registered read or write (the macro's ``ce_in``). The memory's view
+charges its clock energy on every edge, with or without ``ce_in``, and on
+the workload a coarse memory is requested in 19.7% of the cycles and a fine
+one in 40.3%. With its clock stopped the macro keeps its read data, where
+the kit's model leaves them undefined. Nothing reads them then, because the
+wrapper loads its read data register only in the cycle after a read.
+
 Clocks and resets
 -----------------
 
@@ -379,22 +388,27 @@ output, and then through the top's own ``clk`` flip-flops. A ninth chain holds
 the ``pclk`` domain. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1,
 ``test_mode`` bypasses the reset synchronizers and enables every clock gate,
 and both clocks run at 100 MHz. Clock gates (the kit's ICG with test enable)
-gate the tiles' kernel, window, lane and minimum registers and the top's
-correlator and CORDIC. Boundary registers are never gated.
+gate the tiles' kernel, window, lane and minimum registers, the top's
+correlator and CORDIC, and the clock of each memory. Boundary registers are
+never gated.
 
 Metal changes
 -------------
 
 Two provisions let a later fix use the metal masks alone. The version byte of
 ID (bits 15 to 8) is built from eight kit tie cells, one per bit, each placed
-as the TIEHI or TIELO that release 1.2's version (0x02) needs. Synthesis
-keeps the ties and treats them as opaque, so their values are not folded into
-the read logic, and a bit whose net is moved on the metal layers to a tie of
-the other value changes the value that ID reads. Release 1.3 is such a
-change. It keeps release 1.2's base layers, makes its two framing and status
-fixes (the ENABLE rule under Line pairs and STATUS[0] in the interface
-description) with spare cells, and ties bit 0 high, so ID reads 0x424D0324
-(version 0x03) where release 1.2 reads 0x424D0224.
+as the TIEHI or TIELO that the release's version needs. Synthesis keeps the
+ties and treats them as opaque, so their values are not folded into the read
+logic, and a bit whose net is moved on the metal layers to a tie of the other
+value changes the value that ID reads. Release 1.3 was such a change. It kept
+release 1.2's base layers, made its two framing and status fixes (the ENABLE
+rule under Line pairs and STATUS[0] in the interface description) with spare
+cells, and tied bit 0 high, so ID reads 0x424D0324 (version 0x03) where
+release 1.2 reads 0x424D0224.
+
+Release 1.4 has new base layers, built from RTL that holds those fixes, and
+places the ties as 0x03, so its ID also reads 0x424D0324. The testbench is
+held at release 1.3's, and it checks that value in every test.
 
 Both levels also hold a reserve of spare cells for ECOs, in clusters of 22:
 a TIEHI, a TIELO and, in both RVT and LVT, an INVx1, INVx4, BUFx2, BUFx4,
@@ -442,3 +456,9 @@ buffers: 1,323 hold buffers, 1,248 from repair, 186 on the ports, and the
 clock tree with its trunk and delay line. The top's count leaves out its 22
 macros. The block is thus planned at about 357,000 placed cells with taps,
 3% below the first estimate; no logic is added to reach a size.
+
+Release 1.4 places 347,087 cells with taps: 20,172 in each tile and 24,335
+in the top (the SLVT check on the release 1.4 candidate's layouts). That is
+0.5% below release 1.3's 348,838. The tile has 100 cells fewer, most of
+them buffers of its smaller clock tree, and the top 151 fewer, with 12 hold
+buffers from the post-route ECO where release 1.3's base had 218.
