@@ -172,13 +172,14 @@ grid                       11 rows of 10.14 um,      23 rows of 10.25 um over
 clusters                   17                        52 (23 in the region,
                                                      29 in the margins)
 spare area                 41.1 um2                  125.9 um2
-share of the cell area     1.25%                     3.63%
-farthest logic cell        19.1 um                   18.7 um
+share of the cell area     1.26%                     3.63%
+farthest logic cell        19.1 um                   18.6 um
 start utilization          58.1%, 58.9% with the     52.9%, 53.8% with the
                            reserve                   reserve
 ========================== ========================= =========================
 
-The figures are those of the release 1.2 layouts (``make signoff-spares-tile``
+The figures are those of the release 1.4 candidate's layouts, which place
+the reserve afresh with their new base layers (``make signoff-spares-tile``
 and ``signoff-spares-bma``, and the floorplan checks). The tile's grid has an
 odd number of rows, so that its first and last rows carry two clusters and
 reach the corners; with ten rows the top corners were 21.2 um from a
@@ -204,8 +205,11 @@ M5 pins and the SRAMs' M4 pins. The block is fed through M9 at points on a
 The static IR limit is shared out because the drops of the two levels add:
 2.2% for the top, to the tile pins, and 0.8% inside the tile. The
 specification counts each SRAM at 4 mW. The locked limits add 4 mW to each
-SRAM instance on top of its Liberty power (2.99 mW on the workload), so
-sign-off counts each at 6.99 mW, which is more than the specification asks.
+SRAM instance on top of its Liberty power, so sign-off counts each at more
+than the specification asks. With the memories' clock gates of release 1.4
+the Liberty power on the workload is 0.70 mW for a coarse SRAM and 1.29 mW
+for a fine one, so sign-off counts them at 4.70 and 5.29 mW (the block's
+power check with release 1.3's tiles). Release 1.3 counted each at 6.99 mW.
 
 Sign-off measures each level on its own, per rail, at TT (0.7 V) and with the
 power of the workload. The tile is fed over its M5 straps as ideal sources,
@@ -213,7 +217,9 @@ and the top at the chip's feed points, one on an M9 strap of each net at
 every point of a 50 um grid (signoff/bma_power.toml, written by
 scripts/power_sources.py from the routed top), with each tile drawing the
 power of its own run. The figures are in the table below, from the runs
-named there.
+named there, which counted each SRAM at 6.99 mW and each tile at 2.10 mW.
+Release 1.4 draws less at both levels, and its drops come from the release
+1.4 candidate's whole sign-off runs.
 
 =============== ============== ============== ==============
 figure          tile           top            block, summed
@@ -258,6 +264,21 @@ latest 192 ps later; and the latest flip-flop of the block is at 538 ps, with
 300 ps for the top to the tile pins, 200 ps inside the tile and 95 ps for
 the spread and the top's own registers, 595 ps in all.
 
+Release 1.4 shortens the tile's part. The tile's tree reaches its registers
+161 ps after the tile pin on average at SS, against 196 ps in release 1.3
+(runs/tile-clock-power-1.rst), and the flat timing of the release 1.4
+candidate's layout reads 540.4 ps of insertion and 35.3 ps of skew at SS,
+where release 1.3 read 584.5 ps and 43.5 ps.
+
+Inside the tile, 94% of the registers sit behind its 81 clock gates, which
+pass about 6% of the edges on the workload, so the part of the tree above
+the gates sets the tile's clock power. The tree builder takes its leaf slew
+aim from the constraints' clock-path limit (0.77 of 80 ps, 61.6 ps) unless
+it is given one, and with that aim it balanced the tree by delaying the
+gates, above them. The tile's settings therefore give it 37.5 ps
+(``clock_leaf_slew``). The tree then reaches the gates earlier and takes up
+the balance behind them, and the 80 ps limit still bounds every clock pin.
+
 The top's own flip-flops and the SRAMs hang on a tree of their own behind a
 delay line, which brings them to the tiles' mean register arrival at SS. The
 line must hold that balance at the other corners too. The tiles' registers
@@ -265,12 +286,14 @@ are reached through the trunk, whose delay falls to 0.67 of its SS value at
 FF because part of it is wire, and the tile's tree (0.61), 0.64 in all. A
 first line of 9 BUFx4 fell to 0.56, so the top's flip-flops led the tiles'
 registers by 29 ps at FF and 16 ps at TT, and port hold at FF, counted from
-the block's mean, had 3.2 ps left. The line is now 13 pairs of the LVT clock
-inverter CKINVDCx20, which chained at the line's light load falls to 0.68 by
-the Liberty tables. The top's flip-flops then stand 5.7 ps before the tiles'
-registers at SS, 2.4 ps before at TT and 2.3 ps after at FF.
+the block's mean, had 3.2 ps left. The line is now made of pairs of the LVT
+clock inverter CKINVDCx20, which chained at the line's light load falls to
+0.68 by the Liberty tables. With 13 pairs the top's flip-flops stood 5.7 ps
+before the tiles' registers at SS, 2.4 ps before at TT and 2.3 ps after at
+FF. The flow sets the number of pairs so that the flip-flops meet the
+tiles' registers at SS, and release 1.4's shorter tile tree takes 12.
 
-Three details of the top's tree keep its ports and gates in bounds. The
+Four details of the top's tree keep its ports and gates in bounds. The
 stream ports' budgets count from the block's mean register clock, so a
 stream register that its leaf clocks late gives that lateness away in hold
 at FF, and delay cells on those inputs cost the same in setup at SS, where
@@ -281,8 +304,14 @@ such buffers in release 1.2). Each clock gate's own buffer stands halfway
 between its tap in the SRAM channel and the gate, since driving the 100 um
 wire to the gates whole left 98 ps of slew at the gates' clock pins at SS.
 The trunk's root is a BUFx24, because it drives both 118 um legs, and as a
-BUFx12f it left 82 ps at the far end of the north leg. The constraints hold
-clock paths to 80 ps at every corner.
+BUFx12f it left 82 ps at the far end of the north leg. Each SRAM's clock
+gate takes the place that a buffer of its own held before release 1.4. It
+is hung on the net of the nearest leaf buffer beside the memory's clock pin,
+so that the memory is clocked with the leaves, and it takes the smallest
+size that keeps the pin's slew within 60 ps at SS. The RVT ICGx2 of the RTL
+gave 146 ps, and every memory took the ICGx5 LVT (51.4 to 53.5 ps in the
+release 1.4 candidate's tree). The constraints hold clock paths to 80 ps at
+every corner.
 
 Boundary timing
 ---------------
