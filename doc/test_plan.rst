@@ -274,13 +274,16 @@ coverage and mutants pass on release 1.3's RTL (``--only
 lock,design,bench,coverage,mutants``): lines 99.80% (996 of 998), branches
 99.25% (396 of 399), mutants 26 of 30 and 17 of 20 in control logic. The
 survivors are the seven of top-signoff-2 below, the control ones now
-numbered 92, 95 and 105.
+numbered 92, 95 and 105. The same checks on release 1.4's RTL, with the
+memories' clock gates and the testbench unchanged, gave the same figures
+and the same seven survivors (the CI sign-off run of the block on that
+RTL).
 
 Fault tests
 ~~~~~~~~~~~
 
 ``make signoff-faults`` (flow/faults.mk and scripts/checks/fault_tests.py)
-runs both tests on four designs and writes one line a design and test to
+runs both tests on three designs and writes one line a design and test to
 build/checks/faults.txt.
 
 .. list-table::
@@ -291,17 +294,14 @@ build/checks/faults.txt.
      - files
      - expected
    * - ``release12_rtl``
-     - release 1.2's RTL (``BASE_RTL_DIR``)
+     - release 1.2's RTL, taken from the history (``BASE_RTL_DIR``)
      - fail
-   * - ``release13_rtl``
+   * - ``current_rtl``
      - the RTL as it stands (``TOP_RTL``)
      - pass
-   * - ``release12_netlist``
-     - release 1.2's final top netlist (``BASE_NETLIST``) and the tile's
+   * - ``current_netlist``
+     - the final top netlist (``TOP_NETLIST``) and the tile's
        (``TILE_NETLIST``)
-     - fail
-   * - ``release13_netlist``
-     - release 1.3's final top netlist (``REL_NETLIST``) and the tile's
      - pass
 
 The netlists run at gate level from an unknown state, with the kit's cell
@@ -309,28 +309,17 @@ models and those of tb/cells, and with ``scan_en``, ``test_mode`` and
 ``scan_in`` at 0. A failure counts as expected only where the run ends with
 ``BENCH FAIL`` and its first error is the test's own. A run that does not
 start, crashes or stops at its watchdog fails the target, whatever was
-expected. ``make signoff-selftest-faults`` shows this on release 1.2's
+expected. ``make signoff-selftest-faults`` shows this on the final top
 netlist with its top module renamed, which the simulator cannot elaborate.
 
-We ran the target with release 1.2's netlists standing in for release
-1.3's, which did not exist yet:
-
-=================================== ========= =====
-design and test                     expected  seen
-=================================== ========= =====
-``release12_rtl/status_busy``       fail      fail
-``release12_rtl/enable_mark``       fail      fail
-``release13_rtl/status_busy``       pass      pass
-``release13_rtl/enable_mark``       pass      pass
-``release12_netlist/status_busy``   fail      fail
-``release12_netlist/enable_mark``   fail      fail
-``release13_netlist/status_busy``   pass      fail
-``release13_netlist/enable_mark``   pass      fail
-=================================== ========= =====
-
-The last two rows show only that the harness runs; they must pass on
-release 1.3's netlist. The RTL runs take 1 to 2 s each. On four cores the
-gate-level ``status_busy`` took 2 min 43 s and ``enable_mark`` 22 s.
+Release 1.3 also ran both tests on release 1.2's final netlist, which it
+rebuilt as its base. Release 1.4 builds no such base, so release 1.2's
+fault stands for it in RTL alone. In release 1.3's release run all eight
+runs came out as expected, release 1.2's RTL and netlist failing and
+release 1.3's passing (runs/release-1.3.rst). Release 1.4's six runs come
+from the release 1.4 candidate's ``make signoff``. The RTL runs take 1 to
+2 s each. On four cores the gate-level ``status_busy`` took 2 min 43 s and
+``enable_mark`` 22 s on release 1.2's netlist.
 
 Line mutants
 ~~~~~~~~~~~~
@@ -400,7 +389,7 @@ point                          why the bench does not reach it
 ============================== ========================================================
 bma_collector.sv:139 and 140   a tile result with the error bit, which no case holds
 bma_reset_sync.sv:19, then     ``test_mode`` high, which only scan uses
-bma_banks.sv:94, else          a pair stored in the cycle in which another starts,
+bma_banks.sv:95, else          a pair stored in the cycle in which another starts,
                                with other than one pair waiting
 ============================== ========================================================
 
@@ -579,8 +568,10 @@ The timing self-tests read the figures of the last ``signoff-timing-tile``
 and ``signoff-timing-bma`` and run the judge alone, and the reset model's
 self-test reads the figures of the last ``signoff-model-bma``. The version
 read's self-test judges the log of the last ``signoff-version``. The
-twenty-one self-tests of the layout checks take about a minute, and the
-two of flow/faults.mk, which simulate, longer.
+nineteen self-tests of the layout checks take about a minute, and the two
+of flow/faults.mk, which simulate, longer, 21 in all. The two self-tests of
+a metal revision's list of used spares (``spares-unlisted`` and
+``spares-rewired``) left the flow with the metal stage that wrote the list.
 
 The spare checks and their self-tests need a layout with the reserve. Until
 one exists they fail for want of a cluster, and they were run on release
@@ -665,25 +656,16 @@ failures in the table come from those copies.
        spares at least 1% of the cell area, every logic cell within 20 um
        (x plus y) of a cluster, the top's clock trunk repeaters exempt and
        listed, the 22 cells of every cluster FIXED, their inputs on the
-       cluster's own tie-low and their outputs open. At the top, the spares
-       that a metal revision uses are read from the list that its metal
-       stage writes, each with its pins as listed, and the share and distance
-       count the unused spares only
+       cluster's own tie-low and their outputs open
      - ``signoff-selftest-spares-cluster``: the tile without cluster 7.
        ``-spares-cell``: the top's cluster 0 without ``u_dff_r``.
        ``-spares-input``: input B of a tile spare NAND moved onto a logic
        net. ``-spares-output``: output Y of a top spare inverter moved onto
-       a logic net. ``-spares-unlisted``: the used list without its first
-       spare. ``-spares-rewired``: the used list with that spare's input on
-       another net
+       a logic net
      - ``FAIL spares_tile: cluster 7 missing, the clusters run to 14``,
        ``FAIL spares_bma: cluster 0 lacks u_dff_r``, ``FAIL spares_tile:
-       ...u_nand2_r B is on _00001_, not on its tie-low net``, ``FAIL
-       spares_bma: ...u_inv_large_l Y drives _21502_ A on _00001_``, ``FAIL
-       spares_bma: ...u_inv_small_l A is on _04079_, not on its tie-low net,
-       and the used list leaves it out`` and ``FAIL spares_bma:
-       ...u_inv_small_l pins differ from the used list: A is on _04079_, the
-       list has _07076_``
+       ...u_nand2_r B is on _00001_, not on its tie-low net`` and ``FAIL
+       spares_bma: ...u_inv_large_l Y drives _21502_ A on _00001_``
    * - ``signoff-abstract-tile``, ``signoff-abstract-bma``
      - Each shape of the level's layers inside a pin or an obstruction of the
        abstract, and each signal pin's notch 0.072 um clear round the pin
@@ -702,11 +684,11 @@ failures in the table come from those copies.
        u_reset_sync.meta``
    * - ``signoff-version``
      - Each bit of ID[15:8] in the released top's final netlist is driven,
-       through logic, by exactly one tie of the model's value, its own
-       version cell or a spare of the used list (release 1.3 takes bit 0 from
-       a spare TIEHI), and a gate-level read of ID gives the model's value as
-       built (0x424D0324 from release 1.3, 0x424D0224 before) and that value
-       with the tie of bit 2 swapped (scripts/checks/version_cells.py)
+       through logic, by its own version cell, a tie of the model's value,
+       and a gate-level read of ID gives the model's value as
+       built (0x424D0324 in releases 1.3 and 1.4, 0x424D0224 before) and
+       that value with the tie of bit 2 swapped
+       (scripts/checks/version_cells.py)
      - ``signoff-selftest-version-fold``: the netlist with bit 3's value
        folded into its tie's readers. ``signoff-selftest-version-read``: the
        read as built against the swapped expectation
@@ -721,12 +703,15 @@ failures in the table come from those copies.
      - ``FAIL power_sources: signoff/bma_power.toml differs from the routed
        top's straps``
    * - ``signoff-faults``
-     - ``status_busy`` and ``enable_mark`` fail on release 1.2's RTL and
-       netlist on their own checks and pass on release 1.3's (flow/faults.mk)
-     - ``signoff-selftest-faults``: release 1.2's netlist with its top
+     - ``status_busy`` and ``enable_mark`` fail on release 1.2's RTL on
+       their own checks and pass on the RTL and final netlist as they stand
+       (flow/faults.mk)
+     - ``signoff-selftest-faults``: the final top netlist with its top
        renamed, which cannot start and must not count as a failure
-     - ``FAIL faults: release12_renamed/status_busy expected fail, seen
-       error (the run did not start or crashed, status 1: ...)``
+     - ``FAIL faults: renamed/status_busy expected fail, seen error (the
+       run did not start or crashed, ...)``, the form that the self-test
+       requires. Release 1.3's form was ``release12_renamed/...`` with
+       status 1
    * - ``signoff-line-mutants``
      - Each mutant of tests/cases/line_mutants.txt caught by one of the two
        tests, but the listed survivors, and the unmutated RTL passing
