@@ -116,10 +116,11 @@ address name      access reset      content
                                     modulo 2^32
 ======= ========= ====== ========== ==========================================
 
-ID reads 0x424D0324 in release 1.3, with version 0x03 and ``LANES = 36``, the
-size that the design is built at. Release 1.3 is a metal-only revision of
-release 1.2, which reads 0x424D0224 (version 0x02), and releases 1.0 and 1.1
-read version 0x01. The version bits come from eight tie cells rather than from
+ID reads 0x424D0324 in releases 1.3 and 1.4, with version 0x03 and
+``LANES = 36``, the size that the design is built at. Release 1.4 has new
+base layers and release 1.3's function, and keeps its version. Release 1.3
+is a metal-only revision of release 1.2, which reads 0x424D0224 (version
+0x02), and releases 1.0 and 1.1 read version 0x01. The version bits come from eight tie cells rather than from
 logic, so a metal change can flip any of them and a metal-only revision of the
 block can be told apart from software.
 
