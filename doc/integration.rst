@@ -431,10 +431,10 @@ passed on the release 1.4 candidate's netlist.
 Release 1.4
 -----------
 
-Release 1.4 is built from new RTL in every layer. Its function is release
-1.3's, with the two control fixes that release 1.3 made in metal now in the
-RTL, and the testbench is release 1.3's, unchanged. Four changes save the
-power:
+Release 1.4 is synthesized, placed, clocked and routed afresh from its own
+RTL. Its function is release 1.3's, with the two control fixes that release
+1.3 made in metal now in the RTL, and its testbench is release 1.3's,
+unchanged. Four changes save the power:
 
 * Each of the six SRAM wrappers gates its memory's clock with a clock gate
   of its own, enabled by the registered request (the memory's ``ce_in``),
@@ -463,10 +463,10 @@ the stream outputs' clock-to-output arcs come up to 95 ps earlier
 up to 127 ps earlier, while a few arcs move later by up to 13 ps. The
 stream inputs need up to 42 ps more setup and up to 56 ps less hold
 (``s_axis_tdata``), and ``m_axis_tready`` 32 ps more setup and 46 ps less
-hold. The full list is in
-the comparison's report (build/checks/views_vs_release13.txt). A chip that
-timed release 1.3 must time release 1.4 again against its own views and
-balance its tree to the new mean arrival (see Clock).
+hold. The comparison's report (build/checks/views_vs_release13.txt) lists
+the largest change of every pin. A chip that timed release 1.3 must time
+release 1.4 again against its own views and balance its tree to the new
+mean arrival (see Clock).
 
 Known limits and open items
 ---------------------------
