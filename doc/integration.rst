@@ -432,9 +432,9 @@ Release 1.4
 -----------
 
 Release 1.4 is synthesized, placed, clocked and routed afresh from its own
-RTL. Its function is release 1.3's, with the two control fixes that release
-1.3 made in metal now in the RTL, and its testbench is release 1.3's,
-unchanged. Four changes save the power:
+RTL. Its function is release 1.3's, whose two control fixes, made with
+spare cells in release 1.3, are now synthesized from the RTL with the rest.
+Its testbench is release 1.3's, unchanged. Four changes save the power:
 
 * Each of the six SRAM wrappers gates its memory's clock with a clock gate
   of its own, enabled by the registered request (the memory's ``ce_in``),
