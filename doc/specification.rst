@@ -362,7 +362,7 @@ charges its clock energy on every edge, with or without ``ce_in``, and on
 the workload a coarse memory is requested in 19.7% of the cycles and a fine
 one in 40.3%. With its clock stopped the macro keeps its read data, where
 the kit's model leaves them undefined. Nothing reads them then, because the
-wrapper loads its read data register only in the cycle after a read.
+wrapper loads its read data register only after a read.
 
 Clocks and resets
 -----------------
