@@ -151,22 +151,23 @@ not counted. Sign-off counts each tile at the power of its own run and adds
 4 mW to each SRAM on top of what the SRAM's Liberty view charges, as the
 specification's limits ask.
 
-=============================== =========== =========== =====================================
+=============================== =========== =========== ==========================================
 part                            release 1.3 release 1.4 run (release 1.4)
-=============================== =========== =========== =====================================
-16 tiles                        37.30 mW    32.16 mW    tile-clock-power-1, 2.010 mW a tile
+=============================== =========== =========== ==========================================
+16 tiles                        37.30 mW    32.16 mW    candidate's tile sign-off, 2.010 mW a tile
 top's own cells                 8.56 mW     8.47 mW     block power check, release 1.3's tiles
 6 SRAMs, Liberty view           17.96 mW    6.55 mW     block power check, release 1.3's tiles
 6 SRAMs, added by the limits    24.00 mW    24.00 mW
 block                           87.82 mW    76.32 mW    block power check, release 1.3's tiles
-=============================== =========== =========== =====================================
+=============================== =========== =========== ==========================================
 
 The release 1.3 figures are those of its release run (runs/power-1.rst gives
-them by unit). The block figure of release 1.4 comes from a sign-off power
+them by unit). The tile's figure of release 1.4 is that of the release 1.4
+candidate's whole sign-off runs, in which the tile passed with 0.672 mW of
+clock power. The top's and the block's figures come from a sign-off power
 check of the block with the SRAM clock gates and release 1.3's tiles, each
-counted at 2.331 mW. Counting each tile at the 2.010 mW of its own run gives
-about 71.2 mW instead. The release 1.4 candidate's whole sign-off runs
-measure both levels together.
+counted at 2.331 mW. Counting each tile at 2.010 mW instead gives about
+71.2 mW, and the candidate's block run measures it.
 
 Two things drive the saving. Each SRAM's clock now runs only in cycles with
 a request, and the SRAM's view charges 1.345 pJ on every clock edge, so an
@@ -186,14 +187,16 @@ The measured drops are in the table.
 figure          tile           top            block, summed
 =============== ============== ============== ==============
 limit           0.8%           2.2%           3%
-VDD drop        0.172%         2.084%          2.26%
-VSS drop        0.190%         1.800%          1.99%
-run             tile-signoff-3 top-signoff-4
+VDD drop        0.215%         2.084%         2.30%
+VSS drop        0.205%         1.800%         2.01%
+run             release 1.4    top-signoff-4
+                candidate
 =============== ============== ============== ==============
 
-These runs counted each tile at 2.10 mW and each SRAM at 6.99 mW. Release
-1.4 draws less at both levels, and its drops come from the release 1.4
-candidate's whole sign-off runs.
+The tile's drops are those of the release 1.4 candidate's whole sign-off
+runs. The top's come from top-signoff-4, which counted each tile at 2.10 mW
+and each SRAM at 6.99 mW, and release 1.4 draws less at both. The top's
+drops of release 1.4 come from the candidate's block run.
 
 Clock
 -----
