@@ -266,7 +266,8 @@ covering run has not been made yet says so.
        stays in the constraints.
      - Tile sign-off ``clock_power_mw``: 0.672 mW in 222 buffers, clock
        slew 45.8 ps at SS, insertion 184.8 ps at SS against 218.5
-       (runs/tile-clock-power-1.rst).
+       (runs/tile-clock-power-1.rst). The release 1.4 candidate's whole
+       sign-off run of the tile passed with the same clock power.
    * - R-23
      - The post-route ECO's hold repair refused an endpoint whose smallest
        hold cell cost more setup at SS than the margin allowed, and left it

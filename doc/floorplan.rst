@@ -217,17 +217,19 @@ and the top at the chip's feed points, one on an M9 strap of each net at
 every point of a 50 um grid (signoff/bma_power.toml, written by
 scripts/power_sources.py from the routed top), with each tile drawing the
 power of its own run. The figures are in the table below, from the runs
-named there, which counted each SRAM at 6.99 mW and each tile at 2.10 mW.
-Release 1.4 draws less at both levels, and its drops come from the release
-1.4 candidate's whole sign-off runs.
+named there. The tile's are those of the release 1.4 candidate's whole
+sign-off runs. The top's run counted each SRAM at 6.99 mW and each tile at
+2.10 mW, and release 1.4 draws less at both, so the top's drops of release
+1.4 come from the candidate's block run.
 
 =============== ============== ============== ==============
 figure          tile           top            block, summed
 =============== ============== ============== ==============
 limit           0.8%           2.2%           3%
-VDD drop        0.172%         2.084%         2.26%
-VSS drop        0.190%         1.800%         1.99%
-run             tile-signoff-3 top-signoff-3
+VDD drop        0.215%         2.084%         2.30%
+VSS drop        0.205%         1.800%         2.01%
+run             release 1.4    top-signoff-3
+                candidate
 =============== ============== ============== ==============
 
 The top's worst points lie at the SRAM block, against its 2.2% share; the
