@@ -316,10 +316,23 @@ Release 1.3 also ran both tests on release 1.2's final netlist, which it
 rebuilt as its base. Release 1.4 builds no such base, so release 1.2's
 fault stands for it in RTL alone. In release 1.3's release run all eight
 runs came out as expected, release 1.2's RTL and netlist failing and
-release 1.3's passing (runs/release-1.3.rst). Release 1.4's six runs come
-from the release 1.4 candidate's ``make signoff``. The RTL runs take 1 to
-2 s each. On four cores the gate-level ``status_busy`` took 2 min 43 s and
-``enable_mark`` 22 s on release 1.2's netlist.
+release 1.3's passing (runs/release-1.3.rst). In the release 1.4
+candidate's ``make signoff`` the six runs came out as expected:
+
+=================================== ========= =====
+design and test                     expected  seen
+=================================== ========= =====
+``release12_rtl/status_busy``       fail      fail
+``release12_rtl/enable_mark``       fail      fail
+``current_rtl/status_busy``         pass      pass
+``current_rtl/enable_mark``         pass      pass
+``current_netlist/status_busy``     pass      pass
+``current_netlist/enable_mark``     pass      pass
+=================================== ========= =====
+
+The RTL runs take 1 to 2 s each. On four cores the gate-level
+``status_busy`` took 2 min 43 s and ``enable_mark`` 22 s on release 1.2's
+netlist.
 
 Line mutants
 ~~~~~~~~~~~~
