@@ -250,11 +250,10 @@ covering run has not been made yet says so.
        read. The top's tree hangs each gate on the nearest leaf buffer's
        net beside the memory's clock pin and sizes it for 60 ps of slew at
        SS (ICGx5 LVT, about 52 ps).
-     - The block's sign-off power check with the gates and release 1.3's
-       tiles: SRAMs 6.55 mW in their view against 17.96, block 76.32 mW.
-       The locked bench, coverage and mutants pass on the new RTL. The
-       release 1.4 candidate's whole sign-off run of the block gives the
-       final figure.
+     - The block's sign-off power check in the release 1.4 candidate's
+       whole sign-off runs: SRAMs 6.54 mW in their view against 17.96, block
+       71.13 mW against 87.82. The locked bench, coverage and mutants pass
+       on the new RTL.
    * - R-22
      - The tile's tree builder aimed its leaves at 0.77 of the constraints'
        80 ps clock-path limit (61.6 ps) and balanced the tree by delaying
@@ -278,10 +277,10 @@ covering run has not been made yet says so.
        and gives each refused endpoint the first of BUFx2, HB1 and HB2 at
        its data pin that raises its hold while setup at SS stays at 11 ps
        or more (top) or 12 ps (tile). The top repairs hold to 12 ps.
-     - Flat timing of the release 1.4 candidate's layout (``make
-       signoff-timing-bma``): stream output hold +12.0 ps at FF, setup
-       +25.1 ps at SS. The candidate's whole sign-off run of the block
-       gives the final figures.
+     - The release 1.4 candidate's whole sign-off run of the block: hold
+       +12.2 ps at FF, setup +37.8 ps at SS (``m_axis_tready``). Its flat
+       timing (``make signoff-timing-bma``): stream output hold +12.0 ps at
+       FF, setup +25.1 ps at SS.
    * - R-24
      - The post-route ECO read the constraints before the parasitics, so it
        picked the port budgets' reference register on unextracted arrivals,
@@ -292,4 +291,5 @@ covering run has not been made yet says so.
      - flow/eco.tcl reads the parasitics before the constraints and again
        after them, as the flow's last timing and sign-off do.
      - runs/correlation-2.rst for the same order in the flow's last timing;
-       the release 1.4 candidate's whole sign-off run of the block.
+       the release 1.4 candidate's whole sign-off run of the block, which
+       passed with hold +12.2 ps at FF after a repair to 12 ps.

@@ -208,28 +208,24 @@ specification counts each SRAM at 4 mW. The locked limits add 4 mW to each
 SRAM instance on top of its Liberty power, so sign-off counts each at more
 than the specification asks. With the memories' clock gates of release 1.4
 the Liberty power on the workload is 0.70 mW for a coarse SRAM and 1.29 mW
-for a fine one, so sign-off counts them at 4.70 and 5.29 mW (the block's
-power check with release 1.3's tiles). Release 1.3 counted each at 6.99 mW.
+for a fine one, so sign-off counts them at 4.70 and 5.29 mW (the release
+1.4 candidate's whole sign-off runs). Release 1.3 counted each at 6.99 mW.
 
 Sign-off measures each level on its own, per rail, at TT (0.7 V) and with the
 power of the workload. The tile is fed over its M5 straps as ideal sources,
 and the top at the chip's feed points, one on an M9 strap of each net at
 every point of a 50 um grid (signoff/bma_power.toml, written by
 scripts/power_sources.py from the routed top), with each tile drawing the
-power of its own run. The figures are in the table below, from the runs
-named there. The tile's are those of the release 1.4 candidate's whole
-sign-off runs. The top's run counted each SRAM at 6.99 mW and each tile at
-2.10 mW, and release 1.4 draws less at both, so the top's drops of release
-1.4 come from the candidate's block run.
+power of its own run. The table gives the figures of the release 1.4
+candidate's whole sign-off runs. Release 1.3's top, which counted each SRAM
+at 6.99 mW and each tile at 2.33 mW, read 2.09%.
 
 =============== ============== ============== ==============
 figure          tile           top            block, summed
 =============== ============== ============== ==============
 limit           0.8%           2.2%           3%
-VDD drop        0.215%         2.084%         2.30%
-VSS drop        0.205%         1.800%         2.01%
-run             release 1.4    top-signoff-3
-                candidate
+VDD drop        0.215%         1.493%         1.71%
+VSS drop        0.205%         1.396%         1.60%
 =============== ============== ============== ==============
 
 The top's worst points lie at the SRAM block, against its 2.2% share; the

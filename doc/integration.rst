@@ -151,23 +151,20 @@ not counted. Sign-off counts each tile at the power of its own run and adds
 4 mW to each SRAM on top of what the SRAM's Liberty view charges, as the
 specification's limits ask.
 
-=============================== =========== =========== ==========================================
-part                            release 1.3 release 1.4 run (release 1.4)
-=============================== =========== =========== ==========================================
-16 tiles                        37.30 mW    32.16 mW    candidate's tile sign-off, 2.010 mW a tile
-top's own cells                 8.56 mW     8.47 mW     block power check, release 1.3's tiles
-6 SRAMs, Liberty view           17.96 mW    6.55 mW     block power check, release 1.3's tiles
+=============================== =========== ===========
+part                            release 1.3 release 1.4
+=============================== =========== ===========
+16 tiles                        37.30 mW    32.16 mW
+top's own cells                 8.56 mW     8.43 mW
+6 SRAMs, Liberty view           17.96 mW    6.54 mW
 6 SRAMs, added by the limits    24.00 mW    24.00 mW
-block                           87.82 mW    76.32 mW    block power check, release 1.3's tiles
-=============================== =========== =========== ==========================================
+block                           87.82 mW    71.13 mW
+=============================== =========== ===========
 
 The release 1.3 figures are those of its release run (runs/power-1.rst gives
-them by unit). The tile's figure of release 1.4 is that of the release 1.4
-candidate's whole sign-off runs, in which the tile passed with 0.672 mW of
-clock power. The top's and the block's figures come from a sign-off power
-check of the block with the SRAM clock gates and release 1.3's tiles, each
-counted at 2.331 mW. Counting each tile at 2.010 mW instead gives about
-71.2 mW, and the candidate's block run measures it.
+them by unit), and the release 1.4 figures those of the release 1.4
+candidate's whole sign-off runs, in which each tile draws 2.010 mW, 0.672 mW
+of it in its clock tree.
 
 Two things drive the saving. Each SRAM's clock now runs only in cycles with
 a request, and the SRAM's view charges 1.345 pJ on every clock edge, so an
@@ -187,16 +184,14 @@ The measured drops are in the table.
 figure          tile           top            block, summed
 =============== ============== ============== ==============
 limit           0.8%           2.2%           3%
-VDD drop        0.215%         2.084%         2.30%
-VSS drop        0.205%         1.800%         2.01%
-run             release 1.4    top-signoff-4
-                candidate
+VDD drop        0.215%         1.493%         1.71%
+VSS drop        0.205%         1.396%         1.60%
 =============== ============== ============== ==============
 
-The tile's drops are those of the release 1.4 candidate's whole sign-off
-runs. The top's come from top-signoff-4, which counted each tile at 2.10 mW
-and each SRAM at 6.99 mW, and release 1.4 draws less at both. The top's
-drops of release 1.4 come from the candidate's block run.
+The drops are those of the release 1.4 candidate's whole sign-off runs,
+which count each tile at 2.010 mW and each SRAM at its Liberty power plus
+4 mW (4.70 mW coarse, 5.29 mW fine). The top's worst points lie at the SRAM
+block. Release 1.3 read 2.09% at the top.
 
 Clock
 -----
@@ -493,9 +488,11 @@ Known limits and open items
   them as empty cells.
 * The sign-off DRC deck runs on a sample of windows of the block (250 of
   1,250), and the kit has no LVS deck, so the GDS is traced to the cells' pins.
-* The sign-off's proof of the block's final netlist against the RTL is not
-  full: in release 1.3, 224 of 14,895 compare points rest on 20,000 random
-  cycles.
+* The sign-off's proof of the block's final netlist is made with
+  ``scan_en`` at 0, and the nine scan outputs are not compared. In release
+  1.4 every other output, register and SRAM input is proved. Release 1.3's
+  proof of its metal revision left 224 of 14,895 compare points to 20,000
+  random cycles.
 * A pair takes SCALE when its processing starts, so a SCALE write can apply
   to pairs that arrived before it (see Software). A later base-layer
   revision should capture SCALE with the pair when its first beat is taken
