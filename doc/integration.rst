@@ -164,7 +164,7 @@ block                           87.82 mW    71.13 mW
 The release 1.3 figures are those of its release run (runs/power-1.rst gives
 them by unit), and the release 1.4 figures those of the release 1.4
 candidate's whole sign-off runs, in which each tile draws 2.010 mW, 0.672 mW
-of it in its clock tree.
+of it in its clock tree and gates.
 
 Two things drive the saving. Each SRAM's clock now runs only in cycles with
 a request, and the SRAM's view charges 1.345 pJ on every clock edge, so an
