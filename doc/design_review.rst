@@ -278,9 +278,9 @@ covering run has not been made yet says so.
        its data pin that raises its hold while setup at SS stays at 11 ps
        or more (top) or 12 ps (tile). The top repairs hold to 12 ps.
      - The release 1.4 candidate's whole sign-off run of the block: hold
-       +12.2 ps at FF, setup +37.8 ps at SS (``m_axis_tready``). Its flat
-       timing (``make signoff-timing-bma``): stream output hold +12.0 ps at
-       FF, setup +25.1 ps at SS.
+       +12.2 ps at FF (``s_axis_tdata``), setup +37.8 ps at SS
+       (``m_axis_tready``). Its flat timing (``make signoff-timing-bma``):
+       stream output hold +12.0 ps at FF, setup +25.1 ps at SS.
    * - R-24
      - The post-route ECO read the constraints before the parasitics, so it
        picked the port budgets' reference register on unextracted arrivals,
