@@ -46,6 +46,11 @@ metal, flat, gate after framing   routed      -14.3  0     n/a    0        n/a  
 metal, gates on the OR inputs     partial     +19.6  0     +7.8   0        0     3,469     release-1.3.rst
 release 1.3, clean make signoff   PASS        +19.6  0     +7.8   0        0     3,469     release-1.3.rst
 tile, 37.5 ps leaf slew aim       sign-off    +41.1  0     +12.9  0        0     3,276     tile-clock-power-1.rst
+top, SRAM clock gates, power      partial     +22.3  0     +3.8   0        n/a   3,461     release-1.4.rst
+top, ECO pass at data pins        routed      +12.1  0     +5.1   0        n/a   n/a       release-1.4.rst
+tile, 1.4 candidate, whole        PASS        +41.1  0     +12.9  0        0     3,276     release-1.4.rst
+top, 1.4 candidate, whole         PASS        +37.8  0     +12.2  0        0     3,470     release-1.4.rst
+top, flat on the 1.4 candidate    routed      +25.1  0     +12.0  0        n/a   n/a       make signoff-timing-bma
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure
