@@ -114,15 +114,44 @@ address name      access reset      content
                                     buffer, modulo 2^32
 0x018   DROPPED   RO     0          pairs dropped by the framing rules,
                                     modulo 2^32
+0x01C   ZERO      RO     0          words formed from a zero correlation
+                                    (``phi`` taken as 0), counted as they
+                                    enter the output buffer, modulo 2^32
+0x020   L2P       RO     0          [20:0] check word P of level 2
+0x024   L2W       RO     0          [20:0] check word W of level 2
+0x028   L1P       RO     0          [20:0] check word P of level 1
+0x02C   L1W       RO     0          [20:0] check word W of level 1
+0x030   L0P       RO     0          [20:0] check word P of level 0
+0x034   L0W       RO     0          [20:0] check word W of level 0
 ======= ========= ====== ========== ==========================================
 
-ID reads 0x424D0324 in releases 1.3 and 1.4, with version 0x03 and
-``LANES = 36``, the size that the design is built at. Release 1.4 has new
-base layers and release 1.3's function, and keeps its version. Release 1.3
-is a metal-only revision of release 1.2, which reads 0x424D0224 (version
-0x02), and releases 1.0 and 1.1 read version 0x01. The version bits come from eight tie cells rather than from
-logic, so a metal change can flip any of them and a metal-only revision of the
-block can be told apart from software.
+ID reads 0x424D0524 in release 1.5: version 0x05 and ``LANES = 36``, the
+size that the design is built at. Each release's version:
+
+======== ======= ============ ===============================================
+release  version ID           why
+======== ======= ============ ===============================================
+1.0, 1.1 0x01    0x424D0124   first releases
+1.2      0x02    0x424D0224   new base layers
+1.3      0x03    0x424D0324   metal-only revision of 1.2 (control fixes)
+1.4      0x03    0x424D0324   new base layers with 1.3's function (SRAM clock
+                              gates); the release's test bench still checked
+                              0x424D0324, so the ties stayed as they were
+1.5      0x05    0x424D0524   new base layers with a new function: SCALE
+                              taken with each pair, zero correlation, ZERO
+                              and the level check words
+======== ======= ============ ===============================================
+
+Version 0x04 was not used. The version bits come from eight tie cells rather
+than from logic, so a metal change can flip any of them and a metal-only
+revision of the block can be told apart from software.
+
+The check words L2P to L0W are defined in the specification (Level results).
+They hold the last pair whose 16th level 0 result has been taken, from the
+cycle after that result until the same cycle of the next pair, which is at
+least some 600 cycles after the pair's last word has left the output buffer.
+Software that reads them after it has taken a pair's last word, and within
+that time, reads that pair's words.
 
 STATUS[0] is set from a pair's first beat until the pair's last coarse word
 is written, a few cycles after beat 512. STATUS therefore reads 0 only when
@@ -141,15 +170,15 @@ Where requests meet
 * ERROR: a bit that hardware sets in the cycle in which a write of 1 clears
   it stays set.
 * SCALE: a pair takes the value that the register holds in the cycle in
-  which the pair starts processing, and a write performed in that same cycle
-  serves the next pair. Processing starts when the pair is stored and the
-  output buffer is empty, which can be long after the pair arrived. With the
-  receiver holding ``m_axis_tready`` low and two pairs stored, a SCALE write
-  applies to both, although they arrived before it. In the specification's
-  sign-convention example a change from +512 to -512 at that point reads
-  those pairs as 9.75 samples instead of 10.25. To change SCALE, software must
-  clear CTRL.ENABLE, wait until STATUS reads 0, write SCALE and then set
-  ENABLE again.
+  which its first beat is taken, the cycle in which its marked beat stands
+  in the input register and ENABLE is sampled, and keeps it until its 16th
+  word enters the output buffer. A write performed in that same cycle or
+  later serves later pairs only, so SCALE may be written at any time, also
+  while pairs are stored and waiting. Releases 1.0 to 1.4 took SCALE when
+  the pair started processing, and software had to drain the block before a
+  change.
+* ZERO counts a word in the cycle in which it enters the output buffer, as
+  PAIRS counts a pair with its 16th word.
 * CTRL.ENABLE: clearing it stops the input at the next pair boundary. The
   pair being received finishes, and pairs already stored are processed. A
   beat with ``s_axis_tuser`` at 1 starts a pair only if ENABLE is 1 in the
@@ -160,7 +189,7 @@ Where requests meet
   hunts with ``s_axis_tready`` low, so no further beat is taken until ENABLE
   is set. After that, beats without ``s_axis_tuser`` are taken and discarded
   until the next mark.
-* PAIRS and DROPPED: a read returns the value of the clk cycle in which the
+* PAIRS, DROPPED, ZERO and the check words: a read returns the value of the clk cycle in which the
   register file takes the request.
 * ERROR.SEED and ERROR.FRAMING are set by hardware only; both are never set
   in the same cycle from the same pair, and each counts as its own bit.

@@ -150,16 +150,31 @@ k=0   1     2     3     4     5     6     7     8     9     10    11
 
 The phase ``phi`` is the final ``z`` as a signed 16-bit value. Because seven
 entries of the table are odd and the start is 0 or 16,384 in magnitude,
-``phi`` is always odd. A zero vector gives the sum of the table (18,177), and
-its SAD result is still reported. At SCALE = +512 that phase adds
+``phi`` is always odd for a non-zero ``C``. The CORDIC does not normalize
+``C``, so a weak correlation gives a coarse phase: the error against atan2
+stays within 7 units for ``|C|`` of 2^16 or more, but reaches 67 at 2^10.
+
+Zero correlation
+~~~~~~~~~~~~~~~~
+
+When both parts of ``C`` are zero the phase is undefined. The top then takes
+``phi = 0``, so the phase term below is 0 and ``disp = sat16(256 d)``, and the
+register ZERO (see the interface description) counts the word. The output
+word has the same fields as any other; software that must tell such words
+apart reads ZERO. ``C`` is zero:
+
+* in an all-zero pair;
+* in tile 0 with ``d <= -64`` and in tile 15 with ``d >= 64``, for any data,
+  because every post sample of the kernel's span at ``d`` lies off the line;
+* for any data in which the kernel's 64 pre samples are all zero, or the 64
+  post samples at ``d`` are all zero (off the line or zero in both parts);
+* by cancellation in other data, which the exact integer sums allow but which
+  speckle seldom gives.
+
+Releases 1.0 to 1.4 ran the CORDIC on a zero vector as on any other. It then
+gives the sum of the table (18,177), which at SCALE = +512 adds
 ``(18,177 x 512 + 16,384) >> 15 = 284``, or +1.11 samples, to ``256 d``, and
-no bit of the output word marks it. ``C`` is zero when the kernel's pre
-samples or the post samples at ``d`` are all zero, as in an all-zero pair,
-and for any data in tile 0 with ``d <= -64`` and in tile 15 with ``d >= 64``,
-where every post sample lies off the line. The integration notes say how
-software should treat such words. The CORDIC does not normalize ``C``, so a
-weak correlation gives a coarse phase: the error against atan2 stays within 7
-units for ``|C|`` of 2^16 or more, but reaches 67 at 2^10.
+no register counted it.
 
 Displacement
 ~~~~~~~~~~~~
@@ -169,9 +184,14 @@ The output displacement, in 1/256 sample, is::
     disp = sat16(256 d + ((phi * SCALE + 16384) >> 15))
 
 ``SCALE`` is the signed 16-bit register of that name, so software can match
-either sign convention of the beamformer's Q. It is sampled when the pair
-starts processing, not when the pair arrives. The interface description
-(Where requests meet) gives what this means for a change of SCALE.
+either sign convention of the beamformer's Q. A pair takes the SCALE that the
+register holds in the cycle in which its first beat is taken, that is, the
+``clk`` cycle in which its marked beat stands in the input register and
+ENABLE is sampled (one cycle after the beat's handshake). The pair keeps that
+value in its bank and through processing until its 16th word enters the
+output buffer. A SCALE write performed in any later cycle serves later pairs
+only, however long the pair waits in its bank. Releases 1.0 to 1.4 took SCALE
+when the pair started processing instead.
 The product is a 32-bit signed value, the shift rounds half up, and ``sat16``
 limits the sum to -32,768 to +32,767.
 
@@ -221,6 +241,37 @@ bits    content
 
 TLAST marks the 16th word. Bit 31 lets a receiver that was not reset with the
 block find the start of a packet after a core reset cut the previous one short.
+
+Level results
+~~~~~~~~~~~~~
+
+Each pair gives 48 tile results, 16 a level in the order in which the top
+takes them from the chain (tile 0 first, levels 2, 1 and 0). Only level 0
+reaches the output words, and a wrong level 2 or level 1 result is often
+absorbed by the next level's search. So that software and a test bench can
+check every level through the register port, the top folds each level's 16
+results into two 21-bit check words. A result is packed as::
+
+    r = err << 20 | lane << 14 | sad        (21 bits: error, 6-bit lane, 14-bit SAD)
+
+and for the results ``r[0] .. r[15]`` of one level, in the order taken::
+
+    P = r[0] xor r[1] xor ... xor r[15]
+    W = 0;  for k = 0 .. 15:  W = (W * x) xor r[k]
+
+where ``W * x`` is a product in GF(2^21) modulo ``x^21 + x^2 + 1``: a shift
+left by one, and if bit 21 was set, that bit cleared and 0b101 XORed into
+the low bits. Then ``W = sum over k of r[k] x^(15-k)``. P and W detect any
+difference in one result, and where exactly one result of the level differs
+they name it: with ``e`` the difference in P, the difference in W is
+``e x^(15-k)`` for tile ``k`` alone. The pair's six words (P and W of levels
+2, 1 and 0) are readable in the registers L2P to L0W of the interface
+description from the cycle after the pair's 16th level 0 result is taken up
+to the same cycle of the next pair, and a core reset clears them. The
+registers are the only means by which results of levels 2 and 1 leave the
+block: the output words are 32 bits a kernel, and at about seven ``pclk``
+cycles an access the register port could carry no more than about 23 of the
+48 results in the 854 cycles that a pair takes.
 
 The chain
 ---------
