@@ -33,20 +33,34 @@ TOP_RTL := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(sort $(wildcard rtl/common
 
 all: ci-flow handoff
 
-# Release 1.2's RTL
-# The fault tests run release 1.2's RTL, before the control fixes of release
-# 1.3, which is taken from the history.
-BASE_COMMIT := a0d46fbd47507bec6e1a1a587737aa1bdb5bf285
+# Earlier releases' RTL for the fault tests, taken from the history with the
+# file list of their own design.json. Release 1.2 is before the control fixes
+# of release 1.3. Release 1.4 is before the function of release 1.5, and its
+# version ties are set to 0x05 in the copy, so that the new tests judge the
+# function and do not stop at the ID.
+RELEASE12_COMMIT := a0d46fbd47507bec6e1a1a587737aa1bdb5bf285
+RELEASE14_COMMIT := f85e09ac62e14749c5e130032c448dfab9db0e69
 BASE_RTL_DIR := build/base_rtl
-BASE_TOP_RTL = $(addprefix $(BASE_RTL_DIR)/,$(TOP_RTL))
+
+# $(call base_rtl,NAME,COMMIT,EDIT)
+define base_rtl
+	@git cat-file -e $(2)^{commit} 2>/dev/null \
+	  || { echo "FAIL base-rtl: commit $(2) is not in this clone's history; clone without --depth"; exit 1; }
+	$(STAGE) --name base-rtl-$(1) --stamp $(BASE_RTL_DIR)/$(1)/rtl.stamp --log $(BASE_RTL_DIR)/$(1).log \
+	  --output $(BASE_RTL_DIR)/$(1)/files.txt \
+	  -- sh -c "rm -rf $(BASE_RTL_DIR)/$(1)/rtl && mkdir -p $(BASE_RTL_DIR)/$(1) \
+	    && git archive $(2) rtl | tar -x -C $(BASE_RTL_DIR)/$(1) $(3) \
+	    && git show $(2):design.json | python3 -c 'import json, sys; print(\"\\n\".join(\"$(BASE_RTL_DIR)/$(1)/\" + f for f in json.load(sys.stdin)[\"files\"]))' \
+	      > $(BASE_RTL_DIR)/$(1)/files.txt"
+endef
+
+VERSION_05 := && sed -i \"s/VERSION = 8'h03;/VERSION = 8'h05;/\" $(BASE_RTL_DIR)/release14/rtl/top/bma_regfile.sv \
+  && grep -q \"VERSION = 8'h05;\" $(BASE_RTL_DIR)/release14/rtl/top/bma_regfile.sv
 
 .PHONY: base-rtl
 base-rtl:
-	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null \
-	  || { echo "FAIL base-rtl: commit $(BASE_COMMIT) is not in this clone's history; clone without --depth"; exit 1; }
-	$(STAGE) --name base-rtl --stamp $(BASE_RTL_DIR)/rtl.stamp --log $(BASE_RTL_DIR)/rtl.log \
-	  $(foreach f,$(TOP_RTL),--output $(BASE_RTL_DIR)/$(f)) \
-	  -- sh -c "rm -rf $(BASE_RTL_DIR)/rtl && git archive $(BASE_COMMIT) rtl | tar -x -C $(BASE_RTL_DIR)"
+	$(call base_rtl,release12,$(RELEASE12_COMMIT),)
+	$(call base_rtl,release14,$(RELEASE14_COMMIT),$(VERSION_05))
 
 # bma_tile
 

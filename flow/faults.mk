@@ -1,25 +1,31 @@
-# Fault tests and line mutants of the control fixes of release 1.3. Included by the
-# Makefile after flow/checks.mk.
+# Fault tests of the control fixes of release 1.3 and of release 1.5's function,
+# and line mutants of the control fixes. Included by the Makefile after
+# flow/checks.mk.
 
 .PHONY: signoff-faults signoff-selftest-faults signoff-line-mutants signoff-selftest-line-mutants
 
 FAULTS := $(CHECKS)/faults
 FAULT_RUNS := status_busy enable_mark
+FUNCTION_RUNS := scale_queue zero_corr
+ALL_FAULT_RUNS := $(FAULT_RUNS) $(FUNCTION_RUNS)
 BENCH_MODELS := $(sort $(wildcard tb/cells/*.v))
 FAULT_SCRIPT := python3 scripts/checks/fault_tests.py
 
-# $(call fault_rtl,NAME,FILES), $(call fault_netlist,NAME,NETLISTS)
-fault_rtl = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix --run ,$(FAULT_RUNS)) \
+# $(call fault_rtl,NAME,FILES,RUNS), $(call fault_listed,NAME,FILE_LIST,RUNS),
+# $(call fault_netlist,NAME,NETLISTS,RUNS)
+fault_rtl = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix --run ,$(3)) \
   $(addprefix --source ,$(2) $(BENCH_MODELS))
-fault_netlist = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix --run ,$(FAULT_RUNS)) \
+fault_listed = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix --run ,$(3)) \
+  $$(sed 's/^/--source /' $(2)) $(addprefix --source ,$(BENCH_MODELS))
+fault_netlist = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix --run ,$(3)) \
   $(addprefix --netlist ,$(2)) --kit $(PLATFORM_DIR)/verilog/stdcell $(addprefix --model ,$(BENCH_MODELS)) \
   --source $(COMMON_RTL)
 
 # Each run of each design, from the file lists that the scripts wrote; a
 # run's exit status goes beside its log.
-# $(call bench_runs,FOLDER,NAMES)
+# $(call bench_runs,FOLDER,NAMES,RUNS)
 define bench_runs
-	@for name in $(2); do for run in $(FAULT_RUNS); do \
+	@for name in $(2); do for run in $(if $(3),$(3),$(FAULT_RUNS)); do \
 	  echo "$$name $$run"; status=0; \
 	  timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/$$name/$$run.f,bma_tb,1) > $(1)/$$name/$$run.log 2>&1 \
 	    || status=$$?; \
@@ -27,19 +33,28 @@ define bench_runs
 	done; done
 endef
 
-# The two runs on release 1.2's RTL, which must fail on their own checks,
-# and on the RTL and final netlist as they stand, which must pass. The
-# netlist runs at gate level with scan_en, test_mode and scan_in at 0.
+# Release 1.2's RTL must fail status_busy and enable_mark on their own checks,
+# and release 1.4's (at version 0x05) scale_queue and zero_corr. The RTL and
+# final netlist as they stand must pass all four. The netlist runs at gate
+# level with scan_en, test_mode and scan_in at 0.
 signoff-faults: base-rtl
-	$(call need_inputs,faults,$(BASE_TOP_RTL) $(TOP_RTL) $(TILE_NETLIST) $(TOP_NETLIST))
+	$(call need_inputs,faults,$(BASE_RTL_DIR)/release12/files.txt $(BASE_RTL_DIR)/release14/files.txt $(TOP_RTL) $(TILE_NETLIST) $(TOP_NETLIST))
 	@mkdir -p $(FAULTS)
 	@rm -f $(CHECKS)/faults.txt
-	$(call fault_rtl,release12_rtl,$(BASE_TOP_RTL))
-	$(call fault_rtl,current_rtl,$(TOP_RTL))
-	$(call fault_netlist,current_netlist,$(TILE_NETLIST) $(TOP_NETLIST))
-	$(call bench_runs,$(FAULTS),release12_rtl current_rtl current_netlist)
+	$(call fault_listed,release12_rtl,$(BASE_RTL_DIR)/release12/files.txt,$(FAULT_RUNS))
+	$(call fault_listed,release14_rtl,$(BASE_RTL_DIR)/release14/files.txt,$(FUNCTION_RUNS))
+	$(call fault_rtl,current_rtl,$(TOP_RTL),$(ALL_FAULT_RUNS))
+	$(call fault_netlist,current_netlist,$(TILE_NETLIST) $(TOP_NETLIST),$(ALL_FAULT_RUNS))
+	$(call bench_runs,$(FAULTS),release12_rtl,$(FAULT_RUNS))
+	$(call bench_runs,$(FAULTS),release14_rtl,$(FUNCTION_RUNS))
+	$(call bench_runs,$(FAULTS),current_rtl current_netlist,$(ALL_FAULT_RUNS))
 	$(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FAULT_RUNS)) --expect release12_rtl=fail \
-	  --expect current_rtl=pass --expect current_netlist=pass --report $(CHECKS)/faults.txt
+	  --report $(CHECKS)/faults_release12.txt
+	$(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FUNCTION_RUNS)) --expect release14_rtl=fail \
+	  --report $(CHECKS)/faults_release14.txt
+	$(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(ALL_FAULT_RUNS)) --expect current_rtl=pass \
+	  --expect current_netlist=pass --report $(CHECKS)/faults_current.txt
+	cat $(CHECKS)/faults_release12.txt $(CHECKS)/faults_release14.txt $(CHECKS)/faults_current.txt > $(CHECKS)/faults.txt
 
 # Self-test: a netlist in which the simulator finds no bma must not count as
 # the expected failure.
@@ -49,8 +64,8 @@ signoff-selftest-faults:
 	$(call need_inputs,selftest_faults,$(TILE_NETLIST) $(TOP_NETLIST))
 	@mkdir -p $(FAULTS_BAD)
 	sed 's/^module bma (/module bma_renamed (/' $(TOP_NETLIST) > $(FAULTS_BAD)/bma.v
-	$(call fault_netlist,renamed,$(TILE_NETLIST) $(FAULTS_BAD)/bma.v)
-	$(call bench_runs,$(FAULTS),renamed)
+	$(call fault_netlist,renamed,$(TILE_NETLIST) $(FAULTS_BAD)/bma.v,$(FAULT_RUNS))
+	$(call bench_runs,$(FAULTS),renamed,$(FAULT_RUNS))
 	@status=0; $(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FAULT_RUNS)) --expect renamed=fail \
 	  > $(FAULTS_BAD)/judge.log 2>&1 || status=$$?; cat $(FAULTS_BAD)/judge.log; \
 	if [ $$status -ne 0 ] && grep -q "expected fail, seen error (the run did not start" $(FAULTS_BAD)/judge.log; then \

@@ -66,11 +66,13 @@ signoff-pin-table-selftest:
 	python3 scripts/checks/pin_table.py selftest --table doc/integration.rst --lef $(REL)/bma.lef \
 	  --out $(CHECKS)/handoff_pin_table
 
-# Release 1.3's block views, built by its own Makefile in a checkout of its
-# commit, against the views as they stand
-REFERENCE_COMMIT := 1c5219ce34f70e42727c9a102633cfff7aa3a3d1
-REFERENCE := build/release-1.3
-REFERENCE_TOP := $(REFERENCE)/build/bma/metal
+# Release 1.4's block views, built by its own Makefile in a checkout of its
+# commit, against the views as they stand. The tile is release 1.4's, so its
+# final DEF must equal the reference build's byte for byte.
+REFERENCE_COMMIT := f85e09ac62e14749c5e130032c448dfab9db0e69
+REFERENCE := build/release-1.4
+REFERENCE_TOP := $(REFERENCE)/build/bma
+REFERENCE_TILE := $(REFERENCE)/build/bma_tile
 
 .PHONY: reference-views-bma compare-views-bma
 reference-views-bma:
@@ -78,10 +80,11 @@ reference-views-bma:
 	  || { echo "FAIL reference-views-bma: commit $(REFERENCE_COMMIT) is not in this clone's history; clone without --depth"; exit 1; }
 	@test -e $(REFERENCE)/.git || { rm -rf $(REFERENCE); git worktree prune; git worktree add --detach $(REFERENCE) $(REFERENCE_COMMIT); }
 	$(MAKE) --no-print-directory -C $(REFERENCE) views-bma abstract-bma THREADS=$(THREADS) > $(REFERENCE).log 2>&1 \
-	  || { echo "FAIL reference-views-bma: release 1.3's build stopped, see $(REFERENCE).log"; exit 1; }
+	  || { echo "FAIL reference-views-bma: release 1.4's build stopped, see $(REFERENCE).log"; exit 1; }
 
 compare-views-bma: reference-views-bma views-bma abstract-bma
 	@mkdir -p $(CHECKS)
 	python3 scripts/compare_views.py --same-lef --lef $(REFERENCE_TOP)/bma.lef $(REL)/bma.lef \
 	  $(foreach view,slow fast,--liberty $(REFERENCE_TOP)/bma_$(view).lib $(REL)/bma_$(view).lib) \
-	  --report $(CHECKS)/views_vs_release13.txt
+	  --same-file $(REFERENCE_TILE)/final.def $(TILE)/final.def \
+	  --report $(CHECKS)/views_vs_release14.txt

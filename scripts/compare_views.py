@@ -2,6 +2,7 @@
 """Differences of a block's LEF and Liberty views from those of an earlier release."""
 
 import argparse
+import hashlib
 import re
 
 GROUP = re.compile(r'\s*(?:pin|bus)\s*\(\s*"?([^")]+)')
@@ -59,6 +60,8 @@ def main():
     parser.add_argument("--lef", nargs=2, metavar=("OLD", "NEW"), required=True)
     parser.add_argument("--liberty", nargs=2, action="append", metavar=("OLD", "NEW"), required=True)
     parser.add_argument("--same-lef", action="store_true", help="fail unless the LEF views are equal")
+    parser.add_argument("--same-file", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
+                        help="fail unless the two files are equal byte for byte")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -82,6 +85,15 @@ def main():
                      % (new_path, len(changed), len({key[0] for key in new})))
         for pin, shift in sorted(changed.items(), key=lambda item: -abs(item[1])):
             lines.append("  %-20s largest change %+.2f" % (pin, shift))
+    for old_path, new_path in args.same_file:
+        digests = []
+        for path in (old_path, new_path):
+            with open(path, "rb") as handle:
+                digests.append(hashlib.sha256(handle.read()).hexdigest())
+        lines.append("sha256 %s %s" % (digests[0], old_path))
+        lines.append("sha256 %s %s" % (digests[1], new_path))
+        if digests[0] != digests[1]:
+            faults.append("%s differs from %s" % (new_path, old_path))
     lines += ["FAIL views: " + fault for fault in faults]
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
