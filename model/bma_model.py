@@ -27,9 +27,13 @@ CORDIC_BITS = 25
 
 # ID register: name, version of the release (tie cells), lane count
 ID_NAME = 0x424D
-VERSION = 0x03
+VERSION = 0x05
 
 ANGLE_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
+
+# Level check words in GF(2^21) modulo x^21 + x^2 + 1
+CHECK_BITS = 21
+CHECK_POLYNOMIAL = 1 << 21 | 0b101
 
 
 def id_value(lanes=LANES, version=VERSION):
@@ -172,6 +176,14 @@ def cordic_phase(x, y):
     return z
 
 
+def fine_phase(real, imag):
+    # The CORDIC of a zero vector would give the sum of the angle table, so
+    # the top takes phi = 0 there and flags the word for ZERO.
+    if real == 0 and imag == 0:
+        return 0, True
+    return cordic_phase(real, imag), False
+
+
 def scale_phase(phi, scale):
     return (phi * scale + 16384) >> 15
 
@@ -195,8 +207,10 @@ class PairResult:
     d: list = field(default_factory=lambda: [0] * TILES)
     correlation: list = field(default_factory=lambda: [(0, 0)] * TILES)
     phi: list = field(default_factory=lambda: [0] * TILES)
+    zero: list = field(default_factory=lambda: [False] * TILES)
     disp: list = field(default_factory=lambda: [0] * TILES)
     error: int = 0
+    scale: int = 0
     words: list = field(default_factory=list)
 
 
@@ -207,7 +221,7 @@ def process_pair(pre_iq, post_iq, scale, lanes=LANES, gaps=None):
         gaps = {1: level_gap(1, lanes), 0: level_gap(0, lanes)}
     pre_levels = pyramid(envelope(*pre_iq))
     post_levels = pyramid(envelope(*post_iq))
-    result = PairResult()
+    result = PairResult(scale=scale)
     seeds = [0] * TILES
 
     for level in range(LEVELS - 1, -1, -1):
@@ -239,16 +253,63 @@ def process_pair(pre_iq, post_iq, scale, lanes=LANES, gaps=None):
         d = result.seeds[0][tile] + result.lags[0][tile]
         real, imag = correlate(pre_iq, post_iq, tile, d)
         assert fits_signed(real, 23) and fits_signed(imag, 23)
-        phi = cordic_phase(real, imag)
+        phi, zero = fine_phase(real, imag)
         disp = displacement(d, phi, scale)
         result.d[tile] = d
         result.correlation[tile] = (real, imag)
         result.phi[tile] = phi
+        result.zero[tile] = zero
         result.disp[tile] = disp
 
     result.words = [output_word(int(t == 0), result.error, result.sads[0][t], result.disp[t])
                     for t in range(TILES)]
     return result
+
+
+# Level check words
+
+def level_results(pair, lanes=LANES):
+    """The 48 results r of a pair, levels 2, 1 and 0, tile 0 first in each."""
+    results = []
+    for level in range(LEVELS - 1, -1, -1):
+        for tile in range(TILES):
+            lane = pair.lags[level][tile] + lanes // 2
+            results.append(int(pair.late[level][tile]) << 20 | lane << 14 | pair.sads[level][tile])
+    return results
+
+
+def times_x(word, polynomial=CHECK_POLYNOMIAL):
+    word <<= 1
+    if word >> CHECK_BITS & 1:
+        word ^= polynomial
+    return word
+
+
+def times_power(word, power, polynomial=CHECK_POLYNOMIAL):
+    for _ in range(power):
+        word = times_x(word, polynomial)
+    return word
+
+
+def check_words(results, polynomial=CHECK_POLYNOMIAL):
+    """P and W of the 16 results of one level, in the order taken."""
+    parity = weighted = 0
+    for value in results:
+        parity ^= value
+        weighted = times_x(weighted, polynomial) ^ value
+    return parity, weighted
+
+
+def level_check_words(pair, lanes=LANES):
+    """(P, W) of levels 2, 1 and 0, as L2P/L2W to L0P/L0W read them."""
+    results = level_results(pair, lanes)
+    return [check_words(results[TILES * n:TILES * (n + 1)]) for n in range(LEVELS)]
+
+
+def locate(parity_difference, weighted_difference, polynomial=CHECK_POLYNOMIAL):
+    """Tiles whose single changed result explains the two differences."""
+    return [tile for tile in range(TILES)
+            if times_power(parity_difference, TILES - 1 - tile, polynomial) == weighted_difference]
 
 
 # Input stream and framing
@@ -351,14 +412,28 @@ class StreamResult:
     pairs: list
     framing: FramingResult
     error_register: int
+    zero_words: int
 
 
 def run_stream(beats, scale, lanes=LANES, gaps=None, enable=None):
+    """scale is one SCALE for every pair, or a list with one for each stored pair.
+
+    A stored pair keeps the SCALE that the register held when its first beat
+    was taken, so a list gives them in the order the pairs were stored.
+    """
     framing = frame(beats, enable)
-    pairs = [process_pair(pre, post, scale, lanes, gaps) for pre, post in framing.pairs]
+    if isinstance(scale, (list, tuple)):
+        scales = list(scale)
+        if len(scales) != len(framing.pairs):
+            raise ValueError(f"{len(scales)} SCALE values for {len(framing.pairs)} stored pairs")
+    else:
+        scales = [scale] * len(framing.pairs)
+    pairs = [process_pair(pre, post, value, lanes, gaps)
+             for (pre, post), value in zip(framing.pairs, scales)]
     words = [word for pair in pairs for word in pair.words]
     seed_error = int(any(pair.error for pair in pairs))
-    return StreamResult(words, pairs, framing, framing.framing_error | (seed_error << 1))
+    zero_words = sum(sum(pair.zero) for pair in pairs)
+    return StreamResult(words, pairs, framing, framing.framing_error | (seed_error << 1), zero_words)
 
 
 # Self-check
@@ -406,6 +481,63 @@ def check_cordic(tolerance=10):
     return failures
 
 
+def check_zero(lanes=LANES):
+    from bma_signals import speckle_pair
+
+    failures = []
+    zero = (np.zeros(LINE, dtype=np.int64), np.zeros(LINE, dtype=np.int64))
+    result = process_pair(zero, zero, 512, lanes)
+    if not all(result.zero) or any(result.phi):
+        failures.append("all-zero pair does not give phi 0 in every tile")
+    if result.disp != [sat16(256 * d) for d in result.d]:
+        failures.append("all-zero pair does not give disp = 256 d")
+
+    # A dark first kernel zeroes C of tile 0 alone
+    pre, post = speckle_pair(seed=11, profile=lambda n: np.full_like(n, 6.5, dtype=float),
+                             noise=0.0)
+    for part in pre:
+        part[:KERNEL] = 0
+    result = process_pair(pre, post, 512, lanes)
+    if result.zero != [True] + [False] * (TILES - 1):
+        failures.append(f"dark first kernel gives zero flags {result.zero}")
+    if result.disp[0] != 256 * result.d[0]:
+        failures.append("dark first kernel gives a phase term in tile 0")
+    return failures
+
+
+def check_level_words(trials=2000, polynomial=CHECK_POLYNOMIAL):
+    # A random level with one result changed: P and W must see the change and
+    # name the changed tile and no other. Every single-bit change of every tile
+    # is tried, then changes of random bits.
+    failures = []
+    rng = np.random.default_rng(21)
+    if times_power(1, CHECK_BITS, polynomial) != 0b101:
+        failures.append("x^21 does not reduce to x^2 + 1")
+    changes = [(tile, 1 << bit) for tile in range(TILES) for bit in range(CHECK_BITS)]
+    changes += [(int(rng.integers(0, TILES)), int(rng.integers(1, 1 << CHECK_BITS)))
+                for _ in range(trials)]
+
+    for tile, difference in changes:
+        results = [int(rng.integers(0, 2)) << 20 | int(rng.integers(0, LANES)) << 14
+                   | int(rng.integers(0, 1 << SAD_BITS)) for _ in range(TILES)]
+        parity, weighted = check_words(results, polynomial)
+        direct = 0
+        for index, value in enumerate(results):
+            direct ^= times_power(value, TILES - 1 - index, polynomial)
+        if direct != weighted:
+            failures.append(f"Horner gives {weighted:06x}, the sum of the terms {direct:06x}")
+
+        changed = list(results)
+        changed[tile] ^= difference
+        other_parity, other_weighted = check_words(changed, polynomial)
+        found = locate(parity ^ other_parity, weighted ^ other_weighted, polynomial)
+        if other_weighted == weighted:
+            failures.append(f"change {difference:06x} in tile {tile} leaves W as it was")
+        elif found != [tile]:
+            failures.append(f"change {difference:06x} in tile {tile} is located to {found}")
+    return failures
+
+
 def check_schedule(lanes=LANES):
     # An all-zero pair ties every lane to lane 0, which drives every seed to
     # the bottom of its range and so every window to its earliest beat.
@@ -423,11 +555,14 @@ def check_schedule(lanes=LANES):
 
 # Sign convention
 
-def worked_example(delay=10.25, seed=3):
+def example_pair(delay=10.25, seed=3):
     from bma_signals import speckle_pair
 
-    pre, post = speckle_pair(seed=seed, profile=lambda n: np.full_like(n, delay, dtype=float),
-                             noise=0.0)
+    return speckle_pair(seed=seed, profile=lambda n: np.full_like(n, delay, dtype=float), noise=0.0)
+
+
+def worked_example(delay=10.25, seed=3):
+    pre, post = example_pair(delay, seed)
     positive = process_pair(pre, post, 512)
     negative = process_pair(pre, post, -512)
     conjugate = process_pair((pre[0], np.clip(-pre[1], -128, 127)),
@@ -453,6 +588,7 @@ def main():
 
     if args.check:
         checks = {"displacement": check_displacement(), "cordic": check_cordic(),
+                  "zero": check_zero(), "level words": check_level_words(),
                   "schedule": [failure for lanes in range(24, 37, 2)
                                for failure in check_schedule(lanes)]}
         for name, failures in checks.items():
