@@ -30,11 +30,16 @@ class Case:
     motions: list = field(default_factory=list)
     expected_drops: int = 0
     tracked: bool = False
+    pair_scales: list = field(default_factory=list)
 
     def add_pair(self, pre, post, profile=None, q_sign=1):
         # q_sign is -1 for a line whose Q has the other sign convention
         self.beats += model.pair_beats(pre, post)
         self.motions.append((profile, q_sign))
+
+    def scales(self):
+        # SCALE of each processed pair, the case's own for all by default
+        return self.pair_scales or self.scale
 
 
 # Profiles and lines
@@ -518,6 +523,54 @@ def reset_case():
     return case
 
 
+def scale_queue_case():
+    # The sign-convention line four times. The testbench writes -512 between
+    # the first beats of pairs 1 and 2, another value while both wait in
+    # their banks, and +512 before pair 3 starts, so pair 2 alone takes -512.
+    case = Case("scale_queue", 512, pair_scales=[512, 512, -512, 512])
+    pre, post = model.example_pair()
+    for _ in case.pair_scales:
+        case.add_pair(pre, post, uniform(10.25))
+    return case
+
+
+def dark_head_pair():
+    pre, post = speckle_pair(9200, uniform(6.3), noise=1.0)
+    pre = tuple(part.copy() for part in pre)
+    post = tuple(part.copy() for part in post)
+    for part in pre:
+        part[:model.KERNEL] = 0
+    for part in post:
+        part[:model.KERNEL + 6] = 0
+    return pre, post
+
+
+def zero_corr_case():
+    # An all-zero pair, then pairs in which one end tile alone has C = 0: a
+    # dark first kernel, a ramp moved so far forward that tile 15's match
+    # leaves the line (d >= 64), and one moved back so far that tile 0's does
+    # (d <= -64). An ordinary pair follows.
+    case = Case("zero_corr", 512)
+    case.add_pair(constant_line(0, 0), constant_line(0, 0))
+    case.add_pair(*dark_head_pair(), uniform(6.3))
+    case.add_pair(*amplitude_pair(ramp(1003, 100), uniform(100.3), phase=0.3))
+    case.add_pair(*amplitude_pair(ramp(0, 1023), uniform(-130.2), phase=-1.1))
+    pre, post, profile = realistic(9300, np.random.default_rng(1010))
+    case.add_pair(pre, post, profile)
+    return case
+
+
+def release_14_word(pair, tile):
+    # Releases 1.0 to 1.4 ran the CORDIC on a zero vector too
+    phi = model.cordic_phase(*pair.correlation[tile])
+    disp = model.displacement(pair.d[tile], phi, pair.scale)
+    return model.output_word(int(tile == 0), pair.error, pair.sads[0][tile], disp)
+
+
+def zero_tiles(pair):
+    return [tile for tile in range(model.TILES) if pair.zero[tile]]
+
+
 # Checks on what each case claims to hold
 
 def tracking(case, result):
@@ -575,6 +628,50 @@ def check_case(case, result):
             if sum(slot[0] == tile for slot in slots) != count:
                 problems.append(f"the sol beat reaches {sum(slot[0] == tile for slot in slots)} window "
                                 f"slots of tile {tile}, not {count}")
+    for number, pair in enumerate(pairs):
+        if [pair.correlation[tile] == (0, 0) for tile in range(model.TILES)] != pair.zero:
+            problems.append(f"pair {number}: zero flags differ from the zero correlations")
+        for tile in zero_tiles(pair):
+            if pair.phi[tile] != 0 or pair.disp[tile] != model.sat16(256 * pair.d[tile]):
+                problems.append(f"pair {number} tile {tile}: zero correlation with a phase term")
+
+    if case.name == "scale_queue":
+        # disp range over the tiles, and tile 7's value in the specification
+        expected = {512: (2621, 2628, 2624), -512: (2492, 2499, 2496)}
+        if [pair.scale for pair in pairs] != [512, 512, -512, 512]:
+            problems.append(f"pairs take SCALE {[pair.scale for pair in pairs]}")
+        for number, pair in enumerate(pairs):
+            low, high, tile_7 = expected.get(pair.scale, (0, -1, None))
+            if not all(low <= disp <= high for disp in pair.disp) or pair.disp[7] != tile_7:
+                problems.append(f"pair {number} at SCALE {pair.scale} gives disp {pair.disp}")
+        if len(pairs) != 4 or pairs[1].words == pairs[2].words:
+            problems.append("pairs 1 and 2 give the same words")
+        elif not pairs[0].words == pairs[1].words == pairs[3].words:
+            problems.append("pairs 0, 1 and 3 differ")
+    if case.name == "zero_corr":
+        if not pairs or not all(pairs[0].zero):
+            problems.append("the all-zero pair does not give 16 zero words")
+        partial = [pair for pair in pairs if 0 < len(zero_tiles(pair)) < model.TILES]
+        ends = {tile for pair in partial for tile in zero_tiles(pair)}
+        if not {0, model.TILES - 1} <= ends:
+            problems.append(f"no pair with zero and non-zero words at both ends, only {sorted(ends)}")
+        # Tiles whose match lies off the line, with data in the kernel
+        shifted = set()
+        for (pre, _), pair in zip(model.frame(case.beats).pairs, pairs):
+            for tile in zero_tiles(pair):
+                span = slice(model.KERNEL * tile, model.KERNEL * (tile + 1))
+                dark = not (pre[0][span].any() or pre[1][span].any())
+                off = pair.d[tile] <= -64 if tile == 0 else pair.d[tile] >= 64
+                if off and not dark and 0 < len(zero_tiles(pair)) < model.TILES:
+                    shifted.add(tile)
+        if shifted != {0, model.TILES - 1}:
+            problems.append(f"end tiles whose match alone leaves the line: {sorted(shifted)}")
+        if any(pairs[-1].zero):
+            problems.append("the ordinary last pair has zero words")
+        for number, pair in enumerate(pairs):
+            for tile in zero_tiles(pair):
+                if pair.words[tile] == release_14_word(pair, tile):
+                    problems.append(f"pair {number} tile {tile}: the word is that of release 1.4")
     if case.name == "special":
         if not any((0, 0) in pair.correlation for pair in pairs):
             problems.append("no zero correlation")
@@ -588,6 +685,16 @@ def check_case(case, result):
 def summary(case, result):
     lines = [f"{case.name}: {len(case.beats)} beats, {len(result.pairs)} pairs processed, "
              f"{result.framing.dropped} dropped, {len(result.words)} words, SCALE {case.scale}"]
+    if case.pair_scales:
+        lines.append(f"  SCALE of each pair {case.pair_scales}")
+    lines.append(f"  zero words {result.zero_words}")
+    if case.name in ("scale_queue", "zero_corr"):
+        for number, pair in enumerate(result.pairs):
+            lines.append(f"  pair {number}: first word {pair.words[0]:08x}, disp {pair.disp}, "
+                         f"d {pair.d}, zero tiles {zero_tiles(pair)}")
+            words = " ".join(f"{parity:06x} {weighted:06x}"
+                             for parity, weighted in model.level_check_words(pair))
+            lines.append(f"    L2P to L0W {words}")
     if result.pairs:
         ds = [d for pair in result.pairs for d in pair.d]
         lines.append(f"  d from {min(ds)} to {max(ds)}")
@@ -613,10 +720,12 @@ def summary(case, result):
 
 def write_case(directory, case, result):
     info = [len(case.beats), len(result.words), case.scale & 0xFFFF, result.framing.dropped,
-            len(result.pairs), result.error_register, 0, 0]
+            len(result.pairs), result.error_register, result.zero_words, 0]
     beats = [f"{(tuser << 1) | tlast:01x}{data:016x}" for tuser, tlast, data in case.beats]
+    levels = [f"{value:06x}" for pair in result.pairs for value in model.level_results(pair)]
     files = {"beats": beats, "words": [f"{word:08x}" for word in result.words],
-             "info": [f"{value:08x}" for value in info]}
+             "info": [f"{value:08x}" for value in info], "levels": levels,
+             "scales": [f"{pair.scale & 0xFFFF:04x}" for pair in result.pairs]}
     size = 0
     for kind, lines in files.items():
         text = "\n".join([HEADER] + lines) + "\n"
@@ -636,9 +745,9 @@ def main():
     failed = False
     total = 0
     for build in (workload_case, random_case, extreme_case, negscale_case, special_case,
-                  framing_case, reset_case, lanes_case):
+                  framing_case, reset_case, lanes_case, scale_queue_case, zero_corr_case):
         case = build()
-        result = model.run_stream(case.beats, case.scale)
+        result = model.run_stream(case.beats, case.scales())
         print(summary(case, result))
         problems = check_case(case, result)
         for problem in problems:
