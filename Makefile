@@ -201,10 +201,17 @@ gds-tile: final-tile
 	  -- python3 scripts/merge_gds.py --def $(TILE)/final.def --top bma_tile --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach f,$(TILE_GDS_LEFS),--lef $(f)) $(foreach f,$(TILE_GDS_CELLS),--cells $(f)) --out $(TILE)/final.gds
 
-# The run records keep this picture, under 200 kB at 200 pixels across.
+# Layout pictures
+# The layer colours blend into hundreds of thousands of shades, and 64
+# colours keep a picture under 1.5 MB with no visible change.
+layout_picture = rm -f $(3) && env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_PNG=$(3) $(4) \
+  openroad -no_init -gui -exit $(5) > $(6) 2>&1 \
+  && magick $(3) -alpha off +dither -colors 64 PNG8:$(3) \
+  && magick identify -format "%f %w x %h pixels, %b\n" $(3)
+
+# The run records keep this picture of the tile at its own scale.
 picture-tile: final-tile
-	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TILE_GDS_LEFS)" PICTURE_DEF=$(TILE)/final.def \
-	  PICTURE_PNG=$(TILE)/reports/final.png PICTURE_WIDTH=200 openroad -no_init -exit scripts/layout_picture.tcl > $(TILE)/logs/picture.log
+	$(call layout_picture,$(TILE_GDS_LEFS),$(TILE)/final.def,$(TILE)/reports/final.png,PICTURE_WIDTH=1000,scripts/layout_picture.tcl,$(TILE)/logs/picture.log)
 
 # The one LEF view of the tile
 abstract-tile: final-tile

@@ -74,7 +74,7 @@ check-floorplan-bma: place-bma
 TOP_BACK := $(TOP_FLOW) $(TILE)/bma_tile_slow.lib $(TILE)/bma_tile_fast.lib flow/top/corners.tcl flow/figures.tcl flow/top/figures.tcl $(LAYOUT_HOOKS)
 top_back_step = env FLOW_HOOKS=$(abspath $(LAYOUT_HOOKS)) $(call top_step,$(1),$(2))
 
-.PHONY: cts-bma repair-bma route-bma eco-bma final-bma extract-bma timing-bma gds-bma picture-bma check-routed-bma
+.PHONY: cts-bma repair-bma route-bma eco-bma final-bma extract-bma timing-bma gds-bma picture-bma picture-bma-west check-routed-bma
 
 cts-bma: place-bma
 	$(STAGE) --name cts-bma --stamp $(TOP)/7_cts.stamp --log $(TOP)/logs/7_cts.log \
@@ -172,10 +172,14 @@ check-routed-bma: final-bma
 	python3 scripts/check_top_floorplan.py --def $(TOP)/final.def --start-def $(TOP)/4_clock_trunk.def \
 	  --settings flow/top/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --tile-lef $(TILE_LEF) --routed
 
-# The run records keep this picture, under 200 kB at 400 pixels across.
+# The run records keep these pictures: the block with each tile as its
+# abstract, and the west third, with the SRAMs, the first two tile columns
+# and the clock trunk's root, as cells and clock wiring.
 picture-bma: final-bma
-	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_GDS_LEFS)" PICTURE_DEF=$(TOP)/final.def \
-	  PICTURE_PNG=$(TOP)/reports/final.png PICTURE_WIDTH=400 openroad -no_init -exit flow/top/picture.tcl > $(TOP)/logs/picture.log
+	$(call layout_picture,$(TOP_GDS_LEFS),$(TOP)/final.def,$(TOP)/reports/final.png,PICTURE_WIDTH=1600,flow/top/picture.tcl,$(TOP)/logs/picture.log)
+
+picture-bma-west: final-bma
+	$(call layout_picture,$(TOP_GDS_LEFS),$(TOP)/final.def,$(TOP)/reports/final_west.png,PICTURE_WIDTH=1600 PICTURE_WEST=0.325,flow/top/picture.tcl,$(TOP)/logs/picture_west.log)
 
 # The chip's feed points on the routed top's M9 straps, for the sign-off's
 # IR drop; the file is committed, and make signoff checks it
