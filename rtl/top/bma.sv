@@ -116,6 +116,7 @@ module bma
 
   // Input side
   logic        bank_free;
+  logic        in_first_beat;
   logic        in_start;
   logic        in_done;
   logic        wr_fine_pre;
@@ -136,6 +137,7 @@ module bma
     .s_axis_tuser(s_axis_tuser),
     .s_axis_tlast(s_axis_tlast),
     .bank_free(bank_free),
+    .in_first_beat(in_first_beat),
     .in_start(in_start),
     .in_drop(in_drop),
     .in_done(in_done),
@@ -153,6 +155,7 @@ module bma
   logic        pr_ready;
   logic        pr_start;
   logic        pr_done;
+  logic [15:0] pair_scale;
   logic        rd_fine;
   logic [7:0]  rd_fine_pre_addr;
   logic [7:0]  rd_fine_post_addr;
@@ -166,6 +169,8 @@ module bma
     .clk(clk),
     .test_mode(test_mode),
     .rst(rst),
+    .in_first_beat(in_first_beat),
+    .scale(scale),
     .in_start(in_start),
     .in_drop(in_drop),
     .in_done(in_done),
@@ -180,6 +185,7 @@ module bma
     .pr_ready(pr_ready),
     .pr_start(pr_start),
     .pr_done(pr_done),
+    .pr_scale(pair_scale),
     .rd_fine(rd_fine),
     .rd_fine_pre_addr(rd_fine_pre_addr),
     .rd_fine_post_addr(rd_fine_post_addr),
@@ -219,7 +225,6 @@ module bma
 
   // Sequencer
   logic                          pair_start;
-  logic [15:0]                   pair_scale;
   logic                          corr_done;
   logic                          seq_rd_fine;
   logic [7:0]                    seq_rd_fine_pre_addr;
@@ -242,12 +247,10 @@ module bma
     .rd_fine_post_addr(seq_rd_fine_post_addr),
     .rd_fine_pre_data(rd_fine_pre_data),
     .rd_fine_post_data(rd_fine_post_data),
-    .scale(scale),
     .out_empty(out_empty),
     .corr_done(corr_done),
     .pair_done(pair_done),
     .pair_start(pair_start),
-    .pair_scale(pair_scale),
     .processing(processing),
     .next_seed_valid(next_seed_valid),
     .next_seed_ks(next_seed_ks),

@@ -17,6 +17,7 @@ module bma_axis_in (
   input  logic        s_axis_tuser,
   input  logic        s_axis_tlast,
   input  logic        bank_free,
+  output logic        in_first_beat,
   output logic        in_start,
   output logic        in_drop,
   output logic        in_done,
@@ -118,6 +119,8 @@ module bma_axis_in (
   end
 
   // Pulses to the banks
+  assign in_first_beat = pair_start;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_start <= 1'b0;

@@ -2,11 +2,14 @@
 // the input, queued as a stored pair or held by the process side; the queue
 // keeps the stored pairs in the order they were stored. The input writes the
 // bank it claims from the cycle of in_start on, and read data come back through
-// a select that is delayed by the memory's read latency.
+// a select that is delayed by the memory's read latency. Each bank also keeps
+// the SCALE of its pair, taken with the pair's first beat.
 module bma_banks (
   input  logic        clk,
   input  logic        test_mode,
   input  logic        rst,
+  input  logic        in_first_beat,
+  input  logic [15:0] scale,
   input  logic        in_start,
   input  logic        in_drop,
   input  logic        in_done,
@@ -21,6 +24,7 @@ module bma_banks (
   output logic        pr_ready,
   input  logic        pr_start,
   input  logic        pr_done,
+  output logic [15:0] pr_scale,
   input  logic        rd_fine,
   input  logic [7:0]  rd_fine_pre_addr,
   input  logic [7:0]  rd_fine_post_addr,
@@ -145,6 +149,34 @@ module bma_banks (
 
   assign pr_ready = stored_count != 2'd0;
   assign banks_full = stored_count;
+
+  // SCALE of each bank
+  // The first beat stands in the input register one cycle before in_start,
+  // so its bank is the one that the write select will hold in the next cycle.
+  logic        scale_bank;
+  logic [1:0]  scale_clk;
+  logic [15:0] bank_scale [2];
+
+  assign scale_bank = input_held_next ? input_bank_next : ~free_next[0];
+
+  for (genvar b = 0; b < 2; b++) begin : g_scale
+    bma_clock_gate u_scale_gate (
+      .clk(clk),
+      .enable(in_first_beat & (scale_bank == b[0])),
+      .test_mode(test_mode),
+      .gated_clk(scale_clk[b])
+    );
+
+    logic [15:0] value;
+
+    always_ff @(posedge scale_clk[b]) begin
+      value <= scale;
+    end
+
+    assign bank_scale[b] = value;
+  end
+
+  assign pr_scale = bank_scale[stored_head];
 
   // Write and read selects, one bank each way. Both already serve the bank
   // that is taken in the cycle of in_start or pr_start.

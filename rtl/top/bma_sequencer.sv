@@ -23,12 +23,10 @@ module bma_sequencer
   input  logic [63:0]                   rd_fine_post_data,
 
   // Register file and phase side
-  input  logic [15:0]                   scale,
   input  logic                          out_empty,
   input  logic                          corr_done,
   input  logic                          pair_done,
   output logic                          pair_start,
-  output logic [15:0]                   pair_scale,
   output logic                          processing,
 
   // Next seeds from the collector
@@ -152,7 +150,6 @@ module bma_sequencer
   logic pr_start_q;
   logic pr_done_q;
   logic busy_q;
-  logic [15:0] scale_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -182,18 +179,8 @@ module bma_sequencer
     end
   end
 
-  // SCALE as it stands in the pair_start cycle, held for the pair
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      scale_q <= '0;
-    end else if (pr_start_q) begin
-      scale_q <= scale;
-    end
-  end
-
   assign pr_start = pr_start_q;
   assign pair_start = pr_start_q;
-  assign pair_scale = pr_start_q ? scale : scale_q;
   assign pr_done = pr_done_q;
   assign processing = busy_q;
 
