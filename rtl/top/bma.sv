@@ -70,6 +70,7 @@ module bma
   logic        in_drop;
   logic        seed_error;
   logic        pair_done;
+  logic        zero_word;
 
   bma_apb_bridge u_apb_bridge (
     .pclk(pclk),
@@ -96,6 +97,7 @@ module bma
   bma_regfile u_regfile (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .req(req),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -111,7 +113,8 @@ module bma
     .banks_full(banks_full),
     .frame_drop(in_drop),
     .seed_error(seed_error),
-    .pair_done(pair_done)
+    .pair_done(pair_done),
+    .zero_word(zero_word)
   );
 
   // Input side
@@ -308,11 +311,13 @@ module bma
   logic signed [22:0] corr_im;
   logic signed [8:0]  corr_disp;
   logic [13:0]        corr_sad;
+  logic               corr_zero;
   logic               phase_valid;
   logic               phase_ready;
   logic signed [15:0] phase;
   logic signed [8:0]  phase_disp;
   logic [13:0]        phase_sad;
+  logic               phase_zero;
 
   bma_correlator u_correlator (
     .clk(clk),
@@ -333,7 +338,8 @@ module bma
     .corr_re(corr_re),
     .corr_im(corr_im),
     .corr_disp(corr_disp),
-    .corr_sad(corr_sad)
+    .corr_sad(corr_sad),
+    .corr_zero(corr_zero)
   );
 
   bma_cordic u_cordic (
@@ -346,11 +352,13 @@ module bma
     .corr_im(corr_im),
     .corr_disp(corr_disp),
     .corr_sad(corr_sad),
+    .corr_zero(corr_zero),
     .phase_valid(phase_valid),
     .phase_ready(phase_ready),
     .phase(phase),
     .phase_disp(phase_disp),
-    .phase_sad(phase_sad)
+    .phase_sad(phase_sad),
+    .phase_zero(phase_zero)
   );
 
   bma_output u_output (
@@ -366,12 +374,14 @@ module bma
     .phase(phase),
     .phase_disp(phase_disp),
     .phase_sad(phase_sad),
+    .phase_zero(phase_zero),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tready(m_axis_tready),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tlast(m_axis_tlast),
     .out_empty(out_empty),
-    .pair_done(pair_done)
+    .pair_done(pair_done),
+    .zero_word(zero_word)
   );
 
   // Tile chain. Tile 16 gets no results from behind, and its downstream

@@ -14,12 +14,14 @@ module bma_cordic (
   input  logic signed [22:0] corr_im,
   input  logic signed [8:0]  corr_disp,
   input  logic [13:0]        corr_sad,
+  input  logic               corr_zero,
 
   output logic               phase_valid,
   input  logic               phase_ready,
   output logic signed [15:0] phase,
   output logic signed [8:0]  phase_disp,
-  output logic [13:0]        phase_sad
+  output logic [13:0]        phase_sad,
+  output logic               phase_zero
 );
 
   localparam int STEPS = 12;
@@ -140,6 +142,7 @@ module bma_cordic (
     if (load) begin
       phase_disp <= corr_disp;
       phase_sad <= corr_sad;
+      phase_zero <= corr_zero;
     end
   end
 

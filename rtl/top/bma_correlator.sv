@@ -26,7 +26,8 @@ module bma_correlator (
   output logic signed [22:0] corr_re,
   output logic signed [22:0] corr_im,
   output logic signed [8:0]  corr_disp,
-  output logic [13:0]        corr_sad
+  output logic [13:0]        corr_sad,
+  output logic               corr_zero
 );
 
   localparam int LATENCY = bma_pkg::SRAM_LATENCY;
@@ -367,6 +368,7 @@ module bma_correlator (
     corr_im <= acc_im;
     corr_disp <= queue_disp[finished];
     corr_sad <= queue_sad[finished];
+    corr_zero <= (acc_re == '0) & (acc_im == '0);
   end
 
   always_ff @(posedge clk) begin

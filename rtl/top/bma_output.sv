@@ -20,6 +20,7 @@ module bma_output (
   input  logic signed [15:0] phase,
   input  logic signed [8:0]  phase_disp,
   input  logic [13:0]        phase_sad,
+  input  logic               phase_zero,
 
   output logic               m_axis_tvalid,
   input  logic               m_axis_tready,
@@ -27,7 +28,8 @@ module bma_output (
   output logic               m_axis_tlast,
 
   output logic               out_empty,
-  output logic               pair_done
+  output logic               pair_done,
+  output logic               zero_word
 );
 
   // Pair state
@@ -93,20 +95,27 @@ module bma_output (
   end
 
   // Partial products of phase and SCALE
+  // A zero correlation has no phase, so phi is taken as 0 and the phase term
+  // rounds to 0.
+  logic signed [15:0] phi;
   logic signed [15:0] product_high;
   logic signed [16:0] product_cross_a;
   logic signed [16:0] product_cross_b;
   logic [15:0]        product_low;
   logic signed [8:0]  product_disp;
   logic [13:0]        product_sad;
+  logic               product_zero;
+
+  assign phi = phase_zero ? 16'sd0 : phase;
 
   always_ff @(posedge clk) begin
-    product_high <= $signed(phase[15:8]) * $signed(scale[15:8]);
-    product_cross_a <= $signed(phase[15:8]) * $signed({1'b0, scale[7:0]});
-    product_cross_b <= $signed({1'b0, phase[7:0]}) * $signed(scale[15:8]);
-    product_low <= phase[7:0] * scale[7:0];
+    product_high <= $signed(phi[15:8]) * $signed(scale[15:8]);
+    product_cross_a <= $signed(phi[15:8]) * $signed({1'b0, scale[7:0]});
+    product_cross_b <= $signed({1'b0, phi[7:0]}) * $signed(scale[15:8]);
+    product_low <= phi[7:0] * scale[7:0];
     product_disp <= phase_disp;
     product_sad <= phase_sad;
+    product_zero <= phase_zero;
   end
 
   // Rounded phase term, (phase * SCALE + 16384) >>> 15
@@ -116,6 +125,7 @@ module bma_output (
   logic signed [16:0] term;
   logic signed [8:0]  term_disp;
   logic [13:0]        term_sad;
+  logic               term_zero;
 
   assign product_sum = {product_high, 16'd0} + (32'(product_cross_a) <<< 8) + (32'(product_cross_b) <<< 8) + $signed({16'd0, product_low}) + 32'sd16384;
 
@@ -123,6 +133,7 @@ module bma_output (
     term <= product_sum[31:15];
     term_disp <= product_disp;
     term_sad <= product_sad;
+    term_zero <= product_zero;
   end
 
   // Displacement, sat16(256 d + term)
@@ -130,6 +141,7 @@ module bma_output (
   logic signed [15:0] disp_saturated;
   logic signed [15:0] disp;
   logic [13:0]        disp_sad;
+  logic               disp_zero;
 
   assign disp_sum = 19'($signed({term_disp, 8'd0})) + 19'(term);
 
@@ -147,6 +159,7 @@ module bma_output (
     if (term_valid) begin
       disp <= disp_saturated;
       disp_sad <= term_sad;
+      disp_zero <= term_zero;
     end
   end
 
@@ -155,6 +168,7 @@ module bma_output (
   logic [3:0] count;
 
   assign write = disp_valid & (~first_word | pair_error_final);
+  assign zero_word = write & disp_zero;
 
   // Buffer. The words in it always belong to one pair, because a pair starts
   // only on an empty buffer, so the error flag is held once for all of them.

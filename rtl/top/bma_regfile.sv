@@ -7,6 +7,7 @@
 module bma_regfile (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic        req,
   input  logic        req_write,
   input  logic [11:0] req_addr,
@@ -25,7 +26,8 @@ module bma_regfile (
   input  logic [1:0]  banks_full,
   input  logic        frame_drop,
   input  logic        seed_error,
-  input  logic        pair_done
+  input  logic        pair_done,
+  input  logic        zero_word
 );
 
   // Register map
@@ -36,6 +38,7 @@ module bma_regfile (
   localparam logic [11:0] ADDR_ERROR = 12'h010;
   localparam logic [11:0] ADDR_PAIRS = 12'h014;
   localparam logic [11:0] ADDR_DROPPED = 12'h018;
+  localparam logic [11:0] ADDR_ZERO = 12'h01C;
 
   // ID. The version byte comes from tie cells, so a metal change can set it.
   localparam logic [15:0] ID_NAME = 16'h424D;
@@ -53,6 +56,8 @@ module bma_regfile (
   logic        error_seed;
   logic [31:0] pairs;
   logic [31:0] dropped;
+  logic [31:0] zero_words;
+  logic        zero_clk;
   logic [31:0] read_value;
   logic [7:0]  version_bits;
 
@@ -116,6 +121,9 @@ module bma_regfile (
       ADDR_DROPPED: begin
         read_value = dropped;
       end
+      ADDR_ZERO: begin
+        read_value = zero_words;
+      end
       default: begin
         listed = 1'b0;
       end
@@ -170,6 +178,22 @@ module bma_regfile (
       error_seed <= seed_error | (error_seed & ~clear_seed);
       pairs <= pairs + 32'(pair_done);
       dropped <= dropped + 32'(frame_drop);
+    end
+  end
+
+  // Zero correlation count
+  bma_clock_gate u_zero_gate (
+    .clk(clk),
+    .enable(rst | zero_word),
+    .test_mode(test_mode),
+    .gated_clk(zero_clk)
+  );
+
+  always_ff @(posedge zero_clk) begin
+    if (rst) begin
+      zero_words <= '0;
+    end else begin
+      zero_words <= zero_words + 32'd1;
     end
   end
 
