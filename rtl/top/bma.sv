@@ -71,6 +71,8 @@ module bma
   logic        seed_error;
   logic        pair_done;
   logic        zero_word;
+  logic [2:0][20:0] level_parity;
+  logic [2:0][20:0] level_weighted;
 
   bma_apb_bridge u_apb_bridge (
     .pclk(pclk),
@@ -114,7 +116,9 @@ module bma
     .frame_drop(in_drop),
     .seed_error(seed_error),
     .pair_done(pair_done),
-    .zero_word(zero_word)
+    .zero_word(zero_word),
+    .level_parity(level_parity),
+    .level_weighted(level_weighted)
   );
 
   // Input side
@@ -269,11 +273,17 @@ module bma
   );
 
   // Collector
-  logic                fine_valid;
-  logic signed [8:0]   fine_disp;
-  logic [SAD_BITS-1:0] fine_sad;
-  logic                pair_error;
-  logic                pair_error_final;
+  logic                 fine_valid;
+  logic signed [8:0]    fine_disp;
+  logic [SAD_BITS-1:0]  fine_sad;
+  logic                 pair_error;
+  logic                 pair_error_final;
+  logic                 result_taken;
+  logic [1:0]           result_level;
+  logic [3:0]           result_tile;
+  logic [SAD_BITS-1:0]  result_sad;
+  logic [LANE_BITS-1:0] result_lane;
+  logic                 result_err;
 
   bma_collector u_collector (
     .clk(clk),
@@ -291,7 +301,27 @@ module bma
     .fine_sad(fine_sad),
     .pair_error(pair_error),
     .pair_error_final(pair_error_final),
-    .seed_error(seed_error)
+    .seed_error(seed_error),
+    .result_taken(result_taken),
+    .result_level(result_level),
+    .result_tile(result_tile),
+    .result_sad(result_sad),
+    .result_lane(result_lane),
+    .result_err(result_err)
+  );
+
+  bma_level_check u_level_check (
+    .clk(clk),
+    .rst(rst),
+    .test_mode(test_mode),
+    .taking(result_taken),
+    .level(result_level),
+    .tile(result_tile),
+    .sad(result_sad),
+    .lane(result_lane),
+    .err(result_err),
+    .level_parity(level_parity),
+    .level_weighted(level_weighted)
   );
 
   // Fine read port. The correlator reads only after the first fine result,

@@ -28,8 +28,14 @@ module bma_collector
   output logic                          pair_error,
   output logic                          pair_error_final,
 
-  // Register file
-  output logic                          seed_error
+  // Register file and level check
+  output logic                          seed_error,
+  output logic                          result_taken,
+  output logic [1:0]                    result_level,
+  output logic [3:0]                    result_tile,
+  output logic [SAD_BITS-1:0]           result_sad,
+  output logic [LANE_BITS-1:0]          result_lane,
+  output logic                          result_err
 );
 
   // Result input register, no logic between it and tile 1
@@ -54,6 +60,13 @@ module bma_collector
 
   assign taking = res_valid_q && active_q;
   assign last_tile = tile_q == 4'(TILES - 1);
+
+  assign result_taken = taking;
+  assign result_level = level_q;
+  assign result_tile = tile_q;
+  assign result_sad = res_sad_q;
+  assign result_lane = res_lane_q;
+  assign result_err = res_err_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

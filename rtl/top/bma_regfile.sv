@@ -27,7 +27,9 @@ module bma_regfile (
   input  logic        frame_drop,
   input  logic        seed_error,
   input  logic        pair_done,
-  input  logic        zero_word
+  input  logic        zero_word,
+  input  logic [2:0][20:0] level_parity,
+  input  logic [2:0][20:0] level_weighted
 );
 
   // Register map
@@ -39,6 +41,12 @@ module bma_regfile (
   localparam logic [11:0] ADDR_PAIRS = 12'h014;
   localparam logic [11:0] ADDR_DROPPED = 12'h018;
   localparam logic [11:0] ADDR_ZERO = 12'h01C;
+  localparam logic [11:0] ADDR_L2P = 12'h020;
+  localparam logic [11:0] ADDR_L2W = 12'h024;
+  localparam logic [11:0] ADDR_L1P = 12'h028;
+  localparam logic [11:0] ADDR_L1W = 12'h02C;
+  localparam logic [11:0] ADDR_L0P = 12'h030;
+  localparam logic [11:0] ADDR_L0W = 12'h034;
 
   // ID. The version byte comes from tie cells, so a metal change can set it.
   localparam logic [15:0] ID_NAME = 16'h424D;
@@ -123,6 +131,24 @@ module bma_regfile (
       end
       ADDR_ZERO: begin
         read_value = zero_words;
+      end
+      ADDR_L2P: begin
+        read_value = 32'(level_parity[2]);
+      end
+      ADDR_L2W: begin
+        read_value = 32'(level_weighted[2]);
+      end
+      ADDR_L1P: begin
+        read_value = 32'(level_parity[1]);
+      end
+      ADDR_L1W: begin
+        read_value = 32'(level_weighted[1]);
+      end
+      ADDR_L0P: begin
+        read_value = 32'(level_parity[0]);
+      end
+      ADDR_L0W: begin
+        read_value = 32'(level_weighted[0]);
       end
       default: begin
         listed = 1'b0;
