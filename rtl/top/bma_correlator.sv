@@ -350,6 +350,13 @@ module bma_correlator (
       $error("bma_correlator: accumulator overwritten before its sum was taken");
     end
   end
+
+  // The schedule brings a sum only when the CORDIC is free
+  always_ff @(posedge clk) begin
+    if (checking && !rst && corr_valid && !corr_ready) begin
+      $error("bma_correlator: sum offered to a busy CORDIC");
+    end
+  end
 `endif
 
   // Result for the CORDIC. Kernels finish in order, so the count of finished

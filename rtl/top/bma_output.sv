@@ -268,6 +268,13 @@ module bma_output (
       $error("bma_output: buffer overflow");
     end
   end
+
+  // First word only with the error flag final
+  always_ff @(posedge clk) begin
+    if (checking && !rst && disp_valid && first_word && !pair_error_final) begin
+      $error("bma_output: first word before the error flag is final");
+    end
+  end
 `endif
 
 endmodule
