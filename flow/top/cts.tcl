@@ -165,6 +165,12 @@ proc set_line_length {count} {
   }
 }
 
+# The line is cut to the longest length that keeps the flip-flops at or
+# before the aim, never after it. The stream ports' budgets count from the
+# block's mean register clock, and a late top turns them into hold paths at
+# FF whose delay cells cost twice their delay in setup at SS: one stage late
+# (release 1.5's first layout, +2.5 ps against release 1.4's -9.6) took the
+# m_axis_tready paths from 37.8 to 1.1 ps of setup.
 set start [main_flop_mean slow]
 set aim [dict get [tile_register_arrival slow] aim]
 set step 25.0
@@ -174,7 +180,7 @@ for {set round 0} {$round < 4} {incr round} {
   set reached [main_flop_mean slow]
   set step [expr {($reached - $start) / $length}]
   puts [format "delay line: %d stages, %.1f ps each, flip-flops at %.1f ps against %.1f" $length $step $reached $aim]
-  set next [expr {max(0, $length + int(round(($aim - $reached) / $step)))}]
+  set next [expr {max(0, $length + int(floor(($aim - $reached) / $step)))}]
   if {$next == $length} break
   set length $next
 }
