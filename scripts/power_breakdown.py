@@ -45,6 +45,7 @@ TOP_UNITS = [
     (r"u_sequencer\.u_stream\.", "stream launcher"),
     (r"u_sequencer\.", "sequencer"),
     (r"u_collector\.", "collector"),
+    (r"u_level_check\.", "level check words"),
     (r"u_correlator\.", "correlator"),
     (r"u_cordic\.", "CORDIC"),
     (r"u_output\.", "output"),
