@@ -10,6 +10,7 @@ source $flow_dir/route.tcl
 load_stage 8_repair
 set clock_tree_built 1
 read_constraints route_sdc.txt
+set_max_transition $untimed_slew_limit [current_design]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global route
@@ -19,6 +20,16 @@ tee -file $build_dir/reports/route_global.txt \
   [list global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose]
 estimate_parasitics -global_routing
 report_timing_figures route_global_timing.txt {slow fast}
+
+# Scan enable and test mode trees
+# The constraints hold both pins at the mode's value, so the timer sees
+# their trees as constants with no slew, and repair leaves them as placement
+# built them. Sign-off reads their slews all the same: on release 1.5's first
+# layout it found 33 scan enable pins behind BUFx2 leaves at up to 324 ps,
+# over the kit's 320. The trees are repaired once with both pins free.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair on global routes
 repair_on_global_routes $hold_barred

@@ -154,6 +154,9 @@ set setup_margin 15
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_barred {BUF*_ASAP7_75t_R}
+# Nets that no clock times (the scan enable and test mode trees) keep only
+# the kit's 320 ps. The routing stage repairs them to 280 ps.
+set untimed_slew_limit 280.0
 
 # ECO after routing
 # The stage reads the parasitics before and after the constraints, as
