@@ -41,6 +41,7 @@
       "rtl/top/bma_seq_stream.sv",
       "rtl/top/bma_sequencer.sv",
       "rtl/top/bma_collector.sv",
+      "rtl/top/bma_level_check.sv",
       "rtl/top/bma_correlator.sv",
       "rtl/top/bma_cordic.sv",
       "rtl/top/bma_output.sv",

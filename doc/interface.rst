@@ -149,7 +149,8 @@ revision of the block can be told apart from software.
 The check words L2P to L0W are defined in the specification (Level results).
 They hold the last pair whose 16th level 0 result has been taken, from the
 cycle after that result until the same cycle of the next pair, which is at
-least some 600 cycles after the pair's last word has left the output buffer.
+least 584 ``clk`` cycles (550 ns) after the pair's 16th word has been taken
+from ``m_axis``.
 Software that reads them after it has taken a pair's last word, and within
 that time, reads that pair's words.
 
@@ -177,8 +178,9 @@ Where requests meet
   while pairs are stored and waiting. Releases 1.0 to 1.4 took SCALE when
   the pair started processing, and software had to drain the block before a
   change.
-* ZERO counts a word in the cycle in which it enters the output buffer, as
-  PAIRS counts a pair with its 16th word.
+* ZERO counts a word in the cycle in which it enters the output buffer.
+  PAIRS counts a pair one cycle after its 16th word enters, so a read in that
+  one cycle can find a zero word of the pair counted and the pair not yet.
 * CTRL.ENABLE: clearing it stops the input at the next pair boundary. The
   pair being received finishes, and pairs already stored are processed. A
   beat with ``s_axis_tuser`` at 1 starts a pair only if ENABLE is 1 in the

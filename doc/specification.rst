@@ -267,7 +267,10 @@ they name it: with ``e`` the difference in P, the difference in W is
 ``e x^(15-k)`` for tile ``k`` alone. The pair's six words (P and W of levels
 2, 1 and 0) are readable in the registers L2P to L0W of the interface
 description from the cycle after the pair's 16th level 0 result is taken up
-to the same cycle of the next pair, and a core reset clears them. The
+to the same cycle of the next pair, and a core reset clears them. A result
+with its error bit set (a late seed) carries a SAD and lane that the tile
+operation leaves undefined, so the words of its level are defined only where
+ERROR.SEED stays 0. The
 registers are the only means by which results of levels 2 and 1 leave the
 block: the output words are 32 bits a kernel, and at about seven ``pclk``
 cycles an access the register port could carry no more than about 23 of the
