@@ -372,10 +372,13 @@ foreach pin $sram_pins gate $sram_gates {
 # Port registers
 # The stream ports' budgets count from the block's mean register clock, so a
 # stream register that its leaf clocks late loses that much hold at FF to
-# the inputs, and hold cells there cost setup at SS on the same paths. The
-# late ones of each leaf move to a buffer of their own, driven from the
-# leaf's input and placed among them, whose size is then chosen to bring
-# them nearest the mean at FF.
+# the inputs, and hold cells there cost setup at SS on the same paths, while
+# one clocked early loses setup at SS outright. The late and the early ones
+# of each leaf move to a buffer of their own, driven from the leaf's input
+# and placed among them, whose size is then chosen to bring them nearest the
+# mean at FF. On release 1.5's first layouts, with only the late ones moved,
+# the output buffer's count sat on a leaf 20 ps early and lost that much
+# setup at SS to m_axis_tready.
 proc stream_register_clock_pins {} {
   set inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* s_axis_tlast m_axis_tready}]
   set outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast}]
@@ -398,7 +401,7 @@ set late {}
 foreach inst [stream_register_clock_pins] {
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
   if {$driver eq "NULL" || [$driver getInst] ni $leaves} continue
-  if {[middle [rise_arrival [$inst getName]/CLK fast]] - $mean > $port_late} {
+  if {abs([middle [rise_arrival [$inst getName]/CLK fast]] - $mean) > $port_late} {
     dict lappend late [$driver getInst] $inst
   }
 }

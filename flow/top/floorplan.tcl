@@ -273,6 +273,17 @@ set version_site [cluster_site {*}$version_place $version_width]
 if {![llength $version_site]} { error "version cells: no free site near $version_place" }
 place_row $version_cells {*}$version_site
 
+# Each version cell's net is held as it is. The placement's repair of tie
+# fan-out otherwise moves some of a bit's loads onto a new tie, which a
+# change of the version cell's metal would not reach (bits 0 and 2 on
+# release 1.5's first layout).
+foreach inst $version_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { $net setDoNotTouch 1 }
+  }
+}
+
 # Routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
