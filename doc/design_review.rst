@@ -10,10 +10,8 @@ plan and the requirements later added the cases R-10 to R-13. Every fault below
 was fixed in the specification before the RTL was written, and none eases a
 requirement. Rows R-17 to R-20 were found in release 1.2's control logic,
 checked against the interface description after that release was signed
-off. Release 1.3 fixes the first two in metal only. The last two need new
-base layers and a change of function. Release 1.4 has new base layers, but
-its function stays release 1.3's because its testbench is held at release
-1.3's, so R-19 and R-20 stand as known limits.
+off. Release 1.3 fixes the first two in metal only. The last two needed new
+base layers and a change of function, which release 1.5 makes.
 
 Rows R-21 to R-24 come from the power record of release 1.3
 (runs/power-1.rst) and the work on release 1.4, a base-layer revision for
@@ -23,6 +21,12 @@ could save, and isolating the SAD lanes' operands outside search would save
 0.3 mW at most. Release 1.4 meets the 80 mW target without them, and gating
 the stream boundary registers would move the block's mean register clock,
 from which the port budgets count.
+
+Rows R-25 to R-29 come from a review of release 1.5's new top RTL (the
+SCALE of each bank, the zero correlation, the check words, the register
+file and the two run-time checks), which worked the cases of each change
+through the RTL and in simulation and found no fault in the function. Rows
+R-30 to R-32 were found on the first layouts of that RTL.
 
 The last column names the test or run that covers each row. A row whose
 covering run has not been made yet says so.
@@ -219,23 +223,25 @@ covering run has not been made yet says so.
        to pairs that arrived before it, half a sample wrong in the
        specification's sign-convention example.
      - medium
-     - Not fixable in metal, and not in release 1.4, whose function is
-       release 1.3's. Software clears ENABLE and waits for STATUS = 0
-       before it writes SCALE (the integration notes, Software). A later
-       base-layer revision with a new testbench captures SCALE with the
-       pair's first beat.
-     - The rule in the interface description and the integration notes, and
-       a known limit there. No test covers it.
+     - Release 1.5: each bank keeps the SCALE that the register holds in the
+       cycle in which its pair's first beat is taken, and the output takes
+       the started bank's value (rtl/top/bma_banks.sv). The drain procedure
+       is gone from the interface description and the integration notes.
+     - ``test=scale_queue``: two pairs stored behind a stopped receiver,
+       SCALE written between their first beats and again while both wait;
+       every word checked (2,624 and 2,496 at tile 7). It fails on release
+       1.4's RTL (``make signoff-faults``). Closed by release 1.5.
    * - R-20
      - A zero correlation gives the phase 18,177, which adds +1.11 samples at
        SCALE = +512, and the output word carries no flag for it.
      - low
-     - Not fixable in metal, and not in release 1.4, whose function is
-       release 1.3's. The integration notes say when it occurs and which
-       words software should treat as invalid. A later base-layer revision
-       with a new testbench flags it or gives a phase of 0.
-     - The specification's Phase section and a known limit in the
-       integration notes. No test covers it.
+     - Release 1.5: the correlator flags a zero sum, the output takes
+       ``phi = 0`` for it (``disp = sat16(256 d)``), and ZERO (0x01C) counts
+       the words.
+     - ``test=zero_corr``: an all-zero pair, zero correlations at tile 0 and
+       tile 15 beside ordinary words, every word and ZERO after each pair.
+       Every run also checks ZERO at its end. It fails on release 1.4's RTL
+       (``make signoff-faults``). Closed by release 1.5.
    * - R-21
      - The SRAM's view charges 1.345 pJ on every clock edge, whether
        ``ce_in`` is set or not, so each of the six SRAMs drew 2.86 mW of
@@ -293,3 +299,72 @@ covering run has not been made yet says so.
      - runs/correlation-2.rst for the same order in the flow's last timing;
        the release 1.4 candidate's whole sign-off run of the block, which
        passed with hold +12.2 ps at FF after a repair to 12 ps.
+   * - R-25
+     - The tile's design description lists the top's files for its test
+       bench, and release 1.5's new ``bma_level_check`` was not among them,
+       so the tile's bench stopped at elaboration (module not found).
+     - medium
+     - designs/bma_tile.json lists rtl/top/bma_level_check.sv.
+     - The tile's whole sign-off run of release 1.5 (bench, coverage and
+       mutants on the block's bench).
+   * - R-26
+     - The interface description said the check words stay readable some
+       600 cycles after a pair's last word. The schedule gives 584 clk
+       edges from the 16th word's handshake to the next pair's copy, with
+       the receiver always ready and 30% ready alike.
+     - low
+     - The interface description and the integration notes give 584 cycles
+       (550 ns).
+     - The bench reads the six words after every pair's last word in every
+       run and fails on a word of another pair. The 584 cycles were measured
+       on the workload in a review run outside the bench.
+   * - R-27
+     - ZERO counts a word on the edge on which it enters the output buffer,
+       PAIRS one cycle after the 16th word enters, so a read in that one
+       cycle sees a zero word counted and its pair not yet.
+     - low
+     - Stated in the interface description (Where requests meet). The RTL
+       is unchanged.
+     - No test reads the two counters in that cycle.
+   * - R-28
+     - The tile leaves a late-seed result's SAD and lane undefined, and the
+       check words fold them in, so a level's words are undefined once
+       ERROR.SEED is set.
+     - low
+     - Stated in the specification (Level results) and the integration
+       notes' known limits.
+     - No case has a late seed (model/gen_cases.py refuses one).
+   * - R-29
+     - STATUS[4:3] is the number of banks that hold a stored pair (0 to 2),
+       not one bit a bank, so two stored pairs read 2'b10.
+     - low
+     - The interface description says it is a count.
+     - ``test=status_busy`` reads STATUS through pairs stored and waiting.
+   * - R-30
+     - On release 1.5's first layout the placement's tie fan-out repair put
+       one of the loads of version bits 0 and 2 on a new tie cell, which a
+       change of the version cell's metal would not reach
+       (``make signoff-version``: ID[8] and ID[10] driven by two ties).
+     - medium
+     - flow/top/floorplan.tcl holds each version cell's net as it is.
+     - ``make signoff-version`` traces each bit of ID[15:8] to its own cell
+       and reads 0x424D0524 at gate level.
+   * - R-31
+     - The scan enable and test mode trees are constants under the modes'
+       case analysis, so the flow's timer saw no slew on them, while
+       sign-off read 33 scan enable pins behind BUFx2 leaves at up to 324
+       ps against the kit's 320 on release 1.5's first layout.
+     - medium
+     - flow/top/route.tcl repairs both trees once with the pins free, to
+       280 ps for nets that no clock times.
+     - Sign-off's electrical check of the release 1.5 candidate.
+   * - R-32
+     - With release 1.5's new logic the top's stream port registers moved:
+       the tree clocked the output buffer's count 20 ps early on its leaf,
+       and the delay line one stage late, which took the m_axis_tready
+       paths to 1.1 ps of setup at SS after hold repair.
+     - high
+     - flow/top/cts.tcl cuts the delay line to keep the top's flip-flops at
+       or before the tiles' aim, and moves early stream registers to a port
+       buffer as it did the late ones.
+     - Sign-off's slack and clocks checks of the release 1.5 candidate.

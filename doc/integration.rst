@@ -266,35 +266,40 @@ stays set from a pair's first beat until the pair is stored, so STATUS reads
 0 only when no pair is left anywhere in the block, from the input to the
 output buffer.
 
-A pair takes SCALE when its processing starts, not when it arrives. With the
-receiver holding the output back, two pairs can wait in the banks, and a SCALE
-write then applies to pairs that arrived before it. In the specification's
-sign-convention example, a change from +512 to -512 at that point reads the
-waiting pairs half a sample wrong. Software must therefore change SCALE in
-this order:
+From release 1.5 a pair takes SCALE in the cycle in which its first beat is
+taken, the cycle in which ENABLE is also sampled, and keeps it while it
+waits in its bank and through processing. SCALE may therefore be written at
+any time. A write serves the pairs whose first beat comes after it, however
+many pairs are still stored or waiting behind a slow receiver. To give a
+particular pair a new SCALE, software writes SCALE before that pair's source
+sends its first beat. Releases 1.0 to 1.4 took SCALE when a pair started
+processing, and software had to clear ENABLE and wait for STATUS to read 0
+before a change.
 
-1. Clear CTRL.ENABLE. The pair being received finishes, and no further pair
-   starts.
-2. Wait until STATUS reads 0. The receiver must keep taking words meanwhile,
-   since a word in the output buffer keeps STATUS[2] set.
-3. Write SCALE, then set CTRL.ENABLE.
-
-After step 3 the input hunts. It takes and discards beats until the next
-pair mark, so the source may resume at any beat.
-
-A zero correlation gives the phase 18,177 (the specification, Phase), which
-adds 284/256 = +1.11 samples to the displacement at SCALE = +512, and the
-output word carries no flag for it. It occurs when the pre samples of a
-kernel or the post samples at its displacement are all zero. It also occurs
-for any data in tile 0 when ``d <= -64`` and in tile 15 when ``d >= 64``,
-because all of that kernel's post samples then lie off the line. An all-zero
-pair gives 16 words with a SAD of 0 and a displacement of -31,972 at
-SCALE = +512. A flat line, whose samples are all equal, gives no texture for
+A zero correlation (both parts of ``C`` zero at the fine displacement) has
+no phase. From release 1.5 the block takes the phase as 0, so the word's
+displacement is ``256 d`` exactly, and the register ZERO counts each such
+word as it enters the output buffer. The output word itself has the same
+fields as any other. It happens when a kernel's pre samples or the post
+samples at its displacement are all zero, in an all-zero pair (16 words with
+a SAD of 0 and a displacement of -32,256, that is ``d = -126``), and for any
+data in tile 0 when ``d <= -64`` and in tile 15 when ``d >= 64``, where all
+of the kernel's post samples lie off the line. Software that must tell such
+words apart reads ZERO before and after a pair (or a batch of pairs) and
+treats the pair's words as suspect when it has moved, or tests tile 0 and
+tile 15 against those displacements. ZERO runs modulo 2^32, and a core reset
+clears it. A flat line, whose samples are all equal, gives no texture for
 the search either, and its displacements follow the tie rule of the lanes
-rather than the data. Software
-should treat the words of an all-zero or flat pair as invalid, and read
-tile 0's and tile 15's words at those displacements with the extra 1.11
-samples (at SCALE = +512) in mind.
+rather than the data. Software should treat the words of an all-zero or flat
+pair as invalid. Releases 1.0 to 1.4 gave a zero correlation the phase
+18,177, which added 1.11 samples at SCALE = +512 and was not counted.
+
+The check words L2P to L0W (the specification, Level results) let software
+check the coarse levels of a pair, which the output words do not show. They
+hold the pair whose 16 words were last taken for at least 584 cycles after
+its 16th word is taken from ``m_axis``, so a driver that reads them right
+after a pair's last word reads that pair's words. The six reads take about
+0.2 us of APB time (seven ``pclk`` cycles each), well inside the 0.55 us. ID reads 0x424D0524 in release 1.5.
 
 Routing over the macro
 ----------------------
@@ -493,21 +498,6 @@ Known limits and open items
   1.4 every other output, register and SRAM input is proved. Release 1.3's
   proof of its metal revision left 224 of 14,895 compare points to 20,000
   random cycles.
-* A pair takes SCALE when its processing starts, so a SCALE write can apply
-  to pairs that arrived before it (see Software). A later base-layer
-  revision should capture SCALE with the pair when its first beat is taken
-  and carry it with the bank. Release 1.4 has new base layers but keeps
-  release 1.3's function, because its testbench is held at release 1.3's.
-  The sequencer's own copy of SCALE (``scale_q`` in
-  rtl/top/bma_sequencer.sv) does not help, because the output stage loads
-  SCALE directly in the pair's start cycle and no output reads ``scale_q``.
-  Synthesis removed it. Release 1.2's synthesized and final netlists hold 0
-  of its 16 bits (no register named ``u_sequencer.scale_q``), and the
-  synthesis register report lists all 16 as removed, unused. A pair's SCALE
-  is held only by the 16 flip-flops of ``u_output.scale``, which both
-  netlists keep.
-* A zero correlation gives the phase 18,177, or +1.11 samples at SCALE =
-  +512, with no flag (see Software). A later base-layer revision should
-  flag it, or give a phase of 0 for a zero correlation, once its testbench
-  may change. The output word has no free bit, so a flag needs a register
-  bit or a change of the word.
+* The check words of a level that holds a late-seed result (ERROR.SEED set)
+  are undefined, because the tile leaves such a result's SAD and lane
+  undefined. No workload of the test bench has a late seed.

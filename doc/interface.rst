@@ -106,8 +106,8 @@ address name      access reset      content
 0x008   SCALE     RW     0          [15:0] phase scale, signed
 0x00C   STATUS    RO     0          [0] a pair is being received or
                                     stored, [1] a pair is being processed,
-                                    [2] output buffer not empty, [4:3] banks
-                                    holding a stored pair
+                                    [2] output buffer not empty, [4:3] number
+                                    of banks holding a stored pair (0 to 2)
 0x010   ERROR     W1C    0          [0] FRAMING: a pair was dropped,
                                     [1] SEED: a tile reported a late seed
 0x014   PAIRS     RO     0          pairs whose 16th word entered the output
