@@ -339,7 +339,8 @@ covering run has not been made yet says so.
        not one bit a bank, so two stored pairs read 2'b10.
      - low
      - The interface description says it is a count.
-     - ``test=status_busy`` reads STATUS through pairs stored and waiting.
+     - ``test=registers`` checks STATUS[4:3] non-zero with one pair stored;
+       no test reads it with two stored.
    * - R-30
      - On release 1.5's first layout the placement's tie fan-out repair put
        one of the loads of version bits 0 and 2 on a new tie cell, which a

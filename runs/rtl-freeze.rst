@@ -160,3 +160,38 @@ mutants, block                      pass, 2 of 2 items
 
 The tile's RTL did not change. The RTL is frozen again at commit 4a6649f,
 the last change under rtl/.
+
+Changes for release 1.5
+-----------------------
+
+Release 1.5 is a base-layer revision of the top for function. The tile's RTL
+does not change, and neither do the files that the tile shares with the top
+(``bma_pkg``, ``bma_clock_gate`` and the spare cells), so the tile's netlist
+and layout stay release 1.4's. Each change below answers a finding.
+
+========= ==================================================================== ======================
+commit    change                                                               finding
+========= ==================================================================== ======================
+b924f7a   SCALE is taken in the cycle in which a pair's marked first beat      design review R-19
+          stands in the input register (``in_first_beat``) and kept in a
+          register of the pair's bank; the output takes the started bank's
+          value at ``pair_start``. The sequencer's sample at processing
+          start is gone.
+866d9b5   The correlator flags a sum whose two parts are zero; the flag        design review R-20
+          travels with the sum through the CORDIC and the output stages,
+          the output takes ``phi = 0`` for it, and ZERO (0x01C) counts each
+          such word as it enters the output buffer.
+a15ef04   ``bma_level_check`` folds each level's 16 results into the check    the bench's survivors
+          words P and W and copies all six into L2P to L0W (0x020 to 0x034)   of level results
+          after the pair's 16th level 0 result.                               (tile mutants 7, 101)
+9bed0db   Version ties at 0x05.                                                release 1.5's ID
+c47dfe6   Two run-time checks outside synthesis: a sum offered to a busy      block mutants 5, 8, 91
+          CORDIC, and the pair's first word in the last output stage before
+          the error flag is final.
+========= ==================================================================== ======================
+
+The new register groups (SCALE of each bank, the level words in three
+groups, and ZERO) each sit behind a clock gate with test mode as its test
+enable, so that they draw clock power only when they load: 321 registers and
+six gates in all, 823 cells more than release 1.4's RTL at synthesis
+(20,219 against 19,396).
