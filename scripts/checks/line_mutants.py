@@ -29,7 +29,11 @@ def read_mutants(path):
         if missing or name == UNMUTATED:
             fail("line_mutants: %s in %s lacks %s" % (name, path, ", ".join(missing) or "a name of its own"))
             sys.exit(1)
-        mutants.append((name, section["file"], section["original"], section["replacement"], section.get("survives", "")))
+        if "survives" in section and "expect" in section:
+            fail("line_mutants: %s in %s gives both survives and expect" % (name, path))
+            sys.exit(1)
+        mutants.append((name, section["file"], section["original"], section["replacement"],
+                        section.get("survives", ""), section.get("expect", "")))
     return mutants
 
 
@@ -40,7 +44,7 @@ def prepare(args):
     known = set(args.source)
     faults = ["%s is not a path below the project's root" % path for path in args.source
               if os.path.isabs(path) or path.startswith("..")]
-    for name, path, original, _, _ in mutants:
+    for name, path, original, _, _, _ in mutants:
         if path not in known:
             faults.append("%s: %s is not among the sources" % (name, path))
             continue
@@ -77,6 +81,8 @@ def prepare(args):
         handle.write("\n".join(names) + "\n")
     with open(os.path.join(args.out, "survivors.txt"), "w") as handle:
         handle.writelines("%s %s\n" % (mutant[0], mutant[4]) for mutant in mutants if mutant[4])
+    with open(os.path.join(args.out, "expected.txt"), "w") as handle:
+        handle.writelines("%s %s\n" % (mutant[0], mutant[5]) for mutant in mutants if mutant[5])
 
 
 def seen(base):
@@ -102,16 +108,43 @@ def seen(base):
     return "error", "status %s, last bench line: %s" % (status, bench[-1])
 
 
+def message_line(base, message):
+    """The first line of a run's log that carries the message, or None."""
+    with open(base + ".log", errors="replace") as handle:
+        return next((line.rstrip() for line in handle if message in line), None)
+
+
+def read_pairs(path):
+    with open(path) as handle:
+        return dict(line.rstrip("\n").split(" ", 1) for line in handle if line.strip())
+
+
 def judge(args):
     with open(os.path.join(args.out, "names.txt")) as handle:
         names = handle.read().split()
-    with open(os.path.join(args.out, "survivors.txt")) as handle:
-        listed = dict(line.rstrip("\n").split(" ", 1) for line in handle if line.strip())
+    listed = read_pairs(os.path.join(args.out, "survivors.txt"))
+    expected = read_pairs(os.path.join(args.out, "expected.txt"))
     rows, faults = [], []
     for name in names:
         results = [(run,) + seen(os.path.join(args.out, name, run)) for run in args.run]
         errors = [result for result in results if result[1] == "error"]
         caught = [result for result in results if result[1] == "fail"]
+        checked = [result for result in results if result[1] == "assertion"]
+        if name in expected and not errors:
+            # The mutant must make a run fail with the RTL check's own message
+            hits = [(result[0], message_line(os.path.join(args.out, name, result[0]), expected[name]))
+                    for result in results if result[1] in ("fail", "assertion")]
+            hits = [hit for hit in hits if hit[1]]
+            if hits:
+                verdict = "caught by %s with its check" % ", ".join(hit[0] for hit in hits)
+                rows.append("%s %s: %s" % (name, verdict, hits[0][1]))
+            else:
+                seen_line = (caught or checked or results)[0][2]
+                verdict = "not caught by its check"
+                faults.append("%s: no run failed with \"%s\" (%s)" % (name, expected[name], seen_line))
+                rows.append("%s %s" % (name, verdict))
+            print(rows[-1])
+            continue
         if errors:
             verdict = "error"
             faults.append("%s: %s run: %s" % (name, errors[0][0], errors[0][2]))
@@ -123,6 +156,9 @@ def judge(args):
         elif caught and name in listed:
             verdict = "caught by %s, though listed as a survivor" % ", ".join(result[0] for result in caught)
             faults.append("%s: listed as a survivor, but caught: %s" % (name, caught[0][2]))
+        elif checked and name in listed:
+            verdict = "failed the RTL's checks in %s, though listed as a survivor" % ", ".join(r[0] for r in checked)
+            faults.append("%s: listed as a survivor, but the RTL's checks failed: %s" % (name, checked[0][2]))
         elif caught:
             verdict = "caught by %s" % ", ".join(result[0] for result in caught)
         elif name in listed:
@@ -140,8 +176,8 @@ def judge(args):
         fail("line_mutants: " + fault)
     if faults:
         sys.exit(1)
-    print("line_mutants: pass, %d mutants caught, %d survived as listed, and the unmutated RTL passes"
-          % (len(names) - 1 - len(listed), len(listed)))
+    print("line_mutants: pass, %d mutants caught, %d of them by the RTL's checks as expected, %d survived as listed, "
+          "and the unmutated RTL passes" % (len(names) - 1 - len(listed), len(expected), len(listed)))
 
 
 def main():
