@@ -386,6 +386,36 @@ one line pair                                     about 850
 The input of the next pair (512 beats) overlaps the processing, so at full
 input rate a pair takes about 850 cycles, against the limit of 900.
 
+From the level 0 results on, the phase side runs on fixed latencies alone.
+The top takes tile ``k``'s level 0 result at ``T + 2k + 24``, so the pair's
+error flag is final from ``T + 57``, the cycle after tile 16's result. The
+correlator starts kernel 0 at ``T + 28``, one cycle after tile 1's fine
+result, reads its 17 words at ``T + 29`` to ``T + 45`` and offers the sum to
+the CORDIC at ``T + 53``, after three cycles of memory latency and one each
+for alignment, products, the word sum and the accumulator. The kernels follow
+back to back, so a sum comes every 17 cycles. The CORDIC loads a sum,
+iterates for 12 cycles, hands the phase to the output stages in the next
+cycle and is ready again 14 cycles after the load. The output stages take
+three cycles, so the first word of the pair stands in the last stage at
+``T + 69``. This gives two margins:
+
+====================================================== ======
+margin                                                 cycles
+====================================================== ======
+CORDIC ready before each sum, 17 - 14                  3
+error flag final before the first word's last stage    12
+====================================================== ======
+
+Neither depends on the data, on back-pressure at ``m_axis`` or on resets.
+The tiles return their results at fixed cycles whatever they hold, and every
+fine result is queued before its kernel starts. The output stages write into
+the buffer whether or not ``m_axis`` takes words, because a pair starts only
+on an empty buffer and brings exactly 16 words. A core reset clears the whole
+phase side, and the next pair runs the schedule from its start. So the first
+word never waits in the last stage, and no sum is ever offered to a busy
+CORDIC. The design keeps the wait and the handshake as guards all the same,
+and two assertions report in simulation any cycle in which either would act.
+
 Memories
 --------
 
