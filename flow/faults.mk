@@ -90,14 +90,18 @@ signoff-line-mutants:
 	$(call line_mutants,tests/cases/line_mutants.txt,$(LINE_MUTANTS),$(CHECKS)/line_mutants.txt)
 
 # Self-test: a mutant that changes nothing must survive and fail the check,
-# and so must a mutant that the bench catches without its expected message.
+# and so must a mutant that the bench catches without its expected message
+# and a listed survivor on which an assertion of the RTL fails.
 signoff-selftest-line-mutants:
 	@mkdir -p $(CHECKS)/selftest
 	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) line-mutants-equivalent \
 	  > $(CHECKS)/selftest/line_mutants.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "^FAIL line_mutants: or_swapped: survived" $(CHECKS)/selftest/line_mutants.log \
-	  && grep -q "^FAIL line_mutants: busy_without_its_check: no run failed with" $(CHECKS)/selftest/line_mutants.log; then \
-	  echo "selftest_line_mutants: caught, or_swapped survives and busy_without_its_check lacks its message"; \
+	  && grep -q "^FAIL line_mutants: busy_without_its_check: no run failed with" $(CHECKS)/selftest/line_mutants.log \
+	  && grep -q "^FAIL line_mutants: busy_cordic_listed: listed as a survivor, but the RTL's checks failed" \
+	    $(CHECKS)/selftest/line_mutants.log; then \
+	  echo "selftest_line_mutants: caught, or_swapped survives, busy_without_its_check lacks its message" \
+	    "and busy_cordic_listed fails an assertion"; \
 	else echo "FAIL selftest_line_mutants: a fault went unreported, see $(CHECKS)/selftest/line_mutants.log"; exit 1; fi
 
 .PHONY: line-mutants-equivalent

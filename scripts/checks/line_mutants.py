@@ -4,6 +4,7 @@
 import argparse
 import configparser
 import os
+import re
 import shutil
 import sys
 
@@ -103,7 +104,7 @@ def seen(base):
     if bench[-1] == "BENCH PASS" and status == "0":
         return "pass", "BENCH PASS"
     if bench[-1] == "BENCH PASS":
-        reason = next((line for line in lines if "error" in line.lower()), "status %s" % status)
+        reason = next((line for line in lines if re.match(r"(%Error|ERROR)\b", line)), "status %s" % status)
         return "assertion", reason
     return "error", "status %s, last bench line: %s" % (status, bench[-1])
 
