@@ -144,8 +144,11 @@ A run ends with ``BENCH PASS`` or ``BENCH FAIL``. It stops after ten errors,
 or at its watchdog (30 to 100 us of simulated time). The RTL carries
 assertions of its own, active in simulation from the first reset. They
 require that a tile's result meets no result from downstream and carries no
-error bit, that the correlator overwrites no sum that waits for the CORDIC,
-and that the output buffer does not overflow.
+error bit, that the input writes the memories only in a bank that it holds,
+that the correlator overwrites no sum that waits for the CORDIC and offers
+none to a busy CORDIC, that the first word of a pair reaches the last output
+stage only once the error flag is final, and that the output buffer does not
+overflow.
 
 Runs
 ----
@@ -338,15 +341,20 @@ Line mutants
 ~~~~~~~~~~~~
 
 The sign-off draws its own mutants, which seldom land on the few lines that
-release 1.3 changed. ``make signoff-line-mutants``
-(scripts/checks/line_mutants.py) applies each mutant of
-tests/cases/line_mutants.txt to a copy of the RTL and runs both tests on it
-in the simulator. Every mutant must make a run
-fail, and the unmutated copy must pass both. A mutant that no run can catch
-names its reason in the file and must then survive. ``make
-signoff-selftest-line-mutants`` runs an equivalent mutant (``in_pair |
-storing`` written the other way round), which must survive and fail the
-check. The whole target takes about 20 s.
+release 1.3 changed, and simulates them without the RTL's assertions. ``make
+signoff-line-mutants`` (scripts/checks/line_mutants.py) applies each mutant
+of tests/cases/line_mutants.txt to a copy of the RTL and runs both tests on
+it in the simulator, assertions included. The unmutated copy must pass both
+runs. A mutant must make a run fail on the bench's checks, or, where its
+entry gives an assertion's message under ``expect``, make a run fail with
+that message. A mutant that no run can catch gives its reason under
+``survives`` and must then pass both runs, its assertions included. ``make
+signoff-selftest-line-mutants`` runs three mutants that must each fail the
+check: an equivalent one (``in_pair | storing`` written the other way
+round), which survives, ``in_busy`` as ``in_pair`` alone with the first-word
+assertion expected, which the bench catches on STATUS instead, and block
+mutant 91 listed as a survivor, on which the busy-CORDIC assertion fails.
+The whole target takes 30 to 45 s on four cores.
 
 ============================= =========================================== ================
 mutant                        change                                      result
@@ -364,18 +372,105 @@ beat_valid_on_mark            ``beat_valid`` on ``beat_mark``             surviv
 
 ``drop_on_start`` leaves DROPPED at 0. ``start_on_mark`` keeps the cut
 pair's bank held, so the input stalls for 670 cycles while pair D is
-processed. We also built each mutant once by hand with Verilator, as the
-sign-off builds the bench (about 3.5 min a mutant on four cores). The same
-seven failed the same test, and the two survivors passed both. The two
-survivors change nothing at the ports:
+processed.
+
+Five more entries hold the two margins of the output path that the
+specification derives in its Schedule section. Block mutants 5 and 8 of
+top-signoff-2 (see below) stand there as survivors, and three mutants reach
+the conditions of the two assertions that guard the margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - mutant
+     - change
+     - result
+   * - error_final_on_first_result
+     - ``pair_error_final`` set by the pair's first result (block mutant 5)
+     - survives
+   * - correlation_valid_one_cycle
+     - ``corr_valid`` falls after one cycle unless the sum is taken (block
+       mutant 8)
+     - survives
+   * - error_final_never_set
+     - ``pair_error_final`` never set
+     - first-word assertion, both runs
+   * - kernel_of_13_reads
+     - ``LAST_WORD`` of 12, so a sum comes every 13 cycles
+     - busy-CORDIC assertion, both runs
+   * - take_on_busy_cordic
+     - ``take`` with ``corr_ready`` inverted (block mutant 91)
+     - busy-CORDIC assertion, both runs
+
+With the flag never set, the first word waits in the last stage for good,
+and both runs report it in every cycle from its arrival until the watchdog
+ends them::
+
+    ERROR: .../rtl/top/bma_output.sv:275: bma_output: first word before the error flag is final
+
+With kernels of 13 reads each sum comes one cycle before the CORDIC is ready
+again, and the words are wrong as well. Mutant 91 holds ``corr_valid`` for
+one cycle after each load, so the busy-CORDIC assertion fires in every
+kernel although the words are right. The sign-off's own mutant runs leave
+the assertions out, so there it stays a survivor.
+
+The check runs the simulator, while the sign-off builds the bench with
+Verilator. So we also built each of the 15 copies that ``make
+signoff-line-mutants`` leaves in build/checks/line_mutants with Verilator
+5.046, as ``verilator --binary --timing --timescale 1ns/1ps -Wno-fatal
+--top-module bma_tb -j 4 -f files.f`` on the copy's file list without its
+plusarg line, and ran the binary from the project's root with
+``+test=status_busy`` and with ``+test=enable_mark``, each followed by
+``+period_ns=0.941``. A build took about 4.3 min on four cores. Every copy
+gave the check's result: the unmutated copy and the four survivors passed
+both tests, the seven caught mutants of release 1.3's lines failed the same
+test, and the three expected ones failed both tests on their assertion.
+Verilator ends a run at the first failed assertion, so ``start_on_mark``
+stops on ``in_start while the input holds a bank`` before the bench sees
+its unknown data.
+
+The two survivors of release 1.3's lines change nothing at the ports, but
+each of them changes a memory pin:
 
 * ``flush_on_start``: with ENABLE clear the cut pair's bank is given up in
-  the cycle after the flush would have come, so the writes still in the
-  pyramid reach no memory. The pyramid keeps no other state from one line
-  to the next, since a line's first beat restarts its filters.
+  the cycle after the flush would have come, so a coarse word still in the
+  pyramid reaches no memory, though its data reach the coarse memory's write
+  data pins while the memory is idle. The pyramid keeps no other state from
+  one line to the next, since a line's first beat restarts its filters.
 * ``beat_valid_on_mark``: the discarded mark is written as beat 0 of the
   cut pair's pre line, which the next pair in that bank writes again, and
   in the pyramid a single beat gives no coarse write.
+
+An equivalence check of the input path as one unit (bma_axis_in and
+bma_banks, the six memories compared at their pins, from a reset) against a
+synthesized netlist of each mutant finds exactly these differences, in
+about 7 s each: the write data of a coarse memory for ``flush_on_start`` and
+the write enable of a fine pre memory for ``beat_valid_on_mark``. The same
+job proves the unmutated netlist in about 4 s. No proof at the pins can
+hold, so both stay survivors. In a side-by-side simulation of the unit, cuts
+after 1 to 12 beats, with ENABLE set again 1 to 3 cycles later, left every
+memory word equal once the next pair was stored.
+
+Each of the two can still trip the banks' check ``memory write while the
+input holds no bank`` in RTL simulation, which neither test does today. A
+test procedure for each, tried on a copy of the bench, passes on the
+original RTL and fails on the mutant with that message alone:
+
+* ``flush_on_start``: a coarse word is left in the pyramid when the cutting
+  mark comes directly behind a beat whose index is a nonzero multiple of 4,
+  or one idle cycle behind a multiple of 8 (cuts after 1 to 24 beats with
+  0 to 2 idle cycles, in the unit). ``enable_mark`` holds pair A after 100
+  beats and clears ENABLE before B's mark, so the pyramid has emptied.
+  Queue A's first 101 beats and pair B back to back, clear ENABLE while A
+  streams, and the mutant offers the word after the bank is given up.
+* ``beat_valid_on_mark``: the mutant writes the mark with no bank held when
+  the mark is taken in the cycle before ENABLE falls and no pair is in
+  progress. With the input idle and ENABLE set, start a CTRL write of 0 and
+  offer a single mark ``k`` cycles later, for ``k`` from 0 to 79, cutting
+  with a second mark any pair that the first one starts. DROPPED then
+  counts the 80 cut pairs. Seeds 1, 2, 3 and 5 hit that cycle with 3, 1, 1
+  and 3 values of ``k``.
 
 Coverage and mutants
 --------------------
@@ -438,26 +533,35 @@ the tile's in all 16 instances.
      - all
      - bma_collector.sv:143, ``pair_error_final`` set by the pair's first
        result instead of its last
-     - Output-path stall. ``pair_error_final`` is read in one place, where
-       it holds the pair's first word in the last output stage until the
-       error flag is final (bma_output.sv:157). In all twelve runs the first
-       word reaches that stage 12 cycles after the flag is set, so it does
-       not wait.
+     - Unreachable. ``pair_error_final`` is read in one place, where it
+       holds the pair's first word in the last output stage until the error
+       flag is final (bma_output.sv). By fixed latencies the flag is final
+       12 cycles before the word gets there, for any data, back-pressure or
+       reset (the specification's Schedule section). A monitor saw exactly
+       12 in every pair of the twelve runs. The first-word assertion reports
+       a wait, and line mutant ``error_final_never_set`` shows it firing.
    * - 8
      - all
      - bma_correlator.sv:376, ``corr_valid`` falls after one cycle unless
        the sum is taken
-     - Output-path stall. It loses a sum only if the CORDIC is not ready
-       when the sum is offered. The CORDIC is busy while it iterates and
-       while the output stages hold a word, and in all runs it is ready
-       again 3 cycles before each sum.
+     - Unreachable. It loses a sum only if the CORDIC is not ready when
+       the sum is offered. Sums come every 17 cycles, and the CORDIC is
+       ready again 14 cycles after each load, so 3 cycles before the next
+       sum whatever the data, back-pressure or resets (the specification's
+       Schedule section). A monitor saw 3 at every sum but each pair's
+       first in the twelve runs. The busy-CORDIC assertion reports such a
+       sum, and line mutant ``kernel_of_13_reads`` shows it firing.
    * - 91
      - control
      - bma_correlator.sv:72, ``take`` with ``corr_ready`` inverted
-     - Output-path stall. A sum that meets a ready CORDIC is still loaded,
-       and the handshake completes one cycle later with no other effect. A
-       sum offered to a busy CORDIC would be dropped, and as for mutant 8
-       the runs offer none.
+     - Unreachable at the ports. A sum that meets a ready CORDIC is still
+       loaded, and the handshake completes one cycle later with no other
+       effect. A sum offered to a busy CORDIC would be dropped, and as for
+       mutant 8 the schedule offers none. With the RTL's assertions the
+       held valid meets the busy CORDIC one cycle after each load, and the
+       busy-CORDIC assertion catches it (line mutant
+       ``take_on_busy_cordic``), but the sign-off simulates its mutants
+       without assertions.
    * - 7
      - all
      - bma_tile_store.sv:88 in ``g_tile[7]``, the pointer compare of window
@@ -560,7 +664,8 @@ the tile's in all 16 instances.
        together. No eol without valid occurs in the runs.
 
 Of the fourteen survivors, two are equivalent within the block (block 10,
-tile 109), three need a stall of the output path (block 5, 8 and 91), and
+tile 109), three need a stall of the output path, which the schedule rules
+out by 12 and 3 cycles (block 5, 8 and 91), and
 five need a beat or pointer position that the kernel starts, the line
 lengths and the schedule do not produce (block 7 and 103, tile 11, 24 and
 105). The other four act in the runs, and their results are either dropped
@@ -727,8 +832,14 @@ failures in the table come from those copies.
        status 1
    * - ``signoff-line-mutants``
      - Each mutant of tests/cases/line_mutants.txt caught by one of the two
-       tests, but the listed survivors, and the unmutated RTL passing
+       tests, or by the assertion that its entry expects, but the listed
+       survivors, which pass both; the unmutated RTL passing
      - ``signoff-selftest-line-mutants``:
-       tests/cases/line_mutants_equivalent.txt, an equivalent mutant
+       tests/cases/line_mutants_equivalent.txt, an equivalent mutant, one
+       that the bench catches without the expected message and a listed
+       survivor on which an assertion fails
      - ``FAIL line_mutants: or_swapped: survived both runs (BENCH PASS;
-       BENCH PASS)``
+       BENCH PASS)``, ``FAIL line_mutants: busy_without_its_check: no run
+       failed with "bma_output: first word before the error flag is final"
+       (...)`` and ``FAIL line_mutants: busy_cordic_listed: listed as a
+       survivor, but the RTL's checks failed: ...``
