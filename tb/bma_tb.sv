@@ -11,8 +11,15 @@ module bma_tb;
   localparam logic [11:0] ERROR_ADDRESS = 12'h010;
   localparam logic [11:0] PAIRS_ADDRESS = 12'h014;
   localparam logic [11:0] DROPPED_ADDRESS = 12'h018;
+  localparam logic [11:0] ZERO_ADDRESS = 12'h01C;
+  localparam logic [11:0] L2P_ADDRESS = 12'h020;
+  localparam logic [11:0] L2W_ADDRESS = 12'h024;
+  localparam logic [11:0] L1P_ADDRESS = 12'h028;
+  localparam logic [11:0] L1W_ADDRESS = 12'h02C;
+  localparam logic [11:0] L0P_ADDRESS = 12'h030;
+  localparam logic [11:0] L0W_ADDRESS = 12'h034;
   // ID holds the release's version and the lane count that the design is built with
-  localparam logic [31:0] ID_VALUE = {16'h424D, 8'h03, 8'(bma_pkg::LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h424D, 8'h05, 8'(bma_pkg::LANES)};
 
   // Stream sizes and case limits
   localparam int PAIR_BEATS = 512;
@@ -20,6 +27,8 @@ module bma_tb;
   localparam int PAIR_WORDS = 16;
   localparam int MAX_BEATS = 32768;
   localparam int MAX_WORDS = 2048;
+  localparam int MAX_PAIRS = MAX_WORDS / 16;
+  localparam int LEVEL_RESULTS = 48;
   localparam int ERROR_LIMIT = 10;
   localparam int PAIR_CYCLES = 854;
   localparam int FIRST_WORD_CYCLES = 606;
@@ -33,6 +42,10 @@ module bma_tb;
   // more than that.
   localparam int STATUS_SWEEP = 40;
   localparam int MARK_WAIT_CYCLES = 3000;
+  // The check words hold a pair for at least this many clk cycles after its
+  // last word has left, and six reads take about 190
+  localparam int LEVEL_HOLD_CYCLES = 600;
+  localparam logic [21:0] CHECK_POLYNOMIAL = 22'h20_0005;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -43,6 +56,7 @@ module bma_tb;
   int unsigned seed = 1;
   string test = "";
   string then_test = "";
+  string tests [$];
 
   // Ports of the design
   logic        s_axis_tvalid;
@@ -150,6 +164,11 @@ module bma_tb;
   logic [15:0] case_scale = '0;
   logic [31:0] case_dropped = '0;
   logic [31:0] case_error = '0;
+  logic [31:0] case_zero = '0;
+  // Level results and SCALE of each processed pair. Bits above a field stay
+  // set where the file has no line, which a two-state simulator can see.
+  logic [23:0] case_levels [0:LEVEL_RESULTS*MAX_PAIRS-1];
+  logic [31:0] case_scales [0:MAX_PAIRS-1];
 
   int errors = 0;
   int accesses_after_apb_reset = 0;
@@ -219,6 +238,12 @@ module bma_tb;
 
   task automatic finish_run();
     int count;
+    wait_levels_checked();
+    $display("level checks: %0d of %0d pairs whose last word left m_axis, reads ending up to %0d cycles after it",
+             levels_checked, levels_finished, levels_latest);
+    if (levels_checked != levels_finished) begin
+      fail($sformatf("%0d pairs left m_axis without a level check", levels_finished - levels_checked));
+    end
     count = total_errors();
     if (count == 0) begin
       $display("BENCH PASS");
@@ -261,6 +286,7 @@ module bma_tb;
   task automatic load_case(input string name);
     string stem;
     int handle;
+    wait_levels_checked();
     stem = {"tests/cases/", name};
     foreach (case_info[i]) begin
       case_info[i] = 'x;
@@ -307,6 +333,45 @@ module bma_tb;
     end
     $display("case %s: %0d beats, %0d words, SCALE %04h, DROPPED %0d, ERROR %0h", name, beat_count, word_count,
              case_scale, case_dropped, case_error);
+
+    // Level results and SCALE of each pair, and the zero-correlation words
+    handle = $fopen({stem, ".levels.hex"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s.levels.hex is missing", stem));
+      finish_run();
+    end
+    $fclose(handle);
+    handle = $fopen({stem, ".scales.hex"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s.scales.hex is missing", stem));
+      finish_run();
+    end
+    $fclose(handle);
+    foreach (case_levels[i]) begin
+      case_levels[i] = '1;
+    end
+    foreach (case_scales[i]) begin
+      case_scales[i] = '1;
+    end
+    if (output_pairs > 0) begin
+      $readmemh({stem, ".levels.hex"}, case_levels);
+      $readmemh({stem, ".scales.hex"}, case_scales);
+    end
+    foreach (case_levels[i]) begin
+      if ((case_levels[i][23:21] == 3'b000) != (i < LEVEL_RESULTS * output_pairs)) begin
+        fail($sformatf("case %s has a bad levels file at pair %0d result %0d: %06h", name, i / LEVEL_RESULTS,
+                       i % LEVEL_RESULTS, case_levels[i]));
+        finish_run();
+      end
+    end
+    foreach (case_scales[i]) begin
+      if ((case_scales[i][31:16] == 16'h0) != (i < output_pairs)) begin
+        fail($sformatf("case %s has a bad scales file at pair %0d: %08h", name, i, case_scales[i]));
+        finish_run();
+      end
+    end
+    case_zero = case_info[6];
+    $display("case %s: %0d zero-correlation words", name, case_zero);
   endtask
 
   function automatic logic [65:0] beat_of(input int pair, input int beat);
@@ -374,24 +439,47 @@ module bma_tb;
 
   // Registers
 
+  // A table rather than a case, because the simulator copies this function
+  // into each of the 300 places that name a register
+  string register_names [14] = '{"ID", "CTRL", "SCALE", "STATUS", "ERROR", "PAIRS", "DROPPED", "ZERO", "L2P", "L2W",
+                                 "L1P", "L1W", "L0P", "L0W"};
+
   function automatic string register_name(input logic [11:0] address);
-    case (address)
-      ID_ADDRESS: return "ID";
-      CTRL_ADDRESS: return "CTRL";
-      SCALE_ADDRESS: return "SCALE";
-      STATUS_ADDRESS: return "STATUS";
-      ERROR_ADDRESS: return "ERROR";
-      PAIRS_ADDRESS: return "PAIRS";
-      DROPPED_ADDRESS: return "DROPPED";
-      default: return $sformatf("address %03h", address);
-    endcase
+    if (address[1:0] == 2'b00 && address <= L0W_ADDRESS) begin
+      return register_names[address[5:2]];
+    end
+    return $sformatf("address %03h", address);
   endfunction
 
-  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+  // One lock for every APB access, taken in turn. A test holds it across an
+  // access and the reset that cuts it, and the level check across its six
+  // reads.
+  int apb_tickets = 0;
+  int apb_turn = 0;
+
+  task automatic apb_acquire();
+    int ticket;
+    ticket = apb_tickets;
+    apb_tickets++;
+    wait (apb_turn == ticket);
+  endtask
+
+  function automatic void apb_release();
+    apb_turn++;
+  endfunction
+
+  // held is set by a caller that has the lock already
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value, input bit held = 1'b0);
     bit error;
     bit done;
     int waited;
+    if (!held) begin
+      apb_acquire();
+    end
     u_apb.access(1'b0, address, '0, value, error, done, waited);
+    if (!held) begin
+      apb_release();
+    end
     if (!done) begin
       fail($sformatf("read of %s was cut", register_name(address)));
     end else if (error) begin
@@ -412,7 +500,9 @@ module bma_tb;
     bit error;
     bit done;
     int waited;
+    apb_acquire();
     u_apb.access(1'b1, address, data, unused, error, done, waited);
+    apb_release();
     if (!done) begin
       fail($sformatf("write of %08h to %s was cut", data, register_name(address)));
     end else if (error) begin
@@ -425,7 +515,9 @@ module bma_tb;
     bit error;
     bit done;
     int waited;
+    apb_acquire();
     u_apb.access(1'b1, address, data, unused, error, done, waited);
+    apb_release();
     if (!done || !error) begin
       fail($sformatf("write of %08h to %s ends without PSLVERR", data, register_name(address)));
     end
@@ -436,7 +528,9 @@ module bma_tb;
     bit error;
     bit done;
     int waited;
+    apb_acquire();
     u_apb.access(1'b0, address, '0, value, error, done, waited);
+    apb_release();
     if (!done || !error) begin
       fail($sformatf("read of %s ends without PSLVERR", register_name(address)));
     end else if (value !== '0) begin
@@ -452,6 +546,13 @@ module bma_tb;
     expect_register(ERROR_ADDRESS, 32'h0, when);
     expect_register(PAIRS_ADDRESS, 32'h0, when);
     expect_register(DROPPED_ADDRESS, 32'h0, when);
+    expect_register(ZERO_ADDRESS, 32'h0, when);
+    expect_register(L2P_ADDRESS, 32'h0, when);
+    expect_register(L2W_ADDRESS, 32'h0, when);
+    expect_register(L1P_ADDRESS, 32'h0, when);
+    expect_register(L1W_ADDRESS, 32'h0, when);
+    expect_register(L0P_ADDRESS, 32'h0, when);
+    expect_register(L0W_ADDRESS, 32'h0, when);
   endtask
 
   task automatic check_counters(input int pairs, input logic [31:0] dropped, input logic [31:0] error,
@@ -466,6 +567,135 @@ module bma_tb;
     expect_register(SCALE_ADDRESS, {16'h0, scale}, "after it was written");
     write_register(CTRL_ADDRESS, 32'h1);
     expect_register(CTRL_ADDRESS, 32'h1, "after it was written");
+  endtask
+
+  // Level check
+
+  // After each pair whose 16th word has left m_axis, its six check words are
+  // read and compared with those of the case's level results. A pair that a
+  // core reset cuts before its 16th word is not complete and has no check,
+  // and a reset between that word and the end of the reads fails the check.
+  int levels_finished = 0;
+  int levels_checked = 0;
+  longint levels_latest = 0;
+  bit level_checking = 1'b0;
+
+  function automatic logic [20:0] times_x(input logic [20:0] word);
+    logic [21:0] shifted;
+    shifted = {word, 1'b0};
+    if (shifted[21]) begin
+      shifted ^= CHECK_POLYNOMIAL;
+    end
+    return shifted[20:0];
+  endfunction
+
+  function automatic logic [20:0] level_result(input int pair, input int level, input int tile);
+    return case_levels[pair * LEVEL_RESULTS + (2 - level) * 16 + tile][20:0];
+  endfunction
+
+  function automatic void level_words(input int pair, input int level, output logic [20:0] parity,
+                                      output logic [20:0] weighted);
+    parity = '0;
+    weighted = '0;
+    for (int tile = 0; tile < 16; tile++) begin
+      parity ^= level_result(pair, level, tile);
+      weighted = times_x(weighted) ^ level_result(pair, level, tile);
+    end
+  endfunction
+
+  // A single differing result of tile k changes P by e and W by e x^(15-k).
+  // Returns the tile that explains both differences, or -1.
+  function automatic int differing_tile(input logic [20:0] parity_difference,
+                                        input logic [20:0] weighted_difference);
+    logic [20:0] term;
+    term = parity_difference;
+    for (int tile = 15; tile >= 0 && parity_difference != '0; tile--) begin
+      if (term == weighted_difference) begin
+        return tile;
+      end
+      term = times_x(term);
+    end
+    return -1;
+  endfunction
+
+  function automatic string result_text(input logic [20:0] result);
+    return $sformatf("lane %0d SAD %0d error %b", result[19:14], result[13:0], result[20]);
+  endfunction
+
+  task automatic check_levels(input int pair, input longint last_cycle);
+    logic [31:0] values [6];
+    longint after;
+    apb_acquire();
+    foreach (values[i]) begin
+      read_register(L2P_ADDRESS + 12'(4 * i), values[i], 1'b1);
+    end
+    apb_release();
+    after = u_sink.cycle - last_cycle;
+    if (after > levels_latest) begin
+      levels_latest = after;
+    end
+    if (u_sink.reset_cycle >= last_cycle) begin
+      fail($sformatf("level check of pair %0d: a core reset acted %0d cycles after its last word, before the reads",
+                     pair, u_sink.reset_cycle - last_cycle));
+      return;
+    end
+    if (after > LEVEL_HOLD_CYCLES) begin
+      fail($sformatf("level check of pair %0d: the reads ended %0d cycles after its last word, later than %0d",
+                     pair, after, LEVEL_HOLD_CYCLES));
+      return;
+    end
+
+    for (int level = 2; level >= 0; level--) begin
+      logic [20:0] parity;
+      logic [20:0] weighted;
+      logic [31:0] read_parity;
+      logic [31:0] read_weighted;
+      int tile;
+      string words;
+      level_words(pair, level, parity, weighted);
+      read_parity = values[2 * (2 - level)];
+      read_weighted = values[2 * (2 - level) + 1];
+      if (read_parity === {11'h0, parity} && read_weighted === {11'h0, weighted}) begin
+        continue;
+      end
+      words = $sformatf("L%0dP %08h, expected %08h, L%0dW %08h, expected %08h", level, read_parity, {11'h0, parity},
+                        level, read_weighted, {11'h0, weighted});
+      if ($isunknown({read_parity, read_weighted}) || read_parity[31:21] != '0 || read_weighted[31:21] != '0) begin
+        fail($sformatf("level check of pair %0d, level %0d: %s", pair, level, words));
+        continue;
+      end
+      tile = differing_tile(read_parity[20:0] ^ parity, read_weighted[20:0] ^ weighted);
+      if (tile < 0) begin
+        fail($sformatf("level check of pair %0d, level %0d: more than one tile (%s)", pair, level, words));
+      end else begin
+        fail($sformatf("level check of pair %0d, level %0d: tile %0d gives %s, expected %s (%s)", pair, level, tile,
+                       result_text(level_result(pair, level, tile) ^ read_parity[20:0] ^ parity),
+                       result_text(level_result(pair, level, tile)), words));
+      end
+    end
+    levels_checked++;
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (u_sink.finished_pair.size() > 0) begin
+        int pair;
+        longint last_cycle;
+        level_checking = 1'b1;
+        levels_finished++;
+        pair = u_sink.finished_pair.pop_front();
+        last_cycle = u_sink.finished_cycle.pop_front();
+        check_levels(pair, last_cycle);
+        level_checking = 1'b0;
+      end
+    end
+  end
+
+  task automatic wait_levels_checked();
+    while (level_checking || u_sink.finished_pair.size() > 0) begin
+      @(negedge clk);
+    end
   endtask
 
   // Resets
@@ -548,6 +778,7 @@ module bma_tb;
     send_whole_case();
     wait_drained(300);
     check_counters(output_pairs, case_dropped, case_error, "after the stream");
+    expect_register(ZERO_ADDRESS, case_zero, "after the stream");
   endtask
 
   // Pair timing at full input rate with m_axis_tready high. Each pair starts
@@ -595,6 +826,7 @@ module bma_tb;
     send_whole_case();
     wait_drained(300);
     check_counters(output_pairs, case_dropped, case_error, "after the workload");
+    expect_register(ZERO_ADDRESS, case_zero, "after the workload");
     expect_register(STATUS_ADDRESS, 32'h0, "after the workload");
     check_pair_timing("workload");
 
@@ -631,6 +863,7 @@ module bma_tb;
     send_whole_case();
     wait_drained(1500);
     check_counters(output_pairs, case_dropped, case_error, "after the framing case");
+    expect_register(ZERO_ADDRESS, case_zero, "after the framing case");
 
     // ERROR clears only where a 1 is written
     write_register(ERROR_ADDRESS, 32'h0);
@@ -692,6 +925,7 @@ module bma_tb;
     u_sink.long_low_permille = 1;
     wait_drained(300);
     check_counters(output_pairs, case_dropped, case_error, "after the backpressure run");
+    expect_register(ZERO_ADDRESS, case_zero, "after the backpressure run");
 
     // Three pairs behind a stopped receiver, with m_axis_tready let go
     // shortly before the third pair's last beat, so that the second pair
@@ -773,6 +1007,7 @@ module bma_tb;
     bit error;
     bit next_error;
     int waited;
+    apb_acquire();
     fork
       u_apb.access(write, address, data, value, error, done, waited);
       begin
@@ -794,6 +1029,7 @@ module bma_tb;
     // The bridge may still be in reset for this one, which then must end
     // with PSLVERR and no effect
     u_apb.access(next_write, next_address, next_data, next_value, next_error, next_done, waited);
+    apb_release();
     accesses_after_apb_reset++;
     if (!next_done) begin
       fail("the access after presetn rose was cut");
@@ -920,7 +1156,9 @@ module bma_tb;
     bit error;
     bit done;
     int waited;
+    apb_acquire();
     u_apb.access(1'b1, SCALE_ADDRESS, 32'h0000_1234, unused, error, done, waited);
+    apb_release();
     if (!done || !error) begin
       fail($sformatf("a write in the first pclk cycle after rst_n rose %s ends without PSLVERR", when));
     end
@@ -974,10 +1212,13 @@ module bma_tb;
   endtask
 
   task automatic test_registers();
-    logic [11:0] unmapped [12] = '{12'h01C, 12'h020, 12'h024, 12'h040, 12'h0FC, 12'h104, 12'h108, 12'h110, 12'h204,
+    logic [11:0] unmapped [12] = '{12'h038, 12'h03C, 12'h040, 12'h044, 12'h0FC, 12'h104, 12'h108, 12'h110, 12'h204,
                                  12'h400, 12'h808, 12'hFFC};
     logic [11:0] unaligned [12] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h006, 12'h007, 12'h009, 12'h00A, 12'h00B,
                                   12'h011, 12'h015, 12'h019};
+    logic [11:0] read_only [7] = '{ZERO_ADDRESS, L2P_ADDRESS, L2W_ADDRESS, L1P_ADDRESS, L1W_ADDRESS, L0P_ADDRESS,
+                                   L0W_ADDRESS};
+    logic [11:0] unaligned_read_only [4] = '{12'h01D, 12'h022, 12'h02F, 12'h035};
     logic [31:0] value;
     longint base;
     int refused;
@@ -1021,6 +1262,17 @@ module bma_tb;
     expect_register(STATUS_ADDRESS, 32'h0, "after refused writes");
     expect_register(PAIRS_ADDRESS, 32'h0, "after refused writes");
     expect_register(DROPPED_ADDRESS, 32'h0, "after refused writes");
+
+    // ZERO and the check words are read-only and read 0 before any pair
+    foreach (read_only[i]) begin
+      write_refused(read_only[i], 32'h0000_0000);
+      write_refused(read_only[i], 32'hFFFF_FFFF);
+      expect_register(read_only[i], 32'h0, "after refused writes");
+    end
+    foreach (unaligned_read_only[i]) begin
+      write_refused(unaligned_read_only[i], 32'hFFFF_FFFF);
+      read_refused(unaligned_read_only[i]);
+    end
 
     // A TLAST on beat 11 drops the pair, and the hunt discards the beats after it
     configure(case_scale);
@@ -1116,6 +1368,7 @@ module bma_tb;
       real delay;
       write = (step % 2 == 0);
       delay = 0.2 + 2.9 * (step / 2);
+      apb_acquire();
       fork
         u_apb.access(write, write ? SCALE_ADDRESS : ID_ADDRESS, 32'h0000_2468, value, error, done, waited);
         begin
@@ -1124,6 +1377,7 @@ module bma_tb;
           core_reset_pulse(64 + step % 3);
         end
       join
+      apb_release();
       if (!done) begin
         fail("an APB access was cut with presetn high");
       end else if (error) begin
@@ -1193,11 +1447,13 @@ module bma_tb;
     longint cycles_before;
     bit empty_at_start;
     logic [31:0] value;
+    apb_acquire();
     empty_before = empty_cycles;
     cycles_before = watched_cycles;
     empty_at_start = block_empty();
     -> status_read_start;
-    read_register(STATUS_ADDRESS, value);
+    read_register(STATUS_ADDRESS, value, 1'b1);
+    apb_release();
     status_reads++;
     if ($isunknown(value)) begin
       fail($sformatf("status_busy: STATUS reads %08h", value));
@@ -1247,6 +1503,7 @@ module bma_tb;
           expect_pairs(pair % output_pairs, 1);
           wait_taken(last_beat);
           wait_received(words + longint'(pair) * PAIR_WORDS);
+          wait_levels_checked();
           @(status_read_start);
           clk_cycles(pair);
           u_source.stop_at = -1;
@@ -1263,6 +1520,9 @@ module bma_tb;
     end
     expect_register(STATUS_ADDRESS, 32'h0, "with every pair out");
     check_counters(STATUS_SWEEP, 32'h0, 32'h0, "after the STATUS sweep");
+    if (STATUS_SWEEP % output_pairs == 0) begin
+      expect_register(ZERO_ADDRESS, case_zero * (STATUS_SWEEP / output_pairs), "after the STATUS sweep");
+    end
   endtask
 
   // A pair mark with ENABLE clear ends the pair in progress and starts none
@@ -1343,6 +1603,147 @@ module bma_tb;
     check_counters(3, 32'h2, 32'h1, "after pairs D to G");
   endtask
 
+  // SCALE written while pairs wait. Pair 0 fills the output buffer behind a
+  // stopped receiver, and pairs 1 and 2 are stored behind it. SCALE changes
+  // after pair 1's first beat and before pair 2's is offered, then twice more
+  // while both wait, the last time to pair 3's value. Each pair must keep
+  // the SCALE that it found at its first beat. This test and the next can
+  // follow another test (plusarg then), as the two above can.
+  task automatic test_scale_queue(input bit first);
+    longint base;
+    longint words;
+    load_case("scale_queue");
+    require_fault_free();
+    if (output_pairs != 4 || case_scales[1] != case_scales[0] || case_scales[2] == case_scales[1]
+        || case_scales[3] == case_scales[2]) begin
+      fail($sformatf("scale_queue: the case's pairs take SCALE %04h, %04h, %04h, %04h, not a, a, b, a",
+                     case_scales[0], case_scales[1], case_scales[2], case_scales[3]));
+      finish_run();
+    end
+    start_from_reset(first);
+    configure(case_scales[0][15:0]);
+    base = u_source.taken;
+    words = u_sink.received;
+
+    // Pair 0 and pair 1, with the next SCALE written inside pair 1
+    u_sink.hold_low = 1'b1;
+    u_source.stop_at = base + 2 * PAIR_BEATS;
+    send_pairs(0, 4);
+    expect_pairs(0, 4);
+    wait_taken(base + PAIR_BEATS + 1);
+    write_register(SCALE_ADDRESS, {16'h0, case_scales[2][15:0]});
+    expect_register(SCALE_ADDRESS, {16'h0, case_scales[2][15:0]}, "inside pair 1");
+
+    // Pair 2, then both stored pairs wait with pair 3 offered. SCALE takes a
+    // value that no pair may show, then pair 3's.
+    wait_taken(base + 2 * PAIR_BEATS);
+    u_source.stop_at = -1;
+    wait_taken(base + 3 * PAIR_BEATS);
+    clk_cycles(200);
+    write_register(SCALE_ADDRESS, 32'd1000);
+    expect_register(SCALE_ADDRESS, 32'd1000, "while pairs 1 and 2 wait");
+    write_register(SCALE_ADDRESS, {16'h0, case_scales[3][15:0]});
+    expect_register(SCALE_ADDRESS, {16'h0, case_scales[3][15:0]}, "while pairs 1 and 2 wait");
+    if (u_source.taken != base + 3 * PAIR_BEATS || u_sink.received != words || m_axis_tvalid !== 1'b1) begin
+      fail($sformatf("scale_queue: %0d beats taken and %0d words out, so pairs 1 and 2 were not both waiting",
+                     u_source.taken - base, u_sink.received - words));
+    end
+
+    u_sink.hold_low = 1'b0;
+    wait_drained(300);
+    check_counters(output_pairs, case_dropped, case_error, "after the scale_queue case");
+    expect_register(ZERO_ADDRESS, case_zero, "after the scale_queue case");
+  endtask
+
+  // Sample index of a line of a pair, I and Q as signed values
+  function automatic void line_sample(input int pair, input int line, input int index, output int in_phase,
+                                      output int quadrature);
+    logic [63:0] data;
+    data = beat_of(pair, line * LINE_BEATS + index / 4)[63:0];
+    in_phase = int'($signed(data[16 * (index % 4) +: 8]));
+    quadrature = int'($signed(data[16 * (index % 4) + 8 +: 8]));
+  endfunction
+
+  // Words of a pair whose fine correlation is zero, from the pair's samples
+  // and its tiles' lanes at each level. One loop runs over all samples of
+  // the pre line, so that the simulator does not unroll it.
+  function automatic int zero_words_of(input int pair);
+    int d [16];
+    longint real_part [16];
+    longint imaginary_part [16];
+    int count;
+    for (int tile = 0; tile < 16; tile++) begin
+      int seed;
+      seed = 0;
+      for (int level = 2; level > 0; level--) begin
+        seed = 2 * (seed + int'(level_result(pair, level, tile)[19:14]) - bma_pkg::LANES / 2);
+      end
+      d[tile] = seed + int'(level_result(pair, 0, tile)[19:14]) - bma_pkg::LANES / 2;
+      real_part[tile] = 0;
+      imaginary_part[tile] = 0;
+    end
+    for (int index = 0; index < 4 * LINE_BEATS; index++) begin
+      int tile;
+      int pre_i;
+      int pre_q;
+      int post_i;
+      int post_q;
+      tile = index / 64;
+      line_sample(pair, 0, index, pre_i, pre_q);
+      post_i = 0;
+      post_q = 0;
+      if (index + d[tile] >= 0 && index + d[tile] < 4 * LINE_BEATS) begin
+        line_sample(pair, 1, index + d[tile], post_i, post_q);
+      end
+      real_part[tile] += longint'(pre_i * post_i + pre_q * post_q);
+      imaginary_part[tile] += longint'(pre_q * post_i - pre_i * post_q);
+    end
+    count = 0;
+    foreach (d[tile]) begin
+      count += int'(real_part[tile] == 0 && imaginary_part[tile] == 0);
+    end
+    return count;
+  endfunction
+
+  // Zero correlations, one pair at a time, with ZERO read after each pair.
+  // The bench counts each pair's zero words itself and holds the count to
+  // the all-zero pair's 16 and to the case's total.
+  task automatic test_zero_corr(input bit first);
+    int zero_words [MAX_PAIRS];
+    int total;
+    int running;
+    string counts;
+    longint words;
+    load_case("zero_corr");
+    require_fault_free();
+    total = 0;
+    counts = "";
+    for (int pair = 0; pair < output_pairs; pair++) begin
+      zero_words[pair] = zero_words_of(pair);
+      total += zero_words[pair];
+      counts = {counts, $sformatf(" %0d", zero_words[pair])};
+    end
+    $display("zero_corr: zero-correlation words of each pair:%s", counts);
+    if (output_pairs < 2 || zero_words[0] != 16 || total != int'(case_zero)) begin
+      fail($sformatf("zero_corr: the pairs give%s zero words, but the all-zero pair gives 16 and the case %0d",
+                     counts, case_zero));
+    end
+    start_from_reset(first);
+    configure(case_scale);
+
+    running = 0;
+    for (int pair = 0; pair < output_pairs; pair++) begin
+      words = u_sink.received;
+      send_pairs(pair, 1);
+      expect_pairs(pair, 1);
+      wait_received(words + PAIR_WORDS);
+      running += zero_words[pair];
+      expect_register(ZERO_ADDRESS, running, $sformatf("after pair %0d", pair));
+    end
+    wait_drained(300);
+    check_counters(output_pairs, case_dropped, case_error, "after the zero_corr case");
+  endtask
+
   // Run
 
   function automatic real test_limit_us(input string name);
@@ -1350,37 +1751,43 @@ module bma_tb;
       "random", "lanes", "framing", "apb_reset": return 80.0;
       "backpressure": return 100.0;
       "both_reset", "enable_mark": return 30.0;
+      "scale_queue", "zero_corr": return 30.0;
       default: return 60.0;
     endcase
   endfunction
 
+  // Each test runs in a process of its own (fork and join), which the
+  // simulator compiles as a function of its own. With all tests in one
+  // function the C++ compiler took a quarter of an hour on it.
   task automatic run_test(input string name, input bit first);
     case (name)
-      "workload": test_workload();
-      "random": test_stream("random", 5 + int'(seed % 30), 4, 40 + int'(seed * 7 % 55), 2);
-      "extreme": begin
+      "workload": fork test_workload(); join
+      "random": fork test_stream("random", 5 + int'(seed % 30), 4, 40 + int'(seed * 7 % 55), 2); join
+      "extreme": fork begin
         u_sink.require_no_error = 1'b1;
         test_stream("extreme", 0, 0, 100, 0);
-      end
-      "lanes": begin
+      end join
+      "lanes": fork begin
         test_stream("lanes", 0, 0, 100, 0);
         check_pair_timing("lanes");
-      end
-      "negscale": begin
+      end join
+      "negscale": fork begin
         test_stream("negscale", 10, 0, 70, 0);
         if (!case_scale[15]) begin
           fail($sformatf("the negscale case has a positive SCALE %04h", case_scale));
         end
-      end
-      "special": test_stream("special", 0, 0, 85, 0);
-      "framing": test_framing();
-      "backpressure": test_backpressure();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "both_reset": test_both_reset();
-      "registers": test_registers();
-      "status_busy": test_status_busy(first);
-      "enable_mark": test_enable_mark(first);
+      end join
+      "special": fork test_stream("special", 0, 0, 85, 0); join
+      "framing": fork test_framing(); join
+      "backpressure": fork test_backpressure(); join
+      "core_reset": fork test_core_reset(); join
+      "apb_reset": fork test_apb_reset(); join
+      "both_reset": fork test_both_reset(); join
+      "registers": fork test_registers(); join
+      "status_busy": fork test_status_busy(first); join
+      "enable_mark": fork test_enable_mark(first); join
+      "scale_queue": fork test_scale_queue(first); join
+      "zero_corr": fork test_zero_corr(first); join
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1405,11 +1812,17 @@ module bma_tb;
              seed, period_ns, ID_VALUE);
 
     fork watchdog(test_limit_us(test) + ((then_test == "") ? 0.0 : test_limit_us(then_test))); join_none
-    run_test(test, 1'b1);
-    if (then_test == "status_busy" || then_test == "enable_mark") begin
-      run_test(then_test, 1'b0);
+    tests.push_back(test);
+    if (then_test inside {"status_busy", "enable_mark", "scale_queue", "zero_corr"}) begin
+      tests.push_back(then_test);
     end else if (then_test != "") begin
       fail($sformatf("test %s cannot follow another test", then_test));
+    end
+
+    // run_test is called in one place only, because the simulator copies a
+    // task's body into every call
+    foreach (tests[i]) begin
+      run_test(tests[i], i == 0);
     end
     finish_run();
   end

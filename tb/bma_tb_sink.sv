@@ -25,6 +25,10 @@ module bma_tb_sink (
   int packets = 0;
   longint first_word_cycle [$];
   realtime first_word_time [$];
+  // Pairs whose 16th word was taken, with its cycle, for the level check
+  int finished_pair [$];
+  longint finished_cycle [$];
+  longint reset_cycle = -1;
   int errors = 0;
 
   int unsigned random_state = 32'h0bad_cafe;
@@ -104,10 +108,15 @@ module bma_tb_sink (
       index = int'(entry[47:32]);
       want = entry[31:0];
       if (word !== want) begin
-        report($sformatf({"pair %0d word %0d: expected %08h, got %08h ",
-                          "(disp %0d/%0d, SAD %0d/%0d, error %b/%b, first %b/%b)"},
-                         pair, index, want, word, $signed(want[15:0]), $signed(word[15:0]), want[29:16], word[29:16],
-                         want[30], word[30], want[31], word[31]));
+        // Two formats joined, because the simulator takes a concatenated format
+        // for a number
+        report({$sformatf("pair %0d word %0d: expected %08h, got %08h ", pair, index, want, word),
+                $sformatf("(disp %0d/%0d, SAD %0d/%0d, error %b/%b, first %b/%b)", $signed(want[15:0]),
+                          $signed(word[15:0]), want[29:16], word[29:16], want[30], word[30], want[31], word[31])});
+      end
+      if (index == 15) begin
+        finished_pair.push_back(pair);
+        finished_cycle.push_back(cycle);
       end
     end
   endtask
@@ -123,6 +132,7 @@ module bma_tb_sink (
       expected.delete();
       position = 0;
       packets = 0;
+      reset_cycle = cycle;
     end
     in_reset_q <= core_in_reset;
 
