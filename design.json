@@ -77,8 +77,8 @@
       "+test=extreme +then=scale_queue",
       "+test=negscale +then=status_busy",
       "+test=special +then=enable_mark",
-      "+test=framing",
-      "+test=backpressure",
+      "+test=framing +then=enable_cut",
+      "+test=backpressure +then=enable_window",
       "+test=core_reset +then=zero_corr",
       "+test=apb_reset",
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7",

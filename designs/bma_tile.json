@@ -62,12 +62,12 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=extreme",
-      "+test=negscale",
-      "+test=special",
-      "+test=framing",
-      "+test=backpressure",
-      "+test=core_reset",
+      "+test=extreme +then=scale_queue",
+      "+test=negscale +then=status_busy",
+      "+test=special +then=enable_mark",
+      "+test=framing +then=enable_cut",
+      "+test=backpressure +then=enable_window",
+      "+test=core_reset +then=zero_corr",
       "+test=apb_reset",
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers",

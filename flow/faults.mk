@@ -8,6 +8,7 @@ FAULTS := $(CHECKS)/faults
 FAULT_RUNS := status_busy enable_mark
 FUNCTION_RUNS := scale_queue zero_corr
 ALL_FAULT_RUNS := $(FAULT_RUNS) $(FUNCTION_RUNS)
+LINE_MUTANT_RUNS := $(FAULT_RUNS) enable_cut enable_window
 BENCH_MODELS := $(sort $(wildcard tb/cells/*.v))
 FAULT_SCRIPT := python3 scripts/checks/fault_tests.py
 
@@ -73,16 +74,16 @@ signoff-selftest-faults:
 	else echo "FAIL selftest_faults: the judge took a run that did not start for the expected failure"; exit 1; fi
 
 # Line mutants: each mutant of tests/cases/line_mutants.txt in a copy of the
-# RTL must fail one of the two runs, and the unmutated copy must pass both.
+# RTL must fail one of the runs, and the unmutated copy must pass them all.
 LINE_MUTANTS := $(CHECKS)/line_mutants
 
 # $(call line_mutants,MUTANTS,FOLDER,REPORT)
 define line_mutants
 	$(call need_inputs,line_mutants,$(1) $(TOP_RTL))
-	python3 scripts/checks/line_mutants.py prepare --mutants $(1) --out $(2) $(addprefix --run ,$(FAULT_RUNS)) \
+	python3 scripts/checks/line_mutants.py prepare --mutants $(1) --out $(2) $(addprefix --run ,$(LINE_MUTANT_RUNS)) \
 	  $(addprefix --source ,$(TOP_RTL)) $(addprefix --model ,$(BENCH_MODELS))
-	$(call bench_runs,$(2),$$(cat $(2)/names.txt))
-	python3 scripts/checks/line_mutants.py judge --out $(2) $(addprefix --run ,$(FAULT_RUNS)) --report $(3)
+	$(call bench_runs,$(2),$$(cat $(2)/names.txt),$(LINE_MUTANT_RUNS))
+	python3 scripts/checks/line_mutants.py judge --out $(2) $(addprefix --run ,$(LINE_MUTANT_RUNS)) --report $(3)
 endef
 
 signoff-line-mutants:

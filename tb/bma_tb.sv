@@ -1603,6 +1603,123 @@ module bma_tb;
     check_counters(3, 32'h2, 32'h1, "after pairs D to G");
   endtask
 
+  // Pair A cut after 101 beats by pair B's mark right behind it, with ENABLE
+  // cleared while A still streams. A's last beat leaves a coarse word in the
+  // pyramid, and the cut must drop it before the bank is given up: a write
+  // into a bank that the input no longer holds trips the banks' own check.
+  task automatic test_enable_cut(input bit first);
+    longint base;
+    longint words;
+    load_case("workload");
+    require_fault_free();
+    start_from_reset(first);
+    configure(case_scale);
+    base = u_source.taken;
+    words = u_sink.received;
+
+    for (int beat = 0; beat < 101; beat++) begin
+      u_source.push(beat_of(0, beat));
+    end
+    send_pairs(1, 1);
+    wait_taken(base + 1);
+    write_register(CTRL_ADDRESS, 32'h0);
+    if (u_source.taken >= base + 101) begin
+      fail($sformatf("enable_cut: ENABLE was cleared only after %0d beats of pair A", u_source.taken - base));
+    end
+
+    // B's mark ends A and is discarded, then nothing is taken
+    wait_taken(base + 102);
+    for (int cycle = 0; cycle < MARK_WAIT_CYCLES; cycle++) begin
+      @(negedge clk);
+      if (u_source.taken != base + 102) begin
+        fail($sformatf("enable_cut: beat %0d of pair B was taken with ENABLE clear, %0d cycles after its mark",
+                       u_source.taken - base - 101, cycle));
+        break;
+      end
+    end
+    if (u_sink.received != words) begin
+      fail($sformatf("enable_cut: %0d m_axis words came out of a cut pair", u_sink.received - words));
+    end
+    check_counters(0, 32'h1, 32'h1, "after pair A was cut with ENABLE clear");
+    expect_register(STATUS_ADDRESS, 32'h0, "with ENABLE clear after a cut pair");
+
+    // The rest of pair B is hunted away, and pair C comes out whole
+    write_register(CTRL_ADDRESS, 32'h1);
+    wait_taken(base + PAIR_BEATS + 101);
+    send_pairs(2, 1);
+    expect_pairs(2, 1);
+    wait_drained(300);
+    check_counters(1, 32'h1, 32'h1, "after pair C");
+  endtask
+
+  // A lone mark offered k cycles after a write of 0 to CTRL starts, for k
+  // from 0 to 79, so that some marks stand in the input register in the very
+  // cycle in which ENABLE falls. Such a mark is discarded and writes nothing.
+  // A mark that came earlier starts a pair, which a second mark then cuts.
+  task automatic test_enable_window(input bit first);
+    logic [65:0] mark;
+    int drops;
+    int discarded;
+    longint start;
+    longint words;
+    load_case("workload");
+    require_fault_free();
+    start_from_reset(first);
+    configure(case_scale);
+    mark = beat_of(0, 0);
+    drops = 0;
+    discarded = 0;
+    words = u_sink.received;
+
+    for (int k = 0; k < 80; k++) begin
+      start = u_source.taken;
+      fork
+        write_register(CTRL_ADDRESS, 32'h0);
+        begin
+          clk_cycles(k);
+          u_source.push(mark);
+        end
+      join
+      clk_cycles(10);
+      if (u_source.taken == start) begin
+        // ENABLE fell first and the mark waits: let it start a pair, then cut it
+        write_register(CTRL_ADDRESS, 32'h1);
+        wait_taken(start + 1);
+        write_register(CTRL_ADDRESS, 32'h0);
+        u_source.push(mark);
+        wait_taken(start + 2);
+        drops++;
+      end else begin
+        u_source.push(mark);
+        clk_cycles(10);
+        if (u_source.taken == start + 2) begin
+          // The first mark had started a pair, which the second one cut
+          drops++;
+        end else begin
+          // The first mark was discarded and the second one waits
+          discarded++;
+          write_register(CTRL_ADDRESS, 32'h1);
+          wait_taken(start + 2);
+          write_register(CTRL_ADDRESS, 32'h0);
+          u_source.push(mark);
+          wait_taken(start + 3);
+          drops++;
+        end
+      end
+      write_register(CTRL_ADDRESS, 32'h1);
+      clk_cycles(10);
+    end
+
+    $display("enable_window: %0d marks discarded as ENABLE fell, %0d pairs cut", discarded, drops);
+    if (discarded == 0) begin
+      fail("enable_window: no mark stood in the input register as ENABLE fell");
+    end
+    if (u_sink.received != words) begin
+      fail($sformatf("enable_window: %0d m_axis words came out of cut pairs", u_sink.received - words));
+    end
+    check_counters(0, drops, 32'h1, "after the ENABLE window sweep");
+  endtask
+
   // SCALE written while pairs wait. Pair 0 fills the output buffer behind a
   // stopped receiver, and pairs 1 and 2 are stored behind it. SCALE changes
   // after pair 1's first beat and before pair 2's is offered, then twice more
@@ -1751,7 +1868,8 @@ module bma_tb;
       "random", "lanes", "framing", "apb_reset": return 80.0;
       "backpressure": return 100.0;
       "both_reset", "enable_mark": return 30.0;
-      "scale_queue", "zero_corr": return 30.0;
+      "scale_queue", "zero_corr", "enable_cut": return 30.0;
+      "enable_window": return 60.0;
       default: return 60.0;
     endcase
   endfunction
@@ -1786,6 +1904,8 @@ module bma_tb;
       "registers": fork test_registers(); join
       "status_busy": fork test_status_busy(first); join
       "enable_mark": fork test_enable_mark(first); join
+      "enable_cut": fork test_enable_cut(first); join
+      "enable_window": fork test_enable_window(first); join
       "scale_queue": fork test_scale_queue(first); join
       "zero_corr": fork test_zero_corr(first); join
       default: fail($sformatf("unknown test %s", name));
@@ -1813,7 +1933,7 @@ module bma_tb;
 
     fork watchdog(test_limit_us(test) + ((then_test == "") ? 0.0 : test_limit_us(then_test))); join_none
     tests.push_back(test);
-    if (then_test inside {"status_busy", "enable_mark", "scale_queue", "zero_corr"}) begin
+    if (then_test inside {"status_busy", "enable_mark", "enable_cut", "enable_window", "scale_queue", "zero_corr"}) begin
       tests.push_back(then_test);
     end else if (then_test != "") begin
       fail($sformatf("test %s cannot follow another test", then_test));
