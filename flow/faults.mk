@@ -13,11 +13,13 @@ BENCH_MODELS := $(sort $(wildcard tb/cells/*.v))
 FAULT_SCRIPT := python3 scripts/checks/fault_tests.py
 
 # $(call fault_rtl,NAME,FILES,RUNS), $(call fault_listed,NAME,FILE_LIST,RUNS),
+# the latter for an earlier release's RTL, which has no level check words, so
+# its runs leave them unread (plusarg no_level_check)
 # $(call fault_netlist,NAME,NETLISTS,RUNS)
 fault_rtl = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix --run ,$(3)) \
   $(addprefix --source ,$(2) $(BENCH_MODELS))
 fault_listed = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix --run ,$(3)) \
-  $$(sed 's/^/--source /' $(2)) $(addprefix --source ,$(BENCH_MODELS))
+  $$(sed 's/^/--source /' $(2)) $(addprefix --source ,$(BENCH_MODELS)) --plusarg no_level_check
 fault_netlist = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix --run ,$(3)) \
   $(addprefix --netlist ,$(2)) --kit $(PLATFORM_DIR)/verilog/stdcell $(addprefix --model ,$(BENCH_MODELS)) \
   --source $(COMMON_RTL)
@@ -35,7 +37,9 @@ define bench_runs
 endef
 
 # Release 1.2's RTL must fail status_busy and enable_mark on their own checks,
-# and release 1.4's (at version 0x05) scale_queue and zero_corr. The RTL and
+# and release 1.4's (at version 0x05) scale_queue and zero_corr, whose own
+# checks are the words of the pairs that take SCALE after a write (pairs 1
+# and 2) and the words of zero correlations. The RTL and
 # final netlist as they stand must pass all four. The netlist runs at gate
 # level with scan_en, test_mode and scan_in at 0.
 signoff-faults: base-rtl
@@ -52,6 +56,7 @@ signoff-faults: base-rtl
 	$(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FAULT_RUNS)) --expect release12_rtl=fail \
 	  --report $(CHECKS)/faults_release12.txt
 	$(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FUNCTION_RUNS)) --expect release14_rtl=fail \
+	  --own 'scale_queue=pair [12] word [0-9]+: expected' --own 'zero_corr=pair [0-9]+ word [0-9]+: expected' \
 	  --report $(CHECKS)/faults_release14.txt
 	$(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(ALL_FAULT_RUNS)) --expect current_rtl=pass \
 	  --expect current_netlist=pass --report $(CHECKS)/faults_current.txt

@@ -241,7 +241,9 @@ module bma_tb;
     wait_levels_checked();
     $display("level checks: %0d of %0d pairs whose last word left m_axis, reads ending up to %0d cycles after it",
              levels_checked, levels_finished, levels_latest);
-    if (levels_checked != levels_finished) begin
+    if (level_check_off) begin
+      $display("level checks: not made, plusarg no_level_check");
+    end else if (levels_checked != levels_finished) begin
       fail($sformatf("%0d pairs left m_axis without a level check", levels_finished - levels_checked));
     end
     count = total_errors();
@@ -456,16 +458,22 @@ module bma_tb;
   // reads.
   int apb_tickets = 0;
   int apb_turn = 0;
+  event apb_released;
 
+  // An event rather than a wait on the turn, which the simulator evaluated
+  // so often that the runs took twice as long
   task automatic apb_acquire();
     int ticket;
     ticket = apb_tickets;
     apb_tickets++;
-    wait (apb_turn == ticket);
+    while (apb_turn != ticket) begin
+      @(apb_released);
+    end
   endtask
 
   function automatic void apb_release();
     apb_turn++;
+    -> apb_released;
   endfunction
 
   // held is set by a caller that has the lock already
@@ -580,6 +588,10 @@ module bma_tb;
   longint levels_latest = 0;
   bit level_checking = 1'b0;
 
+  // The fault tests run some tests on release 1.4's RTL, which has no check
+  // words, with plusarg no_level_check. The sign-off's runs never give it.
+  bit level_check_off = 1'b0;
+
   function automatic logic [20:0] times_x(input logic [20:0] word);
     logic [21:0] shifted;
     shifted = {word, 1'b0};
@@ -686,7 +698,9 @@ module bma_tb;
         levels_finished++;
         pair = u_sink.finished_pair.pop_front();
         last_cycle = u_sink.finished_cycle.pop_front();
-        check_levels(pair, last_cycle);
+        if (!level_check_off) begin
+          check_levels(pair, last_cycle);
+        end
         level_checking = 1'b0;
       end
     end
@@ -1919,6 +1933,7 @@ module bma_tb;
     if (!$value$plusargs("then=%s", then_test)) begin
       then_test = "";
     end
+    level_check_off = $test$plusargs("no_level_check");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end

@@ -55,11 +55,13 @@ def prepare(args):
             for path in sources + bench_files():
                 handle.write(os.path.abspath(path) + "\n")
             handle.write("+test=%s\n" % run)
+            for plusarg in args.plusarg:
+                handle.write("+%s\n" % plusarg)
 
 
 # Verdict
 
-def outcome(log_path, status_path, run):
+def outcome(log_path, status_path, run, own=None):
     """What a run showed: pass, fail on its own property, or error, with a line."""
     if not os.path.isfile(log_path) or not os.path.isfile(status_path):
         return "error", "no log"
@@ -80,18 +82,19 @@ def outcome(log_path, status_path, run):
         return "error", "status %s, last bench line: %s" % (status, bench[-1])
     # The first failure must be the run's own check, so that a design that
     # fails for another reason is not taken for the fault
-    if not errors or not re.search(r": %s: " % re.escape(run), errors[0]):
+    if not errors or not (re.search(r": %s: " % re.escape(run), errors[0]) or (own and re.search(own, errors[0]))):
         return "error", "failed first on another check: %s" % (errors[0] if errors else bench[-1])
     return "fail", errors[0]
 
 
 def judge(args):
     rows, faults = [], 0
+    owns = dict(item.split("=", 1) for item in args.own)
     for item in args.expect:
         name, expected = item.split("=")
         for run in args.run:
             base = os.path.join(args.out, name, run)
-            seen, line = outcome(base + ".log", base + ".status", run)
+            seen, line = outcome(base + ".log", base + ".status", run, owns.get(run))
             rows.append("%s/%s expected %s seen %s" % (name, run, expected, seen))
             if seen != expected:
                 faults += 1
@@ -118,11 +121,14 @@ def main():
     prepare_command.add_argument("--netlist", action="append", default=[])
     prepare_command.add_argument("--kit", help="folder of the kit's Verilog models")
     prepare_command.add_argument("--model", action="append", default=[], help="model of a cell or macro")
+    prepare_command.add_argument("--plusarg", action="append", default=[], help="plusarg of every run, without +")
 
     judge_command = commands.add_parser("judge")
     judge_command.add_argument("--out", required=True)
     judge_command.add_argument("--run", action="append", required=True)
     judge_command.add_argument("--expect", action="append", required=True, help="NAME=pass or NAME=fail")
+    judge_command.add_argument("--own", action="append", default=[],
+                               help="RUN=PATTERN, a first failure of that run that also counts as its own check")
     judge_command.add_argument("--report")
 
     args = parser.parse_args()
