@@ -343,12 +343,12 @@ Line mutants
 The sign-off draws its own mutants, which seldom land on the few lines that
 release 1.3 changed, and simulates them without the RTL's assertions. ``make
 signoff-line-mutants`` (scripts/checks/line_mutants.py) applies each mutant
-of tests/cases/line_mutants.txt to a copy of the RTL and runs both tests on
-it in the simulator, assertions included. The unmutated copy must pass both
-runs. A mutant must make a run fail on the bench's checks, or, where its
+of tests/cases/line_mutants.txt to a copy of the RTL and runs four tests on
+it in the simulator, assertions included: ``status_busy``, ``enable_mark``,
+``enable_cut`` and ``enable_window``. The unmutated copy must pass all four. A mutant must make a run fail on the bench's checks, or, where its
 entry gives an assertion's message under ``expect``, make a run fail with
 that message. A mutant that no run can catch gives its reason under
-``survives`` and must then pass both runs, its assertions included. ``make
+``survives`` and must then pass every run, its assertions included. ``make
 signoff-selftest-line-mutants`` runs three mutants that must each fail the
 check: an equivalent one (``in_pair | storing`` written the other way
 round), which survives, ``in_busy`` as ``in_pair`` alone with the first-word
@@ -366,8 +366,8 @@ busy_storing_only             ``in_busy`` is ``storing`` alone            status
 status_bit_low                STATUS bit 0 tied to 0                      status_busy
 drop_on_start                 ``in_drop`` on ``pair_start & in_pair``     enable_mark
 start_on_mark                 ``in_start`` on ``beat_mark``               enable_mark
-flush_on_start                ``flush`` on ``pair_start & in_pair``       survives
-beat_valid_on_mark            ``beat_valid`` on ``beat_mark``             survives
+flush_on_start                ``flush`` on ``pair_start & in_pair``       enable_cut, banks' check
+beat_valid_on_mark            ``beat_valid`` on ``beat_mark``             enable_window, banks' check
 ============================= =========================================== ================
 
 ``drop_on_start`` leaves DROPPED at 0. ``start_on_mark`` keeps the cut
@@ -395,13 +395,13 @@ the conditions of the two assertions that guard the margins.
      - survives
    * - error_final_never_set
      - ``pair_error_final`` never set
-     - first-word assertion, both runs
+     - first-word assertion
    * - kernel_of_13_reads
      - ``LAST_WORD`` of 12, so a sum comes every 13 cycles
-     - busy-CORDIC assertion, both runs
+     - busy-CORDIC assertion
    * - take_on_busy_cordic
      - ``take`` with ``corr_ready`` inverted (block mutant 91)
-     - busy-CORDIC assertion, both runs
+     - busy-CORDIC assertion
 
 With the flag never set, the first word waits in the last stage for good,
 and both runs report it in every cycle from its arrival until the watchdog
@@ -426,12 +426,15 @@ plusarg line, and ran the binary from the project's root with
 gave the check's result: the unmutated copy and the four survivors passed
 both tests, the seven caught mutants of release 1.3's lines failed the same
 test, and the three expected ones failed both tests on their assertion.
+That cross-check was made before ``enable_cut`` and ``enable_window`` joined
+the check, so it covers the first two tests only, and the four survivors it
+names include ``flush_on_start`` and ``beat_valid_on_mark``.
 Verilator ends a run at the first failed assertion, so ``start_on_mark``
 stops on ``in_start while the input holds a bank`` before the bench sees
 its unknown data.
 
-The two survivors of release 1.3's lines change nothing at the ports, but
-each of them changes a memory pin:
+The two mutants ``flush_on_start`` and ``beat_valid_on_mark`` change
+nothing at the ports, but each of them changes a memory pin:
 
 * ``flush_on_start``: with ENABLE clear the cut pair's bank is given up in
   the cycle after the flush would have come, so a coarse word still in the
@@ -448,29 +451,30 @@ synthesized netlist of each mutant finds exactly these differences, in
 about 7 s each: the write data of a coarse memory for ``flush_on_start`` and
 the write enable of a fine pre memory for ``beat_valid_on_mark``. The same
 job proves the unmutated netlist in about 4 s. No proof at the pins can
-hold, so both stay survivors. In a side-by-side simulation of the unit, cuts
-after 1 to 12 beats, with ENABLE set again 1 to 3 cycles later, left every
-memory word equal once the next pair was stored.
+hold. Each mutant can, however, make the banks' own check ``memory write
+while the input holds no bank`` fail in RTL simulation, and two tests of
+release 1.5's bench reach that:
 
-Each of the two can still trip the banks' check ``memory write while the
-input holds no bank`` in RTL simulation, which neither test does today. A
-test procedure for each, tried on a copy of the bench, passes on the
-original RTL and fails on the mutant with that message alone:
+* ``enable_cut`` (after ``framing``): pair A's first 101 beats and pair B
+  are queued back to back, and ENABLE is cleared while A streams. A coarse
+  word is left in the pyramid when the cutting mark comes directly behind a
+  beat whose index is a nonzero multiple of 4, or one idle cycle behind a
+  multiple of 8, and with ``flush_on_start`` the pyramid offers it after the
+  bank is given up. ``enable_mark`` holds pair A after 100 beats and clears
+  ENABLE before B's mark, so there the pyramid has emptied.
+* ``enable_window`` (after ``backpressure``): with the input idle and ENABLE
+  set, a CTRL write of 0 starts and a single mark is offered ``k`` cycles
+  later, for ``k`` from 0 to 79, and any pair that the mark starts is cut by
+  a second mark. With ``beat_valid_on_mark`` a mark that stands in the input
+  register as ENABLE falls is written with no bank held. DROPPED then counts
+  the 80 cut pairs. The run prints how many marks hit that cycle: 2 in the
+  sign-off's Verilator build at seed 1.
 
-* ``flush_on_start``: a coarse word is left in the pyramid when the cutting
-  mark comes directly behind a beat whose index is a nonzero multiple of 4,
-  or one idle cycle behind a multiple of 8 (cuts after 1 to 24 beats with
-  0 to 2 idle cycles, in the unit). ``enable_mark`` holds pair A after 100
-  beats and clears ENABLE before B's mark, so the pyramid has emptied.
-  Queue A's first 101 beats and pair B back to back, clear ENABLE while A
-  streams, and the mutant offers the word after the bank is given up.
-* ``beat_valid_on_mark``: the mutant writes the mark with no bank held when
-  the mark is taken in the cycle before ENABLE falls and no pair is in
-  progress. With the input idle and ENABLE set, start a CTRL write of 0 and
-  offer a single mark ``k`` cycles later, for ``k`` from 0 to 79, cutting
-  with a second mark any pair that the first one starts. DROPPED then
-  counts the 80 cut pairs. Seeds 1, 2, 3 and 5 hit that cycle with 3, 1, 1
-  and 3 values of ``k``.
+``make signoff-line-mutants`` on release 1.5's RTL: 12 mutants caught, 5 of
+them by the RTL's checks as expected (``flush_on_start`` by ``enable_cut``,
+``beat_valid_on_mark`` by ``enable_window``), the 2 listed survivors
+(block mutants 5 and 8) passed every run, and the unmutated RTL passed, in
+38 s on eight cores.
 
 Coverage and mutants
 --------------------

@@ -181,9 +181,9 @@ b924f7a   SCALE is taken in the cycle in which a pair's marked first beat      d
           travels with the sum through the CORDIC and the output stages,
           the output takes ``phi = 0`` for it, and ZERO (0x01C) counts each
           such word as it enters the output buffer.
-a15ef04   ``bma_level_check`` folds each level's 16 results into the check    the bench's survivors
-          words P and W and copies all six into L2P to L0W (0x020 to 0x034)   of level results
-          after the pair's 16th level 0 result.                               (tile mutants 7, 101)
+a15ef04   ``bma_level_check`` folds each level's 16 results into the check    tile mutants 7 and 101,
+          words P and W and copies all six into L2P to L0W (0x020 to 0x034)   whose wrong level 2 and 1
+          after the pair's 16th level 0 result.                               results no port showed
 9bed0db   Version ties at 0x05.                                                release 1.5's ID
 c47dfe6   Two run-time checks outside synthesis: a sum offered to a busy      block mutants 5, 8, 91
           CORDIC, and the pair's first word in the last output stage before
@@ -195,3 +195,7 @@ groups, and ZERO) each sit behind a clock gate with test mode as its test
 enable, so that they draw clock power only when they load: 321 registers and
 six gates in all, 823 cells more than release 1.4's RTL at synthesis
 (20,219 against 19,396).
+
+The review of the new RTL (design review R-25 to R-29) found no fault in the
+function and changed no RTL. The tile's RTL did not change. The RTL is
+frozen again at commit c47dfe6, the last change under rtl/.
