@@ -2,19 +2,19 @@ name,figure,value
 bma,bench_cycles_per_pair,854
 bma,bench_steady_from_ns,2089.5
 bma,bench_steady_to_ns,8518.4
-bma,cell_area_um2,3470.01
+bma,cell_area_um2,3683.71
 bma,core_area_um2,118564
 bma,die_area_um2,119357
-bma,excepted_endpoints,1349
+bma,excepted_endpoints,1667
 bma,exceptions,11
-bma,hold_slack_ns,0.012229
+bma,hold_slack_ns,0.012121
 bma,max_delays_ns,15.941
 bma,period_ns,0.941
-bma,power_mw,71.1289
-bma,setup_slack_ns,0.03784
-bma,synth_cells,19374
-bma,timed_endpoints,21318
-bma,wire_length_um,156447
+bma,power_mw,71.0988
+bma,setup_slack_ns,0.014399
+bma,synth_cells,20197
+bma,timed_endpoints,22613
+bma,wire_length_um,158487
 bma_tile,bench_cycles_per_pair,854
 bma_tile,bench_steady_from_ns,2089.5
 bma_tile,bench_steady_to_ns,8518.4
@@ -25,7 +25,7 @@ bma_tile,excepted_endpoints,0
 bma_tile,exceptions,4
 bma_tile,hold_slack_ns,0.0129
 bma_tile,period_ns,0.941
-bma_tile,power_mw,2.00983
+bma_tile,power_mw,2.00609
 bma_tile,setup_slack_ns,0.041145
 bma_tile,synth_cells,17716
 bma_tile,timed_endpoints,17140
