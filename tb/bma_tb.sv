@@ -939,7 +939,6 @@ module bma_tb;
     u_sink.long_low_permille = 1;
     wait_drained(300);
     check_counters(output_pairs, case_dropped, case_error, "after the backpressure run");
-    expect_register(ZERO_ADDRESS, case_zero, "after the backpressure run");
 
     // Three pairs behind a stopped receiver, with m_axis_tready let go
     // shortly before the third pair's last beat, so that the second pair
@@ -954,6 +953,12 @@ module bma_tb;
     u_sink.hold_low = 1'b0;
     wait_drained(300);
     check_counters(output_pairs + 3, case_dropped, case_error, "after three pairs behind a stopped receiver");
+
+    // ZERO is read only here, because a read before the three pairs moves
+    // their timing off the cycle in which one pair starts as another is
+    // stored. The bench counts the zero words of the three pairs itself.
+    expect_register(ZERO_ADDRESS, case_zero + zero_words_of(0) + zero_words_of(1) + zero_words_of(2),
+                    "after the backpressure run and three more pairs");
   endtask
 
   task automatic test_core_reset();
