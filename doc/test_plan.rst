@@ -476,6 +476,266 @@ them by the RTL's checks as expected (``flush_on_start`` by ``enable_cut``,
 (block mutants 5 and 8) passed every run, and the unmutated RTL passed, in
 38 s on eight cores.
 
+Release 1.5 bench changes
+-------------------------
+
+Release 1.5 changes the function at four points, and the bench follows each
+of them at the ports. A pair takes SCALE in the cycle of its first beat and
+keeps it however long it waits in its bank. A zero correlation gives
+``phi = 0`` and is counted in ZERO (0x01C). The top folds each level's 16
+tile results into the check words L2P to L0W (0x020 to 0x034). ID reads
+0x424D0524. The specification (Zero correlation, Displacement, Level
+results) and the interface description (Registers, Where requests meet)
+define all four, and the tests below were written from those sections.
+
+The model writes two more files for each case and one more word of the
+info file. The bench stops on a levels or scales file whose lines do not
+match the pairs that the info file gives.
+
+================ ==============================================================
+file             content
+================ ==============================================================
+NAME.levels.hex  48 results ``r`` for each processed pair, six hex digits a
+                 line: level 2 tiles 0 to 15, then level 1, then level 0
+NAME.scales.hex  the SCALE that each processed pair takes, four hex digits
+NAME.info.hex    word 6: the words of the case formed from a zero correlation
+================ ==============================================================
+
+Level check
+~~~~~~~~~~~
+
+Every pair whose 16th word has been taken from ``m_axis`` is checked at all
+three levels, in every run. The sink queues the pair for a separate process
+of the bench, which reads L2P to L0W and compares them with the P and W
+that the bench folds from the pair's 48 results in the case, by the rule of
+the specification (Level results). Where a level differs, the bench names the
+pair and the level. If the difference in W is ``e x^(15-k)`` for the
+difference ``e`` in P and some tile ``k``, it names the tile and prints the
+result that the block must have held, and otherwise it reports more than
+one tile. We corrupted three results of a scratch copy of
+workload.levels.hex (not committed): a SAD of pair 3, a lane of pair 5, and
+two level 0 results of pair 7. The expected values below are the corrupted
+ones::
+
+    BENCH ERROR at 4118033 ps, cycle 4376: level check of pair 3, level 1: tile 6 gives lane 18 SAD 131 error 0, expected lane 18 SAD 130 error 0 (L1P 0000414f, expected 0000414e, L1W 00031c83, expected 00031e83)
+    BENCH ERROR at 5723033 ps, cycle 6082: level check of pair 5, level 2: tile 0 gives lane 17 SAD 460 error 0, expected lane 16 SAD 460 error 0 (L2P 000181fb, expected 0001c1fb, L2W 0010d25c, expected 0010d75c)
+    BENCH ERROR at 7328033 ps, cycle 7787: level check of pair 7, level 0: more than one tile (L0P 0000c165, expected 0000c171, L0W 000ae94d, expected 000a6d4d)
+
+The registers hold a pair from just before its last word until at least
+some 600 cycles after that word has left the output buffer (interface
+description, Registers). Six reads of six ``pclk`` cycles each take about
+190 ``clk`` cycles, and in the twelve runs the reads ended at most 252
+cycles after the pair's last word (table below). A check whose reads end more than
+600 cycles after the last word, or that a core reset reaches before its
+reads end, fails as a bench error. A pair that a core reset cuts before its
+16th word is not complete and has no check. Both bench errors were seen
+once, in scratch copies with the limit set to 150 cycles and with a core
+reset right after the last word of zero_corr's pair 1::
+
+    BENCH ERROR at 1703033 ps, cycle 1810: level check of pair 0: the reads ended 189 cycles after its last word, later than 150
+    BENCH ERROR at 3153033 ps, cycle 3351: level check of pair 1: a core reset acted 4 cycles after its last word, before the reads
+
+At the end each run prints the pairs it checked against the pairs that
+left ``m_axis``, and fails where the two differ. The latest end of the
+reads is longest in apb_reset, where they can wait behind an access that a
+``presetn`` pulse cuts, and in status_busy, where they wait for a STATUS
+read.
+
+================================= ============== ======================
+run                               pairs checked  latest end of reads
+================================= ============== ======================
+``workload``                      10             193 cycles
+``random``                        8              192
+``extreme``, ``scale_queue``      8              193
+``negscale``, ``status_busy``     44             224
+``special``, ``enable_mark``      8              193
+``framing``                       9              193
+``backpressure``                  13             193
+``core_reset``, ``zero_corr``     9              192
+``apb_reset``                     6              252
+``both_reset``                    2              190
+``registers``                     8              193
+``lanes``                         62             193
+================================= ============== ======================
+
+ZERO and the register map
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ZERO and the six check words read 0 after power-on and after every core
+reset, wherever the bench reads the reset values. Each run that starts
+from a core reset and sends a whole case reads ZERO at the end against
+word 6 of its info file. That covers workload, random, extreme, negscale,
+special, lanes, framing and scale_queue. backpressure reads ZERO only after
+its three extra pairs, for which the bench adds its own count (as in
+zero_corr below). A read before them moved their timing, so that the
+second pair no longer started in the cycle in which the third was stored,
+and bma_banks.sv lines 98 to 100 went uncovered. status_busy sends the
+workload case four times and expects four times its count. In the registers run each of the seven new registers
+refuses writes of 0 and ffffffff with PSLVERR and still reads 0, and
+0x01D, 0x022, 0x02F and 0x035 are refused as unaligned. The unmapped list
+takes 0x038, 0x03C and 0x044 in place of 0x01C, 0x020 and 0x024, so the
+decoder is still checked just above the new registers.
+
+New tests
+~~~~~~~~~
+
+Two tests follow existing runs with plusarg ``then``, so the sign-off keeps
+its twelve runs. The two runs are renamed accordingly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - run
+     - case
+     - what it drives and checks
+   * - ``+test=extreme +then=scale_queue``
+     - extreme, scale_queue
+     - The receiver holds ``m_axis_tready`` low. Pair 0 goes into the
+       output buffer and pairs 1 and 2 are stored behind it. SCALE is
+       written from +512 to -512 after pair 1's first beat and before
+       pair 2's is offered, then to +1000 and to +512 while both wait,
+       with pair 3 offered and no beat taken. The receiver is then let go,
+       and each word must show the SCALE of its pair's first beat: pair 1
+       about 2,624 and pair 2 about 2,496.
+   * - ``+test=core_reset +then=zero_corr``
+     - reset, zero_corr
+     - Five pairs, one at a time: all zero, a dark first kernel, a ramp
+       moved 100.3 samples, one moved -130.2 samples, and an ordinary
+       pair. ZERO is read after each pair's 16th word.
+
+The words cannot tell zero_corr's count. The bench therefore forms ``C`` of
+each tile from the pair's samples at ``d``, which it takes from the lanes
+of the three levels, and counts the tiles where both parts are 0. It finds
+16, 1, 1, 1 and 0 words, and it requires 16 for the all-zero pair and the
+case's 19 in all, so ZERO must read 16, 17, 18, 19 and 19.
+
+On release 1.4's RTL (``git show f85e09a:rtl``) both tests fail on their
+own checks. Other errors come first there (refused reads of the check
+words, and in zero_corr the 16 words of the all-zero pair) and fill the
+error limit of ten, so we ran the two tests with the limit raised in a
+scratch copy. In scale_queue only pair 2 is wrong, as 1.4 scales it with
+the +512 that SCALE holds when it starts processing::
+
+    BENCH ERROR at 3676017 ps, cycle 3906: pair 2 word 0: expected 808309bf, got 80830a41 (disp 2495/2625, SAD 131/131, error 0/0, first 1/1)
+
+In zero_corr every zero word carries release 1.4's extra 284 units, and
+ZERO, which 1.4 does not map, reads as a refused 0::
+
+    BENCH ERROR at 1285877 ps, cycle 1366: pair 0 word 0: expected 80008200, got 8000831c (disp -32256/-31972, SAD 0/0, error 0/0, first 1/1)
+    BENCH ERROR at 1733033 ps, cycle 1842: ZERO reads 00000000 after pair 0, expected 00000010
+
+On the release 1.5 RTL all twelve runs pass, and so do scale_queue,
+zero_corr, status_busy and enable_mark run alone. On release 1.4's RTL all
+twelve fail, first on a refused read of L2P in eight runs, on the ID in
+three and on extreme's word 15 of pair 0 (a zero correlation) in one.
+
+The APB lock
+~~~~~~~~~~~~
+
+The level check reads while tests use the register port too, so every
+access now takes one lock, granted in the order requested. A test keeps it
+across an access and the reset that cuts it (the core resets of the
+registers run, the ``presetn`` pulses of apb_reset and the access after
+both resets), and the level check keeps it across its six reads. No reset
+can then land on a level read, and no two accesses meet on the bus.
+
+In status_busy a STATUS read marks its start once it holds the lock, and
+the sweep waits for the level check of the pair ahead before it times the
+next last beat from a read's start. The reads around each last beat still
+follow each other without a gap. On release 1.2's RTL six reads in a row
+find STATUS at 0 in the window after the last beat, for ``k`` from 5 to 10
+where they were 4 to 9, and the reads from ``k`` = 36 on fail as before
+(with the error limit raised in scratch copies of both benches). The shift
+by one comes from the ``pclk`` phase of the read that the sweep now times
+from, which follows the level check. On that RTL the run makes 1,186
+STATUS reads instead of 1,149, and 1,183 instead of 1,144 lie wholly
+inside a pair.
+
+Build and run time
+~~~~~~~~~~~~~~~~~~
+
+The simulator copies a task's body into each place that calls it, and the
+tests of a run went into one or two functions. With the new reads these
+grew so large that the build took 10 to 17 minutes, nearly all of it in
+the C++ compiler. Each test now runs in a process of its own (fork and
+join), which becomes a function of its own, ``run_test`` has one caller,
+and ``register_name`` reads a table. The bench builds in about a minute on
+four cores, against about four minutes for release 1.4's. A wait on the
+lock's turn doubled the run time, so the lock wakes its waiters with an
+event. The sign-off's bench check passes with ``rtl_simulation_s`` at
+14.7 s on a quiet machine and 18.5 s on a busy one, against its limit of
+40 s, and the twelve runs take 8.8 s one after another on an idle machine.
+
+On the release 1.5 RTL the block's sign-off checks of the bench, coverage
+and mutants pass with these runs. Lines reach 99.81% (1,036 of 1,038) and
+branches 99.27% (408 of 411), short of the same three points as in release
+1.4 (Coverage and mutants, below), now at bma_banks.sv:99. Mutants are
+caught 26 of 30 and 17 of 20 in control logic. The seven survivors make
+the same changes as those of release 1.4 (Surviving mutants, below), now
+numbered 5, 7, 8, 10, 92, 95 and 106.
+
+Changed lines
+~~~~~~~~~~~~~
+
+Against release 1.4 (``git diff f85e09a -- tb``) these lines changed. All
+others were added. Only the first and the last row change an expected
+value, for the ID and for the addresses that are now mapped. The cases'
+expected words change with the model where a correlation is zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - line in release 1.4
+     - reason
+   * - ``localparam logic [31:0] ID_VALUE = {16'h424D, 8'h03, 8'(bma_pkg::LANES)};``
+     - Version 0x05, so ID reads 0x424D0524 (interface description,
+       Registers).
+   * - ``case (address)``, the seven lines from ``ID_ADDRESS: return "ID";``
+       to ``DROPPED_ADDRESS: return "DROPPED";``, ``default: return
+       $sformatf("address %03h", address);`` and ``endcase`` in
+       ``register_name``
+     - A table of 14 names replaces the case. With seven more names the
+       simulator turned the case into a tree with a copy of the default at
+       each leaf, in each of the 300 or so places that call the function.
+   * - ``task automatic read_register(input logic [11:0] address, output
+       logic [31:0] value);``
+     - Argument ``held`` added, for a caller that holds the APB lock
+       already (the level check and the STATUS sweep).
+   * - ``read_register(STATUS_ADDRESS, value);`` in ``read_status_watched``
+     - The read runs under the lock that the task takes before it marks
+       the read's start.
+   * - In ``run_test``: ``"workload": test_workload();``, ``"random":
+       test_stream("random", 5 + int'(seed % 30), 4, 40 + int'(seed * 7 %
+       55), 2);``, ``"extreme": begin``, ``"lanes": begin``, ``"negscale":
+       begin``, the three ``end`` lines that close them, ``"special":
+       test_stream("special", 0, 0, 85, 0);``, ``"framing":
+       test_framing();``, ``"backpressure": test_backpressure();``,
+       ``"core_reset": test_core_reset();``, ``"apb_reset":
+       test_apb_reset();``, ``"both_reset": test_both_reset();``,
+       ``"registers": test_registers();``, ``"status_busy":
+       test_status_busy(first);`` and ``"enable_mark":
+       test_enable_mark(first);``
+     - Each call is wrapped in ``fork`` and ``join``, so that each test
+       becomes a function of its own (Build and run time). The calls and
+       their arguments are unchanged.
+   * - ``run_test(test, 1'b1);``, ``if (then_test == "status_busy" ||
+       then_test == "enable_mark") begin`` and ``run_test(then_test,
+       1'b0);``
+     - The tests of a run are queued and ``run_test`` is called in one
+       place. scale_queue and zero_corr may follow another test too.
+   * - In bma_tb_sink.sv, the four lines of ``report($sformatf({"pair %0d
+       word %0d: expected %08h, got %08h ", "(disp %0d/%0d, SAD %0d/%0d,
+       error %b/%b, first %b/%b)"}, ...));``
+     - The simulator took the concatenated format for a number and printed
+       a string of digits instead of the message. Two formats are now
+       joined, with the same arguments.
+   * - ``logic [11:0] unmapped [12] = '{12'h01C, 12'h020, 12'h024, 12'h040,
+       12'h0FC, 12'h104, 12'h108, 12'h110, 12'h204,``
+     - 0x01C, 0x020 and 0x024 are ZERO, L2P and L2W now, and are checked
+       as read-only registers. 0x038, 0x03C and 0x044 take their places.
+
 Coverage and mutants
 --------------------
 
