@@ -522,11 +522,11 @@ ones::
     BENCH ERROR at 7328033 ps, cycle 7787: level check of pair 7, level 0: more than one tile (L0P 0000c165, expected 0000c171, L0W 000ae94d, expected 000a6d4d)
 
 The registers hold a pair from just before its last word until at least
-some 600 cycles after that word has left the output buffer (interface
+584 cycles after that word has been taken from ``m_axis`` (interface
 description, Registers). Six reads of six ``pclk`` cycles each take about
 190 ``clk`` cycles, and in the twelve runs the reads ended at most 252
 cycles after the pair's last word (table below). A check whose reads end more than
-600 cycles after the last word, or that a core reset reaches before its
+584 cycles after the last word, or that a core reset reaches before its
 reads end, fails as a bench error. A pair that a core reset cuts before its
 16th word is not complete and has no check. Both bench errors were seen
 once, in scratch copies with the limit set to 150 cycles and with a core

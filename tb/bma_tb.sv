@@ -44,7 +44,7 @@ module bma_tb;
   localparam int MARK_WAIT_CYCLES = 3000;
   // The check words hold a pair for at least this many clk cycles after its
   // last word has left, and six reads take about 190
-  localparam int LEVEL_HOLD_CYCLES = 600;
+  localparam int LEVEL_HOLD_CYCLES = 584;
   localparam logic [21:0] CHECK_POLYNOMIAL = 22'h20_0005;
 
   // Clocks and resets
