@@ -7,11 +7,12 @@ feed it, time it and drive it from software. Ports and registers are in the
 interface description, and the floorplan description derives the sizes
 quoted here.
 
-The notes describe release 1.4, a base-layer revision of release 1.3 made
-for power alone. Its function, pins, outline and clock frequency are release
-1.3's. A chip team sees the lower power, a register clock that arrives 37 ps
-earlier on average at SS, and with it new timing arcs in the Liberty views
-(see Release 1.4 below).
+The notes describe release 1.5, a base-layer revision of the top for
+function on release 1.4's tile. Pins, outline and clock frequency are
+release 1.4's. A chip team sees a new rule for SCALE, the ZERO register and
+the check words of each level for software (see Software), ID 0x424D0524,
+and Liberty views whose arcs move again, since the top was laid out afresh
+(see Release 1.5).
 
 Views
 -----
@@ -354,15 +355,16 @@ every copy.
 
 The spares stand in clusters of 22 cells on a regular grid over each level's
 standard-cell rows (the floorplan description, ECO reserve, gives the grid
-and its derivation). Release 1.4 places the reserve afresh with its new base
-layers, and every spare is unused. The figures are those of the release 1.4
-candidate's layouts (``make signoff-spares-tile`` and ``signoff-spares-bma``):
+and its derivation). Release 1.5 places the top's reserve afresh with its new
+base layers and keeps release 1.4's tile, and every spare is unused. The
+figures are those of the release 1.5 candidate's layouts (``make
+signoff-spares-tile`` and ``signoff-spares-bma``):
 
 ============ ========= =========== ========= ========= ==========================
 level        clusters  spare cells area      share     farthest logic cell
 ============ ========= =========== ========= ========= ==========================
 bma_tile     17        374         41.1 um2  1.26%     19.1 um
-bma (top)    52        1,144       125.9 um2 3.63%     18.6 um
+bma (top)    52        1,144       125.9 um2 3.42%     18.6 um
 ============ ========= =========== ========= ========= ==========================
 
 The share is of the level's cell area, and the rules ask for at least 1%
@@ -400,23 +402,25 @@ release version ID          layers
 1.2     0x02    0x424D0224  its own base layers and metal
 1.3     0x03    0x424D0324  release 1.2's base layers, new metal
 1.4     0x03    0x424D0324  new base layers and metal
+1.5     0x05    0x424D0524  new base layers and metal of the top,
+                            release 1.4's tile
 ======= ======= =========== =========================================
 
-Release 1.4 keeps version 0x03, because its testbench is held at release
-1.3's and checks ID 0x424D0324 in every test. Software therefore cannot tell
-release 1.4 from release 1.3 by ID. Once a testbench expects 0x04, a metal
-change of the version ties can set it (bits 0 and 1 to 0, bit 2 to 1).
+Release 1.4 kept version 0x03, because its testbench was held at release
+1.3's and checked ID 0x424D0324 in every test, so software cannot tell
+release 1.4 from release 1.3 by ID. Release 1.5 has its own testbench and
+reads 0x05. Version 0x04 was not used.
 
 The cells stand fixed in one row at y = 232.74 um, from bit 0 at x = 22.63 um
-to bit 7 at x = 23.76 um, 0.162 um apart. Release 1.4 places each as its bit
-of 0x03 reads:
+to bit 7 at x = 23.76 um, 0.162 um apart. Release 1.5 places each as its bit
+of 0x05 reads:
 
 ===== ========= ============
 bit   cell      x (um)
 ===== ========= ============
 0     TIEHIx1   22.626
-1     TIEHIx1   22.788
-2     TIELOx1   22.950
+1     TIELOx1   22.788
+2     TIEHIx1   22.950
 3     TIELOx1   23.112
 4     TIELOx1   23.274
 5     TIELOx1   23.436
@@ -425,11 +429,34 @@ bit   cell      x (um)
 ===== ========= ============
 
 A bit is changed by moving its net's connection from its own cell's output
-to the output of a cell of the other value in the row (bits 0 and 1 for a 1,
+to the output of a cell of the other value in the row (bits 0 and 2 for a 1,
 any other bit for a 0), or of the nearest cluster's tie cell. ``make
 signoff-version`` traces each bit of the final netlist to its own tie cell
 and reads ID in simulation as built and with the tie of bit 2 swapped. It
-passed on the release 1.4 candidate's netlist.
+passed on the release 1.5 candidate's netlist, after the flow was made to
+hold each version cell's net (design review R-30).
+
+Release 1.5
+-----------
+
+Release 1.5 changes the top's function and keeps release 1.4's tile layout
+byte for byte. The top is synthesized, placed, clocked and routed again from
+its new RTL: SCALE stored with each pair's bank, the zero correlation taken
+as phase 0 and counted in ZERO, the level check words, and the version ties
+at 0x05 (ID 0x424D0524). Nothing changes at the pins: the block's LEF equals
+release 1.4's (``make compare-views-bma``, 0 lines differ).
+
+The Liberty views differ at every pin, because the top's tree and the port
+registers were placed and balanced again. Compared on the first entry of
+each table at SS, the ``max_clock_tree_path`` of ``clk`` is 21 ps shorter,
+the clock-to-output arcs of ``apb_prdata`` come up to 112 ps later and those
+of ``m_axis_tdata`` up to 57 ps earlier, and the arcs of ``s_axis_tdata`` move by up to
+86 ps and those of ``m_axis_tready`` by up to 35 ps.
+The comparison's report (build/checks/views_vs_release14.txt) lists the
+largest change of every pin. A chip that timed release 1.4 must time release
+1.5 again against its own views and balance its tree to the new mean arrival
+(see Clock). Software must follow the new SCALE rule, and may drop the drain
+procedure that releases 1.0 to 1.4 needed (see Software).
 
 Release 1.4
 -----------

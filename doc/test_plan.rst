@@ -6,7 +6,7 @@ matches 16 kernels a pair over three levels in a chain of 16 copies of the
 tile ``bma_tile``, refines each fine result with the phase of a complex
 correlation and returns 16 words a pair on ``m_axis``. Software sets it up
 over APB. We verify the block at its ports against a bit-exact reference
-model, in fourteen tests of one testbench that make up twelve named runs,
+model, in eighteen tests of one testbench that make up twelve named runs,
 and the tile as the 16 instances inside those runs. The sign-off runs measure coverage and mutants
 at both levels. The netlists and layouts are held by the project's own
 checks in ``make signoff``, and each of those checks is shown to fail on a
@@ -22,7 +22,7 @@ the scaled displacement, together with the framing rules of the input stream
 and the counters and error bits they set. model/bma_signals.py makes the
 synthetic lines (speckle moved by a displacement profile, ramps, flat and
 constant lines), and model/gen_cases.py builds the cases from fixed seeds
-and writes them to tests/cases. A case is three hex files, each with a
+and writes them to tests/cases. A case is five hex files, each with a
 header line that names the generator.
 
 ================ ==============================================================
@@ -30,7 +30,11 @@ file             content
 ================ ==============================================================
 NAME.beats.hex   one ``s_axis`` beat a line: TUSER, TLAST and the 64 data bits
 NAME.words.hex   the expected ``m_axis`` words, 16 for each processed pair
-NAME.info.hex    beats, words, SCALE, pairs dropped, pairs processed, ERROR
+NAME.info.hex    beats, words, SCALE, pairs dropped, pairs processed, ERROR,
+                 words formed from a zero correlation (ZERO at the end)
+NAME.levels.hex  the 48 level results of each processed pair (see Release 1.5
+                 bench changes)
+NAME.scales.hex  the SCALE that each processed pair's words were computed with
 ================ ==============================================================
 
 The generator stops on a case that does not hold what it is built for. It
@@ -99,6 +103,20 @@ below.
      - 0xFE00
      - Speckle pairs with Q negated.
      - Phase-refined error.
+   * - scale_queue
+     - 4
+     - 0x0200, 0x0200, 0xFE00, 0x0200
+     - The specification's sign-convention line four times (post delayed
+       by 10.25 samples, fs/4 carrier).
+     - Pairs 0, 1 and 3 read 2,624 at tile 7, pair 2 reads 2,496.
+   * - zero_corr
+     - 5
+     - 0x0200
+     - An all-zero pair, speckle with tile 0's kernel zero, a ramp moved
+       +100.3 (tile 15 at ``d = 66``), a ramp moved -130.2 (tile 0 at
+       ``d = -100``), an ordinary speckle pair.
+     - 19 zero correlations of both kinds, every one different from release
+       1.4's word, none in the last pair.
 
 Testbench
 ---------
@@ -154,8 +172,9 @@ Runs
 ----
 
 design.json names the twelve runs of the block, each a set of plusargs.
-The sign-off takes twelve runs at most, so two runs go on with a second test
-(plusarg ``then``), which starts from a core reset of its own.
+The sign-off takes twelve runs at most, so six runs go on with a second test
+(plusarg ``then``), which starts from a core reset of its own. Every run
+also reads the check words after each pair (see Release 1.5 bench changes).
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +192,10 @@ The sign-off takes twelve runs at most, so two runs go on with a second test
    * - ``+test=random +seed=1``
      - random
      - Input idle 6% with long idle runs, ready 47% with long low runs.
-   * - ``+test=extreme``
-     - extreme
-     - Full rate, ready high, no word may carry the error flag.
+   * - ``+test=extreme +then=scale_queue``
+     - extreme, scale_queue
+     - Full rate, ready high, no word may carry the error flag. Then
+       ``scale_queue`` (see Release 1.5 bench changes).
    * - ``+test=negscale +then=status_busy``
      - negscale, workload
      - Input idle 10%, ready 70%. The case's SCALE must be negative. Then
@@ -186,17 +206,19 @@ The sign-off takes twelve runs at most, so two runs go on with a second test
    * - ``+test=lanes``
      - lanes
      - Full rate, ready high, and the pair timing of the workload run.
-   * - ``+test=framing``
-     - framing
+   * - ``+test=framing +then=enable_cut``
+     - framing, workload
      - Input idle 5%, ready 70%. DROPPED and ERROR after the stream, then
        ERROR cleared bit by bit with writes of 1 while writes of 0 leave it.
-   * - ``+test=backpressure``
+       Then ``enable_cut`` (see Line mutants).
+   * - ``+test=backpressure +then=enable_window``
      - workload
      - Ready held low: one pair fills the output buffer, two banks fill
        behind it and the input stalls for at least 2,000 cycles with 1,024
        to 1,536 beats taken. Then ready at 40% with long low runs, another
        stop, and three pairs behind a stopped receiver that is let go 59
-       beats before the third pair ends.
+       beats before the third pair ends. Then ``enable_window`` (see Line
+       mutants).
    * - ``+test=registers``
      - reset
      - Reset values, reserved bits, unmapped, unaligned and read-only
@@ -204,12 +226,13 @@ The sign-off takes twelve runs at most, so two runs go on with a second test
        mark inside a pair, 300 pair marks in a row (302 drops), STATUS with
        the output buffer full, ENABLE cleared inside a pair, and a core
        reset in each cycle of an APB access.
-   * - ``+test=core_reset``
-     - reset
+   * - ``+test=core_reset +then=zero_corr``
+     - reset, zero_corr
      - Core resets of 64 to 200 cycles in the pre line, between the lines,
        in the post line, during processing and during output with words in
        the buffer. After each the registers read their reset values, no
-       beat is taken before ENABLE, and the pairs are sent again.
+       beat is taken before ENABLE, and the pairs are sent again. Then
+       ``zero_corr`` (see Release 1.5 bench changes).
    * - ``+test=apb_reset``
      - reset
      - ``presetn`` pulses that cut writes and reads at 26 points during
@@ -221,7 +244,7 @@ The sign-off takes twelve runs at most, so two runs go on with a second test
        and again in mid-traffic. An access in the first ``pclk`` cycle after
        ``rst_n`` rises ends with PSLVERR.
 
-designs/bma_tile.json names the release 1.2 runs on the same testbench, with
+designs/bma_tile.json names the same twelve runs on the same testbench, with
 the block's RTL around the tile. The tile under test is
 ``dut.g_tile[0].u_tile``, and the sign-off finds and tests all 16 instances.
 
