@@ -289,16 +289,24 @@ clock inverter CKINVDCx20, which chained at the line's light load falls to
 0.68 by the Liberty tables. With 13 pairs the top's flip-flops stood 5.7 ps
 before the tiles' registers at SS, 2.4 ps before at TT and 2.3 ps after at
 FF. The flow sets the number of pairs so that the flip-flops meet the
-tiles' registers at SS, and release 1.4's shorter tile tree takes 12.
+tiles' registers at SS, never after them, and release 1.4's shorter tile
+tree takes 12. The line's pairs come 20 ps apart, so the flip-flops stand
+up to one pair early. A line one pair late (release 1.5's first layout,
+2.5 ps after the aim) left the output buffer's registers behind
+``m_axis_tready`` 50 ps of hold to pad at FF, and its padding on the port's
+own net took that path to 1.1 ps of setup at SS; 12 pairs, 17 ps early,
+left it 21 ps.
 
 Four details of the top's tree keep its ports and gates in bounds. The
 stream ports' budgets count from the block's mean register clock, so a
 stream register that its leaf clocks late gives that lateness away in hold
 at FF, and delay cells on those inputs cost the same in setup at SS, where
-the same paths are the block's tightest. Stream registers more than 2 ps
-after the mean at FF therefore move to a leaf buffer of their own, tapped
+the same paths are the block's tightest, while one clocked early loses
+setup at SS outright. Stream registers more than 2 ps from the mean at FF,
+after it or before it, therefore move to a leaf buffer of their own, tapped
 from the tree at the net that brings them to the mean and sized last (20
-such buffers in release 1.2). Each clock gate's own buffer stands halfway
+such buffers in release 1.2, 14 in release 1.5, where the output buffer's
+``count`` had sat 20 ps early on its leaf). Each clock gate's own buffer stands halfway
 between its tap in the SRAM channel and the gate, since driving the 100 um
 wire to the gates whole left 98 ps of slew at the gates' clock pins at SS.
 The trunk's root is a BUFx24, because it drives both 118 um legs, and as a

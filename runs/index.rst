@@ -51,9 +51,20 @@ top, ECO pass at data pins        routed      +12.1  0     +5.1   0        n/a  
 tile, 1.4 candidate, whole        PASS        +41.1  0     +12.9  0        0     3,276     release-1.4.rst
 top, 1.4 candidate, whole         PASS        +37.8  0     +12.2  0        0     3,470     release-1.4.rst
 top, flat on the 1.4 candidate    routed      +25.1  0     +12.0  0        n/a   n/a       make signoff-timing-bma
+release 1.4, clean make signoff   PASS        +37.8  0     +12.2  0        0     3,470     release-1.4.rst
+top 1.5, first layout, flow       routed      +1.1   0     +12.0  0        n/a   3,669     release-1.5.rst
+top 1.5, aim and scan enable      partial     +23.3  0     +12.2  0        n/a   3,649     release-1.5.rst
+top 1.5, version nets held        routed      +5.6   0     +12.1  0        n/a   3,673     release-1.5.rst
+top 1.5, port registers at mean   partial     +14.4  0     +12.1  0        n/a   3,684     release-1.5.rst
+tile, 1.5 candidate, whole        PASS        +41.1  0     +12.9  0        0     3,276     release-1.5.rst
+top, 1.5 candidate, whole         FAIL        +14.4  0     +12.1  0        0     3,684     release-1.5.rst
+top, 1.5 candidate, DRC and LVS   partial     n/a    n/a   n/a    n/a      0     3,684     release-1.5.rst
+top, flat on the 1.5 candidate    routed      +32.4  0     +11.2  0        n/a   n/a       make signoff-timing-bma
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure
 figure. The top's area counts its own cells, not the 22 macros. The DRC
 column of the top's whole sign-off counts the router markers that sign-off's
-own router check found (its DRC deck found none).
+own router check found (its DRC deck found none). The 1.5 candidate's whole
+run of the top failed only DRC and LVS, on a GDS written before the last
+layout; with the GDS written again both passed in a run of their own.
