@@ -169,26 +169,40 @@ does not change, and neither do the files that the tile shares with the top
 (``bma_pkg``, ``bma_clock_gate`` and the spare cells), so the tile's netlist
 and layout stay release 1.4's. Each change below answers a finding.
 
-========= ==================================================================== ======================
-commit    change                                                               finding
-========= ==================================================================== ======================
-b924f7a   SCALE is taken in the cycle in which a pair's marked first beat      design review R-19
-          stands in the input register (``in_first_beat``) and kept in a
-          register of the pair's bank; the output takes the started bank's
-          value at ``pair_start``. The sequencer's sample at processing
-          start is gone.
-866d9b5   The correlator flags a sum whose two parts are zero; the flag        design review R-20
-          travels with the sum through the CORDIC and the output stages,
-          the output takes ``phi = 0`` for it, and ZERO (0x01C) counts each
-          such word as it enters the output buffer.
-a15ef04   ``bma_level_check`` folds each level's 16 results into the check    tile mutants 7 and 101,
-          words P and W and copies all six into L2P to L0W (0x020 to 0x034)   whose wrong level 2 and 1
-          after the pair's 16th level 0 result.                               results no port showed
-9bed0db   Version ties at 0x05.                                                release 1.5's ID
-c47dfe6   Two run-time checks outside synthesis: a sum offered to a busy      block mutants 5, 8, 91
-          CORDIC, and the pair's first word in the last output stage before
-          the error flag is final.
-========= ==================================================================== ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 65 25
+
+   * - commit
+     - change
+     - finding
+   * - b924f7a
+     - SCALE is taken in the cycle in which a pair's marked first beat
+       stands in the input register (``in_first_beat``) and kept in a
+       register of the pair's bank; the output takes the started bank's
+       value at ``pair_start``. The sequencer's sample at processing start
+       is gone.
+     - design review R-19
+   * - 866d9b5
+     - The correlator flags a sum whose two parts are zero; the flag
+       travels with the sum through the CORDIC and the output stages, the
+       output takes ``phi = 0`` for it, and ZERO (0x01C) counts each such
+       word as it enters the output buffer.
+     - design review R-20
+   * - a15ef04
+     - ``bma_level_check`` folds each level's 16 results into the check
+       words P and W and copies all six into L2P to L0W (0x020 to 0x034)
+       after the pair's 16th level 0 result.
+     - tile mutants 7 and 101, whose wrong level 2 and 1 results no port
+       showed
+   * - 9bed0db
+     - Version ties at 0x05.
+     - release 1.5's ID
+   * - c47dfe6
+     - Two run-time checks outside synthesis: a sum offered to a busy
+       CORDIC, and the pair's first word in the last output stage before
+       the error flag is final.
+     - block mutants 5, 8 and 91
 
 The new register groups (SCALE of each bank, the level words in three
 groups, and ZERO) each sit behind a clock gate with test mode as its test
