@@ -895,7 +895,8 @@ the tile's in all 16 instances.
      - all
      - bma_tile_min_node.sv:32, in node 3 of the first minimum level lane
        12 ignores a lower lane 15
-     - Absorbed by the next level. Lane 12 then also wins the node when
+     - Caught in release 1.5 by the level check (``test=lanes``). Before
+       it, absorbed by the next level. Lane 12 then also wins the node when
        lane 15 is below it and lanes 13 and 14 are not, and the node gives
        lane 15 with the OR of both SADs. This occurred once, in the lanes
        run at level 1 of tile 15: SADs 49 and 43 gave 59, so lane 16 (45)
@@ -919,7 +920,9 @@ the tile's in all 16 instances.
    * - 101
      - control
      - bma_tile_store.sv:87, window slot 21 also written by the sol beat
-     - Absorbed by the next level. The write matters only where slot 21
+     - Caught in release 1.5 by the level check (the first run the draw
+       tries on it). Before it, absorbed by the next level. The write
+       matters only where slot 21
        gets no beat of its own and the tile holds its seed at the sol beat.
        At level 2 that is tiles 15 and 16, whose windows run 17 samples
        past the line end, and in the lanes run also tile 1. At levels 1 and
