@@ -16,7 +16,7 @@ if {$sdc_mode eq "shift"} {
   set clk_period 10000.0
   set pclk_period 10000.0
 } else {
-  set clk_period 941.0
+  set clk_period 833.0
   set pclk_period 5000.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]

@@ -15,7 +15,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$sdc_mode eq "shift"} {
   set clk_period 10000.0
 } else {
-  set clk_period 941.0
+  set clk_period 833.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28.0 [get_clocks clk]
@@ -61,35 +61,36 @@ set_load 2.0 [get_ports {scan_out[*]}]
 set_load 24.0 [get_ports {dn_rst dn_strm_* dn_seed_* up_res_*}]
 
 # Chain budgets
-# One hop has 941 - 28 = 913 ps after the setup uncertainty. The launching
+# One hop has 833 - 28 = 805 ps after the setup uncertainty. The launching
 # tile needs 90 (70 clock-to-output, 20 pin driver), the channel wire 20, the
 # capturing tile 230 (160 hold padding at SS, 40 for one gate or mux, 30
 # setup), and OCV on the 330 ps of clock that the two tiles do not share 33.
-# The remaining 540 ps is split evenly, so the output side gets 90 + 270 = 360
-# and the input side 230 + 270 = 500. Each side's port delay is the rest of
-# the hop: inputs 913 - 500 = 413, outputs 913 - 360 = 553.
+# The remaining 432 ps is split evenly, so the output side gets 90 + 216 = 306
+# and the input side 230 + 216 = 446. Each side's port delay is the rest of
+# the hop: inputs 805 - 446 = 359, outputs 805 - 306 = 499.
 # For hold, each input path must be at least 80 ps at FF, which the minimum
 # input delay of -80 forces. Of the 97 ps that a hop needs for hold, the
 # launching side then owes 97 - 80 = 17; the hold uncertainty checks 8 of
-# them, so the outputs take -9.
+# them, so the outputs take -9. Hold does not depend on the period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set chain_data_inputs [get_ports {up_rst up_strm_* up_seed_* dn_res_*}]
 set chain_data_outputs [get_ports {dn_rst dn_strm_* dn_seed_* up_res_*}]
-set_input_delay {*}$outside -max 413.0 $chain_data_inputs
+set_input_delay {*}$outside -max 359.0 $chain_data_inputs
 set_input_delay {*}$outside -min -80.0 $chain_data_inputs
-set_output_delay {*}$outside -max 553.0 $chain_data_outputs
+set_output_delay {*}$outside -max 499.0 $chain_data_outputs
 set_output_delay {*}$outside -min -9.0 $chain_data_outputs
 
 # Scan chain segments
 # A segment ends on a lockup latch that opens on the falling edge, so a scan
-# hop has half a period less 28 ps, 442 ps in func: 100 for the launching
-# latch (60 clock-to-output, 20 pin driver, 20 wire) and 342 for the
-# capturing tile. scan_in counts from the falling edge, and scan_out must
-# leave us 100 ps after it.
+# hop has half a period less 28 ps, 416.5 - 28 = 388 ps in func: 100 for the
+# launching latch (60 clock-to-output, 20 pin driver, 20 wire) and 288 for
+# the capturing tile. scan_in counts from the falling edge, and scan_out must
+# leave us 100 ps after it. Both figures follow the half period; the
+# launching latch's 100 ps does not.
 set_input_delay {*}$outside -clock_fall -max 100.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 342.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 288.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -9.0 [get_ports {scan_out[*]}]
 
 # OCV
