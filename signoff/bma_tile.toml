@@ -35,16 +35,16 @@ reason = "scan flip-flops, chains and lockup latches are added by the layout flo
 [[timing.port]]
 name = "up_*"
 modes = ["func", "shift"]
-input_ns = [-0.08, 0.413]
-output_ns = [-0.009, 0.553]
+input_ns = [-0.08, 0.359]
+output_ns = [-0.009, 0.499]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 24
 
 [[timing.port]]
 name = "dn_*"
 modes = ["func", "shift"]
-input_ns = [-0.08, 0.413]
-output_ns = [-0.009, 0.553]
+input_ns = [-0.08, 0.359]
+output_ns = [-0.009, 0.499]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 24
 
@@ -52,7 +52,7 @@ load_ff = 24
 name = "scan_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.1]
-output_ns = [-0.009, 0.342]
+output_ns = [-0.009, 0.288]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 

@@ -125,7 +125,21 @@ set source_pitch 50.0
 # all. A line of 9 BUFx4 (LVT) fell to 0.56, and the top's flip-flops came
 # 29 ps ahead of the tiles' at FF and 16 ps at TT. Chained at the line's
 # light loads, the LVT clock inverter CKINVDCx20 falls to 0.68 (BUFx24 0.61,
-# BUFx4 0.57, by the Liberty tables), so the line is built of pairs of it.
+# BUFx4 0.57, by the Liberty tables).
+#
+# The stream ports' budgets count from a reference register's clock, with no
+# common path credited, so the whole insertion delay of that register and of
+# each stream register counts early at one end and late at the other. Each
+# CKINVDCx20 of the line is loaded by the next one's input, whose capacitance
+# the Liberty gives as a range of 7.5 to 11.5 fF: timed early at its low end
+# and late at its high end, each stage read 8.3 ps early and 11.6 ps late at
+# SS, and the line's 24 stages spread the stream registers' clock by about
+# 80 ps of the 114 that the stream inputs lost at SS at 833 ps (m_axis_tready
+# at +0.6 ps of setup at SS and -21.2 ps of hold at FF). A BUFx24 drives the
+# next one's 2.3 fF input from its own output stage, so its delay hardly
+# depends on that load: with pairs of BUFx24 the same paths kept +35.6 ps and
+# the top's worst hold at FF +12.5 ps, and the top's flip-flops came 19.5 ps
+# ahead of the tiles' at FF (design review, 833 ps layouts).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 40
@@ -135,7 +149,7 @@ set port_late 2.0
 # Largest slew at a clock gate's input, on the tree step's estimates, that a
 # size of its buffer may give (ps, SS)
 set tap_slew_limit 60.0
-set line_inverter CKINVDCx20_ASAP7_75t_L
+set line_inverter BUFx24_ASAP7_75t_L
 set tap_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # Sizes of an SRAM's clock gate, smallest first. The RVT gate of the RTL
 # gave the memory's clock pin 146 ps of slew at SS.
