@@ -100,7 +100,14 @@ set clock_max_skew 20
 # of clock power. At 37.5 ps, its own aim where no limit is set, it reaches
 # the gates earlier and takes up the balance behind them, and the
 # free-running part keeps 54 buffers (run record "Tile clock power").
-set clock_leaf_slew 37.5
+#
+# At 833 ps the netlist and placement changed, and at 37.5 ps the builder put
+# 93 buffers in the free-running part (54 before): the tile's clock power
+# read 0.888 mW at sign-off, and the block's total would have passed 80 mW.
+# Aims of 30, 34 and 41 ps were tried on that placement with the tree step's
+# power estimate (0.926, 0.890 and 0.949 mW against 0.979 at 37.5); at 34 ps
+# the free-running part keeps 57 buffers.
+set clock_leaf_slew 34
 
 # Repair
 # Both margins leave room for routing and for flat timing at the top, where

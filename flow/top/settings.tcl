@@ -164,7 +164,14 @@ set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5
 # tables, 20 to 40 ps slews): the port paths, whose budgets count from the
 # block's mean clock, need the most padding, and with RVT cells the stream
 # inputs kept only 7.8 ps of setup at sign-off (runs/top-signoff-2.rst).
-set setup_margin 15
+#
+# Setup is repaired to 60 ps at the top. Flat timing counts the stream port
+# budgets from the whole block's mean clock, whose reference register lies in
+# a tile and shares only the trunk with the top's stream registers, so their
+# output paths lose the clock reconvergence credit (about 44 ps) that the
+# top's own timing grants against a top register: at a 15 ps margin
+# s_axis_tready kept +62.0 ps at the top and +9.4 ps in flat timing.
+set setup_margin 60
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_barred {BUF*_ASAP7_75t_R}
