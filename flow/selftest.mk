@@ -8,7 +8,7 @@ SELFTEST_READ := 1
 SELFTEST := $(CHECKS)/selftest
 SELFTEST_NAMES := scan-tile scan-bma reset timing-tile timing-bma clock-slew slvt-tile slvt-bma \
   floorplan-tile floorplan-bma floorplan-margin floorplan-figures model-reset spares-cluster spares-cell spares-input \
-  spares-output version-fold version-read faults line-mutants
+  spares-output version-fold version-read views-pins faults line-mutants
 BAD_INPUTS := python3 scripts/checks/make_bad_inputs.py
 SLVT_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_*.lib*))
 
@@ -218,5 +218,15 @@ signoff-selftest-version-read:
 	$(call need_inputs,selftest_version_read,$(CHECKS)/version/built/simulation.log)
 	$(call expect_failure,version_read,^FAIL version_read: ID read [0-9A-F]{8} .* expected [0-9A-F]{8},\
 	  python3 scripts/checks/version_cells.py judge --log $(CHECKS)/version/built/simulation.log --name version_read --swapped-bit 2)
+
+# Tile pins against an earlier release
+# The tile's own LEF against a copy with clk's shape moved one track east
+VIEWS_PINS_BAD := $(SELFTEST)/views_pins/bma_tile.lef
+
+signoff-selftest-views-pins:
+	$(call need_inputs,selftest_views_pins,$(TILE_LEF))
+	$(BAD_INPUTS) move-pin-shape --lef $(TILE_LEF) --pin clk --east 0.048 --out $(VIEWS_PINS_BAD)
+	$(call expect_failure,views_pins,^FAIL views: pin clk shape M[0-9] RECT [0-9. ]+ only in $(VIEWS_PINS_BAD),\
+	  python3 scripts/compare_views.py --same-pins $(TILE_LEF) $(VIEWS_PINS_BAD) --report $(SELFTEST)/views_pins/report.txt)
 
 endif

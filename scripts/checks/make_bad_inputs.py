@@ -132,6 +132,24 @@ def set_figure(args):
     print("%s: %s %s %s" % (args.out, view, name, value))
 
 
+# LEF abstract
+
+def move_pin_shape(args):
+    """Move the first shape of one pin east, as a pin placed again would move."""
+    text = read(args.lef)
+    pin = re.search(r"^\s*PIN\s+%s\s*$(.*?)^\s*END\s+%s\s*$" % ((re.escape(args.pin),) * 2), text, re.S | re.M)
+    if not pin:
+        sys.exit("no pin %s in %s" % (args.pin, args.lef))
+    rect = re.search(r"RECT\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)", pin.group(1))
+    if not rect:
+        sys.exit("pin %s of %s has no RECT" % (args.pin, args.lef))
+    x1, y1, x2, y2 = (float(value) for value in rect.groups())
+    moved = "RECT %.4f %.4f %.4f %.4f" % (x1 + args.east, y1, x2 + args.east, y2)
+    start = pin.start(1) + rect.start()
+    write(args.out, text[:start] + moved + text[start + len(rect.group(0)):])
+    print("%s: the first shape of pin %s moved %g um east" % (args.out, args.pin, args.east))
+
+
 # Placed DEF
 
 def move_component(args):
@@ -320,6 +338,13 @@ def main():
     step.add_argument("--set", required=True, help="CORNER_MODE:NAME=VALUE")
     step.add_argument("--out", required=True)
     step.set_defaults(run=set_figure)
+
+    step = commands.add_parser("move-pin-shape", help="copy a LEF with one pin shape moved east")
+    step.add_argument("--lef", required=True)
+    step.add_argument("--pin", required=True)
+    step.add_argument("--east", type=float, required=True, help="um")
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=move_pin_shape)
 
     step = commands.add_parser("move-component", help="copy a DEF with one component moved east")
     step.add_argument("--def", dest="def_file", required=True)
