@@ -66,11 +66,13 @@ signoff-pin-table-selftest:
 	python3 scripts/checks/pin_table.py selftest --table doc/integration.rst --lef $(REL)/bma.lef \
 	  --out $(CHECKS)/handoff_pin_table
 
-# Release 1.4's block views, built by its own Makefile in a checkout of its
-# commit, against the views as they stand. The tile is release 1.4's, so its
-# final DEF must equal the reference build's byte for byte.
-REFERENCE_COMMIT := f85e09ac62e14749c5e130032c448dfab9db0e69
-REFERENCE := build/release-1.4
+# Release 1.5's block views, built by its own Makefile in a checkout of its
+# commit, against the views as they stand. The block keeps release 1.5's
+# pins and outline, so its LEF must equal the reference's line for line. The
+# tile is laid out again for the faster clock, so its DEF differs, and only
+# the pins of its LEF must stay as they were.
+REFERENCE_COMMIT := 28bd929bac5bfda76542b995bcbf32f882847f54
+REFERENCE := build/release-1.5
 REFERENCE_TOP := $(REFERENCE)/build/bma
 REFERENCE_TILE := $(REFERENCE)/build/bma_tile
 
@@ -80,11 +82,11 @@ reference-views-bma:
 	  || { echo "FAIL reference-views-bma: commit $(REFERENCE_COMMIT) is not in this clone's history; clone without --depth"; exit 1; }
 	@test -e $(REFERENCE)/.git || { rm -rf $(REFERENCE); git worktree prune; git worktree add --detach $(REFERENCE) $(REFERENCE_COMMIT); }
 	$(MAKE) --no-print-directory -C $(REFERENCE) views-bma abstract-bma THREADS=$(THREADS) > $(REFERENCE).log 2>&1 \
-	  || { echo "FAIL reference-views-bma: release 1.4's build stopped, see $(REFERENCE).log"; exit 1; }
+	  || { echo "FAIL reference-views-bma: release 1.5's build stopped, see $(REFERENCE).log"; exit 1; }
 
 compare-views-bma: reference-views-bma views-bma abstract-bma
 	@mkdir -p $(CHECKS)
 	python3 scripts/compare_views.py --same-lef --lef $(REFERENCE_TOP)/bma.lef $(REL)/bma.lef \
 	  $(foreach view,slow fast,--liberty $(REFERENCE_TOP)/bma_$(view).lib $(REL)/bma_$(view).lib) \
-	  --same-file $(REFERENCE_TILE)/final.def $(TILE)/final.def \
-	  --report $(CHECKS)/views_vs_release14.txt
+	  --same-pins $(REFERENCE_TILE)/bma_tile.lef $(TILE_LEF) \
+	  --report $(CHECKS)/views_vs_release15.txt
