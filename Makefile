@@ -33,6 +33,12 @@ TOP_RTL := $(COMMON_RTL) $(filter-out $(COMMON_RTL),$(sort $(wildcard rtl/common
 
 all: ci-flow handoff
 
+# Release and speed grade
+# The hand-off manifest and the block's GDS label name them, since the views
+# of release 1.5, the 1.0625 GHz grade, have the same pins and outline.
+RELEASE_NUMBER := 2.0
+GRADE_MHZ := 1200
+
 # Earlier releases' RTL for the fault tests, taken from the history with the
 # file list of their own design.json. Release 1.2 is before the control fixes
 # of release 1.3. Release 1.4 is before the function of release 1.5, and its

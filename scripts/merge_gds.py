@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file whose LEF/DEF layer map is used")
     parser.add_argument("--top", required=True)
     parser.add_argument("--dbu", type=float, default=0.00025)
+    parser.add_argument("--label", help="text placed in the top cell, naming the release and grade")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -61,8 +62,19 @@ def main():
         drawn = layout.layer(info.layer, 0)
         top.shapes(drawn).insert(db.Region(top.shapes(index)))
 
+    # Release label
+    # The text goes on 101/0, the kit's TEXT layer. The DRC deck reads no
+    # layer 101, and LVS takes net names only from the metals' pin and label
+    # layers, so the label adds no shape and names no net.
+    if args.label:
+        corner = top.bbox().p1
+        label = db.Text(args.label, db.Trans(corner.x + round(2 / layout.dbu), corner.y + round(2 / layout.dbu)))
+        label.size = round(1 / layout.dbu)
+        top.shapes(layout.layer(101, 0)).insert(label)
+
     layout.write(args.out)
-    print("merge_gds: %s, %d instances, dbu %g" % (args.out, top.child_instances(), layout.dbu))
+    print("merge_gds: %s, %d instances, dbu %g%s" % (args.out, top.child_instances(), layout.dbu,
+                                                     ", label '%s'" % args.label if args.label else ""))
     if missing:
         raise SystemExit("merge_gds: cells with no layout: %s" % ", ".join(missing[:20]))
 

@@ -148,7 +148,8 @@ gds-bma: final-bma gds-tile
 	$(STAGE) --name gds-bma --stamp $(TOP)/gds.stamp --log $(TOP)/logs/gds.log \
 	  --input scripts/merge_gds.py $(foreach f,$(TOP)/final.def $(TOP_GDS_CELLS) $(TILE_LEF),--input $(f)) --output $(TOP)/final.gds \
 	  -- python3 scripts/merge_gds.py --def $(TOP)/final.def --top bma --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(foreach f,$(TOP_GDS_LEFS),--lef $(f)) $(foreach f,$(TOP_GDS_CELLS),--cells $(f)) --out $(TOP)/final.gds
+	  $(foreach f,$(TOP_GDS_LEFS),--lef $(f)) $(foreach f,$(TOP_GDS_CELLS),--cells $(f)) \
+	  --label "SERICITE-BMA $(RELEASE_NUMBER) $(GRADE_MHZ)MHz" --out $(TOP)/final.gds
 
 # The block's one LEF abstract, with a notch around each signal pin
 .PHONY: abstract-bma
