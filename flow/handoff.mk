@@ -50,8 +50,9 @@ handoff: handoff-views
 	  $(foreach view,slow typical fast,\
 	    --note bma_tile/bma_tile_$(view).spef "the same extraction under each corner's name") \
 	  --absent fakeram_256x64 gds "the kit ships no layout for the SRAM, and bma/bma.gds holds it as an empty cell" \
-	  --absent fakeram_256x64 liberty "typical view only, from the kit, with a 10% derate in the constraints"
-	@head -n 4 $(HANDOFF)/manifest.tsv
+	  --absent fakeram_256x64 liberty "typical view only, from the kit, with a 10% derate in the constraints" \
+	  --release $(RELEASE_NUMBER) --grade-mhz $(GRADE_MHZ) --clock-sdc $(HANDOFF_WORK)/bma_func.sdc
+	@head -n 5 $(HANDOFF)/manifest.tsv
 
 # The pin table of the integration notes against the block's LEF
 signoff-pin-table:

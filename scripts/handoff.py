@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -32,6 +33,19 @@ def sha256(path):
         for block in iter(lambda: data.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+def grade_line(release, grade_mhz, sdc):
+    """The release and speed grade, with clk's period as the delivered constraints give it."""
+    with open(sdc) as file:
+        found = re.findall(r"^create_clock\b.*-name\s+\{?clk\}?\s.*?-period\s+([0-9.]+)", file.read(), re.M)
+    if len(found) != 1:
+        fail("%s defines clk %d times, once expected" % (sdc, len(found)))
+    period_ps = float(found[0])
+    # The grade is a round frequency, and its period is quoted to the picosecond.
+    if round(1e6 / grade_mhz) != round(period_ps):
+        fail("the %g MHz grade has a period of %.0f ps, and %s gives clk %g ps" % (grade_mhz, 1e6 / grade_mhz, sdc, period_ps))
+    return "release %s, %g GHz grade, clk %g ns" % (release, grade_mhz / 1000, period_ps / 1000)
 
 
 def parse_view(text):
@@ -64,6 +78,9 @@ def main():
     parser.add_argument("--view", action="append", default=[], help="LEVEL:VIEW:CORNER:SOURCE:RUNS[:NAME]")
     parser.add_argument("--note", action="append", default=[], nargs=2, metavar=("FILE", "TEXT"))
     parser.add_argument("--absent", action="append", default=[], nargs=3, metavar=("LEVEL", "VIEW", "TEXT"))
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--grade-mhz", type=float, required=True)
+    parser.add_argument("--clock-sdc", required=True, help="delivered constraints whose clk period the grade must have")
     args = parser.parse_args()
 
     entries = [parse_view(text) for text in args.view]
@@ -82,10 +99,12 @@ def main():
             fail("%s is missing or empty" % entry["source"])
         entry["run"] = find_run(entry)
     revision = commit()
+    grade = grade_line(args.release, args.grade_mhz, args.clock_sdc)
 
     # The folder is made afresh, so that no file of an earlier hand-off stays.
     if os.path.isdir(args.out):
         shutil.rmtree(args.out)
+    os.makedirs(args.out)
     rows = []
     total = 0
     for entry in entries:
@@ -100,9 +119,11 @@ def main():
 
     manifest = os.path.join(args.out, "manifest.tsv")
     with open(manifest, "w") as file:
+        file.write("# Sericite-BMA %s\n" % grade)
         for row in [COLUMNS] + rows:
             file.write("\t".join(row) + "\n")
-    print("handoff: %d files, %.1f MB, commit %s, manifest %s" % (len(entries), total / 1e6, revision, manifest))
+    print("handoff: %s, %d files, %.1f MB, commit %s, manifest %s"
+          % (grade, len(entries), total / 1e6, revision, manifest))
 
 
 if __name__ == "__main__":
