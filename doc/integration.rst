@@ -7,12 +7,15 @@ feed it, time it and drive it from software. Ports and registers are in the
 interface description, and the floorplan description derives the sizes
 quoted here.
 
-The notes describe release 1.5, a base-layer revision of the top for
-function on release 1.4's tile. Pins, outline and clock frequency are
-release 1.4's. A chip team sees a new rule for SCALE, the ZERO register and
-the check words of each level for software (see Software), ID 0x424D0524,
-and Liberty views whose arcs move again, since the top was laid out afresh
-(see Release 1.5).
+The notes describe release 2.0, the 1.2 GHz grade, which is release 1.5's
+design with both levels laid out again for a ``clk`` period of 833 ps.
+Function, pins, outline and ID are release 1.5's, and the section Speed
+grades explains how the chip team tells the two apart. Release 1.5 was a
+base-layer revision of the top for function on release 1.4's tile. From
+release 1.4 a chip team sees a new rule for SCALE, the ZERO register and the
+check words of each level for software (see Software), ID 0x424D0524, and
+Liberty views whose arcs move again, since the top was laid out afresh (see
+Release 1.5).
 
 Views
 -----
@@ -20,7 +23,8 @@ Views
 ``make handoff`` builds every view of both levels from the repository and
 collects them in build/handoff, with a manifest (manifest.tsv) that gives
 each file's level, view, corner or mode, the commit and the build stage that
-made it, and its checksum. None of them is committed.
+made it, and its checksum. The manifest's first line names the release and
+speed grade. None of the views is committed.
 
 ================= ============================================================
 view              files in build/handoff
@@ -253,7 +257,7 @@ credit. The views carry no hold arc for either pin.
 
 The chip's part of the exception is the same bound on its side. Constrain
 each reset from the point that drives it to the macro's pin with
-``set_max_delay -ignore_clock_latency`` of one period of its clock (941 ps for
+``set_max_delay -ignore_clock_latency`` of one period of its clock (833 ps for
 ``rst_n``, 5 ns for ``presetn``) and ``set_false_path -hold``. The Liberty
 arc then adds the path inside the macro, so that the chip's path and the
 macro's together fit in one period, as the block's constraints require.
@@ -300,7 +304,8 @@ check the coarse levels of a pair, which the output words do not show. They
 hold the pair whose 16 words were last taken for at least 584 cycles after
 its 16th word is taken from ``m_axis``, so a driver that reads them right
 after a pair's last word reads that pair's words. The six reads take about
-0.2 us of APB time (seven ``pclk`` cycles each), well inside the 0.55 us. ID reads 0x424D0524 in release 1.5.
+0.2 us of APB time (seven ``pclk`` cycles each), well inside the 0.49 us
+that 584 cycles last at 833 ps. ID reads 0x424D0524 in releases 1.5 and 2.0.
 
 Routing over the macro
 ----------------------
@@ -404,12 +409,15 @@ release version ID          layers
 1.4     0x03    0x424D0324  new base layers and metal
 1.5     0x05    0x424D0524  new base layers and metal of the top,
                             release 1.4's tile
+2.0     0x05    0x424D0524  new base layers and metal of both levels,
+                            the 1.2 GHz grade of release 1.5
 ======= ======= =========== =========================================
 
 Release 1.4 kept version 0x03, because its testbench was held at release
 1.3's and checked ID 0x424D0324 in every test, so software cannot tell
 release 1.4 from release 1.3 by ID. Release 1.5 has its own testbench and
-reads 0x05. Version 0x04 was not used.
+reads 0x05. Version 0x04 was not used. Release 2.0 keeps 0x05, because the
+version names the function revision and not the speed grade.
 
 The cells stand fixed in one row at y = 232.74 um, from bit 0 at x = 22.63 um
 to bit 7 at x = 23.76 um, 0.162 um apart. Release 1.5 places each as its bit
@@ -435,6 +443,49 @@ signoff-version`` traces each bit of the final netlist to its own tie cell
 and reads ID in simulation as built and with the tie of bit 2 swapped. It
 passed on the release 1.5 candidate's netlist, after the flow was made to
 hold each version cell's net (design review R-30).
+
+Speed grades
+------------
+
+Release 2.0 is the 1.2 GHz grade. Both levels are closed at a ``clk``
+period of 833 ps at SS, 0.63 V and 100 C with OCV, and for hold at FF.
+Release 1.5 stays the 1.0625 GHz grade (941 ps), and its views are built
+from its own commit, 28bd929, with that commit's Makefile. The two releases
+have the same function, pins, outline and ID, so software cannot tell them
+apart. The chip team tells them apart by the views:
+
+=============== ============================== ==============================
+view            release 2.0                    release 1.5
+=============== ============================== ==============================
+manifest        first line ``# Sericite-BMA    no grade line
+                release 2.0, 1.2 GHz grade,
+                clk 0.833 ns``
+GDS             text ``SERICITE-BMA 2.0        no label
+                1200MHz`` in the top cell
+                ``bma``, layer 101/0
+Liberty         arcs of the 833 ps layouts     arcs of the 941 ps layouts
+LEF             the same file                  the same file
+=============== ============================== ==============================
+
+The label sits on the kit's TEXT layer, which neither DRC nor LVS reads, so
+it adds no shape and names no net. The Liberty views keep their file,
+library and cell names (``bma_slow`` and ``bma_fast``, cell ``bma``), so
+only their arcs show the grade. ``make compare-views-bma`` builds release
+1.5's views from its commit in build/release-1.5 and checks that the
+block's LEF equals release 1.5's line for line and that every pin of the
+tile's LEF (direction, use, layer and shapes) is unchanged. Its report (build/checks/views_vs_release15.txt)
+lists the largest arc change of every pin at SS and FF. On the first 2.0
+layouts every pin of both views changes.
+
+The 2.0 block also serves at 1.0625 GHz. At 941 ps each setup path of the
+block has 108 ps more than it was closed with, and the hold checks do not
+depend on the period. A chip that runs ``clk`` at 1.0625 GHz with release
+2.0 times it against release 2.0's own views and balances its tree to that
+release's mean register clock arrival (see Clock).
+
+The power, clock arrival, IR drop and reserve figures in these notes come
+from earlier releases' runs at 941 ps, and the text with each table names
+the release.
 
 Release 1.5
 -----------
