@@ -284,18 +284,30 @@ are reached through the trunk, whose delay falls to 0.67 of its SS value at
 FF because part of it is wire, and the tile's tree (0.61), 0.64 in all. A
 first line of 9 BUFx4 fell to 0.56, so the top's flip-flops led the tiles'
 registers by 29 ps at FF and 16 ps at TT, and port hold at FF, counted from
-the block's mean, had 3.2 ps left. The line is now made of pairs of the LVT
-clock inverter CKINVDCx20, which chained at the line's light load falls to
-0.68 by the Liberty tables. With 13 pairs the top's flip-flops stood 5.7 ps
-before the tiles' registers at SS, 2.4 ps before at TT and 2.3 ps after at
-FF. The flow sets the number of pairs so that the flip-flops meet the
-tiles' registers at SS, never after them, and release 1.4's shorter tile
-tree takes 12. The line's pairs come 20 ps apart, so the flip-flops stand
-up to one pair early. A line one pair late (release 1.5's first layout,
-2.5 ps after the aim) left the output buffer's registers behind
-``m_axis_tready`` 50 ps of hold to pad at FF, and its padding on the port's
-own net took that path to 1.1 ps of setup at SS; 12 pairs, 17 ps early,
-left it 21 ps.
+the block's mean, had 3.2 ps left. Releases 1.0 to 1.5 then built the line of
+pairs of the LVT clock inverter CKINVDCx20, which chained at the line's light
+load falls to 0.68 by the Liberty tables. With 13 pairs the top's flip-flops
+stood 5.7 ps before the tiles' registers at SS, 2.4 ps before at TT and
+2.3 ps after at FF. The flow sets the number of pairs so that the flip-flops
+meet the tiles' registers at SS, never after them, and release 1.4's shorter
+tile tree took 12. Those pairs came 20 ps apart, so the flip-flops stood up
+to one pair early. A line one pair late (release 1.5's first layout, 2.5 ps
+after the aim) left the output buffer's registers behind ``m_axis_tready``
+50 ps of hold to pad at FF, and its padding on the port's own net took that
+path to 1.1 ps of setup at SS; 12 pairs, 17 ps early, left it 21 ps.
+
+Release 2.0 builds the line of BUFx24 pairs instead. The stream ports'
+budgets count from the block's mean register clock, and no common path is
+credited, so the line's whole delay counts early at one end of such a path
+and late at the other. The Liberty gives the CKINVDCx20 input that loads
+each stage as 7.5 to 11.5 fF, so each stage was timed 8.3 ps early and
+11.6 ps late at SS, and the 24 stages spread the stream registers' clock by
+about 80 ps. At 833 ps that left ``m_axis_tready`` 0.6 ps of setup at SS and
+-21.2 ps of hold at FF. A BUFx24 drives the next stage's 2.3 fF input from
+its own output stage, so its delay hardly depends on that load. With it the
+top's flow at 833 ps ended with 35.6 ps of setup on the same paths and
+12.5 ps of hold at FF, and the top's flip-flops stood 19.5 ps before the
+tiles' registers at FF, since BUFx24 falls to 0.61 against the tiles' 0.64.
 
 Four details of the top's tree keep its ports and gates in bounds. The
 stream ports' budgets count from the block's mean register clock, so a
@@ -336,8 +348,21 @@ takes 115 ps, against 40 ps of skew, 8 ps of uncertainty, 16 ps of hold and
 97 ps in all. In the flat timing of the routed block, each tile's port
 registers lie within 2.9 ps of their tile's mean at SS and 4.3 ps at FF.
 
-For setup, a hop has 941 - 28 = 913 ps. The launching tile needs 90 ps
-(clock-to-output and the pin driver), the channel 20 ps, and the capturing
-tile 230 ps (hold padding, one gate, setup), with 33 ps of OCV. The remaining
-540 ps is shared evenly, so the tile constraints give inputs 413 ps and
-outputs 553 ps outside the tile.
+For setup, a hop has 833 - 28 = 805 ps. The launching tile needs 90 ps
+(70 clock-to-output, 20 pin driver), the channel 20 ps, and the capturing
+tile 230 ps (160 hold padding at SS, 40 for one gate or multiplexer, 30
+setup), with 33 ps of OCV. The remaining 805 - 90 - 20 - 230 - 33 = 432 ps is
+shared evenly, so the launching side gets 90 + 216 = 306 ps and the capturing
+side 230 + 216 = 446 ps. Each port's delay outside the tile is the rest of the
+hop, so the tile constraints give inputs 805 - 446 = 359 ps and outputs
+805 - 306 = 499 ps. Release 1.5, at 941 ps, had 913 ps a hop and gave 413 and
+553 ps.
+
+A scan segment ends on a lockup latch that opens on the falling edge, so in
+the functional mode a scan hop has half a period less the setup uncertainty,
+416.5 - 28 = 388.5 ps, taken as 388 ps. The launching latch needs 100 ps
+(60 clock-to-output, 20 pin driver, 20 wire) and the capturing tile gets the
+other 288 ps. The tile constraints therefore count ``scan_in`` from the
+falling edge with 100 ps and give ``scan_out`` an output delay of 288 ps.
+Only the capturing tile's share follows the period, and in release 1.5 it was
+342 ps. Shift mode, at 10 ns, leaves these paths ample room.

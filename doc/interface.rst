@@ -10,7 +10,7 @@ Ports of ``bma``
 ================== ===== ====== ==============================================
 port               dir   width  use
 ================== ===== ====== ==============================================
-clk                in    1      core clock, 941 ps
+clk                in    1      core clock, 833 ps (1.2005 GHz)
 rst_n              in    1      core reset, active low, asynchronous to clk
 pclk               in    1      APB clock, 5 ns, asynchronous to clk
 presetn            in    1      APB reset, active low
@@ -125,8 +125,8 @@ address name      access reset      content
 0x034   L0W       RO     0          [20:0] check word W of level 0
 ======= ========= ====== ========== ==========================================
 
-ID reads 0x424D0524 in release 1.5: version 0x05 and ``LANES = 36``, the
-size that the design is built at. Each release's version:
+ID reads 0x424D0524 in releases 1.5 and 2.0: version 0x05 and
+``LANES = 36``, the size that the design is built at. Each release's version:
 
 ======== ======= ============ ===============================================
 release  version ID           why
@@ -140,17 +140,20 @@ release  version ID           why
 1.5      0x05    0x424D0524   new base layers with a new function: SCALE
                               taken with each pair, zero correlation, ZERO
                               and the level check words
+2.0      0x05    0x424D0524   release 1.5's design closed at 833 ps (the
+                              1.2 GHz grade), with the same function
 ======== ======= ============ ===============================================
 
-Version 0x04 was not used. The version bits come from eight tie cells rather
-than from logic, so a metal change can flip any of them and a metal-only
-revision of the block can be told apart from software.
+Version 0x04 was not used. Releases 1.5 and 2.0 read the same ID, so the
+register port does not tell the two grades apart. The version bits come from
+eight tie cells rather than from logic, so a metal change can flip any of them
+and a metal-only revision of the block can be told apart from software.
 
 The check words L2P to L0W are defined in the specification (Level results).
 They hold the last pair whose 16th level 0 result has been taken, from the
 cycle after that result until the same cycle of the next pair, which is at
-least 584 ``clk`` cycles (550 ns) after the pair's 16th word has been taken
-from ``m_axis``.
+least 584 ``clk`` cycles (486 ns at 833 ps) after the pair's 16th word has
+been taken from ``m_axis``.
 Software that reads them after it has taken a pair's last word, and within
 that time, reads that pair's words.
 

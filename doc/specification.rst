@@ -6,7 +6,9 @@ post-compression ultrasound scan line. It takes beamformed I/Q from the receive
 beamformer, searches three resolution levels from coarse to fine, refines the
 fine result with the phase of a complex correlation, and hands 16
 displacements for each line pair to the strain and scan-conversion block. It is
-an ASAP7 hard macro closed at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C.
+an ASAP7 hard macro. Release 2.0, the 1.2 GHz grade, closes it at 833 ps
+(1.2005 GHz) at SS, 0.63 V, 100 C. Release 1.5 is the same design closed at
+941 ps, the 1.0625 GHz grade.
 
 The block has two levels of hierarchy. The top level ``bma`` holds the
 interfaces, the memories, the level sequencer and the fine correlation. The
@@ -272,9 +274,10 @@ with its error bit set (a late seed) carries a SAD and lane that the tile
 operation leaves undefined, so the words of its level are defined only where
 ERROR.SEED stays 0. The
 registers are the only means by which results of levels 2 and 1 leave the
-block: the output words are 32 bits a kernel, and at about seven ``pclk``
-cycles an access the register port could carry no more than about 23 of the
-48 results in the 854 cycles that a pair takes.
+block. The output words are 32 bits a kernel, and at about seven ``pclk``
+cycles (35 ns) an access the register port could carry no more than about 20
+of the 48 results in the 854 cycles that a pair takes (854 x 0.833 = 711 ns,
+and 711 / 35 = 20.3).
 
 The chain
 ---------
@@ -451,7 +454,7 @@ wrapper loads its read data register only after a read.
 Clocks and resets
 -----------------
 
-``clk`` (941 ps) runs the datapath, and ``pclk`` (5 ns, asynchronous) runs the
+``clk`` (833 ps) runs the datapath, and ``pclk`` (5 ns, asynchronous) runs the
 APB bridge. The register file is in the ``clk`` domain and is reached through a
 four-phase handshake with two-flop synchronizers. Control state and every
 flag that reaches a port take a synchronous reset, because the kit's scan

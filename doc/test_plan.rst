@@ -138,11 +138,14 @@ bma_tb_reset_window   follows ``rst_n`` through a model of the two-flop
                       cycles the core is in reset
 ===================== =========================================================
 
-``clk`` runs at 0.941 ns (plusarg ``period_ns``) and ``pclk`` at 5 ns, with
-a phase that follows the seed and is kept off the ``clk`` grid. Most runs
-release ``presetn`` at 31 ns and ``rst_n`` after 80 ``clk`` cycles, at a
-random point within the cycle, then wait eight ``pclk`` cycles, write SCALE
-and set CTRL.ENABLE, reading each back.
+``clk`` runs at the period that design.json gives the first clock, 0.833 ns,
+because the sign-off adds that value to every run as plusarg ``period_ns``
+(designs/bma_tile.json gives the tile's runs the same). A run started without
+the plusarg takes the bench's own default of 0.941 ns, release 1.5's period.
+``pclk`` runs at 5 ns, with a phase that follows the seed and is kept off the
+``clk`` grid. Most runs release ``presetn`` at 31 ns and ``rst_n`` after 80
+``clk`` cycles, at a random point within the cycle, then wait eight ``pclk``
+cycles, write SCALE and set CTRL.ENABLE, reading each back.
 
 The sink compares each word with the next one the case expects. With the
 rounding constant of bma_output.sv taken out, for example, the workload run
@@ -266,12 +269,14 @@ high) and reads STATUS back to back for the whole run. The last beat of
 each pair is held until the pair ahead has left ``m_axis``, so nothing else
 is in the block when the pair ends. The bench then lets the beat go ``k``
 cycles after a read has started, where ``k`` is the pair's number (0 to
-39). Back-to-back reads start about 32 cycles apart, so over the run some
-read samples each cycle after a last beat. The bench judges every read by
-what it saw at the ports while the read lasted. A read that lay wholly
-inside a pair must not return 0, and one that lay wholly in an empty block
-must return 0. On release 1.2's RTL the reads with ``k`` from 4 to 9 return
-0, which is the whole window, and again from 36 on with the next read::
+39). Back-to-back reads start about six ``pclk`` cycles apart, 36 ``clk``
+cycles at 833 ps (30 / 0.833), so over the run some read samples each cycle
+after a last beat. The bench judges every read by what it saw at the ports
+while the read lasted. A read that lay wholly inside a pair must not return
+0, and one that lay wholly in an empty block must return 0. On release 1.2's
+RTL, run at 941 ps with reads 32 cycles apart, the reads with ``k`` from 4 to
+9 return 0, which is the whole window, and again from 36 on with the next
+read::
 
     BENCH ERROR at 4133033 ps, cycle 4392: status_busy: STATUS reads 00000000 with a pair in the block, 2580 beats taken, 64 words out
 
@@ -546,14 +551,14 @@ ones::
 
 The registers hold a pair from just before its last word until at least
 584 cycles after that word has been taken from ``m_axis`` (interface
-description, Registers). Six reads of six ``pclk`` cycles each take about
-190 ``clk`` cycles, and in the twelve runs the reads ended at most 252
-cycles after the pair's last word (table below). A check whose reads end more than
-584 cycles after the last word, or that a core reset reaches before its
-reads end, fails as a bench error. A pair that a core reset cuts before its
-16th word is not complete and has no check. Both bench errors were seen
-once, in scratch copies with the limit set to 150 cycles and with a core
-reset right after the last word of zero_corr's pair 1::
+description, Registers). Six reads of six ``pclk`` cycles each take 180 ns,
+about 216 ``clk`` cycles at 833 ps, and in the twelve runs the reads ended at
+most 252 cycles after the pair's last word (table below). A check whose reads
+end more than 584 cycles after the last word, or that a core reset reaches
+before its reads end, fails as a bench error. A pair that a core reset cuts
+before its 16th word is not complete and has no check. Both bench errors
+were seen once, in scratch copies with the limit set to 150 cycles and with a
+core reset right after the last word of zero_corr's pair 1::
 
     BENCH ERROR at 1703033 ps, cycle 1810: level check of pair 0: the reads ended 189 cycles after its last word, later than 150
     BENCH ERROR at 3153033 ps, cycle 3351: level check of pair 1: a core reset acted 4 cycles after its last word, before the reads
