@@ -12,17 +12,21 @@ LINE_MUTANT_RUNS := $(FAULT_RUNS) enable_cut enable_window
 BENCH_MODELS := $(sort $(wildcard tb/cells/*.v))
 FAULT_SCRIPT := python3 scripts/checks/fault_tests.py
 
+# The bench's clock period, as sign-off's bench runs give it
+BENCH_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
 # $(call fault_rtl,NAME,FILES,RUNS), $(call fault_listed,NAME,FILE_LIST,RUNS),
 # the latter for an earlier release's RTL, which has no level check words, so
 # its runs leave them unread (plusarg no_level_check)
 # $(call fault_netlist,NAME,NETLISTS,RUNS)
 fault_rtl = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix --run ,$(3)) \
-  $(addprefix --source ,$(2) $(BENCH_MODELS))
+  $(addprefix --source ,$(2) $(BENCH_MODELS)) --plusarg period_ns=$(BENCH_PERIOD)
 fault_listed = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix --run ,$(3)) \
-  $$(sed 's/^/--source /' $(2)) $(addprefix --source ,$(BENCH_MODELS)) --plusarg no_level_check
+  $$(sed 's/^/--source /' $(2)) $(addprefix --source ,$(BENCH_MODELS)) --plusarg no_level_check \
+  --plusarg period_ns=$(BENCH_PERIOD)
 fault_netlist = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix --run ,$(3)) \
   $(addprefix --netlist ,$(2)) --kit $(PLATFORM_DIR)/verilog/stdcell $(addprefix --model ,$(BENCH_MODELS)) \
-  --source $(COMMON_RTL)
+  --source $(COMMON_RTL) --plusarg period_ns=$(BENCH_PERIOD)
 
 # Each run of each design, from the file lists that the scripts wrote; a
 # run's exit status goes beside its log.
@@ -86,6 +90,7 @@ LINE_MUTANTS := $(CHECKS)/line_mutants
 define line_mutants
 	$(call need_inputs,line_mutants,$(1) $(TOP_RTL))
 	python3 scripts/checks/line_mutants.py prepare --mutants $(1) --out $(2) $(addprefix --run ,$(LINE_MUTANT_RUNS)) \
+	  --plusarg period_ns=$(BENCH_PERIOD) \
 	  $(addprefix --source ,$(TOP_RTL)) $(addprefix --model ,$(BENCH_MODELS))
 	$(call bench_runs,$(2),$$(cat $(2)/names.txt),$(LINE_MUTANT_RUNS))
 	python3 scripts/checks/line_mutants.py judge --out $(2) $(addprefix --run ,$(LINE_MUTANT_RUNS)) --report $(3)

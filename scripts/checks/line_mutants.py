@@ -78,6 +78,8 @@ def prepare(args):
                 for path in sources + args.model + fault_tests.bench_files():
                     handle.write(os.path.abspath(path) + "\n")
                 handle.write("+test=%s\n" % run)
+                for plusarg in args.plusarg:
+                    handle.write("+%s\n" % plusarg)
     with open(os.path.join(args.out, "names.txt"), "w") as handle:
         handle.write("\n".join(names) + "\n")
     with open(os.path.join(args.out, "survivors.txt"), "w") as handle:
@@ -191,6 +193,7 @@ def main():
     prepare_command.add_argument("--run", action="append", required=True)
     prepare_command.add_argument("--source", action="append", required=True, help="RTL file, copied for each mutant")
     prepare_command.add_argument("--model", action="append", default=[], help="cell or macro model, used as it is")
+    prepare_command.add_argument("--plusarg", action="append", default=[], help="plusarg of every run, without +")
 
     judge_command = commands.add_parser("judge")
     judge_command.add_argument("--out", required=True)
