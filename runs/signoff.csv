@@ -16,17 +16,17 @@ bma,synth_cells,20197
 bma,timed_endpoints,22613
 bma,wire_length_um,158487
 bma_tile,bench_cycles_per_pair,854
-bma_tile,bench_steady_from_ns,2089.5
-bma_tile,bench_steady_to_ns,8518.4
-bma_tile,cell_area_um2,3275.81
+bma_tile,bench_steady_from_ns,1866.3
+bma_tile,bench_steady_to_ns,7557.4
+bma_tile,cell_area_um2,3296.6
 bma_tile,core_area_um2,5208.63
 bma_tile,die_area_um2,5502.27
 bma_tile,excepted_endpoints,0
 bma_tile,exceptions,4
-bma_tile,hold_slack_ns,0.0129
-bma_tile,period_ns,0.941
-bma_tile,power_mw,2.00609
-bma_tile,setup_slack_ns,0.041145
-bma_tile,synth_cells,17716
+bma_tile,hold_slack_ns,0.012604
+bma_tile,period_ns,0.833
+bma_tile,power_mw,2.35134
+bma_tile,setup_slack_ns,0.021698
+bma_tile,synth_cells,17873
 bma_tile,timed_endpoints,17140
-bma_tile,wire_length_um,90758.3
+bma_tile,wire_length_um,91252.8
