@@ -146,6 +146,15 @@ CELL_LEFS := $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121
 extract = env EXTRACT_THREADS=$(THREADS) EXTRACT_LEFS="$(CELL_LEFS) $(3)" EXTRACT_DEF=$(1) EXTRACT_SPEF="$(2)" \
   openroad -no_init -exit flow/extract.tcl
 
+# The flow's last timing in OpenROAD's timer, as in sign-off, on the final DEF.
+# The layout tool's timer takes a reference pin's early clock arrival as the
+# capture edge of an output budget at setup, where sign-off's takes the late
+# one, so its output slacks read the reference's on-chip variation short
+# (31 ps on the tile's scan outputs at SS).
+# $(call last_timing,DESIGN,BUILD_DIR,CORNER,SPEF)
+last_timing = env FLOW_DESIGN=$(1) FLOW_BUILD=$(2) FLOW_CORNER=$(3) FLOW_THREADS=$(THREADS) FLOW_SPEF=$(4) \
+  FLOW_READ_DEF=1 openroad -no_init -exit flow/last_timing.tcl
+
 # ECO on the routed database, timed on its extraction; extracted again after
 eco-tile: route-tile
 	$(STAGE) --name extract-route-tile --stamp $(TILE)/8_route_spef.stamp --log $(TILE)/logs/8_route_spef.log \
@@ -180,9 +189,9 @@ extract-tile: final-tile
 timing-tile: extract-tile
 	$(foreach corner,SS TT FF,\
 	  $(STAGE) --name timing-tile-$(corner) --stamp $(TILE)/timing_$(corner).stamp --log $(TILE)/logs/timing_$(corner).log \
-	    $(foreach f,$(TILE_BACK) flow/last_timing.tcl $(TILE)/final.odb $(TILE)/bma_tile_$(view_$(corner)).spef,--input $(f)) \
+	    $(foreach f,$(TILE_BACK) flow/last_timing.tcl $(TILE)/final.def $(TILE)/bma_tile_$(view_$(corner)).spef,--input $(f)) \
 	    --output $(TILE)/reports/timing_$(corner).txt \
-	    -- env FLOW_SPEF=$(TILE)/bma_tile_$(view_$(corner)).spef $(call layout,bma_tile,$(TILE),flow/last_timing.tcl,$(corner)) &&) true
+	    -- $(call last_timing,bma_tile,$(TILE),$(corner),$(TILE)/bma_tile_$(view_$(corner)).spef) &&) true
 	@cat $(foreach corner,SS TT FF,$(TILE)/reports/timing_$(corner).txt $(TILE)/reports/timing_$(corner)_clock.txt)
 
 # Power at TT on the workload of a tile sign-off run, by group: after the

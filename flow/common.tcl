@@ -43,8 +43,14 @@ foreach view $extra_libs { read_liberty $view }
 # Stage hand-over
 proc stage_path {stage suffix} { return $::build_dir/$stage.$suffix }
 
+# The flow's last timing runs in OpenROAD's timer, which reads the stage's
+# DEF, since the layout tool's database is its own.
 proc load_stage {stage} {
-  read_db [stage_path $stage odb]
+  if {[flow_env FLOW_READ_DEF 0]} {
+    read_def [stage_path $stage def]
+  } else {
+    read_db [stage_path $stage odb]
+  }
 }
 
 proc save_stage {stage {def 0}} {

@@ -40,16 +40,24 @@ close $file
 
 set out [open $build_dir/reports/timing_${corner}_ports.txt w]
 foreach pin [dict keys $references] {
-  with_output_to_variable text { report_arrival -scene $view -digits 3 $pin }
+  with_output_to_variable ::report_text [list report_arrival -scene $view -digits 3 $pin]
+  set text $::report_text
   regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
   puts $out [format "reference %s early %.1f late %.1f" $pin $early $late]
 }
+# Each search's path ends are read before the next, which frees them.
 foreach {side label} {max setup min hold} {
-  set paths [concat [find_timing_paths -path_delay $side -from [all_inputs -no_clocks]] \
-    [find_timing_paths -path_delay $side -to [all_outputs]]]
-  set worst [lindex [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]] 0]
-  lassign $worst slack path
-  puts $out [format "port_%s_wns %.1f from %s to %s" $label $slack \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  foreach {direction ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
+    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    set worst {}
+    foreach path [find_timing_paths -path_delay $side $option $ports -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    if {![llength $worst]} { error "last_timing: no $label path at the ${direction}s" }
+    puts $out [format "port_%s_%s_wns %.1f from %s to %s" $direction $label {*}$worst]
+  }
 }
 close $out

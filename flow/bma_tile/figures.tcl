@@ -8,7 +8,8 @@
 source $flow_dir/figures.tcl
 
 proc clock_pin_arrival {pin scene edge} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  with_output_to_variable ::report_text [list report_arrival -scene $scene -digits 3 $pin]
+  set text $::report_text
   set mark [expr {$edge eq "rise" ? "(clk ^) r " : "(clk v) r ---:--- f "}]
   set at [string first $mark $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $mark]}] end] %f:%f early late] != 2} {
@@ -138,7 +139,8 @@ proc report_clock_tree_figures {report} {
     set open [lassign $open item]
     lassign $item net level
     set depth [expr {max($depth, $level)}]
-    with_output_to_variable text { report_net -digits 4 [$net getName] }
+    with_output_to_variable ::report_text [list report_net -digits 4 [$net getName]]
+    set text $::report_text
     regexp {Wire capacitance: ([0-9.]+)} $text -> net_wire
     regexp {Pin capacitance: ([0-9.]+)-?([0-9.]*)} $text -> low high
     set wire [expr {$wire + $net_wire}]

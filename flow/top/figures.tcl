@@ -8,7 +8,8 @@
 source $flow_dir/figures.tcl
 
 proc rise_arrival {pin scene {clock clk}} {
-  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  with_output_to_variable ::report_text [list report_arrival -scene $scene -digits 3 $pin]
+  set text $::report_text
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return {}
   }
@@ -24,7 +25,8 @@ proc mean {values} {
 }
 
 proc rise_slew {pin scene} {
-  with_output_to_variable text { report_slews -scenes $scene -digits 3 $pin }
+  with_output_to_variable ::report_text [list report_slews -scenes $scene -digits 3 $pin]
+  set text $::report_text
   regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> low high
   return $high
 }
@@ -141,7 +143,8 @@ proc report_clock_slew {report scenes} {
   set pins [concat [all_registers -clock_pins] [lmap pin [dict get [clock_sinks] srams] { get_pins $pin }]]
   foreach scene $scenes {
     foreach pin $pins {
-      with_output_to_variable text { report_slews -scenes $scene -digits 3 $pin }
+      with_output_to_variable ::report_text [list report_slews -scenes $scene -digits 3 $pin]
+      set text $::report_text
       foreach {range high} [regexp -all -inline {[-0-9.]+:([-0-9.]+)} $text] {
         if {$high > $worst} {
           set worst $high

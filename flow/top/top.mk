@@ -131,9 +131,9 @@ extract-bma: final-bma
 timing-bma: extract-bma
 	$(foreach corner,SS TT FF,\
 	  $(STAGE) --name timing-bma-$(corner) --stamp $(TOP)/timing_$(corner).stamp --log $(TOP)/logs/timing_$(corner).log \
-	    $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/corners.tcl flow/figures.tcl flow/top/figures.tcl flow/last_timing.tcl $(TOP)/final.odb $(TOP)/bma.spef,--input $(f)) \
+	    $(foreach f,$(TOP_FLOW) $(TILE)/bma_tile_$(view_$(corner)).lib flow/top/corners.tcl flow/figures.tcl flow/top/figures.tcl flow/last_timing.tcl $(TOP)/final.def $(TOP)/bma.spef,--input $(f)) \
 	    --output $(TOP)/reports/timing_$(corner).txt \
-	    -- env FLOW_SPEF=$(TOP)/bma.spef $(call top_step,flow/last_timing.tcl,$(corner)) &&) true
+	    -- env TILE_LEF=$(abspath $(TILE_LEF)) $(call last_timing,top,$(TOP),$(corner),$(TOP)/bma.spef) &&) true
 	@cat $(foreach corner,SS TT FF,$(TOP)/reports/timing_$(corner).txt $(TOP)/reports/timing_$(corner)_clock.txt $(TOP)/reports/timing_$(corner)_slew.txt)
 
 # GDS: the routed top with the tile's GDS, the cells' GDS and the SRAMs as
