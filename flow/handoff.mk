@@ -91,3 +91,34 @@ compare-views-bma: reference-views-bma views-bma abstract-bma
 	  $(foreach view,slow fast,--liberty $(REFERENCE_TOP)/bma_$(view).lib $(REL)/bma_$(view).lib) \
 	  --same-pins $(REFERENCE_TILE)/bma_tile.lef $(TILE_LEF) \
 	  --report $(CHECKS)/views_vs_release15.txt
+
+# Path classes of the release's record, timed at today's clock on release
+# 1.5's layouts and on these, in OpenROAD's timer as the flow's last timing
+TILE_PATH_CLASSES := lane_first u_control.lane_first*/CLK g_lane*/D \
+  scan_out scan_lockup_*/CLK scan_out* up_inputs up_* */D dn_inputs dn_* */D
+TOP_PATH_CLASSES := sum_first u_correlator.sum_first*/CLK u_correlator.acc_re*/D \
+  products u_correlator.aligned_post*/CLK u_correlator.product_*/D \
+  cordic_step u_cordic.step*/CLK u_cordic.x*/D \
+  m_axis_tready m_axis_tready u_output.*/D s_axis s_axis_* u_axis_in.*/D \
+  s_axis_tready u_axis_in.*/CLK s_axis_tready
+TOP_HOLD_CLASSES := m_axis_tready m_axis_tready u_output.*/D s_axis s_axis_* u_axis_in.*/D
+
+# $(call path_classes,DESIGN,BUILD_ROOT,CORNER,SPEF,SIDE,CLASSES,REPORT)
+path_classes = env FLOW_DESIGN=$(1) FLOW_BUILD=$(2)/$(if $(filter top,$(1)),bma,bma_tile) \
+  TILE_VIEWS=$(abspath $(2))/bma_tile TILE_LEF=$(abspath $(2))/bma_tile/bma_tile.lef FLOW_CORNER=$(3) \
+  FLOW_THREADS=$(THREADS) FLOW_SPEF=$(4) PATH_SIDE=$(5) PATH_CLASSES="$(6)" PATH_REPORT=$(7) FLOW_READ_DEF=1 \
+  openroad -no_init -exit flow/path_classes.tcl > $(7).log 2>&1 || { echo "FAIL path-classes: see $(7).log"; exit 1; }
+
+# $(call path_class_runs,NAME,BUILD_ROOT)
+define path_class_runs
+	@$(call path_classes,bma_tile,$(2),SS,$(2)/bma_tile/bma_tile_slow.spef,max,$(TILE_PATH_CLASSES),$(CHECKS)/path_classes/$(1)_tile_SS.txt)
+	@$(call path_classes,top,$(2),SS,$(2)/bma/bma.spef,max,$(TOP_PATH_CLASSES),$(CHECKS)/path_classes/$(1)_top_SS.txt)
+	@$(call path_classes,top,$(2),FF,$(2)/bma/bma.spef,min,$(TOP_HOLD_CLASSES),$(CHECKS)/path_classes/$(1)_top_FF.txt)
+endef
+
+.PHONY: path-classes
+path-classes: reference-views-bma timing-bma
+	@mkdir -p $(CHECKS)/path_classes
+	$(call path_class_runs,release15,$(REFERENCE)/build)
+	$(call path_class_runs,current,build)
+	@cat $(CHECKS)/path_classes/*.txt
