@@ -28,6 +28,11 @@ file and the two run-time checks), which worked the cases of each change
 through the RTL and in simulation and found no fault in the function. Rows
 R-30 to R-32 were found on the first layouts of that RTL.
 
+Rows R-33 to R-38 come from release 2.0, release 1.5's design closed at a
+clock of 833 ps (the 1.2 GHz grade). They were found on the first layouts at
+the new period and by reading the project's own checks against it. None
+needed an RTL change.
+
 The last column names the test or run that covers each row. A row whose
 covering run has not been made yet says so.
 
@@ -369,3 +374,65 @@ covering run has not been made yet says so.
        or before the tiles' aim, and moves early stream registers to a port
        buffer as it did the late ones.
      - Sign-off's slack and clocks checks of the release 1.5 candidate.
+   * - R-33
+     - At 833 ps the stream inputs lost their window: on the first layout
+       ``m_axis_tready`` kept +0.6 ps of setup at SS after hold repair and
+       -21.2 ps of hold at FF. The budgets count from a reference register
+       with no common path credited, and each CKINVDCx20 of the top's delay
+       line is loaded by the next one's input, whose Liberty capacitance is
+       a range of 7.5 to 11.5 fF, so the line's 24 stages read about 80 ps
+       apart early and late.
+     - high
+     - The line is built of BUFx24 pairs, whose delay hardly depends on
+       that load (flow/top/settings.tcl). The same paths then kept +35.6 ps
+       at SS and the top's hold at FF +12.5 ps.
+     - Sign-off's slack check of the release 2.0 candidate; the path
+       classes table of runs/release-2.0.rst.
+   * - R-34
+     - Flat timing counts the stream budgets from the whole block's mean
+       clock, whose reference register lies in a tile and shares only the
+       trunk with the top's stream registers, so the top's output paths
+       lose the reconvergence credit that the top's own timing gives them:
+       ``s_axis_tready`` read +62.0 ps at the top and +9.4 ps in flat
+       timing, under the 10 ps target.
+     - medium
+     - The top's repair keeps a setup margin of 60 ps
+       (flow/top/settings.tcl).
+     - ``make signoff-timing-bma`` (flat timing).
+   * - R-35
+     - On the placement at 833 ps the tile's tree builder, at its 37.5 ps
+       leaf aim, put 93 buffers in the free-running part of the tree (54 in
+       release 1.5): 0.888 mW of clock power a tile at sign-off, which would
+       have taken the block past 80 mW.
+     - medium
+     - The tile's tree is aimed at 34 ps (flow/bma_tile/settings.tcl),
+       which keeps 57 free-running buffers.
+     - Sign-off's power check of the tile and of the block.
+   * - R-36
+     - The flow's last timing read the tile's scan outputs 31 ps worse than
+       sign-off (29.0 ps in releases 1.4 and 1.5). The layout tool's timer
+       takes the reference pin's early clock arrival as the capture edge of
+       an output budget at setup, and sign-off's timer the late one, so the
+       gap is the reference register's on-chip variation.
+     - low
+     - The flow's last timing runs in OpenROAD's timer on the final DEF
+       (tools/README.rst); it reads the scan outputs at +51.1, +66.3 and
+       +74.0 ps at SS, TT and FF, as sign-off does.
+     - ``make timing-tile`` against sign-off's timing facts of the tile.
+   * - R-37
+     - ``make signoff-faults`` and ``make signoff-line-mutants`` ran the
+       bench at its default clock of 0.941 ns, not the design's.
+     - low
+     - Both give the bench the period of design.json's clk.
+     - ``make signoff-faults`` and ``make signoff-line-mutants`` at 0.833 ns.
+   * - R-38
+     - Paths that release 1.5's layouts would miss at 833 ps: the tile's
+       ``lane_first`` to the lanes' SAD accumulators (-29.0 ps at SS), the
+       correlator's products from ``aligned_post`` (-75.0 ps), and the
+       stream inputs (-89.9 and -93.6 ps).
+     - medium
+     - Synthesis and repair at 833 ps closed the first two without an RTL
+       change (+48.1 and +85.1 ps), and R-33 the stream inputs. The
+       ``m_axis_tready`` restructure that the path had seemed to call for
+       was not made, because no path report at 833 ps calls for it.
+     - The path classes table of runs/release-2.0.rst.

@@ -213,3 +213,16 @@ six gates in all, 823 cells more than release 1.4's RTL at synthesis
 The review of the new RTL (design review R-25 to R-29) found no fault in the
 function and changed no RTL. The tile's RTL did not change. The RTL is
 frozen again at commit c47dfe6, the last change under rtl/.
+
+Release 2.0
+-----------
+
+Release 2.0 closes release 1.5's design at 833 ps, and the freeze opened for
+timing only: an RTL change needed a path report that calls for it. None
+did. On release 1.5's layouts timed at 833 ps the stream inputs, the
+correlator's products and the tile's ``lane_first`` fan-out missed setup,
+but synthesis and repair at the new period closed the last two, and the
+delay line of the top's clock tree closed the first (design review R-33 and
+R-38, runs/release-2.0.rst). The restructure of the output buffer's
+``m_axis_tready`` logic was therefore not made, and the RTL stays frozen at
+commit c47dfe6.
