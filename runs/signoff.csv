@@ -1,20 +1,20 @@
 name,figure,value
 bma,bench_cycles_per_pair,854
-bma,bench_steady_from_ns,2089.5
-bma,bench_steady_to_ns,8518.4
-bma,cell_area_um2,3683.71
+bma,bench_steady_from_ns,1866.3
+bma,bench_steady_to_ns,7557.4
+bma,cell_area_um2,3713.35
 bma,core_area_um2,118564
 bma,die_area_um2,119357
 bma,excepted_endpoints,1667
 bma,exceptions,11
-bma,hold_slack_ns,0.012121
-bma,max_delays_ns,15.941
-bma,period_ns,0.941
-bma,power_mw,71.0988
-bma,setup_slack_ns,0.014399
-bma,synth_cells,20197
+bma,hold_slack_ns,0.01233
+bma,max_delays_ns,15.833
+bma,period_ns,0.833
+bma,power_mw,78.3978
+bma,setup_slack_ns,0.059876
+bma,synth_cells,20494
 bma,timed_endpoints,22613
-bma,wire_length_um,158487
+bma,wire_length_um,159275
 bma_tile,bench_cycles_per_pair,854
 bma_tile,bench_steady_from_ns,1866.3
 bma_tile,bench_steady_to_ns,7557.4
