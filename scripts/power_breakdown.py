@@ -9,6 +9,11 @@ stages that add hold cells. Logic that synthesis left without a unit name is
 given the unit of the nearest register, SRAM or port that it feeds. Every
 table is printed as reStructuredText. Any missing file or line that does not
 parse stops the script.
+
+With --before, the script also reads an earlier release's sign-off folders and
+prints the block, the groups and units of each level, and the leakage by
+threshold voltage of both releases side by side, in place of the tables of the
+one release.
 """
 
 import argparse
@@ -22,6 +27,8 @@ import sys
 
 LEVELS = ("bma_tile", "bma")
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
+MACROS = ("bma_tile", "fakeram_256x64")
+THRESHOLDS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 SCAN_PINS = {"SE", "SI"}
 CLOCK_PINS = {"CLK"}
 
@@ -62,6 +69,9 @@ FLOW_CELLS = [
     (r"(rebuffer|load_slew|max_length|split|remap)\d+$", "repair buffers"),
     (r"(input|output)\d+$", "port buffers"),
 ]
+
+# Groups of a level's own cells
+GROUPS = ("clock tree", "clock gate", "register", "logic", "hold buffers", "repair buffers", "port buffers")
 
 # Stages whose DEFs bound the hold cells of each level
 HOLD_STAGES = {
@@ -132,8 +142,10 @@ def read_activity(path):
     return activity
 
 
-def read_lef_outputs(paths):
+def read_lef(paths):
+    """Output pins and area (um2) of every macro."""
     outputs = {}
+    sizes = {}
     for path in paths:
         macro = None
         pin = None
@@ -144,12 +156,17 @@ def read_lef_outputs(paths):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
+                    pin = None
                     outputs.setdefault(macro, set())
+                elif words[0] == "SIZE" and macro and pin is None:
+                    if len(words) < 4 or words[2] != "BY":
+                        sys.exit("power_breakdown: %s: SIZE of %s does not parse" % (path, macro))
+                    sizes[macro] = float(words[1]) * float(words[3])
                 elif words[0] == "PIN" and macro:
                     pin = words[1]
                 elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
                     outputs[macro].add(pin.split("[")[0])
-    return outputs
+    return outputs, sizes
 
 
 def is_output(outputs, cell, pin):
@@ -255,15 +272,14 @@ def table(headers, rows):
 
 
 class Level:
-    def __init__(self, name, signoff, build, lefs):
+    def __init__(self, name, here, build, lefs):
         self.name = name
-        here = os.path.join(signoff, name)
         self.report = json.load(open(need(os.path.join(here, "report.json"))))
         self.power = read_instances(os.path.join(here, "power", "instances.tsv"))
         self.groups, self.clocks = read_groups(os.path.join(here, "power", "clocks.log"))
         self.activity = read_activity(os.path.join(here, "activity", "activity.tcl"))
         self.cells, self.outputs, aliases = read_netlist(os.path.join(here, "layout", "final.v"))
-        self.pin_outputs = read_lef_outputs(lefs)
+        self.pin_outputs, self.sizes = read_lef(lefs)
         self.build = os.path.join(build, name)
         self.run_log = open(need(os.path.join(here, "activity", "run.log"))).read()
 
@@ -304,7 +320,7 @@ class Level:
             elif self.groups.get(inst) == "clock":
                 kind = "clock tree"
             elif self.groups.get(inst) == "sequential":
-                kind = "macro" if cell in ("bma_tile", "fakeram_256x64") else "register"
+                kind = "macro" if cell in MACROS else "register"
             else:
                 kind = flow_kind(inst) or "logic"
             self.kind[inst] = kind
@@ -400,8 +416,7 @@ def figure(level, key):
 def print_level_summary(level, sram_view):
     print("%s, groups of sign-off's power (mW)\n" % level.name)
     rows = []
-    for kind in ("clock tree", "clock gate", "register", "logic", "hold buffers", "repair buffers",
-                 "port buffers", "macro", "physical"):
+    for kind in GROUPS + ("macro", "physical"):
         insts = level.select(kind)
         if not insts:
             continue
@@ -426,6 +441,12 @@ def print_level_summary(level, sram_view):
     print(table(["group", "cell", "count", "total"],
                 [[k[0], k[1], cells[k], mw(power[k])] for k in sorted(cells, key=lambda k: (k[0], -power[k]))]))
 
+    check_groups(level)
+    print("Sums agree with report.json: clock %.3f, combinational %.3f, sequential %.3f mW.\n"
+          % tuple(figure(level, k) for k in ("clock_power_mw", "combinational_power_mw", "sequential_power_mw")))
+
+
+def check_groups(level):
     grouped = collections.Counter()
     for inst, (cell, _i, _s, _l, total) in level.power.items():
         grouped[level.groups.get(inst, "combinational")] += total
@@ -433,11 +454,76 @@ def print_level_summary(level, sram_view):
               ("combinational_power_mw", grouped["combinational"]),
               ("sequential_power_mw", grouped["sequential"] - level.total(level.select("macro")))]
     for key, value in checks:
-        reported = figure(level, key)
-        if abs(reported - value * 1e3) > 1e-6:
-            sys.exit("power_breakdown: %s: %s is %.6f in report.json, %.6f summed" % (level.name, key, reported, value * 1e3))
-    print("Sums agree with report.json: clock %.3f, combinational %.3f, sequential %.3f mW.\n"
-          % tuple(figure(level, k) for k, _ in checks))
+        agree(level, key, value * 1e3)
+
+
+def agree(level, key, value, tolerance=1e-6):
+    reported = figure(level, key)
+    if abs(reported - value) > tolerance:
+        sys.exit("power_breakdown: %s: %s is %.6f in report.json, %.6f summed" % (level.name, key, reported, value))
+
+
+# Threshold voltage
+
+def threshold(level, inst):
+    """Row of the threshold table for one instance: a threshold voltage, a macro or a physical cell."""
+    cell = level.power[inst][0]
+    if cell in MACROS:
+        return cell
+    match = re.fullmatch(r"\w+_ASAP7_75t_([A-Z]+)", cell)
+    if not match or match.group(1) not in THRESHOLDS:
+        sys.exit("power_breakdown: %s: %s is a %s, which has no threshold voltage of R, L or SL"
+                 % (level.name, inst, cell))
+    return "physical" if cell.startswith(PHYSICAL) else THRESHOLDS[match.group(1)]
+
+
+def threshold_rows(level):
+    """Cells, area (um2) and leakage (W) by threshold voltage, checked against report.json."""
+    rows = collections.OrderedDict((key, [0, 0.0, 0.0]) for key in [*THRESHOLDS.values(), *MACROS, "physical"])
+    for inst, (cell, _i, _s, leakage, _t) in level.power.items():
+        row = rows[threshold(level, inst)]
+        if cell not in level.sizes:
+            sys.exit("power_breakdown: %s: no LEF gives the size of %s" % (level.name, cell))
+        row[0] += 1
+        row[1] += level.sizes[cell]
+        row[2] += leakage
+
+    standard = [rows[key] for key in THRESHOLDS.values()]
+    agree(level, "placed_cells", sum(row[0] for row in standard), 0)
+    agree(level, "cell_area_um2", sum(row[1] for row in standard), 1e-3)
+    agree(level, "macro_area_um2", sum(rows[key][1] for key in MACROS), 1e-3)
+    agree(level, "leakage_power_mw", sum(row[2] for row in rows.values()) * 1e3)
+    return rows
+
+
+def level_thresholds(tile, top):
+    """Threshold rows of the tile, the top and the block, which has each tile's own cells and the SRAMs."""
+    own = threshold_rows(tile)
+    rows = threshold_rows(top)
+    block = collections.OrderedDict((key, list(values)) for key, values in rows.items() if key != "bma_tile")
+    for key in [*THRESHOLDS.values(), "physical"]:
+        block[key] = [rows["bma_tile"][0] * a + b for a, b in zip(own[key], rows[key])]
+    return [("tile", own), ("top", rows), ("block", block)]
+
+
+def print_thresholds(tile, top):
+    labels = {"fakeram_256x64": "SRAMs", "bma_tile": "tiles, abstract view", "physical": "fillers and taps, apart"}
+    rows = []
+    for name, values in level_thresholds(tile, top):
+        standard = [values[key] for key in THRESHOLDS.values()]
+        cells = sum(row[0] for row in standard)
+        lines = [[key, count, "%.1f%%" % (100.0 * count / cells), area, leakage]
+                 for key, (count, area, leakage) in values.items() if key in THRESHOLDS.values()]
+        lines.append(["standard cells", cells, "100.0%", sum(row[1] for row in standard), sum(row[2] for row in standard)])
+        lines += [[labels[key], count, "", area, leakage]
+                  for key, (count, area, leakage) in values.items() if key not in THRESHOLDS.values() and count]
+        for index, (label, count, share, area, leakage) in enumerate(lines):
+            rows.append([name if index == 0 else "", label, count, share, "%.2f" % area, "%.4f" % (leakage * 1e3)])
+    print("Cells by threshold voltage; area (um2) from the LEF sizes, leakage (mW) at TT from sign-off\n")
+    print(table(["level", "cells", "count", "share", "area", "leakage"], rows))
+    print("The block is 16 tiles, each with the tile's own sign-off figures, and the top. The standard cells,\n"
+          "macro area and leakage of each level agree with its report.json (placed_cells, cell_area_um2,\n"
+          "macro_area_um2, leakage_power_mw). Fillers and taps are left out of the shares and sums.\n")
 
 
 def print_units(level):
@@ -635,19 +721,118 @@ def print_holds(level):
           % (len(others), mw(level.total(others)), len(elsewhere), mw(level.total(elsewhere))))
 
 
+def block_parts(tile, top):
+    """The block's power (mW): the tiles at their own sign-off figure, the top's cells and the SRAMs."""
+    tile_mw = figure(tile, "power_mw")
+    srams = [i for i in top.select("macro") if top.power[i][0] == "fakeram_256x64"]
+    tiles = [i for i in top.select("macro") if top.power[i][0] == "bma_tile"]
+    view = top.total(srams) * 1e3
+    added = figure(top, "macro_power_mw") - len(tiles) * tile_mw - view
+    return [("tiles (own sign-off figure)", len(tiles), tile_mw, len(tiles) * tile_mw),
+            ("top's own cells", None, None, figure(top, "power_mw") - figure(top, "macro_power_mw")),
+            ("SRAMs, Liberty view", len(srams), view / len(srams), view),
+            ("SRAMs, added by power.macro_mw", len(srams), added / len(srams), added),
+            ("block", None, None, figure(top, "power_mw"))]
+
+
+def group_power(level):
+    values = collections.OrderedDict((kind, level.total(level.select(kind)) * 1e3) for kind in GROUPS)
+    values["total"] = sum(values.values())
+    return values
+
+
+def unit_power(level):
+    """Each unit's registers, logic and clock gates, then the flow's cells (mW); macros are left out."""
+    units = collections.Counter()
+    for inst, kind in level.kind.items():
+        if kind in ("register", "logic", "clock gate"):
+            units[level.unit[inst]] += level.power[inst][4] * 1e3
+    values = collections.OrderedDict(units.most_common())
+    for kind in ("clock tree", "hold buffers", "repair buffers", "port buffers"):
+        values["(flow) " + kind] = level.total(level.select(kind)) * 1e3
+    values["total"] = sum(values.values())
+    return values
+
+
+def threshold_leakage(tile, top):
+    """Cells and leakage (mW) by threshold voltage of the tile, the top's own cells and the block."""
+    values = collections.OrderedDict()
+    for name, rows in level_thresholds(tile, top):
+        standard = [rows[key] for key in THRESHOLDS.values()]
+        for key in THRESHOLDS.values():
+            values[(name, key)] = (rows[key][0], rows[key][2] * 1e3)
+        values[(name, "standard cells")] = (sum(row[0] for row in standard), sum(row[2] for row in standard) * 1e3)
+        if name == "block":
+            values[(name, "SRAMs")] = (rows["fakeram_256x64"][0], rows["fakeram_256x64"][2] * 1e3)
+    return values
+
+
+def compare(title, head, before, after, names):
+    """One table of two releases' figures (mW) and the change; a row that one release lacks shows --."""
+    keys = [k for k in before if k != "total"] + [k for k in after if k not in before]
+    keys += ["total"] if "total" in before or "total" in after else []
+    rows = []
+    for key in keys:
+        old, new = before.get(key), after.get(key)
+        change = "" if old is None or new is None else "%+.3f" % (new - old)
+        rows.append([key, "--" if old is None else "%.3f" % old, "--" if new is None else "%.3f" % new, change])
+    print(title + "\n")
+    print(table([head, names[0], names[1], "change"], rows))
+
+
+def print_comparison(earlier, later, names):
+    block = [collections.OrderedDict((part, total) for part, _c, _e, total in block_parts(*release))
+             for release in (earlier, later)]
+    compare("Block at TT on the workload (mW)", "part", *block, names)
+    print("Workload: %s %.3f ns at a %.3f ns clock, %s %.3f ns at a %.3f ns clock.\n"
+          % tuple(value for release, name in zip((earlier, later), names)
+                  for value in (name, figure(release[1], "workload_ns"), figure(release[1], "period_clk_ns"))))
+
+    for index, label in enumerate(("tile", "top's own cells")):
+        for release in (earlier, later):
+            check_groups(release[index])
+        compare("%s by group (mW)" % label.capitalize(), "group",
+                group_power(earlier[index]), group_power(later[index]), names)
+    for index, label in enumerate(("tile", "top's own cells")):
+        compare("%s by unit (mW)" % label.capitalize(), "unit",
+                unit_power(earlier[index]), unit_power(later[index]), names)
+
+    before = threshold_leakage(*earlier)
+    after = threshold_leakage(*later)
+    rows = []
+    for key in before:
+        (old_cells, old), (new_cells, new) = before[key], after[key]
+        rows.append([key[0] if key[1] == "RVT" else "", key[1], old_cells, new_cells,
+                     "%.4f" % old, "%.4f" % new, "%+.4f" % (new - old)])
+    print("Leakage (mW) by threshold voltage at TT; the block is 16 tiles and the top\n")
+    print(table(["level", "cells", "%s count" % names[0], "%s count" % names[1], names[0], names[1], "change"], rows))
+
+
+def read_release(folders, build, platform):
+    lefs = [os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in THRESHOLDS]
+    lefs += [os.path.join(platform, "lef", "fakeram_256x64.lef"), os.path.join(build, "bma_tile", "bma_tile.lef")]
+    return Level("bma_tile", folders[0], build, lefs), Level("bma", folders[1], build, lefs)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--signoff", required=True, help="sign-off folder holding bma and bma_tile")
+    parser.add_argument("--signoff", nargs=2, required=True, metavar=("TILE", "TOP"),
+                        help="sign-off folders of bma_tile and bma")
     parser.add_argument("--build", required=True, help="layout build holding bma and bma_tile")
+    parser.add_argument("--before", nargs=2, metavar=("TILE", "TOP"),
+                        help="sign-off folders of bma_tile and bma of an earlier release")
+    parser.add_argument("--before-build", help="layout build of the earlier release")
+    parser.add_argument("--names", nargs=2, default=["before", "after"], metavar=("BEFORE", "AFTER"),
+                        help="column heads of the two releases")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     args = parser.parse_args()
+    if bool(args.before) != bool(args.before_build):
+        parser.error("--before and --before-build go together")
 
-    lefs = [os.path.join(args.platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in "RL"]
-    lefs += [os.path.join(args.platform, "lef", "fakeram_256x64.lef"),
-             os.path.join(args.build, "bma_tile", "bma_tile.lef")]
-
-    tile = Level("bma_tile", args.signoff, args.build, lefs)
-    top = Level("bma", args.signoff, args.build, lefs)
+    tile, top = read_release(args.signoff, args.build, args.platform)
+    if args.before:
+        print_comparison(read_release(args.before, args.before_build, args.platform), (tile, top), args.names)
+        return
 
     match = re.search(r"case workload: (\d+) beats, (\d+) words", top.run_log)
     if not match:
@@ -657,19 +842,12 @@ def main():
         sys.exit("power_breakdown: %d beats and %d words are not whole pairs" % (beats, words))
     pairs = beats // 512
 
-    tile_mw = figure(tile, "power_mw")
-    srams = [i for i in top.select("macro") if top.power[i][0] == "fakeram_256x64"]
-    tiles = [i for i in top.select("macro") if top.power[i][0] == "bma_tile"]
-    own = figure(top, "power_mw") - figure(top, "macro_power_mw")
-    added = figure(top, "macro_power_mw") - len(tiles) * tile_mw - top.total(srams) * 1e3
+    rows = []
+    for part, count, each, total in block_parts(tile, top):
+        rows.append([part, "" if count is None else count, "" if each is None else "%.3f" % each, "%.3f" % total])
     print("Block at TT on the workload (mW)\n")
-    print(table(["part", "count", "each", "total"], [
-        ["tiles (own sign-off figure)", len(tiles), "%.3f" % tile_mw, "%.3f" % (len(tiles) * tile_mw)],
-        ["top's own cells", "", "", "%.3f" % own],
-        ["SRAMs, Liberty view", len(srams), "%.3f" % (top.total(srams) * 1e3 / len(srams)), mw(top.total(srams))],
-        ["SRAMs, added by power.macro_mw", len(srams), "%.3f" % (added / len(srams)), "%.3f" % added],
-        ["block", "", "", "%.3f" % figure(top, "power_mw")],
-    ]))
+    print(table(["part", "count", "each", "total"], rows))
+    print_thresholds(tile, top)
 
     for level in (tile, top):
         print_level_summary(level, None)
@@ -679,7 +857,7 @@ def main():
         print_leaf_share(level)
         print_register_groups(level, ungated)
         print_holds(level)
-    print_srams(top, pairs, clock_energy(os.path.join(args.signoff, "bma", "power", "macro0.lib")))
+    print_srams(top, pairs, clock_energy(os.path.join(args.signoff[1], "power", "macro0.lib")))
 
 
 if __name__ == "__main__":
