@@ -8,7 +8,7 @@ SELFTEST_READ := 1
 SELFTEST := $(CHECKS)/selftest
 SELFTEST_NAMES := scan-tile scan-bma reset timing-tile timing-bma clock-slew slvt-tile slvt-bma \
   floorplan-tile floorplan-bma floorplan-margin floorplan-figures model-reset spares-cluster spares-cell spares-input \
-  spares-output version-fold version-read faults line-mutants
+  spares-output version-fold version-read power-flavour faults line-mutants
 BAD_INPUTS := python3 scripts/checks/make_bad_inputs.py
 SLVT_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_*.lib*))
 
@@ -218,5 +218,15 @@ signoff-selftest-version-read:
 	$(call need_inputs,selftest_version_read,$(CHECKS)/version/built/simulation.log)
 	$(call expect_failure,version_read,^FAIL version_read: ID read [0-9A-F]{8} .* expected [0-9A-F]{8},\
 	  python3 scripts/checks/version_cells.py judge --log $(CHECKS)/version/built/simulation.log --name version_read --swapped-bit 2)
+
+# Power breakdown
+# The first RVT logic cell of the tile's power table is given the SRAM
+# flavour of the same library, which has no row in the threshold table.
+signoff-selftest-power-flavour:
+	$(call need_inputs,selftest_power_flavour,$(SIGNOFF_OUT)/bma_tile/power/instances.tsv $(SIGNOFF_OUT)/bma/power/instances.tsv $(TILE_LEF))
+	$(BAD_INPUTS) swap-flavour --signoff $(SIGNOFF_OUT)/bma_tile --flavour SRAM --out $(SELFTEST)/power_flavour/bma_tile
+	$(call expect_failure,power_flavour,^power_breakdown: bma_tile: [^ ]+ is a [A-Za-z0-9]+_ASAP7_75t_SRAM. which has no threshold voltage,\
+	  python3 scripts/power_breakdown.py --signoff $(SELFTEST)/power_flavour/bma_tile $(SIGNOFF_OUT)/bma \
+	  --build $(dir $(TILE)) --platform $(PLATFORM_DIR))
 
 endif

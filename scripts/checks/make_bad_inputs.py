@@ -283,6 +283,32 @@ def connect_spare(args):
     print("%s: %s %s moved to %s" % (args.out, args.instance, args.pin, net))
 
 
+# Sign-off power table
+
+def swap_flavour(args):
+    """Link a sign-off folder into OUT, with the first RVT logic cell of its power table in another flavour."""
+    power = os.path.join(args.signoff, "power")
+    lines = read(os.path.join(power, "instances.tsv")).splitlines(keepends=True)
+    for index, line in enumerate(lines[1:], 1):
+        fields = line.split("\t")
+        if len(fields) > 1 and fields[1].endswith("_ASAP7_75t_R") and not PHYSICAL.match(fields[1]):
+            fields[1] = fields[1][:-1] + args.flavour
+            lines[index] = "\t".join(fields)
+            break
+    else:
+        sys.exit("no RVT logic cell in %s" % power)
+
+    if os.path.isdir(args.out):
+        shutil.rmtree(args.out)
+    os.makedirs(os.path.join(args.out, "power"))
+    links = [(args.signoff, name, args.out) for name in os.listdir(args.signoff) if name != "power"]
+    links += [(power, name, os.path.join(args.out, "power")) for name in os.listdir(power) if name != "instances.tsv"]
+    for folder, name, target in links:
+        os.symlink(os.path.abspath(os.path.join(folder, name)), os.path.join(target, name))
+    write(os.path.join(args.out, "power", "instances.tsv"), "".join(lines))
+    print("%s: %s is a %s" % (args.out, fields[0], fields[1]))
+
+
 # List of the spares in use
 
 def main():
@@ -353,6 +379,12 @@ def main():
     step.add_argument("--pin", required=True)
     step.add_argument("--out", required=True)
     step.set_defaults(run=connect_spare)
+
+    step = commands.add_parser("swap-flavour", help="link a sign-off folder with one cell of its power table in another flavour")
+    step.add_argument("--signoff", required=True, help="sign-off folder of one level")
+    step.add_argument("--flavour", required=True, help="suffix that replaces _R, such as SRAM")
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=swap_flavour)
 
     args = parser.parse_args()
     args.run(args)
