@@ -769,8 +769,8 @@ def threshold_leakage(tile, top):
 
 def compare(title, head, before, after, names):
     """One table of two releases' figures (mW) and the change; a row that one release lacks shows --."""
-    keys = [k for k in before if k != "total"] + [k for k in after if k not in before]
-    keys += ["total"] if "total" in before or "total" in after else []
+    tail = [k for k in before if k.startswith("(flow)") or k == "total"]
+    keys = [k for k in before if k not in tail] + [k for k in after if k not in before] + tail
     rows = []
     for key in keys:
         old, new = before.get(key), after.get(key)
