@@ -477,11 +477,21 @@ def threshold(level, inst):
     return "physical" if cell.startswith(PHYSICAL) else THRESHOLDS[match.group(1)]
 
 
+def placement_run(level):
+    not_run = level.report.get("not_run")
+    if not_run is None:
+        sys.exit("power_breakdown: %s report.json does not list the checks that were not run" % level.name)
+    return "placement" not in not_run
+
+
 def threshold_rows(level):
     """Cells, area (um2) and leakage (W) by threshold voltage, checked against report.json."""
     rows = collections.OrderedDict((key, [0, 0.0, 0.0]) for key in [*THRESHOLDS.values(), *MACROS, "physical"])
     for inst, (cell, _i, _s, leakage, _t) in level.power.items():
         row = rows[threshold(level, inst)]
+        if inst in level.cells and level.cells[inst][0] != cell:
+            sys.exit("power_breakdown: %s: %s is a %s in the power table and a %s in the netlist"
+                     % (level.name, inst, cell, level.cells[inst][0]))
         if cell not in level.sizes:
             sys.exit("power_breakdown: %s: no LEF gives the size of %s" % (level.name, cell))
         row[0] += 1
@@ -489,10 +499,11 @@ def threshold_rows(level):
         row[2] += leakage
 
     standard = [rows[key] for key in THRESHOLDS.values()]
-    agree(level, "placed_cells", sum(row[0] for row in standard), 0)
-    agree(level, "cell_area_um2", sum(row[1] for row in standard), 1e-3)
-    agree(level, "macro_area_um2", sum(rows[key][1] for key in MACROS), 1e-3)
     agree(level, "leakage_power_mw", sum(row[2] for row in rows.values()) * 1e3)
+    if placement_run(level):
+        agree(level, "placed_cells", sum(row[0] for row in standard), 0)
+        agree(level, "cell_area_um2", sum(row[1] for row in standard), 1e-3)
+        agree(level, "macro_area_um2", sum(rows[key][1] for key in MACROS), 1e-3)
     return rows
 
 
@@ -521,9 +532,16 @@ def print_thresholds(tile, top):
             rows.append([name if index == 0 else "", label, count, share, "%.2f" % area, "%.4f" % (leakage * 1e3)])
     print("Cells by threshold voltage; area (um2) from the LEF sizes, leakage (mW) at TT from sign-off\n")
     print(table(["level", "cells", "count", "share", "area", "leakage"], rows))
-    print("The block is 16 tiles, each with the tile's own sign-off figures, and the top. The standard cells,\n"
-          "macro area and leakage of each level agree with its report.json (placed_cells, cell_area_um2,\n"
-          "macro_area_um2, leakage_power_mw). Fillers and taps are left out of the shares and sums.\n")
+    print("The block is 16 tiles, each with the tile's own sign-off figures, and the top. Fillers and taps are\n"
+          "left out of the shares and sums. Every cell's master agrees with the netlist, and the leakage of each\n"
+          "level with its report.json.")
+    for level in (tile, top):
+        if placement_run(level):
+            print("%s: cells, cell area and macro area agree with report.json." % level.name)
+        else:
+            print("%s: the run had no placement check, so its cells and area rest on the netlist's masters alone."
+                  % level.name)
+    print()
 
 
 def print_units(level):
@@ -662,12 +680,17 @@ def clock_energy(path):
     return energies.pop()
 
 
-def print_srams(level, pairs, energy):
-    workload_ns = figure(level, "workload_ns")
+def clock_run(level):
+    """Period (ns) and cycle count of clk in the workload run."""
     match = re.search(r"SIGNOFF clock clk ([\d.]+) (\d+)", level.run_log)
     if not match:
-        sys.exit("power_breakdown: the activity run gives no clk cycle count")
-    period_ns, cycles = float(match.group(1)), int(match.group(2))
+        sys.exit("power_breakdown: %s: the activity run gives no clk cycle count" % level.name)
+    return float(match.group(1)), int(match.group(2))
+
+
+def print_srams(level, pairs, energy):
+    workload_ns = figure(level, "workload_ns")
+    period_ns, cycles = clock_run(level)
     rows = []
     view_total = 0.0
     saved = 0.0
@@ -724,6 +747,16 @@ def print_holds(level):
 def block_parts(tile, top):
     """The block's power (mW): the tiles at their own sign-off figure, the top's cells and the SRAMs."""
     tile_mw = figure(tile, "power_mw")
+
+    # Refuse a pair whose top run charged the tiles with another figure, or
+    # with their abstract view alone, as a top run made before the tile's does.
+    notes = top.report.get("checks", {}).get("power", {}).get("notes", [])
+    charged = [float(found.group(1)) for found in
+               (re.search(r"each bma_tile counts with the ([\d.]+) mW of its own run", note) for note in notes) if found]
+    if len(charged) != 1 or abs(charged[0] - tile_mw) > 5e-4:
+        sys.exit("power_breakdown: the top's run does not count its tiles with this tile run's %.3f mW (its notes: %s)"
+                 % (tile_mw, "; ".join(notes) or "none"))
+
     srams = [i for i in top.select("macro") if top.power[i][0] == "fakeram_256x64"]
     tiles = [i for i in top.select("macro") if top.power[i][0] == "bma_tile"]
     view = top.total(srams) * 1e3
@@ -786,7 +819,7 @@ def print_comparison(earlier, later, names):
     compare("Block at TT on the workload (mW)", "part", *block, names)
     print("Workload: %s %.3f ns at a %.3f ns clock, %s %.3f ns at a %.3f ns clock.\n"
           % tuple(value for release, name in zip((earlier, later), names)
-                  for value in (name, figure(release[1], "workload_ns"), figure(release[1], "period_clk_ns"))))
+                  for value in (name, figure(release[1], "workload_ns"), clock_run(release[1])[0])))
 
     for index, label in enumerate(("tile", "top's own cells")):
         for release in (earlier, later):
