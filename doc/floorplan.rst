@@ -216,20 +216,21 @@ power of the workload. The tile is fed over its M5 straps as ideal sources,
 and the top at the chip's feed points, one on an M9 strap of each net at
 every point of a 50 um grid (signoff/bma_power.toml, written by
 scripts/power_sources.py from the routed top), with each tile drawing the
-power of its own run. The table gives the figures of the release 1.4
-candidate's whole sign-off runs. Release 1.3's top, which counted each SRAM
-at 6.99 mW and each tile at 2.33 mW, read 2.09%.
+power of its own run. The table gives the figures of the release 2.0
+candidate's sign-off runs, with each tile at 2.351 mW. Release 1.5's read
+1.49% and 1.59% at the top, and release 1.3's top, which counted each SRAM
+at 6.99 mW and each tile at 2.33 mW, 2.09%.
 
 =============== ============== ============== ==============
 figure          tile           top            block, summed
 =============== ============== ============== ==============
 limit           0.8%           2.2%           3%
-VDD drop        0.215%         1.493%         1.71%
-VSS drop        0.205%         1.396%         1.60%
+VDD drop        0.259%         1.540%         1.80%
+VSS drop        0.274%         1.467%         1.74%
 =============== ============== ============== ==============
 
 The top's worst points lie at the SRAM block, against its 2.2% share; the
-tile's lie at clock leaf buffers, against its 0.8%.
+tile's lie at an output buffer by its east edge, against its 0.8%.
 
 The flow's own figure (``make ir-bma``) is an estimate on the placed top
 only: at SS (0.63 V), on placement parasitics, with each tile drawing a
@@ -266,7 +267,9 @@ Release 1.4 shortens the tile's part. The tile's tree reaches its registers
 161 ps after the tile pin on average at SS, against 196 ps in release 1.3
 (runs/tile-clock-power-1.rst), and the flat timing of the release 1.4
 candidate's layout reads 540.4 ps of insertion and 35.3 ps of skew at SS,
-where release 1.3 read 584.5 ps and 43.5 ps.
+where release 1.3 read 584.5 ps and 43.5 ps. Release 2.0's reads 539.0 ps
+and 45.3 ps at SS over 71,314 flip-flops, with the tile's tree reaching its
+registers 172 ps after the tile pin on average and 192 ps at the latest.
 
 Inside the tile, 94% of the registers sit behind its 81 clock gates, which
 pass about 6% of the edges on the workload, so the part of the tree above
@@ -345,8 +348,9 @@ at least 80 ps from pin to register, because the tile constraints set the
 input minimum delay to -80 ps. With about 35 ps of clock-to-output the data
 takes 115 ps, against 40 ps of skew, 8 ps of uncertainty, 16 ps of hold and
 33 ps of OCV (5% of the 330 ps of clock path that the two tiles do not share),
-97 ps in all. In the flat timing of the routed block, each tile's port
-registers lie within 2.9 ps of their tile's mean at SS and 4.3 ps at FF.
+97 ps in all. In the flat timing of release 2.0's routed block, each
+tile's port registers lie within 3.1 ps of their tile's mean at SS and 3.0
+ps at FF.
 
 For setup, a hop has 833 - 28 = 805 ps. The launching tile needs 90 ps
 (70 clock-to-output, 20 pin driver), the channel 20 ps, and the capturing

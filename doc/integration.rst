@@ -150,36 +150,41 @@ offset half a pitch from the corner, each on the nearest strap of its net
 must feed it at least as densely.
 
 Power is measured at TT on the testbench's workload run (``test=workload``):
-10 line pairs at the full input rate in 9,158 ns, with the receiver always
-ready. The activity comes from that run without cell delays, so glitches are
+10 line pairs at the full input rate in 8,168 ns at 833 ps, with the
+receiver always ready. The activity comes from that run without cell delays, so glitches are
 not counted. Sign-off counts each tile at the power of its own run and adds
 4 mW to each SRAM on top of what the SRAM's Liberty view charges, as the
 specification's limits ask.
 
-=============================== =========== ===========
-part                            release 1.3 release 1.4
-=============================== =========== ===========
-16 tiles                        37.30 mW    32.16 mW
-top's own cells                 8.56 mW     8.43 mW
-6 SRAMs, Liberty view           17.96 mW    6.54 mW
-6 SRAMs, added by the limits    24.00 mW    24.00 mW
-block                           87.82 mW    71.13 mW
-=============================== =========== ===========
+=============================== =========== =========== ===========
+part                            release 1.3 release 1.5 release 2.0
+=============================== =========== =========== ===========
+clock                           941 ps      941 ps      833 ps
+16 tiles                        37.30 mW    32.10 mW    37.62 mW
+top's own cells                 8.56 mW     8.47 mW     9.53 mW
+6 SRAMs, Liberty view           17.96 mW    6.53 mW     7.25 mW
+6 SRAMs, added by the limits    24.00 mW    24.00 mW    24.00 mW
+block                           87.82 mW    71.10 mW    78.40 mW
+=============================== =========== =========== ===========
 
 The release 1.3 figures are those of its release run (runs/power-1.rst gives
-them by unit), and the release 1.4 figures those of the release 1.4
-candidate's whole sign-off runs, in which each tile draws 2.010 mW, 0.672 mW
-of it in its clock tree and gates.
+them by unit), and the release 1.5 and 2.0 figures those of their
+candidates' sign-off runs. In release 2.0 each tile draws 2.351 mW, 0.848 mW
+of it in its clock tree and gates. At 1.2 GHz the same work takes 833/941 of
+the time, so every figure but the limits' 24 mW rises by about 13%; the rest
+of the rise is the cells that repair added at the shorter period
+(runs/release-2.0.rst gives the table by unit and threshold voltage). A
+chip that runs the 2.0 block at 1.0625 GHz draws about release 1.5's power.
 
-Two things drive the saving. Each SRAM's clock now runs only in cycles with
-a request, and the SRAM's view charges 1.345 pJ on every clock edge, so an
-SRAM's clock power follows its accesses. On the workload a coarse SRAM draws
-0.70 mW and a fine one 1.29 mW, where each drew 2.99 mW. A chip that
-processes pairs at a lower rate than the workload sees less again, and the
-limits' 4 mW a SRAM stays whatever the rate. The tile's clock tree draws
-0.672 mW against 0.989 mW, because it now takes up its balance behind the
-clock gates (runs/tile-clock-power-1.rst). The SRAMs have a typical view
-only, so every figure that includes them is an estimate.
+Release 1.4 made two savings, which release 2.0 keeps. Each SRAM's clock
+runs only in cycles with a request, and the SRAM's view charges 1.345 pJ on
+every clock edge, so an SRAM's clock power follows its accesses. On the
+workload at 1.2 GHz a coarse SRAM draws 0.77 mW and a fine one 1.43 mW by
+its view. A chip that processes pairs at a lower rate than the workload sees
+less again, and the limits' 4 mW a SRAM stays whatever the rate. The tile's
+clock tree takes up its balance behind the clock gates
+(runs/tile-clock-power-1.rst). The SRAMs have a typical view only, so every
+figure that includes them is an estimate.
 
 The static drop limits are 2.2% of the supply for the top level and 0.8%
 inside each tile, which together stay within the chip's 3% for the block.
@@ -189,14 +194,14 @@ The measured drops are in the table.
 figure          tile           top            block, summed
 =============== ============== ============== ==============
 limit           0.8%           2.2%           3%
-VDD drop        0.215%         1.493%         1.71%
-VSS drop        0.205%         1.396%         1.60%
+VDD drop        0.259%         1.540%         1.80%
+VSS drop        0.274%         1.467%         1.74%
 =============== ============== ============== ==============
 
-The drops are those of the release 1.4 candidate's whole sign-off runs,
-which count each tile at 2.010 mW and each SRAM at its Liberty power plus
-4 mW (4.70 mW coarse, 5.29 mW fine). The top's worst points lie at the SRAM
-block. Release 1.3 read 2.09% at the top.
+The drops are those of the release 2.0 candidate's sign-off runs, which count
+each tile at 2.351 mW and each SRAM at its Liberty power plus 4 mW (4.77 mW
+coarse, 5.43 mW fine). The top's worst points lie at the SRAM block.
+Release 1.5 read 1.49% and 1.59% at the top, and release 1.3 2.09%.
 
 Clock
 -----
@@ -205,8 +210,8 @@ Clock
 the tiles' trees. The beamformer and the scan converter trade data with the
 macro from their own trees, so the chip must balance its ``clk`` tree to the
 macro's register clock arrival. The table gives it from the ``clk`` pin, over
-all 70,993 flip-flops of the block, tiles included, on the routed and
-extracted layout (``make signoff-timing-bma`` on the release 1.4 candidate's
+all 71,314 flip-flops of the block, tiles included, on the routed and
+extracted layout (``make signoff-timing-bma`` on the release 2.0 candidate's
 layout). Arrival is the middle of the early and late arrival; the latest
 late arrival is the insertion delay, which the requirement limits to 595 ps
 at SS.
@@ -214,20 +219,20 @@ at SS.
 ============ ======== ====== ====== ====== ========= ======
 corner       earliest mean   latest skew   insertion limit
 ============ ======== ====== ====== ====== ========= ======
-SS           449.1    460.6  484.4  35.3   540.4     595
-FF           290.7    300.2  319.2  28.5   357.8
+SS           459.7    471.4  505.0  45.3   539.0     595
+FF           279.5    304.8  311.7  32.2   332.8
 ============ ======== ====== ====== ====== ========= ======
 
 The chip's tree should deliver ``clk`` to the registers that talk to the
-macro at the mean, 460.6 ps after its own ``clk`` pin at SS and 300.2 ps at
-FF. In release 1.3 the mean was 498.0 ps at SS, so a chip tree balanced to
-release 1.3 must be balanced again. The stream port budgets (424 ps in,
+macro at the mean, 471.4 ps after its own ``clk`` pin at SS and 304.8 ps at
+FF. Release 1.5's mean at SS was about 460 ps, and release 1.3's 498.0 ps,
+so a chip tree balanced to an earlier release must be balanced again. The stream port budgets (424 ps in,
 376 ps out, minimum 0 ps both ways) count from the macro's mean register
 clock arrival, which the Liberty view includes in its arcs, and the Liberty
 arcs are what the chip should time against.
 
 ``pclk`` is asynchronous to ``clk`` and runs at 200 MHz. Its 70 flip-flops
-are reached within 56 ps at SS. The APB budgets are 2.5 ns each way.
+are reached within 63 ps at SS. The APB budgets are 2.5 ns each way.
 
 Resets
 ------
@@ -360,16 +365,16 @@ every copy.
 
 The spares stand in clusters of 22 cells on a regular grid over each level's
 standard-cell rows (the floorplan description, ECO reserve, gives the grid
-and its derivation). Release 1.5 places the top's reserve afresh with its new
-base layers and keeps release 1.4's tile, and every spare is unused. The
-figures are those of the release 1.5 candidate's layouts (``make
-signoff-spares-tile`` and ``signoff-spares-bma``):
+and its derivation). Release 2.0 places the reserve of both levels afresh
+with their new layouts, and every spare is unused. The figures are those of
+the release 2.0 candidate's layouts (``make signoff-spares-tile`` and
+``signoff-spares-bma``):
 
 ============ ========= =========== ========= ========= ==========================
 level        clusters  spare cells area      share     farthest logic cell
 ============ ========= =========== ========= ========= ==========================
-bma_tile     17        374         41.1 um2  1.26%     19.1 um
-bma (top)    52        1,144       125.9 um2 3.42%     18.6 um
+bma_tile     17        374         41.1 um2  1.25%     19.1 um
+bma (top)    52        1,144       125.9 um2 3.39%     18.6 um
 ============ ========= =========== ========= ========= ==========================
 
 The share is of the level's cell area, and the rules ask for at least 1%
@@ -473,8 +478,9 @@ library and cell names (``bma_slow`` and ``bma_fast``, cell ``bma``), so
 only their arcs show the grade. ``make compare-views-bma`` builds release
 1.5's views from its commit in build/release-1.5 and checks that the
 block's LEF equals release 1.5's line for line and that every pin of the
-tile's LEF (direction, use, layer and shapes) is unchanged. Its report (build/checks/views_vs_release15.txt)
-lists the largest arc change of every pin at SS and FF. On the first 2.0
+tile's LEF (direction, use, layer and shapes) is unchanged. Its report
+(build/checks/views_vs_release15.txt) lists the largest arc change of every
+pin at SS and FF. On the first 2.0
 layouts every pin of both views changes.
 
 The 2.0 block also serves at 1.0625 GHz. At 941 ps each setup path of the
@@ -483,9 +489,9 @@ depend on the period. A chip that runs ``clk`` at 1.0625 GHz with release
 2.0 times it against release 2.0's own views and balances its tree to that
 release's mean register clock arrival (see Clock).
 
-The power, clock arrival, IR drop and reserve figures in these notes come
-from earlier releases' runs at 941 ps, and the text with each table names
-the release.
+The power, clock arrival, IR drop and reserve figures in these notes are
+release 2.0's, from its candidate's runs at 833 ps, unless the text with a
+table names another release.
 
 Release 1.5
 -----------
@@ -552,19 +558,20 @@ mean arrival (see Clock).
 Known limits and open items
 ---------------------------
 
-* The flow's last timing and the post-route ECO read the parasitics before
-  the constraints, as sign-off does, so the port budgets' reference register
-  is picked on extracted arrivals. The tile's worst setup in the flow, on
-  its scan outputs, still reads worse than sign-off's, because the layout
-  tool's timer takes the reference register's early clock arrival for an
-  output's setup and sign-off's takes the late one. On release 1.4's tile
-  the gap is 29.0 ps at SS (+24.1 against +53.1 ps) and within 1 ps at TT
-  and FF (runs/tile-clock-power-1.rst). The new tree widened it from
-  25.3 ps.
+* The flow's last timing runs in sign-off's timer and agrees with sign-off
+  at both levels. The layout tool's timer, which times repair, the ECO
+  stage and the project's flat timing, takes the reference register's early
+  clock arrival for an output's setup where sign-off's takes the late one,
+  so it reads output budgets short by that register's on-chip variation (31
+  ps on the tile's scan outputs at SS). Those paths keep more margin than
+  sign-off needs.
+* The clock slew in flat timing is 79.2 ps at SS, against the 80 ps that
+  the constraints allow, at the input of one of the top's stream port clock
+  buffers. Sign-off's clock slew, at TT, is 51.4 ps.
 * Two fixes that the power record found were not made. Gating the top's
   3,175 ungated flip-flops would save about 2.8 mW, and holding the SAD
   lanes' operands outside search 0.3 mW at most (runs/power-1.rst). The
-  80 mW target is met without them, and gating the stream boundary
+  80 mW target is met without them at 1.2 GHz (78.40 mW), and gating the stream boundary
   registers would move the block's mean register clock, from which the
   port budgets count.
 * The SRAMs have a typical view only and no layout in the kit; the GDS holds

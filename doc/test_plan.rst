@@ -703,6 +703,13 @@ caught 26 of 30 and 17 of 20 in control logic. The seven survivors make
 the same changes as those of release 1.4 (Surviving mutants, below), now
 numbered 5, 7, 8, 10, 92, 95 and 106.
 
+At release 2.0's clock of 833 ps the same bench and RTL give the same
+mutant figures and the same seven survivors. Lines reach 99.52% (1,033 of
+1,038) and branches 98.78% (406 of 411): with ``pclk`` unchanged at 5 ns the
+register accesses fall on other ``clk`` cycles, and the runs no longer reach
+bma_banks.sv:98 to 100. Why the shorter period leaves them unreached was not
+looked into, and the bench is locked.
+
 Changed lines
 ~~~~~~~~~~~~~
 
