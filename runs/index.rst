@@ -60,6 +60,17 @@ tile, 1.5 candidate, whole        PASS        +41.1  0     +12.9  0        0    
 top, 1.5 candidate, whole         FAIL        +14.4  0     +12.1  0        0     3,684     release-1.5.rst
 top, 1.5 candidate, DRC and LVS   partial     n/a    n/a   n/a    n/a      0     3,684     release-1.5.rst
 top, flat on the 1.5 candidate    routed      +32.4  0     +11.2  0        n/a   n/a       make signoff-timing-bma
+tile 2.0, first layout at 833 ps  routed      +15.5  0     +13.2  0        0     3,322     release-2.0.rst
+top 2.0, first layout, CKINVDCx20 routed      +1.1   0     -21.2  0        n/a   3,707     release-2.0.rst
+top 2.0, BUFx24 delay line        routed      +35.6  0     +12.5  0        n/a   3,687     release-2.0.rst
+tile 2.0, first whole sign-off    FAIL        +16.2  0     +13.2  0        0     3,322     release-2.0.rst
+top 2.0, flat, 15 ps margin       routed      +9.4   0     +10.6  0        n/a   n/a       make signoff-timing-bma
+tile 2.0, 34 ps leaf slew aim     routed      +21.5  0     +12.5  0        0     3,297     release-2.0.rst
+top 2.0, 60 ps setup margin       routed      +59.5  0     +12.2  0        n/a   3,713     release-2.0.rst
+tile, 2.0 candidate, whole        PASS        +21.7  0     +12.6  0        0     3,297     release-2.0.rst
+top, 2.0 candidate, whole         FAIL        +59.9  0     +12.3  0        0     3,713     release-2.0.rst
+top, flat on the 2.0 candidate    routed      +34.7  0     +12.2  0        n/a   n/a       make signoff-timing-bma
+release 2.0, clean make signoff   PASS        +59.9  0     +12.3  0        0     3,713     release-2.0.rst
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure
@@ -68,3 +79,8 @@ column of the top's whole sign-off counts the router markers that sign-off's
 own router check found (its DRC deck found none). The 1.5 candidate's whole
 run of the top failed only DRC and LVS, on a GDS written before the last
 layout; with the GDS written again both passed in a run of their own.
+The 2.0 candidate's whole run of the top failed only the levels check: the
+tile's GDS had been written again by the changed GDS merge script, from the
+same layout, after the tile's own run, so no tile run had judged it. The tile's
+whole run on that GDS passed, and the levels and power checks of the top
+then passed in runs of their own.
