@@ -51,7 +51,9 @@ set known {}
 foreach pin [get_pins -hierarchical *] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
-  set net [get_full_name $net]
+  # Unconnected second outputs of adder cells (SN, CON) come back with a
+  # net that has no name.
+  if {[catch {get_full_name $net} net]} continue
   dict lappend net_pins $net $pin
   set name [string map {\\ {} / .} [get_full_name $pin]]
   set output [expr {[get_property $pin direction] eq "output"}]
