@@ -366,9 +366,9 @@ class FramingResult:
 def frame(beats, enable=None):
     """Apply the input framing rules to a sequence of (tuser, tlast, tdata).
 
-    enable gives CTRL.ENABLE for each beat as the beat stands in the input
-    register, 1 throughout by default. Only beats that the input takes belong
-    in the sequence: with ENABLE clear it takes none between pairs.
+    enable gives CTRL.ENABLE for each beat in the clk cycle of its handshake,
+    1 throughout by default. Only beats that the input takes belong in the
+    sequence: between pairs it takes a beat only while ENABLE is set.
     """
     result = FramingResult()
     inside = False
@@ -376,15 +376,22 @@ def frame(beats, enable=None):
     start = 0
 
     for index, (tuser, tlast, data) in enumerate(beats):
-        # A mark cuts any unfinished pair. It starts the next one, whatever its
-        # TLAST, only with ENABLE set, and is otherwise discarded. Between
-        # pairs the input hunts, so a beat without a mark is discarded there
-        # and not counted.
+        enabled = enable is None or bool(enable[index])
+        if not inside and not enabled:
+            raise ValueError(f"beat {index} taken between pairs with ENABLE clear")
+        # A mark cuts any unfinished pair. It starts the next one if ENABLE
+        # was set in its handshake cycle and it carries no TLAST; otherwise
+        # its own pair is dropped at beat 1, so one mark can add two to
+        # DROPPED. Between pairs the input hunts, so a beat without a mark is
+        # discarded there and not counted.
         if tuser:
             if inside:
                 result.dropped += 1
                 result.drops_at.append(index)
-            inside = enable is None or bool(enable[index])
+            inside = enabled and not tlast
+            if not inside:
+                result.dropped += 1
+                result.drops_at.append(index)
             taken, start = [data], index
             continue
         if not inside:

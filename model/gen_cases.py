@@ -124,6 +124,10 @@ def faulty_pair(pre, post, fault):
         beats = beats[:300]
     elif fault == "tuser 257":
         beats[256] = (1, 0, beats[256][2])
+    elif fault == "tlast mark":
+        beats[0] = (1, 1, beats[0][2])
+    elif fault == "cut by tlast mark":
+        beats = beats[:300] + [(1, 1, beats[0][2])] + beats[1:]
     elif fault == "long line":
         # Four more pre beats, with TLAST on the last of them
         extra = [(0, 0, data) for _, _, data in beats[252:256]]
@@ -136,9 +140,12 @@ def faulty_pair(pre, post, fault):
 
 # Drops that each fault causes. A pair marked again on beat 257 is dropped
 # there, and the line that follows the mark then frames as a pair of its own,
-# which the next pair's mark drops in turn.
+# which the next pair's mark drops in turn. A mark with TLAST drops its own
+# pair at beat 1, and the rest of that pair is hunted away; cutting a pair,
+# it drops both.
 FAULT_DROPS = {"short pre": 1, "short post": 1, "no tlast 256": 1, "no tlast 512": 1,
-               "extra tlast": 1, "cut by tuser": 1, "tuser 257": 2, "long line": 1}
+               "extra tlast": 1, "cut by tuser": 1, "tuser 257": 2, "long line": 1,
+               "tlast mark": 1, "cut by tlast mark": 2}
 
 
 def garbage(rng, count):

@@ -68,6 +68,7 @@ module bma
   logic        out_empty;
   logic [1:0]  banks_full;
   logic        in_drop;
+  logic        in_drop_mark;
   logic        seed_error;
   logic        pair_done;
   logic        zero_word;
@@ -114,6 +115,7 @@ module bma
     .out_pending(~out_empty),
     .banks_full(banks_full),
     .frame_drop(in_drop),
+    .mark_drop(in_drop_mark),
     .seed_error(seed_error),
     .pair_done(pair_done),
     .zero_word(zero_word),
@@ -147,6 +149,7 @@ module bma
     .in_first_beat(in_first_beat),
     .in_start(in_start),
     .in_drop(in_drop),
+    .in_drop_mark(in_drop_mark),
     .in_done(in_done),
     .wr_fine_pre(wr_fine_pre),
     .wr_fine_post(wr_fine_post),

@@ -1,11 +1,13 @@
 // Input stream framing. Each beat is first caught in a plain input register,
 // and the framing works on that copy: it hunts for a beat with TUSER, counts
 // the 512 beats of the pair and checks TLAST on beats 256 and 512 only. A bad
-// mark drops the pair and flushes the pyramid, and a TUSER beat inside a pair
-// drops it and starts the next one in the same bank. A pair starts only while
-// ENABLE is set in the cycle its first beat stands in the input register;
-// otherwise that beat is discarded and the input hunts. Kept beats are
-// written raw to the fine memory and passed to the pyramid, which reports
+// beat drops the pair and flushes the pyramid, and a TUSER beat inside a pair
+// drops it and is the next pair's first beat. ENABLE counts for a mark in the
+// cycle of its handshake: it is caught beside the beat, so that the framing
+// applies to the mark the ENABLE under which s_axis_tready took it. A mark
+// starts its pair only if that ENABLE was set and it carries no TLAST;
+// otherwise its own pair is dropped at beat 1 and the input hunts. Kept beats
+// are written raw to the fine memory and passed to the pyramid, which reports
 // when the pair's last coarse word is written.
 module bma_axis_in (
   input  logic        clk,
@@ -20,6 +22,7 @@ module bma_axis_in (
   output logic        in_first_beat,
   output logic        in_start,
   output logic        in_drop,
+  output logic        in_drop_mark,
   output logic        in_done,
   output logic        wr_fine_pre,
   output logic        wr_fine_post,
@@ -35,6 +38,7 @@ module bma_axis_in (
   logic [63:0] stream_data;
   logic        stream_user;
   logic        stream_last;
+  logic        stream_enable;
 
   logic [8:0]  beat_count;
   logic        last_expected;
@@ -43,6 +47,7 @@ module bma_axis_in (
 
   logic        beat_mark;
   logic        pair_start;
+  logic        mark_drop;
   logic        beat_inside;
   logic        framing_fault;
   logic        beat_kept;
@@ -72,15 +77,22 @@ module bma_axis_in (
     stream_data <= s_axis_tdata;
     stream_user <= s_axis_tuser;
     stream_last <= s_axis_tlast;
+    stream_enable <= enable;
   end
 
   // Beat classification
-  // A beat with TUSER ends any pair in progress. It starts a new pair only
-  // while ENABLE is set, so that a cleared ENABLE stops the input at the
-  // next pair boundary; the framing counts and the stored beat's fields
+  // A beat with TUSER ends any pair in progress. At a pair boundary it is
+  // taken only while ENABLE is set (s_axis_tready below), so there it always
+  // found ENABLE set. Inside a pair it is taken whatever ENABLE is, and then
+  // starts its pair only if ENABLE was set in its handshake cycle, so that a
+  // cleared ENABLE stops the input at the next pair boundary. A mark that
+  // carries TLAST breaks the rule for beat 1: its pair is dropped there. A
+  // mark that does not start its pair is counted as a dropped pair, beside
+  // the pair that it cuts; the framing counts and the stored beat's fields
   // follow every mark, and matter only once a pair has started.
   assign beat_mark = stream_taken & stream_user;
-  assign pair_start = beat_mark & enable;
+  assign pair_start = beat_mark & stream_enable & ~stream_last;
+  assign mark_drop = beat_mark & ~(stream_enable & ~stream_last);
   assign beat_inside = stream_taken & in_pair & ~stream_user;
   assign framing_fault = beat_inside & (stream_last != last_expected);
   assign beat_kept = beat_inside & (stream_last == last_expected);
@@ -118,18 +130,21 @@ module bma_axis_in (
     end
   end
 
-  // Pulses to the banks
+  // Pulses to the banks and the register file. in_drop drops the pair that
+  // holds a bank; in_drop_mark counts a mark whose own pair never started.
   assign in_first_beat = pair_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_start <= 1'b0;
       in_drop <= 1'b0;
+      in_drop_mark <= 1'b0;
       flush <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
       in_start <= pair_start;
       in_drop <= framing_fault | (beat_mark & in_pair);
+      in_drop_mark <= mark_drop;
       flush <= framing_fault | (beat_mark & in_pair);
       beat_valid <= pair_start | beat_kept;
     end

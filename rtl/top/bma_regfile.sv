@@ -25,6 +25,7 @@ module bma_regfile (
   input  logic        out_pending,
   input  logic [1:0]  banks_full,
   input  logic        frame_drop,
+  input  logic        mark_drop,
   input  logic        seed_error,
   input  logic        pair_done,
   input  logic        zero_word,
@@ -200,10 +201,10 @@ module bma_regfile (
       pairs <= '0;
       dropped <= '0;
     end else begin
-      error_framing <= frame_drop | (error_framing & ~clear_framing);
+      error_framing <= frame_drop | mark_drop | (error_framing & ~clear_framing);
       error_seed <= seed_error | (error_seed & ~clear_seed);
       pairs <= pairs + 32'(pair_done);
-      dropped <= dropped + 32'(frame_drop);
+      dropped <= dropped + 32'(frame_drop) + 32'(mark_drop);
     end
   end
 
