@@ -122,10 +122,12 @@ set_output_delay {*}$apb_clock -max $apb_scan_delay [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # Memories
-# fakeram_256x64 has a typical view only, so its delays carry 10% each way
-# on top of the OCV below.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# fakeram_256x64 has a typical view only, so its cell delays carry 10% each
+# way on top of the OCV below: 1.10 x 1.05 = 1.155 late and 0.90 x 0.95 =
+# 0.855 early. The timer takes a library cell's own derate in place of the
+# global one, not multiplied with it, so the products are set here.
+set_timing_derate -early 0.855 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.155 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay

@@ -156,7 +156,8 @@ set tap_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_AS
 set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # Repair
-# Setup and hold keep 15 ps in hand at SS and FF, as in the tile. The LVT HB
+# Hold is repaired to a margin of 10 ps at FF, and setup to 60 ps at SS for
+# the reason given below; the tile keeps 15 ps of each. The LVT HB
 # delay cells, which the platform bars with every fractional drive, are freed
 # for hold repair alone, and the RVT buffers are barred from it. Hold is
 # padded at FF and costs setup at SS, and an RVT delay cell falls to 0.45 to
