@@ -27,7 +27,7 @@ CORDIC_BITS = 25
 
 # ID register: name, version of the release (tie cells), lane count
 ID_NAME = 0x424D
-VERSION = 0x05
+VERSION = 0x06
 
 ANGLE_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 

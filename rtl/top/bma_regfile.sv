@@ -51,7 +51,7 @@ module bma_regfile (
 
   // ID. The version byte comes from tie cells, so a metal change can set it.
   localparam logic [15:0] ID_NAME = 16'h424D;
-  localparam logic [7:0] VERSION = 8'h05;
+  localparam logic [7:0] VERSION = 8'h06;
 
   logic        req_seen;
   logic        perform;
