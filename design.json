@@ -81,7 +81,7 @@
       "+test=backpressure +then=enable_window",
       "+test=core_reset +then=zero_corr",
       "+test=apb_reset",
-      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+7 +then=mark_last",
       "+test=registers",
       "+test=lanes"
     ],

@@ -19,7 +19,7 @@ module bma_tb;
   localparam logic [11:0] L0P_ADDRESS = 12'h030;
   localparam logic [11:0] L0W_ADDRESS = 12'h034;
   // ID holds the release's version and the lane count that the design is built with
-  localparam logic [31:0] ID_VALUE = {16'h424D, 8'h05, 8'(bma_pkg::LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h424D, 8'h06, 8'(bma_pkg::LANES)};
 
   // Stream sizes and case limits
   localparam int PAIR_BEATS = 512;
@@ -42,6 +42,10 @@ module bma_tb;
   // more than that.
   localparam int STATUS_SWEEP = 40;
   localparam int MARK_WAIT_CYCLES = 3000;
+  // enable_window and mark_last
+  localparam int STOP_CYCLES = 200;
+  localparam int TIMING_WRITES = 8;
+  localparam int CUT_BEATS = 100;
   // The check words hold a pair for at least this many clk cycles after its
   // last word has left, and six reads take about 190
   localparam int LEVEL_HOLD_CYCLES = 584;
@@ -437,6 +441,28 @@ module bma_tb;
       @(negedge clk);
     end
     clk_cycles(quiet_cycles);
+  endtask
+
+  task automatic wait_taken_within(input longint count, input int limit, output bit reached);
+    for (int cycle = 0; cycle < limit && u_source.taken < count; cycle++) begin
+      @(negedge clk);
+    end
+    reached = (u_source.taken >= count);
+  endtask
+
+  // The input must stay stopped with a beat offered: s_axis_tready low and
+  // nothing taken
+  task automatic expect_input_stopped(input int cycles, input string when);
+    longint held;
+    held = u_source.taken;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clk);
+      if (u_source.taken != held || s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready is %b and %0d beats were taken %s, %0d cycles on", s_axis_tready,
+                       u_source.taken - held, when, cycle));
+        return;
+      end
+    end
   endtask
 
   // Registers
@@ -1544,7 +1570,8 @@ module bma_tb;
     end
   endtask
 
-  // A pair mark with ENABLE clear ends the pair in progress and starts none
+  // A pair mark with ENABLE clear ends the pair in progress and starts none.
+  // Its own pair is dropped at beat 1, so DROPPED counts two for the mark.
   task automatic test_enable_mark(input bit first);
     longint base;
     longint words;
@@ -1563,7 +1590,7 @@ module bma_tb;
     wait_taken(base + 100);
     write_register(CTRL_ADDRESS, 32'h0);
 
-    // Pair B back to back: its mark is taken and discarded, then nothing
+    // Pair B back to back: its mark drops A and its own pair, then nothing
     send_pairs(1, 1);
     u_source.stop_at = -1;
     wait_taken(base + 101);
@@ -1578,7 +1605,7 @@ module bma_tb;
     if (u_sink.received != words) begin
       fail($sformatf("enable_mark: %0d m_axis words came out with ENABLE clear", u_sink.received - words));
     end
-    check_counters(0, 32'h1, 32'h1, "after a pair mark with ENABLE clear");
+    check_counters(0, 32'h2, 32'h1, "after a pair mark with ENABLE clear");
     expect_register(STATUS_ADDRESS, 32'h0, "with ENABLE clear after a pair mark");
 
     // ENABLE set: the rest of pair B is hunted away, then pair C comes out
@@ -1587,7 +1614,7 @@ module bma_tb;
     send_pairs(2, 1);
     expect_pairs(2, 1);
     wait_drained(300);
-    check_counters(1, 32'h1, 32'h1, "after pair C");
+    check_counters(1, 32'h2, 32'h1, "after pair C");
 
     // Again with pair D in processing in the other bank. Pair E is cut by a
     // mark with ENABLE clear, and its bank must be free again at once: the
@@ -1619,7 +1646,7 @@ module bma_tb;
       fail("enable_mark: pair D was out before pair G started, so no bank was in processing");
     end
     wait_drained(300);
-    check_counters(3, 32'h2, 32'h1, "after pairs D to G");
+    check_counters(3, 32'h4, 32'h1, "after pairs D to G");
   endtask
 
   // Pair A cut after 101 beats by pair B's mark right behind it, with ENABLE
@@ -1646,7 +1673,7 @@ module bma_tb;
       fail($sformatf("enable_cut: ENABLE was cleared only after %0d beats of pair A", u_source.taken - base));
     end
 
-    // B's mark ends A and is discarded, then nothing is taken
+    // B's mark drops A and its own pair, then nothing is taken
     wait_taken(base + 102);
     for (int cycle = 0; cycle < MARK_WAIT_CYCLES; cycle++) begin
       @(negedge clk);
@@ -1659,7 +1686,7 @@ module bma_tb;
     if (u_sink.received != words) begin
       fail($sformatf("enable_cut: %0d m_axis words came out of a cut pair", u_sink.received - words));
     end
-    check_counters(0, 32'h1, 32'h1, "after pair A was cut with ENABLE clear");
+    check_counters(0, 32'h2, 32'h1, "after pair A was cut with ENABLE clear");
     expect_register(STATUS_ADDRESS, 32'h0, "with ENABLE clear after a cut pair");
 
     // The rest of pair B is hunted away, and pair C comes out whole
@@ -1668,75 +1695,299 @@ module bma_tb;
     send_pairs(2, 1);
     expect_pairs(2, 1);
     wait_drained(300);
-    check_counters(1, 32'h1, 32'h1, "after pair C");
+    check_counters(1, 32'h2, 32'h1, "after pair C");
   endtask
 
-  // A lone mark offered k cycles after a write of 0 to CTRL starts, for k
-  // from 0 to 79, so that some marks stand in the input register in the very
-  // cycle in which ENABLE falls. Such a mark is discarded and writes nothing.
-  // A mark that came earlier starts a pair, which a second mark then cuts.
+  // CTRL writes timed at the ports. The bridge takes an access at the pclk
+  // edge that finds PSEL high in its setup phase, and the clk edge after
+  // that one ends the access cycle. A clk edge at the same instant still
+  // samples the old request, hence the strict comparison. The register file
+  // performs the write a fixed number of cycles after the access cycle.
+  // Cycles are numbered as the source counts them.
+  realtime access_time = 0.0;
+  bit access_waiting = 1'b0;
+  longint access_cycle = -1;
+  logic access_ready = 1'b0;
+  longint ready_change_cycle = -1;
+  longint mark_cycle = -1;
+
+  always @(posedge clk) begin
+    if (access_waiting && $realtime > access_time) begin
+      access_waiting = 1'b0;
+      access_cycle = u_source.cycle;
+      access_ready = s_axis_tready;
+      ready_change_cycle = -1;
+    end else if (access_cycle >= 0 && ready_change_cycle < 0 && s_axis_tready !== access_ready) begin
+      ready_change_cycle = u_source.cycle;
+    end
+    if (mark_cycle < 0 && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && s_axis_tuser === 1'b1) begin
+      mark_cycle = u_source.cycle;
+    end
+  end
+
+  // A write of CTRL that lets the stopped source go, so that its next beat
+  // is offered from cycle access_cycle + 1 + release_offset. A negative
+  // offset leaves the source alone.
+  task automatic write_ctrl_timed(input logic [31:0] data, input int release_offset);
+    access_cycle = -1;
+    fork
+      write_register(CTRL_ADDRESS, data);
+      begin
+        do begin
+          @(posedge pclk);
+        end while (!(apb_psel === 1'b1 && apb_penable === 1'b0 && apb_pwrite === 1'b1 && apb_paddr === CTRL_ADDRESS));
+        access_time = $realtime;
+        access_waiting = 1'b1;
+        if (release_offset == 0) begin
+          u_source.stop_at = -1;
+        end
+        while (access_cycle < 0) begin
+          @(negedge clk);
+        end
+        if (release_offset > 0) begin
+          clk_cycles(release_offset - 1);
+          u_source.stop_at = -1;
+        end
+      end
+    join
+  endtask
+
+  // Marks as ENABLE falls. At an idle boundary s_axis_tready follows ENABLE
+  // from the cycle after the write, so writes there give the write's lag
+  // behind the access cycle. With that lag the test offers a mark in the
+  // cycle before, in and after the cycle in which a write of 0 is
+  // performed, first at a boundary and then cutting a pair. A mark is
+  // judged by ENABLE in its handshake cycle. At a boundary it was taken only
+  // while ENABLE was set, so it starts its pair, which comes in whole, and
+  // the input then stops. Inside a pair a mark that found ENABLE set starts
+  // its pair and drops the cut one. A mark that found it clear drops both,
+  // and the input stops at once.
   task automatic test_enable_window(input bit first);
-    logic [65:0] mark;
-    int drops;
-    int discarded;
-    longint start;
-    longint words;
+    longint base;
+    longint write_cycle;
+    longint lag;
+    logic [31:0] pairs_before;
+    logic [31:0] dropped_before;
+    int offset;
+    int pair;
+    int boundary_hits;
+    int cut_hits;
+    bit started;
+    bit reached;
     load_case("workload");
     require_fault_free();
     start_from_reset(first);
     configure(case_scale);
-    mark = beat_of(0, 0);
-    drops = 0;
-    discarded = 0;
-    words = u_sink.received;
 
-    for (int k = 0; k < 80; k++) begin
-      start = u_source.taken;
-      fork
-        write_register(CTRL_ADDRESS, 32'h0);
-        begin
-          clk_cycles(k);
-          u_source.push(mark);
-        end
-      join
-      clk_cycles(10);
-      if (u_source.taken == start) begin
-        // ENABLE fell first and the mark waits: let it start a pair, then cut it
-        write_register(CTRL_ADDRESS, 32'h1);
-        wait_taken(start + 1);
-        write_register(CTRL_ADDRESS, 32'h0);
-        u_source.push(mark);
-        wait_taken(start + 2);
-        drops++;
-      end else begin
-        u_source.push(mark);
-        clk_cycles(10);
-        if (u_source.taken == start + 2) begin
-          // The first mark had started a pair, which the second one cut
-          drops++;
-        end else begin
-          // The first mark was discarded and the second one waits
-          discarded++;
-          write_register(CTRL_ADDRESS, 32'h1);
-          wait_taken(start + 2);
-          write_register(CTRL_ADDRESS, 32'h0);
-          u_source.push(mark);
-          wait_taken(start + 3);
-          drops++;
-        end
+    // Write lag, from writes of 0 and 1 with no beat offered
+    lag = -1;
+    for (int write = 0; write < TIMING_WRITES; write++) begin
+      clk_cycles(20 + int'(random_next() % 13));
+      write_ctrl_timed({31'h0, write % 2 == 1}, -1);
+      if (ready_change_cycle < 0) begin
+        fail("enable_window: s_axis_tready did not follow a CTRL write at an idle boundary");
+        finish_run();
       end
+      if (lag < 0) begin
+        lag = ready_change_cycle - 1 - access_cycle;
+      end else if (ready_change_cycle - 1 - access_cycle != lag) begin
+        fail($sformatf("enable_window: a CTRL write was performed %0d cycles after its access cycle, another %0d",
+                       ready_change_cycle - 1 - access_cycle, lag));
+      end
+    end
+    $display("enable_window: CTRL writes performed %0d cycles after the access cycle", lag);
+
+    // Boundary marks. Pair p's mark is offered as ENABLE falls and pair
+    // p + 1 follows it.
+    boundary_hits = 0;
+    for (int step = 0; step < 3; step++) begin
+      offset = int'(lag) - 2 + step;
+      if (offset < 0) begin
+        continue;
+      end
+      pair = 2 * step;
+      wait_drained(20);
+      wait_levels_checked();
+      read_register(PAIRS_ADDRESS, pairs_before);
+      read_register(DROPPED_ADDRESS, dropped_before);
+      clk_cycles(40);
+      base = u_source.taken;
+      u_source.stop_at = base;
+      send_pairs(pair, 2);
+      mark_cycle = -1;
+      u_source.clear_stall();
+      write_ctrl_timed(32'h0, offset);
+      write_cycle = access_cycle + lag;
+      started = (mark_cycle >= 0);
+      if (started) begin
+        boundary_hits += int'(mark_cycle == write_cycle);
+        if (mark_cycle != access_cycle + 1 + offset || mark_cycle > write_cycle) begin
+          fail($sformatf("enable_window: boundary mark offered from cycle %0d taken in cycle %0d, write in %0d",
+                         access_cycle + 1 + offset, mark_cycle, write_cycle));
+        end
+        wait_taken_within(base + PAIR_BEATS, PAIR_BEATS, reached);
+        if (!reached || u_source.longest_stall != 0) begin
+          fail($sformatf("enable_window: pair %0d stopped after %0d beats, boundary mark in cycle %0d, write in %0d",
+                         pair, u_source.taken - base, mark_cycle, write_cycle));
+        end else begin
+          expect_pairs(pair, 1);
+        end
+      end else if (ready_change_cycle != write_cycle + 1) begin
+        fail($sformatf("enable_window: s_axis_tready fell in cycle %0d, after a write of 0 performed in cycle %0d",
+                       ready_change_cycle, write_cycle));
+      end
+      expect_input_stopped(STOP_CYCLES, "at a boundary after ENABLE fell");
       write_register(CTRL_ADDRESS, 32'h1);
-      clk_cycles(10);
+      if (!started) begin
+        expect_pairs(pair, 1);
+      end
+      expect_pairs(pair + 1, 1);
+      wait_drained(100);
+      wait_levels_checked();
+      expect_register(PAIRS_ADDRESS, pairs_before + 2, "after a mark at a boundary as ENABLE fell and the next pair");
+      expect_register(DROPPED_ADDRESS, dropped_before, "after a mark at a boundary as ENABLE fell");
+      expect_register(ERROR_ADDRESS, 32'h0, "after a mark at a boundary as ENABLE fell");
     end
 
-    $display("enable_window: %0d marks discarded as ENABLE fell, %0d pairs cut", discarded, drops);
-    if (discarded == 0) begin
-      fail("enable_window: no mark stood in the input register as ENABLE fell");
+    // Cutting marks. Pair p - 1 stops after 100 beats, and pair p's mark
+    // cuts it as ENABLE falls, with pair p + 1 behind.
+    cut_hits = 0;
+    for (int step = 0; step < 3; step++) begin
+      offset = int'(lag) - 2 + step;
+      if (offset < 0) begin
+        continue;
+      end
+      pair = 3 * step + 1;
+      wait_drained(20);
+      wait_levels_checked();
+      write_register(ERROR_ADDRESS, 32'h1);
+      read_register(PAIRS_ADDRESS, pairs_before);
+      read_register(DROPPED_ADDRESS, dropped_before);
+      base = u_source.taken;
+      u_source.stop_at = base + CUT_BEATS;
+      for (int beat = 0; beat < CUT_BEATS; beat++) begin
+        u_source.push(beat_of(pair - 1, beat));
+      end
+      send_pairs(pair, 2);
+      wait_taken(base + CUT_BEATS);
+      clk_cycles(40);
+      mark_cycle = -1;
+      write_ctrl_timed(32'h0, offset);
+      write_cycle = access_cycle + lag;
+      if (mark_cycle != access_cycle + 1 + offset) begin
+        fail($sformatf("enable_window: a mark offered inside a pair from cycle %0d was taken in cycle %0d",
+                       access_cycle + 1 + offset, mark_cycle));
+      end
+      started = (mark_cycle >= 0 && mark_cycle <= write_cycle);
+      cut_hits += int'(mark_cycle == write_cycle);
+      wait_taken_within(base + CUT_BEATS + (started ? PAIR_BEATS : 1), PAIR_BEATS, reached);
+      if (!reached) begin
+        fail($sformatf("enable_window: pair %0d stopped after %0d beats, cutting mark in cycle %0d, write in %0d",
+                       pair, u_source.taken - base - CUT_BEATS, mark_cycle, write_cycle));
+      end else if (started) begin
+        expect_pairs(pair, 1);
+      end
+      expect_input_stopped(STOP_CYCLES, started ? "at the boundary after a pair that cut another as ENABLE fell"
+                                                : "after a mark that cut a pair with ENABLE clear");
+      write_register(CTRL_ADDRESS, 32'h1);
+      expect_pairs(pair + 1, 1);
+      wait_drained(100);
+      wait_levels_checked();
+      expect_register(PAIRS_ADDRESS, pairs_before + (started ? 2 : 1), "after a pair was cut as ENABLE fell");
+      expect_register(DROPPED_ADDRESS, dropped_before + (started ? 1 : 2), "after a pair was cut as ENABLE fell");
+      expect_register(ERROR_ADDRESS, 32'h1, "after a pair was cut as ENABLE fell");
     end
-    if (u_sink.received != words) begin
-      fail($sformatf("enable_window: %0d m_axis words came out of cut pairs", u_sink.received - words));
+
+    $display("enable_window: %0d marks at a boundary and %0d cutting marks taken in the cycle of the write of 0",
+             boundary_hits, cut_hits);
+    if (boundary_hits == 0 || cut_hits == 0) begin
+      fail("enable_window: no mark at a boundary or no cutting mark was taken in the cycle of the write of 0");
     end
-    check_counters(0, drops, 32'h1, "after the ENABLE window sweep");
+  endtask
+
+  // A pair mark with TLAST cannot be beat 1, so its own pair is dropped
+  // there. While hunting, the rest of that pair is taken and discarded.
+  // Inside a pair the mark also drops the pair that it cuts. The receiver
+  // stays stopped until the end, so that a word of a dropped pair would
+  // wait on m_axis where the test looks for it.
+  task automatic test_mark_last(input bit first);
+    longint base;
+    logic [31:0] value;
+    bit reached;
+    load_case("workload");
+    require_fault_free();
+    start_from_reset(first);
+    configure(case_scale);
+    u_sink.hold_low = 1'b1;
+
+    // While hunting: the mark, held, then beats 2 to 512 of pair 0
+    base = u_source.taken;
+    u_source.stop_at = base + 1;
+    u_source.push({2'b11, beat_of(0, 0)[63:0]});
+    for (int beat = 1; beat < PAIR_BEATS; beat++) begin
+      u_source.push(beat_of(0, beat));
+    end
+    wait_taken(base + 1);
+    check_counters(0, 32'h1, 32'h1, "after a pair mark with TLAST while hunting");
+    read_register(STATUS_ADDRESS, value);
+    if (value[0] !== 1'b0) begin
+      fail($sformatf("mark_last: STATUS reads %08h after a pair mark with TLAST while hunting", value));
+    end
+    u_source.clear_stall();
+    u_source.stop_at = -1;
+    wait_taken_within(base + PAIR_BEATS, PAIR_BEATS + 20, reached);
+    if (!reached || u_source.longest_stall != 0) begin
+      fail($sformatf("mark_last: %0d beats taken after a pair mark with TLAST, s_axis_tready low for %0d cycles",
+                     u_source.taken - base, u_source.longest_stall));
+    end
+    clk_cycles(FIRST_WORD_CYCLES + 100);
+    if (m_axis_tvalid !== 1'b0) begin
+      fail("mark_last: a word waits on m_axis after a pair whose mark carried TLAST");
+    end
+    expect_register(DROPPED_ADDRESS, 32'h1, "after the rest of a pair whose mark carried TLAST");
+
+    // A good pair, whose words wait in the output buffer
+    base = u_source.taken;
+    send_pairs(1, 1);
+    expect_pairs(1, 1);
+    wait_taken(base + PAIR_BEATS);
+    clk_cycles(FIRST_WORD_CYCLES + PAIR_CYCLES);
+    expect_register(PAIRS_ADDRESS, 32'h1, "after a good pair");
+
+    // Pair 2 cut after 100 beats by a mark with TLAST, held, then beats 2 to
+    // 512 of pair 3 and pair 4
+    write_register(ERROR_ADDRESS, 32'h1);
+    expect_register(ERROR_ADDRESS, 32'h0, "after it was cleared");
+    base = u_source.taken;
+    u_source.stop_at = base + CUT_BEATS + 1;
+    for (int beat = 0; beat < CUT_BEATS; beat++) begin
+      u_source.push(beat_of(2, beat));
+    end
+    u_source.push({2'b11, beat_of(3, 0)[63:0]});
+    for (int beat = 1; beat < PAIR_BEATS; beat++) begin
+      u_source.push(beat_of(3, beat));
+    end
+    send_pairs(4, 1);
+    expect_pairs(4, 1);
+    wait_taken(base + CUT_BEATS + 1);
+    expect_register(DROPPED_ADDRESS, 32'd3, "after a pair mark with TLAST cut a pair");
+    expect_register(ERROR_ADDRESS, 32'h1, "after a pair mark with TLAST cut a pair");
+    read_register(STATUS_ADDRESS, value);
+    if (value[0] !== 1'b0) begin
+      fail($sformatf("mark_last: STATUS reads %08h after a pair mark with TLAST cut a pair", value));
+    end
+    u_source.clear_stall();
+    u_source.stop_at = -1;
+    wait_taken_within(base + CUT_BEATS + 2 * PAIR_BEATS, 2 * PAIR_BEATS + 20, reached);
+    if (!reached || u_source.longest_stall != 0) begin
+      fail($sformatf("mark_last: %0d beats taken after a cutting mark with TLAST, s_axis_tready low for %0d cycles",
+                     u_source.taken - base - CUT_BEATS, u_source.longest_stall));
+      finish_run();
+    end
+
+    u_sink.hold_low = 1'b0;
+    wait_drained(300);
+    check_counters(2, 32'd3, 32'h1, "after pairs 1 and 4");
   endtask
 
   // SCALE written while pairs wait. Pair 0 fills the output buffer behind a
@@ -1887,7 +2138,7 @@ module bma_tb;
       "random", "lanes", "framing", "apb_reset": return 80.0;
       "backpressure": return 100.0;
       "both_reset", "enable_mark": return 30.0;
-      "scale_queue", "zero_corr", "enable_cut": return 30.0;
+      "scale_queue", "zero_corr", "enable_cut", "mark_last": return 30.0;
       "enable_window": return 60.0;
       default: return 60.0;
     endcase
@@ -1925,6 +2176,7 @@ module bma_tb;
       "enable_mark": fork test_enable_mark(first); join
       "enable_cut": fork test_enable_cut(first); join
       "enable_window": fork test_enable_window(first); join
+      "mark_last": fork test_mark_last(first); join
       "scale_queue": fork test_scale_queue(first); join
       "zero_corr": fork test_zero_corr(first); join
       default: fail($sformatf("unknown test %s", name));
@@ -1953,7 +2205,8 @@ module bma_tb;
 
     fork watchdog(test_limit_us(test) + ((then_test == "") ? 0.0 : test_limit_us(then_test))); join_none
     tests.push_back(test);
-    if (then_test inside {"status_busy", "enable_mark", "enable_cut", "enable_window", "scale_queue", "zero_corr"}) begin
+    if (then_test inside {"status_busy", "enable_mark", "enable_cut", "enable_window", "scale_queue", "zero_corr",
+                          "mark_last"}) begin
       tests.push_back(then_test);
     end else if (then_test != "") begin
       fail($sformatf("test %s cannot follow another test", then_test));
