@@ -35,17 +35,19 @@ all: ci-flow handoff
 
 # Release and speed grade
 # The hand-off manifest and the block's GDS label name them, since the views
-# of release 1.5, the 1.0625 GHz grade, have the same pins and outline.
-RELEASE_NUMBER := 2.0
+# of releases 1.5, 2.0 and 2.1 have the same pins and outline.
+RELEASE_NUMBER := 2.1
 GRADE_MHZ := 1200
 
 # Earlier releases' RTL for the fault tests, taken from the history with the
 # file list of their own design.json. Release 1.2 is before the control fixes
-# of release 1.3. Release 1.4 is before the function of release 1.5, and its
-# version ties are set to 0x05 in the copy, so that the new tests judge the
-# function and do not stop at the ID.
+# of release 1.3, release 1.4 before the function of release 1.5, and release
+# 2.0 before the framing fixes of release 2.1. The version ties of the last two
+# are set to the bench's in the copy, so that the tests judge the function and
+# do not stop at the ID.
 RELEASE12_COMMIT := a0d46fbd47507bec6e1a1a587737aa1bdb5bf285
 RELEASE14_COMMIT := f85e09ac62e14749c5e130032c448dfab9db0e69
+RELEASE20_COMMIT := 00c4b3a3e1f1d8da057f4d9d0d584f0030412349
 BASE_RTL_DIR := build/base_rtl
 
 # $(call base_rtl,NAME,COMMIT,EDIT)
@@ -60,13 +62,16 @@ define base_rtl
 	      > $(BASE_RTL_DIR)/$(1)/files.txt"
 endef
 
-VERSION_05 := && sed -i \"s/VERSION = 8'h03;/VERSION = 8'h05;/\" $(BASE_RTL_DIR)/release14/rtl/top/bma_regfile.sv \
-  && grep -q \"VERSION = 8'h05;\" $(BASE_RTL_DIR)/release14/rtl/top/bma_regfile.sv
+# $(call version_edit,NAME,FROM): the copy's version ties set to the bench's
+BENCH_VERSION := 06
+version_edit = && sed -i \"s/VERSION = 8'h$(2);/VERSION = 8'h$(BENCH_VERSION);/\" $(BASE_RTL_DIR)/$(1)/rtl/top/bma_regfile.sv \
+  && grep -q \"VERSION = 8'h$(BENCH_VERSION);\" $(BASE_RTL_DIR)/$(1)/rtl/top/bma_regfile.sv
 
 .PHONY: base-rtl
 base-rtl:
 	$(call base_rtl,release12,$(RELEASE12_COMMIT),)
-	$(call base_rtl,release14,$(RELEASE14_COMMIT),$(VERSION_05))
+	$(call base_rtl,release14,$(RELEASE14_COMMIT),$(call version_edit,release14,03))
+	$(call base_rtl,release20,$(RELEASE20_COMMIT),$(call version_edit,release20,05))
 
 # bma_tile
 

@@ -1,5 +1,6 @@
-# Fault tests of the control fixes of release 1.3 and of release 1.5's function,
-# and line mutants of the control fixes. Included by the Makefile after
+# Fault tests of the control fixes of release 1.3, of release 1.5's function
+# and of release 2.1's framing fixes, and line mutants of the control and
+# framing logic. Included by the Makefile after
 # flow/checks.mk.
 
 .PHONY: signoff-faults signoff-selftest-faults signoff-line-mutants signoff-selftest-line-mutants
@@ -7,8 +8,9 @@
 FAULTS := $(CHECKS)/faults
 FAULT_RUNS := status_busy enable_mark
 FUNCTION_RUNS := scale_queue zero_corr
-ALL_FAULT_RUNS := $(FAULT_RUNS) $(FUNCTION_RUNS)
-LINE_MUTANT_RUNS := $(FAULT_RUNS) enable_cut enable_window
+FRAMING_RUNS := enable_mark enable_cut enable_window mark_last framing
+ALL_FAULT_RUNS := $(sort $(FAULT_RUNS) $(FUNCTION_RUNS) $(FRAMING_RUNS))
+LINE_MUTANT_RUNS := $(FAULT_RUNS) enable_cut enable_window mark_last
 BENCH_MODELS := $(sort $(wildcard tb/cells/*.v))
 FAULT_SCRIPT := python3 scripts/checks/fault_tests.py
 
@@ -16,8 +18,8 @@ FAULT_SCRIPT := python3 scripts/checks/fault_tests.py
 BENCH_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
 # $(call fault_rtl,NAME,FILES,RUNS), $(call fault_listed,NAME,FILE_LIST,RUNS),
-# the latter for an earlier release's RTL, which has no level check words, so
-# its runs leave them unread (plusarg no_level_check)
+# the latter for an earlier release's RTL, whose runs leave the level check
+# words unread (plusarg no_level_check), since releases before 1.5 have none
 # $(call fault_netlist,NAME,NETLISTS,RUNS)
 fault_rtl = $(FAULT_SCRIPT) prepare --name $(1) --out $(FAULTS) $(addprefix --run ,$(3)) \
   $(addprefix --source ,$(2) $(BENCH_MODELS)) --plusarg period_ns=$(BENCH_PERIOD)
@@ -41,30 +43,42 @@ define bench_runs
 endef
 
 # Release 1.2's RTL must fail status_busy and enable_mark on their own checks,
-# and release 1.4's (at version 0x05) scale_queue and zero_corr, whose own
-# checks are the words of the pairs that take SCALE after a write (pairs 1
-# and 2) and the words of zero correlations. The RTL and
-# final netlist as they stand must pass all four. The netlist runs at gate
-# level with scan_en, test_mode and scan_in at 0.
+# and release 1.4's (at the bench's version) scale_queue and zero_corr, whose
+# own checks are the words of the pairs that take SCALE after a write (pairs 1
+# and 2) and the words of zero correlations. Release 2.0's RTL (at the bench's
+# version) must fail the framing runs: on DROPPED where a mark that found
+# ENABLE clear or carried TLAST went uncounted, on the pair that a mark taken
+# as ENABLE fell lost, and on the words of the framing case's pairs marked
+# with TLAST. The RTL and final netlist as they stand must pass them all. The
+# netlist runs at gate level with scan_en, test_mode and scan_in at 0.
 signoff-faults: base-rtl
-	$(call need_inputs,faults,$(BASE_RTL_DIR)/release12/files.txt $(BASE_RTL_DIR)/release14/files.txt $(TOP_RTL) $(TILE_NETLIST) $(TOP_NETLIST))
+	$(call need_inputs,faults,$(foreach base,release12 release14 release20,$(BASE_RTL_DIR)/$(base)/files.txt) $(TOP_RTL) $(TILE_NETLIST) $(TOP_NETLIST))
 	@mkdir -p $(FAULTS)
 	@rm -f $(CHECKS)/faults.txt
 	$(call fault_listed,release12_rtl,$(BASE_RTL_DIR)/release12/files.txt,$(FAULT_RUNS))
 	$(call fault_listed,release14_rtl,$(BASE_RTL_DIR)/release14/files.txt,$(FUNCTION_RUNS))
+	$(call fault_listed,release20_rtl,$(BASE_RTL_DIR)/release20/files.txt,$(FRAMING_RUNS))
 	$(call fault_rtl,current_rtl,$(TOP_RTL),$(ALL_FAULT_RUNS))
 	$(call fault_netlist,current_netlist,$(TILE_NETLIST) $(TOP_NETLIST),$(ALL_FAULT_RUNS))
 	$(call bench_runs,$(FAULTS),release12_rtl,$(FAULT_RUNS))
 	$(call bench_runs,$(FAULTS),release14_rtl,$(FUNCTION_RUNS))
+	$(call bench_runs,$(FAULTS),release20_rtl,$(FRAMING_RUNS))
 	$(call bench_runs,$(FAULTS),current_rtl current_netlist,$(ALL_FAULT_RUNS))
 	$(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FAULT_RUNS)) --expect release12_rtl=fail \
 	  --report $(CHECKS)/faults_release12.txt
 	$(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FUNCTION_RUNS)) --expect release14_rtl=fail \
 	  --own 'scale_queue=pair [12] word [0-9]+: expected' --own 'zero_corr=pair [0-9]+ word [0-9]+: expected' \
 	  --report $(CHECKS)/faults_release14.txt
+	$(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(FRAMING_RUNS)) --expect release20_rtl=fail \
+	  --own 'enable_mark=DROPPED reads 0+1 after a pair mark with ENABLE clear' \
+	  --own 'enable_cut=DROPPED reads 0+1 after pair A was cut with ENABLE clear' \
+	  --own 'mark_last=DROPPED reads 0+ after a pair mark with TLAST while hunting' \
+	  --own 'framing=pair [0-9]+ word [0-9]+: expected' \
+	  --report $(CHECKS)/faults_release20.txt
 	$(FAULT_SCRIPT) judge --out $(FAULTS) $(addprefix --run ,$(ALL_FAULT_RUNS)) --expect current_rtl=pass \
 	  --expect current_netlist=pass --report $(CHECKS)/faults_current.txt
-	cat $(CHECKS)/faults_release12.txt $(CHECKS)/faults_release14.txt $(CHECKS)/faults_current.txt > $(CHECKS)/faults.txt
+	cat $(CHECKS)/faults_release12.txt $(CHECKS)/faults_release14.txt $(CHECKS)/faults_release20.txt \
+	  $(CHECKS)/faults_current.txt > $(CHECKS)/faults.txt
 
 # Self-test: a netlist in which the simulator finds no bma must not count as
 # the expected failure.
