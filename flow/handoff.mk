@@ -67,13 +67,13 @@ signoff-pin-table-selftest:
 	python3 scripts/checks/pin_table.py selftest --table doc/integration.rst --lef $(REL)/bma.lef \
 	  --out $(CHECKS)/handoff_pin_table
 
-# Release 1.5's block views, built by its own Makefile in a checkout of its
-# commit, against the views as they stand. The block keeps release 1.5's
-# pins and outline, so its LEF must equal the reference's line for line. The
-# tile is laid out again for the faster clock, so its DEF differs, and only
-# the pins of its LEF must stay as they were.
-REFERENCE_COMMIT := 28bd929bac5bfda76542b995bcbf32f882847f54
-REFERENCE := build/release-1.5
+# Release 2.0's block views, built by its own Makefile in a checkout of its
+# commit, against the views as they stand. The block keeps release 2.0's pins
+# and outline, so its LEF must equal the reference's line for line, and the
+# tile is release 2.0's, so its LEF must equal the reference's byte for byte.
+REFERENCE_COMMIT := 00c4b3a3e1f1d8da057f4d9d0d584f0030412349
+REFERENCE_NAME := release-2.0
+REFERENCE := build/$(REFERENCE_NAME)
 REFERENCE_TOP := $(REFERENCE)/build/bma
 REFERENCE_TILE := $(REFERENCE)/build/bma_tile
 
@@ -83,17 +83,17 @@ reference-views-bma:
 	  || { echo "FAIL reference-views-bma: commit $(REFERENCE_COMMIT) is not in this clone's history; clone without --depth"; exit 1; }
 	@test -e $(REFERENCE)/.git || { rm -rf $(REFERENCE); git worktree prune; git worktree add --detach $(REFERENCE) $(REFERENCE_COMMIT); }
 	$(MAKE) --no-print-directory -C $(REFERENCE) views-bma abstract-bma THREADS=$(THREADS) > $(REFERENCE).log 2>&1 \
-	  || { echo "FAIL reference-views-bma: release 1.5's build stopped, see $(REFERENCE).log"; exit 1; }
+	  || { echo "FAIL reference-views-bma: $(REFERENCE_NAME)'s build stopped, see $(REFERENCE).log"; exit 1; }
 
 compare-views-bma: reference-views-bma views-bma abstract-bma
 	@mkdir -p $(CHECKS)
 	python3 scripts/compare_views.py --same-lef --lef $(REFERENCE_TOP)/bma.lef $(REL)/bma.lef \
 	  $(foreach view,slow fast,--liberty $(REFERENCE_TOP)/bma_$(view).lib $(REL)/bma_$(view).lib) \
-	  --same-pins $(REFERENCE_TILE)/bma_tile.lef $(TILE_LEF) \
-	  --report $(CHECKS)/views_vs_release15.txt
+	  --same-file $(REFERENCE_TILE)/bma_tile.lef $(TILE_LEF) \
+	  --report $(CHECKS)/views_vs_$(REFERENCE_NAME).txt
 
-# Path classes of the release's record, timed at today's clock on release
-# 1.5's layouts and on these, in OpenROAD's timer as the flow's last timing
+# Path classes of the release's record, timed at today's clock on the
+# reference release's layouts and on these, in OpenROAD's timer as the flow's last timing
 TILE_PATH_CLASSES := lane_first u_control.lane_first*/CLK g_lane*/D \
   scan_out scan_lockup_*/CLK scan_out* up_inputs up_* */D dn_inputs dn_* */D
 TOP_PATH_CLASSES := sum_first u_correlator.sum_first*/CLK u_correlator.acc_re*/D \
@@ -119,6 +119,6 @@ endef
 .PHONY: path-classes
 path-classes: reference-views-bma timing-bma
 	@mkdir -p $(CHECKS)/path_classes
-	$(call path_class_runs,release15,$(REFERENCE)/build)
+	$(call path_class_runs,$(REFERENCE_NAME),$(REFERENCE)/build)
 	$(call path_class_runs,current,build)
 	@cat $(CHECKS)/path_classes/*.txt
