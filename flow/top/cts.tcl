@@ -477,22 +477,36 @@ dict for {buffer choice} $best_port_taps {
   }
 }
 
+# Sizes whose slew at the registers' clock pins is over the taps' limit are
+# passed over, as for the clock gates' taps: chosen by offset alone, a BUFx3
+# with 46 input registers gave them 105.8 ps at SS after routing.
 if {[llength $port_buffers]} {
   set sizes {}
+  set slews {}
   foreach master $tap_buffers {
     foreach buffer $port_buffers { $buffer swapMaster [$db findMaster $master] }
     dict set sizes $master [port_offsets]
+    foreach buffer $port_buffers {
+      set worst 0.0
+      foreach pin [flop_pins [[[$buffer findITerm Y] getNet] getITerms]] {
+        set worst [expr {max($worst, [rise_slew $pin slow])}]
+      }
+      dict set slews $master $buffer $worst
+    }
   }
   foreach buffer $port_buffers {
     set best ""
     dict for {master offsets} $sizes {
+      if {[dict get $slews $master $buffer] > $tap_slew_limit} continue
       if {$best eq "" || abs([dict get $offsets $buffer]) < abs([dict get $sizes $best $buffer])} { set best $master }
     }
+    if {$best eq ""} { set best [lindex $tap_buffers end] }
     $buffer swapMaster [$db findMaster $best]
   }
   dict for {buffer offset} [port_offsets] {
-    puts [format "port buffer %s (%s): stream registers %.1f ps off the mean at FF" [$buffer getName] \
-      [[$buffer getMaster] getName] $offset]
+    puts [format "port buffer %s (%s): stream registers %.1f ps off the mean at FF, slew %.1f ps at SS" \
+      [$buffer getName] [[$buffer getMaster] getName] $offset \
+      [dict get $slews [[$buffer getMaster] getName] $buffer]]
   }
 }
 
