@@ -33,6 +33,12 @@ clock of 833 ps (the 1.2 GHz grade). They were found on the first layouts at
 the new period and by reading the project's own checks against it. None
 needed an RTL change.
 
+Rows R-39 to R-41 were found in release 2.0 after it was signed off: two
+faults of the top's input framing, found by working the interface's rules
+through the RTL at the ports, and a derate of the top's constraints that the
+timer applied otherwise than the constraints state. Release 2.1 mends all
+three and is laid out again at 833 ps.
+
 The last column names the test or run that covers each row. A row whose
 covering run has not been made yet says so.
 
@@ -218,7 +224,9 @@ covering run has not been made yet says so.
        in the input register. Otherwise it drops the unfinished pair, is
        discarded, and the input hunts with ``s_axis_tready`` low until ENABLE
        is set. Release 1.3 gates the framing state's OR inputs, the start
-       pulse and ``beat_valid`` in metal with seven spare cells.
+       pulse and ``beat_valid`` in metal with seven spare cells. Release 2.1
+       takes ENABLE in the mark's handshake cycle instead and counts the
+       mark's own pair as dropped (R-39).
      - Bench test ``enable_mark``, which fails on release 1.2's RTL and final
        netlist and passes on release 1.3's (``make signoff-faults``, in
        runs/release-1.3.rst).
@@ -436,3 +444,46 @@ covering run has not been made yet says so.
        ``m_axis_tready`` restructure that the path had seemed to call for
        was not made, because no path report at 833 ps calls for it.
      - The path classes table of runs/release-2.0.rst.
+   * - R-39
+     - A write that clears ENABLE, performed in the cycle in which a mark is
+       handed over at a pair boundary, lost the whole pair: ``s_axis_tready``
+       took the mark under ENABLE in that cycle, but the framing applied
+       ENABLE one cycle later, discarded the mark and hunted the other 511
+       beats away, with no count in PAIRS, DROPPED or ERROR.FRAMING.
+       Software can neither avoid that cycle, which the crossing sets, nor
+       see the loss. A mark that cut a pair with ENABLE clear lost its own
+       pair in the same way.
+     - high
+     - ENABLE is caught in a flip-flop beside the input register, so a mark
+       is judged by ENABLE in its handshake cycle, and a boundary mark
+       always starts its pair. A mark taken with ENABLE clear (only possible
+       inside a pair) drops its own pair at beat 1, which DROPPED counts
+       beside the cut pair (rtl/top/bma_axis_in.sv, interface description,
+       Framing and Where requests meet).
+     - Bench tests ``enable_window``, ``enable_mark`` and ``enable_cut``,
+       which fail on release 2.0's RTL and pass on release 2.1's RTL and
+       final netlist (``make signoff-faults``); line mutants of the new
+       lines.
+   * - R-40
+     - A mark that carries TLAST, which the framing rules allow on beats 256
+       and 512 only, started its pair, which was processed (16 words,
+       DROPPED unchanged). Cutting an unfinished pair, it dropped that pair
+       only.
+     - medium
+     - A mark with TLAST starts its pair and drops it at beat 1, so DROPPED
+       counts it and ERROR.FRAMING is set, and a mark that cuts a pair this
+       way drops both. The reference model's framing follows.
+     - Bench test ``mark_last`` and two faults of the framing case, which
+       fail on release 2.0's RTL and pass on release 2.1's RTL and final
+       netlist (``make signoff-faults``); line mutants.
+   * - R-41
+     - The SRAM's derate of 1.10 late and 0.90 early, which the constraints
+       state on top of the 5% OCV, replaced the OCV on the SRAM's arcs,
+       since the timer takes a library cell's own derate in place of the
+       global one: ``clk`` to ``rd_out`` read 239.8 ps at SS where the
+       stated margin gives 251.8 ps.
+     - medium
+     - The constraints set the products, 1.155 and 0.855, on the SRAM's
+       cell (constraints/bma.sdc, Memories). The top laid out again with
+       them reads 251.79 ps late and 186.39 ps early on that arc.
+     - Sign-off's slack check of release 2.1 at SS and FF.

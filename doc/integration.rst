@@ -67,8 +67,8 @@ metal but the pin. A chip of the block alone, read from its LEF and slow
 model with 20 um of free space round it, routed a wire from its edge to each
 of the 208 signal pins with no router marker (``make trial-route-bma``,
 runs/top-signoff-4.rst). The SRAMs have a
-typical view only, so every figure that depends on them carries a 10% derate
-and is an estimate.
+typical view only, so every figure that depends on them carries a derate of
+10% on top of the on-chip variation and is an estimate.
 
 Outline and pins
 ----------------
@@ -150,8 +150,8 @@ offset half a pitch from the corner, each on the nearest strap of its net
 must feed it at least as densely.
 
 Power is measured at TT on the testbench's workload run (``test=workload``):
-10 line pairs at the full input rate in 8,168 ns at 833 ps, with the
-receiver always ready. The activity comes from that run without cell delays, so glitches are
+10 line pairs at the full input rate, in a run of 8,168 ns at 833 ps that
+includes power-up, reset and set-up, with the receiver always ready. The activity comes from that run without cell delays, so glitches are
 not counted. Sign-off counts each tile at the power of its own run and adds
 4 mW to each SRAM on top of what the SRAM's Liberty view charges, as the
 specification's limits ask.
@@ -245,8 +245,10 @@ interface description gives the effects and sequences.
 reset    clock  minimum length  when the block is ready
 ======== ====== =============== =================================================
 rst_n    clk    64 clk cycles   two clk edges after the rise, then 16 more cycles
-                                for the tiles
-presetn  pclk   4 pclk cycles   two pclk edges after the rise
+                                for the tiles; APB accesses from the sixth pclk
+                                edge after the rise
+presetn  pclk   4 pclk cycles   APB accesses whose setup phase is sampled from
+                                the fifth pclk edge after the rise
 ======== ====== =============== =================================================
 
 The constraints bound each reset from its pin to the first synchronizer
@@ -276,11 +278,19 @@ stays set from a pair's first beat until the pair is stored, so STATUS reads
 0 only when no pair is left anywhere in the block, from the input to the
 output buffer.
 
-From release 1.5 a pair takes SCALE in the cycle in which its first beat is
-taken, the cycle in which ENABLE is also sampled, and keeps it while it
-waits in its bank and through processing. SCALE may therefore be written at
-any time. A write serves the pairs whose first beat comes after it, however
-many pairs are still stored or waiting behind a slow receiver. To give a
+Clearing ENABLE stops the input at the next pair boundary. From release 2.1
+every pair that the block takes from the source is either processed or
+counted in DROPPED: a mark taken while ENABLE is clear inside a pair, or a
+mark with TLAST, counts as a dropped pair of its own, and the rest of its
+beats are taken and discarded once ENABLE is set. Up to release 2.0 a mark
+taken at a boundary in the cycle in which a write cleared ENABLE was
+discarded without a count.
+
+From release 1.5 a pair takes SCALE as its first beat is taken, and keeps it
+while it waits in its bank and through processing. SCALE may therefore be
+written at any time. A write serves the pairs whose first beat is taken
+after it, however many pairs are still stored or waiting behind a slow
+receiver. To give a
 particular pair a new SCALE, software writes SCALE before that pair's source
 sends its first beat. Releases 1.0 to 1.4 took SCALE when a pair started
 processing, and software had to clear ENABLE and wait for STATUS to read 0

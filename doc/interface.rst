@@ -54,23 +54,21 @@ Framing
 ~~~~~~~
 
 The input is either inside a pair or hunting for the next one. It hunts after
-a core reset, after every dropped pair and after a pair mark that found
-CTRL.ENABLE at 0.
+a core reset and after every complete or dropped pair.
 
 * While hunting, a beat with ``s_axis_tuser`` at 0 is taken and discarded. A
-  beat with ``s_axis_tuser`` at 1 starts a pair as its beat 1 if ENABLE is 1
-  (see Where requests meet for the cycle in which ENABLE counts).
-* Inside a pair, a beat whose marks differ from the rule above drops the pair.
-  A pair that is dropped adds one to DROPPED and sets ERROR.FRAMING.
-* A beat with ``s_axis_tuser`` at 1 inside a pair drops the unfinished pair,
-  whatever its ``s_axis_tlast``. With ENABLE at 1 the beat is taken as beat 1
-  of a new pair. With ENABLE at 0 it is discarded and the input hunts.
+  beat with ``s_axis_tuser`` at 1 (a mark) is beat 1 of a new pair.
+* Inside a pair, a mark drops the unfinished pair, whatever its
+  ``s_axis_tlast``, and is beat 1 of a new pair.
+* A mark that carries TLAST starts its pair and drops it at beat 1. So does a
+  mark taken while CTRL.ENABLE is 0, which can only happen inside a pair (see
+  Where requests meet). A mark that cuts a pair in either way drops both.
 * Any other fault (TLAST missing on beat 256 or 512, or present on another
-  beat, which is how a short or long line shows) drops the pair at that beat,
-  and the input then hunts.
+  beat, which is how a short or long line shows) drops the pair at that beat.
 
-So while ENABLE is set, a line pair that arrives complete after a truncated
-one is always processed. Dropped pairs give no output.
+A pair that is dropped adds one to DROPPED, sets ERROR.FRAMING and gives no
+output. So while ENABLE is set, a line pair that arrives complete after a
+truncated one is always processed.
 
 Ready
 ~~~~~
@@ -106,8 +104,8 @@ address name      access reset      content
 0x008   SCALE     RW     0          [15:0] phase scale, signed
 0x00C   STATUS    RO     0          [0] a pair is being received or
                                     stored, [1] a pair is being processed,
-                                    [2] output buffer not empty, [4:3] number
-                                    of banks holding a stored pair (0 to 2)
+                                    [2] output buffer not empty, [4:3] stored
+                                    pairs waiting to be processed (0 to 2)
 0x010   ERROR     W1C    0          [0] FRAMING: a pair was dropped,
                                     [1] SEED: a tile reported a late seed
 0x014   PAIRS     RO     0          pairs whose 16th word entered the output
@@ -125,8 +123,8 @@ address name      access reset      content
 0x034   L0W       RO     0          [20:0] check word W of level 0
 ======= ========= ====== ========== ==========================================
 
-ID reads 0x424D0524 in releases 1.5 and 2.0: version 0x05 and
-``LANES = 36``, the size that the design is built at. Each release's version:
+ID reads 0x424D0624 in release 2.1: version 0x06 and ``LANES = 36``, the
+size that the design is built at. Each release's version:
 
 ======== ======= ============ ===============================================
 release  version ID           why
@@ -142,18 +140,21 @@ release  version ID           why
                               and the level check words
 2.0      0x05    0x424D0524   release 1.5's design closed at 833 ps (the
                               1.2 GHz grade), with the same function
+2.1      0x06    0x424D0624   release 2.0 with two framing fixes: ENABLE
+                              counts in a mark's handshake cycle, and a mark
+                              that does not start its pair is counted
 ======== ======= ============ ===============================================
 
 Version 0x04 was not used. Releases 1.5 and 2.0 read the same ID, so the
-register port does not tell the two grades apart. The version bits come from
+register port does not tell those two grades apart. The version bits come from
 eight tie cells rather than from logic, so a metal change can flip any of them
 and a metal-only revision of the block can be told apart from software.
 
 The check words L2P to L0W are defined in the specification (Level results).
 They hold the last pair whose 16th level 0 result has been taken, from the
 cycle after that result until the same cycle of the next pair, which is at
-least 584 ``clk`` cycles (486 ns at 833 ps) after the pair's 16th word has
-been taken from ``m_axis``.
+the earliest the 584th ``clk`` edge after the edge at which the pair's 16th
+word is taken from ``m_axis`` (486 ns at 833 ps).
 Software that reads them after it has taken a pair's last word, and within
 that time, reads that pair's words.
 
@@ -173,27 +174,26 @@ Where requests meet
 
 * ERROR: a bit that hardware sets in the cycle in which a write of 1 clears
   it stays set.
-* SCALE: a pair takes the value that the register holds in the cycle in
-  which its first beat is taken, the cycle in which its marked beat stands
-  in the input register and ENABLE is sampled, and keeps it until its 16th
-  word enters the output buffer. A write performed in that same cycle or
-  later serves later pairs only, so SCALE may be written at any time, also
-  while pairs are stored and waiting. Releases 1.0 to 1.4 took SCALE when
+* SCALE: a pair takes the value that the register holds in the ``clk``
+  cycle after its mark's handshake, in which the mark stands in the input
+  register, and keeps it until its 16th word enters the output buffer. A
+  write performed in that cycle or later serves later pairs only, so SCALE
+  may be written at any time, also while pairs are stored and waiting. Releases 1.0 to 1.4 took SCALE when
   the pair started processing, and software had to drain the block before a
   change.
 * ZERO counts a word in the cycle in which it enters the output buffer.
   PAIRS counts a pair one cycle after its 16th word enters, so a read in that
   one cycle can find a zero word of the pair counted and the pair not yet.
 * CTRL.ENABLE: clearing it stops the input at the next pair boundary. The
-  pair being received finishes, and pairs already stored are processed. A
-  beat with ``s_axis_tuser`` at 1 starts a pair only if ENABLE is 1 in the
-  ``clk`` cycle in which that beat stands in the input register, which is the
-  cycle after its handshake on ``s_axis``. With ENABLE at 0 such a beat still
-  ends an unfinished pair (the pair is dropped, DROPPED counts it and
-  ERROR.FRAMING is set), and the beat itself is discarded. The input then
-  hunts with ``s_axis_tready`` low, so no further beat is taken until ENABLE
-  is set. After that, beats without ``s_axis_tuser`` are taken and discarded
-  until the next mark.
+  pair being received finishes, and pairs already stored are processed.
+  ENABLE counts for a mark in the ``clk`` cycle of the mark's handshake on
+  ``s_axis``. At a boundary ``s_axis_tready`` is formed from ENABLE in that
+  same cycle, so a mark taken there always starts its pair. Inside a pair a
+  mark is taken whatever ENABLE is, and with ENABLE at 0 in its handshake
+  cycle it drops the unfinished pair and its own (Framing), so DROPPED counts
+  two. The input then hunts with ``s_axis_tready`` low, so no further beat is
+  taken until ENABLE is set. After that, beats without ``s_axis_tuser`` are
+  taken and discarded until the next mark.
 * PAIRS, DROPPED, ZERO and the check words: a read returns the value of the clk cycle in which the
   register file takes the request.
 * ERROR.SEED and ERROR.FRAMING are set by hardware only; both are never set
@@ -202,19 +202,18 @@ Where requests meet
   fine and coarse memories of a bank are written only by the input.
 
 For example, if a write that clears ENABLE is performed in the very cycle in
-which a pair mark is handed over at a boundary, the mark is still taken,
-because ``s_axis_tready`` was high. ENABLE reads 0 in the next cycle, so the
-mark is discarded and the pair does not start. The source then sees
-``s_axis_tready`` low until ENABLE is set again, and the rest of its pair is
-taken and discarded while the input hunts.
+which a mark is handed over at a boundary, ENABLE is still 1 in that cycle,
+so the pair starts, is received whole and is processed, and the input stops
+at the boundary after it. A SCALE write performed in that cycle serves the
+same pair, since SCALE is taken one cycle later.
 
-ENABLE is applied to the mark where it enters the framing state's next
-value, the term from which ``s_axis_tready`` is formed, and not to the port
-inputs. The mark and ENABLE's register both settle early in the cycle, while
-the framing checks of the beat in the input register settle late, so the
-gate sits on the early inputs and the output's 376 ps budget keeps the path
-it had. The input register, which takes the late port inputs, stays free of
-logic.
+ENABLE is caught in a flip-flop beside the input register, and that copy,
+with the mark's TLAST, is applied where the mark enters the framing state's
+next value, the term from which ``s_axis_tready`` is formed. The mark and
+these flip-flops settle early in the cycle, while the framing checks of the
+beat in the input register settle late, so the gate sits on the early inputs
+and the output's 376 ps budget keeps the path it had. The input register,
+which takes the late port inputs, stays free of logic.
 
 APB and the clock crossing
 --------------------------
@@ -258,13 +257,16 @@ No port accepts a transfer while the logic behind it is in reset:
 * ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the second ``clk`` edge
   after ``rst_n`` falls until the second ``clk`` edge after it rises.
 * An APB access that finds the bridge in reset, or the core in reset as the
-  bridge sees it, ends at once with PREADY and PSLVERR and has no effect. The
-  bridge sees the core reset about three ``pclk`` cycles late, so an access
-  that starts in the first ``pclk`` cycle after ``rst_n`` rises always ends
-  with PSLVERR. An access started six or more ``pclk`` cycles after ``rst_n``
-  rises proceeds. After ``presetn`` rises, the bridge also takes the core as
-  in reset until its synchronizer has seen otherwise, so an access that starts
-  within four ``pclk`` cycles of that edge ends with PSLVERR too.
+  bridge sees it, ends with PREADY and PSLVERR in its first access cycle, or
+  in its second if the bridge leaves reset as that cycle begins, and has no
+  effect. An access is counted by the ``pclk`` edge that samples its setup
+  phase, the first edge after the reset pin rises being the first. The bridge
+  sees the core reset about three ``pclk`` cycles late, so an access at the
+  first edge after ``rst_n`` rises always ends with PSLVERR, and from the
+  sixth edge an access proceeds. After ``presetn`` rises, the bridge also
+  takes the core as in reset until its synchronizer has seen otherwise, so an
+  access at the first to fourth edge after that rise ends with PSLVERR too,
+  and from the fifth it proceeds.
 * A core reset cuts an output packet short. The receiver sees bit 31 set on
   the next pair's first word and should discard the unfinished packet.
 

@@ -29,12 +29,12 @@ of 1,024 complex samples with 8-bit signed I and Q. We write ``pre[n]`` and
 ``post[n]`` for sample ``n`` of each line, ``0 <= n < 1024``.
 
 A pair arrives on ``s_axis`` as 512 beats, the first of them marked with
-TUSER, and the interface description gives the framing rules. A mark starts a
-pair only if CTRL.ENABLE is 1 in the cycle in which the marked beat stands in
-the input register, one cycle after its handshake, so clearing ENABLE stops
-the input at the next pair boundary. A mark that finds ENABLE at 0 still ends
-an unfinished pair, which is dropped, and is itself discarded. The input then
-takes no beat until ENABLE is set.
+TUSER, and the interface description gives the framing rules. A mark starts
+its pair only if CTRL.ENABLE is 1 in the cycle of the mark's handshake and
+the mark carries no TLAST, so clearing ENABLE stops the input at the next
+pair boundary. Otherwise the mark still ends an unfinished pair, and its own
+pair is dropped at beat 1, so DROPPED counts both. After a mark taken with
+ENABLE at 0 the input takes no beat until ENABLE is set.
 
 Envelope
 ~~~~~~~~
@@ -187,9 +187,8 @@ The output displacement, in 1/256 sample, is::
 
 ``SCALE`` is the signed 16-bit register of that name, so software can match
 either sign convention of the beamformer's Q. A pair takes the SCALE that the
-register holds in the cycle in which its first beat is taken, that is, the
-``clk`` cycle in which its marked beat stands in the input register and
-ENABLE is sampled (one cycle after the beat's handshake). The pair keeps that
+register holds in the ``clk`` cycle after its marked beat's handshake, in
+which that beat stands in the input register. The pair keeps that
 value in its bank and through processing until its 16th word enters the
 output buffer. A SCALE write performed in any later cycle serves later pairs
 only, however long the pair waits in its bank. Releases 1.0 to 1.4 took SCALE

@@ -92,12 +92,13 @@ below.
      - Each lane of each tile wins level 0 in some pair. The sol beat lands
        in 25, 16 and 3 window slots of tiles 1, 2 and 3.
    * - framing
-     - 9, 9 dropped
+     - 11, 12 dropped
      - 0x0200
-     - 37 garbage beats, then good pairs between eight framing faults
+     - 37 garbage beats, then good pairs between ten framing faults
        (short pre line, short post line, TLAST missing on beat 256 or 512,
-       extra TLAST, pair cut by TUSER, TUSER on beat 257, long line).
-     - Nine drops, ERROR.FRAMING set.
+       extra TLAST, pair cut by TUSER, TUSER on beat 257, long line, a
+       mark with TLAST, a pair cut by a mark with TLAST).
+     - Twelve drops, ERROR.FRAMING set.
    * - reset
      - 6
      - 0xFE00
@@ -220,8 +221,8 @@ also reads the check words after each pair (see Release 1.5 bench changes).
        behind it and the input stalls for at least 2,000 cycles with 1,024
        to 1,536 beats taken. Then ready at 40% with long low runs, another
        stop, and three pairs behind a stopped receiver that is let go 59
-       beats before the third pair ends. Then ``enable_window`` (see Line
-       mutants).
+       beats before the third pair ends. Then ``enable_window`` (see Release
+       2.1 bench changes).
    * - ``+test=registers``
      - reset
      - Reset values, reserved bits, unmapped, unaligned and read-only
@@ -241,11 +242,12 @@ also reads the check words after each pair (see Release 1.5 bench changes).
      - ``presetn`` pulses that cut writes and reads at 26 points during
        traffic, SCALE writes cut in each cycle, then traffic again. The
        counters and the stream are not disturbed.
-   * - ``+test=both_reset +verilator+rand+reset+2 +verilator+seed+7``
-     - reset
+   * - ``+test=both_reset +verilator+rand+reset+2 +verilator+seed+7 +then=mark_last``
+     - reset, workload
      - Both resets at their minimum lengths from a random register state,
        and again in mid-traffic. An access in the first ``pclk`` cycle after
-       ``rst_n`` rises ends with PSLVERR.
+       ``rst_n`` rises ends with PSLVERR. Then ``mark_last`` (see Release
+       2.1 bench changes).
 
 designs/bma_tile.json names the same twelve runs on the same testbench, with
 the block's RTL around the tile. The tile under test is
@@ -283,11 +285,12 @@ read::
 ``enable_mark`` cuts a pair with a pair mark while CTRL.ENABLE is clear.
 Pair A of the workload case stops after 100 beats and ENABLE is cleared.
 Pair B then follows with its mark and its other 511 beats back to back. The
-mark must be taken and discarded, A dropped (DROPPED 1, ERROR.FRAMING set),
-and for the next 3,000 cycles no beat may be taken and no word come out,
-with PAIRS at 0 and STATUS at 0. After ENABLE is set again the input hunts,
-taking and discarding the rest of B, and pair C must come out with its 16
-words, leaving PAIRS at 1 and DROPPED at 1. The test then cuts pair E the
+mark must be taken, and both A and B dropped (DROPPED 2, ERROR.FRAMING set;
+up to release 2.0 the mark was discarded and DROPPED read 1), and for the
+next 3,000 cycles no beat may be taken and no word come out, with PAIRS at 0
+and STATUS at 0. After ENABLE is set again the input hunts, taking and
+discarding the rest of B, and pair C must come out with its 16 words,
+leaving PAIRS at 1 and DROPPED at 2. The test then cuts pair E the
 same way while pair D is processed in the other bank. E's bank must be free
 again at once, so after ENABLE is set the 19 hunted beats and pair G must
 be taken with ``s_axis_tready`` never low. On release 1.2's RTL the mark
@@ -314,7 +317,8 @@ Fault tests
 ~~~~~~~~~~~
 
 ``make signoff-faults`` (flow/faults.mk and scripts/checks/fault_tests.py)
-runs both tests on three designs and writes one line a design and test to
+runs the tests of each fix on the release before it, and all of them on the
+design as it stands, and writes one line a design and test to
 build/checks/faults.txt.
 
 .. list-table::
@@ -325,7 +329,17 @@ build/checks/faults.txt.
      - files
      - expected
    * - ``release12_rtl``
-     - release 1.2's RTL, taken from the history (``BASE_RTL_DIR``)
+     - release 1.2's RTL, taken from the history (``BASE_RTL_DIR``), with
+       ``status_busy`` and ``enable_mark``
+     - fail
+   * - ``release14_rtl``
+     - release 1.4's RTL at the bench's version, with ``scale_queue`` and
+       ``zero_corr`` (Release 1.5 bench changes)
+     - fail
+   * - ``release20_rtl``
+     - release 2.0's RTL at the bench's version, with ``enable_mark``,
+       ``enable_cut``, ``enable_window``, ``mark_last`` and ``framing``
+       (Release 2.1 bench changes)
      - fail
    * - ``current_rtl``
      - the RTL as it stands (``TOP_RTL``)
@@ -363,7 +377,10 @@ design and test                     expected  seen
 
 The RTL runs take 1 to 2 s each. On four cores the gate-level
 ``status_busy`` took 2 min 43 s and ``enable_mark`` 22 s on release 1.2's
-netlist.
+netlist. For release 2.1 the target runs 25 runs (the three earlier
+releases' 9, and 8 tests each on the RTL and the final netlist), and on the
+candidate layout all 25 came out as expected, in 18 minutes on a busy
+machine, most of it in the gate-level runs.
 
 Line mutants
 ~~~~~~~~~~~~
@@ -373,7 +390,8 @@ release 1.3 changed, and simulates them without the RTL's assertions. ``make
 signoff-line-mutants`` (scripts/checks/line_mutants.py) applies each mutant
 of tests/cases/line_mutants.txt to a copy of the RTL and runs four tests on
 it in the simulator, assertions included: ``status_busy``, ``enable_mark``,
-``enable_cut`` and ``enable_window``. The unmutated copy must pass all four. A mutant must make a run fail on the bench's checks, or, where its
+``enable_cut``, ``enable_window`` and ``mark_last``. The unmutated copy
+must pass all five. A mutant must make a run fail on the bench's checks, or, where its
 entry gives an assertion's message under ``expect``, make a run fail with
 that message. A mutant that no run can catch gives its reason under
 ``survives`` and must then pass every run, its assertions included. ``make
@@ -384,21 +402,28 @@ assertion expected, which the bench catches on STATUS instead, and block
 mutant 91 listed as a survivor, on which the busy-CORDIC assertion fails.
 The whole target takes 30 to 45 s on four cores.
 
-============================= =========================================== ================
-mutant                        change                                      result
-============================= =========================================== ================
-pair_start_without_enable     ``pair_start`` without ``& enable``         enable_mark
-in_pair_kept_by_mark          ``in_pair_next`` without ``~beat_mark &``   enable_mark
-busy_in_pair_only             ``in_busy`` is ``in_pair`` alone            status_busy
-busy_storing_only             ``in_busy`` is ``storing`` alone            status_busy
-status_bit_low                STATUS bit 0 tied to 0                      status_busy
-drop_on_start                 ``in_drop`` on ``pair_start & in_pair``     enable_mark
-start_on_mark                 ``in_start`` on ``beat_mark``               enable_mark
-flush_on_start                ``flush`` on ``pair_start & in_pair``       enable_cut, banks' check
-beat_valid_on_mark            ``beat_valid`` on ``beat_mark``             enable_window, banks' check
-============================= =========================================== ================
+=============================== ========================================== ========================
+mutant                          change                                     result
+=============================== ========================================== ========================
+pair_start_without_enable       ``pair_start`` without ``stream_enable``   enable_mark
+pair_start_on_late_enable       ``pair_start`` on ``enable``, a cycle late enable_window
+pair_start_on_mark_with_tlast   ``pair_start`` without ``~stream_last``    mark_last
+enable_always_caught            ``stream_enable`` tied to 1                enable_mark
+mark_drop_never                 ``mark_drop`` tied to 0                    enable_mark
+one_drop_a_cycle                DROPPED counts at most one a cycle         enable_mark
+framing_error_without_mark_drop ERROR.FRAMING not set by ``mark_drop``     mark_last
+in_pair_kept_by_mark            ``in_pair_next`` without ``~beat_mark &``  enable_mark
+busy_in_pair_only               ``in_busy`` is ``in_pair`` alone           status_busy
+busy_storing_only               ``in_busy`` is ``storing`` alone           status_busy
+status_bit_low                  STATUS bit 0 tied to 0                     status_busy
+drop_on_start                   ``in_drop`` on ``pair_start & in_pair``    enable_mark
+start_on_mark                   ``in_start`` on ``beat_mark``              enable_mark
+flush_on_start                  ``flush`` on ``pair_start & in_pair``      enable_cut, banks' check
+beat_valid_on_mark              ``beat_valid`` on ``beat_mark``            mark_last, banks' check
+=============================== ========================================== ========================
 
-``drop_on_start`` leaves DROPPED at 0. ``start_on_mark`` keeps the cut
+``drop_on_start`` leaves the cut pair uncounted, so DROPPED reads 1 where
+the mark's own drop and the cut pair make 2. ``start_on_mark`` keeps the cut
 pair's bank held, so the input stalls for 670 cycles while pair D is
 processed.
 
@@ -469,9 +494,10 @@ nothing at the ports, but each of them changes a memory pin:
   pyramid reaches no memory, though its data reach the coarse memory's write
   data pins while the memory is idle. The pyramid keeps no other state from
   one line to the next, since a line's first beat restarts its filters.
-* ``beat_valid_on_mark``: the discarded mark is written as beat 0 of the
-  cut pair's pre line, which the next pair in that bank writes again, and
-  in the pyramid a single beat gives no coarse write.
+* ``beat_valid_on_mark``: a mark that does not start its pair is written as
+  beat 0 of a pre line in a bank that the input does not hold, which the
+  next pair in that bank writes again, and in the pyramid a single beat
+  gives no coarse write.
 
 An equivalence check of the input path as one unit (bma_axis_in and
 bma_banks, the six memories compared at their pins, from a reset) against a
@@ -480,8 +506,8 @@ about 7 s each: the write data of a coarse memory for ``flush_on_start`` and
 the write enable of a fine pre memory for ``beat_valid_on_mark``. The same
 job proves the unmutated netlist in about 4 s. No proof at the pins can
 hold. Each mutant can, however, make the banks' own check ``memory write
-while the input holds no bank`` fail in RTL simulation, and two tests of
-release 1.5's bench reach that:
+while the input holds no bank`` fail in RTL simulation, and two tests reach
+that:
 
 * ``enable_cut`` (after ``framing``): pair A's first 101 beats and pair B
   are queued back to back, and ENABLE is cleared while A streams. A coarse
@@ -490,19 +516,20 @@ release 1.5's bench reach that:
   multiple of 8, and with ``flush_on_start`` the pyramid offers it after the
   bank is given up. ``enable_mark`` holds pair A after 100 beats and clears
   ENABLE before B's mark, so there the pyramid has emptied.
-* ``enable_window`` (after ``backpressure``): with the input idle and ENABLE
-  set, a CTRL write of 0 starts and a single mark is offered ``k`` cycles
-  later, for ``k`` from 0 to 79, and any pair that the mark starts is cut by
-  a second mark. With ``beat_valid_on_mark`` a mark that stands in the input
-  register as ENABLE falls is written with no bank held. DROPPED then counts
-  the 80 cut pairs. The run prints how many marks hit that cycle: 2 in the
-  sign-off's Verilator build at seed 1.
+* ``mark_last`` (after ``both_reset``): a mark with TLAST is taken while
+  the input hunts, and with ``beat_valid_on_mark`` it is written as beat 0
+  with no bank held. Up to release 2.0, ``enable_window`` reached the same
+  write with a mark discarded as ENABLE fell, which the framing of release
+  2.1 no longer has.
 
 ``make signoff-line-mutants`` on release 1.5's RTL: 12 mutants caught, 5 of
 them by the RTL's checks as expected (``flush_on_start`` by ``enable_cut``,
 ``beat_valid_on_mark`` by ``enable_window``), the 2 listed survivors
 (block mutants 5 and 8) passed every run, and the unmutated RTL passed, in
-38 s on eight cores.
+38 s on eight cores. On release 2.1's RTL, with the seven mutants of the
+framing fixes and ``mark_last`` added: 18 mutants caught, 5 by the RTL's
+checks as expected (``beat_valid_on_mark`` now by ``mark_last``), the 2
+listed survivors passed every run, and the unmutated RTL passed.
 
 Release 1.5 bench changes
 -------------------------
@@ -552,8 +579,9 @@ ones::
 The registers hold a pair from just before its last word until at least
 584 cycles after that word has been taken from ``m_axis`` (interface
 description, Registers). Six reads of six ``pclk`` cycles each take 180 ns,
-about 216 ``clk`` cycles at 833 ps, and in the twelve runs the reads ended at
-most 252 cycles after the pair's last word (table below). A check whose reads
+about 216 ``clk`` cycles at 833 ps, and in the twelve runs of release 2.1's
+bench the reads ended at most 270 cycles after the pair's last word (table
+below, the simulator at 833 ps, seed 1). A check whose reads
 end more than 584 cycles after the last word, or that a core reset reaches
 before its reads end, fails as a bench error. A pair that a core reset cuts
 before its 16th word is not complete and has no check. Both bench errors
@@ -569,22 +597,22 @@ reads is longest in apb_reset, where they can wait behind an access that a
 ``presetn`` pulse cuts, and in status_busy, where they wait for a STATUS
 read.
 
-================================= ============== ======================
-run                               pairs checked  latest end of reads
-================================= ============== ======================
-``workload``                      10             193 cycles
-``random``                        8              192
-``extreme``, ``scale_queue``      8              193
-``negscale``, ``status_busy``     44             224
-``special``, ``enable_mark``      8              193
-``framing``                       9              193
-``backpressure``                  13             193
-``core_reset``, ``zero_corr``     9              192
-``apb_reset``                     6              252
-``both_reset``                    2              190
-``registers``                     8              193
-``lanes``                         62             193
-================================= ============== ======================
+=================================== ============= ===================
+run                                 pairs checked latest end of reads
+=================================== ============= ===================
+``workload``                        10            218 cycles
+``random``                          8             218
+``extreme``, ``scale_queue``        8             217
+``negscale``, ``status_busy``       44            253
+``special``, ``enable_mark``        8             218
+``framing``, ``enable_cut``         12            218
+``backpressure``, ``enable_window`` 24            218
+``core_reset``, ``zero_corr``       9             218
+``apb_reset``                       6             270
+``both_reset``, ``mark_last``       4             217
+``registers``                       8             218
+``lanes``                           62            218
+=================================== ============= ===================
 
 ZERO and the register map
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -770,6 +798,65 @@ expected words change with the model where a correlation is zero.
        12'h0FC, 12'h104, 12'h108, 12'h110, 12'h204,``
      - 0x01C, 0x020 and 0x024 are ZERO, L2P and L2W now, and are checked
        as read-only registers. 0x038, 0x03C and 0x044 take their places.
+
+Release 2.1 bench changes
+-------------------------
+
+Release 2.1 changes two framing rules (interface description, Framing and
+Where requests meet). ENABLE counts for a mark in the cycle of its
+handshake, so a mark taken at a boundary always starts its pair, and a mark
+that does not start its pair (it carries TLAST, or was taken inside a pair
+with ENABLE clear) drops its own pair at beat 1, which DROPPED counts beside
+the pair that it cuts. The bench checks both at the ports, and release 2.0's
+RTL fails each test below on its own check.
+
+The framing case gains a pair whose mark carries TLAST and a pair cut by
+such a mark, so it holds 11 good pairs and 12 drops. ``enable_mark`` and
+``enable_cut`` now expect DROPPED to count two where a cutting mark finds
+ENABLE clear. ``enable_window`` is rewritten, and ``mark_last`` is new. It
+follows ``both_reset``, so the sign-off keeps its twelve runs.
+
+``enable_window`` first finds, at the ports, the ``clk`` cycle in which the
+register file performs a CTRL write. The bench marks the ``pclk`` edge that
+samples the write's setup phase, and the first ``clk`` edge after it ends
+the access cycle. At an idle boundary ``s_axis_tready`` follows ENABLE from
+the cycle after the write, so eight writes of 0 and 1 at random spacing give
+the write's lag behind the access cycle, and any two that disagree fail the
+test (2 cycles in every write, at every seed tried). The test then offers a
+mark in the cycle before, in and after the write of 0, first at a boundary
+and then cutting a pair of 100 beats, with the next pair behind it, and
+judges each mark by ENABLE in its handshake cycle. A boundary mark must
+bring its whole pair in with no stall, its 16 words must come out, and the
+input must then stay stopped for 200 cycles. A cutting mark that found
+ENABLE set must do the same and add one to DROPPED, and one that found it
+clear adds two and stops the input at once. PAIRS, DROPPED and ERROR are
+read after each step, and the test fails unless a boundary mark and a
+cutting mark were both taken in the cycle of the write.
+
+``mark_last`` holds the receiver off until the end, so that a word of a
+dropped pair would wait on ``m_axis``. A mark with TLAST is taken while the
+input hunts: DROPPED 1, ERROR.FRAMING set, PAIRS 0 and STATUS[0] 0, then the
+other 511 beats are taken at full rate and no word comes out, and a good
+pair is counted. Pair 2 is then cut after 100 beats by a mark with TLAST:
+DROPPED 3, ERROR.FRAMING set, STATUS[0] 0, the rest is hunted away and pair
+4 comes in with no stall. At the end PAIRS is 2 and only the words of pairs
+1 and 4 come out.
+
+On release 2.0's RTL (at the bench's version, ``make signoff-faults``) the
+first errors are::
+
+    enable_mark: DROPPED reads 00000001 after a pair mark with ENABLE clear, expected 00000002
+    enable_cut: DROPPED reads 00000001 after pair A was cut with ENABLE clear, expected 00000002
+    enable_window: pair 2 stopped after 1 beats, boundary mark in cycle 3468, write in 3468
+    mark_last: DROPPED reads 00000000 after a pair mark with TLAST while hunting, expected 00000001
+    framing: pair 9 word 0: expected 81b1fd3e, got 80ec0b27 (disp -706/2855, SAD 433/236, error 0/0, first 1/1)
+
+Each line is the end of the first ``BENCH ERROR`` line of the run's log in
+build/checks/faults/release20_rtl, the test's name put in front where the
+bench leaves it out. ``enable_window`` and
+``mark_last`` also pass on release 2.1's RTL and fail on release 2.0's at
+seeds 2, 3, 5, 7, 11, 13, 17 and 23. Run alone, each test takes 1 to 2 s in
+the simulator, and the twelve runs took 19.3 s one after another.
 
 Coverage and mutants
 --------------------

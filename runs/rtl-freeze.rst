@@ -226,3 +226,31 @@ delay line of the top's clock tree closed the first (design review R-33 and
 R-38, runs/release-2.0.rst). The restructure of the output buffer's
 ``m_axis_tready`` logic was therefore not made, and the RTL stays frozen at
 commit c47dfe6.
+
+Change for release 2.1
+----------------------
+
+Two faults of the top's input framing, found after release 2.0 was signed
+off (design review R-39 and R-40), change ``bma_axis_in`` and the register
+file. ENABLE is caught in a flip-flop beside the input register, so a mark
+is judged by ENABLE in its handshake cycle, as ``s_axis_tready`` already
+judged it at a boundary. A mark that does not start its pair, because it
+carries TLAST or was taken inside a pair with ENABLE clear, now drops its
+own pair at beat 1: a second pulse, ``in_drop_mark``, adds to DROPPED and
+sets ERROR.FRAMING beside the drop of the pair that the mark cuts. The
+version ties become 0x06. The tile's RTL did not change, and its layout
+stays release 2.0's.
+
+=========== ==================================================== ==============
+commit      change                                               finding
+=========== ==================================================== ==============
+6b0d226     ``stream_enable`` beside the input register;         R-39, R-40
+            ``pair_start`` and ``mark_drop`` from it and the
+            mark's TLAST; ``in_drop_mark`` to the register file
+e8053f6     Version ties at 0x06.                                release 2.1's
+                                                                 ID
+=========== ==================================================== ==============
+
+The change adds two flip-flops to the top. The runs on the changed RTL are
+in the test plan (Release 2.1 bench changes) and in runs/release-2.1.rst. The
+RTL is frozen again at commit e8053f6, the last change under rtl/.
