@@ -37,7 +37,8 @@ Rows R-39 to R-41 were found in release 2.0 after it was signed off: two
 faults of the top's input framing, found by working the interface's rules
 through the RTL at the ports, and a derate of the top's constraints that the
 timer applied otherwise than the constraints state. Release 2.1 mends all
-three and is laid out again at 833 ps.
+three and is laid out again at 833 ps. Row R-42 was found on its first
+layout.
 
 The last column names the test or run that covers each row. A row whose
 covering run has not been made yet says so.
@@ -487,3 +488,14 @@ covering run has not been made yet says so.
        cell (constraints/bma.sdc, Memories). The top laid out again with
        them reads 251.79 ps late and 186.39 ps early on that arc.
      - Sign-off's slack check of release 2.1 at SS and FF.
+   * - R-42
+     - The top's stream port clock buffers were sized for their registers'
+       arrival alone. On release 2.1's first layout ``clk_port_0`` was a
+       BUFx3 for 46 input registers, whose clock pins saw 105.8 ps of slew
+       at SS, against the 80 ps target.
+     - medium
+     - A size whose slew at the registers' clock pins is over the 60 ps
+       tap limit is passed over (flow/top/cts.tcl), as for the clock gates'
+       taps. ``clk_port_0`` became a BUFx8, and flat timing read 72.9 ps.
+     - ``make signoff-timing-bma`` (flat timing) and the flow's last timing
+       of the top.

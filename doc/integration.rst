@@ -7,10 +7,12 @@ feed it, time it and drive it from software. Ports and registers are in the
 interface description, and the floorplan description derives the sizes
 quoted here.
 
-The notes describe release 2.0, the 1.2 GHz grade, which is release 1.5's
-design with both levels laid out again for a ``clk`` period of 833 ps.
-Function, pins, outline and ID are release 1.5's, and the section Speed
-grades explains how the chip team tells the two apart. Release 1.5 was a
+The notes describe release 2.1, the 1.2 GHz grade. It is release 2.0 with
+two fixes of the input framing (see Software and Release 2.1), with the top
+laid out again at a ``clk`` period of 833 ps on release 2.0's tile. Pins and
+outline are release 2.0's, and ID reads 0x424D0624. Release 2.0 was release
+1.5's design with both levels laid out again for 833 ps, and the section
+Speed grades explains how the chip team tells the releases apart. Release 1.5 was a
 base-layer revision of the top for function on release 1.4's tile. From
 release 1.4 a chip team sees a new rule for SCALE, the ZERO register and the
 check words of each level for software (see Software), ID 0x424D0524, and
@@ -320,7 +322,8 @@ hold the pair whose 16 words were last taken for at least 584 cycles after
 its 16th word is taken from ``m_axis``, so a driver that reads them right
 after a pair's last word reads that pair's words. The six reads take about
 0.2 us of APB time (seven ``pclk`` cycles each), well inside the 0.49 us
-that 584 cycles last at 833 ps. ID reads 0x424D0524 in releases 1.5 and 2.0.
+that 584 cycles last at 833 ps. ID reads 0x424D0624 in release 2.1, and
+0x424D0524 in releases 1.5 and 2.0.
 
 Routing over the macro
 ----------------------
@@ -426,23 +429,26 @@ release version ID          layers
                             release 1.4's tile
 2.0     0x05    0x424D0524  new base layers and metal of both levels,
                             the 1.2 GHz grade of release 1.5
+2.1     0x06    0x424D0624  new base layers and metal of the top,
+                            release 2.0's tile
 ======= ======= =========== =========================================
 
 Release 1.4 kept version 0x03, because its testbench was held at release
 1.3's and checked ID 0x424D0324 in every test, so software cannot tell
 release 1.4 from release 1.3 by ID. Release 1.5 has its own testbench and
 reads 0x05. Version 0x04 was not used. Release 2.0 keeps 0x05, because the
-version names the function revision and not the speed grade.
+version names the function revision and not the speed grade. Release 2.1
+changes what DROPPED counts and which pairs start, so it reads 0x06.
 
 The cells stand fixed in one row at y = 232.74 um, from bit 0 at x = 22.63 um
-to bit 7 at x = 23.76 um, 0.162 um apart. Release 1.5 places each as its bit
-of 0x05 reads:
+to bit 7 at x = 23.76 um, 0.162 um apart. Release 2.1 places each as its bit
+of 0x06 reads:
 
 ===== ========= ============
 bit   cell      x (um)
 ===== ========= ============
-0     TIEHIx1   22.626
-1     TIELOx1   22.788
+0     TIELOx1   22.626
+1     TIEHIx1   22.788
 2     TIEHIx1   22.950
 3     TIELOx1   23.112
 4     TIELOx1   23.274
@@ -452,56 +458,88 @@ bit   cell      x (um)
 ===== ========= ============
 
 A bit is changed by moving its net's connection from its own cell's output
-to the output of a cell of the other value in the row (bits 0 and 2 for a 1,
+to the output of a cell of the other value in the row (bits 1 and 2 for a 1,
 any other bit for a 0), or of the nearest cluster's tie cell. ``make
 signoff-version`` traces each bit of the final netlist to its own tie cell
 and reads ID in simulation as built and with the tie of bit 2 swapped. It
 passed on the release 1.5 candidate's netlist, after the flow was made to
-hold each version cell's net (design review R-30).
+hold each version cell's net (design review R-30), and passes on release
+2.1's.
 
 Speed grades
 ------------
 
-Release 2.0 is the 1.2 GHz grade. Both levels are closed at a ``clk``
-period of 833 ps at SS, 0.63 V and 100 C with OCV, and for hold at FF.
+Release 2.1 is the 1.2 GHz grade. Both levels are closed at a ``clk``
+period of 833 ps at SS, 0.63 V and 100 C with OCV, and for hold at FF. It
+replaces release 2.0, the grade's first release, whose framing it mends.
 Release 1.5 stays the 1.0625 GHz grade (941 ps), and its views are built
-from its own commit, 28bd929, with that commit's Makefile. The two releases
-have the same function, pins, outline and ID, so software cannot tell them
-apart. The chip team tells them apart by the views:
+from its own commit, 28bd929, with that commit's Makefile. All three have
+the same pins and outline. Software tells release 2.1 from the other two by
+ID (0x424D0624), but cannot tell release 2.0 from release 1.5. The chip team
+tells them apart by the views:
 
-=============== ============================== ==============================
-view            release 2.0                    release 1.5
-=============== ============================== ==============================
-manifest        first line ``# Sericite-BMA    no grade line
-                release 2.0, 1.2 GHz grade,
-                clk 0.833 ns``
-GDS             text ``SERICITE-BMA 2.0        no label
-                1200MHz`` in the top cell
-                ``bma``, layer 101/0
-Liberty         arcs of the 833 ps layouts     arcs of the 941 ps layouts
-LEF             the same file                  the same file
-=============== ============================== ==============================
+=============== ====================== ====================== ==============
+view            release 2.1            release 2.0            release 1.5
+=============== ====================== ====================== ==============
+manifest        first line             first line             no grade line
+                ``# Sericite-BMA       ``# Sericite-BMA
+                release 2.1, 1.2 GHz   release 2.0, 1.2 GHz
+                grade, clk 0.833 ns``  grade, clk 0.833 ns``
+GDS             text ``SERICITE-BMA    text ``SERICITE-BMA    no label
+                2.1 1200MHz`` in the   2.0 1200MHz``
+                top cell ``bma``,
+                layer 101/0
+Liberty         arcs of release 2.1's  arcs of release 2.0's  arcs of the
+                top at 833 ps          layouts at 833 ps      941 ps layouts
+LEF             the same file          the same file          the same file
+=============== ====================== ====================== ==============
 
 The label sits on the kit's TEXT layer, which neither DRC nor LVS reads, so
 it adds no shape and names no net. The Liberty views keep their file,
 library and cell names (``bma_slow`` and ``bma_fast``, cell ``bma``), so
 only their arcs show the grade. ``make compare-views-bma`` builds release
-1.5's views from its commit in build/release-1.5 and checks that the
-block's LEF equals release 1.5's line for line and that every pin of the
-tile's LEF (direction, use, layer and shapes) is unchanged. Its report
-(build/checks/views_vs_release15.txt) lists the largest arc change of every
-pin at SS and FF. On the first 2.0
-layouts every pin of both views changes.
+2.0's views from its commit in build/release-2.0 and checks that the
+block's LEF equals release 2.0's line for line and that the tile's LEF is
+release 2.0's byte for byte. Its report
+(build/checks/views_vs_release-2.0.txt) lists the largest arc change of
+every pin at SS and FF (see Release 2.1).
 
-The 2.0 block also serves at 1.0625 GHz. At 941 ps each setup path of the
+The 2.1 block also serves at 1.0625 GHz. At 941 ps each setup path of the
 block has 108 ps more than it was closed with, and the hold checks do not
 depend on the period. A chip that runs ``clk`` at 1.0625 GHz with release
-2.0 times it against release 2.0's own views and balances its tree to that
+2.1 times it against release 2.1's own views and balances its tree to that
 release's mean register clock arrival (see Clock).
 
 The power, clock arrival, IR drop and reserve figures in these notes are
-release 2.0's, from its candidate's runs at 833 ps, unless the text with a
+release 2.1's, from its candidate's runs at 833 ps, unless the text with a
 table names another release.
+
+Release 2.1
+-----------
+
+Release 2.1 changes the top's input framing at two points and keeps release
+2.0's tile layout byte for byte. A mark is judged by CTRL.ENABLE in the
+cycle of its handshake, so a write that clears ENABLE in the cycle in which
+a mark is taken at a boundary no longer loses the whole pair. A mark that
+does not start its pair, because it carries TLAST or was taken inside a pair
+with ENABLE clear, drops its own pair at beat 1, and DROPPED counts it
+beside the pair that it cuts (interface description, Framing). Software that
+compares PAIRS and DROPPED with the pairs it sent now finds every pair that
+the block took. ID reads 0x424D0624.
+
+The top is synthesized, placed, clocked and routed again, with the SRAMs'
+derate applied as the constraints state it: 1.155 late and 0.855 early on
+the SRAM's cell delays, the 10% of a typical-only view on top of the 5% OCV
+(release 2.0 applied 1.10 and 0.90 in place of the OCV). Nothing changes at
+the pins: the block's LEF equals release 2.0's (``make compare-views-bma``,
+0 lines differ). The Liberty views differ at every pin, since the top's tree
+and port registers were placed and balanced again. Compared on the first
+entry of each table at SS, the arcs of ``apb_prdata`` move by up to 135 ps
+and those of ``apb_psel`` by up to 104 ps (both on ``pclk``, whose period is
+5 ns), those of ``m_axis_tdata``, ``s_axis_tdata`` and ``s_axis_tready`` by
+up to 33 ps, and those of ``clk`` by up to 14 ps. A chip that timed release 2.0 must
+time release 2.1 again against its own views and balance its tree to the
+new mean arrival (see Clock).
 
 Release 1.5
 -----------

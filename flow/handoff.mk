@@ -100,8 +100,10 @@ TOP_PATH_CLASSES := sum_first u_correlator.sum_first*/CLK u_correlator.acc_re*/D
   products u_correlator.aligned_post*/CLK u_correlator.product_*/D \
   cordic_step u_cordic.step*/CLK u_cordic.x*/D \
   m_axis_tready m_axis_tready u_output.*/D s_axis s_axis_* u_axis_in.*/D \
-  s_axis_tready u_axis_in.*/CLK s_axis_tready
-TOP_HOLD_CLASSES := m_axis_tready m_axis_tready u_output.*/D s_axis s_axis_* u_axis_in.*/D
+  s_axis_tready u_axis_in.*/CLK s_axis_tready \
+  sram_read u_banks.*u_macro/clk u_banks.*read_data*/D
+TOP_HOLD_CLASSES := m_axis_tready m_axis_tready u_output.*/D s_axis s_axis_* u_axis_in.*/D \
+  sram_write u_banks.*write_data_q*/CLK u_banks.*u_macro/wd_in*
 
 # $(call path_classes,DESIGN,BUILD_ROOT,CORNER,SPEF,SIDE,CLASSES,REPORT)
 path_classes = env FLOW_DESIGN=$(1) FLOW_BUILD=$(2)/$(if $(filter top,$(1)),bma,bma_tile) \

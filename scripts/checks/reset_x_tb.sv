@@ -5,7 +5,7 @@ module reset_x_tb;
 
   localparam int RESET_CYCLES = 80;
   localparam int IDLE_CYCLES = 200;
-  localparam logic [31:0] ID = 32'h424D_0524;
+  localparam logic [31:0] ID = 32'h424D_0624;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
