@@ -158,27 +158,28 @@ not counted. Sign-off counts each tile at the power of its own run and adds
 4 mW to each SRAM on top of what the SRAM's Liberty view charges, as the
 specification's limits ask.
 
-=============================== =========== =========== ===========
-part                            release 1.3 release 1.5 release 2.0
-=============================== =========== =========== ===========
-clock                           941 ps      941 ps      833 ps
-16 tiles                        37.30 mW    32.10 mW    37.62 mW
-top's own cells                 8.56 mW     8.47 mW     9.53 mW
-6 SRAMs, Liberty view           17.96 mW    6.53 mW     7.25 mW
-6 SRAMs, added by the limits    24.00 mW    24.00 mW    24.00 mW
-block                           87.82 mW    71.10 mW    78.40 mW
-=============================== =========== =========== ===========
+=============================== =========== =========== =========== ===========
+part                            release 1.3 release 1.5 release 2.0 release 2.1
+=============================== =========== =========== =========== ===========
+clock                           941 ps      941 ps      833 ps      833 ps
+16 tiles                        37.30 mW    32.10 mW    37.62 mW    37.62 mW
+top's own cells                 8.56 mW     8.47 mW     9.53 mW     9.53 mW
+6 SRAMs, Liberty view           17.96 mW    6.53 mW     7.25 mW     7.24 mW
+6 SRAMs, added by the limits    24.00 mW    24.00 mW    24.00 mW    24.00 mW
+block                           87.82 mW    71.10 mW    78.40 mW    78.39 mW
+=============================== =========== =========== =========== ===========
 
 The release 1.3 figures are those of its release run (runs/power-1.rst gives
-them by unit), and the release 1.5 and 2.0 figures those of their
-candidates' sign-off runs. In release 2.0 each tile draws 2.351 mW, 0.848 mW
-of it in its clock tree and gates. At 1.2 GHz the same work takes 833/941 of
+them by unit), and the release 1.5, 2.0 and 2.1 figures those of their
+candidates' sign-off runs. In releases 2.0 and 2.1 each tile draws 2.351 mW,
+0.848 mW of it in its clock tree and gates, and release 2.1's top draws
+within 0.01 mW of release 2.0's. At 1.2 GHz the same work takes 833/941 of
 the time, so every figure but the limits' 24 mW rises by about 13%; the rest
 of the rise is the cells that repair added at the shorter period
 (runs/release-2.0.rst gives the table by unit and threshold voltage). A
-chip that runs the 2.0 block at 1.0625 GHz draws about release 1.5's power.
+chip that runs the 2.1 block at 1.0625 GHz draws about release 1.5's power.
 
-Release 1.4 made two savings, which release 2.0 keeps. Each SRAM's clock
+Release 1.4 made two savings, which releases 2.0 and 2.1 keep. Each SRAM's clock
 runs only in cycles with a request, and the SRAM's view charges 1.345 pJ on
 every clock edge, so an SRAM's clock power follows its accesses. On the
 workload at 1.2 GHz a coarse SRAM draws 0.77 mW and a fine one 1.43 mW by
@@ -200,10 +201,11 @@ VDD drop        0.259%         1.540%         1.80%
 VSS drop        0.274%         1.467%         1.74%
 =============== ============== ============== ==============
 
-The drops are those of the release 2.0 candidate's sign-off runs, which count
+The drops are those of the release 2.1 candidate's sign-off runs, which count
 each tile at 2.351 mW and each SRAM at its Liberty power plus 4 mW (4.77 mW
 coarse, 5.43 mW fine). The top's worst points lie at the SRAM block.
-Release 1.5 read 1.49% and 1.59% at the top, and release 1.3 2.09%.
+Release 2.0 read the same at the top, release 1.5 1.49% and 1.59%, and
+release 1.3 2.09%.
 
 Clock
 -----
@@ -212,8 +214,8 @@ Clock
 the tiles' trees. The beamformer and the scan converter trade data with the
 macro from their own trees, so the chip must balance its ``clk`` tree to the
 macro's register clock arrival. The table gives it from the ``clk`` pin, over
-all 71,314 flip-flops of the block, tiles included, on the routed and
-extracted layout (``make signoff-timing-bma`` on the release 2.0 candidate's
+all 71,316 flip-flops of the block, tiles included, on the routed and
+extracted layout (``make signoff-timing-bma`` on the release 2.1 candidate's
 layout). Arrival is the middle of the early and late arrival; the latest
 late arrival is the insertion delay, which the requirement limits to 595 ps
 at SS.
@@ -221,13 +223,14 @@ at SS.
 ============ ======== ====== ====== ====== ========= ======
 corner       earliest mean   latest skew   insertion limit
 ============ ======== ====== ====== ====== ========= ======
-SS           459.7    471.4  505.0  45.3   539.0     595
-FF           279.5    304.8  311.7  32.2   332.8
+SS           459.2    472.7  498.7  39.5   532.7     595
+FF           279.0    305.8  316.3  37.3   337.4
 ============ ======== ====== ====== ====== ========= ======
 
 The chip's tree should deliver ``clk`` to the registers that talk to the
-macro at the mean, 471.4 ps after its own ``clk`` pin at SS and 304.8 ps at
-FF. Release 1.5's mean at SS was about 460 ps, and release 1.3's 498.0 ps,
+macro at the mean, 472.7 ps after its own ``clk`` pin at SS and 305.8 ps at
+FF. Release 2.0's mean at SS was 471.4 ps, release 1.5's about 460 ps, and
+release 1.3's 498.0 ps,
 so a chip tree balanced to an earlier release must be balanced again. The stream port budgets (424 ps in,
 376 ps out, minimum 0 ps both ways) count from the macro's mean register
 clock arrival, which the Liberty view includes in its arcs, and the Liberty
@@ -378,16 +381,16 @@ every copy.
 
 The spares stand in clusters of 22 cells on a regular grid over each level's
 standard-cell rows (the floorplan description, ECO reserve, gives the grid
-and its derivation). Release 2.0 places the reserve of both levels afresh
-with their new layouts, and every spare is unused. The figures are those of
-the release 2.0 candidate's layouts (``make signoff-spares-tile`` and
-``signoff-spares-bma``):
+and its derivation). Release 2.1 places the top's reserve afresh with its
+new layout and keeps release 2.0's tile, and every spare is unused. The
+figures are those of the release 2.1 candidate's layouts (``make
+signoff-spares-tile`` and ``signoff-spares-bma``):
 
 ============ ========= =========== ========= ========= ==========================
 level        clusters  spare cells area      share     farthest logic cell
 ============ ========= =========== ========= ========= ==========================
 bma_tile     17        374         41.1 um2  1.25%     19.1 um
-bma (top)    52        1,144       125.9 um2 3.39%     18.6 um
+bma (top)    52        1,144       125.9 um2 3.40%     18.6 um
 ============ ========= =========== ========= ========= ==========================
 
 The share is of the level's cell area, and the rules ask for at least 1%
@@ -613,13 +616,13 @@ Known limits and open items
   so it reads output budgets short by that register's on-chip variation (31
   ps on the tile's scan outputs at SS). Those paths keep more margin than
   sign-off needs.
-* The clock slew in flat timing is 79.2 ps at SS, against the 80 ps that
+* The clock slew in flat timing is 72.9 ps at SS, against the 80 ps that
   the constraints allow, at the input of one of the top's stream port clock
-  buffers. Sign-off's clock slew, at TT, is 51.4 ps.
+  buffers (``clk_port_7``). Sign-off's clock slew, at TT, is 37.7 ps.
 * Two fixes that the power record found were not made. Gating the top's
   3,175 ungated flip-flops would save about 2.8 mW, and holding the SAD
   lanes' operands outside search 0.3 mW at most (runs/power-1.rst). The
-  80 mW target is met without them at 1.2 GHz (78.40 mW), and gating the stream boundary
+  80 mW target is met without them at 1.2 GHz (78.39 mW), and gating the stream boundary
   registers would move the block's mean register clock, from which the
   port budgets count.
 * The SRAMs have a typical view only and no layout in the kit; the GDS holds
@@ -630,7 +633,12 @@ Known limits and open items
   ``scan_en`` at 0, and the nine scan outputs are not compared. In release
   1.4 every other output, register and SRAM input is proved. Release 1.3's
   proof of its metal revision left 224 of 14,895 compare points to 20,000
-  random cycles.
+  random cycles, and release 2.1's proof of the block's netlist 216 of
+  15,817.
 * The check words of a level that holds a late-seed result (ERROR.SEED set)
   are undefined, because the tile leaves such a result's SAD and lane
   undefined. No workload of the test bench has a late seed.
+* The bench covers 99.52% of the block's lines and 98.78% of its branches
+  at 833 ps, against 99.81% and 99.27% at 941 ps. The lines left unreached
+  at the shorter period (bma_banks.sv:98 to 100, a pair stored in the cycle
+  in which another starts) were not looked into.

@@ -858,6 +858,15 @@ bench leaves it out. ``enable_window`` and
 seeds 2, 3, 5, 7, 11, 13, 17 and 23. Run alone, each test takes 1 to 2 s in
 the simulator, and the twelve runs took 19.3 s one after another.
 
+On the release 2.1 candidate the block's sign-off passes the bench,
+coverage and mutant checks with these runs. Lines reach 99.52% (1,036 of
+1,041, with the new lines) and branches 98.78% (406 of 411), short of the
+same points as at release 2.0, and mutants are caught 26 of 30 and 17 of 20
+in control logic, the survivors making the same changes as before (now
+numbered 5, 7, 8, 10, 92, 95 and 105). The tile's sign-off, which runs the
+same twelve runs around it, covers all of the tile's lines and branches and
+catches 28 of 30 and 17 of 20.
+
 Coverage and mutants
 --------------------
 

@@ -2,19 +2,19 @@ name,figure,value
 bma,bench_cycles_per_pair,854
 bma,bench_steady_from_ns,1866.3
 bma,bench_steady_to_ns,7557.4
-bma,cell_area_um2,3713.35
+bma,cell_area_um2,3701.72
 bma,core_area_um2,118564
 bma,die_area_um2,119357
-bma,excepted_endpoints,1667
+bma,excepted_endpoints,1669
 bma,exceptions,11
-bma,hold_slack_ns,0.01233
+bma,hold_slack_ns,0.012122
 bma,max_delays_ns,15.833
 bma,period_ns,0.833
-bma,power_mw,78.3978
-bma,setup_slack_ns,0.059876
-bma,synth_cells,20494
-bma,timed_endpoints,22613
-bma,wire_length_um,159275
+bma,power_mw,78.3926
+bma,setup_slack_ns,0.065274
+bma,synth_cells,20573
+bma,timed_endpoints,22621
+bma,wire_length_um,158336
 bma_tile,bench_cycles_per_pair,854
 bma_tile,bench_steady_from_ns,1866.3
 bma_tile,bench_steady_to_ns,7557.4
