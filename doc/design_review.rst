@@ -349,8 +349,8 @@ covering run has not been made yet says so.
        notes' known limits.
      - No case has a late seed (model/gen_cases.py refuses one).
    * - R-29
-     - STATUS[4:3] is the number of banks that hold a stored pair (0 to 2),
-       not one bit a bank, so two stored pairs read 2'b10.
+     - STATUS[4:3] is the number of stored pairs waiting to be processed
+       (0 to 2), not one bit a bank, so two stored pairs read 2'b10.
      - low
      - The interface description says it is a count.
      - ``test=registers`` checks STATUS[4:3] non-zero with one pair stored;

@@ -216,9 +216,9 @@ power of the workload. The tile is fed over its M5 straps as ideal sources,
 and the top at the chip's feed points, one on an M9 strap of each net at
 every point of a 50 um grid (signoff/bma_power.toml, written by
 scripts/power_sources.py from the routed top), with each tile drawing the
-power of its own run. The table gives the figures of the release 2.0
-candidate's sign-off runs, with each tile at 2.351 mW. Release 1.5's read
-1.49% and 1.59% at the top, and release 1.3's top, which counted each SRAM
+power of its own run. The table gives the figures of the release 2.1
+candidate's sign-off runs, with each tile at 2.351 mW, the same as release
+2.0's. Release 1.5's read 1.49% and 1.59% at the top, and release 1.3's top, which counted each SRAM
 at 6.99 mW and each tile at 2.33 mW, 2.09%.
 
 =============== ============== ============== ==============
@@ -348,7 +348,7 @@ at least 80 ps from pin to register, because the tile constraints set the
 input minimum delay to -80 ps. With about 35 ps of clock-to-output the data
 takes 115 ps, against 40 ps of skew, 8 ps of uncertainty, 16 ps of hold and
 33 ps of OCV (5% of the 330 ps of clock path that the two tiles do not share),
-97 ps in all. In the flat timing of release 2.0's routed block, each
+97 ps in all. In the flat timing of release 2.1's routed block, each
 tile's port registers lie within 3.1 ps of their tile's mean at SS and 3.0
 ps at FF.
 

@@ -71,6 +71,13 @@ tile, 2.0 candidate, whole        PASS        +21.7  0     +12.6  0        0    
 top, 2.0 candidate, whole         FAIL        +59.9  0     +12.3  0        0     3,713     release-2.0.rst
 top, flat on the 2.0 candidate    routed      +34.7  0     +12.2  0        n/a   n/a       make signoff-timing-bma
 release 2.0, clean make signoff   PASS        +59.9  0     +12.3  0        0     3,713     release-2.0.rst
+top 2.1, first layout              routed      +65.9  0     +12.2  0        n/a   3,740     release-2.1.rst
+top 2.1, flat, port buffer slew   routed      +34.7  0     +12.1  0        n/a   n/a       make signoff-timing-bma
+top 2.1, port buffers in slew     routed      +65.3  0     +12.1  0        n/a   3,702     release-2.1.rst
+tile, 2.1 candidate, whole        PASS        +21.7  0     +12.6  0        0     3,297     release-2.1.rst
+top, 2.1 candidate, whole         FAIL        +65.3  0     +12.1  0        0     3,702     release-2.1.rst
+top, flat on the 2.1 candidate    routed      +34.7  0     +10.8  0        n/a   n/a       make signoff-timing-bma
+release 2.1, clean make signoff   PASS        +65.3  0     +12.1  0        0     3,702     release-2.1.rst
 ================================= =========== ====== ===== ====== ======== ===== ========= ============================
 
 Hold before the clock tree is read with ideal clocks and is not a closure
