@@ -287,7 +287,8 @@ Clearing ENABLE stops the input at the next pair boundary. From release 2.1
 every pair that the block takes from the source is either processed or
 counted in DROPPED: a mark taken while ENABLE is clear inside a pair, or a
 mark with TLAST, counts as a dropped pair of its own, and the rest of its
-beats are taken and discarded once ENABLE is set. Up to release 2.0 a mark
+beats are taken and discarded (after a mark taken with ENABLE clear, once
+ENABLE is set again). Up to release 2.0 a mark
 taken at a boundary in the cycle in which a write cleared ENABLE was
 discarded without a count.
 
