@@ -312,8 +312,12 @@ SIGNOFF_OUT := build/signoff
 
 ci: ci-signoff ci-flow ci-early
 
+# The mutants take most of CI's time, so they get 12 of the machine's 15
+# cores; CI runs nothing beside them.
+CI_SIGNOFF_CORES := 12
+
 ci-signoff:
-	signoff run signoff/bma.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci_bma
+	signoff run signoff/bma.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci_bma
 	signoff run signoff/bma_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bma_tile
 
 ci-early: place-tile synth-bma
